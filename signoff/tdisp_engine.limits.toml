@@ -1,0 +1,97 @@
+# TDISP interface-security engine: the specification's limits.
+# Times in ns. The SDC itself is in ps, as the kit's Liberty is.
+
+kind = "block"
+kit = "asap7"
+
+# About 50,000 placed cells are planned; the ceiling is twice that.
+cells = 100000
+
+# clk_axi is divided from clk_core outside the block, with aligned rising edges.
+related_clocks = [["clk_core", "clk_axi"]]
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# Macro power for the drop analysis.
+[power]
+macro_mw.fakeregfile_128x64 = 2.5
+macro_mw.fakeram7_64x256 = 3.0
+
+# Clocks, functional mode
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "clk_axi"
+modes = ["func"]
+period_ns = 2.222
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "clk_msg"
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.008, 0.035]
+
+# Clocks, scan shift mode
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+# Port budgets, functional mode
+[[timing.port]]
+name = "west_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "east_*"
+modes = ["func"]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.80]
+output_ns = [0.0, 0.80]
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["func"]
+input_ns = [0.0, 0.80]
+output_ns = [0.0, 0.80]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["func"]
+input_ns = [0.0, 1.10]
+output_ns = [0.0, 1.10]
+
+# Sustained workload: one write per core cycle through lock commits, at a
+# constant latency of at most six core cycles.
+[[goal]]
+figure = "bench_west_accept_pct"
+min = 100
+
+[[goal]]
+figure = "bench_commits"
+min = 64
+
+[[goal]]
+figure = "bench_latency_max_cycles"
+max = 6
+
+[[goal]]
+figure = "latency_spread_cycles"
+value = "bench_latency_max_cycles - bench_latency_min_cycles"
+max = 0
