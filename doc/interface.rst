@@ -1,0 +1,1106 @@
+tdisp_engine interface
+======================
+
+``tdisp_engine`` sits on the PCIe host interface of the NIC and serves 64
+assignable virtual functions. Every host configuration and MMIO write enters
+on the west edge and leaves on the east edge unchanged, exactly six core cycles
+later, with a verdict. TDISP requests arrive on a 128-bit message stream and
+are answered on another. An AXI4-Lite port holds the configuration and the
+error status, and an entropy port feeds the start nonces.
+
+This document is what the testbench is written from. It covers the ports, the
+timing seen at them, the checks, the register map, the messages, and the
+outcome wherever two requests meet on one address or resource. How the block
+is built is in the design plan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Clock
+     - Period
+     - Relation
+   * - ``clk_core``
+     - 1.111 ns
+     - Main clock (900 MHz). Checker, responder, state, register file and
+       every macro run on it.
+   * - ``clk_axi``
+     - 2.222 ns
+     - Divided from ``clk_core`` outside the block, rising edges aligned.
+       Only the AXI4-Lite channel registers run on it.
+   * - ``clk_msg``
+     - 2.0 ns
+     - Asynchronous to both. Only the outer sides of the two message FIFOs
+       run on it.
+
+Each clock has its own reset (``rst_core_n``, ``rst_axi_n``, ``rst_msg_n``).
+They are active low and can be asserted at any time, without regard to the
+clock. Each is released inside through a two-flop synchroniser in its own
+domain. What a reset of one domain alone does at every port is given under
+Resets below.
+
+Two modes are used. In the functional mode ``test_mode`` and ``scan_en`` are
+0. In the shift mode both are 1, all three clock ports run at 100 MHz from the
+tester, and the 16 scan chains shift from ``scan_in`` to ``scan_out``.
+
+Ports
+-----
+
+All outputs except ``scan_out`` come straight from registers. The reset value
+is the value during the reset of the port's own domain and until the port is
+ready again. An output shown as "hold" is not reset (or, with "then hold",
+reset once), keeps its last value, and is only meaningful while its valid is
+high.
+
+Host writes, west edge (``clk_core``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 50 14
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+     - Reset value
+   * - ``west_valid``
+     - in
+     - 1
+     - A write is offered
+     -
+   * - ``west_ready``
+     - out
+     - 1
+     - The block takes the write at this edge
+     - 0
+   * - ``west_kind``
+     - in
+     - 1
+     - 0 configuration write, 1 MMIO write
+     -
+   * - ``west_addr``
+     - in
+     - 64
+     - Address (see Decode)
+     -
+   * - ``west_rid``
+     - in
+     - 16
+     - Requester ID
+     -
+   * - ``west_data``
+     - in
+     - 256
+     - One 32-byte block, byte j at bits 8j+7:8j
+     -
+   * - ``west_strb``
+     - in
+     - 32
+     - Byte enables, bit j for byte j
+     -
+
+Host writes, east edge (``clk_core``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The east edge has no ready. The PCIe controller downstream takes every write
+in the cycle it is presented.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 50 14
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+     - Reset value
+   * - ``east_valid``
+     - out
+     - 1
+     - A write leaves in this cycle
+     - 0
+   * - ``east_kind``
+     - out
+     - 1
+     - ``west_kind`` of the write
+     - 0, then hold
+   * - ``east_addr``
+     - out
+     - 64
+     - ``west_addr`` of the write
+     - hold
+   * - ``east_rid``
+     - out
+     - 16
+     - ``west_rid`` of the write
+     - hold
+   * - ``east_data``
+     - out
+     - 256
+     - ``west_data`` of the write
+     - hold
+   * - ``east_strb``
+     - out
+     - 32
+     - ``west_strb`` of the write
+     - hold
+   * - ``east_verdict``
+     - out
+     - 2
+     - 0 unchecked, 1 checked and clean, 2 flagged (3 is never sent)
+     - 0, then hold
+
+TDISP requests and responses, north edge (``clk_msg``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 50 14
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+     - Reset value
+   * - ``req_valid``
+     - in
+     - 1
+     - A request beat is offered
+     -
+   * - ``req_ready``
+     - out
+     - 1
+     - The beat is taken at this edge
+     - 0
+   * - ``req_data``
+     - in
+     - 128
+     - Bytes of the beat, byte k at bits 8k+7:8k
+     -
+   * - ``req_keep``
+     - in
+     - 16
+     - Bit k marks byte k as part of the message
+     -
+   * - ``req_last``
+     - in
+     - 1
+     - Last beat of the request
+     -
+   * - ``rsp_valid``
+     - out
+     - 1
+     - A response beat is offered
+     - 0
+   * - ``rsp_ready``
+     - in
+     - 1
+     - The beat is taken at this edge
+     -
+   * - ``rsp_data``
+     - out
+     - 128
+     - Bytes of the beat, as for ``req_data``
+     - hold
+   * - ``rsp_keep``
+     - out
+     - 16
+     - As for ``req_keep``
+     - hold
+   * - ``rsp_last``
+     - out
+     - 1
+     - Last beat of the response
+     - hold
+
+Control, south edge (``clk_axi``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The control port is an AXI4-Lite slave with a 12-bit byte address and 32-bit
+data. It has no AxPROT ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 50 14
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+     - Reset value
+   * - ``axi_awvalid``, ``axi_awaddr``
+     - in
+     - 1, 12
+     - Write address
+     -
+   * - ``axi_awready``
+     - out
+     - 1
+     - Write address taken
+     - 0
+   * - ``axi_wvalid``, ``axi_wdata``, ``axi_wstrb``
+     - in
+     - 1, 32, 4
+     - Write data and byte strobes
+     -
+   * - ``axi_wready``
+     - out
+     - 1
+     - Write data taken
+     - 0
+   * - ``axi_bvalid``
+     - out
+     - 1
+     - Write response offered
+     - 0
+   * - ``axi_bresp``
+     - out
+     - 2
+     - 0 OKAY, 2 SLVERR
+     - hold
+   * - ``axi_bready``
+     - in
+     - 1
+     - Write response taken
+     -
+   * - ``axi_arvalid``, ``axi_araddr``
+     - in
+     - 1, 12
+     - Read address
+     -
+   * - ``axi_arready``
+     - out
+     - 1
+     - Read address taken
+     - 0
+   * - ``axi_rvalid``
+     - out
+     - 1
+     - Read data offered
+     - 0
+   * - ``axi_rdata``, ``axi_rresp``
+     - out
+     - 32, 2
+     - Read data and response (0 OKAY, 2 SLVERR)
+     - hold
+   * - ``axi_rready``
+     - in
+     - 1
+     - Read data taken
+     -
+
+Entropy, south edge (``clk_core``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 50 14
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+     - Reset value
+   * - ``rng_valid``
+     - in
+     - 1
+     - A random word is offered
+     -
+   * - ``rng_ready``
+     - out
+     - 1
+     - The word is taken at this edge
+     - 0
+   * - ``rng_data``
+     - in
+     - 64
+     - Random word
+     -
+
+Test, clocks and resets, south edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 50 14
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+     - Reset value
+   * - ``clk_core``, ``clk_axi``, ``clk_msg``
+     - in
+     - 1 each
+     - Clocks
+     -
+   * - ``rst_core_n``, ``rst_axi_n``, ``rst_msg_n``
+     - in
+     - 1 each
+     - Resets, active low
+     -
+   * - ``test_mode``
+     - in
+     - 1
+     - 1 in test: every clock gate is held open
+     -
+   * - ``scan_en``
+     - in
+     - 1
+     - 1 while the chains shift
+     -
+   * - ``scan_in``
+     - in
+     - 16
+     - Chain inputs, one bit a chain
+     -
+   * - ``scan_out``
+     - out
+     - 16
+     - Chain outputs. The RTL ties them to 0, and scan stitching connects
+       them to the last flop of each chain.
+     - 0 in RTL
+
+Host writes
+-----------
+
+Timing
+~~~~~~
+
+A write is accepted at a rising edge of ``clk_core`` at which ``west_valid``
+and ``west_ready`` are both high. A write accepted at edge n is loaded into the
+east registers at edge n+6, so ``east_valid`` is high in the cycle after edge
+n+6, for one cycle. The latency is exactly six cycles for every write, and the
+east fields carry the accepted kind, address, requester ID, data and strobes
+unchanged. Back-to-back writes leave back to back. A cycle without an accepted
+write gives a cycle with ``east_valid`` low six cycles later.
+
+For example, writes accepted at edges 10, 11 and 13 leave in the cycles after
+edges 16, 17 and 19, and ``east_valid`` is low in the cycle after edge 18.
+
+``west_ready`` is high whenever the core domain is out of reset and the image
+clear after reset has finished. It never falls for a lock commit, an interface
+report, or any other request, so the west port takes one write per core cycle
+without a gap.
+
+Decode
+~~~~~~
+
+Each write is decoded to a function f (0 to 63) and a block. Bits 4:0 of
+``west_addr`` are ignored, because a write covers one 32-byte block and the
+strobes pick the bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Kind
+     - Function
+     - Block match
+   * - 0, config
+     - f = ``west_addr[31:16]`` - RID_FIRST, a function if 0 <= f < 64
+       without wrap-around (``west_addr[31:16]`` is the target routing ID)
+     - Block 0 if ``west_addr[11:5]`` = CFG_WINDOW[11:5]
+   * - 1, MMIO
+     - With n = BAR_SHIFT (12 to 20), f = ``west_addr[n+5:n]`` if
+       ``west_addr[63:n+6]`` = BAR_BASE[63:n+6], otherwise no function
+     - Block 1 if ``west_addr[n-1:5]`` = MMIO_WINDOW[n-1:5]
+
+Bits 63:32 and 15:12 of a configuration address are ignored. A write is
+lockable when all of these hold: CTRL.CHECK_EN is 1, the write decodes to a
+function, that function's FUNC_MAP entry is enabled, the block matches, and
+``west_strb`` is not 0. The interface of the write is FUNC_MAP[f].iface, and
+its row is {iface, block}. Several functions may map to one interface, and
+then they share its rows.
+
+Each interface has 16 lockable dwords. Block 0 holds dwords 0 to 7 and block
+1 dwords 8 to 15. Dword d of a block is at bytes 4d to 4d+3 of the 32-byte
+block, little endian, so dword 8b+d of the interface is in bits 32d+31:32d of
+``west_data`` for a write to block b.
+
+Images
+~~~~~~
+
+The live image of an interface holds its 16 dwords as written. After a core
+reset every dword of every interface reads 0. Every lockable write enters the
+live image, flagged ones included: each byte whose strobe is set replaces
+that byte of the row. Writes that are not lockable do not enter it. Note that
+with CTRL.CHECK_EN at 0 no write enters the live image.
+
+The locked image of an interface is a copy of its live image taken at the
+lock commit (see Meeting points). It stays unchanged until the next lock of
+that interface, and the interface report shows it. The host is expected to
+program every lockable dword before it locks an interface.
+
+Verdict
+~~~~~~~
+
+A write is checked when it is lockable and its interface is CONFIG_LOCKED or
+RUN, as the write sees it. A write sees every state change made by the writes
+and requests ahead of it in the stream (see Meeting points).
+
+Care bit j (0 to 255) of a write to block b is
+``west_strb[j/8]`` AND LOCK_MASK[8b + j/32] bit j%32. The write is flagged
+when it is checked and ((image XOR ``west_data``) AND care) is not zero, where
+image is the row of the locked image. The verdict is 0 for a write that is not
+checked, 1 for a checked write that is not flagged, and 2 for a flagged write.
+A checked write is 1 even when its care bits are all 0.
+
+A flagged write moves its interface to ERROR, and the next write already sees
+ERROR. A write to an interface in ERROR is not checked (verdict 0) but still
+enters the live image. Every flagged write also updates ERR_STATUS,
+ERR_COUNT and the capture registers.
+
+For example, with LOCK_MASK[2] = 0x0000_FF00 and the locked dword 2 of
+interface 5 (in RUN) at 0x1122_3344, a write to block 0 with strobes 0x0000_0F00 and
+dword 2 = 0x1122_3344 gives 1, dword 2 = 0x1122_9944 gives 2, and dword 2 =
+0x9922_3344 gives 1 because byte 11 is not locked.
+
+Register map
+------------
+
+The register file is in the core domain and is reset by ``rst_core_n``. An
+access is refused by answering SLVERR with no change. "While locked" means
+while any interface is CONFIG_LOCKED or RUN, as seen when the register file
+takes the write. Unmapped addresses are answered SLVERR, and an unmapped read
+returns 0. A write to a read-only register is refused. Bits 1:0 of the address
+are ignored. Write strobes apply per byte, and the BAR_SHIFT and FUNC_MAP
+refusals are judged on the value that the write would leave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 22 48
+
+   * - Address
+     - Name
+     - Access
+     - Fields (reset value)
+   * - 0x000
+     - ID
+     - RO
+     - 0x5444_0100
+   * - 0x004
+     - CTRL
+     - RW, refused while locked
+     - bit 0 CHECK_EN (1), bit 1 RESP_EN (1)
+   * - 0x008
+     - ERR_STATUS
+     - RW1C
+     - bit 0 FLAGGED (0): a write was flagged. Bit 1 REQ_ERROR (0): a
+       request was answered with TDISP_ERROR.
+   * - 0x00C
+     - ERR_COUNT
+     - RO
+     - [15:0] flagged writes, saturating at 0xFFFF (0). Cleared when FLAGGED
+       is cleared.
+   * - 0x010
+     - ERR_INFO
+     - RO
+     - First flagged write since FLAGGED was clear: [5:0] iface, [8] kind,
+       [31:16] rid (0)
+   * - 0x014
+     - ERR_ADDR_LO
+     - RO
+     - Its ``west_addr[31:0]`` (0)
+   * - 0x018
+     - ERR_ADDR_HI
+     - RO
+     - Its ``west_addr[63:32]`` (0)
+   * - 0x020
+     - RID_FIRST
+     - RW, refused while locked
+     - [15:0] routing ID of function 0 (0)
+   * - 0x024
+     - BAR_BASE_LO
+     - RW, refused while locked
+     - [31:12] (0), bits 11:0 read 0
+   * - 0x028
+     - BAR_BASE_HI
+     - RW, refused while locked
+     - [31:0] (0)
+   * - 0x02C
+     - BAR_SHIFT
+     - RW, refused while locked
+     - [4:0] n (12). A write is refused unless the 32-bit word it leaves is
+       12 to 20.
+   * - 0x030
+     - CFG_WINDOW
+     - RW, refused while locked
+     - [11:5] block 0 offset in configuration space (0)
+   * - 0x034
+     - MMIO_WINDOW
+     - RW, refused while locked
+     - [19:5] block 1 offset in the VF BAR (0)
+   * - 0x040 + 4d
+     - LOCK_MASK[d], d = 0 to 15
+     - RW, refused while locked
+     - [31:0] locked bits of dword d (0xFFFF_FFFF)
+   * - 0x080 + 4k
+     - STATE[k], k = 0 to 3
+     - RO
+     - Interface 16k+j at [2j+1:2j] (0)
+   * - 0x100 + 4f
+     - FUNC_MAP[f], f = 0 to 63
+     - RW, refused as below
+     - [5:0] iface, [31] enable (0)
+
+A FUNC_MAP write is refused when it changes the value and either the old or
+the new entry is enabled and names an interface that is CONFIG_LOCKED or RUN.
+Bits that are not listed read 0 and ignore writes.
+
+The write and read channels work independently, with one transaction at a
+time on each. AW and W may arrive in either order, and the write is passed on
+at the ``clk_axi`` edge at which the port holds both. Reads and writes may be
+in flight together. Counting ``clk_axi`` edges:
+
+* A write completed at edge a (AW and W both held) is performed by the
+  register file at edge a+1, and ``axi_bvalid`` is high after edge a+2.
+* A read taken at edge a is answered with ``axi_rvalid`` high after edge a+2,
+  with the value after every write completed at edge a or earlier.
+* ``axi_awready`` and ``axi_wready`` are low from the edge that takes their
+  channel until the edge at which B is taken, and ``axi_arready`` from the AR
+  edge until the edge at which R is taken. With ``axi_bready`` and
+  ``axi_rready`` held high, each direction takes one access every four
+  ``clk_axi`` cycles.
+
+Messages
+--------
+
+Beats
+~~~~~
+
+A message is a sequence of bytes sent in order, beat after beat, with byte k
+of a beat in ``data[8k+7:8k]``. Every beat but the last has keep 0xFFFF, and
+the last beat, marked by ``last``, has keep contiguous from bit 0 (1 to 16
+bytes). The message length is 16 bytes for each beat before the last plus the
+bytes kept in the last. A request that breaks this keep format is answered
+INVALID_REQUEST. For example a 28-byte message is two beats with keep
+0xFFFF and 0x0FFF, and a 60-byte message four beats with the last keep
+0x0FFF. Responses use the same format. A beat is taken at an edge at which
+valid and ready are both high, and the sender holds the beat until then.
+
+The block handles one request at a time and answers every request with
+exactly one response, in the order the requests arrived. The request FIFO
+takes beats of the following requests while one is being handled, so the
+requester can send requests back to back. At most 64 bytes of a request are
+kept. A longer request is taken to its last beat and then answered as the
+checks below decide from its first 64 bytes and its full length.
+
+Request format
+~~~~~~~~~~~~~~
+
+Requests are SPDM VENDOR_DEFINED_REQUEST messages carrying TDISP. Multi-byte
+fields are little endian.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Bytes
+     - Field
+     - Required value
+   * - 0
+     - SPDMVersion
+     - any, echoed in the response
+   * - 1
+     - RequestResponseCode
+     - 0xFE
+   * - 2, 3
+     - Param1, Param2
+     - any
+   * - 4..5
+     - StandardID
+     - 0x0003 (PCI-SIG)
+   * - 6
+     - Len
+     - 2
+   * - 7..8
+     - VendorID
+     - 0x0001
+   * - 9..10
+     - ReqLength
+     - message length - 11
+   * - 11
+     - Protocol ID
+     - 0x01 (TDISP)
+   * - 12
+     - TDISP version
+     - 0x10
+   * - 13
+     - Message code
+     - see Request codes
+   * - 14..15
+     - reserved
+     - any
+   * - 16..19
+     - FUNCTION_ID
+     - bits 15:0 routing ID of the function, bits 31:16 zero
+   * - 20..27
+     - reserved
+     - any
+   * - 28 on
+     - payload
+     - per code
+
+Together, bytes 16 to 27 form the INTERFACE_ID that the response echoes.
+
+Response format
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Bytes
+     - Field
+     - Value
+   * - 0
+     - SPDMVersion
+     - request byte 0
+   * - 1
+     - RequestResponseCode
+     - 0x7E (VENDOR_DEFINED_RESPONSE)
+   * - 2, 3
+     - Param1, Param2
+     - 0
+   * - 4..5
+     - StandardID
+     - 0x0003
+   * - 6
+     - Len
+     - 2
+   * - 7..8
+     - VendorID
+     - 0x0001
+   * - 9..10
+     - RspLength
+     - response length - 11
+   * - 11
+     - Protocol ID
+     - 0x01
+   * - 12
+     - TDISP version
+     - 0x10
+   * - 13
+     - Response code
+     - see Request codes
+   * - 14..15
+     - reserved
+     - 0
+   * - 16..27
+     - INTERFACE_ID
+     - request bytes 16 to 27
+   * - 28 on
+     - payload
+     - per code
+
+Bytes that a short request did not carry are echoed as 0.
+
+Checks
+~~~~~~
+
+When CTRL.RESP_EN is 0, every request is answered with TDISP_ERROR
+UNSPECIFIED. Otherwise the checks run in this order, and the first that fails
+gives the answer:
+
+1. Framing: byte 1, bytes 4 to 8 and byte 11 as above, ReqLength equal to the
+   message length minus 11, and a length of at least 28 bytes. A failure is
+   answered INVALID_REQUEST.
+2. TDISP version 0x10, else VERSION_MISMATCH.
+3. A message code from 0x81 to 0x87, else UNSUPPORTED_REQUEST. The codes
+   0x88 to 0x8B (BIND_P2P_STREAM_REQUEST, UNBIND_P2P_STREAM_REQUEST,
+   SET_MMIO_ATTRIBUTE_REQUEST, VDM_REQUEST) are answered so, as the
+   capabilities response declares.
+4. The length that the code requires (table below), else INVALID_REQUEST.
+5. The interface. The function is f = FUNCTION_ID[15:0] - RID_FIRST, without
+   wrap-around. If f is not in 0 to 63, FUNCTION_ID[31:16] is not zero, or
+   FUNC_MAP[f] is not enabled, the answer is INVALID_INTERFACE. Otherwise the
+   interface i is FUNC_MAP[f].iface.
+6. The state of interface i that the code requires, else
+   INVALID_INTERFACE_STATE.
+7. The checks of the code itself.
+
+Request codes
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 14 20 28
+
+   * - Request
+     - Code
+     - Length (bytes)
+     - State required
+     - Response (code, length)
+   * - GET_TDISP_VERSION
+     - 0x81
+     - 28
+     - any
+     - VERSION (0x01, 30)
+   * - GET_TDISP_CAPABILITIES
+     - 0x82
+     - 32
+     - any
+     - CAPABILITIES (0x02, 56)
+   * - LOCK_INTERFACE_REQUEST
+     - 0x83
+     - 48
+     - CONFIG_UNLOCKED
+     - LOCK_INTERFACE_RESPONSE (0x03, 60)
+   * - GET_DEVICE_INTERFACE_REPORT
+     - 0x84
+     - 32
+     - CONFIG_LOCKED or RUN
+     - DEVICE_INTERFACE_REPORT (0x04, 32 + PORTION_LENGTH)
+   * - GET_DEVICE_INTERFACE_STATE
+     - 0x85
+     - 28
+     - any
+     - DEVICE_INTERFACE_STATE (0x05, 29)
+   * - START_INTERFACE_REQUEST
+     - 0x86
+     - 60
+     - CONFIG_LOCKED
+     - START_INTERFACE_RESPONSE (0x06, 28)
+   * - STOP_INTERFACE_REQUEST
+     - 0x87
+     - 28
+     - any
+     - STOP_INTERFACE_RESPONSE (0x07, 28)
+
+Payloads, from byte 28:
+
+GET_TDISP_VERSION
+   Response byte 28 is the version count (1), byte 29 the version (0x10).
+
+GET_TDISP_CAPABILITIES
+   Request bytes 28 to 31 (TSM_CAPS) are ignored. The response carries
+   DSM_CAPS = 0 at 28..31, REQ_MSG_SUPPORTED at 32..47 (bit n set for each
+   supported code 0x80+n, so byte 32 is 0xFE and bytes 33 to 47 are 0),
+   LOCK_INTERFACE_FLAGS_SUPPORTED = 0x0001 (NO_FW_UPDATE) at 48..49, zero at
+   50..52, DEV_ADDR_WIDTH = 52 at 53, NUM_REQ_THIS = 1 at 54 and
+   NUM_REQ_ALL = 1 at 55.
+
+LOCK_INTERFACE_REQUEST
+   The request carries FLAGS at 28..29, STREAM_ID at 30, a reserved byte at
+   31, MMIO_REPORTING_OFFSET at 32..39 and BIND_P2P_ADDRESS_MASK at 40..47.
+   STREAM_ID and the mask are ignored. A FLAGS bit other than bit 0
+   (NO_FW_UPDATE) gives UNSUPPORTED_REQUEST. If the entropy pool holds no
+   full nonce the answer is INSUFFICIENT_ENTROPY. Otherwise the interface is
+   committed (see Meeting points), the offset and the NO_FW_UPDATE flag are
+   stored for its report, and the response carries START_INTERFACE_NONCE at
+   28..59.
+
+GET_DEVICE_INTERFACE_REPORT
+   The request carries OFFSET at 28..29 and LENGTH at 30..31. OFFSET of 100
+   or more gives INVALID_REQUEST. Otherwise PORTION_LENGTH =
+   min(LENGTH, 100 - OFFSET) and REMAINDER_LENGTH = 100 - OFFSET -
+   PORTION_LENGTH. The response carries PORTION_LENGTH at 28..29,
+   REMAINDER_LENGTH at 30..31, and then bytes OFFSET to
+   OFFSET + PORTION_LENGTH - 1 of the report. LENGTH 0 gives an empty portion.
+   If a shadow row that the report needs can't be read within 256 core cycles,
+   the answer is BUSY (see Meeting points).
+
+GET_DEVICE_INTERFACE_STATE
+   Response byte 28 is the state: 0 CONFIG_UNLOCKED, 1 CONFIG_LOCKED, 2 RUN,
+   3 ERROR.
+
+START_INTERFACE_REQUEST
+   The request carries the nonce at 28..59. If it differs from the nonce
+   issued at the last lock of the interface, the answer is INVALID_NONCE and
+   the state is unchanged. Otherwise the interface moves to RUN.
+
+STOP_INTERFACE_REQUEST
+   The interface moves to CONFIG_UNLOCKED from any state.
+
+Errors
+~~~~~~
+
+A TDISP_ERROR response has response code 0x7F and is 36 bytes long. It
+carries ERROR_CODE at 28..31 and ERROR_DATA = 0 at 32..35. Every TDISP_ERROR
+sets ERR_STATUS.REQ_ERROR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - ERROR_CODE
+     - Name
+     - Given for
+   * - 0x0001
+     - INVALID_REQUEST
+     - framing, length, report OFFSET
+   * - 0x0003
+     - BUSY
+     - report rows not read within 256 core cycles
+   * - 0x0004
+     - INVALID_INTERFACE_STATE
+     - state not as the code requires, or changed before LOCK or START took
+       effect
+   * - 0x0005
+     - UNSPECIFIED
+     - CTRL.RESP_EN is 0
+   * - 0x0007
+     - UNSUPPORTED_REQUEST
+     - codes outside 0x81 to 0x87, LOCK FLAGS other than NO_FW_UPDATE
+   * - 0x0041
+     - VERSION_MISMATCH
+     - TDISP version not 0x10
+   * - 0x0101
+     - INVALID_INTERFACE
+     - function out of range or not enabled
+   * - 0x0102
+     - INVALID_NONCE
+     - START nonce differs from the issued one
+   * - 0x0103
+     - INSUFFICIENT_ENTROPY
+     - LOCK with no full nonce in the pool
+
+Interface report
+~~~~~~~~~~~~~~~~
+
+The report of interface i is 100 bytes, little endian fields. Here f is the
+function of the request, n is BAR_SHIFT and BAR_BASE is
+{BAR_BASE_HI, BAR_BASE_LO[31:12], 12'h000}. BAR_BASE should be aligned to
+2^(n+6), since the decode ignores its bits below n+6 and the report does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 52
+
+   * - Bytes
+     - Field
+     - Value
+   * - 0..1
+     - INTERFACE_INFO
+     - 0x0002, plus 0x0001 if the lock set NO_FW_UPDATE
+   * - 2..3
+     - reserved
+     - 0
+   * - 4..5
+     - MSI_X_MESSAGE_CONTROL
+     - 0
+   * - 6..7
+     - LNR_CONTROL
+     - 0
+   * - 8..11
+     - TPH_CONTROL
+     - 0
+   * - 12..15
+     - MMIO_RANGE_COUNT
+     - 1
+   * - 16..23
+     - FIRST_PAGE
+     - (BAR_BASE + f * 2^n + MMIO_REPORTING_OFFSET) >> 12, modulo 2^64
+       before the shift
+   * - 24..27
+     - NUMBER_OF_PAGES
+     - 2^(n-12)
+   * - 28..29
+     - RANGE_ATTRIBUTES
+     - 0
+   * - 30..31
+     - RANGE_ID
+     - 0
+   * - 32..35
+     - DEVICE_SPECIFIC_INFO_LEN
+     - 64
+   * - 36..99
+     - locked image
+     - dword d (0 to 15) of the locked image at 36+4d to 39+4d
+
+Entropy port
+------------
+
+A word is taken at a rising edge of ``clk_core`` at which ``rng_valid`` and
+``rng_ready`` are both high. Four words make one 256-bit nonce: the first
+word taken is bits 63:0, the fourth bits 255:192, and nonce byte k is bits
+8k+7:8k, which is also byte 28+k of the LOCK response. ``rng_ready`` is high
+while the pool holds fewer than four words and the core domain is out of
+reset and has finished the image clear. After a core reset it rises one cycle
+after ``west_ready``. The pool holds one nonce. A LOCK that
+reaches its commit point takes it, even when a message reset stops its
+response, and the pool then fills again from empty. A LOCK that is refused
+takes nothing. After a core reset the pool is
+empty.
+
+Meeting points
+--------------
+
+This section gives the outcome wherever two requests can meet on one address
+or resource.
+
+Write and lock commit on one interface
+   The commit of interface i falls between two consecutive accepted writes
+   (the commit point). Every lockable write to i accepted before it is in the
+   locked image, in stream order, and every write to i accepted after it is
+   checked against that image. The commit point lies in the window from the
+   edge at which the LOCK request's last beat is taken to the edge at which
+   the response's first beat is offered. The testbench finds it as the first
+   lockable write to i with a verdict other than 0, and the writes on both
+   sides must then match this rule. The rule holds with a write to either row
+   of i in every cycle, including writes that rewrite or change the same bytes
+   just before and just after the commit point.
+
+Two writes to one row
+   Writes to one row, in any cycles, including consecutive ones, enter the
+   live image in stream order. For each byte, the younger write's value
+   stays. A later lock and report show every byte of every such write.
+
+Report and checker on the shadow
+   The interface report and the checker share the read port of the locked
+   image. The checker has priority, and the report takes a slice that the
+   checker leaves idle or shares a read of the same row. The report never
+   lowers ``west_ready``. Each of the two rows of a report must be read within
+   256 core cycles of the report asking for it, or the answer is TDISP_ERROR
+   BUSY. BUSY can only come when, for 256 consecutive core cycles, the
+   checker read every slice that the report still needed, for other rows
+   (for example a stream of full-strobe writes to other locked interfaces).
+   No lock copy can meet a report, since one request is handled at a time.
+
+Checker and responder on the state
+   Each interface state has one writer per cycle, in a fixed order. A
+   checker ERROR comes first and applies only if the state is CONFIG_LOCKED
+   or RUN. The responder transition of the same cycle then applies to the
+   result: LOCK only from CONFIG_UNLOCKED, START only from CONFIG_LOCKED (to
+   RUN), and STOP from any state (to CONFIG_UNLOCKED). A LOCK or START that no
+   longer applies is answered TDISP_ERROR INVALID_INTERFACE_STATE. Like the
+   commit point, a START or STOP takes effect between two consecutive
+   writes in its request-to-response window, and writes after it see the new
+   state. For example, a write flagged just before START takes effect leaves
+   the interface in ERROR and START is answered INVALID_INTERFACE_STATE. A
+   write that saw RUN but follows STOP by less than its pipeline depth is
+   still flagged (verdict 2, counted in ERR_COUNT), but its ERROR does not
+   apply, and the interface stays CONFIG_UNLOCKED.
+
+AXI writes while locked
+   A refused write is decided by the state when the register file takes it.
+   An AXI write whose response arrives before the LOCK request is sent sees
+   the interfaces unlocked, and one sent after the LOCK response arrives is
+   refused. Between those, the order is free, and ``axi_bresp`` tells which
+   way it went. The same holds against STOP.
+
+Error capture and clear
+   When a flagged write and a write of 1 to ERR_STATUS.FLAGGED reach the
+   register file in the same core cycle, the flagged write wins: FLAGGED
+   stays 1, ERR_COUNT is 1, and the capture registers hold that write. The
+   same holds for REQ_ERROR and a TDISP_ERROR.
+
+AXI read and write to one register
+   A read returns the value after every write completed at the same
+   ``clk_axi`` edge as the read or earlier.
+
+Resets
+------
+
+A reset of one domain alone leaves the other two domains running. No port
+accepts a transfer while the logic behind it is in reset. Below, edge k of a
+clock is its k-th rising edge after the reset pin changed. Where a signal
+crosses between ``clk_core`` and ``clk_msg``, times are given in ns, and each
+synchroniser on the way can add one cycle of its clock when it resolves late.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+The core reset is sequenced so that the message side stops taking beats
+before the core forgets them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - When
+     - What happens
+   * - ``clk_core`` edge 4 after ``rst_core_n`` falls
+     - The stop request is raised towards ``clk_msg``.
+   * - ``clk_msg`` edge 3 after that
+     - ``req_ready`` falls. A response of which beats have been sent is
+       closed: once the beat on the port (if any) is taken, one beat with
+       ``rsp_last`` = 1, ``rsp_keep`` = 0 and ``rsp_data`` = 0 follows. A
+       response of which no beat has been sent is dropped.
+   * - ``clk_core`` edge 3 after that
+     - The core reset asserts. At the next ``clk_core`` edge ``west_ready``,
+       ``rng_ready``, ``east_valid`` and ``east_verdict`` are 0 and the
+       pipeline is cleared. This is 11 to 13 ``clk_core`` edges after
+       ``rst_core_n`` falls.
+   * - while the core is in reset
+     - The AXI port takes no new transfer (its readies fall at the next
+       ``clk_axi`` edge) and answers one that it holds, whole or half taken,
+       with SLVERR (read data 0).
+   * - ``clk_core`` edge 4 after ``rst_core_n`` rises
+     - The core leaves reset, at the earliest 16 cycles after it entered.
+       A reset once started always runs to the end, so a pulse on
+       ``rst_core_n`` only needs to span two ``clk_core`` edges.
+   * - ``clk_core`` edge 5 or 6 after ``rst_core_n`` rises
+     - At the ``clk_axi`` edge that falls there, the AXI readies rise, so an
+       access can be taken at the next ``clk_axi`` edge (``clk_core`` edge 7
+       or 8).
+   * - 17 to 26 ns after ``rst_core_n`` rises
+     - ``req_ready`` rises. The remaining beats of a request whose first
+       beats were taken before the reset are taken and discarded, up to and
+       including its ``req_last`` beat. A request that was taken whole but
+       not answered gets no response. Requests sent now are answered, and
+       those that need the images (LOCK, report) wait for the image clear.
+   * - ``clk_core`` edge 132 after ``rst_core_n`` rises
+     - The image clear (128 cycles) has ended and ``west_ready`` rises. The
+       first write can be accepted at edge 133.
+   * - ``clk_core`` edge 133
+     - ``rng_ready`` rises.
+
+Writes accepted at the edge at which ``west_ready`` falls and at the six
+edges before it are dropped, so ``east_valid`` stays low for them. Every
+earlier write leaves normally. After the reset every interface is
+CONFIG_UNLOCKED, every register is at its reset value, both images read zero
+and the entropy pool is empty.
+
+Message reset alone
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - When
+     - What happens
+   * - ``clk_msg`` edge 4 after ``rst_msg_n`` falls
+     - ``req_ready`` and ``rsp_valid`` are 0. Beats taken up to this edge are
+       lost. Both FIFOs are flushed.
+   * - two or three ``clk_core`` edges later
+     - The responder drops its partial request and any response not yet
+       sent. A LOCK before its commit point is abandoned and the interface
+       stays CONFIG_UNLOCKED. A LOCK past its commit point completes
+       (state, nonce and stored offset) but sends no response. START and STOP
+       that took effect stay.
+   * - ``clk_msg`` edge 9 after ``rst_msg_n`` rises
+     - ``req_ready`` rises, provided ``rst_msg_n`` was low for at least 8
+       ``clk_msg`` cycles (a shorter pulse delays it until the flush is
+       acknowledged). The first request then starts afresh with its first
+       beat, and gets exactly its own response. No beat of a response begun
+       before the reset is sent.
+
+The west, east, AXI and entropy ports are not affected.
+
+AXI reset alone
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - When
+     - What happens
+   * - ``clk_axi`` edge 3 after ``rst_axi_n`` falls
+     - The register file stops taking accesses. A write completed at edge 2
+       or earlier is performed, and one completed at edge 3 or 4 is not.
+       No response is given for either, nor for a read in flight.
+   * - ``clk_axi`` edge 4
+     - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
+       ``axi_rvalid`` are 0.
+   * - ``clk_axi`` edge 4 after ``rst_axi_n`` rises
+     - The three readies rise, and the first access can be taken at edge 5.
+
+Every other port is not affected, and the registers keep their values.

@@ -1,0 +1,873 @@
+tdisp_engine design plan
+========================
+
+``tdisp_engine`` is the TDISP interface-security engine on the PCIe host
+interface of the NIC. Every host configuration and MMIO write crosses it from
+west to east in exactly six core cycles and leaves with a verdict. A write that
+changes a locked field of an interface in CONFIG_LOCKED or RUN is flagged and
+moves that interface to ERROR. On the north edge the engine answers the TDISP
+requests of the SPDM session engine for its 64 interfaces, and on the south
+edge it has an AXI4-Lite control port and an entropy input.
+
+The block is flat, one level under the top module ``tdisp_engine``, on ASAP7
+with the yield-approved cell list. It closes at 900 MHz at SS, 0.63 V, 100 C.
+It holds nine SRAM macros and about 50,000 placed cells. What the ports do is
+specified in the interface specification (tdisp_engine interface). This plan
+says how the block is built, where it sits on the die, and why it fits.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Module
+     - Clock
+     - Contents
+   * - ``write_checker``
+     - core
+     - The S0 to S6 pipeline, decode, compare and verdict, and the image
+       clear after reset. It contains ``wbuf`` and ``commit_engine``.
+   * - ``wbuf``
+     - core
+     - Ring of ``WB_DEPTH`` entries that holds each write's payload from S1
+       until the east registers take it.
+   * - ``commit_engine``
+     - core
+     - Snapshot register, commit reads of the live bank, copy into the shadow
+       bank.
+   * - ``state_engine``
+     - core
+     - 64 interface states of 2 bits, with one ordered write port.
+   * - ``responder``
+     - core, msg
+     - Request checks and sequencing. It contains the two ``async_fifo``,
+       ``message_port`` (the ``clk_msg`` side of both streams),
+       ``response_builder``, ``nonce_pool`` and ``report_store``.
+   * - ``reg_file``
+     - core
+     - Registers of the control port, error capture.
+   * - ``axi_port``
+     - axi
+     - AXI4-Lite channel registers.
+   * - ``reset_ctrl``
+     - all
+     - Reset synchronisers (``reset_sync``) and the core reset sequence.
+   * - ``ram_image``
+     - core
+     - Wrapper of one ``fakeregfile_128x64``. Instances ``u_live_0`` to
+       ``u_live_3`` and ``u_shadow_0`` to ``u_shadow_3``.
+   * - ``ram_nonce``
+     - core
+     - Wrapper of the ``fakeram7_64x256``, instance ``u_nonce``.
+
+The macros are instantiated directly in ``tdisp_engine``, so that their leaf
+names are ``u_live_0/u_macro`` and so on, and the floorplan scripts find them
+by those names. Clock gates are only instantiated through ``clock_gate``, and
+synchronisers only through ``sync_cell``.
+
+Clocks
+~~~~~~
+
+``clk_core`` runs everything that decides. ``clk_axi`` is ``clk_core``
+divided by two outside the block with aligned rising edges, so the AXI channel
+registers talk to the register file over a synchronous crossing and need no
+synchroniser. ``clk_msg`` is asynchronous, and only the outer sides of the two
+message FIFOs run on it. Every crossing between ``clk_msg`` and ``clk_core``
+goes through a Gray-coded FIFO pointer, a ``sync_cell`` or a handshake built
+from them.
+
+Checker pipeline
+----------------
+
+A write accepted at edge n is in the S0 registers after edge n and in the east
+registers after edge n+6. No stage ever stalls, and the east side has no
+ready, so the latency is exactly six cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - S0
+     - West input registers, clock-gated on accept. At the end of S0 the
+       payload (kind, address, requester ID, data, strobes) is written into
+       ring entry ``tail``.
+   * - S1
+     - Function index from the address (configuration: routing ID minus
+       RID_FIRST, MMIO: the VF BAR window), block match.
+   * - S2
+     - Function-to-interface map, interface state with bypass, care mask
+       (strobes AND lock mask of each dword AND locked), shadow read address
+       {iface, block} and one read enable per slice, commit tag (earlier or
+       later). The data and care mask are registered for S3.
+   * - S3
+     - Compare. Flagged is the OR of ((image XOR data) AND care) over 256
+       bits, where image is the shadow output or the snapshot register. The
+       verdict is registered.
+   * - S4
+     - Verdict to the state engine (ERROR) and to the error capture. The
+       entry is written into the live bank if it is lockable.
+   * - S5
+     - Only the entry index. The ring entry is read into the east registers.
+   * - S6
+     - East output registers.
+
+S3 holds the path named in the requirements' known risks: shadow macro
+output, a 256-bit masked compare and a registered verdict in one cycle. Every
+other input of S3 (data, care mask, image select) is registered in S2. Each
+write sees every state change made by the writes and commits ahead of it. A
+flagged write writes ERROR from S4, so the writes then in S3 and S2 would have
+looked up the old state. Two small bypasses from S4 and S5 carry the flagged
+interface into S3, where a write to the same interface is treated as unchecked.
+
+Memories and row layout
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 18 20 20
+
+   * - Instances
+     - Macro
+     - Contents
+     - Write port
+     - Read port
+   * - ``u_live_0`` .. ``u_live_3``
+     - fakeregfile_128x64
+     - live image, slice k
+     - lockable writes from S4, image clear
+     - commit reads
+   * - ``u_shadow_0`` .. ``u_shadow_3``
+     - fakeregfile_128x64
+     - locked image, slice k
+     - commit copy, image clear
+     - checker in S2 and S3, report
+   * - ``u_nonce``
+     - fakeram7_64x256
+     - start nonce, row i for interface i
+     - lock
+     - START compare
+
+A row is {iface[5:0], block}, so interface i owns rows 2i (block 0, dwords 0
+to 7) and 2i+1 (block 1, dwords 8 to 15). Slice k holds dwords 2k and 2k+1 of
+the row, which are bits 64k+63:64k of the 256-bit write. A write covers one
+32-byte block, so it touches one row in each of the four slices. Each shadow
+slice has its own read enable, driven in S2 from its 64 bits of the care mask,
+which leaves the slices a write does not care about free for a report.
+
+A macro never reads and writes one row in the same cycle. Two-port cells
+with both word lines of one row open lose static noise margin, as explained
+in *Robust Design of Embedded SRAM on Deep-Submicron Low-Power SoC*,
+Chapter 5, Section 5.2. The live bank meets this in the commit reads (below)
+and the shadow bank in the copy, where the checker reads no row that is being
+written.
+
+The kit's simulation models of these macros have the wrong ports or none, so
+the project has its own models, written from the LEF pin lists. They start
+with a non-zero pattern so that a missing image clear shows in simulation. The
+macros' Liberty is typical only. Timing through them carries a 10% derate,
+and every figure below that rests on it is an estimate.
+
+After the core reset ends, ``commit_engine`` writes zero into rows 0 to 127
+of all eight image macros at once, one row a cycle (128 cycles).
+``west_ready`` and ``rng_ready`` stay low until it has finished.
+
+Write buffer
+------------
+
+``wbuf`` is a ring of ``WB_DEPTH`` entries. An entry holds kind, address,
+requester ID, data and strobes (369 bits). The write is put into entry
+``tail`` at the end of S0 and stays there until the east registers take it at
+the end of S5. The stages carry only the entry index (5 bits, enough for 24
+entries), the row and a few control bits, and the ring replaces the payload
+copies that the stages would otherwise need. The ring has three read ports:
+S2 reads the data for the compare register, S4 the payload for the live write
+and the error capture, and S5 the payload for the east registers. The live
+write port has its own registers for the data, mask and row (520 flops).
+
+The occupancy is the number of writes in S1 to S5, at most five. The smallest
+legal depth, 8, already covers it, so ``WB_DEPTH`` defaults to 8, and no
+accepted write can find the ring full. ``west_ready`` never falls for the
+buffer at any legal depth (8 to 24). A deeper ring only adds area: each entry
+is 369 flops and widens the three read multiplexers, about 190 um2 and 750
+cells an entry.
+
+The entry in S4, when lockable, is written into the four live macros, each
+slice with a 64-bit mask from the strobes. The only exception is the merge
+that a commit read needs (below).
+
+Lock commit
+-----------
+
+The responder starts a commit of interface i after a LOCK request has passed
+its checks (state CONFIG_UNLOCKED, a full nonce in the pool). One commit runs
+at a time. The snapshot register holds 512 bits (rows 2i and 2i+1) and 64
+byte flags ``own``.
+
+1. Snoop start (cycle R0). The ``own`` flags are cleared. From R0 on, every
+   earlier-tagged lockable write to interface i in S3 merges its strobed
+   bytes into the snapshot and sets their ``own`` flags.
+2. Reads. Row 2i and then row 2i+1 of the live bank are read, each in a cycle
+   after R0 in which the live write port does not write that row. If the S4
+   entry names that row and the S3 entry names it too, the read takes the
+   cycle and the S4 entry is held and written one cycle later together with
+   the S3 entry, merged byte by byte with the younger winning. If only the S4
+   entry names the row, the read waits one cycle. The read data arrive in the
+   next cycle, and only the bytes without an ``own`` flag take them. A write
+   in S3 in that same cycle has priority over both.
+3. Commit point. Only when both rows are in the snapshot does the commit
+   engine ask the state engine to set interface i to CONFIG_LOCKED. The
+   writes that saw the old state in S2 are earlier writes and are merged from
+   S3, each before the next write reaches S3. The first write that sees
+   CONFIG_LOCKED in S2 is the first later write. Later writes to i are
+   compared in S3 against the snapshot register, and never read the shadow
+   rows of i, until the copy has ended.
+4. Copy. In the cycle after the last earlier write has left S3, the snapshot
+   is written into shadow rows 2i and 2i+1, one row a cycle.
+5. The responder writes the nonce into ``u_nonce`` row i, stores the MMIO
+   reporting offset and the NO_FW_UPDATE flag of i in ``report_store``, and
+   sends LOCK_INTERFACE_RESPONSE.
+
+Because a read waits at most one cycle and the merge never adds a live write,
+a commit never costs a write slot, and ``west_ready`` stays high through it.
+The commit engine steps through snoop start (R0), one read cycle for each row
+(each possibly delayed by one cycle), one cycle for the data to arrive, and
+the commit point, so the commit point falls four to six cycles after R0. The
+copy takes the three cycles after it: one in which the last earlier write is
+merged from S3, then one for each row.
+
+State engine
+------------
+
+``state_engine`` keeps 64 states of 2 bits (0 CONFIG_UNLOCKED, 1
+CONFIG_LOCKED, 2 RUN, 3 ERROR), reset to 0. Each interface has one write port
+a cycle, and its writers are applied in a fixed order:
+
+1. Checker ERROR from S4, applied only if the state is 1 or 2.
+2. The responder or commit transition of the same cycle, evaluated on the
+   result of step 1. LOCK (the commit point) applies only from 0, START only
+   from 1 (to 2), and STOP always (to 0).
+
+A LOCK or START that does not apply is reported back in the same cycle, and
+the responder then answers INVALID_INTERFACE_STATE. ``any_locked`` is a
+registered OR over the 64 states that gates the register refusals.
+
+Responder
+---------
+
+The request FIFO (``clk_msg`` to ``clk_core``) and the response FIFO
+(``clk_core`` to ``clk_msg``) each hold 8 entries of 145 bits (last, keep,
+data), with Gray-coded pointers and the storage written in the source domain.
+The responder runs on ``clk_core`` and handles one request at a time. It
+collects up to four beats (64 bytes), drains anything longer to its last
+beat, runs the checks in the order of the interface specification, and
+builds the response beat by beat into the response FIFO.
+
+The interface report needs shadow rows 2i and 2i+1. The responder asks for a
+row, and the checker serves it in a cycle where the slices it needs are idle
+or already read for the same row. The checker always comes first, so the
+report never lowers ``west_ready``. If a row is not served within 256 core
+cycles, the answer is TDISP_ERROR BUSY. The bound keeps a report from waiting
+forever behind a stream of full-strobe writes to other locked interfaces.
+``report_store`` keeps, for each interface, the 64-bit MMIO reporting offset
+and the NO_FW_UPDATE flag given at lock, since the report needs them long
+after the LOCK request has gone.
+
+``nonce_pool`` collects four 64-bit words from the entropy port into one
+256-bit nonce. A LOCK takes it, and the pool then refills.
+
+Resets
+------
+
+Each domain has its own reset pin, and each can be asserted alone. A pin is
+synchronised into its domain by ``reset_sync``: two ``sync_cell`` flops and a
+registered output, so the domain's reset changes at the third edge of its
+clock after the pin changes, both ways. Registers use it synchronously,
+because ASAP7 scan flops have no asynchronous reset. The interface
+specification lists what each port does. The steps and their cycles are
+these.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``reset_ctrl`` sequences the core reset so that nothing is taken that the
+core would then forget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Step
+     - Cycles
+   * - ``rst_core_n`` seen in ``clk_core``, stop request raised
+     - ``clk_core`` edges 3 and 4 after the pin falls
+   * - stop request through ``sync_cell`` into ``clk_msg``, then ``req_ready``
+       falls, a started response is closed, acknowledge raised
+     - ``clk_msg`` edges 1 to 3 after the request
+   * - acknowledge through ``sync_cell`` into ``clk_core``, then ``core_rst``
+       rises
+     - ``clk_core`` edges 1 to 3 after the acknowledge
+   * - core registers reset: ``west_ready`` and ``rng_ready`` low, the
+       pipeline and its last seven writes dropped, held AXI accesses answered
+       SLVERR by the register file
+     - next ``clk_core`` edge, 11 to 13 edges after the pin falls
+   * - reset held
+     - at least 16 ``clk_core`` cycles, and until the pin has risen
+   * - ``rst_core_n`` released, ``core_rst`` falls together with the stop
+       request
+     - ``clk_core`` edge 4 after the pin rises
+   * - AXI readies rise
+     - next ``clk_axi`` edge (``clk_core`` edge 5 or 6)
+   * - FIFO flushes finish, ``req_ready`` rises, rest of a cut request
+       discarded up to its ``req_last``
+     - 17 to 26 ns after the pin rises
+   * - image clear, rows 0 to 127 of all eight image macros
+     - ``clk_core`` edges 5 to 132
+   * - ``west_ready`` rises, then ``rng_ready``
+     - ``clk_core`` edges 132 and 133
+
+A core reset, once started, always runs to its end, so any pulse that spans
+two ``clk_core`` edges gives a complete reset.
+
+Message reset alone
+~~~~~~~~~~~~~~~~~~~
+
+``msg_rst`` rises at the third ``clk_msg`` edge, and ``req_ready`` and
+``rsp_valid`` are low after the fourth. Both FIFOs start their flush at that
+edge. The reset also reaches ``clk_core`` through a ``sync_cell`` two or three
+edges later, where the responder drops its partial request and any response
+not yet sent, and asks a running commit to stop. A commit before its commit
+point stops and leaves the state unchanged. One past it completes, with the
+nonce and the stored offset, and the responder then sends nothing. Each FIFO
+is flushed by a request and acknowledge between its two domains, so that a
+pointer returns to zero only while the other side reads nothing. The request
+FIFO's write side is held until the acknowledge has gone back down, which
+puts ``req_ready`` high at the ninth ``clk_msg`` edge after the pin rises, for
+a reset of at least 8 ``clk_msg`` cycles. The west, east, AXI and entropy ports
+carry on.
+
+AXI reset alone
+~~~~~~~~~~~~~~~
+
+``axi_rst`` rises at the third ``clk_axi`` edge, and every AXI ready and valid
+is low after the fourth. The register file sees ``axi_rst`` directly, since
+the two clocks are synchronous, and from the third edge on answers every
+outstanding access itself, so a write whose request toggle flips at that edge
+is not performed. The answers go nowhere because the channel registers are in
+reset, and one extra core cycle of blocking keeps the toggle's return to
+zero from being read as a new access. The readies rise at the fourth
+``clk_axi`` edge after the pin rises.
+
+Sizes
+-----
+
+Flops
+~~~~~
+
+The flops are counted from the RTL by elaboration. Every flop is counted as
+a scan flop (SDFHx1, 0.365 um2), since scan is inserted before the core is
+sized.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Module
+     - Flops
+     - Area (um2)
+   * - ``report_store``, 64 x 53 (offset bits 63:12 and the flag) and its
+       read register
+     - 3,445
+     - 1,256
+   * - ``wbuf``, 8 x 369, live write registers and pointer
+     - 3,245
+     - 1,183
+   * - ``async_fifo`` x 2, 8 x 145, pointers and synchronisers
+     - 2,412
+     - 879
+   * - ``write_checker``: S0, S1 to S5 control, S2 data and care, east
+       registers
+     - 1,410
+     - 514
+   * - ``reg_file`` (lock masks 512, map 448)
+     - 1,264
+     - 461
+   * - ``responder`` with its response builder and message port
+     - 1,247
+     - 455
+   * - ``commit_engine``: snapshot 512 + 64, control
+     - 591
+     - 215
+   * - ``nonce_pool``
+     - 268
+     - 98
+   * - ``state_engine``
+     - 129
+     - 47
+   * - ``axi_port``
+     - 110
+     - 40
+   * - ``reset_ctrl``
+     - 22
+     - 8
+   * - Total
+     - 14,143
+     - 5,155
+
+Cell area and count
+~~~~~~~~~~~~~~~~~~~
+
+The logic between the flops is estimated unit by unit: the three 8-way read
+ports of the ring (about 600 um2), the 64-way report store and
+register read multiplexers (490 um2), the responder's checks, response
+multiplexer and report address arithmetic (410 um2), the compare (145 um2),
+snapshot merge and commit control (150 um2), decode, map and state look-up
+and care mask (230 um2), and about 300 um2 of FIFO, state, AXI and control
+logic. That is 2,325 um2, 2,900 um2 with a quarter added for synthesis
+buffering, and 63 um2 for the 240 clock gates. With the flops, the cells at
+first synthesis come to about 8,120 um2.
+
+The cells added after placement are estimated separately. Every macro input
+needs up to five BUFx2 for hold at the fast corner, because the kit's hold
+delay cells are off the approved list. With 80 hold-critical inputs on each
+shadow macro (its mask is tied), 144 on each live macro and 264 on the nonce
+macro, that is 1,160 inputs and at most 5,800 buffers (423 um2). Flop-to-flop
+hold adds about 3,600 buffers (262 um2), the clock tree about 770 buffers and
+the ``scan_en`` tree about 460 (126 um2 together), and the port buffers about
+1,250 (91 um2). The placed cells then come to about 9,000 um2.
+
+The count is about 14,100 flops, 29,000 logic and synthesis buffer cells,
+5,900 to 9,400 hold buffers and 2,500 tree and port buffers, so 51,500 to
+55,000 placed cells, against the 50,000 planned. The first synthesis and the first placement replace
+these estimates.
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 30
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - fakeregfile_128x64
+     - 8.36 x 33.6
+     - 8
+     - 2,247
+   * - fakeram7_64x256
+     - 33.25 x 46.8
+     - 1
+     - 1,556
+   * - Total
+     -
+     - 9
+     - 3,803
+
+Core outline
+~~~~~~~~~~~~
+
+At 54% starting utilisation of cells and macros, 8,120 + 3,803 = 11,923 um2
+needs 22,080 um2, which at 1.4:1 is 176 by 126 um. We start the floorplan at
+180 by 128 um (23,040 um2, 52% by this estimate), to keep two points in hand
+for the error of the logic estimate. The first synthesis fixes the
+outline at exactly 54%. With the hold, tree and port buffers the placed
+utilisation then comes to about 58%.
+
+Floorplan
+---------
+
+The data flow sets the floorplan. Writes enter at the west edge, are checked
+against the shadow bank near the west, wait in the buffer in the middle,
+update the live bank near the east, and leave at the east edge. Coordinates
+below are for the 180 by 128 um first outline, with x from the west edge and
+y from the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Region
+     - x (um)
+     - Contents
+   * - Input
+     - 0 to 27 (15%)
+     - Port buffers, S0 to S2: decode, map and state look-up, care mask.
+       Beside the shadow bank it narrows to 0 to 21.
+   * - Shadow bank
+     - 23.3 to 56.0 (centre 22%)
+     - 2 x 2 cluster. The west column is mirrored so that both columns' pin
+       edges face a 16 um shared channel holding the S2 to S3 registers, the
+       slice compares and, at its centre, the verdict register.
+   * - Buffer
+     - 58 to 122 (64 um, 68 um between the macro edges)
+     - Write buffer ring, commit engine, snapshot register at the west side
+       beside the shadow channel, S3 to S5 control, state engine.
+   * - Live bank
+     - 124.1 to 157.8 (centre 78%)
+     - 2 x 2 cluster, both columns with their pins to the west, so the west
+       column's write pins face the buffer. The east column's pins face a 17
+       um channel between the columns, fed over the west column on M5 and M6.
+   * - Output
+     - 162 to 180 (10%)
+     - S6, east registers and port buffers.
+   * - Responder
+     - 58 to 122, north
+     - Nonce macro at x 73.4 to 106.7, flush with the north edge, pins to the
+       west, clear of both banks' x ranges. Responder logic west of it.
+       The request FIFO in the band north of the shadow bank, the response
+       FIFO and the report store in the bands north and south of the live
+       bank.
+   * - Control
+     - 20 to 80, south
+     - Register file, AXI channel registers and nonce pool, in the band south
+       of the shadow bank and the buffer. The lock masks and map are read by
+       S2 in the input region next to it.
+
+Both banks span y 30.4 to 97.6 (two macros of 33.6 um), centred on the core,
+which leaves bands of 28 um above and below them. The payload that passes a
+bank (369 bits into the buffer, 369 bits from the ring to the east registers)
+runs in these bands and over the macros on M6, since the macros block only
+M1 to M4.
+
+Taking the cell estimate by column, with the macros, their halos and their
+channels removed, the logic is evenly spread:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 44 18
+
+   * - Column
+     - Free area (um2)
+     - Cells (um2, with their hold buffers)
+     - Utilisation
+   * - x 0 to 58
+     - 5,750
+     - input 470, shadow channel 490, control 870, request FIFO 550
+     - 42%
+   * - x 58 to 122
+     - 6,420
+     - buffer and state 2,560, responder 970, nonce hold 100
+     - 57%
+   * - x 122 to 180
+     - 5,750
+     - live channel 160, output 160, response FIFO 550, report store 1,670
+     - 44%
+
+Flop-to-flop hold, tree and port buffers add about 2 points everywhere.
+
+Halos and channels
+~~~~~~~~~~~~~~~~~~
+
+The fakeregfile and fakeram pins are all on one edge, on M4, at a 0.144 um
+pitch. Each image macro has 144 inputs on its 33.6 um pin edge, and each
+input can need five BUFx2 (0.073 um2) for hold, so a pin edge needs room for
+about 53 um2 of buffers next to it. The shadow channel serves four macros,
+but only 80 inputs of each need hold buffers (117 um2), and it also holds the
+S2 to S3 registers and the compare (375 um2). We make it 16 um wide, with a
+halo of 1 um on each pin edge, so its rows are 14 um long and get tap cells.
+It then holds 940 um2 of rows for 490 um2 of cells, 52%. The live channel
+serves only the east column's pins (105 um2 of hold buffers and the write
+data repeaters), so its width is set by the tap rule rather than by area: 17
+um, with 1 um of halo on the pin edge and 2 um on the back of the west column.
+The west column's hold buffers sit at the east edge of the buffer region.
+Halos are 2 um on every other macro edge.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 34 14 28
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Span
+   * - west
+     - M4
+     - ``west_*``
+     - 371
+     - 107 um at 0.288 um (every sixth track) of 128 um
+   * - east
+     - M4
+     - ``east_*``
+     - 372
+     - 107 um at 0.288 um of 128 um
+   * - north
+     - M5
+     - ``req_*`` (147), ``rsp_*`` (147)
+     - 294
+     - two groups of 42 um at 0.288 um, west and east of the nonce macro
+   * - south
+     - M5
+     - ``axi_*`` (106), ``rng_*`` (66), clocks, resets, ``scan_*``,
+       ``test_mode`` (40)
+     - 212
+     - 61 um at 0.288 um of 180 um
+
+M4 runs east-west and M5 north-south at a 0.048 um pitch, so each edge has
+2,666 (west, east) or 3,750 (north, south) tracks, and every pin group uses
+one track in six. ``clk_core`` sits at the south centre, with two empty
+tracks on each side of every clock pin. The AXI and entropy pins sit under
+the control region, and the scan pins east of the centre.
+
+Timing budgets
+--------------
+
+S3 compare
+~~~~~~~~~~
+
+The S3 path at SS with LVT cells, each cell at 20 ps input slew and about
+2 fF load, with the 5% derate on cells. The macro figures rest on the
+typical-only Liberty and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - ps
+   * - Shadow clock-to-output, 218 typical with 10% derate
+     - 240
+   * - Macro pin to slice logic, one BUFx2 and wire
+     - 30
+   * - Image select, snapshot or shadow (AO22x1)
+     - 40
+   * - XOR2x1 with the data
+     - 34
+   * - Care mask, NAND2x1
+     - 25
+   * - Slice OR of 64 bits, four levels of NAND3x1 and NOR3x1
+     - 109
+   * - Repeater to the verdict register at the channel centre
+     - 30
+   * - Four slices and the verdict, three levels of NAND2x1 and NOR2x1
+     - 70
+   * - Verdict flop setup (SDFHx1)
+     - 43
+   * - Clock skew, macro to verdict flop
+     - 30
+   * - Total
+     - 651
+   * - Available, 1,111 less 35 uncertainty
+     - 1,076
+   * - Slack (estimate)
+     - 425
+
+Without the three-input AND-OR terms and the four-input NAND and NOR (all
+fractional drives), the OR tree takes seven inverting levels instead of five,
+and the care AND can't be folded into its first level. In RVT the logic part
+grows by about a third, from 338 to about 440 ps, which still leaves about
+320 ps. Even if the real macro at SS were half again as slow as
+the typical figure, S3 would keep more than 200 ps.
+
+The S2 path to the shadow read address is the next tightest. It runs through
+the map look-up (a 64-way multiplexer), the state look-up with its bypass, the
+care mask and a 64-bit OR per slice to the read enable, then through up to
+five hold buffers to the macro pin: about 840 ps with 35 ps of uncertainty
+and 30 ps of skew, against 1,111 ps. The shadow macros' clock may be
+scheduled early for S3 only by less than the remaining S2 slack, about
+200 ps.
+
+Ports
+~~~~~
+
+Budgets are counted from the mean clock arrival at the port registers. The
+port registers must lie within 30 ps of that mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 18 34
+
+   * - Ports
+     - Clock
+     - Max delay
+     - Source
+   * - ``west_*`` in
+     - ``clk_core``
+     - 450 ps
+     - requirement
+   * - ``east_*`` out
+     - ``clk_core``
+     - 500 ps
+     - requirement
+   * - ``req_*``, ``rsp_*``
+     - ``clk_msg``
+     - 800 ps
+     - requirement
+   * - ``axi_*``
+     - ``clk_axi``
+     - 1,100 ps
+     - requirement
+   * - ``rng_*`` in and out
+     - ``clk_core``
+     - 556 ps (50%)
+     - this plan
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - tester, shift at 100 MHz
+     - 5 ns (50%)
+     - this plan
+
+Minimum delays are 0 on every port. The entropy source is another block of
+the chip on the core clock, so we give it half the period on each side. Its
+pins sit under the control region, about 20 um from the nonce pool, which
+leaves 520 ps for one buffer and the wire. The scan ports get half of the
+shift period. ``test_mode`` and ``scan_en`` are held by case analysis in each
+sign-off mode (0 in ``func``, 1 in ``shift``), and the flow's own constraints
+leave them free so that shift paths get hold repair. The three reset inputs
+are asynchronous. Each keeps a bound of one period of its own clock to the
+first flop of its synchroniser (a maximum delay that ignores clock latency,
+with no hold check).
+
+Every input, the clock ports included, is driven by BUFx2_ASAP7_75t_R, and
+every output drives 5 fF.
+
+AXI crossing
+~~~~~~~~~~~~
+
+``clk_axi`` has the period of two ``clk_core`` cycles and aligned rising
+edges. Paths between the AXI channel registers and the register file get one
+core period: core to AXI from the core edge in the middle of an AXI cycle to
+the next AXI edge, and AXI to core from an AXI edge to the next core edge. The
+``clk_core`` tree will have about 300 ps of insertion at the register file,
+against 60 to 90 ps for a small ``clk_axi`` tree left to itself. We build the
+``clk_axi`` tree with its insertion at the channel registers matched to the
+mean ``clk_core`` arrival at the register file, within 30 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Setup, either direction
+     - ps
+   * - Period
+     - 1,111
+   * - Uncertainty
+     - -35
+   * - Skew between the trees
+     - -30
+   * - Clock-to-output and setup (SDFHx1, SS)
+     - -110
+   * - Left for logic and wire
+     - 936
+
+For hold, the launching flop's clock-to-output at the fast corner (about
+40 ps with the wire) must cover 8 ps of uncertainty, 30 ps of skew and the
+capture flop's hold time. That leaves about one hold buffer for each crossing
+bit, against seven or eight if the trees were 210 to 240 ps apart.
+
+Power grid
+----------
+
+Signals route on M1 to M7. Power uses the standard-cell rails on M1 and M2
+and straps only on M8 (east-west) and M9 (north-south), 1.6 um wide, joined
+to the rails by via stacks where M9 crosses them and to the macros' M4 power
+pins by via stacks over the macros. The M9 straps are the block's supply
+pins.
+
+The drop is estimated at the typical corner (0.7 V), so 3% is 21 mV on each
+rail.
+
+* Power. 8 x 2.5 mW for the image macros, 3.0 mW for the nonce macro, and
+  about 15 mW of logic (an estimate, until the sign-off power figure replaces
+  it): 38 mW, 54 mA, 1.65 W/mm2 on average. The image banks are the hot spot,
+  10.5 mW in each 36.7 by 71.2 um cluster, 5.7 uA/um2.
+* Sources. We assume the chip feeds each rail from bumps 50 um apart, each
+  with a 16 um landing pad on the M9 straps.
+* Mesh. With both nets at a pitch P on M8 and M9 and about 0.4 ohm a square
+  on both layers, the mesh behaves as a sheet of 0.4 x P / 1.6 = 0.25 P ohm a
+  square. Each pad feeds a disc of radius R = 50 / sqrt(pi) = 28.2 um from a
+  pad of radius r = 8 um, so the drop is J x 0.25 P x (R^2 ln(R/r) -
+  (R^2 - r^2) / 2) / 2 = J x 0.25 P x 318 um2.
+* Rails. M1 and M2 in parallel give 27.9 ohm/um. Between via stacks P apart,
+  a VDD rail serving 0.54 um of rows at three times the average logic
+  density (1.8 uA per um) drops 1.8 uA/um x 27.9 ohm/um x P^2 / 8.
+* Via stacks. From M9 to M1, about 98 ohm for one cut at every level and 25
+  ohm with four, carrying 1.8 uA/um x P.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Strap pitch P
+     - Mesh (mV)
+     - Rails (mV)
+     - Vias (mV)
+     - Total
+   * - 16 um
+     - 7.3
+     - 1.6
+     - 0.7
+     - 9.6 mV, 1.4%
+   * - 24 um
+     - 10.9
+     - 3.6
+     - 1.1
+     - 15.6 mV, 2.2%
+   * - 30 um
+     - 13.6
+     - 5.7
+     - 1.3
+     - 20.6 mV, 2.9%
+
+We use a pitch of 16 um for each net on M8 and M9. That is 20% of each
+layer, and it puts at least two straps of each net over every image macro
+(33.6 um along the M8 direction) and over the nonce macro. With a single
+source point per bump instead of a pad, the mesh term would be 3.8 times as
+large, and the pitch would have to fall to about 11 um. The sign-off
+configuration therefore gives the bump pads as the supply sources. Since
+these figures rest on estimated logic power and the macros' nominal power,
+they are estimates.
+
+Clock tree and scan
+-------------------
+
+``clk_core`` enters at the south centre and feeds one tree for the registers
+and the macro clock pins. The macros' clock pins are hung on the register
+tree after it is built, rather than on a separate macro tree, to keep the
+macros' arrival within the skew of their neighbouring flops. With BUFx12
+buffers and clock wires on M5, about 300 ps of insertion is expected. The S0
+and S6 port registers must lie within 30 ps of the mean arrival. ``clk_msg``
+gets its own small tree for the outer sides of the FIFOs, and ``clk_axi`` the
+matched tree above.
+
+Clock gates are only instantiated through ``clock_gate``, which holds one
+ICGx1_ASAP7_75t_R with its test enable on ``test_mode``. In test every gate is
+open. The main gated groups are the S0 and east registers (on a valid write),
+the ring entries (on their write), the snapshot, the FIFO entries, the report
+store entries and the register groups of the register file.
+
+Every register is on a scan chain except the first stage of each
+synchroniser, and no chain ends on one. That leaves about 14,110 flops, so
+16 chains of 881 or 882 flops, balanced to within one flop. Each chain is
+ordered by clock so that it changes clock at most once, with a lockup latch
+(DLLx1) at the change. With about 1,360 ``clk_msg`` and 111 ``clk_axi``
+flops, one chain holds only ``clk_msg`` flops, and two chains change clock
+and need one latch each. ASAP7's scan flop SDFHx1 has only an
+inverted output, so every chain inverts between flops, and the scan shift
+simulation accounts for that. ``scan_en`` reaches every scan flop through its
+own buffer tree, about 460 BUFx4 at a fanout of 32.
+
+Cell list
+---------
+
+A script builds the approved cell list from the installed kit's LEF and
+Liberty at build time. It removes:
+
+* every fractional-drive logic cell (a name with ``xp``, or a ``p`` between
+  digits, such as ``x1p5``),
+* every AND-OR and OR-AND cell (AO, AOI, OA, OAI) with a three-input term,
+* the full-adder and majority cells.
+
+Tie, tap and filler cells stay, and nothing is added or relaxed. Synthesis,
+placement, the clock tree, repair and ECOs all draw only from this list. This
+is why there are no 4-input NAND or NOR gates (their only drives are
+fractional) and no hold-delay cells, and why hold is fixed with BUFx2. A check
+of the final netlist shows no instance off the list and an SLVT share of at
+most 32% of instances.
