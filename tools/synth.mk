@@ -1,0 +1,69 @@
+# Cell list, synthesis (gatesyn) and equivalence (eqcheck) of tdisp_engine
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+export FLOW_HOME
+
+CELLS_DIR := $(BUILD)/cells
+SYNTH_DIR := $(BUILD)/synth
+EQCHECK_DIR := $(BUILD)/eqcheck
+
+RTL_LIST := rtl/files.f
+RTL_FILES := $(shell sed -e 's/\#.*//' -e 's://.*::' $(RTL_LIST) 2>/dev/null)
+FUNC_SDC := constraints/tdisp_engine_func.sdc
+MACROS := fakeregfile_128x64 fakeram7_64x256
+
+# An x in the reference lets any value pass under dont_care; read findings.txt before changing this.
+EQCHECK_GOLDEN_X ?= free
+EQCHECK_BUDGET_S ?= 3600
+
+.PHONY: cells synth check-cells eqcheck
+
+# Cell list
+cells: $(CELLS_DIR)/approved_cells.txt
+
+$(CELLS_DIR)/approved_cells.txt $(CELLS_DIR)/dont_use_cells.txt &: scripts/cell_list.py
+	$(PYTHON) scripts/cell_list.py --platform $(FLOW_HOME)/platforms/asap7 --out $(CELLS_DIR)
+
+# Synthesis
+synth: $(SYNTH_DIR)/tdisp_engine.v
+
+$(SYNTH_DIR)/tdisp_engine.v: tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) $(CELLS_DIR)/dont_use_cells.txt
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(CELLS_DIR)/dont_use_cells.txt \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
+
+check-cells: $(SYNTH_DIR)/tdisp_engine.v $(CELLS_DIR)/approved_cells.txt
+	$(PYTHON) scripts/check_cells.py --approved $(CELLS_DIR)/approved_cells.txt --top tdisp_engine \
+	    $(addprefix --macro ,$(MACROS)) $(SYNTH_DIR)/tdisp_engine.v
+
+# Equivalence
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real build folder and
+# reads everything from the folders below it. The scan outputs are not compared, as the chains rewire them.
+$(EQCHECK_DIR)/ref/tdisp_engine.v: $(RTL_LIST) $(RTL_FILES) $(SYNTH_DIR)/tdisp_engine.v
+	@mkdir -p $(@D)
+	gatesyn ref --top tdisp_engine --ignore-assertions $$(sed 's/^/--lib /' $(SYNTH_DIR)/libraries.txt) \
+	    --remove-port scan_out --findings $(@D)/findings.txt -o $@ $(RTL_FILES) \
+	    > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+
+$(EQCHECK_DIR)/net/tdisp_engine.v: $(SYNTH_DIR)/tdisp_engine.v
+	@mkdir -p $(@D)
+	perl -0pe 's/(module\s+tdisp_engine\s*\([^;]*?),\s*scan_out\b/$$1/; s/^(\s*)output(\s+\[15:0\]\s+scan_out\s*;)/$$1wire$$2/m' $< > $@
+	@grep -q "wire \[15:0\] scan_out;" $@ || { echo "scan_out was not taken off $@"; exit 1; }
+
+$(EQCHECK_DIR)/job.yaml: tools/eqcheck.yaml $(SYNTH_DIR)/tdisp_engine.v
+	@mkdir -p $(@D)
+	sed -e "s|@LIBERTY@|$$(sed "s/.*/'&'/" $(SYNTH_DIR)/libraries.txt | paste -sd, - | sed 's/,/, /g')|" \
+	    -e "s|@GOLDEN_X@|$(EQCHECK_GOLDEN_X)|" -e "s|@BUDGET_S@|$(EQCHECK_BUDGET_S)|" $< > $@
+
+eqcheck: $(EQCHECK_DIR)/job.yaml $(EQCHECK_DIR)/ref/tdisp_engine.v $(EQCHECK_DIR)/net/tdisp_engine.v
+	cd $$(realpath $(BUILD)) && start=$$(date +%s) && status=0 && \
+	    { eqcheck --config eqcheck/job.yaml > eqcheck/run.log 2>&1 || status=$$?; } && \
+	    tail -5 eqcheck/run.log && echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s" && exit $$status
+
+# Tool-neutral name for the top Makefile
+.PHONY: equivalence
+equivalence: eqcheck
