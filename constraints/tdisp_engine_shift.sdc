@@ -1,0 +1,75 @@
+# tdisp_engine, scan shift mode (ps, fF)
+
+# Clocks
+# The tester drives all three clock ports at 100 MHz with aligned edges, so the three clocks are timed as one
+# synchronous family. A chain that changes clock does so through a lockup latch.
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_axi -period 10000 [get_ports clk_axi]
+create_clock -name clk_msg -period 10000 [get_ports clk_msg]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Mode
+# Shift mode holds the scan enable high, so every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds test_mode high, so every clock gate is open while the chains shift.
+set_case_analysis 1 [get_ports test_mode]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so their own delays take 10% at every corner.
+set macro_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x256}]
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late 1.10 -cell_delay $macro_cells
+
+# Boundary
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# The tester owns every pin while the chains shift, and each pin has half of the 10 ns period outside the block.
+
+# clk_core: host writes, entropy and scan
+set core [at_mean_arrival clk_core]
+set core_in [get_ports {west_valid west_kind west_addr* west_rid* west_data* west_strb* rng_valid rng_data* scan_in*}]
+set core_out [get_ports {west_ready east_* rng_ready scan_out*}]
+set_input_delay {*}$core -max 5000 $core_in
+set_input_delay {*}$core -min 0 $core_in
+set_output_delay {*}$core -max 5000 $core_out
+set_output_delay {*}$core -min 0 $core_out
+
+# clk_axi: control port
+set axi [at_mean_arrival clk_axi]
+set axi_in [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr*
+                       axi_rready}]
+set axi_out [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}]
+set_input_delay {*}$axi -max 5000 $axi_in
+set_input_delay {*}$axi -min 0 $axi_in
+set_output_delay {*}$axi -max 5000 $axi_out
+set_output_delay {*}$axi -min 0 $axi_out
+
+# clk_msg: request and response streams
+set msg [at_mean_arrival clk_msg]
+set msg_in [get_ports {req_valid req_data* req_keep* req_last rsp_ready}]
+set msg_out [get_ports {req_ready rsp_valid rsp_data* rsp_keep* rsp_last}]
+set_input_delay {*}$msg -max 5000 $msg_in
+set_input_delay {*}$msg -min 0 $msg_in
+set_output_delay {*}$msg -max 5000 $msg_out
+set_output_delay {*}$msg -min 0 $msg_out
+
+# Resets
+# The resets stay asynchronous pins in this mode and still enter each domain through a reset synchronizer,
+# whose first stage is on no chain. The wire to that stage keeps the functional bound, and hold does not apply.
+set resets [get_ports {rst_core_n rst_axi_n rst_msg_n}]
+set_max_delay 1111 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
