@@ -1,0 +1,65 @@
+# tdisp_engine on asap7, read by the ORFS Makefile
+
+LAYOUT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(LAYOUT_DIR)/..)
+
+export DESIGN_NAME = tdisp_engine
+export DESIGN_NICKNAME = tdisp_engine
+export PLATFORM = asap7
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/tdisp_engine.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/tdisp_engine_func.sdc
+
+# Libraries
+# LVT comes first, so taps, ties, fill and the hold buffer are LVT cells.
+# The platform overwrites DONT_USE_CELLS, so the approved cell list reaches
+# the flow on make's command line instead of here.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+
+MACRO_NAMES = fakeregfile_128x64 fakeram7_64x256
+MACRO_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+MACRO_LIBS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# Macro views go last because the first Liberty file sets the time unit.
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+# Core 1.4:1 for 54% utilisation of cells (scan flops counted) and macros.
+# Both corners sit on a 2.16 um grid, the common multiple of the row height
+# (0.27) and the M4 pitch (0.048), so macro pins land on M4 tracks.
+export DIE_AREA = 0 0 179.712 129.6
+export CORE_AREA = 2.16 2.16 177.552 127.44
+
+# Rows stop this far from every macro edge.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# Pin layers (west and east on M4, north and south on M5)
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Routing
+# M1 is left to pin access, so global routing starts on M2.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.62
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+
+# Hooks
+export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/scan_swap.tcl
+export PDN_TCL = $(LAYOUT_DIR)/pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(LAYOUT_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/timing_report.tcl
+export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/layer_rc.tcl
