@@ -1,0 +1,102 @@
+// Reset control for the three clock domains.
+// The AXI and message resets are the synchronised port resets. The core reset is
+// sequenced: the request is passed to clk_msg, the message side stops taking
+// request beats, its acknowledge returns, and only then does core_rst assert.
+// Once started, a core reset always completes and lasts at least 16 cycles.
+module reset_ctrl (
+    input  wire clk_core,
+    input  wire clk_axi,
+    input  wire clk_msg,
+    input  wire rst_core_n,
+    input  wire rst_axi_n,
+    input  wire rst_msg_n,
+    output reg  core_rst,
+    output wire axi_rst,
+    output wire msg_rst,
+    output wire core_rst_msg,
+    output wire msg_rst_core
+);
+
+    wire core_request;
+    wire stop_ack_core;
+    reg  stop_request;
+    reg  stop_ack;
+    reg  [3:0] hold_count;
+
+    // Port synchronisers
+    reset_sync u_core_sync (
+        .clk(clk_core),
+        .rst_n(rst_core_n),
+        .rst(core_request)
+    );
+
+    reset_sync u_axi_sync (
+        .clk(clk_axi),
+        .rst_n(rst_axi_n),
+        .rst(axi_rst)
+    );
+
+    reset_sync u_msg_sync (
+        .clk(clk_msg),
+        .rst_n(rst_msg_n),
+        .rst(msg_rst)
+    );
+
+    sync_cell u_msg_rst_core (
+        .clk(clk_core),
+        .d(msg_rst),
+        .q(msg_rst_core)
+    );
+
+    // Request and acknowledge
+    sync_cell u_stop_msg (
+        .clk(clk_msg),
+        .d(stop_request),
+        .q(core_rst_msg)
+    );
+
+    // The message port registers req_ready from core_rst_msg, so req_ready is
+    // already low at the edge where this acknowledge rises.
+    always @(posedge clk_msg) begin
+        stop_ack <= core_rst_msg;
+    end
+
+    sync_cell u_ack_core (
+        .clk(clk_core),
+        .d(stop_ack),
+        .q(stop_ack_core)
+    );
+
+    // Core sequence: run, stopping, reset
+    // An unknown state at power-up falls into the default branch, which makes
+    // the sequence start from a known value while rst_core_n is held.
+    // In run, a new request waits for the previous acknowledge to fall.
+    always @(posedge clk_core) begin
+        case ({stop_request, core_rst})
+            2'b00: begin
+                if (core_request && !stop_ack_core) begin
+                    stop_request <= 1'b1;
+                end
+            end
+            2'b10: begin
+                if (stop_ack_core) begin
+                    core_rst <= 1'b1;
+                    hold_count <= 4'd0;
+                end
+            end
+            2'b11: begin
+                if (hold_count != 4'd15) begin
+                    hold_count <= hold_count + 4'd1;
+                end else if (!core_request) begin
+                    stop_request <= 1'b0;
+                    core_rst <= 1'b0;
+                end
+            end
+            default: begin
+                stop_request <= core_request;
+                core_rst <= 1'b0;
+            end
+        endcase
+    end
+
+endmodule
