@@ -1,0 +1,2232 @@
+// Self-checking top-level testbench of tdisp_engine
+`timescale 1ns/1ps
+
+class tdisp_reply;
+    octet_t bytes [$];
+    bit     cut;
+    int     first_beat_writes;
+endclass
+
+typedef enum int {
+    STREAM_OFF,
+    STREAM_MIXED,
+    STREAM_TARGET,
+    STREAM_SWEEP,
+    STREAM_FULL,
+    STREAM_OTHERS
+} stream_mode_t;
+
+// Host write generator. It keeps its own copy of the live image so that it
+// can rewrite locked values exactly or change chosen bytes.
+class write_source;
+
+    tdisp_ref     model;
+    bit [63:0]    prng = 64'h9E37_79B9_7F4A_7C15;
+    stream_mode_t mode = STREAM_OFF;
+    int           target = 0;
+    int           change_rate = 8;
+    int           avoid = -1;
+    int           locked_first = 8;
+    int           locked_count = 4;
+    int           row = 0;
+    int           slot = 0;
+    bit [31:0]    image [64][16];
+
+    function new(tdisp_ref reference_model);
+        model = reference_model;
+        clear_image();
+    endfunction
+
+    function void clear_image();
+        for (int i = 0; i < 64; i++) begin
+            for (int d = 0; d < 16; d++) image[i][d] = 0;
+        end
+    endfunction
+
+    function bit [31:0] random32();
+        prng = prng ^ (prng << 13);
+        prng = prng ^ (prng >> 7);
+        prng = prng ^ (prng << 17);
+        return prng[31:0];
+    endfunction
+
+    function int below(int n);
+        return int'(random32() % 32'(n));
+    endfunction
+
+    function bit [255:0] random256();
+        bit [255:0] value;
+        for (int k = 0; k < 8; k++) value[32 * k +: 32] = random32();
+        return value;
+    endfunction
+
+    function bit [31:0] random_strobe();
+        bit [31:0] strb;
+        case (below(10))
+            0, 1: strb = 32'hFFFF_FFFF;
+            2, 3, 4, 5: begin
+                strb = 0;
+                for (int d = 0; d < 8; d++) if (below(2) == 1) strb[4 * d +: 4] = 4'hF;
+            end
+            6, 7, 8: strb = random32();
+            default: strb = 32'hF << (4 * below(8));
+        endcase
+        if (strb == 0) strb = 32'h0000_00F0;
+        return strb;
+    endfunction
+
+    function bit [63:0] function_address(int f, int blk);
+        bit [63:0] addr;
+        int n;
+        if (blk == 0) begin
+            addr = {random32(), 16'(model.rid_first + 16'(f)), 4'(below(16)), model.cfg_window[11:5], 5'(below(32))};
+        end else begin
+            n = model.bar_shift;
+            addr = (model.bar_base >> (n + 6)) << (n + 6);
+            addr = addr | (64'(f) << n);
+            addr = addr | (64'(model.mmio_window) & ((64'd1 << n) - 1) & ~64'h1F);
+            addr = addr | 64'(below(32));
+        end
+        return addr;
+    endfunction
+
+    // A write to one block of a function. change picks how the data
+    // relates to the image: 0 rewrites it, 1 changes a masked-off byte,
+    // 2 changes a locked bit, 3 is random.
+    function host_write_t block_write(int f, int blk, bit [31:0] strb, int change);
+        host_write_t w;
+        int i;
+        int b;
+        int tries;
+        bit [7:0] flip;
+        bit [7:0] mask_byte;
+        w.kind = 1'(blk);
+        w.addr = function_address(f, blk);
+        w.rid = 16'(random32());
+        w.strb = strb;
+        w.data = random256();
+        i = model.func_map[f][5:0];
+        if (change != 3) begin
+            for (int k = 0; k < 32; k++) w.data[8 * k +: 8] = image[i][8 * blk + k / 4][8 * (k % 4) +: 8];
+            if (change != 0) begin
+                for (tries = 0; tries < 64; tries++) begin
+                    b = below(32);
+                    if (strb[b] && ((model.lock_mask[8 * blk + b / 4][8 * (b % 4) +: 8] != 0) == (change == 2))) break;
+                end
+                if (tries < 64) begin
+                    flip = 8'(1 + below(255));
+                    mask_byte = model.lock_mask[8 * blk + b / 4][8 * (b % 4) +: 8];
+                    if (change == 2) flip = (flip & mask_byte) != 0 ? flip & mask_byte : mask_byte;
+                    w.data[8 * b +: 8] = w.data[8 * b +: 8] ^ flip;
+                end
+            end
+        end
+        return w;
+    endfunction
+
+    function host_write_t stray_write();
+        host_write_t w;
+        w = block_write(locked_first, below(2), random_strobe(), 3);
+        case (below(6))
+            0: w.addr[31:16] = model.rid_first - 16'd1 - 16'(below(4));
+            1: w.addr[11:5] = model.cfg_window[11:5] ^ 7'(1 + below(127));
+            2: w.strb = 0;
+            3: w = block_write(20, 1, random_strobe(), 3);
+            4: begin
+                w.kind = 1;
+                w.addr[63:40] = w.addr[63:40] ^ 24'h800001;
+            end
+            default: begin
+                w.kind = 1;
+                w.addr = function_address(1, 1) ^ (64'd1 << 5);
+            end
+        endcase
+        return w;
+    endfunction
+
+    function host_write_t other_write();
+        int f;
+        int pick;
+        pick = below(20);
+        if (pick < 8) begin
+            f = locked_first + below(locked_count);
+            if (f == avoid) f = locked_first;
+            return block_write(f, below(2), random_strobe(), below(3) == 0 ? 1 : 0);
+        end
+        if (pick < 13) begin
+            f = 12 + below(4);
+            if (f == avoid) f = 13;
+            return block_write(f, below(2), random_strobe(), 3);
+        end
+        return stray_write();
+    endfunction
+
+    function int target_change();
+        int roll;
+        roll = below(change_rate * 4);
+        if (roll == 0) return 2;
+        if (roll < 4) return 1;
+        return 0;
+    endfunction
+
+    function host_write_t next_write();
+        host_write_t w;
+        slot++;
+        case (mode)
+            STREAM_MIXED: begin
+                if (slot % 4 == 3) w = other_write();
+                else begin
+                    row ^= 1;
+                    w = block_write(target, row, random_strobe(), target_change());
+                end
+            end
+            STREAM_TARGET: begin
+                row ^= 1;
+                w = block_write(target, row, random_strobe(), target_change());
+            end
+            STREAM_SWEEP: w = block_write(target, 0, 32'hF << (4 * (slot % 8)), 3);
+            STREAM_FULL: begin
+                row ^= 1;
+                w = block_write(target, row, 32'hFFFF_FFFF, 0);
+            end
+            default: w = other_write();
+        endcase
+        return w;
+    endfunction
+
+    function void follow_image(host_write_t w);
+        if (!model.lockable(w)) return;
+        for (int b = 0; b < 32; b++) begin
+            if (w.strb[b]) image[model.iface][model.block * 8 + b / 4][8 * (b % 4) +: 8] = w.data[8 * b +: 8];
+        end
+    endfunction
+
+endclass
+
+module tdisp_tb;
+
+    localparam int CORE_GRACE = 14;
+    localparam int MSG_GRACE = 4;
+    localparam int MSG_REOPEN = 8;
+    localparam int AXI_GRACE = 4;
+    localparam int AXI_REOPEN = 4;
+    localparam int CORE_GRACE_MSG = 10;
+    localparam int CORE_GRACE_AXI = 8;
+    localparam int LIVE_INIT = 128;
+    localparam int UNSEEN = 7;
+    localparam int LOST = 6;
+    localparam int NO_EVENT = 32'h7FFF_FFFF;
+
+    // clocks and resets
+    logic clk_core = 0;
+    logic clk_axi = 0;
+    logic clk_msg = 0;
+    logic rst_core_n = 0;
+    logic rst_axi_n = 0;
+    logic rst_msg_n = 0;
+
+    // west and east
+    logic         west_valid = 0;
+    logic         west_ready;
+    logic         west_kind = 0;
+    logic [63:0]  west_addr = 0;
+    logic [15:0]  west_rid = 0;
+    logic [255:0] west_data = 0;
+    logic [31:0]  west_strb = 0;
+    logic         east_valid;
+    logic         east_kind;
+    logic [63:0]  east_addr;
+    logic [15:0]  east_rid;
+    logic [255:0] east_data;
+    logic [31:0]  east_strb;
+    logic [1:0]   east_verdict;
+
+    // messages
+    logic         req_valid = 0;
+    logic         req_ready;
+    logic [127:0] req_data = 0;
+    logic [15:0]  req_keep = 0;
+    logic         req_last = 0;
+    logic         rsp_valid;
+    logic         rsp_ready = 0;
+    logic [127:0] rsp_data;
+    logic [15:0]  rsp_keep;
+    logic         rsp_last;
+
+    // AXI4-Lite
+    logic        axi_awvalid = 0;
+    logic        axi_awready;
+    logic [11:0] axi_awaddr = 0;
+    logic        axi_wvalid = 0;
+    logic        axi_wready;
+    logic [31:0] axi_wdata = 0;
+    logic [3:0]  axi_wstrb = 0;
+    logic        axi_bvalid;
+    logic        axi_bready = 1;
+    logic [1:0]  axi_bresp;
+    logic        axi_arvalid = 0;
+    logic        axi_arready;
+    logic [11:0] axi_araddr = 0;
+    logic        axi_rvalid;
+    logic        axi_rready = 1;
+    logic [31:0] axi_rdata;
+    logic [1:0]  axi_rresp;
+
+    // entropy and test
+    logic        rng_valid = 0;
+    logic        rng_ready;
+    logic [63:0] rng_data = 0;
+    logic        scan_en = 0;
+    logic        test_mode = 0;
+    logic [15:0] scan_in = 0;
+    logic [15:0] scan_out;
+
+    tdisp_engine dut (
+        .clk_core(clk_core),
+        .clk_axi(clk_axi),
+        .clk_msg(clk_msg),
+        .rst_core_n(rst_core_n),
+        .rst_axi_n(rst_axi_n),
+        .rst_msg_n(rst_msg_n),
+        .west_valid(west_valid),
+        .west_ready(west_ready),
+        .west_kind(west_kind),
+        .west_addr(west_addr),
+        .west_rid(west_rid),
+        .west_data(west_data),
+        .west_strb(west_strb),
+        .east_valid(east_valid),
+        .east_kind(east_kind),
+        .east_addr(east_addr),
+        .east_rid(east_rid),
+        .east_data(east_data),
+        .east_strb(east_strb),
+        .east_verdict(east_verdict),
+        .req_valid(req_valid),
+        .req_ready(req_ready),
+        .req_data(req_data),
+        .req_keep(req_keep),
+        .req_last(req_last),
+        .rsp_valid(rsp_valid),
+        .rsp_ready(rsp_ready),
+        .rsp_data(rsp_data),
+        .rsp_keep(rsp_keep),
+        .rsp_last(rsp_last),
+        .axi_awvalid(axi_awvalid),
+        .axi_awready(axi_awready),
+        .axi_awaddr(axi_awaddr),
+        .axi_wvalid(axi_wvalid),
+        .axi_wready(axi_wready),
+        .axi_wdata(axi_wdata),
+        .axi_wstrb(axi_wstrb),
+        .axi_bvalid(axi_bvalid),
+        .axi_bready(axi_bready),
+        .axi_bresp(axi_bresp),
+        .axi_arvalid(axi_arvalid),
+        .axi_arready(axi_arready),
+        .axi_araddr(axi_araddr),
+        .axi_rvalid(axi_rvalid),
+        .axi_rready(axi_rready),
+        .axi_rdata(axi_rdata),
+        .axi_rresp(axi_rresp),
+        .rng_valid(rng_valid),
+        .rng_ready(rng_ready),
+        .rng_data(rng_data),
+        .scan_en(scan_en),
+        .test_mode(test_mode),
+        .scan_in(scan_in),
+        .scan_out(scan_out)
+    );
+
+    // Run control
+
+    string test_name = "workload";
+    int    errors = 0;
+    int    core_cycle = 0;
+    int    cycle_limit = 150000;
+    real   period_ns = 1.111;
+
+    function automatic bit [31:0] random32();
+        return source.random32();
+    endfunction
+
+    function automatic int below(int n);
+        return source.below(n);
+    endfunction
+
+    function automatic bit [255:0] random256();
+        return source.random256();
+    endfunction
+
+    task automatic report_figures();
+        real percent;
+        if (valid_cycles == 0 || east_seen == 0) return;
+        percent = 100.0 * accepted_writes / valid_cycles;
+        $display("FIGURE west_accept_pct %0.2f", percent);
+        $display("FIGURE commits %0d", commits);
+        $display("FIGURE latency_min_cycles %0d", latency_min);
+        $display("FIGURE latency_max_cycles %0d", latency_max);
+    endtask
+
+    int requests = 0;
+    int verdict_count [3] = '{0, 0, 0};
+    int tight_commits = 0;
+    int silent_requests = 0;
+
+    task automatic finish_run();
+        if (test_name == "workload") report_figures();
+        $display("%s: %0d core cycles, %0d writes, %0d requests, %0d core resets", test_name, core_cycle, write_log.size(), requests, core_falls);
+        $display("verdicts 0/1/2: %0d/%0d/%0d, commit points between two writes to the interface: %0d",
+                 verdict_count[0], verdict_count[1], verdict_count[2], tight_commits);
+        if (errors == 0) $display("BENCH PASS");
+        else $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+        $finish;
+    endtask
+
+    function automatic void fail(string text);
+        errors++;
+        $display("BENCH FAIL %s cycle %0d (%0.1f ns): %s", test_name, core_cycle, $realtime, text);
+        if (errors >= 40) begin
+            $display("BENCH FAIL: stopped after %0d errors", errors);
+            $finish;
+        end
+    endfunction
+
+    // Clocks
+
+    initial begin
+        real half;
+        void'($value$plusargs("period_ns=%f", period_ns));
+        half = period_ns / 2.0;
+        forever begin
+            #(half);
+            clk_core = ~clk_core;
+            if (clk_core) clk_axi = ~clk_axi;
+        end
+    end
+
+    initial begin
+        #0.37;
+        forever #1.0 clk_msg = ~clk_msg;
+    end
+
+    // Scoreboard state
+
+    tdisp_ref     model = new();
+    write_source  source = new(model);
+    tdisp_ref     before_model = new();
+    tdisp_ref     trial_model = new();
+    tdisp_ref     start_model = new();
+    host_write_t  write_log [$];
+    int           write_cycle [$];
+    int           verdict_log [$];
+    int           east_pending [$];
+    int           checked_upto = 0;
+    int           event_from = NO_EVENT;
+    bit [63:0]    rng_pool [$];
+    tdisp_reply     replies [$];
+    int           core_epoch = 0;
+    int           core_falls = 0;
+
+    // orphaned request: fully sent, answer lost to a message reset
+    bit           orphan_valid = 0;
+    octet_t       orphan_message [$];
+
+    // figures
+    int  valid_cycles = 0;
+    int  accepted_writes = 0;
+    bit  measuring = 0;
+    int  latency_min = 1000;
+    int  latency_max = -1;
+    int  commits = 0;
+    int  east_seen = 0;
+
+    function automatic string write_text(int index);
+        host_write_t w;
+        w = write_log[index];
+        return $sformatf("write %0d (accepted cycle %0d, kind %0d addr %h strb %h)",
+                         index, write_cycle[index], w.kind, w.addr, w.strb);
+    endfunction
+
+    // Checks every write whose verdict is in and that no open request can move
+    function automatic void advance_scoreboard();
+        int expected;
+        while (checked_upto < write_log.size() && verdict_log[checked_upto] != UNSEEN &&
+               checked_upto < event_from) begin
+            expected = model.write(write_log[checked_upto]);
+            if (expected != verdict_log[checked_upto]) begin
+                fail($sformatf("%s: verdict expected %0d, seen %0d (iface %0d, state now %0d)",
+                               write_text(checked_upto), expected, verdict_log[checked_upto],
+                               model.iface, model.state[model.iface]));
+            end
+            checked_upto++;
+        end
+    endfunction
+
+    function automatic void core_reset_done();
+        model.reset_core();
+        east_pending.delete();
+        checked_upto = write_log.size();
+        event_from = NO_EVENT;
+        orphan_valid = 0;
+        rng_pool.delete();
+        source.clear_image();
+        core_epoch++;
+    endfunction
+
+    // Core domain: west driver, east checker, reset rules
+
+    int  since_fall = 1000000;
+    int  since_release = 1000000;
+    bit  pin_low = 0;
+    bit  resetting = 0;
+    bit  reset_pending = 0;
+    int  ready_fall = -1;
+    bit  west_up = 0;
+    host_write_t west_current;
+    host_write_t west_queue [$];
+
+    always @(posedge clk_core) begin
+        host_write_t w;
+        int index;
+        int latency;
+
+        core_cycle = core_cycle + 1;
+        if (core_cycle > cycle_limit) begin
+            fail("watchdog: cycle limit reached");
+            finish_run();
+        end
+
+        // reset rules, counted in edges after the pin changed
+        if (!rst_core_n) begin
+            if (!pin_low) begin
+                core_falls++;
+                since_fall = 0;
+                resetting = 1;
+                reset_pending = 1;
+                ready_fall = -1;
+            end
+            pin_low = 1;
+            since_release = 0;
+        end else if (pin_low) begin
+            pin_low = 0;
+            since_release = 0;
+        end
+        if (since_fall < 1000000) since_fall++;
+        if (!pin_low && since_release < 1000000) since_release++;
+
+        if (resetting && !reset_pending && west_ready) resetting = 0;
+        if (resetting) begin
+            if (since_fall > CORE_GRACE) begin
+                if (west_valid && west_ready) fail("west accepted a write during core reset");
+                if (rng_valid && rng_ready) fail("rng accepted a word during core reset");
+                if (east_valid) fail("east_valid during core reset");
+            end
+            if (!west_ready && ready_fall < 0) begin
+                ready_fall = core_cycle - 1;
+                west_up = 0;
+            end
+            if (reset_pending && !pin_low && since_fall > CORE_GRACE) begin
+                core_reset_done();
+                reset_pending = 0;
+            end
+            if (ready_fall >= 0 && !pin_low && since_release <= LIVE_INIT && west_ready) begin
+                fail($sformatf("west_ready high %0d cycles after core reset, before the image clear ends", since_release));
+            end
+        end
+        if (rng_ready && !west_up) fail("rng_ready high before west_ready after core reset");
+        if (west_ready) west_up = 1;
+        else if (west_up && !resetting) begin
+            fail("west_ready fell outside a core reset");
+            west_up = 0;
+        end
+
+        // west accept
+        if (west_valid && measuring) valid_cycles++;
+        if (west_valid && west_ready) begin
+            index = write_log.size();
+            write_log.push_back(west_current);
+            write_cycle.push_back(core_cycle);
+            verdict_log.push_back(UNSEEN);
+            east_pending.push_back(index);
+            if (measuring) accepted_writes++;
+        end
+
+        // east check
+        if (east_valid) begin
+            if (east_pending.size() == 0) begin
+                fail("east_valid with no write in flight");
+            end else begin
+                index = east_pending.pop_front();
+                w = write_log[index];
+                latency = core_cycle - 1 - write_cycle[index];
+                east_seen++;
+                if (latency < latency_min) latency_min = latency;
+                if (latency > latency_max) latency_max = latency;
+                if (latency != 6) fail($sformatf("%s: latency %0d cycles", write_text(index), latency));
+                if (east_kind != w.kind || east_addr != w.addr || east_rid != w.rid ||
+                    east_data != w.data || east_strb != w.strb) begin
+                    fail($sformatf("%s: east payload differs (kind %0d addr %h rid %h strb %h)",
+                                   write_text(index), east_kind, east_addr, east_rid, east_strb));
+                end
+                if (east_verdict == 3) fail($sformatf("%s: verdict 3", write_text(index)));
+                verdict_log[index] = east_verdict;
+                if (east_verdict != 3) verdict_count[east_verdict]++;
+                advance_scoreboard();
+            end
+        end
+        // only the writes taken at the edge west_ready fell and the six before it may be dropped
+        if (east_pending.size() > 0 && core_cycle - write_cycle[east_pending[0]] > 7) begin
+            index = east_pending.pop_front();
+            if (resetting && ready_fall >= 0 && write_cycle[index] >= ready_fall - 6) begin
+                verdict_log[index] = LOST;
+            end else begin
+                fail($sformatf("%s never left east", write_text(index)));
+                verdict_log[index] = LOST;
+                advance_scoreboard();
+            end
+        end
+
+        // west drive
+        if (!west_valid || west_ready) begin
+            if (west_queue.size() > 0 || source.mode != STREAM_OFF) begin
+                if (west_queue.size() > 0) w = west_queue.pop_front();
+                else w = source.next_write();
+                source.follow_image(w);
+                west_current = w;
+                west_valid <= 1;
+                west_kind <= w.kind;
+                west_addr <= w.addr;
+                west_rid <= w.rid;
+                west_data <= w.data;
+                west_strb <= w.strb;
+            end else begin
+                west_valid <= 0;
+                west_data <= random256();
+            end
+        end
+    end
+
+    // Entropy source
+
+    bit rng_on = 1;
+
+    always @(posedge clk_core) begin
+        if (rng_valid && rng_ready) rng_pool.push_back(rng_data);
+        if (!rng_valid || rng_ready) begin
+            rng_valid <= rng_on;
+            rng_data <= {random32(), random32()};
+        end
+    end
+
+    // Message domain: response collector and reset rules
+
+    int       msg_low = 0;
+    int       core_low_msg = 0;
+    int       rsp_hold_after = -1;
+    int       rsp_beats = 0;
+    bit       rsp_stall = 0;
+    bit       rsp_open = 0;
+    bit       rsp_waiting = 0;
+    int       rsp_falls = 0;
+    tdisp_reply rsp_partial = new();
+
+    int       msg_rise = 1000000;
+    int       msg_pulse = 0;
+    int       core_rise_msg = 1000000;
+    int       core_pulse_msg = 0;
+
+    always @(posedge clk_msg) begin
+        if (!rst_msg_n) begin
+            msg_low++;
+            msg_rise = 0;
+        end else begin
+            if (msg_low > 0) msg_pulse = msg_low;
+            msg_low = 0;
+            if (msg_rise < 1000000) msg_rise++;
+        end
+        if (!rst_core_n) begin
+            core_low_msg++;
+            core_rise_msg = 0;
+        end else begin
+            if (core_low_msg > 0) core_pulse_msg = core_low_msg;
+            core_low_msg = 0;
+            if (core_rise_msg < 1000000) core_rise_msg++;
+        end
+
+        if (msg_low > MSG_GRACE) begin
+            if (req_valid && req_ready) fail($sformatf("req accepted %0d edges into message reset", msg_low));
+            if (rsp_valid) fail($sformatf("rsp_valid %0d edges into message reset", msg_low));
+        end
+        if (rst_msg_n && msg_rise <= MSG_REOPEN && msg_pulse >= 8 && req_valid && req_ready) fail($sformatf("req accepted %0d edges after message reset", msg_rise));
+        if (core_low_msg > CORE_GRACE_MSG && req_valid && req_ready) fail("req accepted during core reset");
+        if (rst_core_n && core_rise_msg <= 8 && core_pulse_msg > CORE_GRACE_MSG && req_valid && req_ready) fail($sformatf("req accepted %0d edges after core reset", core_rise_msg));
+
+        if (!rst_msg_n) begin
+            if (rsp_open && rsp_partial.bytes.size() > 0) begin
+                rsp_partial.cut = 1;
+                replies.push_back(rsp_partial);
+            end
+            rsp_partial = new();
+            rsp_open = 0;
+            rsp_waiting = 0;
+            rsp_beats = 0;
+        end else begin
+            if (rsp_waiting && !rsp_valid && rsp_falls == core_falls) fail("rsp_valid withdrawn before its handshake");
+            if (rsp_valid && !rsp_open) begin
+                rsp_open = 1;
+                rsp_falls = core_falls;
+                rsp_partial.first_beat_writes = write_log.size();
+            end
+            if (rsp_valid && rsp_ready) begin
+                rsp_beats++;
+                if (rsp_last && rsp_keep == 0) begin
+                    if (rsp_falls == core_falls && rst_core_n) fail("closing beat without a core reset");
+                    if (rsp_data != 0) fail("closing beat with data");
+                    rsp_partial.cut = 1;
+                end else begin
+                    if (!rsp_last && rsp_keep != 16'hFFFF) fail($sformatf("rsp beat with keep %h before the last", rsp_keep));
+                    if (rsp_last && ((rsp_keep & (rsp_keep + 16'd1)) != 0 || rsp_keep == 0)) fail($sformatf("rsp last keep %h", rsp_keep));
+                    for (int k = 0; k < 16; k++) if (rsp_keep[k]) rsp_partial.bytes.push_back(rsp_data[8 * k +: 8]);
+                end
+                if (rsp_last) begin
+                    replies.push_back(rsp_partial);
+                    rsp_partial = new();
+                    rsp_open = 0;
+                    rsp_beats = 0;
+                end
+            end
+            rsp_waiting = rsp_valid && !rsp_ready;
+        end
+
+        if (rsp_hold_after >= 0 && rsp_beats >= rsp_hold_after) rsp_ready <= 0;
+        else if (rsp_stall) rsp_ready <= below(4) != 0;
+        else rsp_ready <= 1;
+    end
+
+    // Request driver. The test procedures queue beats and this block drives
+    // them. The last beat's handshake opens the request's window.
+
+    bit [144:0] request_beats [$];
+    int         request_taken = 0;
+    int         request_cuts = 0;
+    int         sent_writes = 0;
+    int         sent_pool = 0;
+
+    bit request_reset = 0;
+
+    always @(posedge clk_msg) begin
+        if (!rst_msg_n) begin
+            if (!request_reset) begin
+                request_cuts++;
+                request_beats.delete();
+            end
+            request_reset = 1;
+            req_valid <= 0;
+        end else begin
+            request_reset = 0;
+            if (req_valid && req_ready) begin
+                request_taken++;
+                if (req_last) begin
+                    sent_writes = write_log.size();
+                    sent_pool = rng_pool.size();
+                    if (event_from == NO_EVENT) event_from = sent_writes;
+                end
+            end
+            if (!req_valid || req_ready) begin
+                if (request_beats.size() > 0) begin
+                    {req_last, req_keep, req_data} <= request_beats.pop_front();
+                    req_valid <= 1;
+                end else begin
+                    req_valid <= 0;
+                end
+            end
+        end
+    end
+
+    // a request queued during a message reset is offered as the reset ends
+    always @(posedge rst_msg_n) begin
+        if (request_beats.size() > 0) begin
+            {req_last, req_keep, req_data} <= request_beats.pop_front();
+            req_valid <= 1;
+        end
+    end
+
+    // AXI domain reset rules
+
+    int axi_low = 0;
+    int axi_rise = 1000000;
+    int core_low_axi = 0;
+
+    always @(posedge clk_axi) begin
+        if (!rst_axi_n) begin
+            axi_low++;
+            axi_rise = 0;
+        end else begin
+            axi_low = 0;
+            if (axi_rise < 1000000) axi_rise++;
+        end
+        if (!rst_core_n) core_low_axi++;
+        else core_low_axi = 0;
+        if (rst_axi_n && axi_rise <= AXI_REOPEN) begin
+            if ((axi_awvalid && axi_awready) || (axi_wvalid && axi_wready) || (axi_arvalid && axi_arready)) fail($sformatf("AXI accepted %0d edges after AXI reset", axi_rise));
+        end
+        if (axi_low > AXI_GRACE) begin
+            if ((axi_awvalid && axi_awready) || (axi_wvalid && axi_wready) || (axi_arvalid && axi_arready)) fail($sformatf("AXI accepted %0d edges into AXI reset", axi_low));
+            if (axi_bvalid || axi_rvalid) fail($sformatf("AXI response valid %0d edges into AXI reset", axi_low));
+        end
+        if (core_low_axi > CORE_GRACE_AXI && rst_axi_n) begin
+            if ((axi_awvalid && axi_awready) || (axi_wvalid && axi_wready) || (axi_arvalid && axi_arready)) fail("AXI accepted during core reset");
+            if (axi_bvalid && axi_bresp != 2) fail($sformatf("write answered %0d during core reset", axi_bresp));
+            if (axi_rvalid && axi_rresp != 2) fail($sformatf("read answered %0d during core reset", axi_rresp));
+            if (axi_rvalid && axi_rdata != 0) fail($sformatf("refused read returned %h during core reset", axi_rdata));
+        end
+    end
+
+    // AXI master and reset pins, driven from always blocks. Driven from class
+    // methods, the request signals never reached the DUT's combinational
+    // logic in the simulator, and in an initial block it turns every
+    // non-blocking write into a blocking one. The test procedures post
+    // commands here and poll for the result.
+
+    bit        axi_write_busy = 0;
+    bit        axi_read_busy = 0;
+    bit [11:0] write_addr;
+    bit [31:0] write_data;
+    bit [3:0]  write_strb;
+    int        write_order;
+    bit [1:0]  write_resp;
+    bit        write_done;
+    int        write_posted = 0;
+    int        write_served = 0;
+    bit [11:0] read_addr;
+    int        read_at_release = 0;
+    bit [31:0] read_data;
+    bit [1:0]  read_resp;
+    bit        read_done;
+    int        read_posted = 0;
+    int        read_served = 0;
+
+    task automatic axi_write_body(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strb, input int order,
+                             output bit [1:0] resp, output bit done);
+        bit address_sent;
+        bit data_sent;
+        int waited;
+        done = 0;
+        resp = 0;
+        address_sent = 0;
+        data_sent = 0;
+        axi_awaddr <= addr;
+        axi_wdata <= data;
+        axi_wstrb <= strb;
+        if (order != 2) axi_awvalid <= 1;
+        if (order != 1) axi_wvalid <= 1;
+        waited = 0;
+        while (!(address_sent && data_sent)) begin
+            @(posedge clk_axi);
+            if (!rst_axi_n) break;
+            if (axi_awvalid && axi_awready) begin
+                address_sent = 1;
+                axi_awvalid <= 0;
+                if (order == 1) axi_wvalid <= 1;
+            end
+            if (axi_wvalid && axi_wready) begin
+                data_sent = 1;
+                axi_wvalid <= 0;
+                if (order == 2) axi_awvalid <= 1;
+            end
+            waited++;
+            if (waited > 4000) begin
+                fail($sformatf("AXI write %h never accepted", addr));
+                break;
+            end
+        end
+        if (address_sent && data_sent) begin
+            waited = 0;
+            while (1) begin
+                @(posedge clk_axi);
+                if (!rst_axi_n) break;
+                if (axi_bvalid && axi_bready) begin
+                    resp = axi_bresp;
+                    done = 1;
+                    break;
+                end
+                waited++;
+                if (waited > 4000) begin
+                    fail($sformatf("AXI write %h never answered", addr));
+                    break;
+                end
+            end
+        end
+        if (!rst_axi_n) begin
+            axi_awvalid <= 0;
+            axi_wvalid <= 0;
+        end
+    endtask
+
+    task automatic axi_read_body(input bit [11:0] addr, output bit [31:0] data, output bit [1:0] resp, output bit done);
+        int waited;
+        done = 0;
+        data = 0;
+        resp = 0;
+        if (read_at_release == 1) @(posedge rst_core_n);
+        if (read_at_release == 2) @(posedge rst_axi_n);
+        axi_araddr <= addr;
+        axi_arvalid <= 1;
+        waited = 0;
+        while (1) begin
+            @(posedge clk_axi);
+            if (!rst_axi_n) break;
+            if (axi_arvalid && axi_arready) begin
+                axi_arvalid <= 0;
+                break;
+            end
+            waited++;
+            if (waited > 4000) begin
+                fail($sformatf("AXI read %h never accepted", addr));
+                break;
+            end
+        end
+        waited = 0;
+        while (rst_axi_n && waited <= 4000) begin
+            @(posedge clk_axi);
+            if (!rst_axi_n) break;
+            if (axi_rvalid && axi_rready) begin
+                data = axi_rdata;
+                resp = axi_rresp;
+                done = 1;
+                break;
+            end
+            waited++;
+            if (waited > 4000) fail($sformatf("AXI read %h never answered", addr));
+        end
+        if (!rst_axi_n) axi_arvalid <= 0;
+    endtask
+
+    always begin
+        while (write_posted == write_served) @(posedge clk_axi);
+        axi_write_body(write_addr, write_data, write_strb, write_order, write_resp, write_done);
+        write_served = write_posted;
+    end
+
+    always begin
+        while (read_posted == read_served) @(posedge clk_axi);
+        axi_read_body(read_addr, read_data, read_resp, read_done);
+        read_served = read_posted;
+    end
+
+    // Reset pins: which (0 core, 1 message, 2 AXI, 3 all), how many edges of
+    // its own clock, and a delay in ns so the pin moves between edges.
+    int  pulse_which;
+    int  pulse_edges;
+    real pulse_delay;
+    int  pulse_posted = 0;
+    int  pulse_served = 0;
+
+    initial begin
+        forever begin
+            while (pulse_posted == pulse_served) @(posedge clk_core);
+            #(pulse_delay);
+            case (pulse_which)
+                0: begin
+                    rst_core_n = 0;
+                    repeat (pulse_edges) @(posedge clk_core);
+                    #(pulse_delay);
+                    rst_core_n = 1;
+                end
+                1: begin
+                    rst_msg_n = 0;
+                    repeat (pulse_edges) @(posedge clk_msg);
+                    #(pulse_delay);
+                    rst_msg_n = 1;
+                end
+                2: begin
+                    rst_axi_n = 0;
+                    repeat (pulse_edges) @(posedge clk_axi);
+                    #(pulse_delay);
+                    rst_axi_n = 1;
+                end
+                default: begin
+                    rst_core_n = 0;
+                    rst_msg_n = 0;
+                    rst_axi_n = 0;
+                    repeat (pulse_edges) @(posedge clk_core);
+                    #(pulse_delay);
+                    rst_msg_n = 1;
+                    rst_axi_n = 1;
+                    repeat (3) @(posedge clk_core);
+                    #(pulse_delay);
+                    rst_core_n = 1;
+                end
+            endcase
+            pulse_served = pulse_posted;
+        end
+    end
+
+    // Test procedures live in a class so that the simulator compiles each
+    // once, instead of copying a module task into every caller.
+    class procedures;
+
+        // AXI master
+
+        // done is 0 when an AXI reset cut the access
+        task automatic axi_write(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strb, input int order,
+                                 output bit [1:0] resp, output bit done);
+            while (axi_write_busy) @(posedge clk_axi);
+            axi_write_busy = 1;
+            write_addr = addr;
+            write_data = data;
+            write_strb = strb;
+            write_order = order;
+            write_posted++;
+            while (write_served != write_posted) @(posedge clk_axi);
+            resp = write_resp;
+            done = write_done;
+            axi_write_busy = 0;
+        endtask
+
+        task automatic axi_read(input bit [11:0] addr, output bit [31:0] data, output bit [1:0] resp, output bit done);
+            while (axi_read_busy) @(posedge clk_axi);
+            axi_read_busy = 1;
+            read_addr = addr;
+            read_posted++;
+            while (read_served != read_posted) @(posedge clk_axi);
+            data = read_data;
+            resp = read_resp;
+            done = read_done;
+            axi_read_busy = 0;
+        endtask
+
+        task automatic reg_write(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strb = 4'hF, input int order = 0);
+            bit [1:0] resp;
+            bit done;
+            bit refused;
+            axi_write(addr, data, strb, order, resp, done);
+            refused = model.reg_write(addr, data, strb);
+            if (!done) fail($sformatf("AXI write %h cut short", addr));
+            else if (resp != (refused ? 2'd2 : 2'd0)) fail($sformatf("AXI write %h = %h (strb %h): response expected %0d, seen %0d", addr, data, strb, refused ? 2 : 0, resp));
+        endtask
+
+        task automatic reg_check(input bit [11:0] addr);
+            bit [31:0] data;
+            bit [31:0] expected;
+            bit [1:0] resp;
+            bit done;
+            bit refused;
+            axi_read(addr, data, resp, done);
+            expected = model.read_value(addr, refused);
+            if (!done) fail($sformatf("AXI read %h cut short", addr));
+            else if (resp != (refused ? 2'd2 : 2'd0)) fail($sformatf("AXI read %h: response expected %0d, seen %0d", addr, refused ? 2 : 0, resp));
+            else if (data != expected) fail($sformatf("AXI read %h: expected %h, seen %h", addr, expected, data));
+        endtask
+
+        // Messages
+
+        octet_t message [$];
+
+        function automatic void build(input octet_t code, input int routing_id, input int length);
+            message.delete();
+            for (int b = 0; b < length; b++) message.push_back(8'h00);
+            message[0] = 8'h12;
+            message[1] = 8'hFE;
+            message[4] = 8'h03;
+            message[6] = 8'h02;
+            message[7] = 8'h01;
+            message[9] = 8'((length - 11) & 255);
+            message[10] = 8'((length - 11) >> 8);
+            message[11] = 8'h01;
+            message[12] = 8'h10;
+            message[13] = code;
+            message[16] = 8'(routing_id);
+            message[17] = 8'(routing_id >> 8);
+            for (int b = 20; b < 28; b++) message[b] = 8'(random32());
+        endfunction
+
+        function automatic void put_field(int at, bit [255:0] value, int bytes);
+            for (int b = 0; b < bytes; b++) message[at + b] = value[8 * b +: 8];
+        endfunction
+
+        int  keep_fault_beat = -1;
+        bit [15:0] keep_fault_value = 0;
+        int  sent_beats = 0;
+        int  sent_falls = 0;
+
+        // Sends one message; sent is 0 if a message reset cut it
+        task automatic send_message(input octet_t bytes [$], input int gap, output bit sent);
+            int beats;
+            int at;
+            int waited;
+            int cuts;
+            int target;
+            bit [144:0] beat;
+            beats = (bytes.size() + 15) / 16;
+            sent = 0;
+            sent_beats = 0;
+            sent_falls = core_falls;
+            cuts = request_cuts;
+            target = request_taken;
+            for (int index = 0; index < beats; index++) begin
+                beat[144] = index == beats - 1;
+                for (int k = 0; k < 16; k++) begin
+                    at = 16 * index + k;
+                    beat[8 * k +: 8] = at < bytes.size() ? bytes[at] : 8'(random32());
+                    beat[128 + k] = at < bytes.size();
+                end
+                if (index == keep_fault_beat) beat[143:128] = keep_fault_value;
+                if (request_cuts != cuts) return;
+                request_beats.push_back(beat);
+                target++;
+                if (gap > 0 || index == beats - 1) begin
+                    waited = 0;
+                    while (request_taken < target && request_cuts == cuts && waited <= 20000) begin
+                        @(posedge clk_msg);
+                        waited++;
+                    end
+                    if (request_cuts != cuts) return;
+                    if (waited > 20000) begin
+                        fail("request beat never taken");
+                        return;
+                    end
+                    sent_beats = index + 1;
+                    repeat (gap) @(posedge clk_msg);
+                end
+            end
+            sent = 1;
+        endtask
+
+        // Waits for the next answer; null after the timeout
+        task automatic next_reply(input int timeout, output tdisp_reply reply);
+            int waited;
+            reply = null;
+            waited = 0;
+            while (replies.size() == 0 && waited < timeout) begin
+                @(posedge clk_msg);
+                waited++;
+            end
+            if (replies.size() > 0) reply = replies.pop_front();
+        endtask
+
+        function automatic bit same_reply(octet_t expected [$], tdisp_reply reply, output string why);
+            int length;
+            why = "";
+            length = reply.bytes.size();
+            if (reply.cut) begin
+                if (length > expected.size()) begin
+                    why = $sformatf("cut answer of %0d bytes is longer than the expected %0d", length, expected.size());
+                    return 0;
+                end
+            end else if (length != expected.size()) begin
+                why = $sformatf("length %0d, expected %0d", length, expected.size());
+                return 0;
+            end
+            for (int b = 0; b < length; b++) begin
+                if (reply.bytes[b] != expected[b]) begin
+                    why = $sformatf("byte %0d is %h, expected %h", b, reply.bytes[b], expected[b]);
+                    return 0;
+                end
+            end
+            return 1;
+        endfunction
+
+        function automatic string bytes_text(octet_t bytes [$], int from, int count);
+            string text;
+            text = "";
+            for (int b = from; b < from + count && b < bytes.size(); b++) text = {text, $sformatf("%h", bytes[b])};
+            return text;
+        endfunction
+
+        // Finds the one point of the write stream, between the request's last
+        // beat and the answer's first beat, at which the request takes effect so
+        // that the answer and every verdict around it agree with the model.
+        task automatic resolve(input octet_t bytes [$], input tdisp_reply reply, input int from_write,
+                               input bit pool_full, input bit busy, output bit found, input bit bad_keep = 0);
+            int epoch;
+            int until_write;
+            int variants;
+            int expected;
+            int waited;
+            int taken;
+            int interface_id;
+            string why;
+            string first_why;
+            bit ok;
+
+            found = 0;
+            epoch = core_epoch;
+            until_write = reply.first_beat_writes;
+            waited = 0;
+            while (epoch == core_epoch) begin
+                advance_scoreboard();
+                ok = checked_upto == event_from;
+                for (int j = checked_upto; j < until_write && ok; j++) if (verdict_log[j] == UNSEEN) ok = 0;
+                if (ok) break;
+                @(posedge clk_core);
+                waited++;
+                if (waited == 20000) fail($sformatf("scoreboard stuck at write %0d of %0d (request from write %0d)",
+                                                   checked_upto, write_log.size(), event_from));
+            end
+            if (epoch != core_epoch) return;
+            start_model.copy_from(model);
+
+            first_why = "";
+            variants = orphan_valid ? 2 : 1;
+            for (int variant = 0; variant < variants && !found; variant++) begin
+                before_model.copy_from(model);
+                before_model.rng_words = rng_pool;
+                if (orphan_valid) begin
+                    if (variant == 1) before_model.request(orphan_message, 1, 0);
+                    else if (before_model.rng_words.size() >= 8 && orphan_message[13] == 8'h83) begin
+                        repeat (4) void'(before_model.rng_words.pop_front());
+                    end
+                end
+                for (int k = checked_upto; k <= until_write; k++) begin
+                    if (k >= from_write) begin
+                        trial_model.copy_from(before_model);
+                        trial_model.request(bytes, pool_full, busy, bad_keep);
+                        ok = same_reply(trial_model.response, reply, why);
+                        if (!ok) why = $sformatf("answer %s", why);
+                        for (int j = k; j < until_write && ok; j++) begin
+                            expected = trial_model.write(write_log[j]);
+                            if (expected != verdict_log[j]) begin
+                                ok = 0;
+                                why = $sformatf("%s: verdict expected %0d, seen %0d", write_text(j), expected, verdict_log[j]);
+                            end
+                        end
+                        if (ok) begin
+                            found = 1;
+                            if (trial_model.response.size() > 13 && trial_model.response[13] == 8'h03 && k > 0 && k < until_write) begin
+                                interface_id = trial_model.func_map[int'({bytes[17], bytes[16]}) - int'(trial_model.rid_first)][5:0];
+                                if (trial_model.lockable(write_log[k - 1]) && trial_model.iface == interface_id &&
+                                    trial_model.lockable(write_log[k]) && trial_model.iface == interface_id) tight_commits++;
+                            end
+                            taken = rng_pool.size() - trial_model.rng_words.size();
+                            model.copy_from(trial_model);
+                            break;
+                        end
+                        if (first_why == "") first_why = $sformatf("at write %0d: %s", k, why);
+                    end
+                    if (k == until_write) break;
+                    expected = before_model.write(write_log[k]);
+                    if (expected != verdict_log[k]) begin
+                        if (first_why == "") first_why = $sformatf("%s: verdict expected %0d, seen %0d", write_text(k), expected, verdict_log[k]);
+                        break;
+                    end
+                end
+            end
+
+            if (found) begin
+                repeat (taken) void'(rng_pool.pop_front());
+            end else begin
+                fail($sformatf("request %h for function %h: no point in writes %0d..%0d fits (%s); answer %s%s",
+                               bytes.size() > 13 ? bytes[13] : 8'h00, bytes.size() > 17 ? {bytes[17], bytes[16]} : 16'h0,
+                               from_write, until_write, first_why, bytes_text(reply.bytes, 0, 40), reply.cut ? " (cut)" : ""));
+                // carry on as if the request took effect after the last write
+                model.copy_from(start_model);
+                for (int j = checked_upto; j < until_write; j++) void'(model.write(write_log[j]));
+                model.rng_words = rng_pool;
+                model.request(bytes, pool_full, busy, bad_keep);
+                repeat (rng_pool.size() - model.rng_words.size()) void'(rng_pool.pop_front());
+            end
+            checked_upto = until_write;
+            event_from = NO_EVENT;
+            orphan_valid = 0;
+            advance_scoreboard();
+        endtask
+
+        int     last_code = 0;
+        int     last_error = 0;
+        tdisp_reply last_reply;
+
+        // One request and its checked answer. last_code and last_error give the
+        // answer's response code and TDISP error code.
+        task automatic exchange(input octet_t bytes [$], input bit busy = 0, input int gap = 0);
+            bit sent;
+            bit found;
+            int from_write;
+            bit pool_full;
+            tdisp_reply reply;
+            send_message(bytes, gap, sent);
+            if (!sent) begin
+                fail("request cut by a message reset");
+                return;
+            end
+            from_write = sent_writes;
+            pool_full = sent_pool >= 4;
+            next_reply(4000, reply);
+            last_reply = reply;
+            requests++;
+            if (reply != null) silent_requests = 0;
+            if (reply == null) begin
+                fail($sformatf("no answer to request %h", bytes[13]));
+                silent_requests++;
+                if (silent_requests >= 3) begin
+                    $display("BENCH FAIL: the message path gives no answers");
+                    finish_run();
+                end
+                event_from = NO_EVENT;
+                last_code = -1;
+                return;
+            end
+            resolve(bytes, reply, from_write, pool_full, busy, found, keep_fault_beat >= 0);
+            last_code = reply.bytes.size() > 13 ? int'(reply.bytes[13]) : -1;
+            last_error = reply.bytes.size() > 31 && last_code == 'h7F ?
+                         int'({reply.bytes[31], reply.bytes[30], reply.bytes[29], reply.bytes[28]}) : 0;
+        endtask
+
+        function automatic int rid(int f);
+            return int'(model.rid_first) + f;
+        endfunction
+
+        task automatic tdisp_version(int f);
+            build(8'h81, rid(f), 28);
+            exchange(message);
+        endtask
+
+        task automatic tdisp_capabilities(int f);
+            build(8'h82, rid(f), 32);
+            put_field(28, random32(), 4);
+            exchange(message);
+        endtask
+
+        task automatic tdisp_lock(int f, bit [63:0] offset = 0, bit flag = 0);
+            build(8'h83, rid(f), 48);
+            put_field(28, 256'(flag), 2);
+            message[30] = 8'(random32());
+            put_field(32, 256'(offset), 8);
+            put_field(40, 256'({random32(), random32()}), 8);
+            exchange(message);
+            if (last_code == 'h03) commits++;
+        endtask
+
+        task automatic tdisp_report(int f, int offset = 0, int length = 100, bit busy = 0);
+            build(8'h84, rid(f), 32);
+            put_field(28, 256'(offset), 2);
+            put_field(30, 256'(length), 2);
+            exchange(message, busy);
+        endtask
+
+        task automatic tdisp_state(int f);
+            build(8'h85, rid(f), 28);
+            exchange(message);
+        endtask
+
+        task automatic tdisp_start(int f, bit wrong = 0);
+            build(8'h86, rid(f), 60);
+            put_field(28, model.nonce[model.func_map[f][5:0]] ^ 256'(wrong), 32);
+            exchange(message);
+        endtask
+
+        task automatic tdisp_stop(int f);
+            build(8'h87, rid(f), 28);
+            exchange(message);
+        endtask
+
+        // Stream and scoreboard helpers
+
+        task automatic core_cycles(int n);
+            repeat (n) @(posedge clk_core);
+        endtask
+
+        // Stops the generator and waits until every write has left east and been checked
+        task automatic drain();
+            int waited;
+            source.mode = STREAM_OFF;
+            waited = 0;
+            while ((west_valid || west_queue.size() > 0 || east_pending.size() > 0 ||
+                    checked_upto < write_log.size()) && waited < 2000) begin
+                @(posedge clk_core);
+                waited++;
+            end
+            if (waited >= 2000) fail($sformatf("stream did not drain: %0d in flight, checked %0d of %0d",
+                                              east_pending.size(), checked_upto, write_log.size()));
+            core_cycles(4);
+        endtask
+
+        task automatic send_write(host_write_t w);
+            west_queue.push_back(w);
+            while (west_queue.size() > 0) @(posedge clk_core);
+        endtask
+
+        task automatic pulse(int which, int edges, real delay);
+            pulse_which = which;
+            pulse_edges = edges;
+            pulse_delay = delay;
+            pulse_posted++;
+            while (pulse_served != pulse_posted) @(posedge clk_core);
+        endtask
+
+        task automatic power_on();
+            pulse(3, 20, 0.2);
+            wait_west_up();
+        endtask
+
+        task automatic wait_west_up();
+            int waited;
+            waited = 0;
+            while ((resetting || !west_ready) && waited < 2000) begin
+                @(posedge clk_core);
+                waited++;
+            end
+            if (!west_ready) fail("west_ready never rose after core reset");
+            core_cycles(2);
+        endtask
+
+        localparam bit [63:0] BAR_BASE = 64'h0000_0080_0000_0000;
+
+        task automatic configure();
+            reg_write(12'h020, 32'h0000_0100);
+            reg_write(12'h024, BAR_BASE[31:0]);
+            reg_write(12'h028, BAR_BASE[63:32]);
+            reg_write(12'h02C, 32'd16);
+            reg_write(12'h030, 32'h0000_0040);
+            reg_write(12'h034, 32'h0005_02A0);
+            reg_write(12'h040 + 4 * 3, 32'h0000_FFFF);
+            reg_write(12'h040 + 4 * 7, 32'h0000_0000);
+            reg_write(12'h040 + 4 * 12, 32'hFF00_FF00);
+            reg_write(12'h040 + 4 * 14, 32'h0F0F_0F0F);
+            map_functions();
+        endtask
+
+        task automatic map_functions();
+            for (int f = 0; f < 16; f++) reg_write(12'h100 + 12'(4 * f), 32'h8000_0000 | 32'(f));
+            reg_write(12'h100 + 4 * 20, 32'h0000_0015);
+            reg_write(12'h100 + 4 * 21, 32'h8000_0021);
+        endtask
+
+        // Lock and start the background interfaces that the mixed stream writes
+        task automatic lock_background();
+            for (int f = source.locked_first; f < source.locked_first + source.locked_count; f++) begin
+                tdisp_lock(f, 64'(f) << 12, 1);
+                tdisp_start(f);
+            end
+        endtask
+
+        function automatic int iface_state(int f);
+            return model.state[model.func_map[f][5:0]];
+        endfunction
+
+        // Puts function f's interface into the given state
+        task automatic goto_state(int f, int target);
+            host_write_t w;
+            tdisp_stop(f);
+            if (target == 0) return;
+            tdisp_lock(f, 64'h0000_0000_0012_3000, 0);
+            if (target == 1) return;
+            if (target == 2) begin
+                tdisp_start(f);
+                return;
+            end
+            drain();
+            w = source.block_write(f, 0, 32'h0000_000F, 2);
+            send_write(w);
+            drain();
+            if (iface_state(f) != 3) fail($sformatf("function %0d did not reach ERROR", f));
+        endtask
+
+        task automatic check_states();
+            for (int k = 0; k < 4; k++) reg_check(12'h080 + 12'(4 * k));
+        endtask
+
+        task automatic check_errors();
+            reg_check(12'h008);
+            reg_check(12'h00C);
+            reg_check(12'h010);
+            reg_check(12'h014);
+            reg_check(12'h018);
+        endtask
+
+
+        // Runs
+
+        task automatic run_workload();
+            int iteration;
+            int f;
+            power_on();
+            configure();
+            lock_background();
+            source.locked_first = 8;
+            source.locked_count = 4;
+            source.change_rate = 8;
+            source.mode = STREAM_MIXED;
+            measuring = 1;
+            iteration = 0;
+            while (commits < 66 && iteration < 200) begin
+                f = iteration % 8;
+                source.target = f;
+                tdisp_stop(f);
+                tdisp_lock(f, {random32(), random32()} & 64'h0000_00FF_FFFF_F000, 1'(iteration % 3 == 0));
+                if (iteration % 2 == 0) tdisp_report(f);
+                else tdisp_report(f, below(100), below(120));
+                if (iteration % 3 == 1) tdisp_start(f);
+                if (iteration % 5 == 0) tdisp_state(f);
+                iteration++;
+            end
+            measuring = 0;
+            drain();
+            check_states();
+            check_errors();
+        endtask
+
+        task automatic run_codes();
+            octet_t codes [$];
+            int f;
+            codes = '{8'h81, 8'h82, 8'h83, 8'h84, 8'h85, 8'h86, 8'h87, 8'h88, 8'h89, 8'h8A, 8'h8B, 8'h80, 8'h8C, 8'h01, 8'hFF};
+            power_on();
+            configure();
+            f = 21;
+            for (int target = 0; target < 4; target++) begin
+                foreach (codes[c]) begin
+                    goto_state(f, target);
+                    build(codes[c], rid(f), model.expected_length(codes[c]) > 0 ? model.expected_length(codes[c]) : 28);
+                    if (codes[c] == 8'h86) put_field(28, model.nonce[model.func_map[f][5:0]], 32);
+                    if (codes[c] == 8'h84) put_field(30, 256'd100, 2);
+                    exchange(message);
+                    // wrong length for the code
+                    goto_state(f, target);
+                    build(codes[c], rid(f), (model.expected_length(codes[c]) > 0 ? model.expected_length(codes[c]) : 28) + 4);
+                    exchange(message);
+                end
+                // every code for an unmapped, a disabled and an out-of-range function
+                foreach (codes[c]) begin
+                    build(codes[c], rid(30), model.expected_length(codes[c]) > 0 ? model.expected_length(codes[c]) : 28);
+                    exchange(message);
+                end
+                build(8'h85, rid(20), 28);
+                exchange(message);
+                build(8'h85, int'(model.rid_first) - 1, 28);
+                exchange(message);
+                build(8'h85, rid(64), 28);
+                exchange(message);
+                tdisp_state(f);
+            end
+
+            // framing
+            goto_state(f, 1);
+            for (int fault = 0; fault < 12; fault++) begin
+                build(8'h85, rid(f), 28);
+                case (fault)
+                    0: message[1] = 8'hFF;
+                    1: message[4] = 8'h04;
+                    2: message[5] = 8'h01;
+                    3: message[6] = 8'h03;
+                    4: message[7] = 8'h02;
+                    5: message[8] = 8'h01;
+                    6: message[9] = message[9] + 8'd1;
+                    7: message[11] = 8'h02;
+                    8: message[12] = 8'h11;
+                    9: message[10] = 8'h01;
+                    10: message[12] = 8'h20;
+                    default: message[9] = message[9] - 8'd1;
+                endcase
+                exchange(message);
+            end
+
+            // truncated and long messages
+            build(8'h83, rid(f), 48);
+            message = message[0:39];
+            exchange(message);
+            build(8'h85, rid(f), 28);
+            message = message[0:19];
+            message[9] = 8'd9;
+            exchange(message);
+            build(8'h85, rid(f), 28);
+            message = message[0:0];
+            exchange(message);
+            build(8'h85, rid(f), 28);
+            message = message[0:15];
+            exchange(message);
+            build(8'h83, rid(f), 80);
+            exchange(message);
+            build(8'h89, rid(f), 70);
+            exchange(message);
+            build(8'h86, rid(f), 64);
+            exchange(message);
+            build(8'h83, rid(f), 80);
+            message[9] = 8'd37;
+            exchange(message);
+            build(8'h85, rid(f), 28);
+            message[18] = 8'h01;
+            exchange(message);
+
+            // beats that break the keep format
+            for (int fault = 0; fault < 4; fault++) begin
+                build(8'h83, rid(f), 48);
+                keep_fault_beat = fault == 0 ? 1 : 2;
+                case (fault)
+                    0: keep_fault_value = 16'h0FFF;
+                    1: keep_fault_value = 16'hF0F0;
+                    2: keep_fault_value = 16'h0000;
+                    default: keep_fault_value = 16'hFFFE;
+                endcase
+                exchange(message);
+                keep_fault_beat = -1;
+            end
+            tdisp_state(f);
+
+            // LOCK flags, report ranges, nonces
+            goto_state(f, 0);
+            build(8'h83, rid(f), 48);
+            message[28] = 8'h02;
+            exchange(message);
+            build(8'h83, rid(f), 48);
+            message[29] = 8'h80;
+            exchange(message);
+            goto_state(f, 1);
+            tdisp_report(f, 0, 0);
+            tdisp_report(f, 50, 20);
+            tdisp_report(f, 99, 10);
+            tdisp_report(f, 100, 4);
+            tdisp_report(f, 12, 1000);
+            tdisp_report(f, 65535, 1);
+            tdisp_start(f, 1);
+            tdisp_state(f);
+            tdisp_start(f);
+            tdisp_start(f);
+
+            // LOCK without a full nonce in the pool
+            goto_state(f, 0);
+            rng_on = 0;
+            core_cycles(8);
+            tdisp_lock(f, 64'h5000, 1);
+            tdisp_stop(f);
+            tdisp_lock(f, 64'h5000, 1);
+            if (last_error != 'h103) fail($sformatf("LOCK without entropy answered %h/%h", last_code, last_error));
+            rng_on = 1;
+            core_cycles(8);
+            tdisp_lock(f, 64'h5000, 1);
+            tdisp_start(f);
+            drain();
+            reg_check(12'h008);
+
+            // responses disabled
+            goto_state(f, 0);
+            for (int g = source.locked_first; g < 16; g++) tdisp_stop(g);
+            drain();
+            reg_write(12'h004, 32'h0000_0001);
+            foreach (codes[c]) begin
+                build(codes[c], rid(f), 28);
+                exchange(message);
+            end
+            build(8'h85, rid(f), 12);
+            exchange(message);
+            reg_write(12'h008, 32'h0000_0002);
+            reg_check(12'h008);
+            reg_write(12'h004, 32'h0000_0003);
+            tdisp_version(f);
+            tdisp_capabilities(f);
+            reg_check(12'h008);
+        endtask
+
+        task automatic run_regs();
+            bit [11:0] refused [$];
+            host_write_t w;
+            power_on();
+
+            // reset values
+            for (int a = 0; a < 12'h200; a += 4) reg_check(12'(a));
+            reg_check(12'hFFC);
+
+            // read back with strobes and both channel orders
+            reg_write(12'h020, 32'hABCD_1234, 4'b0001, 1);
+            reg_check(12'h020);
+            reg_write(12'h020, 32'hABCD_1234, 4'b1110, 2);
+            reg_check(12'h020);
+            reg_write(12'h024, 32'hFFFF_FFFF);
+            reg_check(12'h024);
+            reg_write(12'h030, 32'hFFFF_FFFF);
+            reg_check(12'h030);
+            reg_write(12'h034, 32'hFFFF_FFFF);
+            reg_check(12'h034);
+            reg_write(12'h02C, 32'd11);
+            reg_write(12'h02C, 32'd21);
+            reg_write(12'h02C, 32'd20);
+            reg_check(12'h02C);
+            reg_write(12'h02C, 32'd12);
+            reg_check(12'h02C);
+            reg_write(12'h040, 32'h1234_5678, 4'b0101);
+            reg_check(12'h040);
+            reg_write(12'h1FC, 32'hFFFF_FFFF);
+            reg_check(12'h1FC);
+            reg_write(12'h1FC, 32'h0000_0000);
+            reg_write(12'h01C, 32'h1);
+            reg_write(12'h038, 32'h1);
+            reg_write(12'h200, 32'h1);
+            reg_write(12'hFFC, 32'h1);
+            reg_check(12'h002);
+            reg_check(12'h107);
+            reg_write(12'h1FB, 32'h8000_0005);
+            reg_check(12'h1F8);
+            reg_write(12'h1F9, 32'h0000_0000);
+            reg_write(12'h00D, 32'h1);
+            configure();
+            for (int a = 0; a < 12'h200; a += 4) reg_check(12'(a));
+
+            // refusals while locked
+            tdisp_lock(2, 64'h7000, 1);
+            refused = '{12'h004, 12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034};
+            for (int d = 0; d < 16; d++) refused.push_back(12'h040 + 12'(4 * d));
+            foreach (refused[r]) begin
+                reg_write(refused[r], 32'h0000_0011 ^ random32(), 4'hF, r % 3);
+                reg_check(refused[r]);
+            end
+            reg_write(12'h02C, 32'd14);
+            reg_check(12'h02C);
+            reg_write(12'h100 + 4 * 2, 32'h8000_0003);
+            reg_write(12'h100 + 4 * 2, 32'h0000_0002);
+            reg_write(12'h100 + 4 * 2, 32'h8000_0002);
+            reg_write(12'h100 + 4 * 3, 32'h8000_0002);
+            reg_write(12'h100 + 4 * 30, 32'h8000_0002);
+            reg_write(12'h100 + 4 * 30, 32'h0000_0002);
+            reg_write(12'h100 + 4 * 30, 32'h8000_0031);
+            reg_write(12'h100 + 4 * 30, 32'h0000_0000);
+            reg_write(12'h100 + 4 * 4, 32'h8000_0005);
+            reg_write(12'h100 + 4 * 4, 32'h8000_0004);
+            for (int f = 0; f < 32; f++) reg_check(12'h100 + 12'(4 * f));
+            reg_check(12'h008);
+            check_states();
+
+            // flagged writes and error capture
+            tdisp_start(2);
+            w = source.block_write(2, 1, 32'h0000_0F00, 0);
+            send_write(w);
+            w = source.block_write(2, 0, 32'hFFFF_FFFF, 1);
+            send_write(w);
+            w = source.block_write(2, 1, 32'hFFFF_0000, 2);
+            send_write(w);
+            w = source.block_write(2, 0, 32'h0000_FFFF, 2);
+            send_write(w);
+            drain();
+            check_states();
+            check_errors();
+            tdisp_state(2);
+            reg_write(12'h004, 32'h0000_0003);
+            reg_write(12'h02C, 32'd16);
+            tdisp_lock(3, 64'h8000, 0);
+            w = source.block_write(3, 0, 32'h0F00_0000, 2);
+            send_write(w);
+            drain();
+            check_errors();
+            reg_write(12'h008, 32'h0000_0001, 4'b0010);
+            check_errors();
+            reg_write(12'h008, 32'h0000_0001);
+            check_errors();
+            tdisp_stop(3);
+            tdisp_lock(3, 64'h9000, 0);
+            tdisp_start(3);
+            w = source.block_write(3, 1, 32'h00F0_0000, 2);
+            send_write(w);
+            w = source.block_write(3, 1, 32'h00F0_0000, 2);
+            send_write(w);
+            drain();
+            check_errors();
+            check_states();
+            reg_write(12'h008, 32'h0000_0003);
+            check_errors();
+
+            // nothing locked again
+            tdisp_stop(2);
+            tdisp_stop(3);
+            reg_write(12'h004, 32'h0000_0002);
+            reg_check(12'h004);
+            w = source.block_write(5, 0, 32'hFFFF_FFFF, 3);
+            send_write(w);
+            drain();
+            reg_write(12'h004, 32'h0000_0003);
+            reg_check(12'h004);
+        endtask
+
+        // START and STOP meeting a flagged write at each relative cycle
+        int race_span = 48;
+
+        task automatic review_state_race();
+            host_write_t w;
+            int f;
+            int started;
+            int flagged_before;
+            int flagged;
+            f = 6;
+            started = 0;
+            flagged = 0;
+            for (int offset = 0; offset < race_span; offset++) begin
+                tdisp_stop(f);
+                tdisp_lock(f, 64'h6000, 0);
+                drain();
+                w = source.block_write(f, 1, 32'h0000_00FF, 2);
+                build(8'h86, rid(f), 60);
+                put_field(28, model.nonce[model.func_map[f][5:0]], 32);
+                fork
+                    exchange(message);
+                    begin
+                        core_cycles(offset);
+                        west_queue.push_back(w);
+                    end
+                join
+                if (last_code == 'h06) started++;
+                drain();
+                tdisp_state(f);
+                if (iface_state(f) != 3) fail($sformatf("START race at %0d left state %0d", offset, iface_state(f)));
+            end
+            $display("START against a flagged write: %0d of %0d STARTs took effect first", started, race_span);
+            for (int offset = 0; offset < race_span; offset++) begin
+                tdisp_stop(f);
+                tdisp_lock(f, 64'h6000, 0);
+                tdisp_start(f);
+                drain();
+                w = source.block_write(f, 0, 32'hFF00_0000, 2);
+                build(8'h87, rid(f), 28);
+                flagged_before = verdict_count[2];
+                fork
+                    exchange(message);
+                    begin
+                        core_cycles(offset);
+                        west_queue.push_back(w);
+                    end
+                join
+                drain();
+                if (verdict_count[2] != flagged_before) flagged++;
+                tdisp_state(f);
+                if (iface_state(f) != 0) fail($sformatf("STOP race at %0d left state %0d", offset, iface_state(f)));
+            end
+            $display("STOP against a flagged write: %0d of %0d writes came first and were flagged", flagged, race_span);
+        endtask
+
+        task automatic run_review();
+            host_write_t w;
+
+            power_on();
+            configure();
+            lock_background();
+
+            // snapshot window: both rows written every cycle around the commit
+            source.target = 4;
+            source.change_rate = 3;
+            source.mode = STREAM_TARGET;
+            for (int n = 0; n < 12; n++) begin
+                tdisp_stop(4);
+                tdisp_lock(4, 64'h4000, 0);
+                tdisp_report(4);
+            end
+            drain();
+            tdisp_report(4);
+
+            // same-row stream over different dwords, then LOCK and report
+            tdisp_stop(5);
+            source.target = 5;
+            source.mode = STREAM_SWEEP;
+            core_cycles(40);
+            tdisp_lock(5, 64'h5000, 0);
+            core_cycles(20);
+            drain();
+            tdisp_report(5);
+            tdisp_stop(5);
+            source.mode = STREAM_SWEEP;
+            core_cycles(17);
+            drain();
+            tdisp_lock(5, 64'h5000, 0);
+            tdisp_report(5);
+
+            // ERROR against START and STOP
+            review_state_race();
+
+            // reports while the stream runs, and BUSY under full-width writes
+            source.target = 8;
+            source.mode = STREAM_MIXED;
+            tdisp_report(9);
+            tdisp_report(10, 4, 40);
+            drain();
+            tdisp_stop(8);
+            tdisp_lock(8, 64'h8000, 0);
+            tdisp_start(8);
+            if (iface_state(8) != 2 || iface_state(9) != 2) fail("report starvation needs interfaces 8 and 9 in RUN");
+            source.mode = STREAM_FULL;
+            core_cycles(10);
+            tdisp_report(9, 0, 100, 1);
+            if (last_error != 'h03) fail($sformatf("report under full-width writes answered %h/%h, expected BUSY", last_code, last_error));
+            tdisp_report(8);
+            drain();
+            tdisp_report(9);
+
+            // a flagged write stays in the live image
+            tdisp_stop(7);
+            tdisp_lock(7, 64'h7000, 0);
+            tdisp_start(7);
+            drain();
+            w = source.block_write(7, 0, 32'h0000_F000, 2);
+            send_write(w);
+            drain();
+            tdisp_stop(7);
+            tdisp_lock(7, 64'h7000, 0);
+            tdisp_report(7);
+            send_write(w);
+            drain();
+            tdisp_state(7);
+
+            // MMIO reporting offset kept per interface
+            tdisp_stop(12);
+            tdisp_stop(13);
+            tdisp_lock(12, 64'h0000_0000_0123_4000, 1);
+            tdisp_lock(13, 64'h0000_0001_0000_0000, 0);
+            tdisp_report(12, 0, 28);
+            tdisp_report(13, 0, 28);
+            tdisp_lock(21, 64'h0000_0000_0000_F000, 1);
+            tdisp_report(12, 16, 8);
+            tdisp_report(21, 0, 100);
+
+            // live image zero after core reset
+            drain();
+            pulse(0, 60, 0.3);
+            wait_west_up();
+            configure();
+            w = source.block_write(3, 0, 32'h0000_00F0, 3);
+            send_write(w);
+            w = source.block_write(3, 1, 32'h0F00_0000, 3);
+            send_write(w);
+            drain();
+            tdisp_lock(3, 64'h3000, 0);
+            tdisp_report(3);
+            tdisp_lock(14, 64'h0, 0);
+            tdisp_report(14);
+        endtask
+
+        // Reset runs
+
+        bit background_axi = 0;
+        bit background_scratch = 0;
+        bit [31:0] scratch_old = 0;
+        bit [31:0] scratch_new = 0;
+        bit scratch_unsure = 0;
+
+        // Register traffic that no reset outcome can make ambiguous
+        task automatic axi_background();
+            bit [1:0] resp;
+            bit done;
+            bit [11:0] addr;
+            bit [31:0] data;
+            int falls;
+            while (1) begin
+                while (!background_axi) @(posedge clk_axi);
+                falls = resetting ? core_falls - 1 : core_falls;
+                case (below(3))
+                    0: begin
+                        axi_write(12'h008, 32'h0, 4'hF, below(3), resp, done);
+                        if (done && resp != 0 && !(resp == 2 && (falls != core_falls || resetting))) fail($sformatf("ERR_STATUS write answered %0d", resp));
+                    end
+                    1: begin
+                        axi_write(12'h038, random32(), 4'hF, below(3), resp, done);
+                        if (done && resp != 2) fail($sformatf("unmapped write answered %0d", resp));
+                    end
+                    default: begin
+                        if (background_scratch) begin
+                            data = {1'b0, 25'd0, 6'(random32())};
+                            scratch_new = data;
+                            scratch_unsure = 1;
+                            axi_write(12'h1FC, data, 4'hF, below(3), resp, done);
+                            if (done) begin
+                                if (resp != 0) fail($sformatf("scratch write answered %0d", resp));
+                                scratch_unsure = 0;
+                                scratch_old = data;
+                                void'(model.reg_write(12'h1FC, data, 4'hF));
+                            end
+                        end
+                    end
+                endcase
+                repeat (below(4)) @(posedge clk_axi);
+            end
+        endtask
+
+        task automatic axi_check_constant(input bit [11:0] addr, input bit [31:0] expected, input bit expect_error);
+            bit [31:0] data;
+            bit [1:0] resp;
+            bit done;
+            int falls;
+            falls = resetting ? core_falls - 1 : core_falls;
+            axi_read(addr, data, resp, done);
+            if (!done) return;
+            if (resp == 2 && (falls != core_falls || resetting)) begin
+                if (data != 0) fail($sformatf("refused read %h returned %h", addr, data));
+                return;
+            end
+            if (resp != (expect_error ? 2'd2 : 2'd0) || (!expect_error && data != expected)) begin
+                fail($sformatf("read %h answered %0d/%h, expected %0d/%h", addr, resp, data, expect_error ? 2 : 0, expected));
+            end
+        endtask
+
+        task automatic pulse_core_reset(int cycles);
+            pulse(0, cycles, 0.21);
+        endtask
+
+        task automatic pulse_msg_reset(int cycles);
+            pulse(1, cycles, 0.17);
+        endtask
+
+        task automatic pulse_axi_reset(int cycles);
+            pulse(2, cycles, 0.19);
+        endtask
+
+        // Expects no answer for a while
+        task automatic expect_silence(int cycles, string what);
+            tdisp_reply reply;
+            next_reply(cycles, reply);
+            if (reply != null) fail($sformatf("answer of %0d bytes after %s: %s", reply.bytes.size(), what, bytes_text(reply.bytes, 0, 32)));
+        endtask
+
+        // Arms a read of ID that is presented as the reset pin rises
+        task automatic first_cycle_read(int pin);
+            bit [31:0] data;
+            bit [1:0] resp;
+            bit done;
+            read_at_release = pin;
+            axi_read(12'h000, data, resp, done);
+            read_at_release = 0;
+            if (!done || resp != 0 || data != 32'h5444_0100) begin
+                fail($sformatf("read of ID in the first cycle after reset answered %0d/%h", resp, data));
+            end
+        endtask
+
+        task automatic reset_core_phase();
+            bit sent;
+            tdisp_reply reply;
+            host_write_t w;
+
+            // mid-request: one beat of a LOCK in, then core reset
+            source.target = 2;
+            source.mode = STREAM_MIXED;
+            background_axi = 1;
+            tdisp_lock(2, 64'h2000, 0);
+            tdisp_start(2);
+            build(8'h83, rid(5), 48);
+            fork
+                send_message(message, 12, sent);
+                begin
+                    while (sent_beats < 1) @(posedge clk_msg);
+                    fork
+                        pulse_core_reset(80);
+                        begin
+                            while (rst_core_n) @(posedge clk_core);
+                            first_cycle_read(1);
+                        end
+                    join
+                end
+            join
+            if (!sent) fail("LOCK beats after core reset not taken");
+            expect_silence(300, "a request cut by a core reset");
+            event_from = NO_EVENT;
+            wait_west_up();
+            tdisp_state(5);
+            if (last_error != 'h101) fail("state request after core reset not answered on its own");
+            drain();
+            map_functions();
+            tdisp_state(5);
+
+            // mid-response: two beats of a report out, then core reset
+            tdisp_lock(2, 64'h2000, 0);
+            source.mode = STREAM_MIXED;
+            rsp_hold_after = 2;
+            build(8'h84, rid(2), 32);
+            put_field(30, 256'd100, 2);
+            send_message(message, 0, sent);
+            while (rsp_beats < 2) @(posedge clk_msg);
+            core_cycles(20);
+            fork
+                pulse_core_reset(70);
+                begin
+                    while (rst_core_n) @(posedge clk_core);
+                    first_cycle_read(1);
+                end
+            join_none
+            while (rst_core_n) @(posedge clk_core);
+            while (!rst_core_n) @(posedge clk_core);
+            rsp_hold_after = -1;
+            build(8'h81, rid(2), 28);
+            send_message(message, 0, sent);
+            next_reply(2000, reply);
+            if (reply == null) fail("report cut by a core reset was not closed");
+            else if (!reply.cut) fail($sformatf("report cut by a core reset ended with %0d bytes and no closing beat", reply.bytes.size()));
+            next_reply(2000, reply);
+            if (reply == null) fail("no answer to the version request after core reset");
+            else begin
+                resolve(message, reply, sent_writes, sent_pool >= 4, 0, sent);
+                if (reply.bytes.size() < 32 || reply.bytes[13] != 8'h7F || reply.bytes[29] != 8'h01) fail("version request after core reset not answered on its own");
+            end
+            drain();
+            map_functions();
+            source.mode = STREAM_MIXED;
+            tdisp_version(2);
+            tdisp_state(2);
+
+            // a pulse of two edges still runs the whole reset
+            tdisp_lock(2, 64'h2000, 0);
+            @(posedge clk_core);
+            pulse(0, 2, 0.3);
+            wait_west_up();
+            tdisp_state(2);
+            if (last_error != 'h101) fail("state request after a short core reset not answered on its own");
+            drain();
+            map_functions();
+            tdisp_state(2);
+            background_axi = 0;
+            drain();
+        endtask
+
+        task automatic reset_msg_phase();
+            bit sent;
+            tdisp_reply reply;
+
+            source.avoid = 6;
+            source.target = 2;
+            source.mode = STREAM_OTHERS;
+            background_axi = 1;
+            tdisp_lock(2, 64'h2000, 0);
+
+            // mid-request
+            build(8'h83, rid(6), 48);
+            fork
+                send_message(message, 10, sent);
+                begin
+                    while (sent_beats < 1) @(posedge clk_msg);
+                    repeat (3) @(posedge clk_msg);
+                    fork
+                        pulse_msg_reset(20);
+                        begin
+                            // queued during the reset, offered as it ends
+                            while (rst_msg_n) @(posedge clk_msg);
+                            repeat (2) @(posedge clk_msg);
+                            build(8'h85, rid(6), 28);
+                            exchange(message);
+                        end
+                    join
+                end
+            join
+            if (sent) fail("LOCK not cut by the message reset");
+            if (last_code != 'h05 || last_reply.bytes.size() < 29 || last_reply.bytes[28] != 0) fail("partial LOCK was not dropped");
+
+            // mid-response
+            rsp_hold_after = 2;
+            build(8'h84, rid(2), 32);
+            put_field(30, 256'd100, 2);
+            fork
+                exchange(message);
+                begin
+                    while (rsp_beats < 2) @(posedge clk_msg);
+                    repeat (5) @(posedge clk_msg);
+                    pulse_msg_reset(16);
+                    rsp_hold_after = -1;
+                end
+            join
+            if (!last_reply.cut) fail("report cut by a message reset arrived whole");
+            tdisp_version(2);
+
+            // LOCK fully sent, message reset before its answer
+            for (int delay = 0; delay < 12; delay += 3) begin
+                tdisp_stop(6);
+                build(8'h83, rid(6), 48);
+                put_field(32, 256'(64'h6000 + delay), 8);
+                send_message(message, 0, sent);
+                repeat (delay) @(posedge clk_msg);
+                pulse_msg_reset(12);
+                next_reply(4, reply);
+                if (reply != null && reply.bytes.size() > 0) begin
+                    resolve(message, reply, sent_writes, sent_pool >= 4, 0, sent);
+                end else begin
+                    orphan_valid = 1;
+                    orphan_message = message;
+                end
+                tdisp_state(6);
+                if (iface_state(6) == 1) tdisp_report(6);
+            end
+            source.avoid = -1;
+            background_axi = 0;
+            drain();
+        endtask
+
+        task automatic reset_axi_phase();
+            bit [1:0] resp;
+            bit done;
+            bit [31:0] data;
+            bit refused;
+
+            source.target = 3;
+            source.mode = STREAM_MIXED;
+            background_axi = 1;
+            background_scratch = 1;
+            tdisp_lock(3, 64'h3000, 0);
+
+            // a report in flight while the AXI side resets twice
+            build(8'h84, rid(3), 32);
+            put_field(30, 256'd100, 2);
+            fork
+                exchange(message, 0, 4);
+                begin
+                    repeat (7) @(posedge clk_axi);
+                    fork
+                        pulse_axi_reset(10);
+                        begin
+                            while (rst_axi_n) @(posedge clk_axi);
+                            first_cycle_read(2);
+                        end
+                    join
+                    repeat (23) @(posedge clk_axi);
+                    pulse_axi_reset(6);
+                    axi_check_constant(12'h02C, {27'd0, model.bar_shift}, 0);
+                end
+            join
+            background_scratch = 0;
+            repeat (20) @(posedge clk_axi);
+            axi_read(12'h1FC, data, resp, done);
+            if (resp != 0 || !(data == scratch_old || (scratch_unsure && data == scratch_new))) begin
+                fail($sformatf("scratch map entry reads %h after AXI reset, expected %h or %h", data, scratch_old, scratch_new));
+            end
+            void'(model.reg_write(12'h1FC, data, 4'hF));
+            scratch_old = data;
+
+            // the write channel cut between address and data
+            fork
+                axi_write(12'h1F8, 32'h0000_0017, 4'hF, 1, resp, done);
+                begin
+                    @(posedge clk_axi);
+                    while (!(axi_awvalid && axi_awready)) @(posedge clk_axi);
+                    pulse_axi_reset(5);
+                end
+            join
+            axi_read(12'h1F8, data, resp, done);
+            if (data != 0 && data != 32'h17) fail($sformatf("map entry 62 reads %h after a cut write", data));
+            void'(model.reg_write(12'h1F8, data, 4'hF));
+            background_axi = 0;
+            tdisp_report(3);
+            drain();
+            check_states();
+            reg_check(12'h1F8);
+        endtask
+
+        task automatic run_resets();
+            power_on();
+            map_functions();
+            fork
+                axi_background();
+            join_none
+            reset_core_phase();
+            reset_msg_phase();
+            reset_axi_phase();
+        endtask
+
+    endclass
+
+    procedures run = new();
+
+    initial begin
+        int seed;
+        if ($value$plusargs("test=%s", test_name)) begin end
+        if ($value$plusargs("seed=%d", seed)) source.prng = source.prng ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
+        case (test_name)
+            "workload": run.run_workload();
+            "codes": run.run_codes();
+            "regs": run.run_regs();
+            "review": run.run_review();
+            "resets": run.run_resets();
+            default: fail({"unknown test ", test_name});
+        endcase
+        run.drain();
+        finish_run();
+    end
+
+endmodule
