@@ -87,7 +87,12 @@
     "fakeram7_64x256"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/tdisp_engine_func.sdc"
+    ]
+  },
   "goal": {
     "figure": null,
     "claimed": null

@@ -1,0 +1,42 @@
+# tdisp_engine: RTL to placed database, checks and sign-off
+
+BUILD ?= build
+THREADS ?= 8
+SIGNOFF_CONFIG := signoff/tdisp_engine.toml
+PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
+
+export BUILD
+
+include tools/synth.mk
+include tools/flow.mk
+
+.PHONY: all test model bench early cell-check-fails floorplan-check signoff clean
+
+all: layout-place layout-picture
+
+# Function: lock, design, bench and mutants
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
+
+# Constraints and taps on the placed design
+early: layout-place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
+
+# The cell-list check must refuse a netlist with an off-list cell
+cell-check-fails: $(CELLS_DIR)/approved_cells.txt
+	$(PYTHON) scripts/check_cells.py --approved $(CELLS_DIR)/approved_cells.txt --top bad_block \
+	    tests/cases/bad_cells.v; test $$? -eq 1
+
+floorplan-check: layout-check
+
+# Everything CI runs, each step counted
+test:
+	scripts/run_steps.sh bench cells check-cells cell-check-fails equivalence layout-place floorplan-check early layout-picture
+
+# Protocol models, outside CI
+model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	$(MAKE) -C model model BUILD=$(abspath $(BUILD))
+
+clean:
+	rm -rf $(BUILD)/*
