@@ -91,12 +91,21 @@ module async_fifo (
         rd_bin_wr[0] <= rd_gray_wr[3] ^ rd_gray_wr[2] ^ rd_gray_wr[1] ^ rd_gray_wr[0];
     end
 
+    // A clear always restarts the flush, so the sequence starts from known
+    // values whatever the registers held at power-up.
     always @(posedge wr_clk) begin
-        if (flush_req) begin
+        if (wr_clear) begin
+            flush_req <= 1'b1;
+            flush_drain <= 1'b0;
             if (flush_ack_wr) begin
                 wr_bin <= 4'd0;
                 wr_gray <= 4'd0;
-                if (!wr_clear && !rd_request_wr) begin
+            end
+        end else if (flush_req) begin
+            if (flush_ack_wr) begin
+                wr_bin <= 4'd0;
+                wr_gray <= 4'd0;
+                if (!rd_request_wr) begin
                     flush_req <= 1'b0;
                     flush_drain <= 1'b1;
                 end
@@ -105,7 +114,7 @@ module async_fifo (
             if (!flush_ack_wr) begin
                 flush_drain <= 1'b0;
             end
-        end else if (wr_clear || rd_request_wr) begin
+        end else if (rd_request_wr) begin
             flush_req <= 1'b1;
             flush_drain <= 1'b0;
         end else if (write) begin

@@ -68,11 +68,16 @@ module reset_ctrl (
     );
 
     // Core sequence: run, stopping, reset
-    // An unknown state at power-up falls into the default branch, which makes
-    // the sequence start from a known value while rst_core_n is held.
+    // While the message side is itself in reset its req_ready is already low,
+    // so a core reset request applies at once. That also sets the sequence to
+    // known values at power-up, when every reset pin is asserted.
     // In run, a new request waits for the previous acknowledge to fall.
     always @(posedge clk_core) begin
-        case ({stop_request, core_rst})
+        if (core_request && msg_rst_core) begin
+            stop_request <= 1'b1;
+            core_rst <= 1'b1;
+            hold_count <= 4'd0;
+        end else case ({stop_request, core_rst})
             2'b00: begin
                 if (core_request && !stop_ack_core) begin
                     stop_request <= 1'b1;
