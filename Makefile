@@ -9,14 +9,16 @@ export BUILD
 
 include tools/synth.mk
 include tools/flow.mk
+include tools/sim.mk
+include scripts/checks.mk
 
 .PHONY: all test model bench early cell-check-fails floorplan-check signoff clean
 
 all: layout-place layout-picture
 
-# Function: lock, design, bench and mutants
+# Function: lock, design, bench, coverage and mutants
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
 
 # Constraints and taps on the placed design
 early: layout-place
@@ -31,7 +33,8 @@ floorplan-check: layout-check
 
 # Everything CI runs, each step counted
 test:
-	scripts/run_steps.sh bench cells check-cells cell-check-fails equivalence layout-place floorplan-check early layout-picture
+	scripts/run_steps.sh bench xprop xprop-fails cells check-cells cell-check-fails equivalence \
+	    layout-place floorplan-check layout-check-fails utilisation utilisation-fails scan-sim early layout-picture
 
 # Protocol models, outside CI
 model:

@@ -1,0 +1,58 @@
+# Scan shift simulation and utilisation of the placed design
+
+CHECKS_DIR ?= $(abspath $(BUILD))/checks
+CHECK_THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+MACRO_MODELS ?= $(shell sed -e 's:\(#\|//\).*::' rtl/models.f)
+
+# The final DEF takes the place of the placed one once the layout is routed.
+SCAN_DEF ?= $(LAYOUT_RESULTS)/3_place.def
+UTILISATION_DEFS ?= $(LAYOUT_RESULTS)/3_place.def
+
+# The plan puts the placed design at about 58%, with the tree, hold and port
+# buffers in. The ceiling is the floorplan check's.
+UTILISATION_START = 54
+UTILISATION_MAX = 64
+
+SCAN_SIM = scripts/scan_shift_sim --platform $(PLATFORM_DIR) --threads $(CHECK_THREADS) \
+	$(addprefix --model ,$(MACRO_MODELS))
+UTILISATION = scripts/check_utilisation --platform $(PLATFORM_DIR) --start $(UTILISATION_START) \
+	--max $(UTILISATION_MAX)
+
+.PHONY: checks checks-fails scan-sim scan-sim-fails utilisation utilisation-fails
+
+checks: scan-sim xprop utilisation
+
+# Every case below must be refused by the check itself. A check that can't run
+# exits 2, which fails these targets too.
+checks-fails: scan-sim-fails xprop-fails utilisation-fails
+
+# A missing layout is built first.
+$(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_RESULTS)/3_place.odb:
+	$(MAKE) --no-print-directory layout-place
+
+# Scan shift
+scan-sim: $(SCAN_DEF)
+	$(SCAN_SIM) --def $< --out $(CHECKS_DIR)/scan
+
+# The gate case leaves every chain whole, so only the simulation can refuse it.
+scan-sim-fails: $(SCAN_DEF)
+	$(SCAN_SIM) --def $< --edit tests/cases/scan_chain_cut.tcl --out $(CHECKS_DIR)/scan_cut; \
+	    test $$? -eq 1
+	$(SCAN_SIM) --def $< --edit tests/cases/scan_chains_swapped.tcl --out $(CHECKS_DIR)/scan_swapped; \
+	    test $$? -eq 1
+	$(SCAN_SIM) --def $< --edit tests/cases/scan_gate_closed.tcl --out $(CHECKS_DIR)/scan_gate; \
+	    test $$? -eq 1
+	grep -q "FAIL simulation" $(CHECKS_DIR)/scan_gate/report.txt
+
+# Utilisation
+utilisation: $(LAYOUT_RESULTS)/2_floorplan.def $(UTILISATION_DEFS)
+	$(UTILISATION) --floorplan $< $(addprefix --placed ,$(UTILISATION_DEFS)) \
+	    --report $(CHECKS_DIR)/utilisation.txt
+
+# Both the start and the placed figure of the case are out of bounds.
+utilisation-fails:
+	$(UTILISATION) --floorplan tests/cases/utilisation_bad/floorplan.def \
+	    --placed tests/cases/utilisation_bad/placed.def --report $(CHECKS_DIR)/utilisation_fails.txt; \
+	    test $$? -eq 1
+	grep -q "UTILISATION FAIL (2)" $(CHECKS_DIR)/utilisation_fails.txt
