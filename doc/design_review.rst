@@ -197,6 +197,29 @@ Second review
        its lock, and the report applies them.
      - ``+test=codes``, ``+test=review``
 
+Found by the models
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A write flagged in S3 while START wrote RUN landed its ERROR one or
+       two cycles later. The interface ended in ERROR, as it should, but
+       START had already been answered with success although the flagged
+       write was ahead of it in the stream.
+     - moderate
+     - The responder waits two cycles after START's state write and answers
+       from the state it then reads, so ERROR gives INVALID_INTERFACE_STATE.
+     - message model, ``+test=review`` (START against a flagged write in 48
+       relative cycles)
+
 Runs named above
 ----------------
 

@@ -252,8 +252,18 @@ a cycle, and its writers are applied in a fixed order:
    from 1 (to 2), and STOP always (to 0).
 
 A LOCK or START that does not apply is reported back in the same cycle, and
-the responder then answers INVALID_INTERFACE_STATE. ``any_locked`` is a
-registered OR over the 64 states that gates the register refusals.
+the responder then answers INVALID_INTERFACE_STATE. ``any_locked`` is an OR
+over the 64 registered states, so it lines up with the state view, and it
+gates the register refusals.
+
+A write that was flagged ahead of a START in the stream can still be in S3 or
+S4 when START writes RUN, and its ERROR then lands one or two cycles later.
+The responder therefore waits two cycles after START's state write and
+answers from the state it then reads: ERROR gives INVALID_INTERFACE_STATE,
+anything else START_INTERFACE_RESPONSE. A write that saw RUN in S2 writes its
+ERROR no earlier than the third cycle, so it never turns a START into a
+refusal. The message model found this race; the model and the ``review``
+run cover it.
 
 Responder
 ---------

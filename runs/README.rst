@@ -1,0 +1,43 @@
+Runs
+====
+
+Each row is one run of the flow from a committed state. The records beside
+this table say what each run decided. ``placed.png`` is the picture that
+``make layout-picture`` drew of the placement run, reduced to 800 pixels wide
+with ImageMagick (``convert -resize 800x -colors 64``).
+
+Slack is at the slow corner with 5% OCV, the macros' 10% and 35 ps of setup
+uncertainty. Before the clock tree, clocks are ideal and hold is not judged.
+Figures that rest on the macros' typical-only Liberty are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 14 10 8 9 12 8 17
+
+   * - Run
+     - Commit
+     - Stage reached
+     - clk_core WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - synthesis
+     - 05fa3ec
+     - netlist
+     - +25.4 (synthesis estimate)
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 38,145 cells, 10,588 um2 with macros
+   * - placement
+     - 05fa3ec
+     - detailed placement
+     - +111.6
+     - 0
+     - not judged
+     - 0.099 (placer density)
+     - not run
+     - 42,645 placed cells, 12,182 um2, 55.5%
