@@ -77,7 +77,8 @@
       "+test=workload +seed=2",
       "+test=resets +seed=4",
       "+test=codes +seed=5",
-      "+test=review +seed=3"
+      "+test=review +seed=3",
+      "+test=sweep"
     ]
   },
   "spec": "doc/interface.rst",

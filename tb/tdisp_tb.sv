@@ -13,7 +13,8 @@ typedef enum int {
     STREAM_TARGET,
     STREAM_SWEEP,
     STREAM_FULL,
-    STREAM_OTHERS
+    STREAM_OTHERS,
+    STREAM_SPLIT
 } stream_mode_t;
 
 // Host write generator. It keeps its own copy of the live image so that it
@@ -25,6 +26,7 @@ class write_source;
     stream_mode_t mode = STREAM_OFF;
     int           target = 0;
     int           change_rate = 8;
+    bit           target_flips = 1;
     int           avoid = -1;
     int           locked_first = 8;
     int           locked_count = 4;
@@ -164,7 +166,7 @@ class write_source;
     function int target_change();
         int roll;
         roll = below(change_rate * 4);
-        if (roll == 0) return 2;
+        if (roll == 0) return target_flips ? 2 : 1;
         if (roll < 4) return 1;
         return 0;
     endfunction
@@ -188,6 +190,10 @@ class write_source;
             STREAM_FULL: begin
                 row ^= 1;
                 w = block_write(target, row, 32'hFFFF_FFFF, 0);
+            end
+            STREAM_SPLIT: begin
+                row ^= 1;
+                w = block_write(target, 0, row ? 32'h0000_00FF : 32'hFFFF_FF00, 0);
             end
             default: w = other_write();
         endcase
@@ -753,6 +759,8 @@ module tdisp_tb;
     end
 
     // AXI domain reset rules
+    // The outputs seen at edge k are those left by edge k-1, so a rule that the
+    // specification sets at edge AXI_GRACE is checked from count AXI_GRACE + 1.
 
     int axi_low = 0;
     int axi_rise = 1000000;
@@ -769,11 +777,15 @@ module tdisp_tb;
         if (!rst_core_n) core_low_axi++;
         else core_low_axi = 0;
         if (rst_axi_n && axi_rise <= AXI_REOPEN) begin
-            if ((axi_awvalid && axi_awready) || (axi_wvalid && axi_wready) || (axi_arvalid && axi_arready)) fail($sformatf("AXI accepted %0d edges after AXI reset", axi_rise));
+            if (axi_awready || axi_wready || axi_arready) fail($sformatf("AXI ready %0d edges after AXI reset", axi_rise - 1));
+        end
+        // nothing is in flight after an AXI reset, so only a core reset keeps the readies low
+        if (rst_axi_n && axi_rise == AXI_REOPEN + 1 && rst_core_n && core_low_axi == 0 && !resetting) begin
+            if (!(axi_awready && axi_wready && axi_arready)) fail($sformatf("AXI readies %b%b%b after edge %0d of the AXI reset release", axi_awready, axi_wready, axi_arready, AXI_REOPEN));
         end
         if (axi_low > AXI_GRACE) begin
-            if ((axi_awvalid && axi_awready) || (axi_wvalid && axi_wready) || (axi_arvalid && axi_arready)) fail($sformatf("AXI accepted %0d edges into AXI reset", axi_low));
-            if (axi_bvalid || axi_rvalid) fail($sformatf("AXI response valid %0d edges into AXI reset", axi_low));
+            if (axi_awready || axi_wready || axi_arready) fail($sformatf("AXI ready after edge %0d of AXI reset", axi_low - 1));
+            if (axi_bvalid || axi_rvalid) fail($sformatf("AXI response valid after edge %0d of AXI reset", axi_low - 1));
         end
         if (core_low_axi > CORE_GRACE_AXI && rst_axi_n) begin
             if ((axi_awvalid && axi_awready) || (axi_wvalid && axi_wready) || (axi_arvalid && axi_arready)) fail("AXI accepted during core reset");
@@ -793,6 +805,7 @@ module tdisp_tb;
     bit        axi_read_busy = 0;
     bit [11:0] write_addr;
     bit [31:0] write_data;
+    bit        write_data_release = 0;
     bit [3:0]  write_strb;
     int        write_order;
     bit [1:0]  write_resp;
@@ -820,7 +833,7 @@ module tdisp_tb;
         axi_wdata <= data;
         axi_wstrb <= strb;
         if (order != 2) axi_awvalid <= 1;
-        if (order != 1) axi_wvalid <= 1;
+        if (order == 0 || order == 2) axi_wvalid <= 1;
         waited = 0;
         while (!(address_sent && data_sent)) begin
             @(posedge clk_axi);
@@ -830,6 +843,7 @@ module tdisp_tb;
                 axi_awvalid <= 0;
                 if (order == 1) axi_wvalid <= 1;
             end
+            if (order == 3 && address_sent && !data_sent && write_data_release) axi_wvalid <= 1;
             if (axi_wvalid && axi_wready) begin
                 data_sent = 1;
                 axi_wvalid <= 0;
@@ -1427,6 +1441,10 @@ module tdisp_tb;
             for (int k = 0; k < 4; k++) reg_check(12'h080 + 12'(4 * k));
         endtask
 
+        task automatic check_map();
+            for (int f = 0; f < 64; f++) reg_check(12'h100 + 12'(4 * f));
+        endtask
+
         task automatic check_errors();
             reg_check(12'h008);
             reg_check(12'h00C);
@@ -1469,7 +1487,13 @@ module tdisp_tb;
 
         task automatic run_codes();
             octet_t codes [$];
+            octet_t held_request [$];
+            int held_from;
+            int held_pool;
             int f;
+            bit sent;
+            bit found;
+            tdisp_reply reply;
             codes = '{8'h81, 8'h82, 8'h83, 8'h84, 8'h85, 8'h86, 8'h87, 8'h88, 8'h89, 8'h8A, 8'h8B, 8'h80, 8'h8C, 8'h01, 8'hFF};
             power_on();
             configure();
@@ -1561,7 +1585,42 @@ module tdisp_tb;
                 exchange(message);
                 keep_fault_beat = -1;
             end
+
+            // a lone beat that keeps no byte is a message of length 0
+            build(8'h85, rid(f), 28);
+            message = message[0:0];
+            keep_fault_beat = 0;
+            keep_fault_value = 16'h0000;
+            send_message(message, 0, sent);
+            keep_fault_beat = -1;
+            next_reply(4000, reply);
+            if (reply == null) fail("no answer to a message of length 0");
+            else begin
+                message.delete();
+                resolve(message, reply, sent_writes, sent_pool >= 4, 0, found, 1);
+            end
             tdisp_state(f);
+
+            // two requests back to back while the responses are held
+            goto_state(f, 2);
+            rsp_hold_after = 0;
+            build(8'h84, rid(f), 32);
+            put_field(30, 256'd100, 2);
+            held_request = message;
+            send_message(held_request, 0, sent);
+            held_from = sent_writes;
+            held_pool = sent_pool;
+            build(8'h85, rid(f), 28);
+            send_message(message, 0, sent);
+            core_cycles(300);
+            rsp_hold_after = -1;
+            next_reply(4000, reply);
+            if (reply == null) fail("no answer to the first of two held requests");
+            else resolve(held_request, reply, held_from, held_pool >= 4, 0, found);
+            event_from = sent_writes;
+            next_reply(4000, reply);
+            if (reply == null) fail("no answer to the second of two held requests");
+            else resolve(message, reply, sent_writes, sent_pool >= 4, 0, found);
 
             // LOCK flags, report ranges, nonces
             goto_state(f, 0);
@@ -1619,12 +1678,40 @@ module tdisp_tb;
 
         task automatic run_regs();
             bit [11:0] refused [$];
+            bit [31:0] value;
             host_write_t w;
             power_on();
 
             // reset values
             for (int a = 0; a < 12'h200; a += 4) reg_check(12'(a));
             reg_check(12'hFFC);
+
+            // every lock mask byte on its own strobe, a value and its complement
+            for (int pass = 0; pass < 2; pass++) begin
+                for (int d = 0; d < 16; d++) begin
+                    value = random32();
+                    for (int b = 0; b < 4; b++) begin
+                        reg_write(12'h040 + 12'(4 * d), pass == 0 ? value : ~model.lock_mask[d], 4'(1 << b), b % 3);
+                        if (pass == 0 && d % 4 == 0) reg_check(12'h040 + 12'(4 * d));
+                    end
+                end
+                for (int d = 0; d < 16; d++) reg_check(12'h040 + 12'(4 * d));
+            end
+            for (int d = 0; d < 16; d++) reg_write(12'h040 + 12'(4 * d), 32'hFFFF_FFFF);
+
+            // every map entry with both values of each bit, and the state registers refused
+            for (int pass = 0; pass < 2; pass++) begin
+                for (int f = 0; f < 64; f++) begin
+                    value = random32();
+                    value[31] = 1'(f + pass);
+                    value[5:0] = 6'(f ^ 6'h2A);
+                    if (pass == 1) value[5:0] = ~value[5:0];
+                    reg_write(12'h100 + 12'(4 * f), value, 4'hF, f % 3);
+                end
+                for (int f = 0; f < 64; f++) reg_check(12'h100 + 12'(4 * f));
+            end
+            for (int f = 0; f < 64; f++) reg_write(12'h100 + 12'(4 * f), 32'h0000_0000);
+            for (int k = 0; k < 4; k++) reg_write(12'h080 + 12'(4 * k), 32'hFFFF_FFFF);
 
             // read back with strobes and both channel orders
             reg_write(12'h020, 32'hABCD_1234, 4'b0001, 1);
@@ -1888,13 +1975,157 @@ module tdisp_tb;
             tdisp_report(14);
         endtask
 
+        // Sweep over every interface
+
+        function automatic int sweep_function(int i);
+            return (5 * i + 17) % 64;
+        endfunction
+
+        // interface i is left in this state before the register reads
+        function automatic int sweep_state(int i);
+            return (i + i / 16) % 4;
+        endfunction
+
+        task automatic sweep_configure();
+            reg_write(12'h020, 32'h0000_2300);
+            reg_write(12'h024, BAR_BASE[31:0]);
+            reg_write(12'h028, BAR_BASE[63:32]);
+            reg_write(12'h02C, 32'd20);
+            reg_write(12'h030, 32'h0000_0FE0);
+            reg_write(12'h034, 32'h000A_BCC0);
+            for (int i = 0; i < 64; i++) reg_write(12'h100 + 12'(4 * sweep_function(i)), 32'h8000_0000 | 32'(i));
+        endtask
+
+        // LOCK, then a STOP that meets a write flipping one locked bit. The write
+        // is queued offset core cycles after the STOP's last beat is taken.
+        task automatic stop_race(int f, int blk, int bit_index, int offset, output bit flagged);
+            host_write_t w;
+            int goal;
+            int flagged_before;
+            if (iface_state(f) != 0) tdisp_stop(f);
+            tdisp_lock(f, {random32(), random32()}, 0);
+            drain();
+            w = source.block_write(f, blk, 32'hFFFF_FFFF, 0);
+            w.data[bit_index] = ~w.data[bit_index];
+            build(8'h87, rid(f), 28);
+            flagged_before = verdict_count[2];
+            goal = request_taken + 2;
+            fork
+                exchange(message);
+                begin
+                    while (request_taken < goal) @(posedge clk_core);
+                    core_cycles(offset);
+                    west_queue.push_back(w);
+                end
+            join
+            drain();
+            flagged = verdict_count[2] != flagged_before;
+        endtask
+
+        task automatic run_sweep();
+            int f;
+            int race;
+            int reports;
+            int missed;
+            bit flagged;
+
+            cycle_limit = 400000;
+            power_on();
+            sweep_configure();
+
+            // both blocks of every interface, then LOCK, state and report
+            for (int i = 0; i < 64; i++) begin
+                west_queue.push_back(source.block_write(sweep_function(i), 0, 32'hFFFF_FFFF, 3));
+                west_queue.push_back(source.block_write(sweep_function(i), 1, 32'hFFFF_FFFF, 3));
+            end
+            drain();
+            for (int i = 0; i < 64; i++) begin
+                f = sweep_function(i);
+                tdisp_lock(f, {random32(), random32()}, 1'(i % 3 == 0));
+                tdisp_state(f);
+                tdisp_report(f);
+                if (i % 16 == 15) check_states();
+            end
+
+            // START each, then ask the next interface while it is still CONFIG_LOCKED
+            for (int i = 0; i < 64; i++) begin
+                f = sweep_function(i);
+                tdisp_start(f, 1);
+                tdisp_start(f);
+                tdisp_state(sweep_function((i + 1) % 64));
+                tdisp_state(f);
+                if (i % 16 == 15) check_states();
+            end
+
+            // a flagged write each, then every state in every STATE register
+            for (int i = 0; i < 64; i++) begin
+                f = sweep_function(i);
+                send_write(source.block_write(f, i % 2, 32'hFFFF_FFFF, 2));
+                tdisp_state(f);
+                if (sweep_state(i) != 3) begin
+                    tdisp_stop(f);
+                    tdisp_state(f);
+                end
+                if (sweep_state(i) == 1 || sweep_state(i) == 2) tdisp_lock(f, {random32(), random32()}, 1'(i % 2));
+                if (sweep_state(i) == 2) tdisp_start(f);
+            end
+            drain();
+            check_states();
+            check_errors();
+            for (int a = 0; a < 12'h200; a += 4) reg_check(12'(a));
+
+            // reports while the checker reads the slices of another row in turn
+            source.target = sweep_function(2);
+            source.mode = STREAM_SPLIT;
+            reports = 0;
+            for (int i = 5; i < 64 && reports < 4; i++) begin
+                if (sweep_state(i) == 1 || sweep_state(i) == 2) begin
+                    tdisp_report(sweep_function(i));
+                    reports++;
+                end
+            end
+            drain();
+
+            // STOP against a flagged write: find the offset of the last write
+            // that still sees the old state, then race every interface there
+            race = -1;
+            for (int offset = 0; offset < 24; offset++) begin
+                stop_race(sweep_function(0), offset % 2, 37 * offset % 256, offset, flagged);
+                if (flagged) race = offset;
+            end
+            if (race < 2 || race > 20) fail($sformatf("STOP race calibration found offset %0d", race));
+            else begin
+                // Every bit of both blocks is flipped once, a cycle ahead of the
+                // calibrated offset so that the write is flagged whatever the
+                // crossing adds. With the last round at the offset itself, each
+                // interface gets a flagged write whose ERROR comes after the STOP.
+                missed = 0;
+                for (int round = 0; round < 9; round++) begin
+                    for (int i = 0; i < 64; i++) begin
+                        f = sweep_function(i);
+                        if (round == 8) stop_race(f, i % 2, 3 * i, race, flagged);
+                        else begin
+                            stop_race(f, round / 4, 64 * (round % 4) + i, race - 1, flagged);
+                            if (!flagged) begin
+                                missed++;
+                                stop_race(f, round / 4, 64 * (round % 4) + i, race - 2, flagged);
+                            end
+                        end
+                    end
+                end
+                $display("STOP race offset %0d, %0d single-bit writes retried earlier", race, missed);
+            end
+            drain();
+            check_states();
+            check_errors();
+        endtask
+
         // Reset runs
 
         bit background_axi = 0;
         bit background_scratch = 0;
-        bit [31:0] scratch_old = 0;
-        bit [31:0] scratch_new = 0;
-        bit scratch_unsure = 0;
+        // values the scratch entry can hold: the last answered write and every cut one since
+        bit [31:0] scratch_values [$] = '{0};
 
         // Register traffic that no reset outcome can make ambiguous
         task automatic axi_background();
@@ -1918,13 +2149,11 @@ module tdisp_tb;
                     default: begin
                         if (background_scratch) begin
                             data = {1'b0, 25'd0, 6'(random32())};
-                            scratch_new = data;
-                            scratch_unsure = 1;
+                            scratch_values.push_back(data);
                             axi_write(12'h1FC, data, 4'hF, below(3), resp, done);
                             if (done) begin
                                 if (resp != 0) fail($sformatf("scratch write answered %0d", resp));
-                                scratch_unsure = 0;
-                                scratch_old = data;
+                                scratch_values = '{data};
                                 void'(model.reg_write(12'h1FC, data, 4'hF));
                             end
                         end
@@ -1985,6 +2214,8 @@ module tdisp_tb;
 
         task automatic reset_core_phase();
             bit sent;
+            bit [1:0] resp;
+            bit done;
             tdisp_reply reply;
             host_write_t w;
 
@@ -2015,11 +2246,17 @@ module tdisp_tb;
             tdisp_state(5);
             if (last_error != 'h101) fail("state request after core reset not answered on its own");
             drain();
+            check_map();
             map_functions();
             tdisp_state(5);
 
             // mid-response: two beats of a report out, then core reset
+            // The stream must not flag interface 2 here. A report refused for
+            // ERROR is three beats long, and its last beat may already be on
+            // the port when the reset comes, so it ends whole and unclosed.
             tdisp_lock(2, 64'h2000, 0);
+            if (last_code != 'h03) fail($sformatf("LOCK before the cut report answered %h/%h", last_code, last_error));
+            source.target_flips = 0;
             source.mode = STREAM_MIXED;
             rsp_hold_after = 2;
             build(8'h84, rid(2), 32);
@@ -2049,6 +2286,7 @@ module tdisp_tb;
                 if (reply.bytes.size() < 32 || reply.bytes[13] != 8'h7F || reply.bytes[29] != 8'h01) fail("version request after core reset not answered on its own");
             end
             drain();
+            source.target_flips = 1;
             map_functions();
             source.mode = STREAM_MIXED;
             tdisp_version(2);
@@ -2062,14 +2300,33 @@ module tdisp_tb;
             tdisp_state(2);
             if (last_error != 'h101) fail("state request after a short core reset not answered on its own");
             drain();
+            check_map();
             map_functions();
             tdisp_state(2);
             background_axi = 0;
             drain();
+
+            // a write whose address is taken before a core reset and whose data after it
+            write_data_release = 0;
+            fork
+                axi_write(12'h1F4, 32'h8000_0011, 4'hF, 3, resp, done);
+                begin
+                    @(posedge clk_axi);
+                    while (!(axi_awvalid && axi_awready)) @(posedge clk_axi);
+                    pulse_core_reset(30);
+                    wait_west_up();
+                    write_data_release = 1;
+                end
+            join
+            write_data_release = 0;
+            if (!done || resp != 2) fail($sformatf("write split by a core reset answered %0d (done %0d), expected SLVERR", resp, done));
+            reg_check(12'h1F4);
+            map_functions();
         endtask
 
         task automatic reset_msg_phase();
             bit sent;
+            int goal;
             tdisp_reply reply;
 
             source.avoid = 6;
@@ -2134,6 +2391,65 @@ module tdisp_tb;
                 tdisp_state(6);
                 if (iface_state(6) == 1) tdisp_report(6);
             end
+
+            // message reset at each core cycle of a START and of a report
+            for (int delay = 0; delay < 28; delay++) begin
+                for (int code = 0; code < 2; code++) begin
+                    if (iface_state(6) != 1) begin
+                        tdisp_stop(6);
+                        tdisp_lock(6, 64'h6000, 1);
+                    end
+                    if (code == 0) begin
+                        build(8'h86, rid(6), 60);
+                        put_field(28, model.nonce[model.func_map[6][5:0]], 32);
+                    end else begin
+                        build(8'h84, rid(6), 32);
+                        put_field(30, 256'd100, 2);
+                    end
+                    send_message(message, 0, sent);
+                    core_cycles(delay);
+                    pulse_msg_reset(10);
+                    next_reply(4, reply);
+                    if (reply != null && reply.bytes.size() > 0) begin
+                        resolve(message, reply, sent_writes, sent_pool >= 4, 0, sent);
+                    end else begin
+                        orphan_valid = 1;
+                        orphan_message = message;
+                    end
+                    tdisp_state(6);
+                end
+            end
+
+            // message reset around the last beat of requests that change no state
+            for (int delay = 0; delay < 16; delay++) begin
+                for (int code = 0; code < 3; code++) begin
+                    case (code)
+                        0: build(8'h85, rid(6), 28);
+                        1: build(8'h87, rid(9), 28);
+                        default: begin
+                            build(8'h84, rid(6), 32);
+                            put_field(30, 256'd100, 2);
+                        end
+                    endcase
+                    goal = request_taken + 1;
+                    fork
+                        send_message(message, 0, sent);
+                        begin
+                            while (request_taken < goal) @(posedge clk_core);
+                            core_cycles(delay);
+                            pulse_msg_reset(10);
+                        end
+                    join
+                    next_reply(4, reply);
+                    if (reply != null && reply.bytes.size() > 0) begin
+                        resolve(message, reply, sent_writes, sent_pool >= 4, 0, sent);
+                    end else if (sent) begin
+                        orphan_valid = 1;
+                        orphan_message = message;
+                    end
+                    tdisp_state(6);
+                end
+            end
             source.avoid = -1;
             background_axi = 0;
             drain();
@@ -2173,11 +2489,11 @@ module tdisp_tb;
             background_scratch = 0;
             repeat (20) @(posedge clk_axi);
             axi_read(12'h1FC, data, resp, done);
-            if (resp != 0 || !(data == scratch_old || (scratch_unsure && data == scratch_new))) begin
-                fail($sformatf("scratch map entry reads %h after AXI reset, expected %h or %h", data, scratch_old, scratch_new));
+            if (resp != 0 || !(data inside {scratch_values})) begin
+                fail($sformatf("scratch map entry reads %h after AXI reset, expected one of %p", data, scratch_values));
             end
             void'(model.reg_write(12'h1FC, data, 4'hF));
-            scratch_old = data;
+            scratch_values = '{data};
 
             // the write channel cut between address and data
             fork
@@ -2195,7 +2511,7 @@ module tdisp_tb;
             tdisp_report(3);
             drain();
             check_states();
-            reg_check(12'h1F8);
+            check_map();
         endtask
 
         task automatic run_resets();
@@ -2206,6 +2522,7 @@ module tdisp_tb;
             join_none
             reset_core_phase();
             reset_msg_phase();
+            check_map();
             reset_axi_phase();
         endtask
 
@@ -2223,6 +2540,7 @@ module tdisp_tb;
             "regs": run.run_regs();
             "review": run.run_review();
             "resets": run.run_resets();
+            "sweep": run.run_sweep();
             default: fail({"unknown test ", test_name});
         endcase
         run.drain();
