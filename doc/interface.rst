@@ -1018,10 +1018,12 @@ before the core forgets them.
    * - ``clk_core`` edge 4 after ``rst_core_n`` falls
      - The stop request is raised towards ``clk_msg``.
    * - ``clk_msg`` edge 3 after that
-     - ``req_ready`` falls. A response of which beats have been sent is
-       closed: once the beat on the port (if any) is taken, one beat with
-       ``rsp_last`` = 1, ``rsp_keep`` = 0 and ``rsp_data`` = 0 follows. A
-       response of which no beat has been sent is dropped.
+     - ``req_ready`` falls. A response of which some but not all beats
+       have been sent is closed: once the beat on the port (if any) is
+       taken, one beat with ``rsp_last`` = 1, ``rsp_keep`` = 0 and
+       ``rsp_data`` = 0 follows. A response whose last beat is already on
+       the port ends with it, and no closing beat follows. A response of
+       which no beat has been sent is dropped.
    * - ``clk_core`` edge 3 after that
      - The core reset asserts. At the next ``clk_core`` edge ``west_ready``,
        ``rng_ready``, ``east_valid`` and ``east_verdict`` are 0 and the
