@@ -34,8 +34,8 @@ are estimates.
 | Starting utilisation | 54% | 54% at the floorplan, 55.5% placed | placement |
 | Outline | 1.4:1, wide west to east | 175.392 x 125.28 um core, 1.400:1 | placement |
 | Equivalence, netlist to RTL | proved | proved (13 s) | synthesis |
-| Mutants | 26 of 30, 14 of 20 control | 23 of 30 (open), 16 of 20 | CI run, mutants |
-| Coverage | 90% lines and branches | 96.3% lines, 93.9% branches | coverage at `561fcc4` |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | mutants at `8770b37` |
+| Coverage | 90% lines and branches | 98.0% lines, 97.0% branches | coverage at `8770b37` |
 | Hold, clock skew, IR drop, DRC, LVS | sign-off | not run yet | |
 
 ## Building
@@ -58,7 +58,6 @@ committed.
 
 ## Open items
 
-- Mutants: 23 of 30 caught against a bar of 26 (`signoff/pending`).
 - Clock trees, hold repair, routing, GDS and the whole sign-off run in both
   modes have not been run.
 - The shift mode is constrained but not yet timed after the clock tree.
