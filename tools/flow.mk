@@ -10,7 +10,7 @@ LAYOUT_REPORTS = $(LAYOUT_WORK)/reports/asap7/tdisp_engine/base
 LAYOUT_LOGS = $(LAYOUT_WORK)/logs/asap7/tdisp_engine/base
 
 SYNTH_NETLIST ?= $(abspath $(BUILD))/synth/tdisp_engine.v
-LAYOUT_SDC ?= $(LAYOUT_SOURCE)/constraints/tdisp_engine_func.sdc
+LAYOUT_SDC ?= $(LAYOUT_SOURCE)/constraints/tdisp_engine_flow.sdc
 CELL_DONT_USE ?= $(abspath $(BUILD))/cells/dont_use_cells.txt
 
 PNR_EXE ?= $(shell command -v laypnr)
@@ -20,30 +20,40 @@ OPENROAD_BIN ?= $(shell command -v openroad)
 # list goes on the command line, where it wins.
 LAYOUT_DONT_USE = $(strip $(shell cat $(CELL_DONT_USE) 2>/dev/null) DFFHQx4_ASAP7_75t_*)
 
+# laypnr pads every end that meets hold narrowly against crosstalk, which no
+# limit of ours asks for. After routing that padding alone took 2,100
+# buffers, so the last hold repair only mends the ends below its margin.
+HOLD_REPAIR_ARGS ?= -hold_missed_only
+
 # Seed and thread count are fixed, so a rerun gives the same layout.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LAYOUT_SOURCE)/flow/config.mk \
 	WORK_HOME=$(LAYOUT_WORK) \
 	OPENROAD_EXE=$(PNR_EXE) \
-	NUM_CORES=6 \
+	NUM_CORES=8 \
 	PNR_SEED=7 \
 	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
 	SDC_FILE=$(LAYOUT_SDC) \
+	FLOW_SDC=$(LAYOUT_SDC) \
+	HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)' \
 	DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.v \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 .PHONY: layout-netlist layout-floorplan layout-place layout-congestion layout-picture layout-check layout-check-fails layout-run \
-	layout-cts layout-route layout-finish layout-clean
+	layout-cts layout-grt layout-route layout-finish layout-timing layout-views layout-clocks layout-clocks-fails layout-clean
 
 # Netlist
 # The synthesized netlist takes the place of the flow's own synthesis. A new
-# one drops every stage built from the old.
-$(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(LAYOUT_SDC) $(wildcard $(CELL_DONT_USE))
+# one drops every stage built from the old. The constraints are sourced from
+# the checkout rather than copied, because the flow's SDC finds the
+# functional one beside itself.
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SOURCE)/constraints/tdisp_engine_func.sdc \
+		$(wildcard $(CELL_DONT_USE))
 	mkdir -p $(LAYOUT_RESULTS)
 	rm -f $(LAYOUT_RESULTS)/[1-6]_*
 	cp $(SYNTH_NETLIST) $@
-	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	echo "source $(abspath $(LAYOUT_SDC))" > $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 layout-netlist: $(LAYOUT_RESULTS)/1_2_yosys.v
 
@@ -92,11 +102,62 @@ layout-run:
 layout-cts: layout-place
 	$(ORFS) cts
 
-layout-route: layout-cts
+layout-grt: layout-cts
+	$(ORFS) grt
+
+layout-route: layout-grt
 	$(ORFS) route
 
 layout-finish: layout-route
 	$(ORFS) finish
+
+# Timing of the routed block per mode and corner, with extracted parasitics
+$(LAYOUT_RESULTS)/6_func.sdc: $(LAYOUT_SOURCE)/constraints/tdisp_engine_func.sdc
+	cp $< $@
+
+$(LAYOUT_RESULTS)/6_shift.sdc: $(LAYOUT_SOURCE)/constraints/tdisp_engine_shift.sdc
+	cp $< $@
+
+layout-timing: layout-finish $(LAYOUT_RESULTS)/6_func.sdc $(LAYOUT_RESULTS)/6_shift.sdc
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(ORFS) run RUN_SCRIPT=$(LAYOUT_SOURCE)/flow/corner_timing.tcl \
+	      RUN_LOG_NAME_STEM=6_timing_$${mode}_$$corner MODE=$$mode CORNERS=$$corner || exit 1; \
+	  done; \
+	done
+	grep -h "^worst slack\|^tns" $(LAYOUT_LOGS)/6_timing_*.log
+
+# Hand-off views, each Liberty corner from a session of its own. With both
+# corners loaded, the fast model got the slow clock-to-output.
+VIEWS_DIR = $(abspath $(BUILD))/views
+
+$(LAYOUT_RESULTS)/6_views.sdc: $(LAYOUT_SOURCE)/constraints/tdisp_engine_func.sdc
+	sed '/^set_driving_cell/d' $< > $@
+
+layout-views: layout-finish $(LAYOUT_RESULTS)/6_views.sdc
+	mkdir -p $(VIEWS_DIR)
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(LAYOUT_SOURCE)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
+	    CORNERS=$$corner VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
+	done
+	cp $(LAYOUT_RESULTS)/6_final.gds $(VIEWS_DIR)/tdisp_engine.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(VIEWS_DIR)/tdisp_engine.v
+	cp $(LAYOUT_RESULTS)/6_final.spef $(VIEWS_DIR)/tdisp_engine.spef
+
+# Clock insertion and skew per clock and at the port registers, from the
+# extracted routed layout
+CLOCK_REPORT = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OPENROAD_BIN) -exit -no_init -threads 8 \
+	$(LAYOUT_SOURCE)/scripts/clock_report.tcl
+
+layout-clocks: layout-finish
+	DEF_FILE=$(LAYOUT_RESULTS)/6_final.def SDC_FILE=$(LAYOUT_RESULTS)/6_final.sdc \
+		SPEF_FILE=$(LAYOUT_RESULTS)/6_final.spef REPORT_FILE=$(LAYOUT_REPORTS)/6_clocks.rpt $(CLOCK_REPORT)
+
+# The clock report must refuse the port registers of the bad case, which sit
+# eight buffers ahead of the rest of their clock.
+layout-clocks-fails:
+	! DEF_FILE=$(LAYOUT_SOURCE)/tests/cases/clock_skew_bad/placed.def \
+		SDC_FILE=$(LAYOUT_SOURCE)/tests/cases/clock_skew_bad/constraints.sdc $(CLOCK_REPORT)
 
 layout-clean:
 	rm -rf $(LAYOUT_WORK)
