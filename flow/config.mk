@@ -8,8 +8,14 @@ export DESIGN_NICKNAME = tdisp_engine
 export PLATFORM = asap7
 
 # Netlist and constraints
+# The flow's constraints leave scan_en and test_mode free. The clock-tree hook
+# reads them again once the tree is built, by this name, since the flow
+# unsets SDC_FILE after synthesis. The last hold repair also reads the shift
+# mode's own.
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/tdisp_engine.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/tdisp_engine_func.sdc
+export FLOW_SDC ?= $(PROJECT_DIR)/constraints/tdisp_engine_flow.sdc
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/tdisp_engine_shift.sdc
+export SDC_FILE = $(FLOW_SDC)
 
 # Libraries
 # LVT comes first, so taps, ties, fill and the hold buffer are LVT cells.
@@ -44,6 +50,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 # Pin layers (west and east on M4, north and south on M5)
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
 
 # Routing
 # M1 is left to pin access, so global routing starts on M2.
@@ -55,11 +62,23 @@ export PLACE_DENSITY = 0.62
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
+# Clock tree and repair
+# The tree is built without repair. cts.tcl hangs the macro clocks on the
+# register tree, matches clk_axi to clk_core, reads the constraints again
+# against the built tree, and then repairs setup and hold.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
 # Hooks
 export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/scan_swap.tcl
 export PDN_TCL = $(LAYOUT_DIR)/pdn.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/regions.tcl
 export PRE_IO_PLACEMENT_TCL = $(LAYOUT_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/timing_report.tcl
+export PRE_CTS_TCL = $(LAYOUT_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(LAYOUT_DIR)/cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/route.tcl
+export POST_DETAIL_ROUTE_TCL = $(LAYOUT_DIR)/route_hold.tcl
 export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/layer_rc.tcl

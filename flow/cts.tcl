@@ -1,0 +1,229 @@
+# After the clock tree: macro clocks, the clk_axi insertion, timing repair
+
+namespace eval clock_hook {}
+
+proc clock_hook::is_buffer {inst} {
+  regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]
+}
+
+proc clock_hook::is_inverter {inst} {
+  regexp {^(INV|CKINV)} [[$inst getMaster] getName]
+}
+
+proc clock_hook::output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc clock_hook::input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Buffers of a clock's ungated tree that drive register clock pins, found by
+# walking down from the clock's port. Only buffers with an even number of
+# inversions above them are kept.
+proc clock_hook::leaf_buffers {clock_net} {
+  set leaves {}
+  set nets [list [list $clock_net 0]]
+  while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net inversions
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[clock_hook::is_buffer $inst]} {
+        set out [clock_hook::output_net $inst]
+        if {$out eq "NULL"} {
+          continue
+        }
+        set parity [expr {($inversions + [clock_hook::is_inverter $inst]) % 2}]
+        lappend nets [list $out $parity]
+        if {$parity == 0 && [clock_hook::drives_registers $out]} {
+          lappend leaves $inst
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+proc clock_hook::drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF|DHL|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clock_hook::pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list $x $y
+}
+
+# Clock pins of the edge-triggered registers of a clock under one instance.
+# Clock gates and macros are no sinks of the tree and are left out.
+proc clock_hook::register_pins {clock instance} {
+  lmap pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    expr {[string match $instance/* [get_full_name $pin]] ? $pin : [continue]}
+  }
+}
+
+proc clock_hook::driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Mean arrival of the rising edge over a set of clock pins, midway between
+# early and late and averaged over the corners, as sign-off takes it
+proc clock_hook::mean_arrival {pins clock} {
+  set total 0.0
+  set count 0
+  foreach scene [sta::scenes] {
+    foreach pin $pins {
+      with_output_to_variable text [list report_arrival -scene [$scene name] -digits 3 $pin]
+      if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        set total [expr {$total + ($early + $late) / 2}]
+        incr count
+      }
+    }
+  }
+  expr {$total / $count}
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Macro clock pins on the register tree
+# Each macro gets a buffer of its own in the place of a leaf buffer: it is
+# driven from the net that feeds the parent of the leaf buffer nearest to the
+# macro's clock pins. The macro is then clocked with its neighbouring
+# registers. A macro clock pin is 25 fF, as much as about fifty register
+# clock pins, so it never hangs on a leaf net directly.
+set macro_buffer_cell BUFx6f_ASAP7_75t_L
+set macros {}
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  dict lappend macros [list $inst_name $net_name] $pin_name
+}
+set leaves_by_clock {}
+set macro_buffers {}
+dict for {key pin_names} $macros {
+  lassign $key inst_name net_name
+  if {![dict exists $leaves_by_clock $net_name]} {
+    dict set leaves_by_clock $net_name [clock_hook::leaf_buffers [$block findNet $net_name]]
+  }
+  set inst [$block findInst $inst_name]
+  set iterms [lmap pin_name $pin_names {$inst findITerm $pin_name}]
+  lassign [clock_hook::pin_location [lindex $iterms 0]] pin_x pin_y
+
+  set nearest ""
+  set best 0
+  foreach leaf [dict get $leaves_by_clock $net_name] {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 931 "no leaf buffer of $net_name found for $inst_name"
+  }
+  set parent_net [clock_hook::input_net $nearest]
+  set parent [clock_hook::driver $parent_net]
+  if {$parent ne "NULL" && [clock_hook::is_buffer $parent] && ![clock_hook::is_inverter $parent]} {
+    set parent_net [clock_hook::input_net $parent]
+  }
+
+  set buffer_name "[string map {/ _ \\ {}} $inst_name]_clock_buffer"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer_cell] $buffer_name]
+  set buffer_net [odb::dbNet_create $block "${buffer_name}_net"]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $buffer_net
+  foreach iterm $iterms {
+    $iterm connect $buffer_net
+  }
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  lappend macro_buffers $buffer_name
+  utl::info FLW 932 "$inst_name [join $pin_names {, }] on [$parent_net getName] beside [$nearest getName],\
+    [format %.1f [expr {double($best) / $dbu}]] um away"
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+set_dont_touch [get_cells $macro_buffers]
+
+# clk_axi insertion
+# clk_axi is clk_core divided outside the block, and the two are timed as
+# synchronous. The AXI tree is small and comes out far earlier than the core
+# tree, so a chain of buffers at its root brings its mean arrival at the AXI
+# channel registers to the mean clk_core arrival at the register file.
+set core_pins [clock_hook::register_pins clk_core u_reg_file]
+set axi_pins [clock_hook::register_pins clk_axi u_axi_port]
+set core_mean [clock_hook::mean_arrival $core_pins clk_core]
+set axi_mean [clock_hook::mean_arrival $axi_pins clk_axi]
+utl::info FLW 933 [format "clk_core at the register file %.1f ps, clk_axi at the AXI port %.1f ps, before matching" \
+  $core_mean $axi_mean]
+
+set delay_cell BUFx2_ASAP7_75t_L
+set axi_root [[$block findBTerm clk_axi] getNet]
+lassign [clock_hook::pin_location [lindex [$axi_root getITerms] 0]] root_x root_y
+set chain {}
+set step 0.0
+while {$core_mean - $axi_mean > $step / 2 && [llength $chain] < 40} {
+  set net [[$block findBTerm clk_axi] getNet]
+  set buffer [insert_buffer -buffer_cell $delay_cell -net [get_nets [$net getName]] \
+    -buffer_name clk_axi_delay -net_name clk_axi_delay \
+    -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]]
+  lappend chain [get_full_name $buffer]
+  estimate_parasitics -placement
+  set before $axi_mean
+  set axi_mean [clock_hook::mean_arrival $axi_pins clk_axi]
+  set step [expr {$axi_mean - $before}]
+}
+if {[llength $chain]} {
+  detailed_placement
+  set_dont_touch [get_cells $chain]
+  estimate_parasitics -placement
+  set axi_mean [clock_hook::mean_arrival $axi_pins clk_axi]
+}
+utl::info FLW 934 [format "clk_axi matched with %d buffers: %.1f ps against %.1f ps" \
+  [llength $chain] $axi_mean $core_mean]
+
+# Constraints against the built tree
+# Port delays count from the mean clock arrival at the registers, which only
+# exists once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# Setup and hold repair
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,56 @@
+# Hold on the extracted routes, in both modes
+
+proc extract_for_timing {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_2_route_hold.spef
+  read_spef $::env(RESULTS_DIR)/5_2_route_hold.spef
+}
+
+proc hold_buffer_count {} {
+  llength [get_cells -quiet hold*]
+}
+
+proc repair_hold {} {
+  set options {}
+  if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
+    set options $::env(HOLD_REPAIR_ARGS)
+  }
+  repair_timing -hold -hold_margin 5 {*}$options -verbose
+}
+
+# Port budgets count from the mean clock arrival, which moves by a few
+# picoseconds once the tree is routed and extracted. The constraints are read
+# again here, as sign-off reads them, before the last hold repair.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+define_process_corner -ext_model_index 0 X
+extract_for_timing
+set before [hold_buffer_count]
+
+# Functional mode
+# The extracted figures leave less doubt than the estimates, so the margin
+# is half of the 10 ps of the earlier repairs.
+report_worst_slack -min
+repair_hold
+
+# Shift mode
+# The three clocks are then one synchronous family at 100 MHz, so the hold
+# checks that the functional constraints leave out apply: from the scan
+# inputs, across the lockup latches, and into the first stage of each
+# synchronizer, which is no scan flop and still takes its D input. The shift
+# constraints take the place of the flow's for one more hold repair.
+set_mode shift
+read_sdc $::env(SHIFT_SDC)
+report_worst_slack -min
+repair_hold
+
+set inserted [expr {[hold_buffer_count] - $before}]
+if {$inserted > 0} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+  extract_for_timing
+}
+utl::info FLW 950 "hold buffers added on the extracted routes: $inserted"
+report_worst_slack -min
