@@ -12,7 +12,8 @@ include tools/flow.mk
 include tools/sim.mk
 include scripts/checks.mk
 
-.PHONY: all test model bench early cell-check-fails floorplan-check signoff clean
+.PHONY: all test model bench early cell-check-fails floorplan-check signoff clean \
+	signoff-run check-cells-final utilisation-final scan-sim-final xprop-netlist-final
 
 all: layout-place layout-picture
 
@@ -30,6 +31,29 @@ cell-check-fails: $(CELLS_DIR)/approved_cells.txt
 	    tests/cases/bad_cells.v; test $$? -eq 1
 
 floorplan-check: layout-check
+
+# Whole sign-off from a clean build: layout to GDS and views, the command in
+# both modes, then our own checks on the final design and on their bad inputs
+signoff:
+	scripts/run_steps.sh layout-finish layout-views signoff-run check-cells-final layout-clocks layout-clocks-fails \
+	    utilisation-final scan-sim-final xprop xprop-netlist-final checks-fails
+
+signoff-run: layout-finish
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/full
+
+# Own checks on the final design
+check-cells-final: $(CELLS_DIR)/approved_cells.txt
+	$(PYTHON) scripts/check_cells.py --approved $(CELLS_DIR)/approved_cells.txt --top tdisp_engine \
+	    $(addprefix --macro ,$(MACROS)) $(LAYOUT_RESULTS)/6_final.v
+
+utilisation-final:
+	$(MAKE) --no-print-directory utilisation UTILISATION_DEFS=$(LAYOUT_RESULTS)/6_final.def
+
+scan-sim-final:
+	$(MAKE) --no-print-directory scan-sim SCAN_DEF=$(LAYOUT_RESULTS)/6_final.def
+
+xprop-netlist-final:
+	$(MAKE) --no-print-directory xprop-netlist SCAN_DEF=$(LAYOUT_RESULTS)/6_final.def
 
 # Everything CI runs, each step counted
 test:

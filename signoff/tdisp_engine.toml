@@ -27,7 +27,8 @@ build = "build"
 
 [files]
 synth = "$build/synth/tdisp_engine.v"
-def = "$build/flow/results/asap7/tdisp_engine/base/3_place.def"
+def = "$build/flow/results/asap7/tdisp_engine/base/6_final.def"
+gds = "$build/flow/results/asap7/tdisp_engine/base/6_final.gds"
 
 # Modes
 [[mode]]
