@@ -12,6 +12,12 @@ include tools/flow.mk
 include tools/sim.mk
 include scripts/checks.mk
 
+# The layout names the netlist and cell list by absolute path
+$(abspath $(SYNTH_DIR))/tdisp_engine.v: $(SYNTH_DIR)/tdisp_engine.v
+	@:
+$(abspath $(CELLS_DIR))/dont_use_cells.txt: $(CELLS_DIR)/dont_use_cells.txt
+	@:
+
 .PHONY: all test model bench early cell-check-fails floorplan-check signoff clean \
 	signoff-run check-cells-final utilisation-final scan-sim-final xprop-netlist-final
 
