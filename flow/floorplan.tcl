@@ -44,6 +44,8 @@ namespace eval macro_grid {
   variable track_origin
   variable track_pitch
   variable pin_offset 12
+  variable column_origin
+  variable column_pitch
 }
 set m4_tracks [$block findTrackGrid [$tech findLayer M4]]
 set macro_grid::core_llx [$core xMin]
@@ -51,11 +53,30 @@ set macro_grid::core_lly [$core yMin]
 set macro_grid::site_width $site_width
 set macro_grid::row_height $row_height
 lassign [$m4_tracks getGridPatternY 0] macro_grid::track_origin track_lines macro_grid::track_pitch
+set m5_tracks [$block findTrackGrid [$tech findLayer M5]]
+lassign [$m5_tracks getGridPatternX 0] macro_grid::column_origin track_lines macro_grid::column_pitch
 
-proc macro_grid::snap_x {x} {
+# The pin edge (at pin_edge from the origin) also lies just inside an M5
+# track, so the router can drop a via onto each pin from outside the macro.
+# A track just inside the pin edge put that via against the macro's own
+# supply stripes on M4. Site grid and tracks fall in step every eight sites.
+# outward is -1 where the pins face west and 1 where they face east.
+proc macro_grid::snap_x {x {pin_edge 0} {outward -1}} {
   variable core_llx
   variable site_width
-  expr {$core_llx + round(double($x - $core_llx) / $site_width) * $site_width}
+  variable column_origin
+  variable column_pitch
+  set nearest [expr {round(double($x - $core_llx) / $site_width)}]
+  set best ""
+  for {set sites $nearest} {$sites < $nearest + 8} {incr sites} {
+    set phase [expr {($core_llx + $sites * $site_width + $pin_edge - $column_origin) % $column_pitch}]
+    set gap [expr {$outward < 0 ? $phase : ($column_pitch - $phase) % $column_pitch}]
+    if {$best eq "" || $gap < $best} {
+      set best $gap
+      set chosen $sites
+    }
+  }
+  expr {$core_llx + $chosen * $site_width}
 }
 
 proc macro_grid::snap_y {y direction} {
@@ -99,7 +120,7 @@ set bank_top [macro_grid::snap_y [expr {$bank_bottom + $image_height}] up]
 # Slices 0 and 1 sit below 2 and 3.
 set compare_channel [expr {round(12.96 * $dbu)}]
 set shadow_centre [expr {[$core xMin] + round(0.22 * $core_width)}]
-set shadow_west [macro_grid::snap_x [expr {$shadow_centre - $compare_channel / 2 - $image_width}]]
+set shadow_west [macro_grid::snap_x [expr {$shadow_centre - $compare_channel / 2 - $image_width}] $image_width 1]
 set shadow_east [macro_grid::snap_x [expr {$shadow_centre + $compare_channel / 2}]]
 
 macro_grid::put [dict get $shadow 0] $shadow_west $bank_bottom MY
