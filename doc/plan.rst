@@ -570,6 +570,23 @@ channels removed, the logic is evenly spread:
 
 Flop-to-flop hold, tree and port buffers add about 2 points everywhere.
 
+As built
+~~~~~~~~
+
+The first layout keeps this arrangement with a few measured changes. The core
+is 175.392 by 125.28 um (1.400:1) inside a die of 179.712 by 129.6 um, with
+its corners on a 2.16 um grid that is a multiple of both the row height and
+the M4 pitch. Both banks span y 30.24 to 97.44. The shadow channel is 12.97
+um between the facing pin edges, and the live columns stand 7 um apart, with
+a soft blockage between them that keeps the gap for hold buffers. Each macro
+column is moved, within eight sites, so that its pin edge lies just inside
+an M5 track: with the pins off phase, the router's only via site was inside
+the pin, against the macro's own M4 supply stripes. Halos are 1.08 um (one
+row). A placement region keeps the snapshot register and its merge logic
+east of the shadow bank. Putting the S3 compare registers into the shadow
+channel instead was tried and tripled the global-route overflow, because
+their inputs then had to come in from the south.
+
 Halos and channels
 ~~~~~~~~~~~~~~~~~~
 
@@ -776,64 +793,23 @@ Power grid
 ----------
 
 Signals route on M1 to M7. Power uses the standard-cell rails on M1 and M2
-and straps only on M8 (east-west) and M9 (north-south), 1.6 um wide, joined
-to the rails by via stacks where M9 crosses them and to the macros' M4 power
-pins by via stacks over the macros. The M9 straps are the block's supply
-pins.
+and straps on M9 only, 0.8 um wide at a pitch of 6.48 um for each net, with
+VDD and VSS interleaved 3.24 um apart. Via stacks join M9 to the rails at
+every crossing (four cuts a level at 0.114 um pitch) and to the macros' M4
+power pins. M8 carries only the pads of those stacks. M8 straps were tried
+first, but M8 runs parallel to the rails, and the grid generator then leaves
+every rail under or beside an M8 strap without a stack. The M9 straps are
+the block's supply pins.
 
-The drop is estimated at the typical corner (0.7 V), so 3% is 21 mV on each
-rail.
-
-* Power. 8 x 2.5 mW for the image macros, 3.0 mW for the nonce macro, and
-  about 15 mW of logic (an estimate, until the sign-off power figure replaces
-  it): 38 mW, 54 mA, 1.65 W/mm2 on average. The image banks are the hot spot,
-  10.5 mW in each 36.7 by 71.2 um cluster, 5.7 uA/um2.
-* Sources. We assume the chip feeds each rail from bumps 50 um apart, each
-  with a 16 um landing pad on the M9 straps.
-* Mesh. With both nets at a pitch P on M8 and M9 and about 0.4 ohm a square
-  on both layers, the mesh behaves as a sheet of 0.4 x P / 1.6 = 0.25 P ohm a
-  square. Each pad feeds a disc of radius R = 50 / sqrt(pi) = 28.2 um from a
-  pad of radius r = 8 um, so the drop is J x 0.25 P x (R^2 ln(R/r) -
-  (R^2 - r^2) / 2) / 2 = J x 0.25 P x 318 um2.
-* Rails. M1 and M2 in parallel give 27.9 ohm/um. Between via stacks P apart,
-  a VDD rail serving 0.54 um of rows at three times the average logic
-  density (1.8 uA per um) drops 1.8 uA/um x 27.9 ohm/um x P^2 / 8.
-* Via stacks. From M9 to M1, about 98 ohm for one cut at every level and 25
-  ohm with four, carrying 1.8 uA/um x P.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 18 18 18
-
-   * - Strap pitch P
-     - Mesh (mV)
-     - Rails (mV)
-     - Vias (mV)
-     - Total
-   * - 16 um
-     - 7.3
-     - 1.6
-     - 0.7
-     - 9.6 mV, 1.4%
-   * - 24 um
-     - 10.9
-     - 3.6
-     - 1.1
-     - 15.6 mV, 2.2%
-   * - 30 um
-     - 13.6
-     - 5.7
-     - 1.3
-     - 20.6 mV, 2.9%
-
-We use a pitch of 16 um for each net on M8 and M9. That is 20% of each
-layer, and it puts at least two straps of each net over every image macro
-(33.6 um along the M8 direction) and over the nonce macro. With a single
-source point per bump instead of a pad, the mesh term would be 3.8 times as
-large, and the pitch would have to fall to about 11 um. The sign-off
-configuration therefore gives the bump pads as the supply sources. Since
-these figures rest on estimated logic power and the macros' nominal power,
-they are estimates.
+The drop is judged at the typical corner (0.7 V), so 3% is 21 mV on each
+rail. The pitch was set so that every 8.36 um image macro is crossed by a
+whole strap of each net, which also keeps the rail drop between stacks
+negligible. Sign-off feeds each net over its M9 pin shapes and, with the
+workload's power (76.6 mW, of which 65.3 mW in the macros, their figure
+resting on the typical-only Liberty and the stated 2.5 mW and 3.0 mW), reads
+a static drop of 10.6 mV (1.52%). That figure is an estimate. The level
+above adds the drop of its own grid and bumps to this, so the block's half
+of the 3% leaves the other half to the chip.
 
 Clock tree and scan
 -------------------
