@@ -489,6 +489,7 @@ module tdisp_tb;
     bit  reset_pending = 0;
     int  ready_fall = -1;
     bit  west_up = 0;
+    bit  core_defined = 0;
     host_write_t west_current;
     host_write_t west_queue [$];
 
@@ -521,6 +522,11 @@ module tdisp_tb;
         if (since_fall < 1000000) since_fall++;
         if (!pin_low && since_release < 1000000) since_release++;
 
+        // Core outputs are random at power-up until the first core reset has
+        // acted. No core port is read before the edge from which a core reset
+        // alone is judged.
+        if (since_fall > CORE_GRACE) core_defined = 1;
+
         if (resetting && !reset_pending && west_ready) resetting = 0;
         if (resetting) begin
             if (since_fall > CORE_GRACE) begin
@@ -528,7 +534,7 @@ module tdisp_tb;
                 if (rng_valid && rng_ready) fail("rng accepted a word during core reset");
                 if (east_valid) fail("east_valid during core reset");
             end
-            if (!west_ready && ready_fall < 0) begin
+            if (core_defined && !west_ready && ready_fall < 0) begin
                 ready_fall = core_cycle - 1;
                 west_up = 0;
             end
@@ -540,45 +546,47 @@ module tdisp_tb;
                 fail($sformatf("west_ready high %0d cycles after core reset, before the image clear ends", since_release));
             end
         end
-        if (rng_ready && !west_up) fail("rng_ready high before west_ready after core reset");
-        if (west_ready) west_up = 1;
-        else if (west_up && !resetting) begin
-            fail("west_ready fell outside a core reset");
-            west_up = 0;
-        end
+        if (core_defined) begin
+            if (rng_ready && !west_up) fail("rng_ready high before west_ready after core reset");
+            if (west_ready) west_up = 1;
+            else if (west_up && !resetting) begin
+                fail("west_ready fell outside a core reset");
+                west_up = 0;
+            end
 
-        // west accept
-        if (west_valid && measuring) valid_cycles++;
-        if (west_valid && west_ready) begin
-            index = write_log.size();
-            write_log.push_back(west_current);
-            write_cycle.push_back(core_cycle);
-            verdict_log.push_back(UNSEEN);
-            east_pending.push_back(index);
-            if (measuring) accepted_writes++;
-        end
+            // west accept
+            if (west_valid && measuring) valid_cycles++;
+            if (west_valid && west_ready) begin
+                index = write_log.size();
+                write_log.push_back(west_current);
+                write_cycle.push_back(core_cycle);
+                verdict_log.push_back(UNSEEN);
+                east_pending.push_back(index);
+                if (measuring) accepted_writes++;
+            end
 
-        // east check
-        if (east_valid) begin
-            if (east_pending.size() == 0) begin
-                fail("east_valid with no write in flight");
-            end else begin
-                index = east_pending.pop_front();
-                w = write_log[index];
-                latency = core_cycle - 1 - write_cycle[index];
-                east_seen++;
-                if (latency < latency_min) latency_min = latency;
-                if (latency > latency_max) latency_max = latency;
-                if (latency != 6) fail($sformatf("%s: latency %0d cycles", write_text(index), latency));
-                if (east_kind != w.kind || east_addr != w.addr || east_rid != w.rid ||
-                    east_data != w.data || east_strb != w.strb) begin
-                    fail($sformatf("%s: east payload differs (kind %0d addr %h rid %h strb %h)",
-                                   write_text(index), east_kind, east_addr, east_rid, east_strb));
+            // east check
+            if (east_valid) begin
+                if (east_pending.size() == 0) begin
+                    fail("east_valid with no write in flight");
+                end else begin
+                    index = east_pending.pop_front();
+                    w = write_log[index];
+                    latency = core_cycle - 1 - write_cycle[index];
+                    east_seen++;
+                    if (latency < latency_min) latency_min = latency;
+                    if (latency > latency_max) latency_max = latency;
+                    if (latency != 6) fail($sformatf("%s: latency %0d cycles", write_text(index), latency));
+                    if (east_kind != w.kind || east_addr != w.addr || east_rid != w.rid ||
+                        east_data != w.data || east_strb != w.strb) begin
+                        fail($sformatf("%s: east payload differs (kind %0d addr %h rid %h strb %h)",
+                                       write_text(index), east_kind, east_addr, east_rid, east_strb));
+                    end
+                    if (east_verdict == 3) fail($sformatf("%s: verdict 3", write_text(index)));
+                    verdict_log[index] = east_verdict;
+                    if (east_verdict != 3) verdict_count[east_verdict]++;
+                    advance_scoreboard();
                 end
-                if (east_verdict == 3) fail($sformatf("%s: verdict 3", write_text(index)));
-                verdict_log[index] = east_verdict;
-                if (east_verdict != 3) verdict_count[east_verdict]++;
-                advance_scoreboard();
             end
         end
         // only the writes taken at the edge west_ready fell and the six before it may be dropped
@@ -618,7 +626,7 @@ module tdisp_tb;
     bit rng_on = 1;
 
     always @(posedge clk_core) begin
-        if (rng_valid && rng_ready) rng_pool.push_back(rng_data);
+        if (core_defined && rng_valid && rng_ready) rng_pool.push_back(rng_data);
         if (!rng_valid || rng_ready) begin
             rng_valid <= rng_on;
             rng_data <= {random32(), random32()};
