@@ -41,3 +41,12 @@ Figures that rest on the macros' typical-only Liberty are estimates.
      - 0.099 (placer density)
      - not run
      - 42,645 placed cells, 12,182 um2, 55.5%
+   * - route (run 13)
+     - 2f0df74 scripts, floorplan fix applied
+     - routed, filled, GDS merged
+     - +112.3 (sign-off, slow)
+     - 0
+     - +7.3 (sign-off, fast)
+     - none over the real capacity
+     - 0 (router and deck)
+     - 51,042 cells, 59.1%
