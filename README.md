@@ -12,14 +12,17 @@ list, at 900 MHz, with nine SRAM macros.
 
 ![Placed layout](runs/placed.png)
 
-The design is **not signed off**. It has reached a placed database; clock tree,
-routing and the whole sign-off run are the next work.
+The design is **not signed off**. It has been routed to a merged GDS, and one
+whole sign-off run in both modes passed 27 checks (slack, clocks, DRC, LVS, IR
+among them). Open: gatesim failed on a bench power-up window that is since
+fixed but not yet rerun in a whole run, the `record` row is not written, and
+the final netlist holds 34 off-list hold-delay cells (`signoff/pending`).
 
 ## Targets and results
 
-Figures come from commit `05fa3ec` (the CI run of that commit) and the runs
-named in the last column (records in `runs/`). Later commits changed only the
-reset sequencer, the FIFO flush and the tests. Figures that rest on the macros' typical-only Liberty
+Placement figures come from commit `05fa3ec` (its CI run), sign-off figures
+from route run 13 on the scripts of `2f0df74` with the floorplan fix, and the
+bench figures from `8770b37`; each row names its record in `runs/`. Figures that rest on the macros' typical-only Liberty
 are estimates.
 
 | Target | Specification | Measured | Run |
@@ -36,7 +39,12 @@ are estimates.
 | Equivalence, netlist to RTL | proved | proved (13 s) | synthesis |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | mutants at `8770b37` |
 | Coverage | 90% lines and branches | 98.0% lines, 97.0% branches | coverage at `8770b37` |
-| Hold, clock skew, IR drop, DRC, LVS | sign-off | not run yet | |
+| Setup at sign-off (SS, extracted) | WNS >= 0 in both modes | +112.3 ps func, +929 ps shift | runs/signoff.rst |
+| Hold at sign-off (FF) | >= 0 | +7.3 ps | runs/signoff.rst |
+| Static IR drop | at most 3% per rail | 1.52% (estimate) | runs/signoff.rst |
+| DRC, LVS, routing | clean | clean | runs/signoff.rst |
+| Cell list on the final netlist | no off-list instance | 34 off-list hold-delay cells (open) | runs/signoff.rst |
+| Cells after routing | about 50,000 | 51,042 | runs/route.rst |
 
 ## Building
 
@@ -58,9 +66,9 @@ committed.
 
 ## Open items
 
-- Clock trees, hold repair, routing, GDS and the whole sign-off run in both
-  modes have not been run.
-- The shift mode is constrained but not yet timed after the clock tree.
+- Off-list hold-delay cells from the hold repair after routing (34 instances).
+- A whole sign-off run with the fixed bench and `--record` on a rebuilt layout.
+- The RTL is not yet declared frozen.
 
 ## Documents
 
