@@ -50,3 +50,4 @@ Figures that rest on the macros' typical-only Liberty are estimates.
      - none over the real capacity
      - 0 (router and deck)
      - 51,042 cells, 59.1%
+``routed.png`` is the same picture of the final layout of route run 13, reduced alike.
