@@ -1,5 +1,10 @@
 # Hold on the extracted routes, in both modes
 
+# The detailed-route stage loads the design without the flow's dont-use
+# list, so a repair here could pick cells that the approved cell list bars
+# (a clean rebuild took 34 HB delay cells so). The list is set again first.
+set_dont_use $::env(DONT_USE_CELLS)
+
 proc extract_for_timing {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/5_2_route_hold.spef
