@@ -40,7 +40,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.v \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
-.PHONY: layout-netlist layout-floorplan layout-place layout-congestion layout-picture layout-check layout-check-fails layout-run \
+.PHONY: layout-netlist layout-floorplan layout-place layout-congestion layout-picture layout-picture-final layout-check layout-check-fails layout-run \
 	layout-cts layout-grt layout-route layout-finish layout-timing layout-views layout-clocks layout-clocks-fails layout-clean
 
 # Netlist
@@ -80,6 +80,12 @@ layout-congestion: $(LAYOUT_RESULTS)/3_place.odb
 layout-picture: $(LAYOUT_RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		DEF_FILE=$< IMAGE_FILE=$(LAYOUT_REPORTS)/placed.png \
+		$(OPENROAD_BIN) -exit -no_init -threads 6 $(LAYOUT_SOURCE)/scripts/layout_picture.tcl
+
+# The same picture of the routed, filled block
+layout-picture-final: $(LAYOUT_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		DEF_FILE=$< IMAGE_FILE=$(LAYOUT_REPORTS)/routed.png \
 		$(OPENROAD_BIN) -exit -no_init -threads 6 $(LAYOUT_SOURCE)/scripts/layout_picture.tcl
 
 layout-check: $(LAYOUT_RESULTS)/3_place.def
