@@ -2,6 +2,7 @@
 
 BUILD ?= build
 THREADS ?= 8
+SIGNOFF_ARGS ?=
 SIGNOFF_CONFIG := signoff/tdisp_engine.toml
 PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
 
@@ -42,10 +43,11 @@ floorplan-check: layout-check
 # both modes, then our own checks on the final design and on their bad inputs
 signoff:
 	scripts/run_steps.sh layout-finish layout-views signoff-run check-cells-final layout-clocks layout-clocks-fails \
-	    utilisation-final scan-sim-final xprop xprop-netlist-final checks-fails
+	    utilisation-final scan-sim-final xprop xprop-netlist-final checks-fails layout-picture-final
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff-run: layout-finish
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full
 
 # Own checks on the final design
 check-cells-final: $(CELLS_DIR)/approved_cells.txt
