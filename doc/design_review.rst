@@ -122,7 +122,7 @@ First review
      - The estimate counts hold, tree, scan-enable and port buffers. The
        buffer depth is now set by occupancy (second review, case 4), and the
        outline by the first synthesis.
-     - runs/synthesis, runs/placement and runs/full_pass records
+     - runs/synthesis, runs/placement and runs/signoff records (size)
    * - 13
      - The small ``clk_axi`` tree arrived 210 to 240 ps before the
        ``clk_core`` tree, which took that much from the core-to-AXI paths and
@@ -226,4 +226,4 @@ Runs named above
 Testbench runs: ``+test=workload``, ``+test=resets``, ``+test=codes``,
 ``+test=regs``, ``+test=review``. Models: the pipeline model and the message
 model, run by ``make model``. Layout records: runs/synthesis,
-runs/placement, runs/clock_tree, runs/full_pass.
+runs/placement, runs/route, runs/signoff.

@@ -1,6 +1,10 @@
 Runs
 ====
 
+The RTL is frozen as of commit d505134, the last change to ``rtl/``; the
+``make signoff`` runs in this table were made on it. A later RTL change needs
+a reason from a report, a review or a failing test.
+
 Each row is one run of the flow from a committed state. The records beside
 this table say what each run decided. ``placed.png`` is the picture that
 ``make layout-picture`` drew of the placement run, reduced to 800 pixels wide
@@ -50,4 +54,19 @@ Figures that rest on the macros' typical-only Liberty are estimates.
      - none over the real capacity
      - 0 (router and deck)
      - 51,042 cells, 59.1%
-``routed.png`` is the same picture of the final layout of route run 13, reduced alike.
+   * - make signoff
+     - 1fd330d, clean clone
+     - routed, filled, GDS merged, whole sign-off
+     - +112.3 (sign-off, slow)
+     - 0
+     - +7.3 (sign-off, fast)
+     - 152 edges over the adjusted capacity (M6), none over the real one
+     - 0 (router and deck)
+     - 51,080 cells, 59.1%
+
+``routed.png`` is the same picture of the final layout of the ``make signoff``
+run on 1fd330d, drawn by ``make layout-picture-final`` and reduced alike.
+``signoff.csv`` holds the figures that the sign-off command wrote with
+``--record`` on that run's build; its record check compares later runs with
+it.
+

@@ -1,50 +1,198 @@
-First whole sign-off run
-========================
+Whole sign-off runs
+===================
 
-The sign-off command ran in both modes at the slow, typical and fast corners
-on the routed design of route run 13 (scripts of 2f0df74 with the floorplan
-fix that followed), in 27 minutes on eight cores. 27 checks passed; gatesim
-and record failed.
+Each run below is the sign-off command, whole, in the modes ``func`` and
+``shift`` at the slow, typical and fast corners, on extracted parasitics of
+the routed design. The runs on a clean clone were made by ``make signoff``,
+which rebuilds synthesis, the layout to the merged GDS and the hand-off
+views, runs the command, and then runs the own checks on the final design
+and on their bad inputs. Both ran on eight threads.
+
+Run 1: route run 13 (failed: gatesim, record)
+---------------------------------------------
+
+On the layout of route run 13 (scripts of 2f0df74 with the floorplan fix
+after it), 27 checks passed. gatesim failed in all 20 of its runs, at cycle 1:
+the bench judged core-domain outputs before the synchronous power-up reset
+had acted. record had no ``runs/signoff.csv`` to compare with.
 
 ::
 
-   PASS  slack        36 of 36 items passed
-   PASS  clocks       22 of 22 items passed
-   PASS  drc          3 of 3 items passed
-   PASS  lvs          7 of 7 items passed
-   PASS  ir           2 of 2 items passed
    FAIL  gatesim      0 of 20 items passed
          fail synth/test=workload: ... cycle 1 (0.6 ns): east_valid with no write in flight
    ERROR record       runs/signoff.csv has no row for tdisp_engine
+
+Decisions: the bench now judges core-domain ports from the edge that the
+specification gives for a core reset (0736718). A later clean rebuild then
+found 34 HB1xp67 to HB4xp67 hold-delay cells in the final netlist, off the
+approved cell list. The detailed-route stage loads the design without the
+dont-use list, so the last hold repair chose them. ``flow/route_hold.tcl``
+now sets the list before that repair (1fd330d).
+
+Run 2: ``make signoff`` on a clean clone of 1fd330d (failed: record)
+--------------------------------------------------------------------
+
+The flow took 237 s from the netlist to the merged GDS, the views 23 s and the
+sign-off command 1,213 s. The command passed 27 checks and failed only record,
+for want of a recorded row. Every own check that follows it passed: 10 of the
+target's 11 steps passed, and the one that failed was the command's step.
+
+::
+
+   PASS  slack        36 of 36 items passed, 188 s
+   PASS  gatesim      20 of 20 items passed, 625 s
+   PASS  drc          3 of 3 items passed, 733 s
+   PASS  clocks       22 of 22 items passed, 873 s
+   PASS  mutants      2 of 2 items passed, 1189 s
+   ERROR record       0 of 1 items passed, 0 s
+         error run: runs/signoff.csv has no row for tdisp_engine: run once with --record, and commit it
+   SIGNOFF FAIL tdisp_engine (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+On the same build, ``signoff run ... --record`` (six threads, its own output
+folder) gave the same figures and wrote ``runs/signoff.csv``:
+
+::
+
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tdisp_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+That file is committed in 1ea5896.
+
+Figures of run 2
+----------------
+
+Slack by mode and corner (ps), from the command's slack check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+     - Output setup
+     - Output hold
+   * - func, SS
+     - +112.3
+     - +19.2
+     - +228.4
+     - +115.0
+   * - func, TT
+     - +278.9
+     - +13.2
+     - +343.0
+     - +74.5
+   * - func, FF
+     - +337.5
+     - +7.3
+     - +390.9
+     - +48.4
+   * - shift, SS
+     - +929.3
+     - +19.2
+     - +4,538.5
+     - +82.1
+   * - shift, TT
+     - +989.7
+     - +13.2
+     - +4,686.5
+     - +53.4
+   * - shift, FF
+     - +1,022.4
+     - +7.3
+     - +4,769.2
+     - +36.8
+
+The worst setup path in ``func`` at SS runs from the register file's write
+word to a map entry's clock-gate enable. The worst hold (FF, both modes) is a
+scan path between two report-store registers, and at SS and TT it is
+``rsp_ready`` into the message port's ``rsp_valid`` register.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Setup slack, func, SS / TT / FF
-     - +112.3 / +278.9 / +337.5 ps
-   * - Hold slack, func and shift, FF / SS
-     - +7.3 / +19.2 ps
+   * - Die, core
+     - 179.712 x 129.6 um (23,291 um2); 175.392 x 125.28 um (21,973 um2)
+   * - Placed cells (final netlist, fill and taps aside)
+     - 51,080; 38,215 logic cells at synthesis, buffers and ties aside
+   * - Utilisation (cells and macros over the core)
+     - 59.1% (own check, 52.5% to 64%)
+   * - Cell list, SLVT share (own check, final netlist)
+     - 0 off-list; LVT 1.8%, RVT 97.1%, SLVT 1.2%
    * - Clock skew, port skew, clock slew
      - 50.5 ps, 26.6 ps, 35.3 ps
+   * - Power on the workload (TT)
+     - 76.6 mW, of which macros 65.3 mW (estimate: typical-only macro views)
    * - Static IR drop
-     - 10.6 mV, 1.52% (estimate: macro power is typical-only)
-   * - Power on the workload
-     - 76.6 mW (macros 65.3 mW)
-   * - Placed cells, utilisation
-     - 51,042, 59.1%
-   * - DRC, router markers
-     - 0 and 0 (49,239 markers in 15 rules that stock blocks break too)
+     - 1.51% VDD, 1.52% VSS (10.6 mV; estimate, as power)
+   * - Wire, vias
+     - 531,318 um on M2 to M7, 597,089 vias
+   * - Global-route overflow
+     - 152 gcell edges over the adjusted capacity, on M6 over the east shadow
+       stack; the router reports free tracks on each, so none is over the
+       real capacity
+   * - DRC, router markers, opens, shorts
+     - 0, 0, 0, 0
+   * - Coverage
+     - 98.0% lines, 97.0% branches
+   * - Mutants
+     - 30 of 30; control 19 of 20, the other proved equivalent by the command
 
-The gatesim failures were the bench judging core-domain outputs before the
-synchronous power-up reset had acted. The bench fix (commit after this run)
-passes all 80 netlist runs and the gatesim check (20 of 20) on the same
-layout. record needs a run with ``--record`` on the release layout, which
-was not made.
+The one control mutant not caught (``rtl/responder.v`` line 507) updates
+``code_supported`` in every step but STEP_DECODE2. ``code`` changes only in
+STEP_DECODE1, the steps always run DECODE1, DECODE2, DECODE3, DECIDE, and the
+check order reads ``code_supported`` only in STEP_DECIDE, so the value read
+is the same. The command proved it equivalent too.
 
-The final netlist was then checked against the cell list by
-``make check-cells-final`` on a clean rebuild: 34 hold-delay cells
-(HB1xp67 to HB4xp67) are off the approved list. They come from the hold
-repair after routing. This stands in signoff/pending, and the design is not
-signed off.
+Own measurements on the final layout (``make layout-clocks``), per clock and
+at the port registers; the command's figures count one level's registers
+only:
+
+::
+
+   clock     corner registers  min (ps)      mean       max      skew
+   clk_core  slow      12778     260.7     280.4     314.4      53.7
+   clk_core  fast      12778     142.0     154.7     174.6      32.5
+   clk_axi   slow        109     285.8     288.1     289.6       3.9
+   clk_axi   fast        109     156.2     158.6     160.4       4.2
+   clk_msg   slow       1363     209.8     214.6     217.4       7.6
+   clk_msg   fast       1363     115.0     124.3     127.6      12.6
+   clk_axi at the AXI port 288.1 ps, clk_core at the register file 282.3 ps, slow: +5.8 ps ok
+   clk_axi at the AXI port 158.6 ps, clk_core at the register file 154.8 ps, fast: +3.9 ps ok
+
+Scan shift simulation of the final netlist (``make scan-sim-final``): 16
+chains of 888 and 889 flops, two lockup latches, every chain passes. The
+four-state run of the final netlist (``make xprop-netlist-final``) passed.
+
+What the command left out or estimated
+--------------------------------------
+
+From its notes in run 2, each standing as stated:
+
+- The macros' timing and power views are typical only, so paths through them,
+  power and IR drop are estimates.
+- The kit has no LVS deck: the GDS's metal and vias were traced to the cells'
+  pins, and no device was extracted. The macros are black boxes.
+- The DRC deck ran on 47 of the die's 234 windows; other draws need
+  ``--seed``. 49,239 markers lie in 15 rules that stock blocks break too,
+  and are not judged.
+- Equivalence: 2 of 44,747 compare points (``u_responder.length[1]`` and
+  ``[2]``) rest on 20,000 random cycles, not a proof. Compared with
+  ``scan_en`` = 0 only.
+- One set of RC rules serves the slow and the fast corner.
+- Power activity comes from a run without cell delays, so glitch power is
+  left out.
+- IR drop is static, with ideal supplies at the pin shapes on M9.
+
+Size (review row 12)
+--------------------
+
+With the tree, hold, scan-enable and port buffers measured, the block has
+51,080 placed cells with ``WB_DEPTH`` at 8: 43,153 at detailed placement,
+then 7,206 hold buffers (5,312 after the tree, 1,827 at global route, 67 on
+the extracted routes) and 721 clock-tree and repair cells. The plan's rule
+sets the depth within 8 to 24 so that the placed count comes nearest 50,000.
+Each entry adds about 750 cells, so any deeper ring moves the count further
+from 50,000, and 8 is also the depth that the ring's occupancy needs (at most
+five writes in S1 to S5). ``WB_DEPTH`` stays 8.

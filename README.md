@@ -10,41 +10,50 @@ session engine; on the south edge it has an AXI4-Lite control port and an
 entropy input. It is built on ASAP7 under the product's yield-approved cell
 list, at 900 MHz, with nine SRAM macros.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The design is **not signed off**. It has been routed to a merged GDS, and one
-whole sign-off run in both modes passed 27 checks (slack, clocks, DRC, LVS, IR
-among them). Open: gatesim failed on a bench power-up window that is since
-fixed but not yet rerun in a whole run, the `record` row is not written, and
-the final netlist holds 34 off-list hold-delay cells (`signoff/pending`).
+The routed layout above comes from the `make signoff` run on a clean clone of
+commit `1fd330d` (see [runs/signoff.rst](runs/signoff.rst)).
+
+**Status.** The full-size design is routed to a merged GDS. `make signoff`
+on a clean clone of `1fd330d` rebuilt it from the RTL and ran the sign-off
+command whole in both modes: 27 checks passed and only `record` failed, for
+want of a recorded row. The same build, run with `--record`, ended
+**SIGNOFF PASS** and wrote `runs/signoff.csv` (commit `1ea5896`). Every own
+check on the final design passed. Nothing stands in `signoff/pending`.
+
+**RTL freeze.** The RTL is frozen as of commit `d505134`, the last change to
+`rtl/`. From here on an RTL change needs a reason from a report, a review or
+a failing test, named in its commit.
 
 ## Targets and results
 
-Placement figures come from commit `05fa3ec` (its CI run), sign-off figures
-from route run 13 on the scripts of `2f0df74` with the floorplan fix, and the
-bench figures from `8770b37`; each row names its record in `runs/`. Figures that rest on the macros' typical-only Liberty
-are estimates.
+Placement figures come from commit `05fa3ec` (its CI run). Sign-off, bench,
+coverage and mutant figures come from the `make signoff` run on `1fd330d`
+(runs/signoff.rst, run 2). Figures that rest on the macros' typical-only
+Liberty are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock (SS, 0.63 V, 100 C) | 1.111 ns, setup WNS >= 0 | +111.6 ps at placement (ideal clocks, 5% OCV) | placement |
-| Placed-timing bar for this stage | clk_core WNS >= -55 ps | +111.6 ps, TNS 0 | placement |
-| Throughput | one write per cycle through commits | `west_accept_pct` 100, 66 commits | bench, `+test=workload` |
-| Latency west to east | constant, at most 6 cycles | 6 to 6 cycles | bench, `+test=workload` |
-| Cell list | no off-list instance | 0 off-list | synthesis |
-| SLVT share | at most 32% of instances | 1.4% | synthesis |
-| Placed cells | about 50,000 | 42,645 before clock tree and hold repair | placement |
-| Starting utilisation | 54% | 54% at the floorplan, 55.5% placed | placement |
-| Outline | 1.4:1, wide west to east | 175.392 x 125.28 um core, 1.400:1 | placement |
-| Equivalence, netlist to RTL | proved | proved (13 s) | synthesis |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | mutants at `8770b37` |
-| Coverage | 90% lines and branches | 98.0% lines, 97.0% branches | coverage at `8770b37` |
-| Setup at sign-off (SS, extracted) | WNS >= 0 in both modes | +112.3 ps func, +929 ps shift | runs/signoff.rst |
-| Hold at sign-off (FF) | >= 0 | +7.3 ps | runs/signoff.rst |
-| Static IR drop | at most 3% per rail | 1.52% (estimate) | runs/signoff.rst |
-| DRC, LVS, routing | clean | clean | runs/signoff.rst |
-| Cell list on the final netlist | no off-list instance | 34 off-list hold-delay cells (open) | runs/signoff.rst |
-| Cells after routing | about 50,000 | 51,042 | runs/route.rst |
+| Core clock (SS, 0.63 V, 100 C) | 1.111 ns, setup WNS >= 0 | +112.3 ps func, +929.3 ps shift | sign-off run 2 |
+| Placed-timing bar for the placement stage | clk_core WNS >= -55 ps | +111.6 ps, TNS 0 | placement |
+| Hold (all corners) | >= 0 | +7.3 ps at FF, +13.2 TT, +19.2 SS | sign-off run 2 |
+| Throughput | one write per cycle through commits | `west_accept_pct` 100, 66 commits | sign-off run 2 (bench) |
+| Latency west to east | constant, at most 6 cycles | 6 to 6 cycles | sign-off run 2 (bench) |
+| Cell list | no off-list instance | 0 off-list in the final netlist | `make check-cells-final`, run 2 |
+| SLVT share | at most 32% of instances | 1.2% | `make check-cells-final`, run 2 |
+| Placed cells | about 50,000 | 51,080 (fill and taps aside) | sign-off run 2 |
+| Utilisation | 54% at the start | 53.9% at the floorplan, 59.1% final | `make utilisation-final`, run 2 |
+| Outline | 1.4:1, wide west to east | die 179.712 x 129.6 um (23,291 um2), core 175.392 x 125.28 um (1.400:1) | sign-off run 2 |
+| Equivalence, netlist to RTL | proved | passed; 2 of 44,747 points on random cycles | sign-off run 2 |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (the other proved equivalent) | sign-off run 2 |
+| Coverage | 90% lines and branches | 98.0% lines, 97.0% branches | sign-off run 2 |
+| Clock and port skew, clock slew | within the locked limits | 50.5 ps, 26.6 ps, 35.3 ps | sign-off run 2 |
+| clk_axi against clk_core at the register file | matched (review row 13) | +5.8 ps slow, +3.9 ps fast | `make layout-clocks`, run 2 |
+| Static IR drop | at most 3% per rail | 1.51% VDD, 1.52% VSS (estimate) | sign-off run 2 |
+| Power on the workload (TT) | recorded | 76.6 mW, macros 65.3 mW (estimate) | sign-off run 2 |
+| DRC, LVS, routing | clean | clean (LVS traced metal to pins: the kit has no deck) | sign-off run 2 |
+| Scan | 16 chains within one flop, lockups at clock changes | 888 to 889 flops, 2 lockup latches, shift simulation passes | `make scan-sim-final`, run 2 |
 
 ## Building
 
@@ -61,14 +70,29 @@ committed.
 | `make synth`, `make check-cells`, `make equivalence` | synthesis, the cell-list and SLVT check, equivalence with the RTL |
 | `make layout-place`, `make layout-picture`, `make layout-check` | floorplan, grid, scan and placement; picture; floorplan and scan check |
 | `make bench` | the testbench runs and mutants through the sign-off command |
+| `make signoff` | from a clean checkout: synthesis, the layout to the merged GDS and hand-off views (`build/views`: GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC), the sign-off command whole in both modes, then the own checks on the final design and on their bad inputs, and the routed picture. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make model` | the two Murphi models (outside CI; installs rumur) |
 | `make checks`, `make checks-fails` | scan shift simulation, four-state X check and utilisation, and each on its bad input |
 
-## Open items
+## Open items and known limits
 
-- Off-list hold-delay cells from the hold repair after routing (34 instances).
-- A whole sign-off run with the fixed bench and `--record` on a rebuilt layout.
-- The RTL is not yet declared frozen.
+Nothing is pending. What the runs left out or estimated, as the sign-off
+command's notes and the records state it:
+
+- The macros' timing and power views are typical only: paths through them,
+  power and IR drop are estimates.
+- LVS traced the GDS's metal and vias to the cells' pins; the kit has no LVS
+  deck, and the macros are black boxes without a GDS.
+- The DRC deck ran on 47 of the die's 234 windows of one draw.
+- Equivalence rests on random simulation for two compare points
+  (`u_responder.length[1]` and `[2]`), and compares with `scan_en` = 0 only.
+- Global routing leaves 152 gcell edges on M6 over the adjusted capacity (the
+  share held back for detailed routing) over the east shadow stack; the
+  router reports free tracks on every one, and detailed routing is clean.
+- The specification does not state when outputs become defined at power-up;
+  the bench uses the core reset's own bound.
+- The hand-off views in `build/views` are built by `make signoff`, not
+  committed, and the sign-off command's `rebuilt` check has no entry.
 
 ## Documents
 
