@@ -63,6 +63,15 @@ Figures that rest on the macros' typical-only Liberty are estimates.
      - 152 edges over the adjusted capacity (M6), none over the real one
      - 0 (router and deck)
      - 51,080 cells, 59.1%
+   * - make signoff
+     - 1ea5896, clean clone
+     - as above, SIGNOFF PASS with the record
+     - +112.3 (sign-off, slow)
+     - 0
+     - +7.3 (sign-off, fast)
+     - as above (identical final DEF)
+     - 0 (router and deck)
+     - 51,080 cells, 59.1%
 
 ``routed.png`` is the same picture of the final layout of the ``make signoff``
 run on 1fd330d, drawn by ``make layout-picture-final`` and reduced alike.

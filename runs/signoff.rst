@@ -58,8 +58,32 @@ folder) gave the same figures and wrote ``runs/signoff.csv``:
 
 That file is committed in 1ea5896.
 
-Figures of run 2
-----------------
+Run 3: ``make signoff`` on a clean clone of 1ea5896 (passed)
+-------------------------------------------------------------
+
+The same target on a clean clone of the commit that holds the record. The
+flow took 234 s and the command 1,117 s. The final DEF is identical to run
+2's, every figure of the command equals run 2's but the RTL simulation time,
+and all 12 steps of the target passed.
+
+::
+
+   PASS  slack        36 of 36 items passed, 230 s
+   PASS  gatesim      20 of 20 items passed, 540 s
+   PASS  clocks       22 of 22 items passed, 852 s
+   PASS  mutants      2 of 2 items passed, 1092 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tdisp_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   12 passed, 0 failed
+
+The six checks that do not apply: lock (a clone has no locked copy beside it
+to compare; ``signoff run ... --only lock`` in the working tree passed, 2 of
+2 items), frozen (no ECO freeze is configured), antenna (the kit has no
+antenna rules), rebuilt (no committed view is listed), levels (no hardened
+block) and faults (no project fault is listed).
+
+Figures of runs 2 and 3
+-----------------------
 
 Slack by mode and corner (ps), from the command's slack check:
 
@@ -168,7 +192,7 @@ four-state run of the final netlist (``make xprop-netlist-final``) passed.
 What the command left out or estimated
 --------------------------------------
 
-From its notes in run 2, each standing as stated:
+From its notes in runs 2 and 3, each standing as stated:
 
 - The macros' timing and power views are typical only, so paths through them,
   power and IR drop are estimates.

@@ -15,12 +15,13 @@ list, at 900 MHz, with nine SRAM macros.
 The routed layout above comes from the `make signoff` run on a clean clone of
 commit `1fd330d` (see [runs/signoff.rst](runs/signoff.rst)).
 
-**Status.** The full-size design is routed to a merged GDS. `make signoff`
-on a clean clone of `1fd330d` rebuilt it from the RTL and ran the sign-off
-command whole in both modes: 27 checks passed and only `record` failed, for
-want of a recorded row. The same build, run with `--record`, ended
-**SIGNOFF PASS** and wrote `runs/signoff.csv` (commit `1ea5896`). Every own
-check on the final design passed. Nothing stands in `signoff/pending`.
+**Status: signed off (SIGNOFF PASS).** `make signoff` on a clean clone of
+commit `1ea5896` rebuilt the full-size design from the RTL to a merged GDS,
+ran the sign-off command whole in both modes at the slow, typical and fast
+corners, and ended **SIGNOFF PASS** with 28 checks passed (record among
+them); every own check on the final design and on its bad input passed too
+(12 of 12 steps). Nothing stands in `signoff/pending`. The run before it, on
+`1fd330d`, gave the identical final DEF and the figures in `runs/signoff.csv`.
 
 **RTL freeze.** The RTL is frozen as of commit `d505134`, the last change to
 `rtl/`. From here on an RTL change needs a reason from a report, a review or
@@ -30,7 +31,8 @@ a failing test, named in its commit.
 
 Placement figures come from commit `05fa3ec` (its CI run). Sign-off, bench,
 coverage and mutant figures come from the `make signoff` run on `1fd330d`
-(runs/signoff.rst, run 2). Figures that rest on the macros' typical-only
+(runs/signoff.rst, run 2); the run on `1ea5896` (run 3) gave the same
+figures on an identical final DEF. Figures that rest on the macros' typical-only
 Liberty are estimates.
 
 | Target | Specification | Measured | Run |
