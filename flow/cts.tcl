@@ -128,6 +128,7 @@ foreach entry $::macro_clock_pins {
 }
 set leaves_by_clock {}
 set macro_buffers {}
+set macro_of_buffer {}
 dict for {key pin_names} $macros {
   lassign $key inst_name net_name
   if {![dict exists $leaves_by_clock $net_name]} {
@@ -168,12 +169,69 @@ dict for {key pin_names} $macros {
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   lappend macro_buffers $buffer_name
+  dict set macro_of_buffer $buffer_name $inst_name
   utl::info FLW 932 "$inst_name [join $pin_names {, }] on [$parent_net getName] beside [$nearest getName],\
     [format %.1f [expr {double($best) / $dbu}]] um away"
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# Macro clocks ahead of their drivers
+# A macro input needs 50 ps of hold, with the macro's clock derated late and
+# its driver's early below the point where their branches part. Hung beside
+# their neighbours, the live macros read 14 ps short at FF and took 665
+# buffers. Each macro buffer climbs the tree one buffer at a time until the
+# macro's inputs hold the margin and 5 ps more, which the routed extraction
+# can take away. A step that would put a path into the macro below the
+# block's worst setup is taken back, since the climb costs those paths what
+# it gives the macro's read data.
+proc clock_hook::worst_slack {pins delay} {
+  set worst 1e30
+  foreach end [find_timing_paths -path_delay $delay -to $pins] {
+    set worst [expr {min($worst, [get_property $end slack])}]
+  }
+  return $worst
+}
+
+proc clock_hook::upper_net {net} {
+  set driver [clock_hook::driver $net]
+  if {$driver eq "NULL" || ![clock_hook::is_buffer $driver] || [clock_hook::is_inverter $driver]} {
+    return NULL
+  }
+  clock_hook::input_net $driver
+}
+
+set macro_hold_target [expr {$::env(HOLD_SLACK_MARGIN) + 5}]
+set setup_floor [sta::worst_slack -max]
+foreach buffer_name $macro_buffers {
+  set inst_name [dict get $macro_of_buffer $buffer_name]
+  set data_pins [get_pins -of_objects [get_cells $inst_name] -filter "direction==input&&is_clock==0"]
+  set input [[$block findInst $buffer_name] findITerm A]
+  set hold [clock_hook::worst_slack $data_pins min]
+  set hold_before $hold
+  set levels 0
+  while {$hold < $macro_hold_target} {
+    set net [$input getNet]
+    set upper [clock_hook::upper_net $net]
+    if {$upper eq "NULL"} {
+      break
+    }
+    $input disconnect
+    $input connect $upper
+    estimate_parasitics -placement
+    if {[clock_hook::worst_slack $data_pins max] < $setup_floor} {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      break
+    }
+    set hold [clock_hook::worst_slack $data_pins min]
+    incr levels
+  }
+  utl::info FLW 935 [format "%s on %s, %d up: inputs' hold %.1f ps, %.1f before, setup into it %.1f ps" \
+    $inst_name [[$input getNet] getName] $levels $hold $hold_before [clock_hook::worst_slack $data_pins max]]
+}
 set_dont_touch [get_cells $macro_buffers]
 
 # clk_axi insertion
