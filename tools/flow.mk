@@ -129,9 +129,18 @@ layout-finish: layout-route
 # repair in both modes, on the approved cells), with placement and routing
 # of what changed, then the final report and GDS of the ECO variant. A
 # later functional or metal-only ECO goes into flow/eco.tcl.
-$(FINAL_RESULTS)/6_1_fill.odb: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_SOURCE)/flow/eco.tcl
+# The ECO stage times on sign-off's own extraction of the routed base
+# variant, which reads about 9% less capacitance than the router's.
+ECO_PARASITICS = $(abspath $(BUILD))/signoff/eco_parasitics
+
+$(ECO_PARASITICS)/parasitics/FF.spef: $(LAYOUT_RESULTS)/6_final.odb
+	cd $(LAYOUT_SOURCE) && signoff run signoff/tdisp_engine.toml -D build=$(abspath $(BUILD)) -D variant=base \
+		--only parasitics -j $(LAYOUT_THREADS) --out $(ECO_PARASITICS)
+	test -s $@
+
+$(FINAL_RESULTS)/6_1_fill.odb: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_SOURCE)/flow/eco.tcl $(ECO_PARASITICS)/parasitics/FF.spef
 	$(ORFS) run RUN_SCRIPT=$(LAYOUT_SOURCE)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-		ECO_RESULTS_DIR=$(FINAL_RESULTS)
+		ECO_RESULTS_DIR=$(FINAL_RESULTS) ECO_PARASITICS_DIR=$(ECO_PARASITICS)/parasitics
 
 $(FINAL_RESULTS)/6_final.gds: $(FINAL_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) do-6_report do-gds
