@@ -10,10 +10,27 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # at the fast corner than sign-off's, so the parasitics are read on both
 # sides of the constraints.
 proc read_constraints {sdc} {
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  read_parasitics
   set ::clock_tree_built 1
   read_sdc $sdc
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  read_parasitics
+}
+
+# Sign-off's parasitics
+# The router's own extraction gives the routed block about 9% more
+# capacitance than sign-off's, so port paths read up to 1.3 ps more hold
+# here than at sign-off. The stage therefore times on sign-off's extraction
+# of the base variant, one file a corner, and stops without it.
+set ::parasitics_dir [expr {[info exists ::env(ECO_PARASITICS_DIR)] ? $::env(ECO_PARASITICS_DIR) : ""}]
+foreach file {SS.spef FF.spef} {
+  if {$::parasitics_dir eq "" || ![file exists $::parasitics_dir/$file]} {
+    utl::error FLW 974 "no sign-off parasitics $file in '$::parasitics_dir' (ECO_PARASITICS_DIR)"
+  }
+}
+
+proc read_parasitics {} {
+  read_spef -corner slow $::parasitics_dir/SS.spef
+  read_spef -corner fast $::parasitics_dir/FF.spef
 }
 
 load_design 6_final.odb 6_final.sdc
@@ -27,15 +44,138 @@ proc hold_buffer_count {} {
   llength [get_cells -quiet hold*]
 }
 
+# Repair margin
+# Sign-off times each corner in a session of its own and takes the port
+# budgets' reference register per corner. This session holds both corners,
+# so its reference can differ, and on the release layout it read port paths
+# 0.6 ps higher at FF than sign-off did on the same parasitics. The repair
+# therefore works to the margin and ECO_HOLD_READING above it.
+set margin [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_HOLD_READING)}]
+
 proc repair_hold {} {
   set options {}
   if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
     set options $::env(HOLD_REPAIR_ARGS)
   }
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$options -verbose
+  repair_timing -hold -hold_margin $::margin {*}$options -verbose
 }
 
-set margin $::env(ECO_HOLD_MARGIN)
+# clk_axi against clk_core on the extracted routes
+# The tree matches the two on its placement estimate, to half a chain buffer
+# averaged over the corners. On release 1.0 the routes then left clk_axi
+# 11.1 ps (slow) and 10.3 ps (fast) after the register file. Here the chain
+# first loses or gains one buffer where that brings the worse corner closer.
+# A BUFx2 is 19 ps at slow and 11 ps at fast, coarser than the figure, so
+# chain buffers then change flavour one at a time (SLVT is faster, RVT
+# slower, in the same footprint and wiring) while the worse corner improves.
+proc register_pins {clock instance} {
+  lmap pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    expr {[string match $instance/* [get_full_name $pin]] ? $pin : [continue]}
+  }
+}
+
+proc mean_arrival {pins clock scene} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      set total [expr {$total + ($early + $late) / 2}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 975 "no arrival of $clock at [llength $pins] pins"
+  }
+  expr {$total / $count}
+}
+
+proc axi_offsets {} {
+  lmap scene [sta::scenes] {
+    expr {[mean_arrival $::axi_pins clk_axi [$scene name]] - [mean_arrival $::core_pins clk_core [$scene name]]}
+  }
+}
+
+proc worst_offset {offsets} {
+  tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]
+}
+
+proc offset_text {offsets} {
+  join [lmap scene [sta::scenes] offset $offsets {format "%+.1f ps %s" $offset [$scene name]}] ", "
+}
+
+set ::fillers_removed 0
+set clock_edited 0
+set ::core_pins [register_pins clk_core u_reg_file]
+set ::axi_pins [register_pins clk_axi u_axi_port]
+set axi_port_net [get_nets -of_objects [get_ports clk_axi]]
+set chain [lmap cell [get_cells -quiet clk_axi_delay*] {get_full_name $cell}]
+set middle ""
+foreach buffer $chain {
+  if {[get_full_name [get_nets -of_objects [get_pins $buffer/A]]] ne [get_full_name $axi_port_net]} {
+    set middle $buffer
+    break
+  }
+}
+if {$middle eq ""} {
+  utl::error FLW 976 "no clk_axi chain buffer off the port net among [llength $chain]"
+}
+set offsets [axi_offsets]
+set steps [lmap scene [sta::scenes] {
+  expr {[mean_arrival [get_pins $middle/Y] clk_axi [$scene name]] - [mean_arrival [get_pins $middle/A] clk_axi [$scene name]]}
+}]
+utl::info FLW 973 "ECO: clk_axi against clk_core at the register file [offset_text $offsets],\
+  [llength $chain] chain buffers of [offset_text $steps]"
+
+set shorter [lmap offset $offsets step $steps {expr {$offset - $step}}]
+set longer [lmap offset $offsets step $steps {expr {$offset + $step}}]
+if {[worst_offset $shorter] < [worst_offset $offsets] && [llength $chain] > 1} {
+  unset_dont_touch [get_cells $middle]
+  remove_buffers $middle
+  set chain [lsearch -all -inline -not -exact $chain $middle]
+  set clock_edited 1
+  utl::info FLW 977 "ECO: $middle taken out of the clk_axi chain, about [offset_text $shorter]"
+} elseif {[worst_offset $longer] < [worst_offset $offsets]} {
+  remove_fillers
+  set ::fillers_removed 1
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[[ord::get_db_block] findInst $middle] getLocation] x y
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $axi_port_net -buffer_name clk_axi_delay \
+    -net_name clk_axi_delay -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+  set_dont_touch $buffer
+  lappend chain [get_full_name $buffer]
+  set clock_edited 1
+  utl::info FLW 977 "ECO: [get_full_name $buffer] added to the clk_axi chain, about [offset_text $longer]"
+}
+if {$clock_edited} {
+  read_constraints $::env(FLOW_SDC)
+}
+
+set offsets [axi_offsets]
+set mean_offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+set flavour [expr {$mean_offset > 0 ? "SL" : "R"}]
+set swapped 0
+foreach buffer $chain {
+  set master [get_property [get_cells $buffer] ref_name]
+  if {$master ne "BUFx2_ASAP7_75t_L"} {
+    continue
+  }
+  unset_dont_touch [get_cells $buffer]
+  replace_cell [get_cells $buffer] BUFx2_ASAP7_75t_$flavour
+  set trial [axi_offsets]
+  if {[worst_offset $trial] >= [worst_offset $offsets]} {
+    replace_cell [get_cells $buffer] $master
+    set_dont_touch [get_cells $buffer]
+    break
+  }
+  set_dont_touch [get_cells $buffer]
+  set offsets $trial
+  incr swapped
+}
+utl::info FLW 978 "ECO: $swapped chain buffers now BUFx2_ASAP7_75t_$flavour, clk_axi [offset_text $offsets]"
+if {$swapped} {
+  read_constraints $::env(FLOW_SDC)
+}
 
 # Hold in both modes
 # In shift mode the three clocks are one synchronous family at 100 MHz, so
@@ -55,10 +195,12 @@ utl::info FLW 972 [format "ECO: worst hold %.2f ps functional, %.2f ps shift, ma
 # Repair, then place and route what changed
 # The fillers go first, since the repair finds no room in full rows. The
 # router then takes up its guides again from the wires that are left.
-if {$func_hold >= $margin && $shift_hold >= $margin} {
-  utl::info FLW 970 "ECO: nothing to repair; the routed block is written unchanged"
+if {!$clock_edited && $func_hold >= $margin && $shift_hold >= $margin} {
+  utl::info FLW 970 "ECO: no hold to repair and no cell to place; the routed wiring is written unchanged"
 } else {
-  remove_fillers
+  if {!$::fillers_removed} {
+    remove_fillers
+  }
   set cells_before [llength [get_cells *]]
   set hold_before [hold_buffer_count]
   set_mode func

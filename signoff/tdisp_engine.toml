@@ -21,14 +21,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
 
-# The build folder can be moved with -D build=FOLDER.
+# The build folder can be moved with -D build=FOLDER, and the ECO stage
+# reads the base variant's parasitics with -D variant=base.
 [vars]
 build = "build"
+variant = "eco"
 
 [files]
 synth = "$build/synth/tdisp_engine.v"
-def = "$build/flow/results/asap7/tdisp_engine/eco/6_final.def"
-gds = "$build/flow/results/asap7/tdisp_engine/eco/6_final.gds"
+def = "$build/flow/results/asap7/tdisp_engine/$variant/6_final.def"
+gds = "$build/flow/results/asap7/tdisp_engine/$variant/6_final.gds"
 
 # Modes
 [[mode]]
