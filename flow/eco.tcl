@@ -63,11 +63,12 @@ proc repair_hold {} {
 # clk_axi against clk_core on the extracted routes
 # The tree matches the two on its placement estimate, to half a chain buffer
 # averaged over the corners. On release 1.0 the routes then left clk_axi
-# 11.1 ps (slow) and 10.3 ps (fast) after the register file. Here the chain
-# first loses or gains one buffer where that brings the worse corner closer.
-# A BUFx2 is 19 ps at slow and 11 ps at fast, coarser than the figure, so
-# chain buffers then change flavour one at a time (SLVT is faster, RVT
-# slower, in the same footprint and wiring) while the worse corner improves.
+# 11.1 ps (slow) and 10.3 ps (fast) after the register file. A chain buffer
+# is 19 ps at slow and 11 ps at fast, coarser than that, and the two corners
+# move apart. So the chain may here lose or gain one buffer, and then some
+# of its buffers change flavour in the same footprint and wiring (SLVT
+# faster, RVT slower, each by its own share at the two corners). Of all such
+# changes, the one that leaves the worse corner closest is made.
 proc register_pins {clock instance} {
   lmap pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
     expr {[string match $instance/* [get_full_name $pin]] ? $pin : [continue]}
@@ -104,6 +105,12 @@ proc offset_text {offsets} {
   join [lmap scene [sta::scenes] offset $offsets {format "%+.1f ps %s" $offset [$scene name]}] ", "
 }
 
+proc swap_master {buffer master} {
+  unset_dont_touch [get_cells $buffer]
+  replace_cell [get_cells $buffer] $master
+  set_dont_touch [get_cells $buffer]
+}
+
 set ::fillers_removed 0
 set clock_edited 0
 set ::core_pins [register_pins clk_core u_reg_file]
@@ -117,25 +124,46 @@ foreach buffer $chain {
     break
   }
 }
-if {$middle eq ""} {
-  utl::error FLW 976 "no clk_axi chain buffer off the port net among [llength $chain]"
+if {$middle eq "" || [get_property [get_cells $middle] ref_name] ne "BUFx2_ASAP7_75t_L"} {
+  utl::error FLW 976 "no BUFx2_ASAP7_75t_L of the clk_axi chain off the port net among [llength $chain]"
 }
+
+# What one buffer and one change of flavour are worth
 set offsets [axi_offsets]
-set steps [lmap scene [sta::scenes] {
+set step [lmap scene [sta::scenes] {
   expr {[mean_arrival [get_pins $middle/Y] clk_axi [$scene name]] - [mean_arrival [get_pins $middle/A] clk_axi [$scene name]]}
 }]
-utl::info FLW 973 "ECO: clk_axi against clk_core at the register file [offset_text $offsets],\
-  [llength $chain] chain buffers of [offset_text $steps]"
+set shares {}
+foreach flavour {SL R} {
+  swap_master $middle BUFx2_ASAP7_75t_$flavour
+  dict set shares $flavour [lmap trial [axi_offsets] offset $offsets {expr {$trial - $offset}}]
+  swap_master $middle BUFx2_ASAP7_75t_L
+}
+utl::info FLW 973 "ECO: clk_axi against clk_core at the register file [offset_text $offsets]; a chain buffer\
+  [offset_text $step], SLVT [offset_text [dict get $shares SL]], RVT [offset_text [dict get $shares R]]"
 
-set shorter [lmap offset $offsets step $steps {expr {$offset - $step}}]
-set longer [lmap offset $offsets step $steps {expr {$offset + $step}}]
-if {[worst_offset $shorter] < [worst_offset $offsets] && [llength $chain] > 1} {
+# The closest change
+set best [list [worst_offset $offsets] 0 SL 0 $offsets]
+foreach buffers {-1 0 1} {
+  foreach flavour {SL R} {
+    for {set count 0} {$count <= [llength $chain] + $buffers - 1} {incr count} {
+      set predicted [lmap offset $offsets one $step share [dict get $shares $flavour] {
+        expr {$offset + $buffers * $one + $count * $share}
+      }]
+      if {[worst_offset $predicted] < [lindex $best 0]} {
+        set best [list [worst_offset $predicted] $buffers $flavour $count $predicted]
+      }
+    }
+  }
+}
+lassign $best worst buffers flavour count predicted
+
+if {$buffers < 0} {
   unset_dont_touch [get_cells $middle]
   remove_buffers $middle
   set chain [lsearch -all -inline -not -exact $chain $middle]
   set clock_edited 1
-  utl::info FLW 977 "ECO: $middle taken out of the clk_axi chain, about [offset_text $shorter]"
-} elseif {[worst_offset $longer] < [worst_offset $offsets]} {
+} elseif {$buffers > 0} {
   remove_fillers
   set ::fillers_removed 1
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -145,37 +173,15 @@ if {[worst_offset $shorter] < [worst_offset $offsets] && [llength $chain] > 1} {
   set_dont_touch $buffer
   lappend chain [get_full_name $buffer]
   set clock_edited 1
-  utl::info FLW 977 "ECO: [get_full_name $buffer] added to the clk_axi chain, about [offset_text $longer]"
 }
-if {$clock_edited} {
+foreach buffer [lrange $chain 0 [expr {$count - 1}]] {
+  swap_master $buffer BUFx2_ASAP7_75t_$flavour
+}
+if {$buffers != 0 || $count > 0} {
   read_constraints $::env(FLOW_SDC)
 }
-
-set offsets [axi_offsets]
-set mean_offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
-set flavour [expr {$mean_offset > 0 ? "SL" : "R"}]
-set swapped 0
-foreach buffer $chain {
-  set master [get_property [get_cells $buffer] ref_name]
-  if {$master ne "BUFx2_ASAP7_75t_L"} {
-    continue
-  }
-  unset_dont_touch [get_cells $buffer]
-  replace_cell [get_cells $buffer] BUFx2_ASAP7_75t_$flavour
-  set trial [axi_offsets]
-  if {[worst_offset $trial] >= [worst_offset $offsets]} {
-    replace_cell [get_cells $buffer] $master
-    set_dont_touch [get_cells $buffer]
-    break
-  }
-  set_dont_touch [get_cells $buffer]
-  set offsets $trial
-  incr swapped
-}
-utl::info FLW 978 "ECO: $swapped chain buffers now BUFx2_ASAP7_75t_$flavour, clk_axi [offset_text $offsets]"
-if {$swapped} {
-  read_constraints $::env(FLOW_SDC)
-}
+utl::info FLW 977 [format "ECO: clk_axi chain %+d buffers, %d of them BUFx2_ASAP7_75t_%s; about %s, now %s" \
+  $buffers $count $flavour [offset_text $predicted] [offset_text [axi_offsets]]]
 
 # Hold in both modes
 # In shift mode the three clocks are one synchronous family at 100 MHz, so
