@@ -199,7 +199,11 @@ proc clock_hook::upper_net {net} {
   if {$driver eq "NULL" || ![clock_hook::is_buffer $driver] || [clock_hook::is_inverter $driver]} {
     return NULL
   }
-  clock_hook::input_net $driver
+  set upper [clock_hook::input_net $driver]
+  if {[clock_hook::driver $upper] eq "NULL"} {
+    return NULL
+  }
+  return $upper
 }
 
 set macro_hold_target [expr {$::env(HOLD_SLACK_MARGIN) + 5}]
