@@ -222,9 +222,10 @@ Clocks
 Each clock has its own tree inside the block. The top delivers each clock
 to its pin and balances its own registers against the block's insertion
 below, which runs from the clock pin to the block's registers. The figures
-come from the routed database of sign-off run 4 with its extracted
-parasitics, one corner per session, with a sharp edge at the pin (read-back
-run C). Each register's arrival is taken midway between early and late.
+come from the routed database of release 1.1's trial build (the ``hold``
+branch at 4035ff0, four threads) with its extracted parasitics, one corner
+per session, with a sharp edge at the pin (read-back run C). Each
+register's arrival is taken midway between early and late.
 
 .. list-table::
    :header-rows: 1
@@ -240,45 +241,45 @@ run C). Each register's arrival is taken midway between early and late.
    * - ``clk_core``
      - SS
      - 12,778
-     - 262.3
-     - 277.1
-     - 298.2
-     - 35.9
+     - 263.3
+     - 278.6
+     - 295.9
+     - 32.6
    * - ``clk_core``
      - FF
      - 12,778
-     - 142.2
-     - 152.1
-     - 163.8
-     - 21.6
+     - 142.5
+     - 152.9
+     - 164.5
+     - 22.0
    * - ``clk_axi``
      - SS
      - 109
-     - 292.8
-     - 294.5
-     - 296.3
-     - 3.5
+     - 286.2
+     - 287.9
+     - 289.9
+     - 3.6
    * - ``clk_axi``
      - FF
      - 109
-     - 161.0
-     - 163.0
-     - 164.6
-     - 3.7
+     - 154.6
+     - 156.5
+     - 158.4
+     - 3.8
    * - ``clk_msg``
      - SS
      - 1,363
-     - 193.7
-     - 196.2
-     - 199.2
-     - 5.5
+     - 189.1
+     - 192.0
+     - 195.0
+     - 5.9
    * - ``clk_msg``
      - FF
      - 1,363
-     - 110.4
-     - 116.1
-     - 120.0
-     - 9.6
+     - 107.5
+     - 113.6
+     - 117.5
+     - 10.0
 
 The port registers are the ones that the top's paths meet. Their mean
 insertion, and their spread about the mean of the whole clock, are these:
@@ -296,64 +297,68 @@ insertion, and their spread about the mean of the whole clock, are these:
    * - west
      - ``clk_core``
      - 371
-     - 274.5
-     - 150.0
-     - -13.1 to +11.3
+     - 273.4
+     - 149.5
+     - -12.7 to +9.8
    * - east
      - ``clk_core``
      - 372
-     - 269.3
-     - 146.6
-     - -13.6 to +5.3
+     - 273.3
+     - 148.6
+     - -12.1 to +3.2
    * - entropy
      - ``clk_core``
      - 260
-     - 285.2
-     - 156.2
-     - +3.7 to +9.5
+     - 293.6
+     - 159.9
+     - +1.0 to +16.8
    * - AXI
      - ``clk_axi``
      - 104
-     - 294.4
-     - 163.1
-     - -1.7 to +1.8
+     - 287.8
+     - 156.6
+     - -1.7 to +1.9
    * - request
      - ``clk_msg``
      - 1,171
-     - 196.3
-     - 116.9
-     - -2.5 to +3.0
+     - 192.2
+     - 114.4
+     - -2.1 to +3.0
    * - response
      - ``clk_msg``
      - 156
-     - 195.1
-     - 111.3
-     - -2.4 to +0.2
+     - 190.4
+     - 108.3
+     - -2.9 to -0.3
 
-The timing model gives the clock pins an input capacitance of 2.07 fF
-(``clk_core``), 1.36 fF (``clk_axi``) and 2.53 fF (``clk_msg``) at SS, and
-2.28, 1.43 and 2.96 fF at FF. With the ``BUFx2_ASAP7_75t_R`` of the sign-off
-constraints driving each pin, the means come out 14.3 ps (``clk_core``),
-9.2 ps (``clk_axi``) and 16.3 ps (``clk_msg``) later than above at SS, and
-6.3, 3.9 and 7.6 ps later at FF, since the driver's own delay then counts in
+The timing model gives the clock pins an input capacitance of 2.15 fF
+(``clk_core``), 1.25 fF (``clk_axi``) and 2.52 fF (``clk_msg``) at SS, and
+2.37, 1.33 and 2.95 fF at FF. With the ``BUFx2_ASAP7_75t_R`` of the sign-off
+constraints driving each pin, the means come out 14.9 ps (``clk_core``),
+8.7 ps (``clk_axi``) and 16.3 ps (``clk_msg``) later than above at SS, and
+6.5, 3.7 and 7.5 ps later at FF, since the driver's own delay then counts in
 (read-back run C2). The run's own clock report (``make layout-clocks``)
 reads the routed block with those drivers and gives the same figures.
 
 The timing model carries the same trees as clock-tree-path arcs, which
 carry the early and late derate and so bracket the figures above. At the
-lowest input slew of their tables, ``clk_core`` runs from 253.3 to 306.6 ps
-at SS and from 137.5 to 168.9 ps at FF, ``clk_axi`` from 285.5 to 302.4 ps
-and from 158.3 to 167.7 ps, and ``clk_msg`` from 186.2 to 206.3 ps and from
-107.6 to 124.3 ps.
+lowest input slew of their tables, ``clk_core`` runs from 176.0 to 304.4 ps
+at SS and from 93.7 to 170.3 ps at FF, ``clk_axi`` from 278.9 to 296.0 ps
+and from 152.0 to 161.5 ps, and ``clk_msg`` from 182.3 to 202.1 ps and from
+104.8 to 121.8 ps. The low end of ``clk_core`` is a macro clock pin, not a
+register. Each macro is clocked ahead of the registers that write it, so
+that its inputs meet the macro's 50 ps hold, and ``u_live_1`` is the
+earliest at about 100 ps (SS) and 58 ps (FF) before the register mean.
 
 Inside the block the ``clk_axi`` tree is built to arrive at the AXI channel
 registers with ``clk_core`` at the register file. From a sharp edge at both
-pins it arrives 16.2 ps later at SS (294.4 against 278.2 ps) and 12.7 ps
-later at FF (163.1 against 150.4 ps), mean against mean. The design plan
+pins it arrives 7.7 ps later at SS (287.9 against 280.2 ps) and 5.2 ps
+later at FF (156.6 against 151.4 ps), mean against mean. The design plan
 allows 30 ps between the two trees at this crossing. The top must therefore
-bring the rising edge of ``clk_axi`` to its pin no more than about 13 ps
-after that of ``clk_core``, and no more than about 42 ps before it, at every
-corner. ``clk_msg`` needs no alignment.
+bring the rising edge of ``clk_axi`` to its pin no more than about 22 ps
+after that of ``clk_core``, and no more than about 35 ps before it, at every
+corner. With the sign-off drivers on both pins the block's own figure is
++1.5 ps at SS and +2.3 ps at FF. ``clk_msg`` needs no alignment.
 
 Resets
 ------
@@ -656,9 +661,12 @@ Read-back runs
 --------------
 
 Runs A and B are steps of sign-off run 4 itself, on its own views. Runs C
-and C2 were made in the ``docs2`` branch on the routed database of that run,
-the ECO variant's ``6_final.def`` and ``6_final.spef``, with
-``PLATFORM_DIR`` at the kit's platform and one thread.
+and C2 were first made in the ``docs2`` branch on the routed database of
+that run, the ECO variant's ``6_final.def`` and ``6_final.spef``, with
+``PLATFORM_DIR`` at the kit's platform and one thread. For release 1.1 they
+were made again, with four threads, on the ECO variant of the ``hold``
+branch's build at 4035ff0, whose views (``make layout-views``) give the
+capacitances and clock-tree arcs under Clocks.
 
 .. list-table::
    :header-rows: 1

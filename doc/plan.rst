@@ -776,7 +776,11 @@ the next AXI edge, and AXI to core from an AXI edge to the next core edge. The
 ``clk_core`` tree will have about 300 ps of insertion at the register file,
 against 60 to 90 ps for a small ``clk_axi`` tree left to itself. We build the
 ``clk_axi`` tree with its insertion at the channel registers matched to the
-mean ``clk_core`` arrival at the register file, within 30 ps.
+mean ``clk_core`` arrival at the register file, within 30 ps. A chain of
+BUFx2 at the ``clk_axi`` root does this at the tree, on the placement
+estimate. One such buffer is 19 ps at SS and 11 ps at FF, so the ECO stage
+trims the chain on the extracted routes, by one buffer more or less and by
+the flavour of some of its buffers, until the worse corner is closest.
 
 .. list-table::
    :header-rows: 1
@@ -867,8 +871,12 @@ Clock tree and scan
 
 ``clk_core`` enters at the south centre and feeds one tree for the registers
 and the macro clock pins. The macros' clock pins are hung on the register
-tree after it is built, rather than on a separate macro tree, to keep the
-macros' arrival within the skew of their neighbouring flops. With BUFx12
+tree after it is built, rather than on a separate macro tree. Each macro's
+buffer then climbs the tree until the macro is clocked early enough for the
+50 ps hold of its inputs, but never so far that a path into it sets the
+block's worst setup. The macros then arrive 5 to 58 ps ahead of the mean
+register arrival at FF, which also gives their read data that much more
+time. With BUFx12
 buffers and clock wires on M5, about 300 ps of insertion is expected. The S0
 and S6 port registers must lie within 30 ps of the mean arrival. ``clk_msg``
 gets its own small tree for the outer sides of the FIFOs, and ``clk_axi`` the

@@ -260,3 +260,235 @@ Open and unchecked
 - Not run on this layout: ``make xprop-netlist-final``, ``make
   layout-clocks``, the views and the CI target ``make test``.
   ``runs/signoff.csv`` was not written again.
+
+Release 1.1: hold as sign-off reads it, macro clocks and clk_axi
+================================================================
+
+Release 1.0 (afc03a3, sign-off run 4) signed off with +6.3 ps of hold at FF
+in both modes, on ``west_addr[29]`` into ``u_checker/s0_addr[29]``, below
+the ECO stage's 8 ps margin. It carried 1,636 hold buffers, 665 of them on
+macro inputs. Every figure below for release 1.1 comes from one build of
+the ``hold`` branch at 4035ff0 on four threads (``make layout-eco
+LAYOUT_THREADS=4``), with sign-off ``--only slack,clocks,electrical`` on its
+ECO variant. Release 1.0's figures come from its own build, which this
+branch's flow at bd3ef22 rebuilt into an identical final DEF.
+
+Hold as sign-off reads it
+-------------------------
+
+We timed release 1.0's final layout in the flow's own session with each
+extraction in turn, against sign-off's own reading:
+
+::
+
+   parasitics                     session           hold FF   hold SS   setup SS
+   router's 6_final.spef          both corners       +8.31    +17.81    +136.74
+   sign-off's FF.spef             both corners       +6.86    +19.13    +144.54
+   sign-off's FF.spef             FF alone           +4.40        -          -
+   sign-off itself                one corner each    +6.27    +14.14    +144.48
+
+There are two causes. The router's extraction gives the block 95.4 pF of
+net capacitance where sign-off's gives 87.8 pF (8.7% more, and 1.8% less
+resistance), so data paths into port registers read slower and their hold
+about 1.5 ps better. Reading the SPEF once or once a corner made no
+difference. The second cause is the port budgets' reference register, which
+``at_mean_arrival`` picks as the register nearest the mean arrival. Sign-off
+times each corner in a session of its own and picks per corner. The flow's
+session holds both corners and picks the register with the smallest gap
+over both, so its reference can differ. At SS that moved the worst hold
+(``rng_data[17]``) by 4.9 ps, with the reference clocked at 272.95 ps
+against sign-off's 268.1 ps, and at FF by 0.6 ps. A session with FF alone
+took yet another register and read 1.9 ps below sign-off.
+
+The extraction can be taken away entirely, so the ECO stage now times on
+sign-off's own extraction of the routed base variant: ``tools/flow.mk``
+runs ``signoff ... -D variant=base --only parasitics`` (a new ``variant``
+entry in the configuration's ``[vars]``) and ``flow/eco.tcl`` reads its
+``SS.spef`` and ``FF.spef`` with ``read_spef -corner``, and stops without
+them (FLW-0974). The reference choice cannot be removed inside one session
+with both corners, so the repair works 1 ps above the margin
+(``ECO_HOLD_READING``), which covers the 0.6 ps measured at FF. Hold at SS
+and TT lies well above the margin and needs no allowance. The margin itself
+stays at 8 ps for the top's flat timing.
+
+Macro inputs
+------------
+
+The macros' Liberty asks for a flat 50 ps of hold at every corner. Their
+clock pins were hung on the net above the leaf buffer nearest to them, so
+they were clocked like their neighbours, while the registers that write
+them sit on other branches. With release 1.0's tree and its own tree
+buffers taken out (``4_cts``, placement estimate), the live macros had 63
+of their 144 inputs each under the 10 ps margin, worst -7.7 to -14.5 ps.
+The shadow and nonce macros had none (worst +10.1 to +19.2 ps). The worst
+path at FF:
+
+::
+
+   u_checker/u_wbuf/held_data[141] -> u_live_2/u_macro/wdata_in[13]
+    149.0  launch CLK (early), via u_held_gate and clkbuf_leaf_6__15262_
+     41.2  clock to QN     15.6  OAI22     206.3 data arrival
+    168.8  macro wclk (late), via clkbuf_leaf_29 and the macro's BUFx6f (41.4)
+      8.0  uncertainty     -6.0 reconvergence     50.0 hold     220.8 required
+    -14.5  slack
+
+The two clock paths part after ``clkbuf_1_0__f_clk_core``. Below that
+point the 5% derate works on 108 ps of launch and 122 ps of capture path,
+about 11 ps in all, and the reconvergence credit gives back only the 6 ps
+above it. The macro's clock arrives about 20 ps after its driver's, and a
+50 ps hold against 57 ps of clock to output and logic leaves nothing.
+
+The clock-tree hook now lets each macro buffer climb the tree, one buffer
+at a time, until the macro's inputs hold the margin plus 5 ps at the
+tree's estimate. A step is taken back if it would put a path into the macro
+below the block's worst setup. From the run's log (FLW-0935):
+
+::
+
+   u_live_0   1 up   hold -13.6 -> +17.1 ps   setup into it 232.9 ps
+   u_live_1   2 up   hold -13.7 -> +44.7 ps   setup into it 166.5 ps
+   u_live_2   1 up   hold -15.9 -> +15.9 ps   setup into it 183.4 ps
+   u_live_3   1 up   hold -11.0 -> +18.8 ps   setup into it 206.0 ps
+   u_nonce    1 up   hold  +9.6 -> +28.0 ps   setup into it 594.5 ps
+   u_shadow_1 1 up   hold +11.8 -> +34.6 ps   setup into it 157.1 ps
+   u_shadow_3 1 up   hold +12.7 -> +39.4 ps   setup into it 129.6 ps
+   u_shadow_0 and u_shadow_2 stay, at +16.0 and +18.0 ps
+
+The macros' clocks now arrive 24 to 58 ps before the mean ``clk_core``
+arrival at FF (``u_live_1`` the earliest), except ``u_shadow_0`` and
+``u_shadow_2`` at 11 and 5 ps before. At sign-off the worst macro input
+reads +14.8 ps at FF (``u_live_0`` ``wdata_in[3]``), against +12.8 ps with
+buffers before.
+
+clk_axi against clk_core
+------------------------
+
+The tree matches the ``clk_axi`` chain to half a buffer on its placement
+estimate, averaged over both corners. In release 1.0 the tree read clk_axi
+at 236.9 ps against 230.2 ps with 11 buffers (FLW-0934), and the routed
+block then read +11.1 ps (slow) and +10.3 ps (fast) in ``make
+layout-clocks``: the register file came out earlier against the estimate,
+and one BUFx2 of the chain is worth 19.1 ps at slow but 10.7 ps at fast,
+too coarse for either figure. Run 3's tree had needed 10 buffers and landed
+at +5.8 and +3.9 ps.
+
+The ECO stage now reads the figure per corner on sign-off's extraction and
+weighs one chain buffer more or less together with changing some chain
+buffers to SLVT or RVT BUFx2, which keep footprint and wiring. It makes the
+change that leaves the worse corner closest (FLW-0973, FLW-0977):
+
+::
+
+   clk_axi against clk_core +4.7 ps slow, +6.7 ps fast; a chain buffer +19.1 slow, +10.7 fast,
+     SLVT -3.4 slow, -1.1 fast, RVT +6.2 slow, +2.0 fast
+   clk_axi chain -1 buffers, 2 of them BUFx2_ASAP7_75t_R; about -2.1 ps slow, -0.1 ps fast
+
+``make layout-clocks`` on the final layout, which reads the router's
+extraction and the sign-off drivers, gives +1.5 ps slow and +2.3 ps fast.
+
+Classes before and after
+------------------------
+
+Buffers by class and by the stage that added them (tree, global route, ECO).
+Release 1.0's tree and global-route columns come from ``make hold-classes``
+on its rebuilt layout, its totals from its ECO variant; the ECO column is
+their difference. The ECO variant of release 1.1 was classed by the same
+script run with ``FLOW_VARIANT=eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.0: tree, global route, ECO
+     - 1.0: buffers
+     - 1.1: tree, global route, ECO
+     - 1.1: buffers (ends)
+   * - Scan hop
+     - 205, 87, 3
+     - 295
+     - 208, 41, 8
+     - 257 (247)
+   * - Register to register
+     - 50, 15, 14
+     - 79
+     - 47, 24, 17
+     - 88 (87)
+   * - Macro input
+     - 665, 0, 0
+     - 665
+     - 27, 0, 0
+     - 27 (27)
+   * - Port
+     - 492, 30, 37
+     - 559
+     - 519, 74, 26
+     - 619 (376)
+   * - Synchronizer stage
+     - 0, 0, 38
+     - 38
+     - 0, 0, 44
+     - 44 (13)
+   * - Total
+     - 1,412, 132, 92
+     - 1,636
+     - 801, 139, 95
+     - 1,035 (750)
+
+Sign-off before and after
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.0 (run 4)
+     - Release 1.1 (4035ff0, 4 threads)
+   * - Hold FF, func and shift
+     - +6.3, +6.3 ps
+     - +9.1, +9.1 ps
+   * - Hold TT, func and shift
+     - +12.2, +12.2 ps
+     - +16.9, +15.3 ps
+   * - Hold SS, func and shift
+     - +14.1, +14.1 ps
+     - +23.6, +15.6 ps
+   * - Worst setup SS, func
+     - +144.5 ps
+     - +119.0 ps
+   * - clk_axi against clk_core (``make layout-clocks``)
+     - +11.1 ps slow, +10.3 ps fast
+     - +1.5 ps slow, +2.3 ps fast
+
+The worst hold at FF is now a scan hop, ``gen_entry[5].data[150]`` to
+``gen_entry[4].data[150]`` SI, and the worst port path reads +9.2 ps
+(``req_keep[8]``), both above the 9 ps to which the ECO stage repaired.
+
+Setup at SS fell by 25.5 ps, on ``u_checker/s0_addr[17]`` to
+``s1_lockable``. Both its clocks arrive within 5 ps of release 1.0's, and the
+loss is in its data path, 889 ps against 829 ps, which the placement and
+repair after the tree laid out differently. We did not trace it further.
+
+Open and unchecked
+------------------
+
+- The port class grew from 559 to 619 buffers. Port budgets count from a
+  reference register with no reconvergence credit against the capturing
+  register, so every input path pays the whole early and late derate of the
+  tree, about 16 ps at FF (``west_addr[29]``: reference at 148.1 ps early,
+  capture at 176.5 ps late). The tree can only win that back by clocking
+  the capture registers earlier than the port-skew limit allows, and the
+  budgets are the specification's. The growth itself follows the nonce
+  macro, whose buffer now hangs on ``clknet_4_3__f_clk_core`` above the
+  entropy registers: their mean moved from +8.2 to +14.9 ps over the
+  ``clk_core`` mean at slow, and their ``rng_data`` inputs need more delay.
+  A trial that put each climbing buffer beside the driver of its new net
+  made the macros later instead (``u_live_2`` climbed to the root at
+  -85.6 ps) and was dropped.
+- ``make hold-classes`` still reads the base variant only; the ECO
+  variant's classes above were run by hand.
+- The ECO stage's repair rereads sign-off's SPEF after the functional
+  repair, so nets split by its buffers carry partial parasitics for the
+  shift repair (STA-1647 warnings).
+- Not run on this layout: the whole sign-off, ``make test``, the scan
+  shift and four-state checks, and an 8-thread build. The figures above may
+  differ slightly in the lead's 8-thread run.
