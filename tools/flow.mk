@@ -130,7 +130,7 @@ layout-finish: layout-route
 # of what changed, then the final report and GDS of the ECO variant. A
 # later functional or metal-only ECO goes into flow/eco.tcl.
 # The ECO stage times on sign-off's own extraction of the routed base
-# variant, which reads about 9% less capacitance than the router's.
+# variant, which reads about 8% less capacitance than the router's.
 ECO_PARASITICS = $(abspath $(BUILD))/signoff/eco_parasitics
 
 $(ECO_PARASITICS)/parasitics/FF.spef: $(LAYOUT_RESULTS)/6_final.odb
