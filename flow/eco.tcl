@@ -18,7 +18,7 @@ proc read_constraints {sdc} {
 
 # Sign-off's parasitics
 # The router's own extraction gives the routed block about 9% more
-# capacitance than sign-off's, so port paths read up to 1.3 ps more hold
+# capacitance than sign-off's, so port paths read about 1.5 ps more hold
 # here than at sign-off. The stage therefore times on sign-off's extraction
 # of the base variant, one file a corner, and stops without it.
 set ::parasitics_dir [expr {[info exists ::env(ECO_PARASITICS_DIR)] ? $::env(ECO_PARASITICS_DIR) : ""}]

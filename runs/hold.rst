@@ -270,7 +270,7 @@ the ECO stage's 8 ps margin. It carried 1,636 hold buffers, 665 of them on
 macro inputs. Every figure below for release 1.1 comes from one build of
 the ``hold`` branch at 4035ff0 on four threads (``make layout-eco
 LAYOUT_THREADS=4``), with sign-off ``--only slack,clocks,electrical`` on its
-ECO variant. Release 1.0's figures come from its own build, which this
+ECO variant, which passed all three groups. Release 1.0's figures come from its own build, which this
 branch's flow at bd3ef22 rebuilt into an identical final DEF.
 
 Hold as sign-off reads it
@@ -458,6 +458,9 @@ Sign-off before and after
    * - clk_axi against clk_core (``make layout-clocks``)
      - +11.1 ps slow, +10.3 ps fast
      - +1.5 ps slow, +2.3 ps fast
+   * - Clock skew, port skew, clock slew (sign-off)
+     - 33.7, 13.2, 31.4 ps
+     - 34.3, 17.1, 31.3 ps
 
 The worst hold at FF is now a scan hop, ``gen_entry[5].data[150]`` to
 ``gen_entry[4].data[150]`` SI, and the worst port path reads +9.2 ps
@@ -477,13 +480,18 @@ Open and unchecked
   tree, about 16 ps at FF (``west_addr[29]``: reference at 148.1 ps early,
   capture at 176.5 ps late). The tree can only win that back by clocking
   the capture registers earlier than the port-skew limit allows, and the
-  budgets are the specification's. The growth itself follows the nonce
-  macro, whose buffer now hangs on ``clknet_4_3__f_clk_core`` above the
-  entropy registers: their mean moved from +8.2 to +14.9 ps over the
-  ``clk_core`` mean at slow, and their ``rng_data`` inputs need more delay.
-  A trial that put each climbing buffer beside the driver of its new net
-  made the macros later instead (``u_live_2`` climbed to the root at
-  -85.6 ps) and was dropped.
+  budgets are the specification's. The nonce macro's buffer now hangs on
+  ``clknet_4_3__f_clk_core``, whose buffer went from 37.9 to 44.9 ps at SS,
+  and the entropy registers below it moved from +8.2 to +14.9 ps over the
+  ``clk_core`` mean. A trial that took back every climb step which did not
+  lower the number of ends under the margin (scan inputs aside) left the
+  nonce and shadow macros in place and the entropy registers at +2.0 to
+  +9.2 ps, but ended with 1,179 buffers: 130 on macro inputs, whose margin
+  beyond 10 ps the routes then took, and 654 on ports. The port class
+  therefore moves by some tens of buffers from one build to the next, and
+  the trial was dropped. A second trial, which put each climbing buffer
+  beside the driver of its new net, made the macros later instead
+  (``u_live_2`` climbed to the root at -85.6 ps) and was dropped too.
 - ``make hold-classes`` still reads the base variant only; the ECO
   variant's classes above were run by hand.
 - The ECO stage's repair rereads sign-off's SPEF after the functional
