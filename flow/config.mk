@@ -73,10 +73,10 @@ export HOLD_SLACK_MARGIN = 10
 # The last hold repair times on sign-off's extraction and keeps 8 ps as
 # sign-off reads it, because hold inside a block reads 4 to 6 ps worse in the
 # top's flat timing. The repair works 1 ps above that, because its session
-# holds both corners and reads port paths up to 0.6 ps above sign-off's own
-# sessions. The earlier margin covers the placement estimate, which read up
-# to 3.5 ps above the extracted routes on 999 ends in 1,000 of those near
-# the margin.
+# holds both corners, and on the release layout it read port paths 0.6 ps
+# above sign-off's own sessions. The earlier margin covers the placement
+# estimate, which read up to 3.5 ps above the extracted routes on 999 ends
+# in 1,000 of those near the margin.
 export ECO_HOLD_MARGIN = 8
 export ECO_HOLD_READING = 1
 
