@@ -270,8 +270,9 @@ the ECO stage's 8 ps margin. It carried 1,636 hold buffers, 665 of them on
 macro inputs. Every figure below for release 1.1 comes from one build of
 the ``hold`` branch at 4035ff0 on four threads (``make layout-eco
 LAYOUT_THREADS=4``), with sign-off ``--only slack,clocks,electrical`` on its
-ECO variant, which passed all three groups. Release 1.0's figures come from its own build, which this
-branch's flow at bd3ef22 rebuilt into an identical final DEF.
+ECO variant, which passed all three groups. Release 1.0's figures come
+from its own build, which this branch's flow at bd3ef22 rebuilt into an
+identical final DEF.
 
 Hold as sign-off reads it
 -------------------------
@@ -307,9 +308,10 @@ entry in the configuration's ``[vars]``) and ``flow/eco.tcl`` reads its
 ``SS.spef`` and ``FF.spef`` with ``read_spef -corner``, and stops without
 them (FLW-0974). The reference choice cannot be removed inside one session
 with both corners, so the repair works 1 ps above the margin
-(``ECO_HOLD_READING``), which covers the 0.6 ps measured at FF. Hold at SS
-and TT lies well above the margin and needs no allowance. The margin itself
-stays at 8 ps for the top's flat timing.
+(``ECO_HOLD_READING``), which covers the 0.6 ps measured at FF. The gap at
+SS was larger, but hold there lies 6 ps and more above the margin (+14.1 ps
+in release 1.0), so the allowance is sized for FF. The margin itself stays
+at 8 ps for the top's flat timing.
 
 Macro inputs
 ------------
@@ -391,46 +393,47 @@ Classes before and after
 
 Buffers by class and by the stage that added them (tree, global route, ECO).
 Release 1.0's tree and global-route columns come from ``make hold-classes``
-on its rebuilt layout, its totals from its ECO variant; the ECO column is
-their difference. The ECO variant of release 1.1 was classed by the same
-script run with ``FLOW_VARIANT=eco``.
+on its rebuilt layout. Its totals come from the same script run on a copy
+of its ECO variant's database and SPEF, and the ECO column is their
+difference. The ECO variant of release 1.1 was classed with
+``FLOW_VARIANT=eco``.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
      - 1.0: tree, global route, ECO
-     - 1.0: buffers
+     - 1.0: buffers (ends)
      - 1.1: tree, global route, ECO
      - 1.1: buffers (ends)
    * - Scan hop
      - 205, 87, 3
-     - 295
+     - 295 (248)
      - 208, 41, 8
      - 257 (247)
    * - Register to register
      - 50, 15, 14
-     - 79
+     - 79 (79)
      - 47, 24, 17
      - 88 (87)
    * - Macro input
      - 665, 0, 0
-     - 665
+     - 665 (362)
      - 27, 0, 0
      - 27 (27)
    * - Port
      - 492, 30, 37
-     - 559
+     - 559 (337)
      - 519, 74, 26
      - 619 (376)
    * - Synchronizer stage
      - 0, 0, 38
-     - 38
+     - 38 (13)
      - 0, 0, 44
      - 44 (13)
    * - Total
      - 1,412, 132, 92
-     - 1,636
+     - 1,636 (1,039)
      - 801, 139, 95
      - 1,035 (750)
 
