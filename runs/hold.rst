@@ -502,8 +502,9 @@ Open and unchecked
   shift repair (STA-1647 warnings).
 - Run on this layout besides: ``make check-cells-final`` passed (44,703
   standard cells, SLVT 1.6%), ``make scan-sim-final`` passed (chains of
-  888 to 889 flops), ``make hold-classes-fails`` passed, and a second
-  build from the tree on gave the same final DEF.
-- Not run on this layout: the whole sign-off, ``make test``, the
-  four-state checks and an 8-thread build. The figures above may differ
-  slightly in the lead's 8-thread run.
+  888 to 889 flops), ``make xprop-netlist-final`` and ``make
+  hold-classes-fails`` passed, and a second build from the tree on gave the
+  same final DEF.
+- Not run on this layout: the whole sign-off, ``make test`` and an
+  8-thread build. The figures above may differ slightly in the lead's
+  8-thread run.
