@@ -395,8 +395,8 @@ Buffers by class and by the stage that added them (tree, global route, ECO).
 Release 1.0's tree and global-route columns come from ``make hold-classes``
 on its rebuilt layout. Its totals come from the same script run on a copy
 of its ECO variant's database and SPEF, and the ECO column is their
-difference. The ECO variant of release 1.1 was classed with
-``FLOW_VARIANT=eco``.
+difference. The ECO variant of release 1.1 was classed by the new ``make
+hold-classes-eco``, the same script in that variant.
 
 .. list-table::
    :header-rows: 1
@@ -495,8 +495,9 @@ Open and unchecked
   the trial was dropped. A second trial, which put each climbing buffer
   beside the driver of its new net, made the macros later instead
   (``u_live_2`` climbed to the root at -85.6 ps) and was dropped too.
-- ``make hold-classes`` still reads the base variant only; the ECO
-  variant's classes above were run by hand.
+- ``make hold-classes-eco`` puts all of the ECO variant's buffers in one
+  column, since that variant keeps no earlier stage. It is in no target
+  that CI or ``make signoff`` runs.
 - The ECO stage's repair rereads sign-off's SPEF after the functional
   repair, so nets split by its buffers carry partial parasitics for the
   shift repair (STA-1647 warnings).

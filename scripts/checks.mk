@@ -19,7 +19,7 @@ SCAN_SIM = scripts/scan_shift_sim --platform $(PLATFORM_DIR) --threads $(CHECK_T
 UTILISATION = scripts/check_utilisation --platform $(PLATFORM_DIR) --start $(UTILISATION_START) \
 	--max $(UTILISATION_MAX)
 
-.PHONY: checks checks-fails scan-sim scan-sim-fails utilisation utilisation-fails hold-classes hold-classes-fails
+.PHONY: checks checks-fails scan-sim scan-sim-fails utilisation utilisation-fails hold-classes hold-classes-eco hold-classes-fails
 
 checks: scan-sim xprop utilisation
 
@@ -86,6 +86,13 @@ hold-classes:
 	    > $(LAYOUT_LOGS)/hold_classes_$$stage.log 2>&1 || { tail -5 $(LAYOUT_LOGS)/hold_classes_$$stage.log; exit 1; }; \
 	  sed -n '/^hold classes of/,/^scan hops/p' $(LAYOUT_LOGS)/hold_classes_$$stage.log; \
 	done
+
+# The ECO variant holds no earlier stage, so its buffers are classed in one
+# column.
+hold-classes-eco:
+	$(MAKE) --no-print-directory layout-run SCRIPT=scripts/hold_classes.tcl HOLD_STAGE=6_final FLOW_VARIANT=$(FINAL_VARIANT) \
+	    > $(FINAL_LOGS)/hold_classes_6_final.log 2>&1 || { tail -5 $(FINAL_LOGS)/hold_classes_6_final.log; exit 1; }
+	sed -n '/^hold classes of/,/^scan hops/p' $(FINAL_LOGS)/hold_classes_6_final.log
 
 # A buffer on a clock net has no hold path to be classed by.
 hold-classes-fails:
