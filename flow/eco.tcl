@@ -1,5 +1,13 @@
 # ECO on the routed block: repairs left on the extracted routes
 
+# Metal-only mode
+# With ECO_MODE=metal, eco_metal.tcl maps the patch in ECO_PATCH onto the
+# spare cells instead, and the hold repair below does not run.
+if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "metal"} {
+  source [file join [file dirname [info script]] eco_metal.tcl]
+  return
+}
+
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # The routed, filled block of the base flow with the parasitics of its final

@@ -1,0 +1,211 @@
+# Metal-only ECO: a patch mapped onto the placed spare cells
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+
+namespace eval eco_metal {
+  variable block [ord::get_db_block]
+  variable insts {}
+  variable nets {}
+  variable touched {}
+  variable used {}
+}
+
+if {![info exists ::env(ECO_PATCH)] || ![file readable $::env(ECO_PATCH)]} {
+  utl::error FLW 980 "metal-only ECO: no readable patch in ECO_PATCH"
+}
+
+# Names as the patch writes them, without the escapes of the database
+foreach inst [$::eco_metal::block getInsts] {
+  dict set eco_metal::insts [string map {\\ {}} [$inst getName]] $inst
+}
+foreach net [$::eco_metal::block getNets] {
+  dict set eco_metal::nets [string map {\\ {}} [$net getName]] $net
+}
+
+proc eco_metal::inst {name} {
+  variable insts
+  if {![dict exists $insts $name]} {
+    utl::error FLW 981 "metal-only ECO: no instance $name"
+  }
+  dict get $insts $name
+}
+
+# A net of the patch, made where it does not exist yet
+proc eco_metal::net {name} {
+  variable nets
+  variable block
+  if {![dict exists $nets $name]} {
+    dict set nets $name [odb::dbNet_create $block $name]
+  }
+  dict get $nets $name
+}
+
+# Place, size and orientation of every cell, the base layers of the block
+proc eco_metal::footprint {} {
+  variable block
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc eco_metal::touch {net} {
+  variable touched
+  if {$net ne "NULL"} {
+    dict set touched [$net getName] $net
+  }
+}
+
+# A pin moved to another net. Tie nets and spares are dont_touch, so that
+# is lifted for the move and set again.
+proc eco_metal::move_pin {iterm net} {
+  set inst [$iterm getInst]
+  set old [$iterm getNet]
+  set inst_held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if {$old ne "NULL"} {
+    set old_held [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $old_held
+    eco_metal::touch $old
+  }
+  if {$net ne "NULL"} {
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $net_held
+    eco_metal::touch $net
+  }
+  $inst setDoNotTouch $inst_held
+}
+
+# A spare is free while its output is unloaded and its data inputs are
+# still on the tie nets of its group.
+proc eco_metal::is_free {inst} {
+  variable used
+  if {[dict exists $used [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && [regexp {^SDF} [[$inst getMaster] getName]] == 0} {
+        return 0
+      }
+    } elseif {$pin ni {CLK SE SI} && ($net eq "NULL" || ![string match spare_*_tie? [$net getName]])} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Patch commands
+namespace eval eco_patch {}
+
+# spare NAME CELL NEAR {PIN NET ...}: the free spare of CELL (such as
+# NAND2x1) nearest to the instance NEAR takes the function NAME, with each
+# listed pin on its net. Pins left out stay tied.
+proc eco_patch::spare {name cell near pins} {
+  set anchor [eco_metal::inst $near]
+  lassign [$anchor getLocation] anchor_x anchor_y
+  set best ""
+  set best_distance 0
+  foreach inst [$::eco_metal::block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![string match ${cell}_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {![eco_metal::is_free $inst]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 982 "metal-only ECO: no free spare $cell for $name"
+  }
+
+  dict set ::eco_metal::used [$best getName] $name
+  foreach {pin net_name} $pins {
+    set iterm [$best findITerm $pin]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 983 "metal-only ECO: $cell has no pin $pin ($name)"
+    }
+    eco_metal::move_pin $iterm [eco_metal::net $net_name]
+  }
+  set dbu [$::eco_metal::block getDbUnitsPerMicron]
+  utl::info FLW 984 [format "%s: %s, %.1f um from %s" $name [$best getName] \
+    [expr {double($best_distance) / $dbu}] $near]
+}
+
+# connect INST PIN NET: a pin of a placed cell moved to another net
+proc eco_patch::connect {inst_name pin net_name} {
+  set iterm [[eco_metal::inst $inst_name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 983 "metal-only ECO: $inst_name has no pin $pin"
+  }
+  eco_metal::move_pin $iterm [eco_metal::net $net_name]
+}
+
+# disconnect INST PIN: an output taken off its net
+proc eco_patch::disconnect {inst_name pin} {
+  set iterm [[eco_metal::inst $inst_name] findITerm $pin]
+  if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+    utl::error FLW 983 "metal-only ECO: $inst_name $pin is no output"
+  }
+  eco_metal::move_pin $iterm NULL
+}
+
+# Patch
+# The router is opened for incremental work before any connection changes.
+set base [eco_metal::footprint]
+global_route -start_incremental
+namespace eval eco_patch [list source $::env(ECO_PATCH)]
+if {[dict size $::eco_metal::used] == 0} {
+  utl::error FLW 985 "metal-only ECO: the patch uses no spare"
+}
+
+# Nothing placed may have been added, moved or resized.
+set patched [eco_metal::footprint]
+set changed {}
+dict for {name cell} $base {
+  if {![dict exists $patched $name] || [dict get $patched $name] ne $cell} {
+    lappend changed $name
+  }
+}
+if {[llength $changed] || [dict size $patched] != [dict size $base]} {
+  utl::error FLW 986 "metal-only ECO: the base layers changed at [llength $changed] cells\
+    ([dict size $base] before, [dict size $patched] after): [lrange $changed 0 4]"
+}
+
+# Routing of the changed nets
+# Their old wires go, so the router builds them again from the new pins.
+# Other nets keep their wires, though the router may move some of them.
+dict for {name net} $::eco_metal::touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_metal_drc.rpt -droute_end_iter 64 -verbose 1
+
+set routed [eco_metal::footprint]
+if {$routed ne $base} {
+  utl::error FLW 986 "metal-only ECO: routing moved cells"
+}
+utl::info FLW 987 "metal-only ECO: [dict size $::eco_metal::used] spares used, [dict size $::eco_metal::touched] nets rerouted"
+
+set eco_results $::env(ECO_RESULTS_DIR)
+file mkdir $eco_results
+orfs_write_db $eco_results/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $eco_results/6_1_fill.sdc
