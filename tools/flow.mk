@@ -140,6 +140,28 @@ $(FINAL_RESULTS)/6_final.gds: $(FINAL_RESULTS)/6_1_fill.odb
 layout-eco: layout-finish
 	$(MAKE) --no-print-directory -f $(LAYOUT_SOURCE)/tools/flow.mk $(FINAL_RESULTS)/6_final.gds
 
+# Metal-only ECO on the final block (flow/eco_metal.tcl): ECO_PATCH names the
+# patch, which is mapped onto the spare cells. Nothing is added, moved or
+# resized; the changed nets are routed again, and the result is the metal
+# variant with its own report and GDS.
+METAL_VARIANT = metal
+METAL_RESULTS = $(LAYOUT_WORK)/results/asap7/tdisp_engine/$(METAL_VARIANT)
+ECO_METAL = $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run RUN_SCRIPT=$(LAYOUT_SOURCE)/flow/eco.tcl ECO_MODE=metal
+
+.PHONY: layout-eco-metal layout-eco-metal-fails
+
+layout-eco-metal: layout-eco
+	test -n "$(ECO_PATCH)"
+	$(ECO_METAL) ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_RESULTS_DIR=$(METAL_RESULTS) RUN_LOG_NAME_STEM=7_eco_metal
+	$(ORFS) FLOW_VARIANT=$(METAL_VARIANT) do-6_report do-gds
+	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
+
+# The mode must refuse a patch that asks for a cell of which no spare is left.
+layout-eco-metal-fails: layout-eco
+	! $(ECO_METAL) ECO_PATCH=$(LAYOUT_SOURCE)/tests/cases/eco_metal_no_spare.tcl \
+		ECO_RESULTS_DIR=$(LAYOUT_WORK)/eco_metal_refused RUN_LOG_NAME_STEM=7_eco_metal_fails
+	grep -q "FLW-0982" $(FINAL_LOGS)/7_eco_metal_fails.log
+
 # Timing of the routed block per mode and corner, with extracted parasitics
 $(FINAL_RESULTS)/6_func.sdc: $(LAYOUT_SOURCE)/constraints/tdisp_engine_func.sdc
 	cp $< $@
