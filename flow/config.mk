@@ -84,9 +84,9 @@ export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/scan_swap.tcl
 export PDN_TCL = $(LAYOUT_DIR)/pdn.tcl
 export POST_PDN_TCL = $(LAYOUT_DIR)/pdn_upper.tcl
 export PRE_IO_PLACEMENT_TCL = $(LAYOUT_DIR)/pins.tcl
-# spares.tcl creates the spare cells and stitches the chains after the first
-# global placement, and puts the groups back near their units after the second.
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/spares.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
+# Spare cells go in once the full global placement is done, so they leave it
+# as it was, and the legaliser, the tree and the repairs all see them.
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/spares.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/timing_report.tcl
 export PRE_CTS_TCL = $(LAYOUT_DIR)/cts_prepare.tcl

@@ -31,11 +31,15 @@ proc eco_metal::inst {name} {
   dict get $insts $name
 }
 
-# A net of the patch, made where it does not exist yet
+# A net of the patch. Only a name that starts with eco_ is made new, so a
+# misspelt net stops the run instead of leaving a pin floating.
 proc eco_metal::net {name} {
   variable nets
   variable block
   if {![dict exists $nets $name]} {
+    if {![string match eco_* $name]} {
+      utl::error FLW 981 "metal-only ECO: no net $name (new nets start with eco_)"
+    }
     dict set nets $name [odb::dbNet_create $block $name]
   }
   dict get $nets $name

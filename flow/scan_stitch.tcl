@@ -114,8 +114,10 @@ proc scan_chain::unstitch {block chain_count} {
       lappend latches $inst
     } elseif {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
       set scan_input [$inst findITerm SI]
-      dict set loose [[$scan_input getNet] getName] 1
-      $scan_input disconnect
+      if {[$scan_input getNet] ne "NULL"} {
+        dict set loose [[$scan_input getNet] getName] 1
+        $scan_input disconnect
+      }
     }
   }
   dict for {chain entry} $ends {
@@ -154,6 +156,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set site [[lindex [$block getRows] 0] getSite]
 set by_leaf [expr {[info exists ::scan_order_by_leaf] && $::scan_order_by_leaf}]
+# Chains stitched before are taken apart first: once the tree is built,
+# and after the spare cells have added their flops.
+set restitch [expr {$by_leaf || ([info exists ::scan_restitch] && $::scan_restitch)}]
 
 # Scan flops by clock, in band order
 # Bands of 16 rows are walked west to east and back, so neighbours on a
@@ -262,7 +267,7 @@ set chain_count 0
 while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
   incr chain_count
 }
-if {$by_leaf} {
+if {$restitch} {
   set chain_ends [scan_chain::unstitch $block $chain_count]
 }
 set flop_count [llength $order]
@@ -278,7 +283,7 @@ set latch_count 0
 set unloaded 0
 set leaf_hops 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  if {$by_leaf} {
+  if {$restitch} {
     set previous_net [lindex [dict get $chain_ends $chain] 0]
   } else {
     set previous_net [scan_chain::port_net $block "scan_in\[$chain\]"]
@@ -317,7 +322,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_inst $inst
   }
 
-  if {$by_leaf} {
+  if {$restitch} {
     [lindex [dict get $chain_ends $chain] 1] connect $previous_net
     set length [llength [dict get $chains $chain]]
     incr latch_count $latches
@@ -351,7 +356,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # Nothing that the chains fed may be left with an open input.
-if {$by_leaf} {
+if {$restitch} {
   foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {

@@ -83,13 +83,10 @@ proc spare::sites {block} {
   return $sites
 }
 
-# The nearest point, on a 1 um grid, that is clear of every macro and lies
-# in the core. The 5 um margin holds the macros' row halo (1.08 um) and half
-# a group.
-proc spare::clear_of_macros {block x y} {
-  set dbu [$block getDbUnitsPerMicron]
-  set margin [expr {5 * $dbu}]
-  set core [$block getCoreArea]
+# Macro outlines widened by 5 um, which holds the row halo (1.08 um) and
+# half a group
+proc spare::macro_boxes {block} {
+  set margin [expr {5 * [$block getDbUnitsPerMicron]}]
   set boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -98,8 +95,50 @@ proc spare::clear_of_macros {block x y} {
         [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     }
   }
-  for {set radius 0} {$radius <= 60} {incr radius} {
-    set best {}
+  return $boxes
+}
+
+proc spare::is_clear {block boxes x y} {
+  set margin [expr {5 * [$block getDbUnitsPerMicron]}]
+  set core [$block getCoreArea]
+  if {$x < [$core xMin] + $margin || $x > [$core xMax] - $margin
+      || $y < [$core yMin] + $margin || $y > [$core yMax] - $margin} {
+    return 0
+  }
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Cell area in bins of 4 um, from the global placement
+proc spare::bin {block x y} {
+  set size [expr {4 * [$block getDbUnitsPerMicron]}]
+  return "[expr {$x / $size}],[expr {$y / $size}]"
+}
+
+proc spare::cell_density {block} {
+  set density {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      lassign [$inst getLocation] x y
+      dict incr density [spare::bin $block $x $y] [expr {[$master getWidth] * [$master getHeight]}]
+    }
+  }
+  return $density
+}
+
+# Where a group goes: the nearest point clear of the macros, and then,
+# within 8 um of it, the point in the emptiest bin, so that the legaliser
+# finds it room without pushing the unit's own logic apart.
+proc spare::spot {block boxes x y} {
+  set dbu [$block getDbUnitsPerMicron]
+  set near {}
+  for {set radius 0} {$radius <= 60 && $near eq ""} {incr radius} {
     for {set dx -$radius} {$dx <= $radius} {incr dx} {
       for {set dy -$radius} {$dy <= $radius} {incr dy} {
         if {max(abs($dx), abs($dy)) != $radius} {
@@ -107,29 +146,37 @@ proc spare::clear_of_macros {block x y} {
         }
         set px [expr {$x + $dx * $dbu}]
         set py [expr {$y + $dy * $dbu}]
-        if {$px < [$core xMin] + $margin || $px > [$core xMax] - $margin
-            || $py < [$core yMin] + $margin || $py > [$core yMax] - $margin} {
-          continue
-        }
-        set clear 1
-        foreach box $boxes {
-          lassign $box x0 y0 x1 y1
-          if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
-            set clear 0
-            break
-          }
-        }
         set distance [expr {abs($dx) + abs($dy)}]
-        if {$clear && ($best eq "" || $distance < [lindex $best 0])} {
-          set best [list $distance $px $py]
+        if {[spare::is_clear $block $boxes $px $py] && ($near eq "" || $distance < [lindex $near 0])} {
+          set near [list $distance $px $py]
         }
       }
     }
-    if {$best ne ""} {
-      return [lrange $best 1 2]
+  }
+  if {$near eq ""} {
+    utl::error FLW 944 "no room for a spare group near [expr {$x / $dbu}] [expr {$y / $dbu}] um"
+  }
+
+  lassign $near distance x y
+  set best {}
+  for {set dx -8} {$dx <= 8} {incr dx} {
+    for {set dy -8} {$dy <= 8} {incr dy} {
+      set px [expr {$x + $dx * $dbu}]
+      set py [expr {$y + $dy * $dbu}]
+      if {![spare::is_clear $block $boxes $px $py]} {
+        continue
+      }
+      set bin [spare::bin $block $px $py]
+      set area [expr {[dict exists $::spare_density $bin] ? [dict get $::spare_density $bin] : 0}]
+      set cost [list $area [expr {abs($dx) + abs($dy)}]]
+      if {$best eq "" || [lindex $cost 0] < [lindex $best 0] \
+          || ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
+        set best [list {*}$cost $px $py]
+      }
     }
   }
-  utl::error FLW 944 "no room for a spare group near [expr {$x / $dbu}] [expr {$y / $dbu}] um"
+  lassign $best area distance x y
+  return [list $x $y]
 }
 
 # A group's cells in three rows around its centre, on the site grid. The
@@ -210,7 +257,7 @@ proc spare::create {block sites} {
         set inst [odb::dbInst_create $block $master ${prefix}_[string tolower $cell]_$number]
         if {[string match SDF* $cell]} {
           # No dont_touch on flops: the tree builder stops on one (ODB-0370).
-          # SI is left to the stitch.
+          # SI and QN are left to the stitch.
           [$inst findITerm CLK] connect $clock
           [$inst findITerm SE] connect $scan_enable
           [$inst findITerm D] connect [dict get $ties 0]
@@ -233,35 +280,36 @@ proc spare::create {block sites} {
 }
 
 set block [ord::get_db_block]
-set sites [lmap site [spare::sites $block] {
+set boxes [spare::macro_boxes $block]
+set ::spare_density [spare::cell_density $block]
+set sites {}
+foreach site [spare::sites $block] {
   lassign $site region index x y
-  list $region $index {*}[spare::clear_of_macros $block $x $y]
-}]
-
-# Created once, ahead of the first stitch, so the spare flops are on the
-# chains from the start. After the full global placement, which moves them
-# with everything else, the groups go back to their units.
-set created 0
-if {[llength [spare::groups $block]] == 0} {
-  spare::create $block $sites
-  set created 1
+  lassign [spare::spot $block $boxes $x $y] x y
+  lappend sites [list $region $index $x $y]
+  dict incr ::spare_density [spare::bin $block $x $y] [expr {10 * [$block getDbUnitsPerMicron] ** 2}]
 }
+spare::create $block $sites
+
 set groups [spare::groups $block]
 set cell_count 0
+set spare_flops {}
 foreach site $sites {
   lassign $site region index x y
-  set key [list $region $index]
-  if {![dict exists $groups $key]} {
-    utl::error FLW 941 "spare group $region $index is missing"
+  set cells [dict get $groups [list $region $index]]
+  spare::place_group $block $cells $x $y
+  incr cell_count [llength $cells]
+  foreach inst $cells {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend spare_flops $inst
+    }
   }
-  spare::place_group $block [dict get $groups $key] $x $y
-  incr cell_count [llength [dict get $groups $key]]
   utl::info FLW 942 [format "spare group %s %d at %.1f %.1f um, %d cells" $region $index \
     [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}] \
-    [llength [dict get $groups $key]]]
+    [llength $cells]]
 }
-utl::info FLW 943 "spares: [dict size $groups] groups, $cell_count cells[expr {$created ? ", created" : ", placed again"}]"
+utl::info FLW 943 "spares: [dict size $groups] groups, $cell_count cells, [llength $spare_flops] of them flops"
 
-if {$created} {
-  source [file join [file dirname [info script]] scan_stitch.tcl]
-}
+# The chains are stitched again in band order, the spare flops with the rest.
+set ::scan_restitch 1
+source [file join [file dirname [info script]] scan_stitch.tcl]
