@@ -64,6 +64,25 @@ eqcheck: $(EQCHECK_DIR)/job.yaml $(EQCHECK_DIR)/ref/tdisp_engine.v $(EQCHECK_DIR
 	    { eqcheck --config eqcheck/job.yaml > eqcheck/run.log 2>&1 || status=$$?; } && \
 	    tail -5 eqcheck/run.log && echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s" && exit $$status
 
+# The final netlist of the layout against the same reference: stitched
+# chains, hold buffers and spare cells in. It runs on four threads beside
+# the flow, and FINAL_RESULTS comes from tools/flow.mk.
+EQCHECK_THREADS ?= 4
+
+.PHONY: eqcheck-final
+
+eqcheck-final: $(EQCHECK_DIR)/ref/tdisp_engine.v $(EQCHECK_DIR)/job.yaml
+	@mkdir -p $(EQCHECK_DIR)/final
+	perl -0pe 's/(module\s+tdisp_engine\s*\([^;]*?),\s*scan_out\b/$$1/; s/^(\s*)output(\s+\[15:0\]\s+scan_out\s*;)/$$1wire$$2/m' \
+	    $(FINAL_RESULTS)/6_final.v > $(EQCHECK_DIR)/final/tdisp_engine.v
+	@grep -q "wire \[15:0\] scan_out;" $(EQCHECK_DIR)/final/tdisp_engine.v || { echo "scan_out was not taken off the final netlist"; exit 1; }
+	sed -e "s|eqcheck/net/|eqcheck/final/|" -e "s|eqcheck/report.json|eqcheck/final/report.json|" \
+	    -e "s|^threads:.*|threads: $(EQCHECK_THREADS)|" $(EQCHECK_DIR)/job.yaml > $(EQCHECK_DIR)/final/job.yaml
+	cd $$(realpath $(BUILD)) && start=$$(date +%s) && status=0 && \
+	    { eqcheck --config eqcheck/final/job.yaml > eqcheck/final/run.log 2>&1 || status=$$?; } && \
+	    tail -5 eqcheck/final/run.log && echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s" && exit $$status
+
 # Tool-neutral name for the top Makefile
-.PHONY: equivalence
+.PHONY: equivalence equivalence-final
 equivalence: eqcheck
+equivalence-final: eqcheck-final
