@@ -2,10 +2,11 @@
 
 # Metal-only mode
 # With ECO_MODE=metal, eco_metal.tcl maps the patch in ECO_PATCH onto the
-# spare cells instead, and the hold repair below does not run.
+# spare cells instead, and the session ends before the hold repair below.
+# The flow runs this script outside a procedure, where return is refused.
 if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "metal"} {
   source [file join [file dirname [info script]] eco_metal.tcl]
-  return
+  exit
 }
 
 source $::env(SCRIPTS_DIR)/load.tcl
