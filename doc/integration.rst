@@ -519,6 +519,18 @@ cycles, every chain passes). The clocks at the chain ends come from the
 timing model's arcs. Chain 15 ends on the ``rsp_data[45]`` output register,
 whose inverted output drives ``scan_out[15]``.
 
+Release 1.1 adds 56 spare scan flops, part of the spare cells that a later
+metal-only ECO can use (design plan, Spare cells). They are clocked by
+``clk_core``, take ``scan_en`` and sit on the chains like every other flop,
+with D tied low, so they hold 0 in the functional mode and matter only to
+the test patterns. With them the chains hold 14,278 flops, 892 or 893 a
+chain, with the same two lockup latches, and the shift simulation needs 965
+shift cycles instead of 961 (4-thread flow run of commit 41dcffe). The
+table above is release 1.0's until the release 1.1 sign-off run replaces
+it. A metal-only ECO changes only the block's metal and via layers: the
+outline, the pins and the macro placement stay, and the timing model,
+SPEF and GDS are issued again.
+
 ``scan_en`` reaches 14,222 scan flops through its own buffer tree, and
 ``test_mode`` reaches the test enables of 245 clock gates. Both are held by
 case analysis in each mode, so neither the constraints nor the timing model

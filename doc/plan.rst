@@ -908,3 +908,159 @@ is why there are no 4-input NAND or NOR gates (their only drives are
 fractional) and no hold-delay cells, and why hold is fixed with BUFx2. A check
 of the final netlist shows no instance off the list and an SLVT share of at
 most 32% of instances.
+
+Spare cells
+-----------
+
+After release, a fix of the control logic can still be made in the metal
+layers alone, as long as the gates it needs are already on the die. The
+block therefore carries spare gates and spare scan flops from the approved
+list, placed in small groups near the logic that is most likely to change
+and spread thinly over the rest of the standard-cell area.
+
+ECO plan
+~~~~~~~~
+
+We size the spares from the fixes we expect, not from the cell count. The
+kinds of fix follow the review cases (tdisp_engine design review) and the
+race described under State engine: a rule of the interface state, a
+response that waits for a state to settle, a register refusal and a
+condition of the verdict. Written in gates of the approved list, a late fix
+of each kind needs about this much.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 15 15
+
+   * - Unit
+     - Likely change
+     - Gates
+     - Flops
+   * - ``state_engine``
+     - a transition gains or loses a condition (STOP refused from ERROR,
+       say), on the shared write-port logic
+     - 4 to 6
+     - 0
+   * - ``responder``
+     - a check added or moved, an error code corrected, a wait stretched by
+       one cycle
+     - 6 to 8
+     - 1
+   * - ``reg_file``
+     - a write refused in another state, or a status bit that sets and
+       clears
+     - 4 to 6
+     - 1
+   * - verdict (``write_checker`` S2 to S5)
+     - a kind of write left out of the compare, qualified in S3 and carried
+       to S4
+     - 4 to 6
+     - 2
+
+A patch must find its cells close to the logic it changes, so that its new
+wires stay short, and it must find the right types, since a fix of eight
+gates may need three NAND2 and no NOR2. Each of the four units gets three
+groups near it, which is 54 gates and 6 flops: two fixes of the largest kind
+with every type still in hand. The rest of the block (the write buffer, the
+commit engine, the FIFOs and the AXI port) gets one group at each point of
+a 4 by 4 grid over the core, about 44 by 31 um apart, so that no cell lies
+much more than 27 um from a group.
+
+Groups and count
+~~~~~~~~~~~~~~~~
+
+Every group holds the same 22 cells, all LVT from the approved list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Cell
+     - Per group
+     - Inputs tied to
+   * - SDFHx1 (scan flop)
+     - 2
+     - D low, SE on ``scan_en``, SI on the chain
+   * - NAND2x1, NOR2x1
+     - 3 each
+     - high (NAND), low (NOR)
+   * - INVx1
+     - 2
+     - low
+   * - BUFx2, NAND3x1, NOR3x1, AND2x2, OR2x2, XOR2x1, XNOR2x1
+     - 1 each
+     - high (NAND3, AND2), low (the rest)
+   * - AOI21x1, OAI21x1, AOI22x1
+     - 1 each
+     - high on AND inputs, low on OR inputs
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - the group's two tie nets
+
+Each input of a NAND, NOR, AND or OR gate or term is tied to the value
+that does not control it, and every other input low, so a patch that needs
+fewer inputs than a spare has leaves the rest as they are. 28 groups make 560 spare gates and flops and 56 tie cells, 616 cells
+in all, or 1.4% of the 45,330 placed cells of release 1.0. They are
+counted apart from the cells that serve the function.
+
+Placement and scan
+~~~~~~~~~~~~~~~~~~
+
+The spares are created after the full global placement
+(``POST_GLOBAL_PLACE_TCL``), so the global placement of the function is
+the one it would have without them, and the legaliser, the clock tree and every repair
+after it see them. The unit groups are found by register name: the
+``u_state_engine`` registers, the responder's and the register file's own
+control registers (not their storage arrays), and the checker's S2 to S5
+control and verdict registers. Each unit is cut west to east into three
+parts with equal numbers of registers, and a group goes to the median
+register of each part. A group that would land in a macro or its halo is
+moved to the nearest clear point, and every group then takes the emptiest
+4 um bin within 8 um, so the legaliser finds it room nearby.
+
+Gates and tie cells are ``dont_touch``, so that repair neither removes nor
+resizes them, and so are the tie nets, so that repair leaves the ties as
+they are. Spare flops are not, because the tree builder stops on a
+``dont_touch`` sink (ODB-0370). Repair may therefore change their
+threshold flavour or size, which leaves them fit for use.
+
+A spare flop is clocked by ``clk_core`` from the ungated root, so the tree
+builder balances it with its neighbours and a later fix can use it at once.
+It has no reset, as no scan flop of the kit has one, and its D input is tied
+low, so in the functional mode it holds 0 after the first edge. It takes
+``scan_en`` on SE like every other flop and goes on the chains, which are
+stitched again in band order once the spares are in and by clock leaf after
+the tree, so the 56 spare flops spread over all chains, which stay balanced
+to within one flop with their two lockup latches. A spare flop that a fix
+later uses is therefore already scanned, and the chains need no metal
+change. The chains grow from 14,222 to 14,278 flops, 892 or 893 a chain,
+and a shift pass takes four cycles more.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+``flow/eco.tcl`` with ``ECO_MODE=metal`` (``make layout-eco-metal
+ECO_PATCH=...``) maps a patch onto the free spares of the final block and
+routes only what changed. Hold repair stays the default mode. The patch is
+a short list of edits in Tcl, such as this one, which drives a new net
+``eco_stop`` from a spare NAND2 near the state registers and hands it to an
+existing pin:
+
+::
+
+   spare eco_stop NAND2x1 {u_state_engine/state[7]$_DFF_P_} {A NET_A B NET_B Y eco_stop}
+   connect CELL PIN eco_stop
+
+``spare`` takes the free spare of the named cell nearest to the named
+instance and puts the listed pins on their nets, ``connect`` moves a pin of
+a placed cell to another net, and ``disconnect`` takes an output off its
+net. Only a net whose name starts with ``eco_`` is created, so a misspelt
+net name stops the run. A spare is free while its output is unloaded and
+its data inputs are still tied. The mode stops with
+an error when no free spare of a type is left, when a name does not exist,
+and when any cell was added, moved or resized. The touched nets lose their
+wires and are routed again incrementally. Other wires stay, although the
+router may move some of them, so only the base layers are certain to be
+unchanged. The result is a flow variant of its own (``metal``) with its
+report and GDS. Release 1.1 carries the spares but applies no patch, and
+the mode is exercised on a real patch in the next release.

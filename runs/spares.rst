@@ -1,0 +1,226 @@
+Spare cells for metal-only ECOs
+===============================
+
+Release 1.1 carries 616 spare cells in 28 groups, for fixes of the control
+logic that are made in the metal layers alone (design plan, Spare cells).
+Every figure with spares below comes from one 4-thread run of the flow on
+the working tree of commit 41dcffe (``make layout-eco LAYOUT_THREADS=4``,
+then the checks named in each row). Commit 88b11de changed only the
+metal-only branch of ``flow/eco.tcl``. The hold ECO that it made run again
+wrote a final DEF identical to the one measured. The figures without spares
+come from a 4-thread run of bd3ef22, whose final DEF is byte for byte the
+one of the release run (sign-off run 5), so the release's sign-off figures
+stand for it. The lead's 8-thread run will not give exactly these numbers.
+
+Count
+-----
+
+.. list-table:: Spare cells by type
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - NAND2x1, NOR2x1
+     - 84 each
+   * - INVx1
+     - 56
+   * - SDFHx1
+     - 56 (43 LVT, 13 made RVT by repair)
+   * - BUFx2, NAND3x1, NOR3x1, AND2x2, OR2x2, XOR2x1, XNOR2x1, AOI21x1,
+       OAI21x1, AOI22x1
+     - 28 each
+   * - TIELOx1, TIEHIx1
+     - 28 each
+   * - Total
+     - 616 (560 gates and flops, 56 tie cells), 76 um2 by the cells'
+       outlines
+
+.. list-table:: Spare cells by region
+   :header-rows: 1
+
+   * - Region (groups)
+     - Cells
+     - Group centres before legalisation (um)
+   * - ``state_engine`` (3)
+     - 66
+     - (61.6, 43.0), (69.0, 39.2), (76.6, 39.3)
+   * - ``responder`` (3)
+     - 66
+     - (44.4, 108.5), (61.9, 96.6), (64.4, 69.4)
+   * - ``reg_file`` (3)
+     - 66
+     - (72.9, 15.9), (87.0, 15.9), (120.4, 11.4)
+   * - verdict logic (3)
+     - 66
+     - (75.1, 39.6), (85.0, 60.2), (115.4, 28.6)
+   * - grid over the core (16)
+     - 352
+     - 4 by 4, from (24.1, 17.8) to (160.6, 107.8)
+
+The final netlist holds 46,462 placed cells (fill and taps aside), so
+45,846 without the spares.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (bd3ef22)
+     - With spares (41dcffe)
+   * - Placed cells
+     - 45,330
+     - 46,462, of which 616 spares
+   * - Hold buffers (tree and global route, then ECO)
+     - 1,636 (1,544 and 92)
+     - 1,852 (1,781 and 71)
+   * - Utilisation placed, final (``make utilisation``, ``utilisation-final``)
+     - 55.5%, 57.1%
+     - 55.9%, 57.6%
+   * - Scan flops, chain lengths, lockup latches
+     - 14,222, 888 and 889, 2
+     - 14,278, 892 and 893, 2
+   * - Shift cycles of the scan simulation
+     - 961
+     - 965
+   * - Setup, functional, SS
+     - +144.5 ps
+     - +84.1 ps
+   * - Hold, FF
+     - +6.3 ps
+     - +5.8 ps
+   * - Clock skew, port skew, clock slew
+     - 33.7 ps, 13.2 ps, 31.4 ps
+     - 49.7 ps, 33.2 ps, 32.2 ps
+   * - SLVT share
+     - 2.1%
+     - 1.3%
+
+Checks
+------
+
+All of these were run on the build of 41dcffe and passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-cells-final``
+     - PASS, every instance on the approved list
+   * - ``make layout-check``
+     - passed, 14,278 scan flops on 16 chains balanced within one flop
+       (lengths 892 893), ``scan_en`` on every SE pin
+   * - ``make scan-sim``, ``make scan-sim-final``
+     - SCAN SHIFT PASS on the placed and the final DEF
+   * - ``make utilisation``, ``make utilisation-final``
+     - UTILISATION PASS
+   * - ``make hold-classes``
+     - every hold buffer classed, no spare among them
+   * - ``signoff ... --only placement,structure,crossings,clocks``
+     - PASS, 4, 7, 9 and 22 items
+   * - ``signoff ... --only equiv,rtl,structure``
+     - PASS, 6, 7 and 7 items. 2 of 44,780 compare points rest on random
+       cycles (``u_responder.length[1]`` and ``[2]``, as in release 1.0)
+   * - ``signoff ... --only slack``
+     - PASS, 36 items
+   * - ``make eqcheck-final`` (the final netlist against the RTL)
+     - equivalent, full proof with ``scan_en`` = 0, 12 s
+   * - ``make layout-eco-metal-fails``
+     - the metal-only mode refuses a patch that asks for a NAND2x2
+       (FLW-0982), as it must
+
+The structure check passes with the release's own entries (2 latches, 4
+unread inputs) and none for the spares. The clock check counts 14,317
+clock pins, 56 more than release 1.0's 14,261.
+
+What moved
+----------
+
+Setup fell from +144.5 to +84.1 ps. The worst path is now a clock-gating
+check from ``u_state_engine/state[123]`` to the enable of
+``u_reg_file/u_capture_gate``, twelve cells deep, whose gate is clocked at
+189 ps against 321 ps at the launching flop. None of its cells is a spare.
+Clock skew rose from 33.7 to 49.7 ps. The 40 latest ``clk_core`` sinks (up to
+323 ps), 38 of them responder registers, sit on four neighbouring leaves,
+none of which carries a spare flop. The spare flops themselves arrive at 286 to 319 ps at SS, around the
+clock's mean of 287 ps. Port skew is 33.2 ps against its limit of 55.6 ps,
+set by ``u_responder/u_nonce_pool/rng_ready``. We read all three as the
+tree and placement coming out differently once 616 cells and 56 sinks are
+added, not as the spares' own paths. The hold buffers moved the same way:
+the macro-input class went from 665 to 742 buffers, a class that went from
+1,060 to 665 between earlier layouts of the same RTL (Hold buffers: where
+they went and why, Classes, against sign-off run 4).
+
+Two other placements of the spares were run before this one and dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Placed cells
+     - Hold buffers
+     - Flow's worst setup slack
+     - Sign-off
+   * - Spares made before the first stitch, at the first global placement,
+       moved back to their units after the second (85e5d2e)
+     - 46,796
+     - 2,106
+     - 160.7 ps
+     - clock skew 38.6 ps, port skew 13.0 ps; slack not run
+   * - Spares made after the full global placement at the units' median
+       registers, without the search for an empty bin (working tree, not
+       committed)
+     - 46,508
+     - 2,072
+     - 55.8 ps
+     - setup +64.7 ps (``u_responder/add_offset`` to ``first_page[51]``)
+   * - This run (41dcffe)
+     - 46,462
+     - 1,852
+     - 70.9 ps
+     - setup +84.1 ps, clock skew 49.7 ps, port skew 33.2 ps
+
+The first trial changed the global placement of the functional cells, since
+the placer saw the spares, and added 334 cells more than the last for the
+same 616 spares. The last leaves that placement as it is and gives the
+fewest hold buffers. Its setup and skew are worse than the first trial's,
+but the worst paths of all three runs lie on different logic and none
+passes through a spare, so we take the differences as the spread between
+layouts rather than as a property of the method.
+
+Metal-only mode
+---------------
+
+The mode was tried once on this build, in a scratch flow variant that is
+not part of the release. The patch carried the QN net of
+``u_state_engine/state[7]`` through two spare inverters to the D input of
+a spare flop:
+
+::
+
+   spare eco_trial_a INVx1 {u_state_engine/state[7]$_DFF_P_} {A _04678_ Y eco_trial_a}
+   spare eco_trial_b INVx1 {u_state_engine/state[7]$_DFF_P_} {A eco_trial_a Y eco_trial_b}
+   spare eco_trial_flop SDFHx1 {u_state_engine/state[7]$_DFF_P_} {D eco_trial_b}
+
+::
+
+   [INFO FLW-0984] eco_trial_a: spare_state_1_invx1_1, 2.9 um from u_state_engine/state[7]$_DFF_P_
+   [INFO FLW-0984] eco_trial_b: spare_state_1_invx1_0, 3.3 um from u_state_engine/state[7]$_DFF_P_
+   [INFO FLW-0984] eco_trial_flop: spare_verdict_0_sdfhx1_0, 0.6 um from u_state_engine/state[7]$_DFF_P_
+   [INFO FLW-0987] metal-only ECO: 3 spares used, 5 nets rerouted
+
+The router finished with no violations. The components of the patched
+final DEF were identical to the original's, and of its 47,399 nets only
+the five touched ones had changed wiring. No timing, DRC or sign-off was
+run on the patched block. The next release exercises the mode on a real
+patch.
+
+Not checked
+-----------
+
+Static IR drop, power, DRC, LVS, antenna and the whole sign-off were not
+run on the build with spares, and no 8-thread run was made. The spare
+flops' stuck-at coverage was not computed. ``make signoff`` does not run
+``layout-eco-metal-fails`` or ``eqcheck-final`` yet.
