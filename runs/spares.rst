@@ -100,7 +100,8 @@ Before and after
 Checks
 ------
 
-All of these were run on the build of 41dcffe and passed.
+All of these were run on the build of 41dcffe and gave the result they
+must.
 
 .. list-table::
    :header-rows: 1
@@ -130,6 +131,12 @@ All of these were run on the build of 41dcffe and passed.
    * - ``make layout-eco-metal-fails``
      - the metal-only mode refuses a patch that asks for a NAND2x2
        (FLW-0982), as it must
+   * - ``make early`` (placed DEF)
+     - PASS, lock, placement, constrained, exceptions and sdc
+   * - ``make xprop-netlist-final``
+     - XPROP PASS
+   * - ``make scan-sim-fails``, ``make hold-classes-fails``
+     - each bad case refused, as before
 
 The structure check passes with the release's own entries (2 latches, 4
 unread inputs) and none for the spares. The clock check counts 14,317
