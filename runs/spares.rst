@@ -126,7 +126,7 @@ must.
        cycles (``u_responder.length[1]`` and ``[2]``, as in release 1.0)
    * - ``signoff ... --only slack``
      - PASS, 36 items
-   * - ``make eqcheck-final`` (the final netlist against the RTL)
+   * - ``make equivalence-final`` (the final netlist against the RTL)
      - equivalent, full proof with ``scan_en`` = 0, 12 s
    * - ``make layout-eco-metal-fails``
      - the metal-only mode refuses a patch that asks for a NAND2x2
@@ -230,4 +230,4 @@ Not checked
 Static IR drop, power, DRC, LVS, antenna and the whole sign-off were not
 run on the build with spares, and no 8-thread run was made. The spare
 flops' stuck-at coverage was not computed. ``make signoff`` does not run
-``layout-eco-metal-fails`` or ``eqcheck-final`` yet.
+``layout-eco-metal-fails`` or ``equivalence-final`` yet.
