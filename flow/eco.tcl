@@ -1,5 +1,14 @@
 # ECO on the routed block: repairs left on the extracted routes
 
+# Metal-only mode
+# With ECO_MODE=metal, eco_metal.tcl maps the patch in ECO_PATCH onto the
+# spare cells instead, and the session ends before the hold repair below.
+# The flow runs this script outside a procedure, where return is refused.
+if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "metal"} {
+  source [file join [file dirname [info script]] eco_metal.tcl]
+  exit
+}
+
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # The routed, filled block of the base flow with the parasitics of its final
