@@ -82,7 +82,22 @@ eqcheck-final: $(EQCHECK_DIR)/ref/tdisp_engine.v $(EQCHECK_DIR)/job.yaml
 	    { eqcheck --config eqcheck/final/job.yaml > eqcheck/final/run.log 2>&1 || status=$$?; } && \
 	    tail -5 eqcheck/final/run.log && echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s" && exit $$status
 
+# eqcheck must refuse the final netlist with one of synthesis's inverters
+# turned into a buffer.
+.PHONY: eqcheck-final-fails
+
+eqcheck-final-fails: eqcheck-final
+	@mkdir -p $(EQCHECK_DIR)/final_bad
+	perl -pe 'if (!$$done && s/^(\s*)INVx1_ASAP7_75t_R(\s+_\d+_\s)/$$1BUFx2_ASAP7_75t_R$$2/) { $$done = 1 }' \
+	    $(EQCHECK_DIR)/final/tdisp_engine.v > $(EQCHECK_DIR)/final_bad/tdisp_engine.v
+	@! cmp -s $(EQCHECK_DIR)/final/tdisp_engine.v $(EQCHECK_DIR)/final_bad/tdisp_engine.v || { echo "no inverter was changed"; exit 1; }
+	sed -e "s|eqcheck/final/|eqcheck/final_bad/|g" $(EQCHECK_DIR)/final/job.yaml > $(EQCHECK_DIR)/final_bad/job.yaml
+	cd $$(realpath $(BUILD)) && status=0 && \
+	    { eqcheck --config eqcheck/final_bad/job.yaml > eqcheck/final_bad/run.log 2>&1 || status=$$?; } && \
+	    tail -5 eqcheck/final_bad/run.log && echo "eqcheck exit $$status on the changed netlist" && test $$status -ne 0
+
 # Tool-neutral name for the top Makefile
-.PHONY: equivalence equivalence-final
+.PHONY: equivalence equivalence-final equivalence-final-fails
 equivalence: eqcheck
 equivalence-final: eqcheck-final
+equivalence-final-fails: eqcheck-final-fails
