@@ -42,7 +42,8 @@ floorplan-check: layout-check
 # Whole sign-off from a clean build: layout to GDS and views, the command in
 # both modes, then our own checks on the final design and on their bad inputs
 signoff:
-	scripts/run_steps.sh layout-eco layout-views read-views read-views-fails signoff-run check-cells-final layout-clocks layout-clocks-fails \
+	scripts/run_steps.sh layout-eco layout-views read-views read-views-fails signoff-run check-cells-final equivalence-final equivalence-final-fails \
+	    layout-eco-metal-fails layout-clocks layout-clocks-fails \
 	    utilisation-final scan-sim-final xprop xprop-netlist-final checks-fails layout-picture-final
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
