@@ -93,8 +93,12 @@ check {[dict get $settings MIN_ROUTING_LAYER] in {M1 M2}} "signal routing starts
 
 # Supply grid
 # Straps are allowed on M8 and M9 only. Rails run on M1 and M2, and the via
-# stacks leave short pads on the layers between.
+# stacks leave short pads on the layers between. The one long shape below M8
+# is the M7 finger that joins a column of stacks to the M8 straps, which is
+# vertical and exactly one V6 cut (0.032 um) wide.
+set finger_width [expr {round(0.032 * $dbu)}]
 set stray_straps 0
+set fingers 0
 set supply_pin_layers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
@@ -107,7 +111,9 @@ foreach net [$block getNets] {
       }
       set level [[$box getTechLayer] getRoutingLevel]
       set length [expr {max([$box getDX], [$box getDY])}]
-      if {$level >= 3 && $level <= 7 && $length > $dbu} {
+      if {$level == 7 && [$box getDX] == $finger_width && [$box getDY] > $finger_width} {
+        incr fingers
+      } elseif {$level >= 3 && $level <= 7 && $length > $dbu} {
         incr stray_straps
       }
     }
@@ -120,7 +126,7 @@ foreach net [$block getNets] {
     }
   }
 }
-check {$stray_straps == 0} "supply straps only on M8 and M9 ($stray_straps elsewhere)"
+check {$stray_straps == 0} "supply straps only on M8 and M9 ($stray_straps elsewhere, $fingers M7 fingers)"
 set pin_layers [expr {[dict size $supply_pin_layers] ? [join [dict keys $supply_pin_layers] {, }] : "no layer"}]
 check {[lsort [dict keys $supply_pin_layers]] eq {M8 M9}} "supply pins on $pin_layers (M8 and M9 wanted)"
 

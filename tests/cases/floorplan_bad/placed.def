@@ -135,4 +135,8 @@ NETS 11 ;
     - west_ready ( PIN west_ready ) ;
     - west_valid ( PIN west_valid ) ;
 END NETS
+SPECIALNETS 1 ;
+    - VDD + ROUTED M7 800 + SHAPE STRIPE ( 10000 2160 ) ( 10000 127440 )
+      + USE POWER ;
+END SPECIALNETS
 END DESIGN
