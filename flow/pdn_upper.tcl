@@ -17,33 +17,33 @@ proc ::sbox_via {box} {
   return $via
 }
 
-# A via of our own, centred on its cut array
-proc ::grid_via {template name bottom cut top cut_x cut_y rows cols bottom_x bottom_y top_x top_y} {
+# A via of our own, drawn as rectangles and centred on its cut array. The
+# kit has no via rule to generate vias between M2 and M5.
+proc ::grid_via {name bottom cut top cut_x cut_y rows cols bottom_x bottom_y top_x top_y {pitch 0.114}} {
   set block [ord::get_db_block]
   set via [$block findVia $name]
   if {$via ne "NULL"} {
     return $via
   }
   set tech [ord::get_db_tech]
-  set params [$template getViaParams]
-  $params setBottomLayer [$tech findLayer $bottom]
-  $params setCutLayer [$tech findLayer $cut]
-  $params setTopLayer [$tech findLayer $top]
-  $params setXCutSize [::um $cut_x]
-  $params setYCutSize [::um $cut_y]
-  $params setXCutSpacing [::um [expr {0.114 - $cut_x}]]
-  $params setYCutSpacing [::um [expr {0.114 - $cut_y}]]
-  $params setNumCutRows $rows
-  $params setNumCutCols $cols
-  $params setXBottomEnclosure [::um $bottom_x]
-  $params setYBottomEnclosure [::um $bottom_y]
-  $params setXTopEnclosure [::um $top_x]
-  $params setYTopEnclosure [::um $top_y]
-  foreach setting {setXOrigin setYOrigin setXTopOffset setYTopOffset setXBottomOffset setYBottomOffset} {
-    $params $setting 0
-  }
   set via [odb::dbVia_create $block $name]
-  $via setViaParams $params
+  set step [::um $pitch]
+  set width [::um $cut_x]
+  set height [::um $cut_y]
+  set span_x [expr {($cols - 1) * $step + $width}]
+  set span_y [expr {($rows - 1) * $step + $height}]
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set col 0} {$col < $cols} {incr col} {
+      set x [expr {-$span_x / 2 + $col * $step}]
+      set y [expr {-$span_y / 2 + $row * $step}]
+      odb::dbBox_create $via [$tech findLayer $cut] $x $y [expr {$x + $width}] [expr {$y + $height}]
+    }
+  }
+  foreach {layer margin_x margin_y} [list $bottom $bottom_x $bottom_y $top $top_x $top_y] {
+    set half_x [expr {$span_x / 2 + [::um $margin_x]}]
+    set half_y [expr {$span_y / 2 + [::um $margin_y]}]
+    odb::dbBox_create $via [$tech findLayer $layer] [expr {-$half_x}] [expr {-$half_y}] $half_x $half_y
+  }
   return $via
 }
 
@@ -64,7 +64,6 @@ proc ::inside {x y outline} {
 # M8 pad 1 um away from any strap. So the stacks are only read here, then
 # every via and pad above M2 is taken away and drawn again below. Rails,
 # M1 to M2 vias and M9 straps stay as the generator drew them.
-set via_template ""
 set core_stacks {}
 set macro_stacks {}
 set removed_shapes 0
@@ -82,9 +81,6 @@ foreach net_name {VDD VSS} {
       set via [::sbox_via $box]
       if {[[$via getBottomLayer] getRoutingLevel] < 2} {
         continue
-      }
-      if {$via_template eq "" && [$box getBlockVia] ne "NULL" && [$via hasParams]} {
-        set via_template $via
       }
       set name [$via getName]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -108,9 +104,6 @@ foreach net_name {VDD VSS} {
       incr removed_shapes
     }
   }
-}
-if {$via_template eq ""} {
-  utl::error FLW 961 "no via of the grid generator to take parameters from"
 }
 utl::info FLW 965 "generator stacks: [llength $core_stacks] on rails, [dict size $macro_stacks] columns over macros, $removed_shapes shapes taken away"
 
@@ -269,7 +262,7 @@ foreach net_name {VDD VSS} {
       foreach array $arrays {
         lassign $array x columns
         set rows_margin [expr {(0.34 - 3 * $v8_cut - 2 * (0.114 - $v8_cut)) / 2}]
-        set via [::grid_via $via_template m8_strap_via_$columns M8 V8 M9 $v8_cut $v8_cut 3 $columns \
+        set via [::grid_via m8_strap_via_$columns M8 V8 M9 $v8_cut $v8_cut 3 $columns \
           $v8_margin $rows_margin $v8_margin $v8_margin]
         odb::dbSBox_create $swire $via $x $centre STRIPE
         incr via_count
@@ -286,11 +279,11 @@ utl::info FLW 962 "M8 straps: $strap_count pieces, $via_count via arrays to M9"
 # flush with a pad edge as the deck wants, and the V6 cuts sit at the pad
 # ends. The cuts keep the generator's pitch of 0.114 um, and the M5 to M6
 # level gets as many cuts as the others.
-set stack_v2 [::grid_via $via_template stack_v2 M2 V2 M3 0.018 0.018 1 1 0 0 0 0.008]
-set stack_v3 [::grid_via $via_template stack_v3 M3 V3 M4 0.018 0.024 1 1 0 0.005 0.011 0]
-set stack_v4 [::grid_via $via_template stack_v4 M4 V4 M5 0.024 0.024 1 1 0.011 0 0 0.015]
-set stack_v5 [::grid_via $via_template stack_v5 M5 V5 M6 0.024 0.032 1 1 0 0.011 0 0.011]
-set stack_v6 [::grid_via $via_template stack_v6 M6 V6 M7 0.032 0.032 1 1 0 0.011 0 0.011]
+set stack_v2 [::grid_via stack_v2 M2 V2 M3 0.018 0.018 1 1 0 0 0 0.008]
+set stack_v3 [::grid_via stack_v3 M3 V3 M4 0.018 0.024 1 1 0 0.005 0.011 0]
+set stack_v4 [::grid_via stack_v4 M4 V4 M5 0.024 0.024 1 1 0.011 0 0 0.015]
+set stack_v5 [::grid_via stack_v5 M5 V5 M6 0.024 0.032 1 1 0 0.011 0 0.011]
+set stack_v6 [::grid_via stack_v6 M6 V6 M7 0.032 0.032 1 1 0 0.011 0 0.011]
 set m4 [$tech findLayer M4]
 set m6 [$tech findLayer M6]
 set m7 [$tech findLayer M7]
@@ -350,7 +343,7 @@ proc ::draw_stack {parts swire x y cuts from} {
 # halos break a column. A run of stacks that no strap of its net can reach
 # (a few rows between two macros) is left out, since its rails are fed by
 # the columns beside the macros.
-set stack_v7 [::grid_via $via_template stack_v7_rows M7 V7 M8 0.032 0.032 3 1 0 0 0 0]
+set stack_v7 [::grid_via stack_v7_rows M7 V7 M8 0.032 0.032 3 1 0 0 0 0]
 set columns {}
 foreach stack $core_stacks {
   lassign $stack net_name x y cuts
@@ -469,10 +462,11 @@ foreach net_name {VDD VSS} {
 # horizontal layer over the macros, where the shadow read data, the
 # snapshot copy and the payload cross the east shadow stack. Over a macro
 # the stack ends on an M8 pad 80 nm high, which M8 wants of a pad this long,
-# with V7 cuts at its two ends flush with the pad. A stack of an odd number
+# with V7 cuts at its two ends flush with the pad. Its V8 cuts are 0.1 um
+# apart, closer than the stack's pitch, so that as many fit in the pad. A stack of an odd number
 # of cuts loses one, and a single cut at a macro's edge is left out.
 set keep_every 3
-set stack_v7_pad [::grid_via $via_template stack_v7 M7 V7 M8 0.032 0.032 1 1 0 0.011 0 0.024]
+set stack_v7_pad [::grid_via stack_v7 M7 V7 M8 0.032 0.032 1 1 0 0.011 0 0.024]
 set m8_pad_half [::um 0.04]
 set kept 0
 set removed 0
@@ -497,7 +491,7 @@ dict for {column rows} $macro_stacks {
     }
     odb::dbSBox_create $swire $m8 [expr {[lindex $fingers 0] - [::um 0.016]}] [expr {$y - $m8_pad_half}] \
       [expr {[lindex $fingers end] + [::um 0.016]}] [expr {$y + $m8_pad_half}] STRIPE
-    set pad_via [::grid_via $via_template m8_pad_via_[expr {$cuts - 1}] M8 V8 M9 0.04 0.04 1 [expr {$cuts - 1}] 0 0.02 0.02 0.02]
+    set pad_via [::grid_via m8_pad_via_$cuts M8 V8 M9 0.04 0.04 1 $cuts 0 0.02 0.02 0.02 0.1]
     odb::dbSBox_create $swire $pad_via $x $y STRIPE
   }
 }
