@@ -278,12 +278,14 @@ utl::info FLW 962 "M8 straps: $strap_count pieces, $via_count via arrays to M9"
 # cut below a vertical layer. On M6 a pad spans two cuts, so that each V5 ends
 # flush with a pad edge as the deck wants, and the V6 cuts sit at the pad
 # ends. The cuts keep the generator's pitch of 0.114 um, and the M5 to M6
-# level gets as many cuts as the others.
-set stack_v2 [::grid_via stack_v2 M2 V2 M3 0.018 0.018 1 1 0 0 0 0.008]
-set stack_v3 [::grid_via stack_v3 M3 V3 M4 0.018 0.024 1 1 0 0.005 0.011 0]
-set stack_v4 [::grid_via stack_v4 M4 V4 M5 0.024 0.024 1 1 0.011 0 0 0.015]
-set stack_v5 [::grid_via stack_v5 M5 V5 M6 0.024 0.032 1 1 0 0.011 0 0.011]
-set stack_v6 [::grid_via stack_v6 M6 V6 M7 0.032 0.032 1 1 0 0.011 0 0.011]
+# level gets as many cuts as the others. The fingers are long enough for the
+# technology's minimum area (M3 40 nm, M5 84 nm, M7 70 nm), which is larger
+# than the deck's.
+set stack_v2 [::grid_via stack_v2 M2 V2 M3 0.018 0.018 1 1 0 0 0 0.011]
+set stack_v3 [::grid_via stack_v3 M3 V3 M4 0.018 0.024 1 1 0 0.008 0.011 0]
+set stack_v4 [::grid_via stack_v4 M4 V4 M5 0.024 0.024 1 1 0.011 0 0 0.030]
+set stack_v5 [::grid_via stack_v5 M5 V5 M6 0.024 0.032 1 1 0 0.026 0 0.011]
+set stack_v6 [::grid_via stack_v6 M6 V6 M7 0.032 0.032 1 1 0 0.011 0 0.019]
 set m4 [$tech findLayer M4]
 set m6 [$tech findLayer M6]
 set m7 [$tech findLayer M7]
