@@ -110,8 +110,9 @@ utl::info FLW 965 "generator stacks: [llength $core_stacks] on rails, [dict size
 # M9 pieces near a strap
 # Where rows run between two macros, the generator adds an M9 strap of its
 # own in the channel, 0.54 um from the next strap. M9 wants 1 um beside a
-# strap, so the shorter of two such shapes goes, with its pin. The rails of
-# the channel reach M9 through their M7 fingers and the M8 straps instead.
+# strap, so the shorter of two such shapes goes, with its shape in the net's
+# M9 pin (one pin of many shapes). The rails of the channel reach M9 through
+# their M7 fingers and the M8 straps instead.
 set m9_shapes {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -143,7 +144,11 @@ dict for {box net_name} $doomed {
     foreach bpin [$bterm getBPins] {
       foreach pin_box [$bpin getBoxes] {
         if {[list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]] eq $rect} {
-          odb::dbBPin_destroy $bpin
+          if {[llength [$bpin getBoxes]] > 1} {
+            odb::dbBox_destroy $pin_box
+          } else {
+            odb::dbBPin_destroy $bpin
+          }
           break
         }
       }
