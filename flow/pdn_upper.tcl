@@ -463,43 +463,73 @@ foreach net_name {VDD VSS} {
 }
 
 # Stacks over the macros
-# Each macro's M4 supply pins are one pin per net, joined inside the macro,
-# so every third stack along an M9 strap is enough. Every stack's M6 pads
-# close the M6 tracks beside them across the macro, and M6 is the only
-# horizontal layer over the macros, where the shadow read data, the
-# snapshot copy and the payload cross the east shadow stack. Over a macro
-# the stack ends on an M8 pad 80 nm high, which M8 wants of a pad this long,
-# with V7 cuts at its two ends flush with the pad. Its V8 cuts are 0.1 um
-# apart, closer than the stack's pitch, so that as many fit in the pad. A stack of an odd number
-# of cuts loses one, and a single cut at a macro's edge is left out.
-set keep_every 3
+# Each macro's M4 supply pins are one pin per net, joined inside the macro.
+# Every stack's M6 pads close the M6 tracks beside them across the macro,
+# and M6 is the only horizontal layer over the macros, where the shadow
+# read data, the snapshot copy and the payload cross the east shadow stack.
+# So only every fourth stack along an M9 strap goes above M5. Below that,
+# each M4 pin stripe under the strap gets its V4 cuts, and M5 fingers run
+# the length of the column and join them to the stacks that are kept.
+# Over a macro the stack ends on an M8 pad 80 nm high, which M8 wants of a
+# pad this long, with V7 cuts at its two ends flush with the pad. Its V8
+# cuts are 0.1 um apart, closer than the stack's pitch, so that as many
+# fit in the pad. A stack of an odd number of cuts loses one, and a single
+# cut at a macro's edge is left out.
+set keep_every 4
 set stack_v7_pad [::grid_via stack_v7 M7 V7 M8 0.032 0.032 1 1 0 0.011 0 0.024]
+set m5 [$tech findLayer M5]
 set m8_pad_half [::um 0.04]
 set kept 0
 set removed 0
 dict for {column rows} $macro_stacks {
   lassign $column mx my net_name x
   set swire [lindex [[$block findNet $net_name] getSWires] 0]
+  set rows [lsort -integer -index 0 $rows]
+  set column_cuts 0
+  foreach row $rows {
+    set column_cuts [expr {max($column_cuts, [lindex $row 1] - [lindex $row 1] % 2)}]
+  }
+  if {$column_cuts == 0} {
+    incr removed [llength $rows]
+    continue
+  }
+  set columns [::stack_columns $x 0 $column_cuts]
   set index 0
-  foreach row [lsort -integer -index 0 $rows] {
+  set low ""
+  foreach row $rows {
     lassign $row y cuts
-    set cuts [expr {$cuts - $cuts % 2}]
-    if {$index % $keep_every != 0 || $cuts == 0} {
+    if {$cuts - $cuts % 2 != $column_cuts} {
+      incr removed
+      incr index
+      continue
+    }
+    if {$low eq ""} {
+      set low $y
+    }
+    set high $y
+    if {$index % $keep_every != 0} {
+      foreach cut $columns {
+        odb::dbSBox_create $swire $stack_v4 $cut $y STRIPE
+      }
       incr removed
       incr index
       continue
     }
     incr index
     incr kept
-    ::draw_stack $parts $swire $x $y $cuts M4
-    set fingers [::stack_fingers $x $y $cuts]
+    ::draw_stack $parts $swire $x $y $column_cuts M4
+    set fingers [::stack_fingers $x $y $column_cuts]
     foreach finger $fingers {
       odb::dbSBox_create $swire $stack_v7_pad $finger $y STRIPE
     }
     odb::dbSBox_create $swire $m8 [expr {[lindex $fingers 0] - [::um 0.016]}] [expr {$y - $m8_pad_half}] \
       [expr {[lindex $fingers end] + [::um 0.016]}] [expr {$y + $m8_pad_half}] STRIPE
-    set pad_via [::grid_via m8_pad_via_$cuts M8 V8 M9 0.04 0.04 1 $cuts 0 0.02 0.02 0.02 0.1]
+    set pad_via [::grid_via m8_pad_via_$column_cuts M8 V8 M9 0.04 0.04 1 $column_cuts 0 0.02 0.02 0.02 0.1]
     odb::dbSBox_create $swire $pad_via $x $y STRIPE
   }
+  foreach cut $columns {
+    odb::dbSBox_create $swire $m5 [expr {$cut - [::um 0.012]}] [expr {$low - [::um 0.042]}] \
+      [expr {$cut + [::um 0.012]}] [expr {$high + [::um 0.042]}] STRIPE
+  }
 }
-utl::info FLW 960 "macro via stacks: $kept kept, $removed removed"
+utl::info FLW 960 "macro via stacks: $kept kept to M9, $removed ending on M5"
