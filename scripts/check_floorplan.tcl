@@ -93,10 +93,11 @@ check {[dict get $settings MIN_ROUTING_LAYER] in {M1 M2}} "signal routing starts
 
 # Supply grid
 # Straps are allowed on M8 and M9 only. Rails run on M1 and M2, and the via
-# stacks leave short pads on the layers between. The one long shape below M8
-# is the M7 finger that joins a column of stacks to the M8 straps, which is
-# vertical and exactly one V6 cut (0.032 um) wide.
-set finger_width [expr {round(0.032 * $dbu)}]
+# stacks leave short pads on the layers between. The long shapes allowed
+# below M8 are the fingers that join a column of stacks: vertical and
+# exactly one cut wide, on M7 in the core (V6, 0.032 um) and on M5 over the
+# macros (V4, 0.024 um).
+set finger_widths [dict create 5 [expr {round(0.024 * $dbu)}] 7 [expr {round(0.032 * $dbu)}]]
 set stray_straps 0
 set fingers 0
 set supply_pin_layers {}
@@ -111,7 +112,8 @@ foreach net [$block getNets] {
       }
       set level [[$box getTechLayer] getRoutingLevel]
       set length [expr {max([$box getDX], [$box getDY])}]
-      if {$level == 7 && [$box getDX] == $finger_width && [$box getDY] > $finger_width} {
+      if {[dict exists $finger_widths $level] && [$box getDX] == [dict get $finger_widths $level]
+          && [$box getDY] > [$box getDX]} {
         incr fingers
       } elseif {$level >= 3 && $level <= 7 && $length > $dbu} {
         incr stray_straps
@@ -126,7 +128,7 @@ foreach net [$block getNets] {
     }
   }
 }
-check {$stray_straps == 0} "supply straps only on M8 and M9 ($stray_straps elsewhere, $fingers M7 fingers)"
+check {$stray_straps == 0} "supply straps only on M8 and M9 ($stray_straps elsewhere, $fingers M5 and M7 fingers)"
 set pin_layers [expr {[dict size $supply_pin_layers] ? [join [dict keys $supply_pin_layers] {, }] : "no layer"}]
 check {[lsort [dict keys $supply_pin_layers]] eq {M8 M9}} "supply pins on $pin_layers (M8 and M9 wanted)"
 
