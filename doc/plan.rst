@@ -804,35 +804,51 @@ Power grid
 ----------
 
 Signals route on M1 to M7. Power uses the standard-cell rails on M1 and M2
-and straps on M8 and M9. The M9 straps are 0.8 um wide at a pitch of 6.48 um
-for each net, with VDD and VSS interleaved 3.24 um apart, and they are the
-block's supply pins. Via stacks join M9 to the rails at every crossing (four
-cuts a level at 0.114 um pitch) and to the macros' M4 power pins (six cuts a
-level).
+and straps on M8 and M9, and both strap layers are pins of the block. The
+M9 straps are 0.8 um wide at a pitch of 6.48 um for each net, with VDD and
+VSS interleaved 3.24 um apart. The M8 straps run along the rails, 0.34 um
+wide, VDD on every fifth VDD rail (2.7 um apart) and VSS 1.35 um above each,
+and stop at the macro halos. That leaves 1.01 um between neighbouring
+straps, because the rule deck wants 1 um between an M8 shape with an edge of
+1 um or more and any other M8 shape. Each M8 strap meets every M9 strap of
+its net in an array of V8 cuts, three rows and as many columns as fit (seven
+under a whole M9 strap).
 
-M8 runs parallel to the rails, so its straps sit on rails of their own net:
-0.36 um wide, VDD on every fifth VDD rail (2.7 um apart) and VSS 1.35 um
-above each. A strap of that width clears the stacks of the other net on the
-neighbouring rails by 0.05 um, so every rail keeps its stack. Each M8 strap
-is joined to every M9 strap of its net that it crosses, by three rows of
-cuts. The straps stop at the macro halos, because the macros have no rails.
-The grid generator leaves rails under or beside an M8 strap without a
-stack, so the M8 straps and their vias are drawn by our own script after it.
+Every crossing of a rail with an M9 strap of its net gets a via stack from
+M2 to M7, four cuts a level at a pitch of 0.114 um. The deck wants each cut
+exactly as wide as a vertical layer above it, so on M3, M5 and M7 each cut
+has a finger of its own, as wide as the cut. On M6 the cuts pair up in
+pieces of 0.138 um, each V5 at a piece end, which is the only way the
+deck's V5 rule passes a cut under a horizontal layer. The stacks stop on M7
+because an M8 pad on the rails between two straps could never keep 1 um
+from both. Instead the M7 fingers run the length of the column and meet
+each M8 strap of their net through three V7 cuts a finger, so a rail is at
+most 1.08 um of M7 away from a strap.
 
 Over the macros, M6 is the only horizontal signal layer, and every stack's
-M6 pad closes the tracks beside it across the whole macro. With a stack on
+M6 pads close the tracks beside them across the macro. With a stack on
 every M4 supply stripe, the wires that cross the east shadow stack overflowed
-global routing there. Only every third stack over a macro is kept. The
-grid generator gives the M5 to M6 level of a stack one cut (the kit's rule
-for that level is written against double cuts on signal wires), and that
-cut was two thirds of the stack's resistance, so four more cuts are added
-at the same pitch where the pads allow, in the core stacks too.
+global routing there, so only every fourth stack along an M9 strap goes above
+M5. Each stripe under the strap still gets its six V4 cuts, and six M5
+fingers run the length of the macro under the strap and join the stripes to
+the stacks that are kept. A kept stack ends on an M8 pad of 0.594 x 0.080 um
+with six V8 cuts to M9.
+
+The drawing is our own script, run after the grid generator: it reads where
+the generator put its stacks, takes away everything it drew between M2 and
+M9, and draws the stacks, fingers and straps again. It also takes away the
+VDD strap that the generator adds in the channel between u_live_0 and
+u_live_1, 0.54 um from the next M9 strap (M9 wants 1 um there). The rails of
+that channel reach M9 through their M7 fingers and the M8 straps. In
+sign-off's DRC draws the only marker class left on the grid is the V7 cut
+under M8: the kit's V7 is 32 nm and M8 at least 40 nm wide, and the deck
+passes a V7 only at an M8 line end.
 
 The drop is judged at the typical corner (0.7 V), so 3% is 21 mV on each
 rail. Sign-off feeds each net over its M9 pin shapes and uses the workload's
 power (76.5 mW, most of it in the macros, whose figure rests on the
-typical-only Liberty, so the drop is an estimate). It is largest at the
-macros, and it rises as stacks are taken away from them:
+typical-only Liberty, so the drop is an estimate). It is largest in the
+middle of the macros, between two M9 straps:
 
 .. list-table::
    :header-rows: 1
@@ -853,14 +869,31 @@ macros, and it rises as stacks are taken away from them:
      - 2.17%
      - 3.24%
      - 2 edges
-   * - every third stripe, five cuts at M5 to M6
+   * - every third stripe, five cuts at M5 to M6 (release 1.0)
      - 2.19%
      - 2.28%
-     - see runs/closure.rst
+     - 0 edges
+   * - every third stripe, drawn to the deck
+     - 2.11%
+     - 2.20%
+     - 1 edge
+   * - every third stripe, M5 fingers joining every stripe
+     - 1.17%
+     - 1.21%
+     - 2 edges
+   * - every fourth stripe, M5 fingers joining every stripe (this grid)
+     - 1.46%
+     - 1.49%
+     - 0 edges
 
-The block therefore takes about 2.3% of the 3%, more than the even split
-that this plan first allowed, and leaves about 0.7% to the chip's own grid
-and bumps. The integration notes give the figure that the top must budget.
+The M5 fingers give every stripe its own cuts into the grid, which nearly
+halved the drop; the grid then spends part of that on fewer M6 pads over the
+macros, to keep global routing free of overflow. The block therefore keeps
+to half of the 3% (1.5% per rail), as this plan first allowed, though VSS
+only just, and leaves the other half to the chip's own grid and bumps. The
+run record of the power grid (Power grid drawn to the rule deck) gives the
+runs behind the last three rows; the earlier rows are from the closure
+record.
 
 Clock tree and scan
 -------------------
