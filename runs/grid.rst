@@ -1,0 +1,324 @@
+Power grid drawn to the rule deck
+=================================
+
+Sign-off run 4 (99fd6d1, the grid of release 1.0) found nothing that its
+DRC check judges, but the M8/M9 grid added five classes to the markers that
+it leaves unjudged, and it sat behind six more. The router is never given
+these rules, while the grid is drawn by our own scripts, so we went through
+each class, found the shape behind it at the marker boxes of
+``drc/violations.txt`` in the window GDS files, and changed
+``flow/pdn_upper.tcl`` until the kit's deck passed its shapes. The grid
+generator's part (``flow/pdn.tcl``) did not change.
+
+Every run here was made on four threads, the flow from the grid step on
+(synthesis and the first three floorplan steps were copied from the release
+build), then ``signoff run --only drc`` for the default draw and seeds 1 to
+4, and ``--only ir``. The figures before come from the release build
+(afc03a3): the default draw is sign-off run 5's own, and seeds 1 to 4 were
+run on it with ``-D build=/var/cache/wharfe/rel-build``. The figures after
+come from the build of 5034c74 unless a row says otherwise. The old grid
+built again on four threads (run "old grid" below) gave the same global
+route as the release build, to the track, so the thread count does not
+account for the differences.
+
+Causes and fixes
+----------------
+
+The example boxes are from the default draw before the change (x0 y0 x1
+y1 in um). Most lie on the core stack at (104.22, 20.25), a VDD stack under
+the M9 strap at x 103.82 to 104.62, with a VSS M8 strap at y 19.80 to 20.16
+below it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 22 24
+
+   * - Class
+     - Shape behind it
+     - Example
+     - Fix
+   * - M8.S.8
+     - M8 wants 1 um beside any shape with an edge of 1 um or more. The
+       0.36 um straps, 1.35 um apart, left 0.99 um between VDD and VSS, and
+       the M8 pads of the core stacks sat 0.34 um and 0.88 um from the
+       straps of their own net.
+     - 2.16 21.51 177.552 22.5; 104.022 29.61 104.418 29.95
+     - straps 0.34 um wide (1.01 um apart); core stacks end on M7
+   * - M8.S.6
+     - The 0.396 um M8 pad of a core stack on the rail beside a strap of the
+       other net, 0.07 um from the strap (120 nm wanted).
+     - 104.022 20.16 104.418 20.23
+     - as above, no M8 pads in the core
+   * - M8.W.2
+     - The same pads are 40 nm high, and M8 wants 60 nm.
+     - 104.022 20.23 104.418 20.23
+     - as above
+   * - M8.W.3
+     - The M8 pad of a macro stack, 0.624 x 0.040 um (80 nm wanted for an
+       edge of 400 to 1,200 nm).
+     - 52.068 28.492 52.692 28.492 (u_shadow_1)
+     - macro pad 0.594 x 0.080 um
+   * - M5.W.2
+     - The M5 pad of a six-cut macro stack, 0.594 um across (at most
+       0.48 um).
+     - 52.083 28.485 52.677 28.539
+     - one M5 finger per cut
+   * - M9.S.8
+     - The generator adds a VDD strap of its own in the channel between
+       u_live_0 and u_live_1 (x 138.116 to 138.916, y 27.77 to 98.59),
+       0.544 um from the VSS strap at 139.46. Our script took it as crossing
+       every M8 strap, also above y 98.59, and put V8 arrays there whose
+       0.8 x 0.308 um M9 pads stand alone.
+     - 138.916 121.076 139.46 121.384
+     - V8 arrays only where an M9 shape covers the strap; the channel strap
+       is taken away with its shape in the VDD pin
+   * - V2.M3.AUX.2, V4.M5.AUX.2, V6.M7.AUX.2
+     - The deck wants a cut exactly as wide as the vertical layer above it.
+       The stacks' M3, M5 and M7 pads were 0.37 um wide across four cuts.
+     - 104.04 20.241; 104.151 20.238; 104.147 28.334
+     - one finger per cut, as wide as the cut (18, 24 and 32 nm)
+   * - V5.M6.AUX.2
+     - Under a horizontal layer the deck passes a cut only where one of its
+       vertical edges lies on an edge of the metal. We checked this with the
+       kit's deck on small test layouts: a cut inside a wider pad fails, and
+       so does a cut under a pad exactly as high as the cut. The stacks'
+       V5 cuts lay inside a 0.396 um M6 pad.
+     - 104.094 20.234 104.118 20.266
+     - M6 in pieces of two cuts, each V5 at a piece end
+   * - V7.M8.AUX.2
+     - The same rule for V7 under M8, four cuts under each core stack's M8
+       pad.
+     - 104.033 20.234 104.065 20.266
+     - fewer cuts (see below); the rest stays
+
+The grid is now drawn by ``flow/pdn_upper.tcl`` from the stacks that the
+generator placed: it notes each stack's position and cut count, takes away
+everything the generator drew between M2 and M9 (rails, M1 to M2 vias and
+M9 straps stay), and draws the stacks again as below. The plan's section on
+the power grid describes the result.
+
+* Core stacks: M2 to M7, four cuts a level at 0.114 um. Fingers of 18, 24
+  and 32 nm on M3, M5 and M7, 40, 84 and 70 nm long for the technology's
+  minimum area (the first build, 2ae5310, had them as short as the deck
+  allows, and the router's check found 85,784 minimum-area markers on them).
+  The M7 fingers run the length of each column and take three V7 cuts under
+  each M8 strap of their net.
+* M8 straps 0.34 um wide, V8 arrays of three rows and up to seven columns
+  where an M9 shape of the net covers the strap.
+* Macro stacks: V4 on every M4 supply stripe under an M9 strap, six M5
+  fingers along the column, and every fourth stack on up to an M8 pad of
+  0.594 x 0.080 um with six V8 cuts.
+
+Markers
+-------
+
+The five classes are gone in every draw, and so are the V2.M3, V4.M5,
+V6.M7 and M8.W.2 markers. The deck ran on 47 of the 234 windows in each
+draw, and found nothing that it judges, before or after. The build of
+44688d6 (every third macro stack, no M5 fingers) gave the same picture in
+its five draws: none of the five classes and 19,987 to 23,671 markers in
+all. On the build of 5034c74 the grid, routing, macros and lvs checks of
+sign-off also passed (``--only grid,routing,macros,lvs``).
+
+.. list-table:: Markers per rule, before (release build) and after (5034c74)
+   :header-rows: 1
+
+   * - Rule
+     - default
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+   * - M8.S.6
+     - 928 / 0
+     - 978 / 0
+     - 1,033 / 0
+     - 947 / 0
+     - 954 / 0
+   * - M8.S.8
+     - 293 / 0
+     - 259 / 0
+     - 275 / 0
+     - 228 / 0
+     - 285 / 0
+   * - M8.W.3
+     - 130 / 0
+     - 76 / 0
+     - 50 / 0
+     - 70 / 0
+     - 122 / 0
+   * - M5.W.2
+     - 65 / 0
+     - 38 / 0
+     - 25 / 0
+     - 35 / 0
+     - 61 / 0
+   * - M9.S.8
+     - 3 / 0
+     - 4 / 0
+     - 8 / 0
+     - 3 / 0
+     - 5 / 0
+   * - V2.M3.AUX.2
+     - 8,896 / 0
+     - 9,681 / 0
+     - 9,946 / 0
+     - 9,295 / 0
+     - 9,095 / 0
+   * - V4.M5.AUX.2
+     - 4,690 / 0
+     - 4,989 / 0
+     - 5,067 / 0
+     - 4,765 / 0
+     - 4,744 / 0
+   * - V5.M6.AUX.2
+     - 13,261 / 6,742
+     - 14,015 / 7,110
+     - 14,793 / 7,569
+     - 13,726 / 6,866
+     - 13,136 / 6,341
+   * - V6.M7.AUX.2
+     - 4,686 / 0
+     - 4,985 / 0
+     - 5,062 / 0
+     - 4,753 / 0
+     - 4,740 / 0
+   * - V7.M8.AUX.2
+     - 9,222 / 5,505
+     - 9,872 / 5,915
+     - 10,088 / 6,037
+     - 9,478 / 5,681
+     - 9,410 / 5,768
+   * - M8.W.2
+     - 3,700 / 0
+     - 3,952 / 0
+     - 4,144 / 0
+     - 3,806 / 0
+     - 3,762 / 0
+   * - other stock rules
+     - 8,110 / 8,304
+     - 9,094 / 9,300
+     - 10,628 / 10,820
+     - 8,424 / 8,615
+     - 8,672 / 8,746
+   * - all
+     - 53,984 / 20,551
+     - 57,943 / 22,325
+     - 61,119 / 24,426
+     - 55,530 / 21,162
+     - 54,986 / 20,855
+
+The windows of each draw are given below as column/row of the die's
+18 x 13 windows, from the extent of V2 in each window GDS. A seed draws
+nearly the same windows on both builds, but not exactly: seeds 3 and 4
+changed one and two windows. Together the ten draws saw 147 of the 234
+windows.
+
+::
+
+   default:
+     0/1 0/6 1/0 1/3 1/11 2/0 2/4 2/10 3/1 3/2 3/3 3/6 4/4 4/10 5/0 5/2
+     5/8 5/12 6/0 6/4 6/6 8/2 8/6 8/7 9/3 9/5 9/6 10/2 10/4 10/5 11/1
+     11/2 11/7 11/12 12/1 12/4 12/11 12/12 13/12 14/4 14/5 14/8 14/10
+     15/9 15/12 16/3 17/5
+     after: the same 47
+   seed 1:
+     1/5 1/10 1/12 2/2 2/5 2/8 2/10 2/11 3/0 4/4 4/9 4/10 5/1 5/8 5/10
+     6/4 6/9 7/1 7/4 7/6 7/7 8/3 8/4 9/1 9/3 10/0 10/1 10/3 10/6 10/7
+     11/11 11/12 12/9 12/12 13/1 14/1 14/11 14/12 15/5 15/8 16/2 16/5
+     16/7 16/8 16/12 17/7 17/8
+     after: the same 47
+   seed 2:
+     0/2 0/5 1/3 1/4 1/5 1/7 1/9 1/12 2/0 2/1 2/2 2/5 2/11 3/5 3/11 4/8
+     4/9 4/10 4/11 4/12 6/3 7/1 7/4 8/2 8/3 8/4 8/5 10/2 10/3 11/6 11/8
+     12/0 12/1 12/2 12/4 12/10 12/12 13/1 13/10 14/1 14/12 15/1 15/6
+     16/2 16/6 16/11 17/7
+     after: the same 47
+   seed 3:
+     0/3 0/9 1/3 2/0 3/2 3/6 3/11 4/2 5/1 5/3 5/7 5/9 5/10 5/11 6/5 6/9
+     7/4 7/6 8/3 8/5 9/1 9/4 10/0 10/2 10/6 11/1 11/4 11/6 11/11 12/0
+     12/1 12/4 12/5 12/7 12/10 13/2 14/2 14/10 15/5 15/8 15/11 16/2
+     16/8 16/9 16/11 17/4 17/12
+     after: without 11/6, with 1/9
+   seed 4:
+     0/6 1/7 2/9 2/11 3/0 3/1 3/12 4/2 4/5 4/9 5/3 6/4 6/10 6/12 7/0
+     7/5 7/11 8/2 8/3 8/5 9/6 10/1 11/1 11/2 11/4 11/9 11/10 11/11 12/7
+     13/4 13/5 13/11 14/0 14/12 15/4 15/5 15/9 15/12 16/3 16/4 16/5
+     16/7 16/10 16/11 17/0 17/5 17/6
+     after: without 4/9 17/5, with 8/0 10/4
+
+V5.M6.AUX.2 stays at 6,000 to 7,500 markers a draw. None of them lies on
+one of the grid's 42,160 V5 cuts, and every one is centred on an M6 track:
+they are the router's V5 cuts under M6 wires, and the router is not given
+the rule. On the release build the router's share outside the M9 strap
+columns alone was 4,164 of the 13,261 in the default draw.
+
+V7.M8.AUX.2 stays at 5,500 to 6,100. The kit's V7 is 32 nm and M8 must be
+at least 40 nm wide, so a V7 under M8 passes only at an M8 line end. The
+markers are the three V7 cuts of each M7 finger under each strap of its net
+(8,056 such arrays in the block) and the four inner V7 cuts of each macro
+pad. We kept three cuts a finger rather than one for the drop. The other
+stock classes (M1.S.2, LIG.S.4-5, M4.S.5, M5.S.5 and the rest) lie in the
+cells and the router's wires, which this change does not draw.
+
+Drop and overflow
+-----------------
+
+.. list-table:: Static drop (``--only ir``) and gcell edges over the adjusted capacity at global routing
+   :header-rows: 1
+
+   * - Grid
+     - Run, commit
+     - VDD
+     - VSS
+     - Overflow, first route / after repair
+   * - release 1.0: every third macro stack to M9
+     - sign-off run 4, 99fd6d1
+     - 2.19%
+     - 2.28%
+     - 0 / 0
+   * - the same
+     - old grid, bd3ef22, four threads
+     - not run
+     - not run
+     - 0 / 0 (17,173 tracks on 9,802 edges in the first routes)
+   * - drawn to the deck, every third macro stack
+     - 44688d6
+     - 2.11%
+     - 2.20%
+     - 3 / 1 (12,428 tracks on 7,377 edges in the first routes)
+   * - and M5 fingers joining every macro stripe
+     - trial: 5034c74 with every third stack (not committed)
+     - 1.17%
+     - 1.21%
+     - 3 / 2
+   * - and every fourth macro stack to M9
+     - 5034c74
+     - 1.46%
+     - 1.49%
+     - 0 / 0 (12,381 tracks on 7,497 edges in the first routes)
+
+The worst node stays in the middle of u_live_1 for VDD (146.848, 45.024)
+and of u_shadow_1 for VSS (51.808, 44.64), between two M9 straps. Before the
+M5 fingers, two stripes in three had no cut of their own into the grid.
+With the fingers each stripe has its V4 cuts at every M9 strap that crosses
+it, and that took the drop from 2.2% to 1.2%. The headroom then paid for fewer
+M6 pads over the macros: with every fourth stack the edges over the east
+shadow stack (capacity 4 and 8, x 48.4 to 49.6 um) cleared. Both rails are
+now within 1.5%, but VSS by only 0.01%. Detailed routing ended with no
+violation in every build, and the flow's setup slack after the ECO stage
+was +127.9 ps (release build +136.7 ps).
+
+The M8.S.8 class could also have been met by keeping M8 pads on the core
+stacks and leaving out the M8 straps, but the plan and the floorplan check
+want supply pins on M8, so we did not try it.
+
+What was not checked
+--------------------
+
+The deck's rules were read from its text and tried on small test layouts of
+the new stack and on clips of the grid alone with the kit's DRC deck.
+Sign-off's draws saw 147 of the 234 windows of the die, so 87 windows of
+the new grid were never judged. The drop figures are from four-thread builds, as is the
+overflow; the final eight-thread run may place differently, and VSS has
+0.01% to spare. Timing was not judged beyond the flow's own report.
