@@ -481,6 +481,7 @@ set m5 [$tech findLayer M5]
 set m8_pad_half [::um 0.04]
 set kept 0
 set removed 0
+set left_out 0
 dict for {column rows} $macro_stacks {
   lassign $column mx my net_name x
   set swire [lindex [[$block findNet $net_name] getSWires] 0]
@@ -490,7 +491,7 @@ dict for {column rows} $macro_stacks {
     set column_cuts [expr {max($column_cuts, [lindex $row 1] - [lindex $row 1] % 2)}]
   }
   if {$column_cuts == 0} {
-    incr removed [llength $rows]
+    incr left_out [llength $rows]
     continue
   }
   set columns [::stack_columns $x 0 $column_cuts]
@@ -499,7 +500,7 @@ dict for {column rows} $macro_stacks {
   foreach row $rows {
     lassign $row y cuts
     if {$cuts - $cuts % 2 != $column_cuts} {
-      incr removed
+      incr left_out
       incr index
       continue
     }
@@ -532,4 +533,4 @@ dict for {column rows} $macro_stacks {
       [expr {$cut + [::um 0.012]}] [expr {$high + [::um 0.042]}] STRIPE
   }
 }
-utl::info FLW 960 "macro via stacks: $kept kept to M9, $removed ending on M5"
+utl::info FLW 960 "macro via stacks: $kept kept to M9, $removed ending on M5, $left_out left out"
