@@ -16,7 +16,8 @@ build), then ``signoff run --only drc`` for the default draw and seeds 1 to
 4, and ``--only ir``. The figures before come from the release build
 (afc03a3): the default draw is sign-off run 5's own, and seeds 1 to 4 were
 run on it with ``-D build=/var/cache/wharfe/rel-build``. The figures after
-come from the build of 5034c74 unless a row says otherwise. The old grid
+come from the build of 5034c74 unless a row says otherwise (df33fe3 after
+it changes only a log line, with the same special nets in the floorplan). The old grid
 built again on four threads (run "old grid" below) gave the same global
 route as the release build, to the track, so the thread count does not
 account for the differences.
@@ -107,7 +108,9 @@ the power grid describes the result.
   where an M9 shape of the net covers the strap.
 * Macro stacks: V4 on every M4 supply stripe under an M9 strap, six M5
   fingers along the column, and every fourth stack on up to an M8 pad of
-  0.594 x 0.080 um with six V8 cuts.
+  0.594 x 0.080 um with six V8 cuts (358 stacks). Where an M9 strap only
+  grazes a macro edge the generator's stacks have a single cut, and those
+  88 are left out; the release grid kept every third of them.
 
 Markers
 -------
