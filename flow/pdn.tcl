@@ -9,13 +9,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # M9 straps of each net repeat every 6.48 um, so every 8.36 um wide image
 # macro is crossed by a whole VDD and a whole VSS strap. Each crossing of a
-# strap and a rail of its net gets a via stack from M2 to M9.
-# M8 runs along the rails, and the grid generator leaves every rail under or
-# beside one of its M8 straps without a stack, so pdn_upper.tcl draws the M8
-# straps afterwards.
-# The stacks are four cuts wide, so on M3, M5 and M7 a column of them takes
-# 0.4 um instead of the strap's 0.8 um. A cut pitch of 0.114 um keeps the V6
-# and V8 cuts at the spacing that the rule deck wants.
+# strap and a rail of its net gets a via stack, four cuts wide at a pitch of
+# 0.114 um. pdn_upper.tcl reads where the stacks are and draws them again to
+# the rule deck, and draws the M8 straps too: with M8 straps of its own, the
+# generator leaves the rails under and beside them without stacks.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -25,7 +22,8 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
 
 # Macro grid
 # The M4 supply pins of the macros join the M9 straps above them, six cuts
-# wide. pdn_upper.tcl keeps every third of these stacks.
+# wide. pdn_upper.tcl joins every pin to M5 and takes every fourth stack on
+# to M9.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeregfile_128x64 fakeram7_64x256} -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_columns 6
