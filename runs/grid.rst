@@ -98,12 +98,10 @@ everything the generator drew between M2 and M9 (rails, M1 to M2 vias and
 M9 straps stay), and draws the stacks again as below. The plan's section on
 the power grid describes the result.
 
-* Core stacks: M2 to M7, four cuts a level at 0.114 um. Fingers of 18, 24
-  and 32 nm on M3, M5 and M7, 40, 84 and 70 nm long for the technology's
-  minimum area (the first build, 2ae5310, had them as short as the deck
-  allows, and the router's check found 85,784 minimum-area markers on them).
-  The M7 fingers run the length of each column and take three V7 cuts under
-  each M8 strap of their net.
+* Core stacks: M2 to M7, four cuts a level at 0.114 um. Fingers of 18 and
+  24 nm on M3 and M5, 40 and 84 nm long for the technology's minimum area,
+  which is larger than the deck's. The M7 fingers, 32 nm, run the length of
+  each column and take three V7 cuts under each M8 strap of their net.
 * M8 straps 0.34 um wide, V8 arrays of three rows and up to seven columns
   where an M9 shape of the net covers the strap.
 * Macro stacks: V4 on every M4 supply stripe under an M9 strap, six M5
@@ -250,7 +248,7 @@ windows.
      16/7 16/10 16/11 17/0 17/5 17/6
      after: without 4/9 17/5, with 8/0 10/4
 
-V5.M6.AUX.2 stays at 6,000 to 7,500 markers a draw. None of them lies on
+V5.M6.AUX.2 stays at 6,300 to 7,600 markers a draw. None of them lies on
 one of the grid's 42,160 V5 cuts, and every one is centred on an M6 track:
 they are the router's V5 cuts under M6 wires, and the router is not given
 the rule. On the release build the router's share outside the M9 strap
@@ -315,6 +313,13 @@ was +127.9 ps (release build +136.7 ps).
 The M8.S.8 class could also have been met by keeping M8 pads on the core
 stacks and leaving out the M8 straps, but the plan and the floorplan check
 want supply pins on M8, so we did not try it.
+
+Two builds on the way failed. On 908f5d8 the fingers were as short as the
+deck allows, and the router's own check ended with 85,784 minimum-area
+markers on the M3, M5 and M7 fingers (fixed in 2ae5310). On 2ae5310 the
+channel strap went with the whole VDD pin on M9, which is one pin of 28
+shapes, and sign-off's drop check then fed VDD over its M8 straps and read
+10.0% (fixed in 44688d6).
 
 What was not checked
 --------------------
