@@ -157,42 +157,41 @@ The block has one supply pair, VDD and VSS. Its pins are the straps of its
 own grid on M9 and M8. On M9, each net has 27 straps 0.8 um wide at a pitch
 of 6.48 um, which run north to south from y = 2.15 to 127.45 um, and VDD and
 VSS alternate 3.24 um apart. The first VSS strap starts at x = 3.38 um and
-the first VDD strap at x = 6.62 um. One more VDD strap, 70.8 um long, lies
-over the live bank at x = 138.12 um. On M8, straps 0.36 um wide run east to
+the first VDD strap at x = 6.62 um. On M8, straps 0.34 um wide run east to
 west over the rails of their own net: VDD on every fifth VDD rail, 2.7 um
 apart from y = 2.43 um (centre line), and VSS 1.35 um above each, which
-gives 47 VDD and 46 VSS lines. The M8 straps stop at the macro halos, so
-the LEF holds them as 173 VDD and 168 VSS shapes, 5.0 to 175.4 um long. The
-top joins the block on the M9 straps, either by M9 straps of its own at the
-same positions or from the pad layer through V9.
+gives 47 VDD and 46 VSS lines, 1.01 um apart. The M8 straps stop at the
+macro halos, so the LEF holds them as 173 VDD and 168 VSS shapes, 5.0 to
+175.4 um long. The top joins the block on the M9 straps, either by M9
+straps of its own at the same positions or from the pad layer through V9.
 
 Below the straps, the standard-cell rails run on M1 and M2 (0.018 um wide)
-along every row. A via stack of four cuts a level joins each M9 strap to
-every rail of its net that it crosses, and each M8 strap is joined to every
-M9 strap of its net that it crosses by three rows of four cuts. Over the
-macros, only every third M4 supply stripe has a stack up to M9, with five
-cuts at M5 to M6, because every stack's M6 pad closes the M6 tracks beside
-it, and M6 is the only horizontal signal layer there. The run's final DEF
-holds 5,058 rail stacks for VDD and 4,947 for VSS, 255 macro stacks for
-each net, and 1,036 (VDD) and 977 (VSS) joints between M8 and M9 straps.
+along every row. A via stack of four cuts a level joins each rail to M7
+under every M9 strap of its net that it crosses; on M7 the stacks of a
+column are joined along the column and meet each M8 strap of their net, and
+each M8 strap is joined to every M9 strap of its net by three rows of up to
+seven cuts. Over the macros, every M4 supply stripe is joined to M5 under
+each M9 strap that crosses it, and every fourth stack goes on to M9,
+because every stack's M6 pad closes the M6 tracks beside it, and M6 is the
+only horizontal signal layer there. The floorplan of 5034c74 holds 5,056
+rail stacks for VDD and 4,947 for VSS, 190 macro stacks to M9 for VDD and
+168 for VSS, and 1,017 (VDD) and 978 (VSS) joints between M8 and M9 straps.
 
 Sign-off judges the static drop at the typical corner (0.7 V) with the
-workload's power, 76.3 mW of which the macros take 65.3 mW, and with ideal
-supplies on the M9 pin shapes (28 for VDD, 27 for VSS). It reads 2.19% on
-VDD (15.3 mV, at the live macro ``u_live_1``) and 2.28% on VSS (15.9 mV, at
-the shadow macro ``u_shadow_1``), an estimate because the macro power rests
-on their typical-only views. Of the 3% (21 mV) allowed from the bumps to any
-cell, the block thus takes 2.28%, and leaves 0.72% (5.1 mV) to the chip's
-own grid and bumps down to the block's M9 straps. The top must hold its
-drop to the straps within that 0.72%. This is more than the block's half of
-the 3% that the design plan first allowed, because only every third stack
-over the macros is kept.
+workload's power, 76.3 mW of which the macros take 65.3 mW (sign-off run 4),
+and with ideal supplies on the M9 pin shapes (27 for each net). On a
+four-thread build of 5034c74 it reads 1.46% on VDD (10.2 mV, at the live
+macro ``u_live_1``) and 1.49% on VSS (10.4 mV, at the shadow macro
+``u_shadow_1``), an estimate because the macro power rests on their
+typical-only views. Of the 3% (21 mV) allowed from the bumps to any cell,
+the block thus takes 1.49%, and leaves 1.51% (10.6 mV) to the chip's own
+grid and bumps down to the block's M9 straps. The top must hold its drop to
+the straps within that 1.51%.
 
 The LEF obstructs M1 to M7 and the six Vt implant layers over the whole
-outline. On M8 it obstructs every piece of supply metal that is no pin, the
-landing pads of the via stacks among them, shape by shape (25,527 shapes),
-so that a top cannot route the other net over them. On M9 it obstructs 21
-pads in line with the short VDD strap, above and below it. A top may route
+outline. On M8 it obstructs every piece of supply metal that is no pin,
+which leaves the pads of the 358 macro stacks, shape by shape (2,864
+shapes), so that a top cannot route the other net over them. A top may route
 on M8 and M9 wherever the LEF has neither a pin nor an obstruction.
 
 Clocks
