@@ -119,7 +119,12 @@ draw, and found nothing that it judges, before or after. The build of
 44688d6 (every third macro stack, no M5 fingers) gave the same picture in
 its five draws: none of the five classes and 19,987 to 23,671 markers in
 all. On the build of 5034c74 the grid, routing, macros and lvs checks of
-sign-off also passed (``--only grid,routing,macros,lvs``).
+sign-off also passed (``--only grid,routing,macros,lvs``), and so did
+``make read-views`` on its views. The floorplan check counts the M5 and M7
+fingers apart from straps now (d351e95): ``make layout-check`` passes on
+that floorplan with 444 fingers, and its bad case, which gained a 0.8 um
+M7 strap, still fails. The build of 54cd9f1 gave the same final DEF, byte
+for byte.
 
 .. list-table:: Markers per rule, before (release build) and after (5034c74)
    :header-rows: 1
