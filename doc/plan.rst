@@ -885,6 +885,10 @@ middle of the macros, between two M9 straps:
      - 1.46%
      - 1.49%
      - 0 edges
+   * - the same with two rows of V7 and V8 cuts at each stack
+     - 1.27%
+     - 1.30%
+     - 1 edge
 
 The M5 fingers give every stripe its own cuts into the grid, which nearly
 halved the drop; the grid then spends part of that on fewer M6 pads over the
@@ -892,7 +896,7 @@ macros, to keep global routing free of overflow. The block therefore keeps
 to half of the 3% (1.5% per rail), as this plan first allowed, though VSS
 only just, and leaves the other half to the chip's own grid and bumps. The
 run record of the power grid (Power grid drawn to the rule deck) gives the
-runs behind the last three rows; the earlier rows are from the closure
+runs behind the last four rows; the earlier rows are from the closure
 record.
 
 Clock tree and scan

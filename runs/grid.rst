@@ -303,6 +303,11 @@ Drop and overflow
      - 1.46%
      - 1.49%
      - 0 / 0 (12,381 tracks on 7,497 edges in the first routes)
+   * - and two rows of V7 and V8 cuts at each kept macro stack
+     - trial: 5034c74 with 0.194 um M8 pads (not committed)
+     - 1.27%
+     - 1.30%
+     - 2 / 1
 
 The worst node stays in the middle of u_live_1 for VDD (146.848, 45.024)
 and of u_shadow_1 for VSS (51.808, 44.64), between two M9 straps. Before the
@@ -311,7 +316,12 @@ With the fingers each stripe has its V4 cuts at every M9 strap that crosses
 it, and that took the drop from 2.2% to 1.2%. The headroom then paid for fewer
 M6 pads over the macros: with every fourth stack the edges over the east
 shadow stack (capacity 4 and 8, x 48.4 to 49.6 um) cleared. Both rails are
-now within 1.5%, but VSS by only 0.01%. Detailed routing ended with no
+now within 1.5%, but VSS by only 0.01%. A second row of V7 and V8 cuts at
+each kept stack (the M7 finger 168 nm and the M8 pad 194 nm high, no change
+on M6) bought another 0.19% on both rails, but that build ended global
+routing with one edge over (capacity 8, usage 9, at x 55.29 to 55.86 um,
+y 80.94 to 81.51 um, over the east shadow stack), so we kept 5034c74 with
+its clean global route. Detailed routing ended with no
 violation in every build, and the flow's setup slack after the ECO stage
 was +127.9 ps (release build +136.7 ps).
 
