@@ -72,13 +72,15 @@ export HOLD_SLACK_MARGIN = 10
 # ECO stage
 # The last hold repair times on sign-off's extraction and keeps 8 ps as
 # sign-off reads it, because hold inside a block reads 4 to 6 ps worse in the
-# top's flat timing. The repair works 1 ps above that, because its session
-# holds both corners, and on the release layout it read port paths 0.6 ps
-# above sign-off's own sessions. The earlier margin covers the placement
+# top's flat timing. The repair works 3 ps above that, because its session
+# holds both corners and so takes another reference register for the port
+# budgets than sign-off's one-corner sessions. On the same parasitics it
+# read port paths at FF 0.6 ps above sign-off on the release layout and
+# 1.8 ps above on the first build of release 1.1. The earlier margin covers the placement
 # estimate, which read up to 3.5 ps above the extracted routes on 999 ends
 # in 1,000 of those near the margin.
 export ECO_HOLD_MARGIN = 8
-export ECO_HOLD_READING = 1
+export ECO_HOLD_READING = 3
 
 # Hooks
 export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/floorplan.tcl

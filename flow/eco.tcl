@@ -56,9 +56,10 @@ proc hold_buffer_count {} {
 # Repair margin
 # Sign-off times each corner in a session of its own and takes the port
 # budgets' reference register per corner. This session holds both corners,
-# so its reference can differ, and on the release layout it read port paths
-# 0.6 ps higher at FF than sign-off did on the same parasitics. The repair
-# therefore works to the margin and ECO_HOLD_READING above it.
+# so its reference can differ. On the same parasitics it read port paths at
+# FF 0.6 ps higher than sign-off on the release layout, and 1.8 ps higher
+# (west_addr[23]) on the first build of release 1.1. The repair therefore
+# works to the margin and ECO_HOLD_READING above it.
 set margin [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_HOLD_READING)}]
 
 proc repair_hold {} {
