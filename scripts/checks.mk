@@ -57,7 +57,8 @@ utilisation-fails:
 	    test $$? -eq 1
 	grep -q "UTILISATION FAIL (2)" $(CHECKS_DIR)/utilisation_fails.txt
 
-# Hand-off views, read back as a top reads them
+# Hand-off views, read back as a top reads them. The bad cases leave out
+# the LEF, and one net's parasitics of the slow SPEF.
 READ_VIEWS_DIR ?= $(abspath $(BUILD))/views
 READ_VIEWS = PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_BIN) -exit -no_init -threads 2 scripts/read_views.tcl
 
@@ -76,6 +77,15 @@ read-views-fails:
 	    > $(CHECKS_DIR)/read_views_no_lef.log 2>&1; test $$? -eq 1
 	grep "^FAIL" $(CHECKS_DIR)/read_views_no_lef.log
 	grep -q "FAIL missing view tdisp_engine.lef" $(CHECKS_DIR)/read_views_no_lef.log
+	rm -rf $(CHECKS_DIR)/views_cut_spef
+	mkdir -p $(CHECKS_DIR)/views_cut_spef
+	ln -s $(READ_VIEWS_DIR)/* $(CHECKS_DIR)/views_cut_spef/
+	rm $(CHECKS_DIR)/views_cut_spef/tdisp_engine_slow.spef
+	awk '/^\*D_NET/ && !cut {skip = 1} !skip {print} /^\*END/ && skip {skip = 0; cut = 1}' \
+	    $(READ_VIEWS_DIR)/tdisp_engine_slow.spef > $(CHECKS_DIR)/views_cut_spef/tdisp_engine_slow.spef
+	VIEWS_DIR=$(CHECKS_DIR)/views_cut_spef READ_VIEWS_OUT=$(CHECKS_DIR)/read_views_cut_spef $(READ_VIEWS) \
+	    > $(CHECKS_DIR)/read_views_cut_spef.log 2>&1; test $$? -eq 1
+	grep -q "FAIL SPEF slow: 1 drivers not annotated" $(CHECKS_DIR)/read_views_cut_spef.log
 
 # Hold buffers by class of path, stage by stage, on the saved databases
 HOLD_STAGES = 4_cts 5_1_grt 6_final

@@ -406,13 +406,26 @@ if {[string match netlist-* $part]} {
       finish
     }
     utl::teeStringBegin
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     set text [utl::teeStringEnd]
-    if {![regexp {Found (\d+) unannotated drivers} $text -> missing]
-        || ![regexp {Found (\d+) partially unannotated drivers} $text -> partly]} {
+    if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $text -> missing listed partly]} {
       fail "SPEF $spef: annotation report not understood"
-    } elseif {$missing || $partly} {
-      fail "SPEF $spef: $missing drivers not annotated, $partly in part"
+    } else {
+      # A spare gate's output is on no net, so it has nothing to annotate.
+      set open_outputs 0
+      foreach name [split [string trim $listed] \n] {
+        set pin [get_pins -quiet [string trim $name]]
+        if {$pin eq ""} {
+          fail "SPEF $spef: unannotated driver [string trim $name] not found in the netlist"
+        } elseif {[get_nets -quiet -of_objects $pin] in {"" NULL}} {
+          incr open_outputs
+        }
+      }
+      set missing [expr {$missing - $open_outputs}]
+      if {$missing || $partly} {
+        fail "SPEF $spef: $missing drivers not annotated, $partly in part"
+      }
+      puts "SPEF $spef: $open_outputs outputs on no net (spare cells) need no parasitics"
     }
     puts "SPEF $spef ([file tail $file]): $warnings warnings on reading"
   }
