@@ -507,5 +507,5 @@ Open and unchecked
   hold-classes-fails`` passed, and a second build from the tree on gave the
   same final DEF.
 - Not run on this layout: the whole sign-off, ``make test`` and an
-  8-thread build. The figures above may differ slightly in the lead's
-  8-thread run.
+  8-thread build. The last section gives the figures of the release's own
+  eight-thread build.

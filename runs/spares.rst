@@ -10,7 +10,8 @@ metal-only branch of ``flow/eco.tcl``. The hold ECO that it made run again
 wrote a final DEF identical to the one measured. The figures without spares
 come from a 4-thread run of bd3ef22, whose final DEF is byte for byte the
 one of the release run (sign-off run 5), so the release's sign-off figures
-stand for it. The lead's 8-thread run will not give exactly these numbers.
+stand for it. The eight-thread build of the release, with the grid and hold
+work beside the spares, gives other figures: see the last section.
 
 Count
 -----
