@@ -131,10 +131,9 @@ First review
      - The ``clk_axi`` tree's insertion at the channel registers is matched
        to the mean ``clk_core`` arrival at the register file, within 30 ps.
        The tree matches a chain of buffers on its estimate, and the ECO
-       stage trims the chain per corner on sign-off's extraction. The
-       4-thread build of 4035ff0 for release 1.1 reads +1.5 ps slow and
-       +2.3 ps fast (release 1.0 +11.1 and +10.3 ps, run 3 +5.8 and
-       +3.9 ps).
+       stage trims the chain per corner on sign-off's extraction. Sign-off
+       run 6 (release 1.1) reads -3.8 ps slow and +2.8 ps fast (release
+       1.0 +11.1 and +10.3 ps, run 3 +5.8 and +3.9 ps).
      - runs/clock_tree record, sign-off slack at both corners,
        ``make layout-clocks``, runs/hold record (release 1.1)
 

@@ -109,12 +109,50 @@ Figures that rest on the macros' typical-only Liberty are estimates.
      - 0 (router and deck)
      - 45,330 cells, 57.1% (identical final DEF)
 
+   * - release 1.1 trials (``runs/grid.rst``, ``runs/spares.rst``, ``runs/hold.rst``)
+     - branches off bd3ef22, four threads
+     - routed, sign-off groups by ``--only``
+     - +84.1 to +119.0 (sign-off, slow)
+     - 0
+     - +5.8 to +9.1 (sign-off, fast)
+     - 0 to 2 edges over the adjusted capacity (grid trials; not recorded on the others)
+     - 0 (router); grid classes 0 in five draws on the grid build
+     - 46,462 cells with spares (spare build)
+   * - integration build
+     - df61740, working tree, eight threads
+     - routed, sign-off ``--only slack,clocks,electrical,drc,ir,grid,routing``
+     - +88.6 (sign-off, slow)
+     - 0
+     - +7.2 (sign-off, fast), under the 8 ps margin
+     - 4 edges over the adjusted capacity
+     - 0 (router and deck)
+     - 45,488 cells (616 spares), 57.3%
+   * - make signoff, ``--record``
+     - 6186ae4, clean clone
+     - failed read-back (spare outputs on no net); its sign-off step spoiled by a stopped run
+     - not kept
+     - not kept
+     - not kept
+     - 4 edges over the adjusted capacity
+     - not kept
+     - same final DEF as bf0b9c2
+   * - make signoff, ``--record`` (release 1.1)
+     - bf0b9c2, clean clone
+     - whole sign-off, SIGNOFF PASS, record written, 17 of 17 steps
+     - +88.6 (sign-off, slow)
+     - 0
+     - +10.9 (sign-off, fast)
+     - 4 edges over the adjusted capacity (M6, one track each), none over the real one
+     - 0 (router and deck); grid classes 0 in five draws
+     - 45,575 cells (616 spares), 57.3%
+
 ``routed.png`` is the same picture of the final layout of the ``make signoff``
-run on 99fd6d1, drawn by ``make layout-picture-final`` and reduced alike.
+run on bf0b9c2 (sign-off run 6), drawn by ``make layout-picture-final`` and
+reduced alike.
 ``congestion_before.png`` and ``congestion_after.png`` are drawn by
 ``scripts/congestion_map.py`` from the route guides of 1ea5896 and 99fd6d1
 (``runs/closure.rst`` gives the command's inputs).
 ``signoff.csv`` holds the figures that the sign-off command wrote with
-``--record`` on the build of the run on 99fd6d1; its record check compares later runs with
-it.
+``--record`` on the build of the run on bf0b9c2 (sign-off run 6); its record
+check compares later runs with it.
 

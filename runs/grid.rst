@@ -343,5 +343,71 @@ The deck's rules were read from its text and tried on small test layouts of
 the new stack and on clips of the grid alone with the kit's DRC deck.
 Sign-off's draws saw 147 of the 234 windows of the die, so 87 windows of
 the new grid were never judged. The drop figures are from four-thread builds, as is the
-overflow; the final eight-thread run may place differently, and VSS has
-0.01% to spare. Timing was not judged beyond the flow's own report.
+overflow. Timing was not judged beyond the flow's own report.
+
+The release build (sign-off run 6)
+----------------------------------
+
+Sign-off run 6 (``make signoff SIGNOFF_ARGS=--record`` on a clean clone of
+bf0b9c2, eight threads) carries this grid together with the spare cells and
+the clock changes of release 1.1. Its default draw, and seeds 1 to 4 run
+with ``signoff run --only drc --seed N`` on a build of the same flow whose
+final DEF is identical to run 6's (its GDS differs only in the dates of its
+structures), gave:
+
+.. list-table:: Markers per rule in the release build
+   :header-rows: 1
+
+   * - Rule
+     - default
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+   * - M8.S.6, M8.S.8, M8.W.3, M5.W.2, M9.S.8
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - V2.M3.AUX.2, V4.M5.AUX.2, V6.M7.AUX.2, M8.W.2
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - V5.M6.AUX.2
+     - 6,073
+     - 6,477
+     - 6,664
+     - 6,126
+     - 5,706
+   * - V7.M8.AUX.2
+     - 5,505
+     - 5,783
+     - 6,037
+     - 5,681
+     - 5,732
+   * - other stock rules
+     - 8,286
+     - 8,786
+     - 10,503
+     - 8,403
+     - 8,514
+   * - all
+     - 19,864
+     - 21,046
+     - 23,204
+     - 20,210
+     - 19,952
+
+The drop is the same as on the grid's own build: 1.46% on VDD at u_live_1
+and 1.49% on VSS at u_shadow_1. Global routing is not: it ends its first
+route with 4 gcell edges over the adjusted capacity on M6, each by one
+track and each with free tracks, and 2 after the repairs at global route.
+They lie at x 48.45 to 49.59 um and y 37.05 to 37.62 and 58.71 to 59.28 um,
+at the pin edge of u_shadow_1 under the VSS strap at x 48.74 to 49.54 um,
+where the three M6 pieces of a kept macro stack close one M6 track. This is
+the spot that the change to every fourth stack had cleared on the grid's
+own build. Detailed routing ended with no violation, and sign-off's routing
+check passed, so it was left as it is and stands as an open item.

@@ -509,3 +509,100 @@ Open and unchecked
 - Not run on this layout: the whole sign-off, ``make test`` and an
   8-thread build. The last section gives the figures of the release's own
   eight-thread build.
+
+The release build (sign-off run 6)
+----------------------------------
+
+Sign-off run 6 (``make signoff SIGNOFF_ARGS=--record`` on a clean clone of
+bf0b9c2, eight threads) carries this work together with the new grid and
+the spare cells. The first build of the three together (df61740) read
++7.2 ps of hold at FF in sign-off, on ``west_addr[23]`` into
+``u_checker/s0_addr[23]``. Timed in the ECO stage's own session on
+sign-off's extraction of that final layout, the same end read +9.0 ps:
+the required time agreed to 0.03 ps, and the data arrived 1.8 ps later,
+because the two-corner session took another reference register for the
+west port's budget. The allowance of 1 ps sized on the release layout was
+too small, so ``ECO_HOLD_READING`` is now 3 ps (6186ae4). The ECO stage of
+run 6 then read -2.4 ps before its repair, inserted 207 buffers against
+11 ps, and sign-off read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.0 (run 4)
+     - Release 1.1 (run 6)
+   * - Hold FF, func and shift
+     - +6.3, +6.3 ps
+     - +10.9, +10.9 ps (``axi_wdata[9]``)
+   * - Hold TT, func and shift
+     - +12.2, +12.2 ps
+     - +16.4, +16.4 ps
+   * - Hold SS, func and shift
+     - +14.1, +14.1 ps
+     - +17.2, +17.2 ps
+   * - Worst setup SS, func
+     - +144.5 ps
+     - +88.6 ps
+   * - clk_axi against clk_core (``make layout-clocks``)
+     - +11.1 ps slow, +10.3 ps fast
+     - -3.8 ps slow, +2.8 ps fast
+   * - Clock skew, port skew, clock slew
+     - 33.7, 13.2, 31.4 ps
+     - 37.9, 12.9, 31.5 ps
+
+The ECO stage's clk_axi trim (FLW-0973, FLW-0977) found +4.3 ps slow and
++5.0 ps fast on sign-off's extraction, added no buffer and made one chain
+buffer SLVT. In run 6's clock report the macros' clock pins sit 28 to
+80 ps (slow) and 17 to 41 ps (fast) ahead of the mean ``clk_core``
+arrival, the live macros furthest.
+
+Hold buffers by class in run 6's layout, classed by ``make hold-classes``
+and ``make hold-classes-eco`` on a working-tree build of 6186ae4 whose final
+DEF is byte for byte run 6's. The ECO column is the variant's total less
+the tree and global-route columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.0: tree, global route, ECO
+     - 1.0: buffers
+     - 1.1 (run 6): tree, global route, ECO
+     - 1.1 (run 6): buffers (ends)
+   * - Scan hop
+     - 205, 87, 3
+     - 295
+     - 230, 53, 46
+     - 329 (326)
+   * - Register to register
+     - 50, 15, 14
+     - 79
+     - 62, 37, 16
+     - 115 (96)
+   * - Macro input
+     - 665, 0, 0
+     - 665
+     - 0, 0, 0
+     - 0
+   * - Port
+     - 492, 30, 37
+     - 559
+     - 444, 115, 98
+     - 657 (374)
+   * - Synchronizer stage
+     - 0, 0, 38
+     - 38
+     - 1, 0, 47
+     - 48 (15)
+   * - Total
+     - 1,412, 132, 92
+     - 1,636
+     - 737, 205, 207
+     - 1,149 (811)
+
+The port class is larger than in release 1.0 (657 against 559), for the
+cause given above and the 3 ps allowance, which the ECO stage spends on
+port paths. The worst setup moved to a 33-level responder path
+(``u_responder/add_offset`` to ``first_page[51]``, +88.6 ps); its cause
+was not traced.

@@ -6,7 +6,7 @@ Each run below is the sign-off command, whole, in the modes ``func`` and
 the routed design. The runs on a clean clone were made by ``make signoff``,
 which rebuilds synthesis, the layout to the merged GDS and the hand-off
 views, runs the command, and then runs the own checks on the final design
-and on their bad inputs. Both ran on eight threads.
+and on their bad inputs. All ran on eight threads.
 
 Run 1: route run 13 (failed: gatesim, record)
 ---------------------------------------------
@@ -125,6 +125,84 @@ passed, and the views were built and read back.
 The lock check does not apply in a clone, which has no locked copy beside
 it; ``signoff run signoff/tdisp_engine.toml --only lock`` in the working
 tree passed (2 of 2 items).
+
+Run 6: ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of bf0b9c2 (passed)
+----------------------------------------------------------------------------------
+
+The layout of release 1.1: the grid drawn to the rule deck
+(``runs/grid.rst``), 616 spare cells (``runs/spares.rst``), the macro clocks
+ahead of their drivers and the ECO stage on sign-off's extraction
+(``runs/hold.rst``). The target now runs 17 steps: the final netlist's
+equivalence and its bad case, and the metal-only ECO's refusal, are new. It
+took 35 minutes on eight threads: the flow 310 s (sign-off's extraction of
+the routed base variant for the ECO stage among it), the views 31 s, their
+read-back and its two bad cases 253 s, the command 1,140 s. It wrote
+the record, so the record check did not compare.
+
+::
+
+   PASS  slack        36 of 36 items passed, 137 s
+   PASS  ir           2 of 2 items passed, 530 s
+   PASS  drc          3 of 3 items passed, 635 s
+         note: 19864 markers lie in 11 rules that stock blocks break too, and are not judged
+   PASS  clocks       22 of 22 items passed, 936 s
+   PASS  mutants      2 of 2 items passed, 1079 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tdisp_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   17 passed, 0 failed
+
+Two runs before it failed for causes that were fixed. A build of df61740
+read +7.2 ps of hold at FF on ``west_addr[23]`` in sign-off's slack check,
+under the ECO stage's 8 ps margin. The ECO session had read the same path
+at +9.0 ps on the same parasitics, because with both corners loaded it
+takes another reference register for the port budgets than sign-off's
+one-corner sessions. The repair now works 3 ps above the margin, not 1
+(6186ae4). The first clean clone of 6186ae4 failed its read-back: the 504
+spare gates' outputs are on no net, and the read-back counted them as
+drivers without parasitics. It now leaves such outputs out and must still
+refuse a SPEF that lacks one net (bf0b9c2). That clone's own sign-off step
+was spoiled by a stopped earlier run writing into the same output folder,
+so it counts for nothing.
+
+Slack by mode and corner (ps), from the command's slack check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, SS
+     - +88.6 (``u_responder/add_offset`` to ``first_page[51]``)
+     - +17.2 (``rng_data[47]``)
+   * - func, TT
+     - +296.4
+     - +16.4
+   * - func, FF
+     - +355.0
+     - +10.9 (``axi_wdata[9]`` to ``u_axi_port/write_data[9]``)
+   * - shift, SS
+     - +974.4
+     - +17.2
+   * - shift, TT
+     - +1,023.2
+     - +16.4
+   * - shift, FF
+     - +1,048.4
+     - +10.9
+
+Other figures of the command: 45,575 placed cells (616 of them spares),
+8,663 um2 of cells, 57.3% utilisation, 531,168 um of wire and 567,044 vias;
+clock skew 37.9 ps, port skew 12.9 ps, clock slew 31.5 ps; 76.38 mW on the
+workload at TT, 65.33 mW of it in the macros, and a static drop of 1.46% on
+VDD and 1.49% on VSS (estimates, typical-only macro views); 19,864
+unjudged stock markers in the default draw (53,984 in run 4). The own
+steps gave: every instance on the approved list, SLVT 2.1%; the final
+netlist equivalent to the RTL, and the changed netlist refused (exit 1);
+clk_axi against clk_core at the register file -3.8 ps slow and +2.8 ps
+fast; utilisation 53.9% at the floorplan and 57.3% final; 16 chains of 892
+and 893 flops with 2 lockup latches, every chain shifting.
 
 Figures of runs 2 and 3
 -----------------------

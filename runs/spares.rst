@@ -228,7 +228,55 @@ patch.
 Not checked
 -----------
 
-Static IR drop, power, DRC, LVS, antenna and the whole sign-off were not
-run on the build with spares, and no 8-thread run was made. The spare
-flops' stuck-at coverage was not computed. ``make signoff`` does not run
-``layout-eco-metal-fails`` or ``equivalence-final`` yet.
+On the build of 41dcffe, static IR drop, power, DRC, LVS and the whole
+sign-off were not run, and the spare flops' stuck-at coverage was not
+computed. The release build below covers all but the last.
+
+The release build (sign-off run 6)
+----------------------------------
+
+Sign-off run 6 (``make signoff SIGNOFF_ARGS=--record`` on a clean clone of
+bf0b9c2, eight threads) carries the spares with the new grid and the clock
+changes, and ended SIGNOFF PASS with all 17 steps of the target passed.
+``make signoff`` now runs ``equivalence-final``, its bad case
+``equivalence-final-fails`` (one of synthesis's inverters made a buffer,
+refused with exit 1) and ``layout-eco-metal-fails``. The same 28 groups and
+616 cells were placed, at the same group centres.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 4)
+     - Release 1.1 (run 6)
+   * - Placed cells (fill and taps aside)
+     - 45,330
+     - 45,575, of which 616 spares, so 44,959 serving the function
+   * - Hold buffers
+     - 1,636
+     - 1,149
+   * - Utilisation at the floorplan, final
+     - 53.9%, 57.1%
+     - 53.9%, 57.3%
+   * - Scan flops, chain lengths, lockup latches
+     - 14,222, 888 and 889, 2
+     - 14,278, 892 and 893, 2 (``make scan-sim-final`` passed)
+   * - SLVT share (``make check-cells-final``)
+     - 2.1%
+     - 2.1%, every instance on the list
+   * - Equivalence of the final netlist (``make equivalence-final``)
+     - not run
+     - equivalent, 9 s
+   * - Setup, functional, SS
+     - +144.5 ps
+     - +88.6 ps
+   * - Hold, FF
+     - +6.3 ps
+     - +10.9 ps
+
+The read-back of the hand-off views first failed on the spares: the 504
+spare gates' outputs are on no net, and ``report_parasitic_annotation``
+counts them as drivers without parasitics. The read-back now leaves out an
+unannotated driver whose pin is on no net, counts them in its log (504),
+and must still refuse a slow SPEF that lacks one net's parasitics
+(``make read-views-fails``).
