@@ -11,11 +11,12 @@ does is specified in the interface specification (tdisp_engine interface);
 these notes give what the chip team needs to place, supply, clock and time
 the block.
 
-Unless a figure says otherwise, it comes from the ``make signoff`` run on a
-clean clone of commit 99fd6d1 (sign-off run 4 in the run records), whose own
-read-back step read its views, or from the clock measurements listed at the
-end, which read the routed database of that same run. Figures that rest on
-the macros' typical-only views are estimates, and are marked so.
+Unless a figure says otherwise, it comes from release 1.1's sign-off, the
+``make signoff`` run on a clean clone of commit bf0b9c2 (sign-off run 6 in
+the run records), which passed all 17 of its steps. That run's own steps read
+its views back and report its clock trees (the runs listed at the end).
+Figures that rest on the macros' typical-only views are estimates, and are
+marked so.
 
 Views
 -----
@@ -59,27 +60,28 @@ Liberty with each mode's SDC and each corner's SPEF.
    :widths: 22 78
 
    * - View
-     - Read back in sign-off run 4
+     - Read back in sign-off run 6
    * - GDS
      - One top cell, shapes span exactly the LEF outline, 45 layers.
    * - LEF
      - Class BLOCK, 1,249 signal pins, all on the outline. Supply pins
        VDD and VSS on M8 and M9. Obstructions cover the whole outline on M1
-       to M7 and on the six Vt implant layers, and single shapes on M8 and
-       M9 (see Supply).
+       to M7 and on the six Vt implant layers, and 2,864 single shapes on
+       M8, with none on M9 (see Supply).
    * - Liberty
      - 671 inputs and 578 outputs, the same names as the LEF and the
        netlist. Both corners load without a warning and link in a
        one-instance top.
    * - Netlist
-     - 45,330 cells, of which 257 are tie cells, and 9 macros. Tap and fill
-       cells are not in it. It links on the kit's Liberty without a
-       warning.
+     - 45,575 cells, of which 313 are tie cells, and 9 macros. The spare
+       cells are in it, tap and fill cells are not. It links on the kit's
+       Liberty without a warning.
    * - SDC
      - Three clocks in each mode, read against the netlist with no
-       unmatched object.
+       warning.
    * - SPEF
-     - Every driver annotated at both corners, no warning.
+     - Every driver annotated at both corners but the 504 spare-cell
+       outputs, which drive no net and so need no parasitics. No warning.
 
 Outline and pins
 ----------------
@@ -87,7 +89,7 @@ Outline and pins
 The die is 179.712 by 129.6 um (23,291 um2), the core 175.392 by 125.28 um
 inside it, 2.16 um in from each edge. Signal pins are rectangles 0.024 um
 wide and 0.084 um deep at the outline, on M4 on the west and east edges and
-on M5 on the north and south edges, as read from the LEF of sign-off run 4.
+on M5 on the north and south edges, as read from the LEF of sign-off run 6.
 Neighbouring pins stand at least 0.144 um apart, with two free routing
 tracks between them. Positions count from the block's south-west corner,
 along the edge.
@@ -155,15 +157,16 @@ Supply
 
 The block has one supply pair, VDD and VSS. Its pins are the straps of its
 own grid on M9 and M8. On M9, each net has 27 straps 0.8 um wide at a pitch
-of 6.48 um, which run north to south from y = 2.15 to 127.45 um, and VDD and
-VSS alternate 3.24 um apart. The first VSS strap starts at x = 3.38 um and
-the first VDD strap at x = 6.62 um. On M8, straps 0.34 um wide run east to
-west over the rails of their own net: VDD on every fifth VDD rail, 2.7 um
-apart from y = 2.43 um (centre line), and VSS 1.35 um above each, which
-gives 47 VDD and 46 VSS lines, 1.01 um apart. The M8 straps stop at the
-macro halos, so the LEF holds them as 173 VDD and 168 VSS shapes, 5.0 to
-175.4 um long. The top joins the block on the M9 straps, either by M9
-straps of its own at the same positions or from the pad layer through V9.
+of 6.48 um, which run north to south from y = 2.15 to 127.45 um (VSS from
+2.12 to 127.48 um), and VDD and VSS alternate 3.24 um apart. The first VSS
+strap starts at x = 3.38 um and the first VDD strap at x = 6.62 um. On M8,
+straps 0.34 um wide run east to west over the rails of their own net: VDD on
+every fifth VDD rail, 2.7 um apart from y = 2.43 um (centre line), and VSS
+1.35 um above each, which gives 47 VDD and 46 VSS lines, 1.01 um apart. The
+M8 straps stop at the macro halos, so the LEF holds them as 173 VDD and 168
+VSS shapes, 5.0 to 175.4 um long. The top joins the block on the M9 straps,
+either by M9 straps of its own at the same positions or from the pad layer
+through V9.
 
 Below the straps, the standard-cell rails run on M1 and M2 (0.018 um wide)
 along every row. A via stack of four cuts a level joins each rail to M7
@@ -173,20 +176,19 @@ each M8 strap is joined to every M9 strap of its net by three rows of up to
 seven cuts. Over the macros, every M4 supply stripe is joined to M5 under
 each M9 strap that crosses it, and every fourth stack goes on to M9,
 because every stack's M6 pad closes the M6 tracks beside it, and M6 is the
-only horizontal signal layer there. The floorplan of 5034c74 holds 5,056
-rail stacks for VDD and 4,947 for VSS, 190 macro stacks to M9 for VDD and
-168 for VSS, and 1,017 (VDD) and 978 (VSS) joints between M8 and M9 straps.
+only horizontal signal layer there. The floorplan of run 6 holds 10,003
+rail stacks, 276 M7 fingers, 358 macro stacks to M9 and 1,995 via arrays
+between M8 and M9 straps, both nets together.
 
 Sign-off judges the static drop at the typical corner (0.7 V) with the
-workload's power, 76.3 mW of which the macros take 65.3 mW (sign-off run 4),
-and with ideal supplies on the M9 pin shapes (27 for each net). On a
-four-thread build of 5034c74 it reads 1.46% on VDD (10.2 mV, at the live
-macro ``u_live_1``) and 1.49% on VSS (10.4 mV, at the shadow macro
-``u_shadow_1``), an estimate because the macro power rests on their
-typical-only views. Of the 3% (21 mV) allowed from the bumps to any cell,
-the block thus takes 1.49%, and leaves 1.51% (10.6 mV) to the chip's own
-grid and bumps down to the block's M9 straps. The top must hold its drop to
-the straps within that 1.51%.
+workload's power, 76.38 mW of which the macros take 65.33 mW, and with ideal
+supplies on the M9 pin shapes (27 for each net). Run 6 reads 1.46% on VDD
+(10.2 mV, at the live macro ``u_live_1``) and 1.49% on VSS (10.4 mV, at the
+shadow macro ``u_shadow_1``). Power and drop are both estimates, because the
+macro power rests on their typical-only views. Of the 3% (21 mV) allowed
+from the bumps to any cell, the block thus takes 1.49%, and leaves 1.51%
+(10.6 mV) to the chip's own grid and bumps down to the block's M9 straps.
+The top must hold its drop to the straps within that 1.51%.
 
 The LEF obstructs M1 to M7 and the six Vt implant layers over the whole
 outline. On M8 it obstructs every piece of supply metal that is no pin,
@@ -221,9 +223,10 @@ Clocks
 Each clock has its own tree inside the block. The top delivers each clock
 to its pin and balances its own registers against the block's insertion
 below, which runs from the clock pin to the block's registers. The figures
-come from the routed database of release 1.1's trial build (the ``hold``
-branch at 4035ff0, four threads) with its extracted parasitics, one corner
-per session, with a sharp edge at the pin (read-back run C). Each
+come from run 6's clock report (``make layout-clocks``), which reads the
+routed database of the ECO stage with its extracted parasitics and the
+functional constraints. Those put the ``BUFx2_ASAP7_75t_R`` of the sign-off
+constraints on each clock pin, so the driver's own delay counts in. Each
 register's arrival is taken midway between early and late.
 
 .. list-table::
@@ -239,125 +242,164 @@ register's arrival is taken midway between early and late.
      - Skew (ps)
    * - ``clk_core``
      - SS
-     - 12,778
-     - 263.3
-     - 278.6
-     - 295.9
-     - 32.6
+     - 12,834
+     - 280.7
+     - 295.7
+     - 321.6
+     - 41.0
    * - ``clk_core``
      - FF
-     - 12,778
-     - 142.5
-     - 152.9
-     - 164.5
-     - 22.0
+     - 12,834
+     - 151.0
+     - 162.4
+     - 174.1
+     - 23.1
    * - ``clk_axi``
      - SS
      - 109
-     - 286.2
-     - 287.9
-     - 289.9
-     - 3.6
-   * - ``clk_axi``
-     - FF
-     - 109
-     - 154.6
-     - 156.5
-     - 158.4
+     - 290.1
+     - 292.8
+     - 294.0
      - 3.8
+   * - ``clk_axi``
+     - FF
+     - 109
+     - 157.0
+     - 161.0
+     - 162.7
+     - 5.7
    * - ``clk_msg``
      - SS
      - 1,363
-     - 189.1
-     - 192.0
-     - 195.0
-     - 5.9
+     - 214.2
+     - 220.7
+     - 223.8
+     - 9.6
    * - ``clk_msg``
      - FF
      - 1,363
-     - 107.5
-     - 113.6
-     - 117.5
-     - 10.0
+     - 119.1
+     - 127.7
+     - 131.2
+     - 12.1
 
 The port registers are the ones that the top's paths meet. Their mean
 insertion, and their spread about the mean of the whole clock, are these:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 14 14 28
+   :widths: 14 14 12 12 12 18 18
 
    * - Ports
      - Clock
      - Registers
      - Mean SS (ps)
      - Mean FF (ps)
-     - Spread about the clock mean, SS (ps)
+     - Spread SS (ps)
+     - Spread FF (ps)
    * - west
      - ``clk_core``
      - 371
-     - 273.4
-     - 149.5
-     - -12.7 to +9.8
+     - 291.2
+     - 158.2
+     - -15.0 to +5.9
+     - -11.4 to +5.3
    * - east
      - ``clk_core``
      - 372
-     - 273.3
-     - 148.6
-     - -12.1 to +3.2
+     - 291.7
+     - 162.1
+     - -14.7 to +3.9
+     - -6.9 to +3.2
    * - entropy
      - ``clk_core``
      - 260
-     - 293.6
-     - 159.9
-     - +1.0 to +16.8
+     - 307.1
+     - 166.8
+     - +6.0 to +13.5
+     - -0.1 to +6.0
    * - AXI
      - ``clk_axi``
      - 104
-     - 287.8
-     - 156.6
-     - -1.7 to +1.9
+     - 292.9
+     - 161.1
+     - -2.7 to +1.2
+     - -4.0 to +1.7
    * - request
      - ``clk_msg``
      - 1,171
-     - 192.2
-     - 114.4
-     - -2.1 to +3.0
+     - 221.3
+     - 128.7
+     - -2.4 to +3.1
+     - -2.7 to +3.4
    * - response
      - ``clk_msg``
      - 156
-     - 190.4
-     - 108.3
-     - -2.9 to -0.3
+     - 217.0
+     - 121.8
+     - -6.5 to -1.9
+     - -8.7 to -4.6
 
-The timing model gives the clock pins an input capacitance of 2.15 fF
-(``clk_core``), 1.25 fF (``clk_axi``) and 2.52 fF (``clk_msg``) at SS, and
-2.37, 1.33 and 2.95 fF at FF. With the ``BUFx2_ASAP7_75t_R`` of the sign-off
-constraints driving each pin, the means come out 14.9 ps (``clk_core``),
-8.7 ps (``clk_axi``) and 16.3 ps (``clk_msg``) later than above at SS, and
-6.5, 3.7 and 7.5 ps later at FF, since the driver's own delay then counts in
-(read-back run C2). The run's own clock report (``make layout-clocks``)
-reads the routed block with those drivers and gives the same figures.
+The timing model gives the clock pins an input capacitance of 1.63 fF
+(``clk_core``), 2.52 fF (``clk_axi``) and 3.43 fF (``clk_msg``) at SS, and
+1.85, 2.59 and 3.64 fF at FF. Run 6 did not measure the trees from a sharp
+edge at the pin, so the share of the driver in the figures above is not
+known for this release.
 
 The timing model carries the same trees as clock-tree-path arcs, which
-carry the early and late derate and so bracket the figures above. At the
-lowest input slew of their tables, ``clk_core`` runs from 176.0 to 304.4 ps
-at SS and from 93.7 to 170.3 ps at FF, ``clk_axi`` from 278.9 to 296.0 ps
-and from 152.0 to 161.5 ps, and ``clk_msg`` from 182.3 to 202.1 ps and from
-104.8 to 121.8 ps. The low end of ``clk_core`` is a macro clock pin, not a
+carry the early and late derate and have no driver in front of them. At the
+lowest input slew of their tables, ``clk_core`` runs from 200.2 to 317.6 ps
+at SS and from 114.3 to 172.4 ps at FF, ``clk_axi`` from 267.5 to 286.2 ps
+and from 147.6 to 159.8 ps, and ``clk_msg`` from 186.1 to 208.8 ps and from
+106.8 to 126.7 ps. The low end of ``clk_core`` is a macro clock pin, not a
 register. Each macro is clocked ahead of the registers that write it, so
-that its inputs meet the macro's 50 ps hold, and ``u_live_1`` is the
-earliest at about 100 ps (SS) and 58 ps (FF) before the register mean.
+that its inputs meet the macro's 50 ps hold. Against the mean of the
+``clk_core`` registers, run 6's clock report puts the macro clock pins here:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Macro clock pin
+     - SS (ps)
+     - FF (ps)
+   * - ``u_live_0/u_macro/rclk``
+     - -55.2
+     - -36.4
+   * - ``u_live_1/u_macro/rclk``
+     - -62.3
+     - -37.0
+   * - ``u_live_2/u_macro/rclk``
+     - -79.0
+     - -39.8
+   * - ``u_live_3/u_macro/rclk``
+     - -80.0
+     - -40.7
+   * - ``u_nonce/u_macro/clk``
+     - -47.4
+     - -25.2
+   * - ``u_shadow_0/u_macro/rclk``
+     - -28.7
+     - -19.8
+   * - ``u_shadow_1/u_macro/rclk``
+     - -29.3
+     - -20.5
+   * - ``u_shadow_2/u_macro/rclk``
+     - -27.8
+     - -17.2
+   * - ``u_shadow_3/u_macro/rclk``
+     - -27.9
+     - -18.1
 
 Inside the block the ``clk_axi`` tree is built to arrive at the AXI channel
-registers with ``clk_core`` at the register file. From a sharp edge at both
-pins it arrives 7.7 ps later at SS (287.9 against 280.2 ps) and 5.2 ps
-later at FF (156.6 against 151.4 ps), mean against mean. The design plan
-allows 30 ps between the two trees at this crossing. The top must therefore
-bring the rising edge of ``clk_axi`` to its pin no more than about 22 ps
-after that of ``clk_core``, and no more than about 35 ps before it, at every
-corner. With the sign-off drivers on both pins the block's own figure is
-+1.5 ps at SS and +2.3 ps at FF. ``clk_msg`` needs no alignment.
+registers with ``clk_core`` at the register file. With the sign-off drivers
+on both pins and both edges at the pins together, ``clk_axi`` arrives 3.8 ps
+earlier at SS (292.8 against 296.7 ps) and 2.8 ps later at FF (161.0 against
+158.3 ps), mean against mean. The design plan allows 30 ps between the two
+trees at this crossing. The top must therefore bring the rising edge of
+``clk_axi`` to its pin no more than about 27 ps after that of ``clk_core``,
+and no more than about 26 ps before it, at every corner, with like drivers
+on both pins. ``clk_msg`` needs no alignment.
 
 Resets
 ------
@@ -460,21 +502,24 @@ output drives 5 fF. Minimum delays are 0 on every port.
 
 The resets are asynchronous and have no budget outside the block. In the
 shift mode every port gets 5,000 ps against a 10 ns clock. With these
-budgets, sign-off run 4 has +239.7 ps of output setup slack at SS and +49.5
-ps of output hold slack at FF in the functional mode, and +4,628.7 ps and
-+49.5 ps in the shift mode.
+budgets, sign-off run 6 has +236.3 ps of output setup slack at SS
+(``east_addr[38]``) and +51.8 ps of output hold slack at FF
+(``rsp_data[32]``) in the functional mode, and +4,625.3 ps and +51.8 ps in
+the shift mode. The block's worst hold paths in both modes start at input
+ports, +17.2 ps at SS (``rng_data[47]``) and +10.9 ps at FF
+(``axi_wdata[9]``).
 
 Scan
 ----
 
-The block holds 16 scan chains of 888 and 889 flops, from ``scan_in[i]`` to
-``scan_out[i]``. Every register is on a chain except the first stage of each
-synchroniser. In the shift mode ``test_mode`` and ``scan_en`` are 1, which
-opens every clock gate and selects the scan input of every flop, and the
-tester drives all three clock ports at 100 MHz with aligned edges. In the
-functional mode both pins are 0. The scan flop has only an inverting
-output, so a chain of odd length delivers its data inverted at
-``scan_out``.
+The block holds 16 scan chains of 892 and 893 flops, 14,278 in all, from
+``scan_in[i]`` to ``scan_out[i]``. Every register is on a chain except the
+first stage of each synchroniser. In the shift mode ``test_mode`` and
+``scan_en`` are 1, which opens every clock gate and selects the scan input
+of every flop, and the tester drives all three clock ports at 100 MHz with
+aligned edges. In the functional mode both pins are 0. The scan flop has
+only an inverting output, so a chain of odd length delivers its data
+inverted at ``scan_out``.
 
 .. list-table::
    :header-rows: 1
@@ -487,55 +532,51 @@ output, so a chain of odd length delivers its data inverted at
      - Lockup latches
      - Data at ``scan_out``
    * - 0
-     - 889
+     - 893
      - ``clk_axi``
      - ``clk_core``
      - 1
      - inverted
-   * - 1 to 6, 8 to 13
-     - 889
+   * - 2, 5, 8, 10, 13
+     - 893
      - ``clk_core``
      - ``clk_core``
      - 0
      - inverted
-   * - 7
-     - 888
+   * - 1, 3, 4, 6, 7, 9, 11, 12
+     - 892
      - ``clk_core``
      - ``clk_core``
      - 0
      - as shifted in
    * - 14
-     - 889
+     - 892
      - ``clk_core``
      - ``clk_msg``
      - 1
-     - inverted
+     - as shifted in
    * - 15
-     - 888
+     - 892
      - ``clk_msg``
      - ``clk_msg``
      - 0
      - as shifted in
 
 The chain lengths, latches and inversion come from the scan shift simulation
-of the final netlist in sign-off run 4 (``make scan-sim-final``, 961 shift
+of the final netlist in sign-off run 6 (``make scan-sim-final``, 965 shift
 cycles, every chain passes). The clocks at the chain ends come from the
-timing model's arcs. Chain 15 ends on the ``rsp_data[45]`` output register,
+timing model's arcs. Chain 15 ends on the ``rsp_data[84]`` output register,
 whose inverted output drives ``scan_out[15]``.
 
-Release 1.1 adds 56 spare scan flops, part of the spare cells that a later
-metal-only ECO can use (design plan, Spare cells). They are clocked by
-``clk_core``, take ``scan_en`` and sit on the chains like every other flop,
-with D tied low, so they hold 0 in the functional mode and matter only to
-the test patterns. With them the chains hold 14,278 flops, 892 or 893 a
-chain, with the same two lockup latches, and the shift simulation needs 965
-shift cycles instead of 961 (4-thread flow run of commit 41dcffe). The
-table above is release 1.0's until the release 1.1 sign-off run replaces
-it. A metal-only ECO changes only the block's metal and via layers: the
-outline, the pins and the macro placement stay, and the timing model,
-SPEF and GDS are issued again.
+The chains include the 56 spare scan flops of release 1.1, part of the
+spare cells that a later metal-only ECO can use (design plan, Spare cells).
+They are clocked by ``clk_core``, take ``scan_en`` and sit on the chains
+like every other flop, with D tied low, so they hold 0 in the functional
+mode and matter only to the test patterns. A metal-only ECO changes only the
+block's metal and via layers: the outline, the pins and the macro placement
+stay, and the timing model, SPEF and GDS are issued again.
 
-``scan_en`` reaches 14,222 scan flops through its own buffer tree, and
+``scan_en`` reaches 14,278 scan flops through its own buffer tree, and
 ``test_mode`` reaches the test enables of 245 clock gates. Both are held by
 case analysis in each mode, so neither the constraints nor the timing model
 time them. Read on the netlist with its parasitics against ideal clocks
@@ -550,13 +591,13 @@ time them. Read on the netlist with its parasitics against ideal clocks
      - Arrival after the pin, SS (ps)
      - Arrival after the pin, FF (ps)
    * - ``scan_en``
-     - 14,222
-     - 62.0 to 1,276.7
-     - 32.7 to 610.6
+     - 14,278
+     - 27.6 to 1,339.7
+     - 15.9 to 642.5
    * - ``test_mode``
      - 245
-     - 50.2 to 889.4
-     - 24.7 to 417.0
+     - 52.5 to 721.0
+     - 33.3 to 361.8
 
 The top must let ``scan_en`` settle for at least that long after it changes
 and before the next clock edge, which the plan's 5 ns budget for it covers at
@@ -583,24 +624,25 @@ clock. There is no combinational path from an input to an output.
      - 450
      - 435
      - 388
-     - 974.3, 591.8
+     - 1,029.9, 603.2
    * - ``clk_axi``
      - 63
      - 61
      - 41
-     - 450.1, 245.3
+     - 422.2, 236.2
    * - ``clk_msg``
      - 149
      - 147
      - 149
-     - 939.0, 487.5
+     - 870.3, 447.5
 
 Each clock-to-output arc appears twice in the file, once for the early and
 once for the late delay. Six pins have no arc: ``scan_en`` and ``test_mode``,
 and ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]``, which the register file
 ignores. Each minimum period is the clock's period less the worst internal
-setup slack at that corner (for ``clk_core`` at SS, 1,111 less 136.7 ps). The
-model's area, 12,335.7 um2, is the cell area, not the outline.
+setup slack at that corner, as the tool that writes the model finds it (for
+``clk_core`` at SS, 81.1 ps under 1,111 ps). The model's area, 12,382.1 um2,
+is the cell area, not the outline.
 
 The model has these limits, and the top's constraints must make up for
 them:
@@ -671,13 +713,8 @@ the macros' clock-pin load from the same views as well.
 Read-back runs
 --------------
 
-Runs A and B are steps of sign-off run 4 itself, on its own views. Runs C
-and C2 were first made in the ``docs2`` branch on the routed database of
-that run, the ECO variant's ``6_final.def`` and ``6_final.spef``, with
-``PLATFORM_DIR`` at the kit's platform and one thread. For release 1.1 they
-were made again, with four threads, on the ECO variant of the ``hold``
-branch's build at 4035ff0, whose views (``make layout-views``) give the
-capacitances and clock-tree arcs under Clocks.
+Runs A, B and C are steps of sign-off run 6 itself, on its own views and
+its own routed database.
 
 .. list-table::
    :header-rows: 1
@@ -690,21 +727,20 @@ capacitances and clock-tree arcs under Clocks.
      - ``make read-views``
      - Exit 0, all nine views present and read
    * - B
-     - ``make read-views-fails``, which offers the views without the LEF
-     - Exit 1 from the read-back, ``FAIL missing view tdisp_engine.lef``;
+     - ``make read-views-fails``, which offers the views once without the
+       LEF and once with one net's parasitics cut from the slow SPEF
+     - Exit 1 from the read-back both times, with ``FAIL missing view
+       tdisp_engine.lef`` and ``FAIL SPEF slow: 1 drivers not annotated``;
        the target passes
    * - C
-     - ``CORNER=slow`` and then ``CORNER=fast`` for
-       ``scripts/clock_report.tcl`` in ``openroad``, on the run's
-       ``6_final.def``, ``6_final.spef`` and ``6_views.sdc`` (the
-       functional constraints without driving cells)
-     - The insertion tables under Clocks
-   * - C2
-     - Run C with ``constraints/tdisp_engine_func.sdc``
-     - The same trees with a BUFx2 driving each clock pin
+     - ``make layout-clocks``, which runs ``scripts/clock_report.tcl`` in
+       ``openroad`` on the ECO stage's ``6_final.def``, ``6_final.spef`` and
+       ``6_final.sdc`` (the functional constraints, with a BUFx2 driving
+       each clock pin)
+     - The insertion, port register and macro tables under Clocks
 
-In run A the netlist, SDC and SPEF read back give setup slack of +136.7 ps
-at SS in the functional mode, against +144.5 ps at sign-off, which reads
-parasitics of its own extraction. Hold reads +16.2 ps at SS and +5.2 ps at
-FF there, against +14.1 and +6.3 ps at sign-off. The shift mode reads
-+974.1 ps of setup and +31.0 ps of hold at SS.
+In run A the netlist, SDC and SPEF read back give setup slack of +81.5 ps
+at SS in the functional mode, against +88.6 ps at sign-off, which reads
+parasitics of its own extraction. Hold reads +14.4 ps at SS and +7.7 ps at
+FF there, against +17.2 and +10.9 ps at sign-off. The shift mode reads
++979.2 ps of setup and +30.3 ps of hold at SS.
