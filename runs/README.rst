@@ -146,6 +146,16 @@ Figures that rest on the macros' typical-only Liberty are estimates.
      - 0 (router and deck); grid classes 0 in five draws
      - 45,575 cells (616 spares), 57.3%
 
+   * - make signoff, ``--release`` (release 1.1)
+     - 1d099a3, clean clone
+     - whole sign-off with the release bars, SIGNOFF PASS, record compared, 17 of 17 steps
+     - +88.6 (sign-off, slow)
+     - 0
+     - +10.9 (sign-off, fast)
+     - 4 edges over the adjusted capacity, none over the real one
+     - 0 (router and deck)
+     - 45,575 cells (616 spares), 57.3% (identical final DEF)
+
 ``routed.png`` is the same picture of the final layout of the ``make signoff``
 run on bf0b9c2 (sign-off run 6), drawn by ``make layout-picture-final`` and
 reduced alike.

@@ -204,6 +204,28 @@ clk_axi against clk_core at the register file -3.8 ps slow and +2.8 ps
 fast; utilisation 53.9% at the floorplan and 57.3% final; 16 chains of 892
 and 893 flops with 2 lockup latches, every chain shifting.
 
+Run 7: release 1.1, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of 1d099a3 (passed)
+---------------------------------------------------------------------------------------------------
+
+The release commit, which holds the record of run 6 and the documents
+brought up to it. The command ran with the release bars. The final DEF is
+identical to run 6's, and the record check compared all 21 figures with
+``runs/signoff.csv``. The target took 36 minutes, the command 1,125 s, and
+all 17 steps passed.
+
+::
+
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed, 595 s
+   PASS  mutants      2 of 2 items passed, 1049 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tdisp_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   17 passed, 0 failed
+
+The lock check does not apply in a clone; ``signoff run
+signoff/tdisp_engine.toml --only lock`` in the working tree passed (2 of 2
+items).
+
 Figures of runs 2 and 3
 -----------------------
 

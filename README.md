@@ -16,15 +16,20 @@ made in the metal layers alone.
 The routed layout above comes from the `make signoff` run on a clean clone of
 commit `bf0b9c2` (sign-off run 6, see [runs/signoff.rst](runs/signoff.rst)).
 
-**Status: signed off (SIGNOFF PASS), release 1.1 in preparation.**
-`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit `bf0b9c2`
-rebuilt the full-size design from the RTL to a merged GDS, ran the ECO
-stage, built and read back the hand-off views, ran the sign-off command
-whole in both modes at the slow, typical and fast corners, and ended
-**SIGNOFF PASS** with 28 checks passed, the goals among them. All 17 steps
-of the target passed, the own checks on the final design and on their bad
-inputs among them. Nothing stands in `signoff/pending`. The record
-(`runs/signoff.csv`) was written on that run's build.
+**Status: signed off (SIGNOFF PASS). Release 1.1 is commit `1d099a3`**
+(tag `v1.1`). `make signoff SIGNOFF_ARGS=--record` on a clean clone of
+commit `bf0b9c2` (sign-off run 6) rebuilt the full-size design from the RTL
+to a merged GDS, ran the ECO stage, built and read back the hand-off views,
+ran the sign-off command whole in both modes at the slow, typical and fast
+corners, and ended **SIGNOFF PASS** with 28 checks passed, the goals among
+them. All 17 steps of the target passed, the own checks on the final design
+and on their bad inputs among them. Nothing stands in `signoff/pending`.
+The record (`runs/signoff.csv`) was written on that run's build.
+`make signoff SIGNOFF_ARGS=--release` on a clean clone of `1d099a3`
+(sign-off run 7) rebuilt an identical final DEF and ended **SIGNOFF PASS**
+under the release bars with 29 checks passed, the record among them (21 of
+21 figures), and all 17 steps passed. The commits after `1d099a3` change
+only records and this README.
 
 **Release 1.0 is commit `afc03a3`** (tag `v1.0`), signed off by sign-off
 run 5.
