@@ -401,6 +401,38 @@ structures), gave:
      - 20,210
      - 19,952
 
+The windows of these draws, found as above from the extent of V2 in each
+window GDS (column/row of the die's 18 x 13 windows). Together they saw
+147 of the 234 windows.
+
+::
+
+   default:
+     0/1 0/6 1/0 1/3 1/11 2/0 2/4 2/10 3/1 3/2 3/3 3/6 4/4 4/10 5/0 5/2
+     5/8 5/12 6/0 6/4 6/6 8/2 8/6 8/7 9/3 9/5 9/6 10/2 10/4 10/5 11/1
+     11/2 11/7 11/12 12/1 12/4 12/11 12/12 13/12 14/4 14/5 14/8 14/10
+     15/9 15/12 16/3 17/5
+   seed 1:
+     1/5 1/12 2/2 2/5 2/8 2/10 2/11 3/0 4/4 4/9 4/10 5/1 5/8 5/10 6/4
+     6/9 7/1 7/4 7/6 7/7 8/3 8/4 9/1 9/3 10/0 10/1 10/3 10/6 10/7 10/12
+     11/11 11/12 12/9 12/12 13/1 14/1 14/11 14/12 15/5 15/8 16/2 16/5
+     16/7 16/8 16/12 17/7 17/8
+   seed 2:
+     0/2 0/5 1/3 1/4 1/5 1/7 1/9 1/12 2/0 2/1 2/2 2/5 2/11 3/5 3/11 4/8
+     4/9 4/10 4/11 4/12 6/3 7/1 7/4 8/2 8/3 8/4 8/5 10/2 10/3 11/6 11/8
+     12/0 12/1 12/2 12/4 12/10 12/12 13/1 13/10 14/1 14/12 15/1 15/6
+     16/2 16/6 16/11 17/7
+   seed 3:
+     0/3 0/9 1/3 1/9 2/0 3/2 3/6 3/11 4/2 5/1 5/3 5/7 5/9 5/10 5/11 6/5
+     6/9 7/4 7/6 8/3 8/5 9/1 9/4 10/0 10/2 10/6 11/1 11/4 11/11 12/0
+     12/1 12/4 12/5 12/7 12/10 13/2 14/2 14/10 15/5 15/8 15/11 16/2
+     16/8 16/9 16/11 17/4 17/12
+   seed 4:
+     0/6 1/7 2/9 2/11 3/0 3/1 3/12 4/2 4/5 4/9 5/3 6/4 6/10 6/12 7/0
+     7/5 7/11 8/0 8/2 8/3 8/5 9/6 10/1 10/4 11/2 11/4 11/9 11/10 11/11
+     12/7 13/4 13/5 13/11 14/0 14/12 15/4 15/5 15/9 15/12 16/3 16/4
+     16/5 16/7 16/10 16/11 17/0 17/6
+
 The drop is the same as on the grid's own build: 1.46% on VDD at u_live_1
 and 1.49% on VSS at u_shadow_1. Global routing is not: it ends its first
 route with 4 gcell edges over the adjusted capacity on M6, each by one
