@@ -2,7 +2,7 @@ tdisp_engine design review
 ==========================
 
 The plan was reviewed twice against the requirements alone, by working
-concrete cases through it. Each row below gives the failing case, its
+concrete cases through it, and release 1.1 was reviewed after its release. Each row below gives the failing case, its
 severity, the fix now in the plan or the reason for none, and the test or run
 that covers it. Tests are named by their testbench run (``+test=NAME``), and
 layout runs by their record in ``runs/``.
@@ -225,10 +225,136 @@ Found by the models
      - message model, ``+test=review`` (START against a flagged write in 48
        relative cycles)
 
+Review of the release 1.1 changes
+---------------------------------
+
+The grid, spare cells and clocking of release 1.1 were reviewed after that
+release, by reading, against the requirements and our own documents, and the
+RTL was probed against the interface document (tdisp_engine interface) by reading and one
+directed simulation. Release 1.2 corrects rows 14 to 18 and 21 on the frozen
+RTL. Rows 19 and 20 are faults of the frozen RTL. They stay open until the
+next release, which fixes them by a metal-only ECO on the spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - The release 1.1 grid drew 276 one-cut-wide M7 supply wires the
+       length of a column of core stacks (up to about 125 um), and M5 wires
+       the length of every macro column, although signals own M1 to M7 and
+       power M8 and M9. The floorplan check had been widened to pass any
+       vertical supply shape one cut wide on M5 or M7, so its bad case no
+       longer probed the boundary. The drop share was met only with the M5
+       wires.
+     - serious
+     - Every supply strap is on M8 or M9. Below M8 there are only the cell
+       rails, the macros' own pins and via stacks with short landing pads
+       (tdisp_engine design plan, Power grid). The floorplan check again refuses any
+       supply shape longer than 1 um on M3 to M7.
+     - ``make layout-check`` and its bad cases (a 125 um one-cut M7 strap
+       and a long 24 nm M5 wire, each refused), static drop in sign-off,
+       runs/grid record (release 1.2)
+   * - 15
+     - The integration notes let the top bring ``clk_axi`` up to about
+       27 ps after ``clk_core`` or 26 ps before it, but the functional
+       constraints timed both clocks from aligned pins. At FF with
+       ``clk_axi`` 25 ps late, a one-flop crossing from the register file's
+       read data to the AXI read data failed hold.
+     - serious
+     - The window given to the top is in the constraints of both modes
+       between ``clk_core`` and ``clk_axi``, in both directions, and the
+       crossings are closed at it (tdisp_engine integration notes, Clocks).
+     - sign-off timing with the window in the constraints, runs/crossings
+       record (worst crossing slack per direction and corner)
+   * - 16
+     - The per-mode SDC view was written in a slow-corner session, which
+       fixed the slow corner's port reference register into every corner.
+       The SPEF views were the router's extraction. ``make read-views`` read
+       +7.7 ps of hold at FF against +10.9 ps in sign-off and the 8 ps kept
+       for the top, and nothing failed.
+     - serious
+     - The SPEF views are sign-off's extraction of the final layout, per
+       corner, the Liberty views are written from them, and each corner
+       times with its own port reference. ``make read-views`` fails under
+       the 8 ps margin and beyond a stated tolerance from sign-off.
+     - ``make read-views`` and ``make read-views-fails``, runs/views record
+   * - 17
+     - The metal-only ECO mode accepted a patch that moved a spare flop's
+       QN off its scan chain (leaving the next SI undriven) and one that
+       gave an existing net a second driver. It ran no scan simulation,
+       equivalence, structure check or sign-off on its result, and wrote
+       into the ECO variant's folders.
+     - serious
+     - The mode refuses a touched net without exactly one driver, an open
+       input and any move of a spare flop's scan output. Its target runs
+       the scan shift simulation, the equivalence against the patched RTL
+       and sign-off with its own configuration, in folders of its own.
+     - ``make layout-eco-metal-fails`` (one bad patch for each refusal),
+       the partial-use patch through ``make layout-eco-metal``, runs/spares
+       record
+   * - 18
+     - The grid, spare cells and macro clocking changed in release 1.1
+       without a review of their own, and this table gained no row for
+       them.
+     - serious
+     - Rows 14 to 21 are this review.
+     - this table
+   * - 19
+     - ``FUNC_MAP[f]`` names interface A, and A and B are CONFIG_UNLOCKED.
+       A LOCK_INTERFACE_REQUEST for f is taken, and 0 to 10 core cycles
+       after its last beat the host writes ``FUNC_MAP[f]`` to name B. The
+       write is answered OKAY and reads back B, yet A is locked and B is
+       not. A then has no function, STOP cannot reach it and the settings
+       stay refused until a core reset. ``RID_FIRST`` changed during the
+       first LOCK does the same. A directed simulation sweeping the write's
+       delay from 0 to 31 cycles gave this outcome at 0 to 10 and the
+       lock-first outcome after.
+     - serious
+     - Open: a fault of the frozen RTL. The next release refuses, at the
+       commit point, a LOCK whose function's ``FUNC_MAP`` or ``RID_FIRST``
+       changed after its request was decoded (INVALID_INTERFACE_STATE), by
+       a metal-only ECO, and the specification says so.
+     - open until the next release: a directed test of the sweep, failing
+       on the frozen RTL and passing with the patch
+   * - 20
+     - The message reset reaches the responder in the cycle where the
+       commit engine is in ARRIVE. ``lock_abort`` is registered, so the
+       commit engine sees it at POINT, when ``before_point`` is already
+       false, and the LOCK completes with the nonce taken. The
+       specification abandons a LOCK reset before its commit point.
+     - moderate
+     - Open: a fault of the frozen RTL. The next release brings the abort
+       to the commit engine in the same cycle, by a metal-only ECO with row
+       19, or the specification states the later edge.
+     - open until the next release: a reset-alone test that lands the
+       reset on each cycle of the commit
+   * - 21
+     - A spare AOI21 used through B alone had its AND term tied high, so
+       its output was stuck at 0 (OAI21 at 1, AOI22 alike). Spares were
+       counted in the utilisation, the SLVT share and the cell area, and 13
+       spare flops were RVT where the plan said LVT. Setup at SS fell from
+       +144.5 to +88.6 ps with no controlled run behind the stated cause,
+       and the plan's macro clock figures predated sign-off run 6.
+     - minor
+     - Spare ties let each term be dropped by a metal change. Spares are
+       reported apart from the cells that serve the function. The setup
+       loss is traced by a build without spares on the same scripts, and
+       the plan's figures come from the release run.
+     - the partial-use ECO case, ``make utilisation-final`` and
+       ``make check-cells-final``, runs/setup record, runs/signoff record
+       (release 1.2)
+
 Runs named above
 ----------------
 
 Testbench runs: ``+test=workload``, ``+test=resets``, ``+test=codes``,
 ``+test=regs``, ``+test=review``. Models: the pipeline model and the message
 model, run by ``make model``. Layout records: runs/synthesis,
-runs/placement, runs/route, runs/signoff.
+runs/placement, runs/route, runs/signoff, runs/grid, runs/crossings,
+runs/views, runs/spares, runs/setup.
