@@ -92,6 +92,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
 # Spare cells go in once the full global placement is done, so they leave it
 # as it was, and the legaliser, the tree and the repairs all see them.
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/spares.tcl
+export SPARE_CELLS ?= 1
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/timing_report.tcl
 export PRE_CTS_TCL = $(LAYOUT_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(LAYOUT_DIR)/cts.tcl

@@ -279,6 +279,15 @@ proc spare::create {block sites} {
   }
 }
 
+# SPARE_CELLS=0 builds the same layout without them. The chains are still
+# stitched again, so the spare cells are the only difference.
+if {!$::env(SPARE_CELLS)} {
+  utl::info FLW 945 "spares: left out (SPARE_CELLS=0)"
+  set ::scan_restitch 1
+  source [file join [file dirname [info script]] scan_stitch.tcl]
+  return
+}
+
 set block [ord::get_db_block]
 set boxes [spare::macro_boxes $block]
 set ::spare_density [spare::cell_density $block]
