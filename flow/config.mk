@@ -69,6 +69,12 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
+# The repairs after the tree and at global route aim at 100 ps of setup.
+# Aimed at 0 ps with every path already met, the repair spends little on the
+# worst one, and the 33-level responder path came out of it at anything from
+# 63 to 117 ps on builds of the same RTL.
+export SETUP_SLACK_MARGIN = 100
+
 # ECO stage
 # The last hold repair times on sign-off's extraction and keeps 8 ps as
 # sign-off reads it, because hold inside a block reads 4 to 6 ps worse in the
