@@ -70,9 +70,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
 # The repairs after the tree and at global route aim at 100 ps of setup.
-# Aimed at 0 ps with every path already met, the repair spends little on the
-# worst one, and the 33-level responder path came out of it at anything from
-# 63 to 117 ps on builds of the same RTL.
+# Aimed at 0 ps with every end already met, the repair after the tree did
+# more or less for the 33-level responder path from one build to the next,
+# and that path set the block's worst setup.
 export SETUP_SLACK_MARGIN = 100
 
 # ECO stage
