@@ -156,6 +156,16 @@ Figures that rest on the macros' typical-only Liberty are estimates.
      - 0 (router and deck)
      - 45,575 cells (616 spares), 57.3% (identical final DEF)
 
+   * - setup trace (``runs/setup.rst``), two threads
+     - 202c996 with and without spares, afc03a3, def209b
+     - ECO stage, sign-off ``--only slack`` (def209b also ``ir,power,electrical,clocks``)
+     - +88.6, +76.4, +144.5, +212.5 (sign-off, slow)
+     - 0
+     - +10.9, +10.8, +6.3, +10.4 (sign-off, fast)
+     - 2, 4, 0, 3 edges over the adjusted capacity, none over the real one
+     - 0 (router), deck not run
+     - 45,849 cells (616 spares), 57.4% on def209b
+
 ``routed.png`` is the same picture of the final layout of the ``make signoff``
 run on bf0b9c2 (sign-off run 6), drawn by ``make layout-picture-final`` and
 reduced alike.
