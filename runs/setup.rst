@@ -320,11 +320,14 @@ Not checked
 -----------
 
 - On build D, sign-off ran ``slack`` and then
-  ``ir,power,electrical,clocks`` (all passed). DRC, LVS, the routing
-  checks, equivalence of the final netlist, the scan shift simulation, the
-  clock report of ``make layout-clocks`` and the whole sign-off were not run,
-  nor was an eight-thread build. ``make check-cells-final`` and
-  ``make utilisation-final`` passed.
+  ``ir,power,electrical,clocks``, and all passed. ``make check-cells-final``,
+  ``make utilisation-final`` and ``make scan-sim-final`` (14,278 flops on
+  16 chains) passed. ``make equivalence-final`` proved the final netlist equal
+  to the RTL in 12 s, since the repair rebuilt logic cones, and
+  ``make equivalence-final-fails`` refused the netlist with one inverter made
+  a buffer (exit 1). DRC, LVS, the routing checks, the clock report of
+  ``make layout-clocks`` and the whole sign-off were not run, nor was an
+  eight-thread build.
 - The repair's effort with no end failing was read from these four builds,
   not from more seeds or thread counts. B and A differ by 12 ps on the same
   RTL, which shows the spread that one small change brings.
