@@ -69,6 +69,12 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
+# The repairs after the tree and at global route aim at 100 ps of setup.
+# Aimed at 0 ps with every end already met, the repair after the tree did
+# more or less for the 33-level responder path from one build to the next,
+# and that path set the block's worst setup.
+export SETUP_SLACK_MARGIN = 100
+
 # ECO stage
 # The last hold repair times on sign-off's extraction and keeps 8 ps as
 # sign-off reads it, because hold inside a block reads 4 to 6 ps worse in the
@@ -92,6 +98,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
 # Spare cells go in once the full global placement is done, so they leave it
 # as it was, and the legaliser, the tree and the repairs all see them.
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/spares.tcl
+export SPARE_CELLS ?= 1
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/timing_report.tcl
 export PRE_CTS_TCL = $(LAYOUT_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(LAYOUT_DIR)/cts.tcl
