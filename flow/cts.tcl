@@ -290,6 +290,14 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# Spare flops are held from here on. The tree builder needs them free, but
+# the repair below would swap their flavour for area on a path that only
+# exists for the chain (all 56 went to RVT in release 1.1).
+set spare_flops [lmap inst [$block getInsts] {
+  expr {[string match spare_*_sdfhx1_* [$inst getName]] ? [$inst getName] : [continue]}
+}]
+set_dont_touch [get_cells $spare_flops]
+
 # Setup and hold repair
 repair_timing_helper
 detailed_placement

@@ -219,19 +219,12 @@ proc spare::groups {block} {
   return $groups
 }
 
-# Tie value that leaves an input without control of its gate: one on NAND
-# and AND inputs and on the AND terms of an AOI, zero everywhere else
+# Tie value of an input: one on NAND and AND inputs and on every OAI
+# input, zero everywhere else. Each term of an AOI is then held inactive
+# (low) and each OR term of an OAI active (high), so a patch can drop a
+# term by leaving its inputs tied and still get a working gate.
 proc spare::tie_high {master pin} {
-  if {[regexp {^N?AND} $master]} {
-    return 1
-  }
-  if {[string match AOI* $master]} {
-    return [regexp {[0-9]$} $pin]
-  }
-  if {[string match OAI* $master]} {
-    return [expr {![regexp {[0-9]$} $pin]}]
-  }
-  return 0
+  regexp {^(N?AND|OAI)} $master
 }
 
 proc spare::create {block sites} {
