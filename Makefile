@@ -32,10 +32,14 @@ bench:
 early: layout-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
-# The cell-list check must refuse a netlist with an off-list cell
+# The cell-list check must refuse a netlist with an off-list cell, and one
+# with a spare flop of another flavour than the spares'
 cell-check-fails: $(CELLS_DIR)/approved_cells.txt
 	$(PYTHON) scripts/check_cells.py --approved $(CELLS_DIR)/approved_cells.txt --top bad_block \
 	    tests/cases/bad_cells.v; test $$? -eq 1
+	$(PYTHON) scripts/check_cells.py --approved $(CELLS_DIR)/approved_cells.txt --top bad_spares \
+	    tests/cases/bad_spare_vt.v > $(CELLS_DIR)/bad_spare_vt.txt; test $$? -eq 1
+	grep "FAIL: spare cells not LVT: 1" $(CELLS_DIR)/bad_spare_vt.txt
 
 floorplan-check: layout-check
 
