@@ -1,13 +1,20 @@
 # Metal-only ECO: a patch mapped onto the placed spare cells
 
 source $::env(SCRIPTS_DIR)/load.tcl
+
+# The start is the released block in ECO_START_DIR. The session runs in a
+# flow variant of its own, so its logs and reports stay out of the start's.
+set results_dir $::env(RESULTS_DIR)
+set ::env(RESULTS_DIR) $::env(ECO_START_DIR)
 load_design 6_final.odb 6_final.sdc
+set ::env(RESULTS_DIR) $results_dir
 
 namespace eval eco_metal {
   variable block [ord::get_db_block]
   variable insts {}
   variable nets {}
   variable touched {}
+  variable touched_insts {}
   variable used {}
 }
 
@@ -66,6 +73,7 @@ proc eco_metal::touch {net} {
 # is lifted for the move and set again.
 proc eco_metal::move_pin {iterm net} {
   set inst [$iterm getInst]
+  dict set ::eco_metal::touched_insts [$inst getName] $inst
   set old [$iterm getNet]
   set inst_held [$inst isDoNotTouch]
   $inst setDoNotTouch 0
@@ -115,7 +123,8 @@ namespace eval eco_patch {}
 
 # spare NAME CELL NEAR {PIN NET ...}: the free spare of CELL (such as
 # NAND2x1) nearest to the instance NEAR takes the function NAME, with each
-# listed pin on its net. Pins left out stay tied.
+# listed pin on its net. Pins left out stay tied. It returns the spare's
+# name.
 proc eco_patch::spare {name cell near pins} {
   set anchor [eco_metal::inst $near]
   lassign [$anchor getLocation] anchor_x anchor_y
@@ -150,6 +159,7 @@ proc eco_patch::spare {name cell near pins} {
   set dbu [$::eco_metal::block getDbUnitsPerMicron]
   utl::info FLW 984 [format "%s: %s, %.1f um from %s" $name [$best getName] \
     [expr {double($best_distance) / $dbu}] $near]
+  string map {\\ {}} [$best getName]
 }
 
 # connect INST PIN NET: a pin of a placed cell moved to another net
@@ -161,6 +171,15 @@ proc eco_patch::connect {inst_name pin net_name} {
   eco_metal::move_pin $iterm [eco_metal::net $net_name]
 }
 
+# net_of INST PIN: the net on a pin, such as the QN net of a spare flop
+proc eco_patch::net_of {inst_name pin} {
+  set iterm [[eco_metal::inst $inst_name] findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 983 "metal-only ECO: $inst_name $pin is on no net"
+  }
+  string map {\\ {}} [[$iterm getNet] getName]
+}
+
 # disconnect INST PIN: an output taken off its net
 proc eco_patch::disconnect {inst_name pin} {
   set iterm [[eco_metal::inst $inst_name] findITerm $pin]
@@ -170,14 +189,97 @@ proc eco_patch::disconnect {inst_name pin} {
   eco_metal::move_pin $iterm NULL
 }
 
+# Scan pins of every scan flop, by net
+proc eco_metal::scan_pins {} {
+  variable block
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pin {QN SI SE CLK} {
+      set net [[$inst findITerm $pin] getNet]
+      dict set pins [list [$inst getName] $pin] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+  }
+  return $pins
+}
+
+proc eco_metal::drivers {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {INPUT INOUT}} {
+      lappend drivers [$bterm getName]
+    }
+  }
+  return $drivers
+}
+
+proc eco_metal::refuse {number what faults} {
+  if {[llength $faults]} {
+    utl::error FLW $number "metal-only ECO: $what ([llength $faults]): [join [lrange $faults 0 4] {; }]"
+  }
+}
+
 # Patch
 # The router is opened for incremental work before any connection changes.
 set base [eco_metal::footprint]
+set scan_base [eco_metal::scan_pins]
 global_route -start_incremental
 namespace eval eco_patch [list source $::env(ECO_PATCH)]
 if {[dict size $::eco_metal::used] == 0} {
   utl::error FLW 985 "metal-only ECO: the patch uses no spare"
 }
+
+# Connections
+# The chains run through QN of every scan flop, spares included. A patch
+# uses a spare flop's output by adding loads to its QN net, so a moved
+# QN, SI, SE or CLK pin is refused before the open inputs it would leave.
+set faults {}
+dict for {key net_name} [eco_metal::scan_pins] {
+  set before [dict get $scan_base $key]
+  if {$net_name ne $before} {
+    lassign $key inst_name pin
+    lappend faults "$inst_name/$pin moved from $before to [expr {$net_name eq {} ? {no net} : $net_name}]"
+  }
+}
+eco_metal::refuse 988 "scan pins moved off their chain nets" $faults
+
+set faults {}
+dict for {name inst} $::eco_metal::touched_insts {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND}} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        lappend faults "$name/[[$iterm getMTerm] getName] on no net"
+      } elseif {[llength [eco_metal::drivers $net]] == 0} {
+        lappend faults "$name/[[$iterm getMTerm] getName] on [$net getName]"
+      }
+    }
+  }
+}
+dict for {name net} $::eco_metal::touched {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [llength [eco_metal::drivers $net]] == 0} {
+      lappend faults "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName]"
+    }
+  }
+}
+eco_metal::refuse 989 "inputs left open" [lsort -unique $faults]
+
+set faults {}
+dict for {name net} $::eco_metal::touched {
+  set drivers [eco_metal::drivers $net]
+  if {[llength $drivers] != 1} {
+    lappend faults "$name has [llength $drivers] drivers ([join $drivers {, }])"
+  }
+}
+eco_metal::refuse 990 "nets without exactly one driver" $faults
 
 # Nothing placed may have been added, moved or resized.
 set patched [eco_metal::footprint]
@@ -212,4 +314,4 @@ utl::info FLW 987 "metal-only ECO: [dict size $::eco_metal::used] spares used, [
 set eco_results $::env(ECO_RESULTS_DIR)
 file mkdir $eco_results
 orfs_write_db $eco_results/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_final.sdc $eco_results/6_1_fill.sdc
+file copy -force $::env(ECO_START_DIR)/6_final.sdc $eco_results/6_1_fill.sdc
