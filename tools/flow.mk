@@ -149,33 +149,53 @@ $(FINAL_RESULTS)/6_final.gds: $(FINAL_RESULTS)/6_1_fill.odb
 layout-eco: layout-finish
 	$(MAKE) --no-print-directory -f $(LAYOUT_SOURCE)/tools/flow.mk $(FINAL_RESULTS)/6_final.gds
 
-# Metal-only ECO on the final block (flow/eco_metal.tcl): ECO_PATCH names the
-# patch, which is mapped onto the spare cells. Nothing is added, moved or
-# resized; the changed nets are routed again, and the result is the metal
-# variant with its own report and GDS.
+# Metal-only ECO on the released block (flow/eco_metal.tcl). ECO_PATCH names
+# the patch, which is mapped onto the spare cells of the ECO variant.
+# Nothing is added, moved or resized; the changed nets are routed again, and
+# the result is the metal variant, whose results, logs and reports stay in
+# folders of their own. make layout-eco-metal then checks it.
+ECO_DIR ?= eco
+ECO_PATCH ?= $(ECO_DIR)/metal.tcl
 METAL_VARIANT = metal
 METAL_RESULTS = $(LAYOUT_WORK)/results/asap7/tdisp_engine/$(METAL_VARIANT)
-ECO_METAL = $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run RUN_SCRIPT=$(LAYOUT_SOURCE)/flow/eco.tcl ECO_MODE=metal
+METAL_REPORTS = $(LAYOUT_WORK)/reports/asap7/tdisp_engine/$(METAL_VARIANT)
+METAL_LOGS = $(LAYOUT_WORK)/logs/asap7/tdisp_engine/$(METAL_VARIANT)
+ECO_METAL = $(ORFS) run RUN_SCRIPT=$(LAYOUT_SOURCE)/flow/eco.tcl ECO_MODE=metal ECO_START_DIR=$(FINAL_RESULTS)
 
-.PHONY: layout-eco-metal layout-eco-metal-fails
+.PHONY: layout-metal layout-eco-metal-fails
 
-layout-eco-metal: layout-eco
-	test -n "$(ECO_PATCH)"
-	$(ECO_METAL) ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_RESULTS_DIR=$(METAL_RESULTS) RUN_LOG_NAME_STEM=7_eco_metal
+layout-metal: layout-eco
+	test -s "$(ECO_PATCH)"
+	rm -rf $(METAL_RESULTS) $(METAL_REPORTS) $(METAL_LOGS)
+	$(ECO_METAL) FLOW_VARIANT=$(METAL_VARIANT) ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_RESULTS_DIR=$(METAL_RESULTS) \
+		RUN_LOG_NAME_STEM=7_eco_metal
 	$(ORFS) FLOW_VARIANT=$(METAL_VARIANT) do-6_report do-gds
 	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
 
-# The mode must refuse a patch that asks for a cell of which no spare is left.
+# The mode must refuse each bad patch with its own message: a cell of which
+# no spare is left, a spare flop's QN moved off its chain, an output taken
+# off a net that keeps its loads, and a spare driving a net that has a
+# driver. Each runs in a variant of its own.
+METAL_REFUSALS = no_spare:FLW-0982 spare_flop_qn:FLW-0988 input_open:FLW-0989 two_drivers:FLW-0990
+
 layout-eco-metal-fails: layout-eco
-	! $(ECO_METAL) ECO_PATCH=$(LAYOUT_SOURCE)/tests/cases/eco_metal_no_spare.tcl \
-		ECO_RESULTS_DIR=$(LAYOUT_WORK)/eco_metal_refused RUN_LOG_NAME_STEM=7_eco_metal_fails
-	grep -q "FLW-0982" $(FINAL_LOGS)/7_eco_metal_fails.log
+	for refusal in $(METAL_REFUSALS); do \
+	  name=$${refusal%%:*}; message=$${refusal#*:}; variant=metal_refused_$$name; \
+	  rm -rf $(LAYOUT_WORK)/results/asap7/tdisp_engine/$$variant $(LAYOUT_WORK)/logs/asap7/tdisp_engine/$$variant; \
+	  if $(ECO_METAL) FLOW_VARIANT=$$variant ECO_PATCH=$(LAYOUT_SOURCE)/tests/cases/eco_metal_$$name.tcl \
+	      ECO_RESULTS_DIR=$(LAYOUT_WORK)/results/asap7/tdisp_engine/$$variant RUN_LOG_NAME_STEM=7_eco_metal \
+	      > /dev/null 2>&1; then \
+	    echo "eco_metal_$$name: the patch was accepted"; exit 1; \
+	  fi; \
+	  log=$(LAYOUT_WORK)/logs/asap7/tdisp_engine/$$variant/7_eco_metal.log; \
+	  grep "$$message" $$log || { echo "eco_metal_$$name: refused without $$message, see $$log"; exit 1; }; \
+	done
 
 # Timing of the routed block per mode and corner, with extracted parasitics
-$(FINAL_RESULTS)/6_func.sdc: $(LAYOUT_SOURCE)/constraints/tdisp_engine_func.sdc
+$(LAYOUT_WORK)/results/asap7/tdisp_engine/%/6_func.sdc: $(LAYOUT_SOURCE)/constraints/tdisp_engine_func.sdc
 	cp $< $@
 
-$(FINAL_RESULTS)/6_shift.sdc: $(LAYOUT_SOURCE)/constraints/tdisp_engine_shift.sdc
+$(LAYOUT_WORK)/results/asap7/tdisp_engine/%/6_shift.sdc: $(LAYOUT_SOURCE)/constraints/tdisp_engine_shift.sdc
 	cp $< $@
 
 layout-timing: layout-eco $(FINAL_RESULTS)/6_func.sdc $(FINAL_RESULTS)/6_shift.sdc
@@ -187,29 +207,34 @@ layout-timing: layout-eco $(FINAL_RESULTS)/6_func.sdc $(FINAL_RESULTS)/6_shift.s
 	done
 	grep -h "^worst slack\|^tns" $(FINAL_LOGS)/6_timing_*.log
 
+# The views come from the metal variant once a metal-only ECO has been
+# made, and from the ECO variant before that.
+VIEWS_VARIANT = $(if $(wildcard $(METAL_RESULTS)/6_final.gds),$(METAL_VARIANT),$(FINAL_VARIANT))
+VIEWS_RESULTS = $(LAYOUT_WORK)/results/asap7/tdisp_engine/$(VIEWS_VARIANT)
+
 # Hand-off views, each Liberty corner and each mode's SDC from a session of
 # its own. With both corners loaded, the fast model got the slow
 # clock-to-output. One set of RC rules serves both corners, so both SPEF
 # views are the one extraction.
 VIEWS_DIR = $(abspath $(BUILD))/views
 
-$(FINAL_RESULTS)/6_views.sdc: $(LAYOUT_SOURCE)/constraints/tdisp_engine_func.sdc
+$(VIEWS_RESULTS)/6_views.sdc: $(LAYOUT_SOURCE)/constraints/tdisp_engine_func.sdc
 	sed '/^set_driving_cell/d' $< > $@
 
-layout-views: layout-eco $(FINAL_RESULTS)/6_views.sdc $(FINAL_RESULTS)/6_func.sdc $(FINAL_RESULTS)/6_shift.sdc
+layout-views: layout-eco $(VIEWS_RESULTS)/6_views.sdc $(VIEWS_RESULTS)/6_func.sdc $(VIEWS_RESULTS)/6_shift.sdc
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
 	for corner in slow fast; do \
-	  $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run RUN_SCRIPT=$(LAYOUT_SOURCE)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
+	  $(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT) run RUN_SCRIPT=$(LAYOUT_SOURCE)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
 	    CORNERS=$$corner VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
 	done
 	for mode in func shift; do \
-	  $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run RUN_SCRIPT=$(LAYOUT_SOURCE)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_$$mode \
+	  $(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT) run RUN_SCRIPT=$(LAYOUT_SOURCE)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_$$mode \
 	    CORNERS=slow VIEWS_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
 	done
-	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/tdisp_engine.gds
-	cp $(FINAL_RESULTS)/6_final.v $(VIEWS_DIR)/tdisp_engine.v
-	for corner in slow fast; do cp $(FINAL_RESULTS)/6_final.spef $(VIEWS_DIR)/tdisp_engine_$$corner.spef; done
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/tdisp_engine.gds
+	cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/tdisp_engine.v
+	for corner in slow fast; do cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS_DIR)/tdisp_engine_$$corner.spef; done
 
 # Clock insertion and skew per clock and at the port registers, from the
 # extracted routed layout

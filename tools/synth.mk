@@ -101,3 +101,51 @@ eqcheck-final-fails: eqcheck-final
 equivalence: eqcheck
 equivalence-final: eqcheck-final
 equivalence-final-fails: eqcheck-final-fails
+
+# The metal variant's netlist against the RTL with the ECO's change. rtl/ is
+# copied and the ECO's diff (paths from the project's root) applied to the
+# copy; an ECO that keeps the function has an empty diff. METAL_RESULTS
+# comes from tools/flow.mk.
+ECO_DIR ?= eco
+ECO_RTL_PATCH ?= $(ECO_DIR)/rtl.patch
+METAL_EQCHECK ?= metal
+METAL_NETLIST ?= $(METAL_RESULTS)/6_final.v
+
+.PHONY: eqcheck-metal eqcheck-metal-fails
+
+eqcheck-metal: $(EQCHECK_DIR)/job.yaml
+	test -f "$(ECO_RTL_PATCH)"
+	rm -rf $(EQCHECK_DIR)/$(METAL_EQCHECK)
+	mkdir -p $(EQCHECK_DIR)/$(METAL_EQCHECK)/source $(EQCHECK_DIR)/$(METAL_EQCHECK)/ref $(EQCHECK_DIR)/$(METAL_EQCHECK)/net
+	cp -r rtl $(EQCHECK_DIR)/$(METAL_EQCHECK)/source/
+	if [ -s "$(ECO_RTL_PATCH)" ]; then \
+	  patch -p1 --forward --no-backup-if-mismatch -d $(EQCHECK_DIR)/$(METAL_EQCHECK)/source < $(ECO_RTL_PATCH) || exit 1; \
+	fi
+	gatesyn ref --top tdisp_engine --ignore-assertions $$(sed 's/^/--lib /' $(SYNTH_DIR)/libraries.txt) \
+	    --remove-port scan_out --findings $(EQCHECK_DIR)/$(METAL_EQCHECK)/ref/findings.txt -o $(EQCHECK_DIR)/$(METAL_EQCHECK)/ref/tdisp_engine.v \
+	    $(addprefix $(EQCHECK_DIR)/$(METAL_EQCHECK)/source/,$(RTL_FILES)) \
+	    > $(EQCHECK_DIR)/$(METAL_EQCHECK)/ref/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/$(METAL_EQCHECK)/ref/ref.log; exit 1; }
+	perl -0pe 's/(module\s+tdisp_engine\s*\([^;]*?),\s*scan_out\b/$$1/; s/^(\s*)output(\s+\[15:0\]\s+scan_out\s*;)/$$1wire$$2/m' \
+	    $(METAL_NETLIST) > $(EQCHECK_DIR)/$(METAL_EQCHECK)/net/tdisp_engine.v
+	@grep -q "wire \[15:0\] scan_out;" $(EQCHECK_DIR)/$(METAL_EQCHECK)/net/tdisp_engine.v || { echo "scan_out was not taken off the metal netlist"; exit 1; }
+	sed -e "s|eqcheck/ref/|eqcheck/$(METAL_EQCHECK)/ref/|g" -e "s|eqcheck/net/|eqcheck/$(METAL_EQCHECK)/net/|" \
+	    -e "s|eqcheck/report.json|eqcheck/$(METAL_EQCHECK)/report.json|" \
+	    -e "s|^threads:.*|threads: $(EQCHECK_THREADS)|" $(EQCHECK_DIR)/job.yaml > $(EQCHECK_DIR)/$(METAL_EQCHECK)/job.yaml
+	cd $$(realpath $(BUILD)) && start=$$(date +%s) && status=0 && \
+	    { eqcheck --config eqcheck/$(METAL_EQCHECK)/job.yaml > eqcheck/$(METAL_EQCHECK)/run.log 2>&1 || status=$$?; } && \
+	    echo $$status > eqcheck/$(METAL_EQCHECK)/exit_status && \
+	    tail -5 eqcheck/$(METAL_EQCHECK)/run.log && echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s" && exit $$status
+
+# eqcheck must refuse the released netlist against the RTL with a change
+# that no layout patch made (exit 1, a proven difference), which shows that
+# the diff reaches the reference.
+ECO_RTL_WRONG ?= tests/cases/eco_metal_rtl_wrong.patch
+
+eqcheck-metal-fails:
+	! $(MAKE) --no-print-directory eqcheck-metal ECO_RTL_PATCH=$(ECO_RTL_WRONG) METAL_EQCHECK=metal_wrong \
+	    METAL_NETLIST=$(FINAL_RESULTS)/6_final.v
+	test "$$(cat $(EQCHECK_DIR)/metal_wrong/exit_status)" = 1
+
+.PHONY: equivalence-metal equivalence-metal-fails
+equivalence-metal: eqcheck-metal
+equivalence-metal-fails: eqcheck-metal-fails
