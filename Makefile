@@ -47,12 +47,26 @@ floorplan-check: layout-check
 # both modes, then our own checks on the final design and on their bad inputs
 signoff:
 	scripts/run_steps.sh layout-eco layout-views read-views read-views-fails signoff-run check-cells-final equivalence-final equivalence-final-fails \
-	    layout-eco-metal-fails layout-clocks layout-clocks-fails \
+	    layout-eco-metal-fails equivalence-metal-fails layout-clocks layout-clocks-fails \
 	    utilisation-final scan-sim-final xprop xprop-netlist-final checks-fails layout-picture-final
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff-run: layout-eco
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full
+
+# Metal-only ECO of the patch in ECO_DIR (eco/ by default: metal.tcl for the
+# layout, rtl.patch for the RTL), then on its result the scan shift, the
+# equivalence with the patched RTL and the sign-off under the ECO's own
+# configuration, each in folders of its own
+SIGNOFF_ECO_CONFIG := signoff/tdisp_engine_eco.toml
+
+.PHONY: layout-eco-metal signoff-metal
+
+layout-eco-metal: layout-metal
+	scripts/run_steps.sh scan-sim-metal equivalence-metal signoff-metal
+
+signoff-metal:
+	signoff run $(SIGNOFF_ECO_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/metal
 
 # Own checks on the final design
 check-cells-final: $(CELLS_DIR)/approved_cells.txt

@@ -19,7 +19,7 @@ SCAN_SIM = scripts/scan_shift_sim --platform $(PLATFORM_DIR) --threads $(CHECK_T
 UTILISATION = scripts/check_utilisation --platform $(PLATFORM_DIR) --start $(UTILISATION_START) \
 	--max $(UTILISATION_MAX)
 
-.PHONY: checks checks-fails scan-sim scan-sim-fails utilisation utilisation-fails hold-classes hold-classes-eco hold-classes-fails
+.PHONY: checks checks-fails scan-sim scan-sim-fails scan-sim-metal utilisation utilisation-fails hold-classes hold-classes-eco hold-classes-fails
 
 checks: scan-sim xprop utilisation
 
@@ -34,6 +34,10 @@ $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_RESULTS)/3_place.odb:
 # Scan shift
 scan-sim: $(SCAN_DEF)
 	$(SCAN_SIM) --def $< --out $(CHECKS_DIR)/scan
+
+# The metal variant of a metal-only ECO
+scan-sim-metal:
+	$(SCAN_SIM) --def $(METAL_RESULTS)/6_final.def --out $(CHECKS_DIR)/metal/scan
 
 # The gate case leaves every chain whole, so only the simulation can refuse it.
 scan-sim-fails: $(SCAN_DEF)
