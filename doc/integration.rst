@@ -73,8 +73,9 @@ Liberty with each mode's SDC and each corner's SPEF.
        netlist. Both corners load without a warning and link in a
        one-instance top.
    * - Netlist
-     - 45,575 cells, of which 313 are tie cells, and 9 macros. The spare
-       cells are in it, tap and fill cells are not. It links on the kit's
+     - 45,575 cells and 9 macros: 44,959 cells that serve the function
+       (257 of them tie cells) and 616 spare cells (56 of them tie cells).
+       Tap and fill cells are not in it. It links on the kit's
        Liberty without a warning.
    * - SDC
      - Three clocks in each mode, read against the netlist with no

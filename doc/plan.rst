@@ -952,7 +952,8 @@ placement, the clock tree, repair and ECOs all draw only from this list. This
 is why there are no 4-input NAND or NOR gates (their only drives are
 fractional) and no hold-delay cells, and why hold is fixed with BUFx2. A check
 of the final netlist shows no instance off the list and an SLVT share of at
-most 32% of instances.
+most 32% of the instances that serve the function, with the spare cells
+counted apart.
 
 Spare cells
 -----------
@@ -1037,16 +1038,31 @@ Every group holds the same 22 cells, all LVT from the approved list.
      - high (NAND3, AND2), low (the rest)
    * - AOI21x1, OAI21x1, AOI22x1
      - 1 each
-     - high on AND inputs, low on OR inputs
+     - low (AOI21, AOI22), high (OAI21)
    * - TIELOx1, TIEHIx1
      - 1 each
      - the group's two tie nets
 
-Each input of a NAND, NOR, AND or OR gate or term is tied to the value
-that does not control it, and every other input low, so a patch that needs
-fewer inputs than a spare has leaves the rest as they are. 28 groups make 560 spare gates and flops and 56 tie cells, 616 cells
-in all, or 1.4% of the 45,330 placed cells of release 1.0. They are
-counted apart from the cells that serve the function.
+A spare is often used in part, so every input is tied to the value that
+takes it, or its term, out of the function. NAND and AND inputs are tied
+high and NOR and OR inputs low. Every AOI input is tied low, so each AND
+term reads 0 and leaves the NOR alone, and every OAI input is tied high,
+so each OR term reads 1 and leaves the NAND alone. A patch drops a term by
+leaving its inputs as they are, and the gate still works. An AOI21 used
+through B alone is an inverter, used through A1 and A2 alone a NAND2, and
+an OAI21 used through A1 and A2 alone is a NOR2. To use one input of a
+term, the patch moves the term's other input to the group's other tie net
+(for an AOI21 with A1 alone, A2 goes to ``spare_<region>_<index>_tie1``).
+Release 1.1 tied the AND terms of an AOI high, which held an AOI21 used
+through B at 0.
+
+28 groups make 560 spare gates and flops and 56 tie cells, 616 cells in
+all, or 1.4% of the 45,330 placed cells of release 1.0. They are counted
+apart from the cells that serve the function wherever cells are counted.
+The cell check gives the SLVT share of the function's cells and the
+spares' flavours on their own line, the utilisation check gives the spares'
+area and the utilisation without them, and the scan simulation counts
+the spare flops on the chains apart.
 
 Placement and scan
 ~~~~~~~~~~~~~~~~~~
@@ -1065,14 +1081,21 @@ moved to the nearest clear point, and every group then takes the emptiest
 
 Gates and tie cells are ``dont_touch``, so that repair neither removes nor
 resizes them, and so are the tie nets, so that repair leaves the ties as
-they are. Spare flops are not, because the tree builder stops on a
-``dont_touch`` sink (ODB-0370). Repair may therefore change their
-threshold flavour or size, which leaves them fit for use.
+they are. Spare flops become ``dont_touch`` only once the clock tree is
+built, because the tree builder stops on a ``dont_touch`` sink
+(ODB-0370). In release 1.1 they never did, and the repair after the tree
+made all 56 of them RVT (13 in an earlier build). It swapped them for
+area on their one path, the chain hop, which says nothing of how a fix
+will use them. A spare flop therefore stays LVT like the rest of its
+group, and the cell check refuses a spare of any other flavour.
 
 A spare flop is clocked by ``clk_core`` from the ungated root, so the tree
 builder balances it with its neighbours and a later fix can use it at once.
 It has no reset, as no scan flop of the kit has one, and its D input is tied
-low, so in the functional mode it holds 0 after the first edge. It takes
+low, so in the functional mode it holds 0 after the first edge. Its only
+output is QN, which therefore reads 1 in the functional mode and carries
+the chain's data in the shift mode, since the same net is the SI input of
+the next flop on the chain. It takes
 ``scan_en`` on SE like every other flop and goes on the chains, which are
 stitched again in band order once the spares are in and by clock leaf after
 the tree, so the 56 spare flops spread over all chains, which stay balanced
@@ -1084,28 +1107,91 @@ and a shift pass takes four cycles more.
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
-``flow/eco.tcl`` with ``ECO_MODE=metal`` (``make layout-eco-metal
-ECO_PATCH=...``) maps a patch onto the free spares of the final block and
-routes only what changed. Hold repair stays the default mode. The patch is
-a short list of edits in Tcl, such as this one, which drives a new net
-``eco_stop`` from a spare NAND2 near the state registers and hands it to an
-existing pin:
+An ECO is kept in a folder of its own (``eco/``, or the one that
+``ECO_DIR`` names) with two files: ``metal.tcl``, the patch for the
+layout, and ``rtl.patch``, the same change to the RTL as a diff against
+``rtl/`` with paths from the project's root, empty when the function is
+kept. ``make layout-eco-metal`` maps the patch onto the free spares of the
+released block, which is the ECO variant of the base build, and routes
+only what changed (``flow/eco.tcl`` with ``ECO_MODE=metal``). The result
+is the ``metal`` flow variant, with its own results, logs and reports. The
+target then runs three checks on it, each into a folder of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Against
+   * - scan shift simulation
+     - the chains of the metal variant's DEF
+   * - equivalence of the final netlist
+     - a copy of ``rtl/`` with the ECO's diff applied (``rtl/`` itself is
+       never edited)
+   * - the sign-off command, whole, under the ECO's own configuration
+       (``signoff/tdisp_engine_eco.toml``)
+     - the locked limits and the project's settings, as for the release,
+       and a ``[frozen]`` table against the released layout: base layers,
+       placement, clock tree, ports, pins and outline unchanged
+
+Once a metal variant exists, ``make layout-views`` builds the hand-off
+views from it. Hold repair stays the default mode of ``flow/eco.tcl``.
+
+The patch is a short list of edits in Tcl, such as this one, which drives
+a new net ``eco_stop`` from a spare NAND2 near the state registers and
+hands it to an existing pin:
 
 ::
 
    spare eco_stop NAND2x1 {u_state_engine/state[7]$_DFF_P_} {A NET_A B NET_B Y eco_stop}
    connect CELL PIN eco_stop
 
-``spare`` takes the free spare of the named cell nearest to the named
-instance and puts the listed pins on their nets, ``connect`` moves a pin of
-a placed cell to another net, and ``disconnect`` takes an output off its
-net. Only a net whose name starts with ``eco_`` is created, so a misspelt
-net name stops the run. A spare is free while its output is unloaded and
-its data inputs are still tied. The mode stops with
-an error when no free spare of a type is left, when a name does not exist,
-and when any cell was added, moved or resized. The touched nets lose their
-wires and are routed again incrementally. Other wires stay, although the
-router may move some of them, so only the base layers are certain to be
-unchanged. The result is a flow variant of its own (``metal``) with its
-report and GDS. Release 1.1 carries the spares but applies no patch, and
-the mode is exercised on a real patch in the next release.
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Edit
+   * - ``spare NAME CELL NEAR {PIN NET ...}``
+     - the free spare of CELL nearest to the instance NEAR takes the
+       function NAME with each listed pin on its net, and the other inputs
+       stay tied. It returns the spare's instance name.
+   * - ``connect INST PIN NET``
+     - a pin of a placed cell moves to another net
+   * - ``disconnect INST PIN``
+     - an output leaves its net
+   * - ``net_of INST PIN``
+     - the name of the net on a pin
+
+Only a net whose name starts with ``eco_`` is created, so a misspelt net
+name stops the run. A spare is free while its output is unloaded and its
+data inputs are still tied. A spare flop is used by moving its D input to
+the fix's net and adding loads to its QN net
+(``connect LOAD PIN [net_of $flop QN]``). QN itself never moves, because
+that net carries the chain to the next flop's SI.
+
+The mode stops with an error, before anything is routed, on any of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Refused
+     - Message
+   * - no free spare of the cell asked for
+     - FLW-0982
+   * - an instance or net that does not exist
+     - FLW-0981
+   * - a QN, SI, SE or CLK pin of any scan flop moved off its net
+     - FLW-0988
+   * - an input of a cell that the patch touched, or on a net that it
+       touched, without a driver
+     - FLW-0989
+   * - a touched net with no driver or more than one
+     - FLW-0990
+   * - a cell added, moved or resized
+     - FLW-0986
+
+``make layout-eco-metal-fails`` runs one bad patch
+(``tests/cases/eco_metal_*.tcl``) for each of FLW-0982, FLW-0988, FLW-0989
+and FLW-0990, and requires each to be refused with its own message. The touched nets lose
+their wires and are routed again incrementally. Other wires stay, although
+the router may move some of them, so only the base layers are certain to
+be unchanged.
