@@ -155,6 +155,15 @@ Figures that rest on the macros' typical-only Liberty are estimates.
      - 4 edges over the adjusted capacity, none over the real one
      - 0 (router and deck)
      - 45,575 cells (616 spares), 57.3% (identical final DEF)
+   * - release 1.2 metal-only ECO, partial-use case (``runs/spares.rst``)
+     - layout of 4173d78, metal mode of 8bc579e, working tree, three threads
+     - metal variant, sign-off under the ECO's configuration: 29 checks passed, the record failed (no row)
+     - +185.0 (sign-off, slow)
+     - 0
+     - +11.1 (sign-off, fast)
+     - 1 edge over the adjusted capacity, with free tracks
+     - 0 (router and deck)
+     - 45,434 cells serving the function and 616 spares, 57.2% without the spares, 57.6% with them
 
 ``routed.png`` is the same picture of the final layout of the ``make signoff``
 run on bf0b9c2 (sign-off run 6), drawn by ``make layout-picture-final`` and

@@ -280,3 +280,231 @@ counts them as drivers without parasitics. The read-back now leaves out an
 unannotated driver whose pin is on no net, counts them in its log (504),
 and must still refuse a slow SPEF that lacks one net's parasitics
 (``make read-views-fails``).
+
+Release 1.2: the metal-only mode made safe
+------------------------------------------
+
+The next release takes a real functional patch through the metal-only
+mode, and release 1.1's mode accepted two kinds of patch that break the
+layout. A patch that used a spare flop through its QN moved that pin off
+the scan chain's net, which left the next flop's SI undriven, and a patch
+that drove an existing net from a spare gate gave the net two drivers.
+Nothing was simulated, proved or signed off on the result, and the mode
+wrote its logs and reports into the ECO variant's folders. The spares
+themselves had two faults. The AND terms of the AOI cells were tied high,
+so an AOI21 used through B alone was held at 0 (an OAI21 at 1, and an
+AOI22 likewise). Repair after the clock tree had made spare flops RVT,
+where the plan gives every spare LVT. Spares were also counted with the
+function in the utilisation, the SLVT share and the cell area.
+
+Every figure below comes from one three-thread build (``make layout-eco
+LAYOUT_THREADS=3 THREADS=3``) whose layout inputs are those of commit
+4173d78, with no later commit changing any of them. The metal variant, its
+checks and its sign-off were run at commit 8bc579e.
+
+Fixes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Fix
+   * - spare flop's QN moved, two drivers
+     - the mode checks every connection before it routes (design plan,
+       Spare cells, Metal-only ECO) and refuses a moved scan pin, an input
+       without a driver and a touched net without exactly one driver
+   * - no checks on the result
+     - ``make layout-eco-metal`` runs the scan shift simulation, the
+       equivalence against ``rtl/`` with the ECO's diff applied to a copy,
+       and the sign-off command under ``signoff/tdisp_engine_eco.toml``
+   * - writes into the ECO variant's folders
+     - the mode reads the ECO variant and writes the ``metal`` variant
+       alone, and each bad patch runs in a variant of its own
+   * - AOI terms tied active
+     - every AOI input tied low and every OAI input high
+       (``flow/spares.tcl``)
+   * - spare flops made RVT
+     - spare flops are ``dont_touch`` from the end of the tree on
+       (``flow/cts.tcl``), and the cell check refuses a spare that is not
+       LVT
+   * - spares counted with the function
+     - the cell check, the utilisation check and the scan simulation give
+       the spares on lines of their own
+
+The refusals
+~~~~~~~~~~~~
+
+``make layout-eco-metal-fails`` ran the four bad patches in 20 s, and each
+stopped before routing with its own message:
+
+::
+
+   [ERROR FLW-0982] metal-only ECO: no free spare NAND2x2 for eco_stop
+   [ERROR FLW-0988] metal-only ECO: scan pins moved off their chain nets (1): spare_verdict_2_sdfhx1_1/QN moved from scan_chain_4_qn_16 to eco_late
+   [ERROR FLW-0989] metal-only ECO: inputs left open (1): spare_verdict_2_and2x2_0/B on eco_enable
+   [ERROR FLW-0990] metal-only ECO: nets without exactly one driver (1): _36452_ has 2 drivers (_60174_/Y, spare_verdict_2_nand2x1_2/Y)
+
+The equivalence's own bad case (``make equivalence-metal-fails``) proves
+the ECO variant's netlist different from the RTL under
+``tests/cases/eco_metal_rtl_wrong.patch``, which inverts bit 0 of the
+request ID at the west port: exit 1 in 66 s, at ``east_rid[0]``. A first
+version of that case changed the next state of ``s5_valid`` instead, and
+the equivalence checker ended it inconclusive (exit 2) after 528 s, so it
+was replaced.
+
+The partial-use case
+~~~~~~~~~~~~~~~~~~~~
+
+``tests/cases/eco_metal_partial`` takes the D input of the verdict
+pipeline's ``u_checker/s5_valid`` through four spares, three of them used
+in part: an AOI21 and an OAI21 through B alone, an AOI22 through its A term
+(both inputs on one net), and an inverter. The four inversions keep the
+function, so its RTL diff is empty, and the equivalence can only pass if
+every spare works with its unused term left tied. With release 1.1's ties
+the AOI21 would hold the flop's D at 0.
+
+::
+
+   [INFO FLW-0984] eco_valid_a: spare_verdict_2_aoi21x1_0, 12.1 um from u_checker/s5_valid$_SDFF_PP0_
+   [INFO FLW-0984] eco_valid_b: spare_verdict_2_oai21x1_0, 12.6 um from u_checker/s5_valid$_SDFF_PP0_
+   [INFO FLW-0984] eco_valid_c: spare_verdict_2_aoi22x1_0, 11.1 um from u_checker/s5_valid$_SDFF_PP0_
+   [INFO FLW-0984] eco_valid_d: spare_verdict_2_invx1_1, 10.4 um from u_checker/s5_valid$_SDFF_PP0_
+   [INFO FLW-0987] metal-only ECO: 4 spares used, 7 nets rerouted
+
+``make layout-eco-metal ECO_DIR=tests/cases/eco_metal_partial`` (three
+threads, the sign-off at ``-j 3``) took 42 minutes, 40 of them in the
+sign-off command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - metal variant
+     - 0 router violations, the 7 touched nets rerouted
+   * - ``scan-sim-metal``
+     - SCAN SHIFT PASS, 14,278 scan flops (14,222 serving the function, 56
+       spare) on 16 chains of 892 and 893
+   * - ``equivalence-metal``
+     - EQUIVALENT (exit 0) in 10 s, against ``rtl/`` with the empty diff
+   * - ``signoff-metal``
+     - SIGNOFF FAIL: 29 checks passed, the record failed, since
+       ``runs/signoff.csv`` had no row for ``tdisp_engine_eco``; lock,
+       antenna, rebuilt and levels not applicable
+
+Every design check of the sign-off passed, frozen among them (7 of 7, with
+0 cells added, removed, resized or moved and 7 nets rerouted).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off of the metal variant)
+     - Value
+   * - Setup, functional and shift, SS
+     - +185.0 ps, +984.1 ps
+   * - Hold, FF, both modes
+     - +11.1 ps
+   * - Clock skew, port skew, clock slew
+     - 49.4 ps, 26.0 ps, 32.3 ps
+   * - DRC, router violations
+     - 0, 0
+   * - Static IR drop
+     - 1.49%
+   * - Power on the workload (TT)
+     - 76.6 mW
+   * - Coverage, mutants
+     - 98.0% lines, 97.0% branches, 100% and 95% control
+
+Spares counted apart
+~~~~~~~~~~~~~~~~~~~~
+
+The checks now give the spares on lines of their own. On the ECO variant
+of this build, ``scripts/check_cells.py`` reads:
+
+::
+
+   top tdisp_engine: 45434 standard-cell instances serving the function, 616 spare cells, 9 macro instances (macros are left out of the shares)
+   by Vt: LVT 1755 (3.9%), RVT 42381 (93.3%), SLVT 1298 (2.9%)
+   spares by Vt: LVT 616 (100.0%)
+   PASS: every instance is on the list, SLVT share 2.9% (at most 32%), every spare LVT
+
+and ``scripts/check_utilisation`` on the final DEF (its cells include the
+taps):
+
+::
+
+   cells    49741       8769 um2 serving the function
+   spares     616         76 um2
+   macros       9       3803 um2
+   utilisation without spares 57.2%, spares 0.35 points
+   pass utilisation 57.6% with spares (52.5% to 64%)
+
+The new spare rule of the cell check refuses its bad case, a spare RVT
+flop (``tests/cases/bad_spare_vt.v``, ``FAIL: spare cells not LVT: 1``).
+Run on the final netlist of a build of the release 1.1 layout, whose cell
+count (45,575) and hold buffers (1,149) match sign-off run 6, the same
+check gives an
+SLVT share of 2.2% for the 44,959 cells that serve the function and
+refuses the 56 spare flops, all RVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 layout
+     - This build (4173d78)
+   * - Placed cells serving the function, spares
+     - 44,959, 616
+     - 45,434, 616
+   * - Spare flops
+     - 56 RVT
+     - 56 LVT
+   * - SLVT share of the function's cells
+     - 2.2% (2.1% with the spares, sign-off run 6)
+     - 2.9%
+   * - Utilisation final, without spares and with them
+     - not measured apart, 57.3% with them (sign-off run 6)
+     - 57.2%, 57.6%
+   * - Spare cell area
+     - 76 um2
+     - 76 um2
+   * - Hold buffers
+     - 1,149
+     - 1,190
+   * - Setup, functional, SS (sign-off)
+     - +88.6 ps
+     - +185.0 ps (metal variant)
+   * - Hold, FF (sign-off)
+     - +10.9 ps
+     - +11.1 ps (metal variant)
+
+The ties and the held flops change the layout from placement on, and this
+build ran on three threads, where sign-off run 6 ran on eight, so the two
+layouts differ in more than the spares. We did not separate the two
+causes. The worst setup path of this build was not traced.
+
+Not run or open
+~~~~~~~~~~~~~~~
+
+- The sign-off verdict of the partial-use case is SIGNOFF FAIL on the
+  record alone, because the ECO's configuration had no row in
+  ``runs/signoff.csv``. Its 19
+  figures were then written there by a run of the figures' checks alone
+  (``--only bench,size,placement,routing,power,slack,constrained,exceptions,goals
+  --record``, 9 passed). They equal those of the whole run, but the whole
+  run was not repeated, so the record check has not been seen to pass. The
+  row belongs to this three-thread build and must be written again on the
+  release 1.2 build.
+- The main configuration's recorded figures come from sign-off run 6.
+  This build's setup slack (+185.0 ps against +88.6 ps) lies far outside
+  the record's 2% of the period, so release 1.2 needs a new record.
+- The case keeps the function. A functional ECO will also change what the
+  sign-off command compares with: ``files.synth`` must then be the
+  netlist synthesised from the patched RTL, and the ``rtl`` check and the
+  bench read the design's RTL, which is ``rtl/`` itself. Neither was
+  tried.
+- The lock check had nothing to compare on this branch's worktree
+  (not applicable), and ``make layout-views`` was not run from the metal
+  variant.
+- The spare flops' stuck-at coverage was not computed.
