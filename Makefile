@@ -33,7 +33,7 @@ early: layout-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
 # The cell-list check must refuse a netlist with an off-list cell, and one
-# with a spare flop of another flavour than the spares'
+# with a spare flop that is not LVT
 cell-check-fails: $(CELLS_DIR)/approved_cells.txt
 	$(PYTHON) scripts/check_cells.py --approved $(CELLS_DIR)/approved_cells.txt --top bad_block \
 	    tests/cases/bad_cells.v; test $$? -eq 1
