@@ -6,7 +6,7 @@ set stage [expr {[info exists ::env(HOLD_STAGE)] ? $::env(HOLD_STAGE) : "6_final
 set margin [expr {[info exists ::env(HOLD_CLASS_MARGIN)] ? $::env(HOLD_CLASS_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 set strip [expr {[info exists ::env(HOLD_CLASS_STRIP)] && $::env(HOLD_CLASS_STRIP)}]
 set stage_order {4_cts 5_1_grt 5_route 6_final}
-set classes {scan register macro_input macro_output port synchronizer clock_gate}
+set classes {scan register crossing macro_input macro_output port synchronizer clock_gate}
 
 if {[lsearch $stage_order $stage] < 0} {
   utl::error FLW 962 "stage $stage is none of [join $stage_order {, }]"
@@ -66,8 +66,8 @@ proc is_port {pin} {
   expr {[string first / $name] < 0 && [llength [get_ports -quiet $name]] == 1}
 }
 
-# Class of a path from its start and end pins, or nothing
-proc path_class {start end} {
+# Class of a path from its start and end pins and its two clocks, or nothing
+proc path_class {start end launch capture} {
   global synchronisers
   if {[is_port $start] || [is_port $end]} {
     return port
@@ -99,9 +99,14 @@ proc path_class {start end} {
     return clock_gate
   }
   if {[regexp {^(SDF|DFF)} $end_master] && $end_pin eq "D"} {
-    return register
+    return [expr {$launch eq $capture ? "register" : "crossing"}]
   }
   return ""
+}
+
+proc path_clock {path side} {
+  set clock [get_property $path $side]
+  expr {$clock eq "" ? "" : [get_name $clock]}
 }
 
 # Whether launch and capture clock pins hang on one clock net
@@ -206,7 +211,7 @@ proc class_buffers {buffers mode} {
     }
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
-    set class [path_class $start $end]
+    set class [path_class $start $end [path_clock $path startpoint_clock] [path_clock $path endpoint_clock]]
     if {$class eq ""} {
       lappend failures "[$inst getName]: [get_full_name $start] to [get_full_name $end] fits no class"
       continue
@@ -237,7 +242,7 @@ proc class_ends {mode} {
   foreach path $ends {
     set start [get_property $path startpoint]
     set end [get_property $path endpoint]
-    set class [path_class $start $end]
+    set class [path_class $start $end [path_clock $path startpoint_clock] [path_clock $path endpoint_clock]]
     if {$class eq ""} {
       lappend failures "end [get_full_name $end] from [get_full_name $start] fits no class"
       continue
