@@ -67,6 +67,18 @@ set_input_delay {*}$msg -min 0 $msg_in
 set_output_delay {*}$msg -max 5000 $msg_out
 set_output_delay {*}$msg -min 0 $msg_out
 
+# clk_core and clk_axi
+# The top must hold clk_axi within the functional mode's window of clk_core while the chains shift too: up to
+# 27 ps after it or 26 ps before it at the pins. This mode still times the register file against the AXI
+# registers, the lockup latch of the chain that changes from clk_axi to clk_core, and scan_in[0] into its first
+# clk_axi flop, so those paths are timed over the window on top of the 35 ps and 8 ps of every clock.
+set axi_late 27
+set axi_early 26
+set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_axi] -setup [expr {35 + $axi_early}]
+set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_axi] -hold [expr {8 + $axi_late}]
+set_clock_uncertainty -from [get_clocks clk_axi] -to [get_clocks clk_core] -setup [expr {35 + $axi_late}]
+set_clock_uncertainty -from [get_clocks clk_axi] -to [get_clocks clk_core] -hold [expr {8 + $axi_early}]
+
 # Resets
 # The resets stay asynchronous pins in this mode and still enter each domain through a reset synchronizer,
 # whose first stage is on no chain. The wire to that stage keeps the functional bound, and hold does not apply.
