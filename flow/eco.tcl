@@ -152,21 +152,43 @@ foreach flavour {SL R} {
 utl::info FLW 973 "ECO: clk_axi against clk_core at the register file [offset_text $offsets]; a chain buffer\
   [offset_text $step], SLVT [offset_text [dict get $shares SL]], RVT [offset_text [dict get $shares R]]"
 
+# The router's reading
+# The clock report and the hand-off views read the router's own extraction.
+# On the first build with the clk_axi window it put clk_axi 2.7 ps (slow)
+# and 1.6 ps (fast) later against the register file than sign-off's
+# extraction did, so the change is judged on both readings.
+set router_spef $::env(RESULTS_DIR)/6_final.spef
+if {![file exists $router_spef]} {
+  utl::error FLW 978 "no router parasitics $router_spef for the clk_axi trim"
+}
+read_spef -corner slow $router_spef
+read_spef -corner fast $router_spef
+set router_offsets [axi_offsets]
+read_parasitics
+utl::info FLW 979 "ECO: clk_axi against clk_core at the register file on the router's parasitics\
+  [offset_text $router_offsets]"
+
 # The closest change
-set best [list [worst_offset $offsets] 0 SL 0 $offsets]
+proc predict {offsets buffers count flavour} {
+  lmap offset $offsets one $::step share [dict get $::shares $flavour] {
+    expr {$offset + $buffers * $one + $count * $share}
+  }
+}
+
+set best [list [worst_offset [concat $offsets $router_offsets]] 0 SL 0 $offsets $router_offsets]
 foreach buffers {-1 0 1} {
   foreach flavour {SL R} {
     for {set count 0} {$count <= [llength $chain] + $buffers - 1} {incr count} {
-      set predicted [lmap offset $offsets one $step share [dict get $shares $flavour] {
-        expr {$offset + $buffers * $one + $count * $share}
-      }]
-      if {[worst_offset $predicted] < [lindex $best 0]} {
-        set best [list [worst_offset $predicted] $buffers $flavour $count $predicted]
+      set predicted [predict $offsets $buffers $count $flavour]
+      set router_predicted [predict $router_offsets $buffers $count $flavour]
+      set worst [worst_offset [concat $predicted $router_predicted]]
+      if {$worst < [lindex $best 0]} {
+        set best [list $worst $buffers $flavour $count $predicted $router_predicted]
       }
     }
   }
 }
-lassign $best worst buffers flavour count predicted
+lassign $best worst buffers flavour count predicted router_predicted
 
 if {$buffers < 0} {
   unset_dont_touch [get_cells $middle]
@@ -190,8 +212,8 @@ foreach buffer [lrange $chain 0 [expr {$count - 1}]] {
 if {$buffers != 0 || $count > 0} {
   read_constraints $::env(FLOW_SDC)
 }
-utl::info FLW 977 [format "ECO: clk_axi chain %+d buffers, %d of them BUFx2_ASAP7_75t_%s; about %s, now %s" \
-  $buffers $count $flavour [offset_text $predicted] [offset_text [axi_offsets]]]
+utl::info FLW 977 [format "ECO: clk_axi chain %+d buffers, %d of them BUFx2_ASAP7_75t_%s; about %s (router %s), now %s" \
+  $buffers $count $flavour [offset_text $predicted] [offset_text $router_predicted] [offset_text [axi_offsets]]]
 
 # Hold in both modes
 # In shift mode the three clocks are one synchronous family at 100 MHz, so
