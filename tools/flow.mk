@@ -213,7 +213,7 @@ layout-views: layout-eco $(FINAL_RESULTS)/6_views.sdc $(FINAL_RESULTS)/6_func.sd
 
 # Clock insertion and skew per clock and at the port registers, from the
 # extracted routed layout
-CLOCK_REPORT = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OPENROAD_BIN) -exit -no_init -threads 8 \
+CLOCK_REPORT = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(OPENROAD_BIN) -exit -no_init -threads $(LAYOUT_THREADS) \
 	$(LAYOUT_SOURCE)/scripts/clock_report.tcl
 
 layout-clocks: layout-eco

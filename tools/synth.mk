@@ -27,12 +27,15 @@ $(CELLS_DIR)/approved_cells.txt $(CELLS_DIR)/dont_use_cells.txt &: scripts/cell_
 	$(PYTHON) scripts/cell_list.py --platform $(FLOW_HOME)/platforms/asap7 --out $(CELLS_DIR)
 
 # Synthesis
+# THREADS sets the thread count. The netlist came out the same on three threads
+# as on eight.
+THREADS ?= 8
 synth: $(SYNTH_DIR)/tdisp_engine.v
 
 $(SYNTH_DIR)/tdisp_engine.v: tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) $(CELLS_DIR)/dont_use_cells.txt
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(CELLS_DIR)/dont_use_cells.txt \
+	SYNTH_THREADS=$(THREADS) gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(CELLS_DIR)/dont_use_cells.txt \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 

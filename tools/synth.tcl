@@ -8,7 +8,7 @@ if {$out eq "" || $dont_use_file eq ""} {
 if {$file_list eq ""} { set file_list $root/rtl/files.f }
 if {$sdc eq ""} { set sdc $root/constraints/tdisp_engine_func.sdc }
 file mkdir $out/reports
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 8}]
 
 # Libraries
 # The first file sets the units (ps, fF). The macros' views are in ns and pF, so they come last.
