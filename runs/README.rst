@@ -156,6 +156,16 @@ Figures that rest on the macros' typical-only Liberty are estimates.
      - 0 (router and deck)
      - 45,575 cells (616 spares), 57.3% (identical final DEF)
 
+   * - clk_axi window (run record Crossings between clk_core and clk_axi)
+     - 000074b, three threads
+     - routed, ECO stage, sign-off ``--only slack``
+     - +145.8 (sign-off, slow)
+     - 0
+     - +9.9 (sign-off, fast); crossings +11.6 and more
+     - not recorded
+     - not run
+     - not measured
+
 ``routed.png`` is the same picture of the final layout of the ``make signoff``
 run on bf0b9c2 (sign-off run 6), drawn by ``make layout-picture-final`` and
 reduced alike.
