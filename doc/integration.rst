@@ -392,14 +392,55 @@ that its inputs meet the macro's 50 ps hold. Against the mean of the
      - -18.1
 
 Inside the block the ``clk_axi`` tree is built to arrive at the AXI channel
-registers with ``clk_core`` at the register file. With the sign-off drivers
-on both pins and both edges at the pins together, ``clk_axi`` arrives 3.8 ps
-earlier at SS (292.8 against 296.7 ps) and 2.8 ps later at FF (161.0 against
-158.3 ps), mean against mean. The design plan allows 30 ps between the two
-trees at this crossing. The top must therefore bring the rising edge of
-``clk_axi`` to its pin no more than about 27 ps after that of ``clk_core``,
-and no more than about 26 ps before it, at every corner, with like drivers
-on both pins. ``clk_msg`` needs no alignment.
+registers with ``clk_core`` at the register file, and the ECO stage trims it
+on the routed layout. With the sign-off drivers on both pins and both edges
+at the pins together, ``clk_axi`` arrives 3.8 ps earlier at SS (292.8
+against 296.7 ps) and 2.8 ps later at FF (161.0 against 158.3 ps), mean
+against mean. The design plan allows 30 ps between the two trees at this
+crossing, and the top gets what the block leaves of it.
+
+The top must bring the rising edge of ``clk_axi`` to its pin within the
+window below, measured against the rising edge of ``clk_core`` at its pin
+with like drivers on both pins. The block's constraints time every path
+between the two clocks over exactly this window, and sign-off closes them
+there in both modes at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Paths
+     - ``clk_axi`` early, at most (ps)
+     - ``clk_axi`` late, at most (ps)
+     - Modes
+     - Corners
+   * - ``clk_core`` to ``clk_axi``
+     - 26 (setup)
+     - 27 (hold)
+     - functional, shift
+     - SS, TT, FF
+   * - ``clk_axi`` to ``clk_core``
+     - 26 (hold)
+     - 27 (setup)
+     - functional, shift
+     - SS, TT, FF
+
+In the constraints the window is an uncertainty between the two clocks, which
+takes the place of their own 35 ps (setup) and 8 ps (hold): 61 ps and 35 ps
+from ``clk_core`` to ``clk_axi``, 62 ps and 34 ps the other way. On the
+layout of commit 000074b, built again from a clean build folder at 97476ea
+into the same final DEF, sign-off reads the worst crossing hold at FF as
++11.6 ps from ``clk_axi`` to ``clk_core`` (the lockup latch of chain 0 into
+the next flop's scan input, functional mode) and +17.1 ps from ``clk_core``
+to ``clk_axi`` (``u_reg_file/read_data[23]`` to
+``u_axi_port/axi_rdata[23]``). In the shift mode ``scan_in[0]``, timed
+against ``clk_core``, reaches the first ``clk_axi`` flop of chain 0 with
++14.0 ps. The run record of the crossings (Crossings between clk_core and
+clk_axi) gives every mode and corner. There the clock report puts
+``clk_axi`` 0.3 ps before the register file at SS and 1.9 ps after it at
+FF. The timing model has no arc between the two clocks, so the window does
+not show in it, and the top must hold it with its own constraints on the two
+clock pins. ``clk_msg`` needs no alignment.
 
 Resets
 ------
@@ -654,7 +695,8 @@ them:
 * Its source latency is zero and it carries no driving cell on the clock
   ports. The top's own clock drivers set both.
 * It carries no clock uncertainty of the top. The block was closed with 35
-  ps of setup and 8 ps of hold uncertainty on each clock.
+  ps of setup and 8 ps of hold uncertainty on each clock, and with the
+  ``clk_axi`` window (Clocks) between ``clk_core`` and ``clk_axi``.
 
 The model leaves out every exception with ``-to`` or ``-through``, as the
 tool that writes it warns. A ``-from`` bound with ``-ignore_clock_latency``

@@ -804,6 +804,12 @@ For hold, the launching flop's clock-to-output at the fast corner (about
 capture flop's hold time. That leaves about one hold buffer for each crossing
 bit, against seven or eight if the trees were 210 to 240 ps apart.
 
+The 30 ps between the trees is shared with the top. Once the ECO stage has
+trimmed the block's own mismatch to a few picoseconds, the top may bring
+``clk_axi`` to its pin up to 27 ps after ``clk_core`` or 26 ps before it,
+and the constraints time every path between the two clocks over that window
+in both modes, as an uncertainty between the two clocks on top of their own.
+
 Power grid
 ----------
 
