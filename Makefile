@@ -40,9 +40,11 @@ cell-check-fails: $(CELLS_DIR)/approved_cells.txt
 floorplan-check: layout-check
 
 # Whole sign-off from a clean build: layout to GDS and views, the command in
-# both modes, then our own checks on the final design and on their bad inputs
+# both modes, then our own checks on the final design and on their bad inputs.
+# The read-back of the views compares its slack with the command's report,
+# so it runs after the command.
 signoff:
-	scripts/run_steps.sh layout-eco layout-views read-views read-views-fails signoff-run check-cells-final equivalence-final equivalence-final-fails \
+	scripts/run_steps.sh layout-eco layout-views signoff-run read-views read-views-fails check-cells-final equivalence-final equivalence-final-fails \
 	    layout-eco-metal-fails layout-clocks layout-clocks-fails \
 	    utilisation-final scan-sim-final xprop xprop-netlist-final checks-fails layout-picture-final
 

@@ -57,24 +57,32 @@ utilisation-fails:
 	    test $$? -eq 1
 	grep -q "UTILISATION FAIL (2)" $(CHECKS_DIR)/utilisation_fails.txt
 
-# Hand-off views, read back as a top reads them. The bad cases leave out
-# the LEF, and one net's parasitics of the slow SPEF.
+# Hand-off views, read back as a top reads them. Hold in each mode at each
+# corner must keep the ECO stage's margin and agree with sign-off's own
+# figure on the same build within the tolerance (integration notes, Views).
 READ_VIEWS_DIR ?= $(abspath $(BUILD))/views
-READ_VIEWS = PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_BIN) -exit -no_init -threads 2 scripts/read_views.tcl
+SIGNOFF_REPORT ?= $(abspath $(BUILD))/signoff/full/report.json
+VIEWS_HOLD_MARGIN := $(shell sed -n 's/^export ECO_HOLD_MARGIN *= *//p' flow/config.mk)
+VIEWS_HOLD_TOLERANCE = 0.1
+READ_VIEWS = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_HOLD_MARGIN=$(VIEWS_HOLD_MARGIN) VIEWS_HOLD_TOLERANCE=$(VIEWS_HOLD_TOLERANCE) \
+	$(OPENROAD_BIN) -exit -no_init -threads 2 scripts/read_views.tcl
+EDIT_REPORT = $(PYTHON) scripts/edit_report.py $(SIGNOFF_REPORT)
 
 .PHONY: read-views read-views-fails
 
 read-views:
-	VIEWS_DIR=$(READ_VIEWS_DIR) READ_VIEWS_OUT=$(CHECKS_DIR)/read_views $(READ_VIEWS)
+	VIEWS_DIR=$(READ_VIEWS_DIR) READ_VIEWS_OUT=$(CHECKS_DIR)/read_views SIGNOFF_REPORT=$(SIGNOFF_REPORT) $(READ_VIEWS)
 
-# The same views with the LEF taken away must be refused.
+# Bad cases: the views without their LEF, with one net cut from the slow
+# SPEF, with hold under the margin, and hold apart from sign-off's; then no
+# sign-off report, and a report without one of the figures.
 read-views-fails:
 	rm -rf $(CHECKS_DIR)/views_no_lef
 	mkdir -p $(CHECKS_DIR)/views_no_lef
 	ln -s $(READ_VIEWS_DIR)/* $(CHECKS_DIR)/views_no_lef/
 	rm $(CHECKS_DIR)/views_no_lef/tdisp_engine.lef
-	VIEWS_DIR=$(CHECKS_DIR)/views_no_lef READ_VIEWS_OUT=$(CHECKS_DIR)/read_views_no_lef $(READ_VIEWS) \
-	    > $(CHECKS_DIR)/read_views_no_lef.log 2>&1; test $$? -eq 1
+	VIEWS_DIR=$(CHECKS_DIR)/views_no_lef READ_VIEWS_OUT=$(CHECKS_DIR)/read_views_no_lef SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
+	    $(READ_VIEWS) > $(CHECKS_DIR)/read_views_no_lef.log 2>&1; test $$? -eq 1
 	grep "^FAIL" $(CHECKS_DIR)/read_views_no_lef.log
 	grep -q "FAIL missing view tdisp_engine.lef" $(CHECKS_DIR)/read_views_no_lef.log
 	rm -rf $(CHECKS_DIR)/views_cut_spef
@@ -83,9 +91,43 @@ read-views-fails:
 	rm $(CHECKS_DIR)/views_cut_spef/tdisp_engine_slow.spef
 	awk '/^\*D_NET/ && !cut {skip = 1} !skip {print} /^\*END/ && skip {skip = 0; cut = 1}' \
 	    $(READ_VIEWS_DIR)/tdisp_engine_slow.spef > $(CHECKS_DIR)/views_cut_spef/tdisp_engine_slow.spef
-	VIEWS_DIR=$(CHECKS_DIR)/views_cut_spef READ_VIEWS_OUT=$(CHECKS_DIR)/read_views_cut_spef $(READ_VIEWS) \
-	    > $(CHECKS_DIR)/read_views_cut_spef.log 2>&1; test $$? -eq 1
+	VIEWS_DIR=$(CHECKS_DIR)/views_cut_spef READ_VIEWS_OUT=$(CHECKS_DIR)/read_views_cut_spef SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
+	    $(READ_VIEWS) > $(CHECKS_DIR)/read_views_cut_spef.log 2>&1; test $$? -eq 1
 	grep -q "FAIL SPEF slow: 1 drivers not annotated" $(CHECKS_DIR)/read_views_cut_spef.log
+	$(MAKE) --no-print-directory read-views-refused CASE=low_hold \
+	    EXPECT="FAIL hold func at fast: .* under the $(VIEWS_HOLD_MARGIN) ps margin" UNEXPECTED="beyond the"
+	$(MAKE) --no-print-directory read-views-refused CASE=apart \
+	    EXPECT="FAIL hold func at fast: .* beyond the $(VIEWS_HOLD_TOLERANCE) ps tolerance" UNEXPECTED="under the"
+	$(MAKE) --no-print-directory read-views-refused CASE=no_report EXPECT="FAIL no sign-off report"
+	$(MAKE) --no-print-directory read-views-refused CASE=no_figure \
+	    EXPECT="FAIL sign-off report has no hold_slack_shift_FF_ns"
+
+# One bad case of the hold comparison, on the views and sign-off report of
+# the build. The views of low_hold take 10 ps more hold uncertainty in the
+# functional SDC at the fast corner, and its report 10 ps less hold there, so
+# that the two still agree. apart gives sign-off 5 ps more hold than the
+# views read.
+BAD_VIEWS = $(CHECKS_DIR)/views_$(CASE)
+BAD_REPORT = $(CHECKS_DIR)/report_$(CASE).json
+
+read-views-refused:
+	rm -rf $(BAD_VIEWS) $(BAD_REPORT) $(CHECKS_DIR)/read_views_$(CASE)
+	mkdir -p $(BAD_VIEWS)
+	ln -s $(READ_VIEWS_DIR)/* $(BAD_VIEWS)/
+	case $(CASE) in \
+	  low_hold) \
+	    rm $(BAD_VIEWS)/tdisp_engine_func_fast.sdc; \
+	    { cat $(READ_VIEWS_DIR)/tdisp_engine_func_fast.sdc; echo "set_clock_uncertainty -hold 18 [all_clocks]"; } \
+	      > $(BAD_VIEWS)/tdisp_engine_func_fast.sdc; \
+	    $(EDIT_REPORT) $(BAD_REPORT) hold_slack_func_FF_ns -0.010;; \
+	  apart) $(EDIT_REPORT) $(BAD_REPORT) hold_slack_func_FF_ns +0.005;; \
+	  no_figure) $(EDIT_REPORT) $(BAD_REPORT) hold_slack_shift_FF_ns drop;; \
+	esac
+	VIEWS_DIR=$(BAD_VIEWS) READ_VIEWS_OUT=$(CHECKS_DIR)/read_views_$(CASE) SIGNOFF_REPORT=$(BAD_REPORT) \
+	    $(READ_VIEWS) > $(CHECKS_DIR)/read_views_$(CASE).log 2>&1; test $$? -eq 1
+	grep "^FAIL" $(CHECKS_DIR)/read_views_$(CASE).log
+	grep -q "$(EXPECT)" $(CHECKS_DIR)/read_views_$(CASE).log
+	! grep "^FAIL.*$(or $(UNEXPECTED),missing view)" $(CHECKS_DIR)/read_views_$(CASE).log
 
 # Hold buffers by class of path, stage by stage, on the saved databases
 HOLD_STAGES = 4_cts 5_1_grt 6_final

@@ -8,7 +8,10 @@ set modes [expr {[info exists ::env(VIEW_MODES)] ? $::env(VIEW_MODES) : "func sh
 set corners [expr {[info exists ::env(VIEW_CORNERS)] ? $::env(VIEW_CORNERS) : "slow fast"}]
 set processes {slow SS fast FF}
 set macros {fakeregfile_128x64 fakeram7_64x256}
+set report [expr {[info exists ::env(SIGNOFF_REPORT)] ? [file normalize $::env(SIGNOFF_REPORT)] : ""}]
 set failures 0
+
+source [file join [file dirname [info script]] kit_timing.tcl]
 
 proc fail {text} {
   global failures
@@ -16,8 +19,9 @@ proc fail {text} {
   incr failures
 }
 
-# tdisp_engine_MODE.sdc and tdisp_engine_CORNER.spef, unless VIEW_SDC_MODE or
-# VIEW_SPEF_CORNER names another file, as for views written before both were
+# tdisp_engine_MODE_CORNER.sdc and tdisp_engine_CORNER.spef, unless
+# VIEW_SDC_MODE_CORNER or VIEW_SPEF_CORNER names another file, as the bad
+# cases do
 proc view_file {kind name} {
   global block views
   set key VIEW_[string toupper $kind]_$name
@@ -34,17 +38,6 @@ proc finish {} {
     exit 1
   }
   exit 0
-}
-
-proc read_kit_lef {} {
-  global platform macros
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach flavour {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-  }
-  foreach macro $macros {
-    read_lef $platform/lef/$macro.lef
-  }
 }
 
 # Bit names of the block's signal pins in its LEF
@@ -82,7 +75,7 @@ set part [expr {[info exists ::env(READ_VIEWS_PART)] ? $::env(READ_VIEWS_PART) :
 
 # LEF: outline, pins by edge and layer, supplies, obstructions
 if {$part eq "lef"} {
-  read_kit_lef
+  read_kit_lef $platform $macros
   if {[catch {read_lef [file join $views $block.lef]} message]} {
     fail "LEF does not load: $message"
     finish
@@ -335,16 +328,9 @@ if {[string match liberty-* $part]} {
 # Block netlist on the kit's Liberty, with the SDC of one mode and the SPEF of one corner
 if {[string match netlist-* $part]} {
   lassign [split [string range $part 8 end] -] corner mode spef
-  read_kit_lef
-  set process [dict get $processes $corner]
-  # The kit holds two SIMPLE_RVT_FF files. These dates are the ones the flow reads.
-  foreach vt {LVT RVT SLVT} {
-    foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-      read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${process}_nldm_$date.lib*] 0]
-    }
-  }
-  foreach macro $macros {
-    read_liberty $platform/lib/NLDM/$macro.lib
+  read_kit_lef $platform $macros
+  foreach file [kit_liberty $platform [dict get $processes $corner] $macros $out/liberty] {
+    read_liberty $file
   }
   lassign [run_counted [list read_verilog [file join $views $block.v]]] status message
   if {!$status} {
@@ -372,7 +358,7 @@ if {[string match netlist-* $part]} {
   compare_names "netlist ports against LEF pins" [lsort [lmap port [get_ports *] {get_name $port}]] $lef
 
   if {$mode ni {"" test}} {
-    set file [view_file sdc $mode]
+    set file [view_file sdc ${mode}_$corner]
     lassign [run_counted [list read_sdc $file]] status message warnings text
     if {$status} {
       fail "SDC $mode does not load: $message"
@@ -390,6 +376,10 @@ if {[string match netlist-* $part]} {
     set handle [open $file]
     set constraints [read $handle]
     close $handle
+    # A top has no sign-off helper to source, so the view must stand alone.
+    if {[regexp -line {^\s*source\s} $constraints]} {
+      fail "SDC $mode at $corner sources another file"
+    }
     foreach {line command} [regexp -all -line -inline {^(set_case_analysis .*)$} $constraints] {
       puts "mode: $command"
     }
@@ -411,21 +401,36 @@ if {[string match netlist-* $part]} {
     if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $text -> missing listed partly]} {
       fail "SPEF $spef: annotation report not understood"
     } else {
-      # A spare gate's output is on no net, so it has nothing to annotate.
+      # A spare gate's output is on no net, and an unread input port (the
+      # AXI address bits 1:0) drives no pin, so neither has anything to
+      # annotate. The router's extraction listed those ports, sign-off's
+      # leaves them out.
       set open_outputs 0
+      set open_inputs 0
       foreach name [split [string trim $listed] \n] {
-        set pin [get_pins -quiet [string trim $name]]
-        if {$pin eq ""} {
-          fail "SPEF $spef: unannotated driver [string trim $name] not found in the netlist"
-        } elseif {[get_nets -quiet -of_objects $pin] in {"" NULL}} {
-          incr open_outputs
+        set name [string trim $name]
+        set pin [get_pins -quiet $name]
+        set port [get_ports -quiet $name]
+        if {$pin ne ""} {
+          if {[get_nets -quiet -of_objects $pin] in {"" NULL}} {
+            incr open_outputs
+          }
+        } elseif {$port ne "" && [get_property $port direction] eq "input"} {
+          set net [get_nets -quiet $name]
+          if {$net ne "" && [llength [get_pins -quiet -of_objects $net]]} {
+            fail "SPEF $spef: input $name drives cells but has no parasitics"
+          } else {
+            incr open_inputs
+          }
+        } else {
+          fail "SPEF $spef: unannotated driver $name not found in the netlist"
         }
       }
-      set missing [expr {$missing - $open_outputs}]
+      set missing [expr {$missing - $open_outputs - $open_inputs}]
       if {$missing || $partly} {
         fail "SPEF $spef: $missing drivers not annotated, $partly in part"
       }
-      puts "SPEF $spef: $open_outputs outputs on no net (spare cells) need no parasitics"
+      puts "SPEF $spef: $open_outputs outputs on no net (spare cells) and $open_inputs unread inputs need no parasitics"
     }
     puts "SPEF $spef ([file tail $file]): $warnings warnings on reading"
   }
@@ -468,6 +473,9 @@ if {[string match netlist-* $part]} {
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     puts [format "worst slack, %s at %s: setup %.1f ps, hold %.1f ps" $mode $corner $setup $hold]
+    set handle [open $out/slack_${mode}_$corner.txt w]
+    puts $handle "$setup $hold"
+    close $handle
     if {$setup < 0 || $hold < 0} {
       report_checks -path_delay [expr {$hold < 0 ? "min" : "max"}] -format end -group_path_count 3
       puts "WARN $mode at $corner: negative slack on the views alone"
@@ -483,13 +491,15 @@ if {$part ne ""} {
 
 # Every view present
 file mkdir $out
-file delete $out/lef_pins.txt
+file delete $out/lef_pins.txt {*}[glob -nocomplain $out/slack_*.txt]
 set expected [lmap name [list $block.gds $block.lef $block.v] {file join $views $name}]
 foreach corner $corners {
   lappend expected [file join $views ${block}_$corner.lib] [view_file spef $corner]
 }
 foreach mode $modes {
-  lappend expected [view_file sdc $mode]
+  foreach corner $corners {
+    lappend expected [view_file sdc ${mode}_$corner]
+  }
 }
 puts "views in $views"
 set present {}
@@ -538,11 +548,18 @@ if {[have [file join $views $block.lef]]} {
     }
   }
   if {[have [file join $views $block.v]]} {
-    set first [lindex $modes 0]
     foreach corner $corners {
-      set mode [expr {[have [view_file sdc $first]] ? $first : ""}]
       set spef [expr {[have [view_file spef $corner]] ? $corner : ""}]
-      session netlist-$corner-$mode-$spef
+      set timed 0
+      foreach mode $modes {
+        if {[have [view_file sdc ${mode}_$corner]]} {
+          session netlist-$corner-$mode-$spef
+          incr timed
+        }
+      }
+      if {!$timed} {
+        session netlist-$corner--$spef
+      }
     }
     # Without parasitics the test pins' spread would read far too short.
     foreach corner $corners {
@@ -550,12 +567,73 @@ if {[have [file join $views $block.lef]]} {
         session netlist-$corner-test-$corner
       }
     }
-    set corner [lindex $corners 0]
-    set spef [expr {[have [view_file spef $corner]] ? $corner : ""}]
-    foreach mode [lrange $modes 1 end] {
-      if {[have [view_file sdc $mode]]} {
-        session netlist-$corner-$mode-$spef
+  }
+}
+
+# Slack against sign-off
+# Sign-off's report.json gives its slack in ns as hold_slack_MODE_CORNER_ns
+# (and setup_), with SS and FF for our slow and fast corners.
+puts "\n== slack against sign-off"
+foreach name {VIEWS_HOLD_MARGIN VIEWS_HOLD_TOLERANCE} {
+  if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+    fail "$name is not set to a number of ps"
+    finish
+  }
+}
+set margin $::env(VIEWS_HOLD_MARGIN)
+set tolerance $::env(VIEWS_HOLD_TOLERANCE)
+set figures {}
+set report_read 0
+if {$report eq "" || ![file isfile $report]} {
+  fail "no sign-off report '$report' (SIGNOFF_REPORT)"
+} elseif {[catch {
+    package require json
+    set handle [open $report]
+    set figures [dict get [json::json2dict [read $handle]] figures]
+    close $handle
+  } message]} {
+  fail "sign-off report $report not understood: $message"
+} else {
+  set report_read 1
+}
+puts "sign-off report: $report"
+puts [format "%-6s %-6s %12s %12s %12s %12s %12s" mode corner "setup views" "sign-off" "hold views" "sign-off" difference]
+foreach mode $modes {
+  foreach corner $corners {
+    set process [dict get $processes $corner]
+    set signoff {}
+    foreach check {setup hold} {
+      set key ${check}_slack_${mode}_${process}_ns
+      if {[dict exists $figures $key] && [string is double -strict [dict get $figures $key]]} {
+        dict set signoff $check [expr {[dict get $figures $key] * 1000.0}]
+      } elseif {$report_read} {
+        fail "sign-off report has no $key"
       }
+    }
+    set file $out/slack_${mode}_$corner.txt
+    if {![file isfile $file]} {
+      fail "no slack read for $mode at $corner"
+      continue
+    }
+    set handle [open $file]
+    lassign [read $handle] setup hold
+    close $handle
+    set columns [list $mode $corner [format %.2f $setup]]
+    lappend columns [expr {[dict exists $signoff setup] ? [format %.2f [dict get $signoff setup]] : "-"}]
+    lappend columns [format %.2f $hold]
+    if {[dict exists $signoff hold]} {
+      set apart [expr {$hold - [dict get $signoff hold]}]
+      lappend columns [format %.2f [dict get $signoff hold]] [format %+.2f $apart]
+    } else {
+      lappend columns - -
+    }
+    puts [format "%-6s %-6s %12s %12s %12s %12s %12s" {*}$columns]
+    if {$hold < $margin} {
+      fail [format "hold %s at %s: %.2f ps, under the %s ps margin" $mode $corner $hold $margin]
+    }
+    if {[dict exists $signoff hold] && abs($apart) > $tolerance} {
+      fail [format "hold %s at %s: %.2f ps against sign-off's %.2f ps, %.2f ps apart, beyond the %s ps tolerance" \
+        $mode $corner $hold [dict get $signoff hold] $apart $tolerance]
     }
   }
 }
