@@ -187,29 +187,42 @@ layout-timing: layout-eco $(FINAL_RESULTS)/6_func.sdc $(FINAL_RESULTS)/6_shift.s
 	done
 	grep -h "^worst slack\|^tns" $(FINAL_LOGS)/6_timing_*.log
 
-# Hand-off views, each Liberty corner and each mode's SDC from a session of
-# its own. With both corners loaded, the fast model got the slow
-# clock-to-output. One set of RC rules serves both corners, so both SPEF
-# views are the one extraction.
+# Hand-off views on sign-off's own extraction of the final variant, one
+# corner a session. With both corners loaded, the fast model got the slow
+# clock-to-output. Each mode's SDC is written at each corner, because the
+# port budgets' reference register is picked at the corner loaded. laypnr
+# picked other reference registers than sign-off at both corners (hold
+# 1.7 ps lower at SS), so the SDC views are written in OpenROAD, read as
+# sign-off reads them.
 VIEWS_DIR = $(abspath $(BUILD))/views
+VIEWS_PARASITICS = $(abspath $(BUILD))/signoff/views_parasitics
 
 $(FINAL_RESULTS)/6_views.sdc: $(LAYOUT_SOURCE)/constraints/tdisp_engine_func.sdc
 	sed '/^set_driving_cell/d' $< > $@
 
-layout-views: layout-eco $(FINAL_RESULTS)/6_views.sdc $(FINAL_RESULTS)/6_func.sdc $(FINAL_RESULTS)/6_shift.sdc
+$(VIEWS_PARASITICS)/parasitics/FF.spef: $(FINAL_RESULTS)/6_final.gds
+	cd $(LAYOUT_SOURCE) && signoff run signoff/tdisp_engine.toml -D build=$(abspath $(BUILD)) -D variant=$(FINAL_VARIANT) \
+		--only parasitics -j $(LAYOUT_THREADS) --out $(VIEWS_PARASITICS)
+	test -s $@ && test -s $(@D)/SS.spef
+
+layout-views: layout-eco $(VIEWS_PARASITICS)/parasitics/FF.spef $(FINAL_RESULTS)/6_views.sdc
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
-	for corner in slow fast; do \
+	for pair in slow:SS fast:FF; do \
+	  corner=$${pair%:*}; process=$${pair#*:}; spef=$(VIEWS_PARASITICS)/parasitics/$$process.spef; \
 	  $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run RUN_SCRIPT=$(LAYOUT_SOURCE)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
-	    CORNERS=$$corner VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
-	done
-	for mode in func shift; do \
-	  $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run RUN_SCRIPT=$(LAYOUT_SOURCE)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_$$mode \
-	    CORNERS=slow VIEWS_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
+	    CORNERS=$$corner VIEWS_SPEF=$$spef VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
+	  for mode in func shift; do \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEWS_PROCESS=$$process VIEWS_DEF=$(FINAL_RESULTS)/6_final.def \
+	      VIEWS_SPEF=$$spef VIEWS_SDC_SOURCE=$(LAYOUT_SOURCE)/constraints/tdisp_engine_$$mode.sdc \
+	      VIEWS_SDC=$(VIEWS_DIR)/tdisp_engine_$${mode}_$$corner.sdc VIEWS_LIBERTY_COPIES=$(FINAL_RESULTS)/views_liberty \
+	      $(OPENROAD_BIN) -exit -no_init -threads $(LAYOUT_THREADS) $(LAYOUT_SOURCE)/flow/views_sdc.tcl \
+	      > $(FINAL_LOGS)/6_views_$${mode}_$$corner.log 2>&1 || { tail -20 $(FINAL_LOGS)/6_views_$${mode}_$$corner.log; exit 1; }; \
+	  done; \
+	  cp $$spef $(VIEWS_DIR)/tdisp_engine_$$corner.spef; \
 	done
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/tdisp_engine.gds
 	cp $(FINAL_RESULTS)/6_final.v $(VIEWS_DIR)/tdisp_engine.v
-	for corner in slow fast; do cp $(FINAL_RESULTS)/6_final.spef $(VIEWS_DIR)/tdisp_engine_$$corner.spef; done
 
 # Clock insertion and skew per clock and at the port registers, from the
 # extracted routed layout
