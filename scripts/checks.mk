@@ -68,7 +68,7 @@ READ_VIEWS = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_HOLD_MARGIN=$(VIEWS_HOLD_MARGIN)
 	$(OPENROAD_BIN) -exit -no_init -threads 2 scripts/read_views.tcl
 EDIT_REPORT = $(PYTHON) scripts/edit_report.py $(SIGNOFF_REPORT)
 
-.PHONY: read-views read-views-fails
+.PHONY: read-views read-views-fails read-views-refused
 
 read-views:
 	VIEWS_DIR=$(READ_VIEWS_DIR) READ_VIEWS_OUT=$(CHECKS_DIR)/read_views SIGNOFF_REPORT=$(SIGNOFF_REPORT) $(READ_VIEWS)
