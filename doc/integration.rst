@@ -15,8 +15,11 @@ Unless a figure says otherwise, it comes from release 1.1's sign-off, the
 ``make signoff`` run on a clean clone of commit bf0b9c2 (sign-off run 6 in
 the run records), which passed all 17 of its steps. That run's own steps read
 its views back and report its clock trees (the runs listed at the end).
-Figures that rest on the macros' typical-only views are estimates, and are
-marked so.
+The views have since been rebuilt on sign-off's own extraction, with an SDC
+for each mode and corner, and the figures read from them (timing model,
+test pins, read-back) come from that rebuild of the same layout, as the
+run record View read-back against sign-off gives. Figures that rest on the macros'
+typical-only views are estimates, and are marked so.
 
 Views
 -----
@@ -37,30 +40,79 @@ Views
      - Abstract: outline, signal and supply pins, obstructions.
    * - ``tdisp_engine_slow.lib``, ``tdisp_engine_fast.lib``
      - Timing model at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), functional
-       mode, each written in a session of its own.
+       mode, each written in a session of its own on sign-off's extraction.
    * - ``tdisp_engine.v``
      - Final netlist, flat, on the approved cell list (see Approved cell
        list) and the two macros.
-   * - ``tdisp_engine_func.sdc``, ``tdisp_engine_shift.sdc``
-     - The sign-off constraints of each mode as written out against the
-       routed block, with the port budgets placed on named registers.
+   * - ``tdisp_engine_func_slow.sdc``, ``tdisp_engine_func_fast.sdc``,
+       ``tdisp_engine_shift_slow.sdc``, ``tdisp_engine_shift_fast.sdc``
+     - The sign-off constraints of each mode at each corner, as written out
+       against the routed block, with the port budgets placed on the
+       register that sign-off picks at that corner.
    * - ``tdisp_engine_slow.spef``, ``tdisp_engine_fast.spef``
-     - Parasitics of the routed block. One set of RC rules serves both
-       corners, so the two files are the same extraction.
+     - Sign-off's own extraction of the final layout. One set of RC rules
+       serves both corners, so the two files are the same.
+
+Constraints and corners
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints place every port budget against one register per clock,
+the one whose clock arrives nearest the mean of its clock's registers
+(see Port budgets). Sign-off picks that register in each corner's session of
+its own, and the pick differs between SS and FF for all three clocks. We
+therefore write each mode's SDC once per corner, and a top must time each
+corner with the SDC of that corner. In release 1.1 the one SDC of each mode
+was written at the slow corner, and its registers read the block's worst
+hold at FF 4.0 ps lower than sign-off does (run record View read-back against sign-off). The registers
+are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Clock
+     - Reference at SS
+     - Reference at FF
+   * - ``clk_core``
+     - ``u_responder/u_report_store/entry[58].value[52]$_DFF_P_``
+     - ``u_checker/east_rid[7]$_DFF_P_``
+   * - ``clk_axi``
+     - ``u_axi_port/axi_rdata[6]$_DFF_P_``
+     - ``u_axi_port/write_data[3]$_DFF_P_``
+   * - ``clk_msg``
+     - ``u_responder/u_request_fifo/slot[0].word[107]$_DFF_P_``
+     - ``u_responder/u_request_fifo/slot[2].word[62]$_DFF_P_``
+
+The SDC files are plain SDC. The helper that picks the register at sign-off
+is called when the files are written, and the files themselves source
+nothing, so a top reads them in OpenSTA or OpenROAD as they are. The
+read-back reads them so and fails on a ``source`` line.
+
+A top that times the shift mode with the kit's sequential Liberty must
+first drop the condition ``when : "(ENA) + (!ENA * SE)";`` from the clock
+gates' GCLK arcs, in a copy of the file. With it, OpenSTA passes no clock
+edge through a clock gate once ``test_mode`` holds its SE pin at 1, so every
+gated register goes untimed in the shift mode. On these views that read
++30.4 ps of hold at SS instead of sign-off's +17.2 ps. The functional mode
+is not affected. The read-back and the SDC views use such copies, made at
+run time from the kit's files.
+
+Read-back
+~~~~~~~~~
 
 ``make read-views`` reads every view back as a chip top reads it, each in an
 OpenROAD session of its own, and exits 1 when a view is missing, does not
 load, or names other ports than the rest. It reads the GDS against the LEF
 outline, the LEF beside the kit's technology and cell LEFs, each Liberty
 corner alone and in a one-instance top, and the netlist on the kit's
-Liberty with each mode's SDC and each corner's SPEF.
+Liberty with each mode's SDC and SPEF at each corner.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - View
-     - Read back in sign-off run 6
+     - Read back from the rebuilt views
    * - GDS
      - One top cell, shapes span exactly the LEF outline, 45 layers.
    * - LEF
@@ -81,7 +133,92 @@ Liberty with each mode's SDC and each corner's SPEF.
        warning.
    * - SPEF
      - Every driver annotated at both corners but the 504 spare-cell
-       outputs, which drive no net and so need no parasitics. No warning.
+       outputs, which drive no net, and the four unread address inputs
+       (``axi_awaddr[1:0]``, ``axi_araddr[1:0]``), which drive no cell. Neither
+       needs parasitics. No warning.
+
+It then holds the worst hold slack of each mode at each corner to two bars.
+Hold must reach 8 ps, the margin to which the ECO stage repairs, because
+hold inside a block reads 4 to 6 ps worse in a top's flat timing (run
+record Hold buffers: where they went and why, section Margins). It must
+also agree with sign-off's own figure for that mode and corner within
+0.1 ps. The views and sign-off read the same netlist, extraction, Liberty
+and reference registers in the same timer, and agree to under 0.001 ps in
+every mode and corner. Each difference we have seen between them moved
+hold by far more than 0.1 ps: another reference register 0.25 to 4.0 ps,
+the router's extraction in place of sign-off's 0.5 to 0.8 ps, and the
+kit's clock-gate condition 13 ps in the shift mode. The tolerance lies well
+above the report's rounding (0.001 ps) and below all of these.
+
+On the rebuilt views (run record View read-back against sign-off) the read-back gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Mode
+     - Corner
+     - Setup, views (ps)
+     - Setup, sign-off (ps)
+     - Hold, views (ps)
+     - Hold, sign-off (ps)
+   * - func
+     - SS
+     - +88.63
+     - +88.63
+     - +17.22
+     - +17.22
+   * - func
+     - FF
+     - +354.98
+     - +354.98
+     - +10.91
+     - +10.91
+   * - shift
+     - SS
+     - +974.42
+     - +974.42
+     - +17.22
+     - +17.22
+   * - shift
+     - FF
+     - +1,048.43
+     - +1,048.43
+     - +10.91
+     - +10.91
+
+Sign-off's figures come from the ``report.json`` of the sign-off run on the
+same build, ``build/signoff/full/report.json`` as ``make signoff-run``
+writes it (``SIGNOFF_REPORT`` names another). ``make signoff`` therefore
+runs the command before the read-back. The read-back fails when that
+report is missing or lacks a figure (``hold_slack_func_FF_ns`` and the
+like). Setup is printed beside sign-off's but not judged.
+
+``make read-views-fails`` must see the read-back refuse six bad cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Refused with
+   * - Views without the LEF
+     - ``FAIL missing view tdisp_engine.lef``
+   * - One net cut from the slow SPEF
+     - ``FAIL SPEF slow: 1 drivers not annotated``
+   * - 10 ps more hold uncertainty in ``tdisp_engine_func_fast.sdc``, and a
+       copy of sign-off's report with 10 ps less hold there, so that the
+       two still agree
+     - ``FAIL hold func at fast: ... under the 8 ps margin``, and no
+       tolerance failure
+   * - A copy of sign-off's report with 5 ps more hold in the functional
+       mode at FF
+     - ``FAIL hold func at fast: ... beyond the 0.1 ps tolerance``, and no
+       margin failure
+   * - No sign-off report
+     - ``FAIL no sign-off report``
+   * - A copy of the report without ``hold_slack_shift_FF_ns``
+     - ``FAIL sign-off report has no hold_slack_shift_FF_ns``
 
 Outline and pins
 ----------------
@@ -341,17 +478,17 @@ insertion, and their spread about the mean of the whole clock, are these:
      - -8.7 to -4.6
 
 The timing model gives the clock pins an input capacitance of 1.63 fF
-(``clk_core``), 2.52 fF (``clk_axi``) and 3.43 fF (``clk_msg``) at SS, and
-1.85, 2.59 and 3.64 fF at FF. Run 6 did not measure the trees from a sharp
+(``clk_core``), 2.82 fF (``clk_axi``) and 3.42 fF (``clk_msg``) at SS, and
+1.84, 2.89 and 3.64 fF at FF. Run 6 did not measure the trees from a sharp
 edge at the pin, so the share of the driver in the figures above is not
 known for this release.
 
 The timing model carries the same trees as clock-tree-path arcs, which
 carry the early and late derate and have no driver in front of them. At the
-lowest input slew of their tables, ``clk_core`` runs from 200.2 to 317.6 ps
-at SS and from 114.3 to 172.4 ps at FF, ``clk_axi`` from 267.5 to 286.2 ps
-and from 147.6 to 159.8 ps, and ``clk_msg`` from 186.1 to 208.8 ps and from
-106.8 to 126.7 ps. The low end of ``clk_core`` is a macro clock pin, not a
+lowest input slew of their tables, ``clk_core`` runs from 202.2 to 317.3 ps
+at SS and from 115.7 to 172.7 ps at FF, ``clk_axi`` from 266.1 to 284.7 ps
+and from 147.0 to 159.2 ps, and ``clk_msg`` from 189.1 to 210.7 ps and from
+109.8 to 128.6 ps. The low end of ``clk_core`` is a macro clock pin, not a
 register. Each macro is clocked ahead of the registers that write it, so
 that its inputs meet the macro's 50 ps hold. Against the mean of the
 ``clk_core`` registers, run 6's clock report puts the macro clock pins here:
@@ -592,12 +729,12 @@ time them. Read on the netlist with its parasitics against ideal clocks
      - Arrival after the pin, FF (ps)
    * - ``scan_en``
      - 14,278
-     - 27.6 to 1,339.7
-     - 15.9 to 642.5
+     - 26.5 to 1,305.7
+     - 15.3 to 630.2
    * - ``test_mode``
      - 245
-     - 52.5 to 721.0
-     - 33.3 to 361.8
+     - 52.5 to 705.4
+     - 33.4 to 356.5
 
 The top must let ``scan_en`` settle for at least that long after it changes
 and before the next clock edge, which the plan's 5 ns budget for it covers at
@@ -607,8 +744,8 @@ Timing model
 ------------
 
 The two Liberty views are extracted models of the whole block in the
-functional mode, written from the functional constraints with extracted
-parasitics, one corner per session. Each port's arcs relate to exactly one
+functional mode, written from the functional constraints with sign-off's
+extraction, one corner per session. Each port's arcs relate to exactly one
 clock. There is no combinational path from an input to an output.
 
 .. list-table::
@@ -624,24 +761,24 @@ clock. There is no combinational path from an input to an output.
      - 450
      - 435
      - 388
-     - 1,029.9, 603.2
+     - 1,022.8, 596.5
    * - ``clk_axi``
      - 63
      - 61
      - 41
-     - 422.2, 236.2
+     - 414.8, 232.8
    * - ``clk_msg``
      - 149
      - 147
      - 149
-     - 870.3, 447.5
+     - 862.6, 444.5
 
 Each clock-to-output arc appears twice in the file, once for the early and
 once for the late delay. Six pins have no arc: ``scan_en`` and ``test_mode``,
 and ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]``, which the register file
 ignores. Each minimum period is the clock's period less the worst internal
 setup slack at that corner, as the tool that writes the model finds it (for
-``clk_core`` at SS, 81.1 ps under 1,111 ps). The model's area, 12,382.1 um2,
+``clk_core`` at SS, 88.2 ps under 1,111 ps). The model's area, 12,382.1 um2,
 is the cell area, not the outline.
 
 The model has these limits, and the top's constraints must make up for
@@ -650,7 +787,7 @@ them:
 * It covers the functional mode only. ``scan_en`` and ``test_mode`` are
   constants in it, and there is no shift-mode model. The shift mode is timed
   at the top with the block's netlist, its parasitics and
-  ``tdisp_engine_shift.sdc``.
+  ``tdisp_engine_shift_slow.sdc`` or ``tdisp_engine_shift_fast.sdc``.
 * Its source latency is zero and it carries no driving cell on the clock
   ports. The top's own clock drivers set both.
 * It carries no clock uncertainty of the top. The block was closed with 35
@@ -714,7 +851,8 @@ Read-back runs
 --------------
 
 Runs A, B and C are steps of sign-off run 6 itself, on its own views and
-its own routed database.
+its own routed database. Runs D and E read the views rebuilt on sign-off's
+extraction, from a build with the same final layout (run record View read-back against sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -738,9 +876,19 @@ its own routed database.
        ``6_final.sdc`` (the functional constraints, with a BUFx2 driving
        each clock pin)
      - The insertion, port register and macro tables under Clocks
+   * - D
+     - ``make read-views``, with sign-off's slack report of the same build
+     - Exit 0, all eleven views present and read, slack as in the table
+       under Views
+   * - E
+     - ``make read-views-fails``, the six bad cases under Views
+     - Exit 1 from the read-back each time, with the failure listed there
+       and no other slack failure; the target passes
 
-In run A the netlist, SDC and SPEF read back give setup slack of +81.5 ps
-at SS in the functional mode, against +88.6 ps at sign-off, which reads
-parasitics of its own extraction. Hold reads +14.4 ps at SS and +7.7 ps at
-FF there, against +17.2 and +10.9 ps at sign-off. The shift mode reads
-+979.2 ps of setup and +30.3 ps of hold at SS.
+In run A, release 1.1's views read +7.7 ps of hold at FF and +14.4 ps at SS
+in the functional mode, against +10.9 and +17.2 ps at sign-off, and +30.3
+ps in the shift mode at SS. Nothing failed, because the read-back did not
+judge slack then. The run record View read-back against sign-off traces the functional figures to the SDC
+views, written once at the slow corner with other reference registers than
+sign-off's, and the shift figure to the clock-gate condition of the kit's
+Liberty.
