@@ -8,11 +8,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # M9 straps of each net repeat every 6.48 um, so every 8.36 um wide image
-# macro is crossed by a whole VDD and a whole VSS strap. Each crossing of a
-# strap and a rail of its net gets a via stack, four cuts wide at a pitch of
-# 0.114 um. pdn_upper.tcl reads where the stacks are and draws them again to
-# the rule deck, and draws the M8 straps too: with M8 straps of its own, the
-# generator leaves the rails under and beside them without stacks.
+# macro is crossed by a whole VDD and a whole VSS strap. The generator's
+# stacks from the rails to M9 are taken away again by pdn_upper.tcl, which
+# draws a stack of its own at every crossing of a rail with a strap of its
+# net, and an M8 strap under each M9 strap.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -22,8 +21,8 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
 
 # Macro grid
 # The M4 supply pins of the macros join the M9 straps above them, six cuts
-# wide. pdn_upper.tcl joins every pin to M5 and takes every fourth stack on
-# to M9.
+# wide. pdn_upper.tcl reads where these stacks are and draws them again to
+# the M8 straps, one stack for two stripes.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeregfile_128x64 fakeram7_64x256} -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_columns 6

@@ -3,7 +3,6 @@
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
 
 proc ::um {value} {
   expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
@@ -60,11 +59,10 @@ proc ::inside {x y outline} {
 
 # Stacks of the grid generator
 # The generator's stacks put pads several cuts wide on every layer, and the
-# rule deck wants a cut exactly as wide as a vertical layer above it and an
-# M8 pad 1 um away from any strap. So the stacks are only read here, then
-# every via and pad above M2 is taken away and drawn again below. Rails,
-# M1 to M2 vias and M9 straps stay as the generator drew them.
-set core_stacks {}
+# rule deck wants a cut exactly as wide as a vertical layer above it. So the
+# stacks are only read here, then every via and pad above M2 is taken away
+# and drawn again below. Rails, M1 to M2 vias and M9 straps stay as the
+# generator drew them.
 set macro_stacks {}
 set removed_shapes 0
 foreach net_name {VDD VSS} {
@@ -91,9 +89,7 @@ foreach net_name {VDD VSS} {
           incr cuts
         }
       }
-      if {[string match -nocase via2_3* $name] || [string match -nocase via23* $name]} {
-        lappend core_stacks [list $net_name $x $y $cuts]
-      } elseif {[string match -nocase via45* $name] || [string match -nocase via4_5* $name]} {
+      if {[string match -nocase via45* $name] || [string match -nocase via4_5* $name]} {
         foreach outline $macros {
           if {[::inside $x $y $outline]} {
             dict lappend macro_stacks [list [$outline xMin] [$outline yMin] $net_name $x] [list $y $cuts]
@@ -105,14 +101,14 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-utl::info FLW 965 "generator stacks: [llength $core_stacks] on rails, [dict size $macro_stacks] columns over macros, $removed_shapes shapes taken away"
+utl::info FLW 965 "generator stacks: [dict size $macro_stacks] columns over macros, $removed_shapes shapes taken away"
 
 # M9 pieces near a strap
 # Where rows run between two macros, the generator adds an M9 strap of its
 # own in the channel, 0.54 um from the next strap. M9 wants 1 um beside a
 # strap, so the shorter of two such shapes goes, with its shape in the net's
-# M9 pin (one pin of many shapes). The rails of the channel reach M9 through
-# their M7 fingers and the M8 straps instead.
+# M9 pin (one pin of many shapes). The rails of the channel are fed by the
+# stacks under the straps beside it.
 set m9_shapes {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -159,305 +155,177 @@ dict for {box net_name} $doomed {
 }
 
 # M8 straps
-# M8 wants 1 um between a strap and any other M8 shape, so the straps are
-# 0.34 um wide, 1.01 um apart, and the core stacks end on M7. VDD straps lie
-# on every fifth VDD rail, 2.7 um apart, and VSS straps 1.35 um above them.
-# They stop at the macro halos, since the macros have no rails, and a piece
-# that crosses no M9 strap of its net is left out. Like the M9 straps, they
-# are pins of the block.
+# Each M9 strap gets an M8 strap of the same length under it, 0.594 um wide
+# and centred on it, so VDD and VSS straps stand 2.646 um apart on M8. M8
+# runs east-west in the kit, and the deck passes a V7 only where one of its
+# west or east edges lies on an M8 edge. On these north-south straps that is
+# the long edge, so each stack puts its V7 cuts on the two outer fingers,
+# which line up with the strap's edges. Like the M9 straps, the M8 straps are
+# pins of the block.
 set m8 [$tech findLayer M8]
-set strap_width [::um 0.34]
-set strap_pitch [::um 2.7]
-set net_offset [::um 1.35]
-set halo [::um 1.08]
-
-set rails {}
-set straps9 {}
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        continue
-      }
-      set name [[$box getTechLayer] getName]
-      if {$name eq "M2"} {
-        dict set rails $net_name [expr {([$box yMin] + [$box yMax]) / 2}] 1
-      } elseif {$name eq "M9"} {
-        dict lappend straps9 $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-}
-
-set blocked {}
-foreach outline $macros {
-  lappend blocked [list [expr {[$outline xMin] - $halo}] [expr {[$outline yMin] - $halo}] \
-    [expr {[$outline xMax] + $halo}] [expr {[$outline yMax] + $halo}]]
-}
-
-# Pieces of a strap from the core's west edge to its east edge, between
-# the blocked boxes that it meets
-proc ::strap_pieces {xmin xmax ylow yhigh blocked} {
-  set cuts {}
-  foreach box $blocked {
-    lassign $box bx0 by0 bx1 by1
-    if {$by1 > $ylow && $by0 < $yhigh} {
-      lappend cuts [list $bx0 $bx1]
-    }
-  }
-  set pieces {}
-  set start $xmin
-  foreach cut [lsort -integer -index 0 $cuts] {
-    lassign $cut cx0 cx1
-    if {$cx0 > $start} {
-      lappend pieces [list $start $cx0]
-    }
-    if {$cx1 > $start} {
-      set start $cx1
-    }
-  }
-  if {$start < $xmax} {
-    lappend pieces [list $start $xmax]
-  }
-  return $pieces
-}
-
-# V8 arrays: three rows at the stacks' 0.114 um pitch, as many columns as
-# the M9 shape and the strap share with 20 nm to spare on each side
-set v8_cut 0.04
-set v8_margin 0.02
-set vdd_rails [lsort -integer [dict keys [dict get $rails VDD]]]
-set first [lindex $vdd_rails 0]
-set strap_pieces {}
-set strap_count 0
-set via_count 0
+set m8_half [::um 0.297]
+set straps {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
-  set swire [lindex [$net getSWires] 0]
-  set centre [expr {$net_name eq "VDD" ? $first : $first + $net_offset}]
-  for {} {$centre < [$core yMax]} {incr centre $strap_pitch} {
-    if {![dict exists [dict get $rails $net_name] $centre]} {
-      continue
-    }
-    set ylow [expr {$centre - $strap_width / 2}]
-    set yhigh [expr {$centre + $strap_width / 2}]
-    foreach piece [::strap_pieces [$core xMin] [$core xMax] $ylow $yhigh $blocked] {
-      lassign $piece x0 x1
-      set arrays {}
-      foreach strap [dict get $straps9 $net_name] {
-        lassign $strap sx0 sy0 sx1 sy1
-        if {$sy0 > $ylow || $sy1 < $yhigh} {
-          continue
-        }
-        set shared [expr {(min($x1, $sx1) - max($x0, $sx0)) / double($dbu)}]
-        set columns [expr {int(($shared - 2 * $v8_margin - $v8_cut) / 0.114 + 1e-6) + 1}]
-        if {$columns >= 3} {
-          lappend arrays [list [expr {(max($x0, $sx0) + min($x1, $sx1)) / 2}] $columns]
-        }
-      }
-      if {[llength $arrays] == 0} {
-        continue
-      }
-      odb::dbSBox_create $swire $m8 $x0 $ylow $x1 $yhigh STRIPE
-      set pin [odb::dbBPin_create [lindex [$net getBTerms] 0]]
-      odb::dbBox_create $pin $m8 $x0 $ylow $x1 $yhigh
-      $pin setPlacementStatus FIRM
-      dict lappend strap_pieces $net_name [list $x0 $x1 $centre]
-      incr strap_count
-      foreach array $arrays {
-        lassign $array x columns
-        set rows_margin [expr {(0.34 - 3 * $v8_cut - 2 * (0.114 - $v8_cut)) / 2}]
-        set via [::grid_via m8_strap_via_$columns M8 V8 M9 $v8_cut $v8_cut 3 $columns \
-          $v8_margin $rows_margin $v8_margin $v8_margin]
-        odb::dbSBox_create $swire $via $x $centre STRIPE
-        incr via_count
+  set strips {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend strips [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
+  set swire [lindex [$net getSWires] 0]
+  foreach strip $strips {
+    lassign $strip x0 y0 x1 y1
+    set centre [expr {($x0 + $x1) / 2}]
+    odb::dbSBox_create $swire $m8 [expr {$centre - $m8_half}] $y0 [expr {$centre + $m8_half}] $y1 STRIPE
+    set pin [odb::dbBPin_create [lindex [$net getBTerms] 0]]
+    odb::dbBox_create $pin $m8 [expr {$centre - $m8_half}] $y0 [expr {$centre + $m8_half}] $y1
+    $pin setPlacementStatus FIRM
+    dict lappend straps $net_name [list $x0 $y0 $x1 $y1 $centre]
+  }
 }
-utl::info FLW 962 "M8 straps: $strap_count pieces, $via_count via arrays to M9"
+utl::info FLW 962 "M8 straps: [llength [dict get $straps VDD]] VDD, [llength [dict get $straps VSS]] VSS"
 
-# Stack levels
-# Every cut of a stack gets a finger of its own on the vertical layers (M3,
-# M5, M7), exactly as wide as the cut, because the deck wants that of each
-# cut below a vertical layer. On M6 a pad spans two cuts, so that each V5 ends
-# flush with a pad edge as the deck wants, and the V6 cuts sit at the pad
-# ends. The cuts keep the generator's pitch of 0.114 um, and the M5 to M6
-# level gets as many cuts as the others. The fingers are long enough for the
-# technology's minimum area (M3 40 nm, M5 84 nm, M7 70 nm), which is larger
-# than the deck's.
+proc ::strap_centre {straps net_name x y} {
+  foreach strap [dict get $straps $net_name] {
+    lassign $strap x0 y0 x1 y1 centre
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return $centre
+    }
+  }
+  return ""
+}
+
+# Stack parts
+# Every cut gets a finger of its own on the vertical layers (M3, M5, M7),
+# exactly as wide as the cut, because the deck wants that of each cut below
+# a vertical layer. On M6 a pad spans two cuts, so that each V5 ends flush
+# with a pad edge, and the V6 cuts sit at the pad ends. The cuts keep the
+# generator's pitch of 0.114 um. The fingers are long enough for the
+# technology's minimum area (M3 40 nm, M5 84 nm, M7 70 nm).
 set stack_v2 [::grid_via stack_v2 M2 V2 M3 0.018 0.018 1 1 0 0 0 0.011]
 set stack_v3 [::grid_via stack_v3 M3 V3 M4 0.018 0.024 1 1 0 0.008 0.011 0]
 set stack_v4 [::grid_via stack_v4 M4 V4 M5 0.024 0.024 1 1 0.011 0 0 0.030]
 set stack_v5 [::grid_via stack_v5 M5 V5 M6 0.024 0.032 1 1 0 0.026 0 0.011]
 set stack_v6 [::grid_via stack_v6 M6 V6 M7 0.032 0.032 1 1 0 0.011 0 0.019]
-set m4 [$tech findLayer M4]
-set m6 [$tech findLayer M6]
-set m7 [$tech findLayer M7]
+set stack_v7 [::grid_via stack_v7_edge M7 V7 M8 0.032 0.032 3 1 0 0.011 0 0]
+set strap_v8 [::grid_via strap_v8 M8 V8 M9 0.04 0.04 3 5 0.049 0.02 0.152 0.02]
 set parts [dict create stack_v2 $stack_v2 stack_v3 $stack_v3 stack_v4 $stack_v4 stack_v5 $stack_v5 \
-  stack_v6 $stack_v6 m4 $m4 m6 $m6]
+  stack_v6 $stack_v6 stack_v7 $stack_v7 strap_v8 $strap_v8 \
+  m4 [$tech findLayer M4] m5 [$tech findLayer M5] m6 [$tech findLayer M6] m7 [$tech findLayer M7]]
 
-# Cut columns of a stack, and the V6 cuts at the ends of each M6 pad,
-# where the M7 fingers run
-proc ::stack_columns {x y cuts} {
-  if {$cuts % 2} {
-    utl::error FLW 967 "a stack of $cuts cuts at x [expr {$x / double([::um 1])}], y [expr {$y / double([::um 1])}] um, an even count wanted"
-  }
-  set pitch [::um 0.114]
-  set columns {}
-  for {set index 0} {$index < $cuts} {incr index} {
-    lappend columns [expr {$x + round(($index - ($cuts - 1) / 2.0) * $pitch)}]
-  }
-  return $columns
+# Cut columns, as offsets from the strap centre. Both kinds of stack have
+# their outer pairs at the same place, so the outer fingers meet the M8
+# strap's edges (0.281 + 0.016 = 0.297 um).
+set macro_columns {-0.285 -0.171 -0.057 0.057 0.171 0.285}
+set core_columns {-0.285 -0.171 0.171 0.285}
+
+# M6 pads sit half way between two M6 tracks, where a pad 54 nm high closes
+# two tracks instead of three. The M5 fingers take up the step from the
+# rail or the macro stripe.
+set m6_grid [$block findTrackGrid [$tech findLayer M6]]
+lassign [$m6_grid getGridPatternY 0] m6_origin m6_count m6_step
+proc ::pad_row {y origin step} {
+  set mid [expr {$origin + $step / 2}]
+  expr {$mid + round(double($y - $mid) / $step) * $step}
 }
 
-proc ::stack_fingers {x y cuts} {
-  set fingers {}
-  foreach {left right} [::stack_columns $x $y $cuts] {
-    lappend fingers [expr {$left + [::um 0.004]}] [expr {$right - [::um 0.004]}]
-  }
-  return $fingers
-}
-
-# Levels of one stack from the given layer up to its V6 cuts
-proc ::draw_stack {parts swire x y cuts from} {
-  set columns [::stack_columns $x $y $cuts]
-  foreach column $columns {
-    if {$from eq "M2"} {
-      odb::dbSBox_create $swire [dict get $parts stack_v2] $column $y STRIPE
-      odb::dbSBox_create $swire [dict get $parts stack_v3] $column $y STRIPE
-    }
-    odb::dbSBox_create $swire [dict get $parts stack_v4] $column $y STRIPE
-    odb::dbSBox_create $swire [dict get $parts stack_v5] $column $y STRIPE
-  }
-  if {$from eq "M2"} {
-    odb::dbSBox_create $swire [dict get $parts m4] [expr {[lindex $columns 0] - [::um 0.023]}] [expr {$y - [::um 0.012]}] \
-      [expr {[lindex $columns end] + [::um 0.023]}] [expr {$y + [::um 0.012]}] STRIPE
+# Upper levels of one stack: V5 at the pad row, two-cut M6 pads, V6 at the
+# pad ends, M7 fingers, and V7 on the fingers that meet the M8 strap's edges
+proc ::draw_upper {parts swire centre row columns} {
+  set edge [::um 0.281]
+  foreach offset $columns {
+    odb::dbSBox_create $swire [dict get $parts stack_v5] [expr {$centre + [::um $offset]}] $row STRIPE
   }
   foreach {left right} $columns {
-    odb::dbSBox_create $swire [dict get $parts m6] [expr {$left - [::um 0.012]}] [expr {$y - [::um 0.027]}] \
-      [expr {$right + [::um 0.012]}] [expr {$y + [::um 0.027]}] STRIPE
-  }
-  foreach finger [::stack_fingers $x $y $cuts] {
-    odb::dbSBox_create $swire [dict get $parts stack_v6] $finger $y STRIPE
-  }
-}
-
-# Core stacks and their M7 fingers
-# M8 keeps only the straps, so the stacks of a column are joined on M7 by
-# fingers that run the length of the column and meet each M8 strap of their
-# net that crosses it, through three V7 cuts a finger. Macros and their
-# halos break a column. A run of stacks that no strap of its net can reach
-# (a few rows between two macros) is left out, since its rails are fed by
-# the columns beside the macros.
-set stack_v7 [::grid_via stack_v7_rows M7 V7 M8 0.032 0.032 3 1 0 0 0 0]
-set columns {}
-foreach stack $core_stacks {
-  lassign $stack net_name x y cuts
-  dict lappend columns [list $net_name $x $cuts] $y
-}
-
-proc ::column_blocked {blocked x0 x1 y0 y1} {
-  foreach box $blocked {
-    lassign $box bx0 by0 bx1 by1
-    if {$bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set half [::um 0.016]
-set drawn 0
-set left_out 0
-set finger_count 0
-set v7_count 0
-set fed {}
-dict for {column ys} $columns {
-  lassign $column net_name x cuts
-  set swire [lindex [[$block findNet $net_name] getSWires] 0]
-  set fingers [::stack_fingers $x 0 $cuts]
-  set x0 [expr {[lindex $fingers 0] - $half}]
-  set x1 [expr {[lindex $fingers end] + $half}]
-
-  # Runs of stacks not parted by a macro
-  set runs {}
-  set run {}
-  foreach y [lsort -integer $ys] {
-    if {[llength $run] && [::column_blocked $blocked $x0 $x1 [lindex $run end] $y]} {
-      lappend runs $run
-      set run {}
-    }
-    lappend run $y
-  }
-  lappend runs $run
-
-  foreach run $runs {
-    set low [lindex $run 0]
-    set high [lindex $run end]
-    set crossing {}
-    set nearest ""
-    foreach piece [dict get $strap_pieces $net_name] {
-      lassign $piece px0 px1 centre
-      if {$px0 > $x0 || $px1 < $x1} {
-        continue
-      }
-      if {$centre >= $low && $centre <= $high} {
-        lappend crossing $centre
-      } elseif {![::column_blocked $blocked $x0 $x1 [expr {min($centre, $low)}] [expr {max($centre, $high)}]]} {
-        set distance [expr {$centre < $low ? $low - $centre : $centre - $high}]
-        if {$nearest eq "" || $distance < [lindex $nearest 1]} {
-          set nearest [list $centre $distance]
-        }
-      }
-    }
-    if {[llength $crossing] == 0 && $nearest ne ""} {
-      set crossing [list [lindex $nearest 0]]
-    }
-    if {[llength $crossing] == 0} {
-      incr left_out [llength $run]
-      continue
-    }
-    foreach y $run {
-      ::draw_stack $parts $swire $x $y $cuts M2
-      dict set fed $net_name $y $x 1
-      incr drawn
-    }
-    set crossing [lsort -integer $crossing]
-    set bottom [expr {min($low - [::um 0.027], [lindex $crossing 0] - [::um 0.141])}]
-    set top [expr {max($high + [::um 0.027], [lindex $crossing end] + [::um 0.141])}]
-    foreach finger [::stack_fingers $x 0 $cuts] {
-      odb::dbSBox_create $swire $m7 [expr {$finger - $half}] $bottom [expr {$finger + $half}] $top STRIPE
-      incr finger_count
-      foreach centre $crossing {
-        odb::dbSBox_create $swire $stack_v7 $finger $centre STRIPE
-        incr v7_count
+    set left [expr {$centre + [::um $left]}]
+    set right [expr {$centre + [::um $right]}]
+    odb::dbSBox_create $swire [dict get $parts m6] [expr {$left - [::um 0.012]}] [expr {$row - [::um 0.027]}] \
+      [expr {$right + [::um 0.012]}] [expr {$row + [::um 0.027]}] STRIPE
+    foreach finger [list [expr {$left + [::um 0.004]}] [expr {$right - [::um 0.004]}]] {
+      odb::dbSBox_create $swire [dict get $parts stack_v6] $finger $row STRIPE
+      if {abs($finger - $centre) == $edge} {
+        odb::dbSBox_create $swire [dict get $parts stack_v7] $finger $row STRIPE
       }
     }
   }
+  odb::dbSBox_create $swire [dict get $parts strap_v8] $centre $row STRIPE
 }
-utl::info FLW 964 "core stacks: $drawn drawn, $left_out left out, $finger_count M7 fingers, $v7_count V7 arrays to the straps"
 
-# Every piece of rail must keep a stack
+# An M5 finger from each cut's V4 to its V5
+proc ::draw_m5 {parts swire x low high} {
+  odb::dbSBox_create $swire [dict get $parts m5] [expr {$x - [::um 0.012]}] [expr {$low - [::um 0.042]}] \
+    [expr {$x + [::um 0.012]}] [expr {$high + [::um 0.042]}] STRIPE
+}
+
+# Rail pieces
+set rails {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne "M2"} {
-        continue
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M2"} {
+        dict lappend rails [list $net_name [expr {([$box yMin] + [$box yMax]) / 2}]] [list [$box xMin] [$box xMax]]
       }
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set found 0
-      if {[dict exists $fed $net_name $y]} {
-        foreach x [dict keys [dict get $fed $net_name $y]] {
-          if {$x >= [$box xMin] && $x <= [$box xMax]} {
-            set found 1
-            break
-          }
+    }
+  }
+}
+
+# Core stacks
+# Every crossing of a rail with an M9 strap of its net gets a stack from M2
+# to the M8 strap. Where a rail ends under a strap, only the pairs of
+# columns that the rail reaches with 5 nm to spare are drawn.
+set drawn 0
+set half_pairs 0
+set fed {}
+dict for {key spans} $rails {
+  lassign $key net_name y
+  set swire [lindex [[$block findNet $net_name] getSWires] 0]
+  set row [::pad_row $y $m6_origin $m6_step]
+  foreach span $spans {
+    lassign $span rx0 rx1
+    foreach strap [dict get $straps $net_name] {
+      set centre [lindex $strap 4]
+      set columns {}
+      foreach {left right} $core_columns {
+        if {$centre + [::um $left] - [::um 0.014] >= $rx0 && $centre + [::um $right] + [::um 0.014] <= $rx1} {
+          lappend columns $left $right
         }
       }
-      if {!$found} {
-        utl::error FLW 968 "$net_name rail at y [expr {$y / double($dbu)}] um, x [expr {[$box xMin] / double($dbu)}] to [expr {[$box xMax] / double($dbu)}] um, has no stack"
+      if {[llength $columns] == 0} {
+        continue
       }
+      if {[llength $columns] < [llength $core_columns]} {
+        incr half_pairs
+      }
+      foreach {left right} $columns {
+        set left [expr {$centre + [::um $left]}]
+        set right [expr {$centre + [::um $right]}]
+        foreach column [list $left $right] {
+          odb::dbSBox_create $swire $stack_v2 $column $y STRIPE
+          odb::dbSBox_create $swire $stack_v3 $column $y STRIPE
+          odb::dbSBox_create $swire $stack_v4 $column $y STRIPE
+          ::draw_m5 $parts $swire $column [expr {min($y, $row)}] [expr {max($y, $row)}]
+        }
+        odb::dbSBox_create $swire [dict get $parts m4] [expr {$left - [::um 0.023]}] [expr {$y - [::um 0.012]}] \
+          [expr {$right + [::um 0.023]}] [expr {$y + [::um 0.012]}] STRIPE
+      }
+      ::draw_upper $parts $swire $centre $row $columns
+      dict set fed [list $net_name $y $rx0 $rx1] 1
+      incr drawn
+    }
+  }
+}
+utl::info FLW 964 "core stacks: $drawn drawn from M2 to the M8 straps, $half_pairs of them with one pair of columns at a rail end"
+
+# Every piece of rail must keep a stack
+dict for {key spans} $rails {
+  lassign $key net_name y
+  foreach span $spans {
+    lassign $span rx0 rx1
+    if {![dict exists $fed [list $net_name $y $rx0 $rx1]]} {
+      utl::error FLW 968 "$net_name rail at y [expr {$y / double($dbu)}] um, x [expr {$rx0 / double($dbu)}] to [expr {$rx1 / double($dbu)}] um, has no stack"
     }
   }
 }
@@ -465,72 +333,65 @@ foreach net_name {VDD VSS} {
 # Stacks over the macros
 # Each macro's M4 supply pins are one pin per net, joined inside the macro.
 # Every stack's M6 pads close the M6 tracks beside them across the macro,
-# and M6 is the only horizontal layer over the macros, where the shadow
-# read data, the snapshot copy and the payload cross the east shadow stack.
-# So only every fourth stack along an M9 strap goes above M5. Below that,
-# each M4 pin stripe under the strap gets its V4 cuts, and M5 fingers run
-# the length of the column and join them to the stacks that are kept.
-# Over a macro the stack ends on an M8 pad 80 nm high, which M8 wants of a
-# pad this long, with V7 cuts at its two ends flush with the pad. Its V8
-# cuts are 0.1 um apart, closer than the stack's pitch, so that as many
-# fit in the pad. A stack of an odd number of cuts loses one, and a single
-# cut at a macro's edge is left out.
-set keep_every 4
-set stack_v7_pad [::grid_via stack_v7 M7 V7 M8 0.032 0.032 1 1 0 0.011 0 0.024]
-set m5 [$tech findLayer M5]
-set m8_pad_half [::um 0.04]
-set kept 0
-set removed 0
+# and M6 is the only horizontal layer over the macros. So two neighbouring
+# stripes of a net (0.768 um apart) share one stack: each stripe gets its
+# six V4 cuts, and the M5 fingers, 0.852 um long, join both to the V5 cuts
+# of the pad row between them. Only stripes that a strap covers with all
+# six cuts are used, so a strap that grazes a macro edge gets no stack.
+set stripes_per_stack 2
+set stripe_pitch [::um 0.768]
+set stacks 0
+set stripes 0
 set left_out 0
 dict for {column rows} $macro_stacks {
   lassign $column mx my net_name x
   set swire [lindex [[$block findNet $net_name] getSWires] 0]
-  set rows [lsort -integer -index 0 $rows]
-  set column_cuts 0
-  foreach row $rows {
-    set column_cuts [expr {max($column_cuts, [lindex $row 1] - [lindex $row 1] % 2)}]
-  }
-  if {$column_cuts == 0} {
-    incr left_out [llength $rows]
-    continue
-  }
-  set columns [::stack_columns $x 0 $column_cuts]
-  set index 0
-  set low ""
+  set ys {}
   foreach row $rows {
     lassign $row y cuts
-    if {$cuts - $cuts % 2 != $column_cuts} {
+    if {$cuts < [llength $macro_columns]} {
       incr left_out
-      incr index
-      continue
+    } else {
+      lappend ys $y
     }
-    if {$low eq ""} {
-      set low $y
-    }
-    set high $y
-    if {$index % $keep_every != 0} {
-      foreach cut $columns {
-        odb::dbSBox_create $swire $stack_v4 $cut $y STRIPE
-      }
-      incr removed
-      incr index
-      continue
-    }
-    incr index
-    incr kept
-    ::draw_stack $parts $swire $x $y $column_cuts M4
-    set fingers [::stack_fingers $x $y $column_cuts]
-    foreach finger $fingers {
-      odb::dbSBox_create $swire $stack_v7_pad $finger $y STRIPE
-    }
-    odb::dbSBox_create $swire $m8 [expr {[lindex $fingers 0] - [::um 0.016]}] [expr {$y - $m8_pad_half}] \
-      [expr {[lindex $fingers end] + [::um 0.016]}] [expr {$y + $m8_pad_half}] STRIPE
-    set pad_via [::grid_via m8_pad_via_$column_cuts M8 V8 M9 0.04 0.04 1 $column_cuts 0 0.02 0.02 0.02 0.1]
-    odb::dbSBox_create $swire $pad_via $x $y STRIPE
   }
-  foreach cut $columns {
-    odb::dbSBox_create $swire $m5 [expr {$cut - [::um 0.012]}] [expr {$low - [::um 0.042]}] \
-      [expr {$cut + [::um 0.012]}] [expr {$high + [::um 0.042]}] STRIPE
+  if {[llength $ys] == 0} {
+    continue
+  }
+  set ys [lsort -integer $ys]
+  set centre [::strap_centre $straps $net_name $x [lindex $ys 0]]
+  if {$centre ne $x} {
+    incr left_out [llength $ys]
+    continue
+  }
+
+  # Neighbouring stripes in groups
+  set groups {}
+  set group {}
+  foreach y $ys {
+    if {[llength $group] == $stripes_per_stack
+        || ([llength $group] && $y - [lindex $group end] != $stripe_pitch)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $y
+  }
+  lappend groups $group
+
+  foreach group $groups {
+    set low [lindex $group 0]
+    set high [lindex $group end]
+    set row [::pad_row [expr {($low + $high) / 2}] $m6_origin $m6_step]
+    foreach offset $macro_columns {
+      set column [expr {$centre + [::um $offset]}]
+      foreach y $group {
+        odb::dbSBox_create $swire $stack_v4 $column $y STRIPE
+      }
+      ::draw_m5 $parts $swire $column [expr {min($low, $row)}] [expr {max($high, $row)}]
+    }
+    ::draw_upper $parts $swire $centre $row $macro_columns
+    incr stacks
+    incr stripes [llength $group]
   }
 }
-utl::info FLW 960 "macro via stacks: $kept kept to M9, $removed ending on M5, $left_out left out"
+utl::info FLW 960 "macro via stacks: $stacks to the M8 straps from $stripes stripes, $left_out stripe crossings left out"
