@@ -67,7 +67,7 @@ xprop-netlist-final:
 # Everything CI runs, each step counted
 test:
 	scripts/run_steps.sh bench xprop xprop-fails cells check-cells cell-check-fails equivalence \
-	    layout-place floorplan-check layout-check-fails utilisation utilisation-fails scan-sim xprop-netlist early layout-picture
+	    layout-place floorplan-check layout-check-fails supply-straps-fails utilisation utilisation-fails scan-sim xprop-netlist early layout-picture
 
 # Protocol models, outside CI
 model:

@@ -93,30 +93,42 @@ check {[dict get $settings MIN_ROUTING_LAYER] in {M1 M2}} "signal routing starts
 
 # Supply grid
 # Straps are allowed on M8 and M9 only. Rails run on M1 and M2, and the via
-# stacks leave short pads on the layers between. The long shapes allowed
-# below M8 are the fingers that join a column of stacks: vertical and
-# exactly one cut wide, on M7 in the core (V6, 0.032 um) and on M5 over the
-# macros (V4, 0.024 um).
-set finger_widths [dict create 5 [expr {round(0.024 * $dbu)}] 7 [expr {round(0.032 * $dbu)}]]
-set stray_straps 0
-set fingers 0
+# stacks leave short pads on the layers between: no supply metal on M3 to M7,
+# a via's own metal included, may run longer than 1 um. Pieces that overlap
+# or abut on one line are measured together, so a strap drawn in short
+# pieces is still one strap.
+set along_x {}
+set along_y {}
 set supply_pin_layers {}
+proc supply_shape {net layer x0 y0 x1 y1} {
+  upvar along_x along_x along_y along_y
+  set level [$layer getRoutingLevel]
+  if {$level < 3 || $level > 7} {
+    return
+  }
+  dict lappend along_y [list [$layer getName] $net [expr {$x0 + $x1}]] [list $y0 $y1]
+  dict lappend along_x [list [$layer getName] $net [expr {$y0 + $y1}]] [list $x0 $x1]
+}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue
   }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia]} {
+      if {![$box isVia]} {
+        supply_shape [$net getName] [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
         continue
       }
-      set level [[$box getTechLayer] getRoutingLevel]
-      set length [expr {max([$box getDX], [$box getDY])}]
-      if {[dict exists $finger_widths $level] && [$box getDX] == [dict get $finger_widths $level]
-          && [$box getDY] > [$box getDX]} {
-        incr fingers
-      } elseif {$level >= 3 && $level <= 7 && $length > $dbu} {
-        incr stray_straps
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      lassign [$box getViaXY] x y
+      foreach shape [$via getBoxes] {
+        if {[[$shape getTechLayer] getType] eq "ROUTING"} {
+          supply_shape [$net getName] [$shape getTechLayer] [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+            [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]
+        }
       }
     }
   }
@@ -128,7 +140,33 @@ foreach net [$block getNets] {
     }
   }
 }
-check {$stray_straps == 0} "supply straps only on M8 and M9 ($stray_straps elsewhere, $fingers M5 and M7 fingers)"
+
+# Longest run of overlapping or abutting pieces on each line
+set stray_straps {}
+set longest 0
+foreach {direction lines} [list y $along_y x $along_x] {
+  dict for {line spans} $lines {
+    set run 0
+    set run_start ""
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span low high
+      if {$run_start eq "" || $low > $run_end} {
+        set run_start $low
+        set run_end $high
+      } elseif {$high > $run_end} {
+        set run_end $high
+      }
+      set run [expr {max($run, $run_end - $run_start)}]
+    }
+    if {$run > $dbu} {
+      lappend stray_straps "[lindex $line 1] [lindex $line 0] [microns $run] um along $direction"
+    } elseif {$run > $longest} {
+      set longest $run
+    }
+  }
+}
+check {[llength $stray_straps] == 0} \
+  "supply straps only on M8 and M9 (longest pad on M3 to M7 [microns $longest] um)[offenders $stray_straps]"
 set pin_layers [expr {[dict size $supply_pin_layers] ? [join [dict keys $supply_pin_layers] {, }] : "no layer"}]
 check {[lsort [dict keys $supply_pin_layers]] eq {M8 M9}} "supply pins on $pin_layers (M8 and M9 wanted)"
 

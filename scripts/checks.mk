@@ -19,7 +19,7 @@ SCAN_SIM = scripts/scan_shift_sim --platform $(PLATFORM_DIR) --threads $(CHECK_T
 UTILISATION = scripts/check_utilisation --platform $(PLATFORM_DIR) --start $(UTILISATION_START) \
 	--max $(UTILISATION_MAX)
 
-.PHONY: checks checks-fails scan-sim scan-sim-fails utilisation utilisation-fails hold-classes hold-classes-eco hold-classes-fails
+.PHONY: supply-straps-fails checks checks-fails scan-sim scan-sim-fails utilisation utilisation-fails hold-classes hold-classes-eco hold-classes-fails
 
 checks: scan-sim xprop utilisation
 
@@ -30,6 +30,22 @@ checks-fails: scan-sim-fails xprop-fails utilisation-fails hold-classes-fails
 # A missing layout is built first.
 $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_RESULTS)/3_place.odb:
 	$(MAKE) --no-print-directory layout-place
+
+# Supply straps below M8
+# A one-cut-wide M7 strap, a long 24 nm M5 wire and the same wire drawn in
+# overlapping pieces shorter than 1 um must each be refused by the floorplan
+# check's own line, whatever else it finds in the case.
+SUPPLY_STRAP_CASES = supply_m7_strap supply_m5_wire supply_m5_pieces
+
+supply-straps-fails:
+	@mkdir -p $(CHECKS_DIR)
+	for case in $(SUPPLY_STRAP_CASES); do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=tests/cases/$$case/placed.def \
+	        LAYOUT_CONFIG=tests/cases/floorplan_bad/config.mk \
+	        $(OPENROAD_BIN) -exit -no_init -threads 1 scripts/check_floorplan.tcl > $(CHECKS_DIR)/$$case.txt 2>&1; \
+	    test $$? -eq 1 || exit 1; \
+	    grep "^FAIL  supply straps only on M8 and M9" $(CHECKS_DIR)/$$case.txt || exit 1; \
+	done
 
 # Scan shift
 scan-sim: $(SCAN_DEF)
