@@ -46,24 +46,11 @@ proc ::grid_via {name bottom cut top cut_x cut_y rows cols bottom_x bottom_y top
   return $via
 }
 
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros [$inst getBBox]
-  }
-}
-
-proc ::inside {x y outline} {
-  expr {$x >= [$outline xMin] && $x <= [$outline xMax] && $y >= [$outline yMin] && $y <= [$outline yMax]}
-}
-
 # Stacks of the grid generator
 # The generator's stacks put pads several cuts wide on every layer, and the
-# rule deck wants a cut exactly as wide as a vertical layer above it. So the
-# stacks are only read here, then every via and pad above M2 is taken away
-# and drawn again below. Rails, M1 to M2 vias and M9 straps stay as the
-# generator drew them.
-set macro_stacks {}
+# rule deck wants a cut exactly as wide as a vertical layer above it. So
+# every via and pad above M2 is taken away and drawn again below. Rails, M1
+# to M2 vias and M9 straps stay as the generator drew them.
 set removed_shapes 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -80,28 +67,12 @@ foreach net_name {VDD VSS} {
       if {[[$via getBottomLayer] getRoutingLevel] < 2} {
         continue
       }
-      set name [$via getName]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set cuts 0
-      foreach shape [$via getBoxes] {
-        if {[[$shape getTechLayer] getType] eq "CUT"} {
-          incr cuts
-        }
-      }
-      if {[string match -nocase via45* $name] || [string match -nocase via4_5* $name]} {
-        foreach outline $macros {
-          if {[::inside $x $y $outline]} {
-            dict lappend macro_stacks [list [$outline xMin] [$outline yMin] $net_name $x] [list $y $cuts]
-          }
-        }
-      }
       odb::dbSBox_destroy $box
       incr removed_shapes
     }
   }
 }
-utl::info FLW 965 "generator stacks: [dict size $macro_stacks] columns over macros, $removed_shapes shapes taken away"
+utl::info FLW 965 "generator stacks and pads: $removed_shapes shapes taken away"
 
 # M9 pieces near a strap
 # Where rows run between two macros, the generator adds an M9 strap of its
@@ -336,62 +307,100 @@ dict for {key spans} $rails {
 # and M6 is the only horizontal layer over the macros. So two neighbouring
 # stripes of a net (0.768 um apart) share one stack: each stripe gets its
 # six V4 cuts, and the M5 fingers, 0.852 um long, join both to the V5 cuts
-# of the pad row between them. Only stripes that a strap covers with all
-# six cuts are used, so a strap that grazes a macro edge gets no stack.
-set stripes_per_stack 2
+# of the pad row between them. A strap gets stacks wherever its six columns
+# lie on the stripes with 11 nm to spare, also where it only grazes a
+# macro edge.
+set stripes_per_stack 3
 set stripe_pitch [::um 0.768]
+set reach [expr {[::um 0.285] + [::um 0.012] + [::um 0.011]}]
 set stacks 0
 set stripes 0
-set left_out 0
-dict for {column rows} $macro_stacks {
-  lassign $column mx my net_name x
-  set swire [lindex [[$block findNet $net_name] getSWires] 0]
-  set ys {}
-  foreach row $rows {
-    lassign $row y cuts
-    if {$cuts < [llength $macro_columns]} {
-      incr left_out
-    } else {
-      lappend ys $y
-    }
-  }
-  if {[llength $ys] == 0} {
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
     continue
   }
-  set ys [lsort -integer $ys]
-  set centre [::strap_centre $straps $net_name $x [lindex $ys 0]]
-  if {$centre ne $x} {
-    incr left_out [llength $ys]
-    continue
+  lassign [$inst getLocation] origin_x origin_y
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MY}} {
+    utl::error FLW 971 "[$inst getName] is placed $orient; its stripes are read for R0 and MY only"
   }
-
-  # Neighbouring stripes in groups
-  set groups {}
-  set group {}
-  foreach y $ys {
-    if {[llength $group] == $stripes_per_stack
-        || ([llength $group] && $y - [lindex $group end] != $stripe_pitch)} {
-      lappend groups $group
-      set group {}
+  foreach mterm [$master getMTerms] {
+    set net_name [$mterm getName]
+    if {[$mterm getSigType] ni {POWER GROUND} || $net_name ni {VDD VSS}} {
+      continue
     }
-    lappend group $y
-  }
-  lappend groups $group
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
 
-  foreach group $groups {
-    set low [lindex $group 0]
-    set high [lindex $group end]
-    set row [::pad_row [expr {($low + $high) / 2}] $m6_origin $m6_step]
-    foreach offset $macro_columns {
-      set column [expr {$centre + [::um $offset]}]
-      foreach y $group {
-        odb::dbSBox_create $swire $stack_v4 $column $y STRIPE
+    # Stripes in block coordinates
+    set spans {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M4"} {
+          continue
+        }
+        if {$orient eq "R0"} {
+          set x0 [expr {$origin_x + [$box xMin]}]
+          set x1 [expr {$origin_x + [$box xMax]}]
+        } else {
+          set x0 [expr {$origin_x + [$master getWidth] - [$box xMax]}]
+          set x1 [expr {$origin_x + [$master getWidth] - [$box xMin]}]
+        }
+        lappend spans [list [expr {$origin_y + ([$box yMin] + [$box yMax]) / 2}] $x0 $x1]
       }
-      ::draw_m5 $parts $swire $column [expr {min($low, $row)}] [expr {max($high, $row)}]
     }
-    ::draw_upper $parts $swire $centre $row $macro_columns
-    incr stacks
-    incr stripes [llength $group]
+
+    foreach strap [dict get $straps $net_name] {
+      set centre [lindex $strap 4]
+      set ys {}
+      foreach span $spans {
+        lassign $span y x0 x1
+        if {$centre - $reach >= $x0 && $centre + $reach <= $x1} {
+          lappend ys $y
+        }
+      }
+      if {[llength $ys] == 0} {
+        continue
+      }
+
+      # Neighbouring stripes in groups
+      set groups {}
+      set group {}
+      foreach y [lsort -integer $ys] {
+        if {[llength $group] == $stripes_per_stack
+            || ([llength $group] && $y - [lindex $group end] != $stripe_pitch)} {
+          lappend groups $group
+          set group {}
+        }
+        lappend group $y
+      }
+      lappend groups $group
+
+      foreach group $groups {
+        set low [lindex $group 0]
+        set high [lindex $group end]
+        set row [::pad_row [lindex $group [expr {[llength $group] / 2}]] $m6_origin $m6_step]
+        if {[llength $group] == 2} {
+          set row [::pad_row [expr {($low + $high) / 2}] $m6_origin $m6_step]
+        }
+        set index 0
+        foreach offset $macro_columns {
+          set column [expr {$centre + [::um $offset]}]
+          set landings $group
+          if {[llength $group] == 3} {
+            set landings [lsort -integer [list [lindex $group 1] [lindex $group [expr {$index % 2 ? 2 : 0}]]]]
+          }
+          foreach y $landings {
+            odb::dbSBox_create $swire $stack_v4 $column $y STRIPE
+          }
+          ::draw_m5 $parts $swire $column [expr {min([lindex $landings 0], $row)}] [expr {max([lindex $landings end], $row)}]
+          incr index
+        }
+        ::draw_upper $parts $swire $centre $row $macro_columns
+        incr stacks
+        incr stripes [llength $group]
+      }
+    }
   }
 }
-utl::info FLW 960 "macro via stacks: $stacks to the M8 straps from $stripes stripes, $left_out stripe crossings left out"
+utl::info FLW 960 "macro via stacks: $stacks to the M8 straps from $stripes stripes"
