@@ -315,6 +315,7 @@ set stripe_pitch [::um 0.768]
 set reach [expr {[::um 0.285] + [::um 0.012] + [::um 0.011]}]
 set stacks 0
 set stripes 0
+set grazing 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
@@ -376,6 +377,14 @@ foreach inst [$block getInsts] {
       }
       lappend groups $group
 
+      # A strap that only grazes the macro edge keeps every other stack. On
+      # the east edge of u_shadow_1 and u_shadow_3 its full share of M6 pads
+      # put four gcell edges over capacity.
+      set outline [$inst getBBox]
+      if {[lindex $strap 0] < [$outline xMin] || [lindex $strap 2] > [$outline xMax]} {
+        set groups [lmap {kept skipped} $groups {set kept}]
+        incr grazing
+      }
       foreach group $groups {
         set low [lindex $group 0]
         set high [lindex $group end]
@@ -403,4 +412,4 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 960 "macro via stacks: $stacks to the M8 straps from $stripes stripes"
+utl::info FLW 960 "macro via stacks: $stacks to the M8 straps from $stripes stripes, $grazing columns at a macro edge at half density"
