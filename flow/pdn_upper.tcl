@@ -170,28 +170,28 @@ proc ::strap_centre {straps net_name x y} {
 }
 
 # Stack parts
-# Every cut gets a finger of its own on the vertical layers (M3, M5, M7),
-# exactly as wide as the cut, because the deck wants that of each cut below
-# a vertical layer. On M6 a pad spans two cuts, so that each V5 ends flush
-# with a pad edge, and the V6 cuts sit at the pad ends. The cuts keep the
-# generator's pitch of 0.114 um. The fingers are long enough for the
-# technology's minimum area (M3 40 nm, M5 84 nm, M7 70 nm).
+# Every cut below M6 gets a finger of its own on M3 and M5, exactly as wide
+# as the cut, because the deck wants that of each cut below a vertical
+# layer. On M6 a pad spans two cuts, so that each V5 ends flush with a pad
+# end, and the V6 cuts sit at the pad ends. The cuts keep the generator's
+# pitch of 0.114 um. The fingers are long enough for the technology's
+# minimum area (M3 40 nm, M5 84 nm).
 set stack_v2 [::grid_via stack_v2 M2 V2 M3 0.018 0.018 1 1 0 0 0 0.011]
 set stack_v3 [::grid_via stack_v3 M3 V3 M4 0.018 0.024 1 1 0 0.008 0.011 0]
 set stack_v4 [::grid_via stack_v4 M4 V4 M5 0.024 0.024 1 1 0.011 0 0 0.030]
 set stack_v5 [::grid_via stack_v5 M5 V5 M6 0.024 0.032 1 1 0 0.026 0 0.011]
 set stack_v6 [::grid_via stack_v6 M6 V6 M7 0.032 0.032 1 1 0 0.011 0 0.019]
-set stack_v7 [::grid_via stack_v7_edge M7 V7 M8 0.032 0.032 3 1 0 0.011 0 0]
+set stack_v7 [::grid_via stack_v7_edge M7 V7 M8 0.032 0.032 4 1 0 0.011 0 0]
 set strap_v8 [::grid_via strap_v8 M8 V8 M9 0.04 0.04 3 5 0.049 0.02 0.152 0.02]
 set parts [dict create stack_v2 $stack_v2 stack_v3 $stack_v3 stack_v4 $stack_v4 stack_v5 $stack_v5 \
   stack_v6 $stack_v6 stack_v7 $stack_v7 strap_v8 $strap_v8 \
   m4 [$tech findLayer M4] m5 [$tech findLayer M5] m6 [$tech findLayer M6] m7 [$tech findLayer M7]]
 
-# Cut columns, as offsets from the strap centre. Both kinds of stack have
-# their outer pairs at the same place, so the outer fingers meet the M8
-# strap's edges (0.281 + 0.016 = 0.297 um).
-set macro_columns {-0.285 -0.171 -0.057 0.057 0.171 0.285}
-set core_columns {-0.285 -0.171 0.171 0.285}
+# Cut columns, as offsets from the strap centre: two pairs whose outer pad
+# ends meet the M8 strap's edges (0.285 + 0.012 = 0.297 um). A pair in the
+# middle would reach no edge, so it would carry nothing.
+set macro_columns {-0.285 -0.171 0.171 0.285}
+set core_columns $macro_columns
 
 # M6 pads sit half way between two M6 tracks, where a pad 54 nm high closes
 # two tracks instead of three. The M5 fingers take up the step from the
@@ -203,23 +203,29 @@ proc ::pad_row {y origin step} {
   expr {$mid + round(double($y - $mid) / $step) * $step}
 }
 
-# Upper levels of one stack: V5 at the pad row, two-cut M6 pads, V6 at the
-# pad ends, M7 fingers, and V7 on the fingers that meet the M8 strap's edges
+# Upper levels of one stack: V5 at the pad row, two-cut M6 pads with V5 and
+# V6 at their ends, and on each pad an M7 plate as wide as the pad. A plate
+# at an edge of the M8 strap takes a column of V7 cuts along that edge. The
+# plate ends flush with both V6 cuts, so both count, where a finger per V6
+# left the inner one a stub.
 proc ::draw_upper {parts swire centre row columns} {
-  set edge [::um 0.281]
+  set edge [::um 0.297]
+  set plate_half [::um 0.198]
   foreach offset $columns {
     odb::dbSBox_create $swire [dict get $parts stack_v5] [expr {$centre + [::um $offset]}] $row STRIPE
   }
   foreach {left right} $columns {
-    set left [expr {$centre + [::um $left]}]
-    set right [expr {$centre + [::um $right]}]
-    odb::dbSBox_create $swire [dict get $parts m6] [expr {$left - [::um 0.012]}] [expr {$row - [::um 0.027]}] \
-      [expr {$right + [::um 0.012]}] [expr {$row + [::um 0.027]}] STRIPE
-    foreach finger [list [expr {$left + [::um 0.004]}] [expr {$right - [::um 0.004]}]] {
-      odb::dbSBox_create $swire [dict get $parts stack_v6] $finger $row STRIPE
-      if {abs($finger - $centre) == $edge} {
-        odb::dbSBox_create $swire [dict get $parts stack_v7] $finger $row STRIPE
-      }
+    set x0 [expr {$centre + [::um $left] - [::um 0.012]}]
+    set x1 [expr {$centre + [::um $right] + [::um 0.012]}]
+    odb::dbSBox_create $swire [dict get $parts m6] $x0 [expr {$row - [::um 0.027]}] $x1 [expr {$row + [::um 0.027]}] STRIPE
+    odb::dbSBox_create $swire [dict get $parts stack_v6] [expr {$x0 + [::um 0.016]}] $row STRIPE
+    odb::dbSBox_create $swire [dict get $parts stack_v6] [expr {$x1 - [::um 0.016]}] $row STRIPE
+    odb::dbSBox_create $swire [dict get $parts m7] $x0 [expr {$row - $plate_half}] $x1 [expr {$row + $plate_half}] STRIPE
+    if {$x0 == $centre - $edge} {
+      odb::dbSBox_create $swire [dict get $parts stack_v7] [expr {$x0 + [::um 0.016]}] $row STRIPE
+    }
+    if {$x1 == $centre + $edge} {
+      odb::dbSBox_create $swire [dict get $parts stack_v7] [expr {$x1 - [::um 0.016]}] $row STRIPE
     }
   }
   odb::dbSBox_create $swire [dict get $parts strap_v8] $centre $row STRIPE
@@ -303,19 +309,18 @@ dict for {key spans} $rails {
 
 # Stacks over the macros
 # Each macro's M4 supply pins are one pin per net, joined inside the macro.
-# Every stack's M6 pads close the M6 tracks beside them across the macro,
-# and M6 is the only horizontal layer over the macros. So two neighbouring
-# stripes of a net (0.768 um apart) share one stack: each stripe gets its
-# six V4 cuts, and the M5 fingers, 0.852 um long, join both to the V5 cuts
-# of the pad row between them. A strap gets stacks wherever its six columns
-# lie on the stripes with 11 nm to spare, also where it only grazes a
-# macro edge.
-set stripes_per_stack 3
+# Every stack's M6 pads close two M6 tracks across the macro, and M6 is the
+# only horizontal layer over the macros. So two neighbouring stripes of a
+# net (0.768 um apart) share one stack: each stripe gets its four V4 cuts,
+# and M5 fingers of 0.852 um join both to the V5 cuts of the pad row
+# between them. A strap takes stripes wherever its columns lie on them
+# with 11 nm to spare, also where it only grazes a macro edge.
+set stripes_per_stack 2
 set stripe_pitch [::um 0.768]
-set reach [expr {[::um 0.285] + [::um 0.012] + [::um 0.011]}]
+set reach [expr {[::um 0.297] + [::um 0.011]}]
 set stacks 0
 set stripes 0
-set grazing 0
+set shared 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
@@ -351,6 +356,8 @@ foreach inst [$block getInsts] {
       }
     }
 
+    # Straps that cover the stripes with all six columns
+    set columns {}
     foreach strap [dict get $straps $net_name] {
       set centre [lindex $strap 4]
       set ys {}
@@ -360,14 +367,19 @@ foreach inst [$block getInsts] {
           lappend ys $y
         }
       }
-      if {[llength $ys] == 0} {
-        continue
+      if {[llength $ys]} {
+        lappend columns [list $centre [lsort -integer $ys]]
       }
+    }
+    set columns [lsort -integer -index 0 $columns]
+
+    foreach column $columns {
+      lassign $column centre ys
 
       # Neighbouring stripes in groups
       set groups {}
       set group {}
-      foreach y [lsort -integer $ys] {
+      foreach y $ys {
         if {[llength $group] == $stripes_per_stack
             || ([llength $group] && $y - [lindex $group end] != $stripe_pitch)} {
           lappend groups $group
@@ -377,33 +389,33 @@ foreach inst [$block getInsts] {
       }
       lappend groups $group
 
-      # A strap that only grazes the macro edge keeps every other stack. On
-      # the east edge of u_shadow_1 and u_shadow_3 its full share of M6 pads
-      # put four gcell edges over capacity.
-      set outline [$inst getBBox]
-      if {[lindex $strap 0] < [$outline xMin] || [lindex $strap 2] > [$outline xMax]} {
-        set groups [lmap {kept skipped} $groups {set kept}]
-        incr grazing
+      # Where two or more straps of the net cross the macro, each keeps
+      # every other group and its neighbours the others, so that every
+      # stripe keeps one stack and the M6 pads over the macro are halved
+      if {[llength $columns] > 1} {
+        set phase [expr {[lsearch -exact $columns $column] % 2}]
+        set index 0
+        set kept {}
+        foreach group $groups {
+          if {$index % 2 == $phase} {
+            lappend kept $group
+          }
+          incr index
+        }
+        set groups $kept
+        incr shared
       }
+
       foreach group $groups {
         set low [lindex $group 0]
         set high [lindex $group end]
-        set row [::pad_row [lindex $group [expr {[llength $group] / 2}]] $m6_origin $m6_step]
-        if {[llength $group] == 2} {
-          set row [::pad_row [expr {($low + $high) / 2}] $m6_origin $m6_step]
-        }
-        set index 0
+        set row [::pad_row [expr {($low + $high) / 2}] $m6_origin $m6_step]
         foreach offset $macro_columns {
-          set column [expr {$centre + [::um $offset]}]
-          set landings $group
-          if {[llength $group] == 3} {
-            set landings [lsort -integer [list [lindex $group 1] [lindex $group [expr {$index % 2 ? 2 : 0}]]]]
+          set x [expr {$centre + [::um $offset]}]
+          foreach y $group {
+            odb::dbSBox_create $swire $stack_v4 $x $y STRIPE
           }
-          foreach y $landings {
-            odb::dbSBox_create $swire $stack_v4 $column $y STRIPE
-          }
-          ::draw_m5 $parts $swire $column [expr {min([lindex $landings 0], $row)}] [expr {max([lindex $landings end], $row)}]
-          incr index
+          ::draw_m5 $parts $swire $x [expr {min($low, $row)}] [expr {max($high, $row)}]
         }
         ::draw_upper $parts $swire $centre $row $macro_columns
         incr stacks
@@ -412,4 +424,4 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 960 "macro via stacks: $stacks to the M8 straps from $stripes stripes, $grazing columns at a macro edge at half density"
+utl::info FLW 960 "macro via stacks: $stacks to the M8 straps from $stripes stripes, $shared strap columns sharing their stripes with another"
