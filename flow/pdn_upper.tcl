@@ -126,15 +126,15 @@ dict for {box net_name} $doomed {
 }
 
 # M8 straps
-# Each M9 strap gets an M8 strap of the same length under it, 0.594 um wide
-# and centred on it, so VDD and VSS straps stand 2.646 um apart on M8. M8
+# Each M9 strap gets an M8 strap of the same length under it, 0.822 um wide
+# and centred on it, so VDD and VSS straps stand 2.418 um apart on M8. M8
 # runs east-west in the kit, and the deck passes a V7 only where one of its
 # west or east edges lies on an M8 edge. On these north-south straps that is
 # the long edge, so each stack puts its V7 cuts on the two outer fingers,
 # which line up with the strap's edges. Like the M9 straps, the M8 straps are
 # pins of the block.
 set m8 [$tech findLayer M8]
-set m8_half [::um 0.297]
+set m8_half [::um 0.411]
 set straps {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -187,11 +187,12 @@ set parts [dict create stack_v2 $stack_v2 stack_v3 $stack_v3 stack_v4 $stack_v4 
   stack_v6 $stack_v6 stack_v7 $stack_v7 strap_v8 $strap_v8 \
   m4 [$tech findLayer M4] m5 [$tech findLayer M5] m6 [$tech findLayer M6] m7 [$tech findLayer M7]]
 
-# Cut columns, as offsets from the strap centre: two pairs whose outer pad
-# ends meet the M8 strap's edges (0.285 + 0.012 = 0.297 um). A pair in the
-# middle would reach no edge, so it would carry nothing.
-set macro_columns {-0.285 -0.171 0.171 0.285}
-set core_columns $macro_columns
+# Cut columns, as offsets from the strap centre. The outer pad ends meet
+# the M8 strap's edges (0.399 + 0.012 = 0.411 um). Over the macros two
+# pads on each side share one M7 plate, and the core, which draws far less
+# current, has the outer pad on each side only.
+set macro_columns {-0.399 -0.285 -0.171 -0.057 0.057 0.171 0.285 0.399}
+set core_columns {-0.399 -0.285 0.285 0.399}
 
 # M6 pads sit half way between two M6 tracks, where a pad 54 nm high closes
 # two tracks instead of three. The M5 fingers take up the step from the
@@ -203,29 +204,33 @@ proc ::pad_row {y origin step} {
   expr {$mid + round(double($y - $mid) / $step) * $step}
 }
 
-# Upper levels of one stack: V5 at the pad row, two-cut M6 pads with V5 and
-# V6 at their ends, and on each pad an M7 plate as wide as the pad. A plate
-# at an edge of the M8 strap takes a column of V7 cuts along that edge. The
-# plate ends flush with both V6 cuts, so both count, where a finger per V6
-# left the inner one a stub.
+# Upper levels of one stack: V5 at the pad row, two-cut M6 pads with V5 at
+# both ends, and over the pads on each side of the strap centre one M7
+# plate. The deck wants a V6 flush with an end of the M7 above it, so a
+# plate takes the V6 at its two ends only, and a column of V7 cuts along the
+# M8 strap's edge.
 proc ::draw_upper {parts swire centre row columns} {
-  set edge [::um 0.297]
+  set edge [::um 0.411]
   set plate_half [::um 0.198]
   foreach offset $columns {
     odb::dbSBox_create $swire [dict get $parts stack_v5] [expr {$centre + [::um $offset]}] $row STRIPE
   }
+  set sides {}
   foreach {left right} $columns {
     set x0 [expr {$centre + [::um $left] - [::um 0.012]}]
     set x1 [expr {$centre + [::um $right] + [::um 0.012]}]
     odb::dbSBox_create $swire [dict get $parts m6] $x0 [expr {$row - [::um 0.027]}] $x1 [expr {$row + [::um 0.027]}] STRIPE
+    dict lappend sides [expr {$left < 0}] $x0 $x1
+  }
+  dict for {west xs} $sides {
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    odb::dbSBox_create $swire [dict get $parts m7] $x0 [expr {$row - $plate_half}] $x1 [expr {$row + $plate_half}] STRIPE
     odb::dbSBox_create $swire [dict get $parts stack_v6] [expr {$x0 + [::um 0.016]}] $row STRIPE
     odb::dbSBox_create $swire [dict get $parts stack_v6] [expr {$x1 - [::um 0.016]}] $row STRIPE
-    odb::dbSBox_create $swire [dict get $parts m7] $x0 [expr {$row - $plate_half}] $x1 [expr {$row + $plate_half}] STRIPE
-    if {$x0 == $centre - $edge} {
-      odb::dbSBox_create $swire [dict get $parts stack_v7] [expr {$x0 + [::um 0.016]}] $row STRIPE
-    }
-    if {$x1 == $centre + $edge} {
-      odb::dbSBox_create $swire [dict get $parts stack_v7] [expr {$x1 - [::um 0.016]}] $row STRIPE
+    set outer [expr {$west ? $x0 + [::um 0.016] : $x1 - [::um 0.016]}]
+    if {abs($outer - $centre) + [::um 0.016] == $edge} {
+      odb::dbSBox_create $swire [dict get $parts stack_v7] $outer $row STRIPE
     }
   }
   odb::dbSBox_create $swire [dict get $parts strap_v8] $centre $row STRIPE
@@ -310,14 +315,14 @@ dict for {key spans} $rails {
 # Stacks over the macros
 # Each macro's M4 supply pins are one pin per net, joined inside the macro.
 # Every stack's M6 pads close two M6 tracks across the macro, and M6 is the
-# only horizontal layer over the macros. So two neighbouring stripes of a
-# net (0.768 um apart) share one stack: each stripe gets its four V4 cuts,
-# and M5 fingers of 0.852 um join both to the V5 cuts of the pad row
-# between them. A strap takes stripes wherever its columns lie on them
-# with 11 nm to spare, also where it only grazes a macro edge.
-set stripes_per_stack 2
+# only horizontal layer over the macros. So three neighbouring stripes of a
+# net (0.768 um apart) share one stack: the middle stripe lands on all
+# eight columns and the outer ones on four each, and M5 fingers of at most
+# 0.868 um join them to the pad row on the middle stripe. A strap takes the
+# stripes that its columns lie on with 11 nm to spare.
+set stripes_per_stack 3
 set stripe_pitch [::um 0.768]
-set reach [expr {[::um 0.297] + [::um 0.011]}]
+set reach [expr {[::um 0.411] + [::um 0.011]}]
 set stacks 0
 set stripes 0
 set shared 0
@@ -409,13 +414,22 @@ foreach inst [$block getInsts] {
       foreach group $groups {
         set low [lindex $group 0]
         set high [lindex $group end]
-        set row [::pad_row [expr {($low + $high) / 2}] $m6_origin $m6_step]
+        set row [::pad_row [lindex $group [expr {[llength $group] / 2}]] $m6_origin $m6_step]
+        if {[llength $group] == 2} {
+          set row [::pad_row [expr {($low + $high) / 2}] $m6_origin $m6_step]
+        }
+        set index 0
         foreach offset $macro_columns {
           set x [expr {$centre + [::um $offset]}]
-          foreach y $group {
+          set landings $group
+          if {[llength $group] == 3} {
+            set landings [lsort -integer [list [lindex $group 1] [lindex $group [expr {$index % 2 ? 2 : 0}]]]]
+          }
+          foreach y $landings {
             odb::dbSBox_create $swire $stack_v4 $x $y STRIPE
           }
-          ::draw_m5 $parts $swire $x [expr {min($low, $row)}] [expr {max($high, $row)}]
+          ::draw_m5 $parts $swire $x [expr {min([lindex $landings 0], $row)}] [expr {max([lindex $landings end], $row)}]
+          incr index
         }
         ::draw_upper $parts $swire $centre $row $macro_columns
         incr stacks
