@@ -317,8 +317,8 @@ dict for {key spans} $rails {
 # Every stack's M6 pads close two M6 tracks across the macro, and M6 is the
 # only horizontal layer over the macros. So three neighbouring stripes of a
 # net (0.768 um apart) share one stack: the middle stripe lands on all
-# eight columns and the outer ones on four each, and M5 fingers of at most
-# 0.868 um join them to the pad row on the middle stripe. A strap takes the
+# eight columns and the outer ones on four each, and M5 fingers join them
+# to the pad row near the middle stripe. A strap takes the
 # stripes that its columns lie on with 11 nm to spare.
 set stripes_per_stack 3
 set stripe_pitch [::um 0.768]
@@ -342,6 +342,13 @@ foreach inst [$block getInsts] {
       continue
     }
     set swire [lindex [[$block findNet $net_name] getSWires] 0]
+
+    # A macro's VSS stripes lie 0.384 um below its VDD stripes. The pad rows
+    # of the two nets move 0.128 um towards each other, so that each pair
+    # of rows closes four neighbouring M6 tracks rather than two and two
+    # apart, and leaves the gcell rows between them whole. The outer M5
+    # fingers then reach 0.98 um.
+    set row_shift [expr {$net_name eq "VSS" ? [::um 0.128] : -[::um 0.128]}]
 
     # Stripes in block coordinates
     set spans {}
@@ -414,9 +421,10 @@ foreach inst [$block getInsts] {
       foreach group $groups {
         set low [lindex $group 0]
         set high [lindex $group end]
-        set row [::pad_row [lindex $group [expr {[llength $group] / 2}]] $m6_origin $m6_step]
-        if {[llength $group] == 2} {
-          set row [::pad_row [expr {($low + $high) / 2}] $m6_origin $m6_step]
+        set middle [expr {($low + $high) / 2}]
+        set row [::pad_row [expr {$middle + $row_shift}] $m6_origin $m6_step]
+        if {abs($row - $middle) > abs($row_shift)} {
+          set row [expr {$row - ($row_shift > 0 ? $m6_step : -$m6_step)}]
         }
         set index 0
         foreach offset $macro_columns {
