@@ -130,34 +130,23 @@ dict for {box net_name} $doomed {
 # and centred on it, so VDD and VSS straps stand 2.418 um apart on M8. M8
 # runs east-west in the kit, and the deck passes a V7 only where one of its
 # west or east edges lies on an M8 edge. On these north-south straps that is
-# the long edge, so each stack puts its V7 cuts on the two outer fingers,
-# which line up with the strap's edges. Like the M9 straps, the M8 straps are
-# pins of the block.
+# the long edge, so each stack puts its V7 cuts on the M7 plates whose
+# outer ends line up with the strap's edges. Like the M9 straps, the M8
+# straps are pins of the block.
 set m8 [$tech findLayer M8]
 set m8_half [::um 0.411]
 set straps {}
+set ::strap_rows {}
 foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  set strips {}
-  foreach swire [$net getSWires] {
+  foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend strips [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        dict lappend straps $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $centre]
       }
     }
   }
-  set swire [lindex [$net getSWires] 0]
-  foreach strip $strips {
-    lassign $strip x0 y0 x1 y1
-    set centre [expr {($x0 + $x1) / 2}]
-    odb::dbSBox_create $swire $m8 [expr {$centre - $m8_half}] $y0 [expr {$centre + $m8_half}] $y1 STRIPE
-    set pin [odb::dbBPin_create [lindex [$net getBTerms] 0]]
-    odb::dbBox_create $pin $m8 [expr {$centre - $m8_half}] $y0 [expr {$centre + $m8_half}] $y1
-    $pin setPlacementStatus FIRM
-    dict lappend straps $net_name [list $x0 $y0 $x1 $y1 $centre]
-  }
 }
-utl::info FLW 962 "M8 straps: [llength [dict get $straps VDD]] VDD, [llength [dict get $straps VSS]] VSS"
 
 proc ::strap_centre {straps net_name x y} {
   foreach strap [dict get $straps $net_name] {
@@ -210,6 +199,7 @@ proc ::pad_row {y origin step} {
 # plate takes the V6 at its two ends only, and a column of V7 cuts along the
 # M8 strap's edge.
 proc ::draw_upper {parts swire centre row columns} {
+  dict lappend ::strap_rows $centre $row
   set edge [::um 0.411]
   set plate_half [::um 0.198]
   foreach offset $columns {
@@ -447,3 +437,25 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 960 "macro via stacks: $stacks to the M8 straps from $stripes stripes, $shared strap columns sharing their stripes with another"
+
+# M8 straps, drawn last because a stack on the rail at a core edge puts
+# V7 and V8 metal up to 0.187 um past the end of its M9 strap, and the
+# strap must cover it
+set m8_reach [::um 0.187]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
+  foreach strap [dict get $straps $net_name] {
+    lassign $strap sx0 y0 sx1 y1 centre
+    if {[dict exists $::strap_rows $centre]} {
+      set rows [lsort -integer [dict get $::strap_rows $centre]]
+      set y0 [expr {min($y0, [lindex $rows 0] - $m8_reach)}]
+      set y1 [expr {max($y1, [lindex $rows end] + $m8_reach)}]
+    }
+    odb::dbSBox_create $swire $m8 [expr {$centre - $m8_half}] $y0 [expr {$centre + $m8_half}] $y1 STRIPE
+    set pin [odb::dbBPin_create [lindex [$net getBTerms] 0]]
+    odb::dbBox_create $pin $m8 [expr {$centre - $m8_half}] $y0 [expr {$centre + $m8_half}] $y1
+    $pin setPlacementStatus FIRM
+  }
+}
+utl::info FLW 962 "M8 straps: [llength [dict get $straps VDD]] VDD, [llength [dict get $straps VSS]] VSS"
