@@ -137,12 +137,14 @@ set m8 [$tech findLayer M8]
 set m8_half [::um 0.411]
 set straps {}
 set ::strap_rows {}
+set ::strap_ends {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
         set centre [expr {([$box xMin] + [$box xMax]) / 2}]
         dict lappend straps $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $centre]
+        dict set ::strap_ends $centre [list [$box yMin] [$box yMax]]
       }
     }
   }
@@ -197,7 +199,8 @@ proc ::pad_row {y origin step} {
 # both ends, and over the pads on each side of the strap centre one M7
 # plate. The deck wants a V6 flush with an end of the M7 above it, so a
 # plate takes the V6 at its two ends only, and a column of V7 cuts along the
-# M8 strap's edge.
+# M8 strap's edge. The V8 array stays inside the M9 strap, so that at the
+# core's edges no M9 metal is left outside the M9 pins.
 proc ::draw_upper {parts swire centre row columns} {
   dict lappend ::strap_rows $centre $row
   set edge [::um 0.411]
@@ -223,7 +226,10 @@ proc ::draw_upper {parts swire centre row columns} {
       odb::dbSBox_create $swire [dict get $parts stack_v7] $outer $row STRIPE
     }
   }
-  odb::dbSBox_create $swire [dict get $parts strap_v8] $centre $row STRIPE
+  lassign [dict get $::strap_ends $centre] low high
+  set v8_half [::um 0.154]
+  set v8_row [expr {min(max($row, $low + $v8_half), $high - $v8_half)}]
+  odb::dbSBox_create $swire [dict get $parts strap_v8] $centre $v8_row STRIPE
 }
 
 # An M5 finger from each cut's V4 to its V5
