@@ -125,9 +125,9 @@ dict for {box net_name} $doomed {
   odb::dbSBox_destroy $box
 }
 
-# M8 straps
-# Each M9 strap gets an M8 strap of the same length under it, 0.822 um wide
-# and centred on it, so VDD and VSS straps stand 2.418 um apart on M8. M8
+# M9 straps and the M8 straps under them
+# Each M9 strap gets an M8 strap under it, 0.822 um wide and centred on it,
+# so VDD and VSS straps stand 2.418 um apart on M8 (drawn last, below). M8
 # runs east-west in the kit, and the deck passes a V7 only where one of its
 # west or east edges lies on an M8 edge. On these north-south straps that is
 # the long edge, so each stack puts its V7 cuts on the M7 plates whose
@@ -148,16 +148,6 @@ foreach net_name {VDD VSS} {
       }
     }
   }
-}
-
-proc ::strap_centre {straps net_name x y} {
-  foreach strap [dict get $straps $net_name] {
-    lassign $strap x0 y0 x1 y1 centre
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      return $centre
-    }
-  }
-  return ""
 }
 
 # Stack parts
