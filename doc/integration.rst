@@ -160,41 +160,38 @@ own grid on M9 and M8. On M9, each net has 27 straps 0.8 um wide at a pitch
 of 6.48 um, which run north to south from y = 2.15 to 127.45 um (VSS from
 2.12 to 127.48 um), and VDD and VSS alternate 3.24 um apart. The first VSS
 strap starts at x = 3.38 um and the first VDD strap at x = 6.62 um. On M8,
-straps 0.34 um wide run east to west over the rails of their own net: VDD on
-every fifth VDD rail, 2.7 um apart from y = 2.43 um (centre line), and VSS
-1.35 um above each, which gives 47 VDD and 46 VSS lines, 1.01 um apart. The
-M8 straps stop at the macro halos, so the LEF holds them as 173 VDD and 168
-VSS shapes, 5.0 to 175.4 um long. The top joins the block on the M9 straps,
-either by M9 straps of its own at the same positions or from the pad layer
-through V9.
+each M9 strap has a strap 0.822 um wide under it, on the same centre line
+and about as long (the VSS ends reach up to 0.18 um further, over the
+stacks at the core's edges), so the LEF holds 27 M8 shapes for each net, 2.418 um
+apart. The top joins the block on the M9 straps, either by M9 straps of
+its own at the same positions or from the pad layer through V9.
 
 Below the straps, the standard-cell rails run on M1 and M2 (0.018 um wide)
-along every row. A via stack of four cuts a level joins each rail to M7
-under every M9 strap of its net that it crosses; on M7 the stacks of a
-column are joined along the column and meet each M8 strap of their net, and
-each M8 strap is joined to every M9 strap of its net by three rows of up to
-seven cuts. Over the macros, every M4 supply stripe is joined to M5 under
-each M9 strap that crosses it, and every fourth stack goes on to M9,
-because every stack's M6 pad closes the M6 tracks beside it, and M6 is the
-only horizontal signal layer there. The floorplan of run 6 holds 10,003
-rail stacks, 276 M7 fingers, 358 macro stacks to M9 and 1,995 via arrays
-between M8 and M9 straps, both nets together.
+along every row, and the macros' supply pins are their own M4 stripes.
+No supply metal on M3 to M7 runs longer than 1 um. A via stack of four
+cuts a level joins each rail to the M8 strap above it under every strap of
+its net that it crosses, and the M8 and M9 straps are joined at every stack
+by 15 V8 cuts. Over the macros, three neighbouring stripes of a net share
+one stack to M8, because every stack's M6 pads close two M6 tracks across
+the macro, and M6 is the only horizontal signal layer there. The
+floorplan of the release 1.2 grid holds 9,957 rail stacks and 346 macro
+stacks.
 
 Sign-off judges the static drop at the typical corner (0.7 V) with the
-workload's power, 76.38 mW of which the macros take 65.33 mW, and with ideal
-supplies on the M9 pin shapes (27 for each net). Run 6 reads 1.46% on VDD
-(10.2 mV, at the live macro ``u_live_1``) and 1.49% on VSS (10.4 mV, at the
-shadow macro ``u_shadow_1``). Power and drop are both estimates, because the
-macro power rests on their typical-only views. Of the 3% (21 mV) allowed
-from the bumps to any cell, the block thus takes 1.49%, and leaves 1.51%
-(10.6 mV) to the chip's own grid and bumps down to the block's M9 straps.
-The top must hold its drop to the straps within that 1.51%.
+workload's power and with ideal supplies on the M9 pin shapes (27 for each
+net). The build of the release 1.2 grid reads 1.21% on VDD (8.5 mV, at the
+shadow macro ``u_shadow_0``) and 1.13% on VSS (7.9 mV, at ``u_shadow_1``).
+Power and drop are both estimates, because the macro power rests on their
+typical-only views. Of the 3% (21 mV) allowed from the bumps to any cell,
+the block keeps to 1.5% (10.5 mV), and leaves the other 1.5% to the chip's
+own grid and bumps down to the block's M9 straps. The top must hold its
+drop to the straps within that 1.5%.
 
 The LEF obstructs M1 to M7 and the six Vt implant layers over the whole
-outline. On M8 it obstructs every piece of supply metal that is no pin,
-which leaves the pads of the 358 macro stacks, shape by shape (2,864
-shapes), so that a top cannot route the other net over them. A top may route
-on M8 and M9 wherever the LEF has neither a pin nor an obstruction.
+outline. All supply metal on M8 lies inside the M8 pins, so M8 carries no
+obstruction. A top may route on M8 and M9 wherever the LEF has neither a
+pin nor an obstruction, 1 um clear of the M8 pins, which the kit's rule
+M8.S.8 wants beside an edge 1 um long or more.
 
 Clocks
 ------

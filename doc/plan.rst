@@ -807,101 +807,190 @@ bit, against seven or eight if the trees were 210 to 240 ps apart.
 Power grid
 ----------
 
-Signals route on M1 to M7. Power uses the standard-cell rails on M1 and M2
-and straps on M8 and M9, and both strap layers are pins of the block. The
-M9 straps are 0.8 um wide at a pitch of 6.48 um for each net, with VDD and
-VSS interleaved 3.24 um apart. The M8 straps run along the rails, 0.34 um
-wide, VDD on every fifth VDD rail (2.7 um apart) and VSS 1.35 um above each,
-and stop at the macro halos. That leaves 1.01 um between neighbouring
-straps, because the rule deck wants 1 um between an M8 shape with an edge of
-1 um or more and any other M8 shape. Each M8 strap meets every M9 strap of
-its net in an array of V8 cuts, three rows and as many columns as fit (seven
-under a whole M9 strap).
+Signals route on M1 to M7, and power stays off those layers except where
+it must pass through them. The supply straps run on M8 and M9 only, and
+both strap layers are pins of the block. Below M8 there are only the
+standard-cell rails (M1 and M2), the macros' own M4 supply stripes, and via
+stacks whose pads on M3 to M7 are shorter than 1 um. The floorplan check
+refuses any supply metal longer than 1 um on M3 to M7, pieces that overlap
+on one line counted together.
 
-Every crossing of a rail with an M9 strap of its net gets a via stack from
-M2 to M7, four cuts a level at a pitch of 0.114 um. The deck wants each cut
-exactly as wide as a vertical layer above it, so on M3, M5 and M7 each cut
-has a finger of its own, as wide as the cut. On M6 the cuts pair up in
-pieces of 0.138 um, each V5 at a piece end, which is the only way the
-deck's V5 rule passes a cut under a horizontal layer. The stacks stop on M7
-because an M8 pad on the rails between two straps could never keep 1 um
-from both. Instead the M7 fingers run the length of the column and meet
-each M8 strap of their net through three V7 cuts a finger, so a rail is at
-most 1.08 um of M7 away from a strap.
-
-Over the macros, M6 is the only horizontal signal layer, and every stack's
-M6 pads close the tracks beside them across the macro. With a stack on
-every M4 supply stripe, the wires that cross the east shadow stack overflowed
-global routing there, so only every fourth stack along an M9 strap goes above
-M5. Each stripe under the strap still gets its six V4 cuts, and six M5
-fingers run the length of the macro under the strap and join the stripes to
-the stacks that are kept. A kept stack ends on an M8 pad of 0.594 x 0.080 um
-with six V8 cuts to M9.
-
-The drawing is our own script, run after the grid generator: it reads where
-the generator put its stacks, takes away everything it drew between M2 and
-M9, and draws the stacks, fingers and straps again. It also takes away the
-VDD strap that the generator adds in the channel between u_live_0 and
-u_live_1, 0.54 um from the next M9 strap (M9 wants 1 um there). The rails of
-that channel reach M9 through their M7 fingers and the M8 straps. In
-sign-off's DRC draws the only marker class left on the grid is the V7 cut
-under M8: the kit's V7 is 32 nm and M8 at least 40 nm wide, and the deck
-passes a V7 only at an M8 line end.
-
-The drop is judged at the typical corner (0.7 V), so 3% is 21 mV on each
-rail. Sign-off feeds each net over its M9 pin shapes and uses the workload's
-power (76.5 mW, most of it in the macros, whose figure rests on the
-typical-only Liberty, so the drop is an estimate). It is largest in the
-middle of the macros, between two M9 straps:
+Straps
+~~~~~~
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 22 66
 
-   * - Stacks over the macros
+   * - Layer
+     - Straps
+     - Why
+   * - M9
+     - 0.8 um, 6.48 um a net, VDD and VSS 3.24 um apart, north to south
+     - The chip's grid lands here, and each 8.36 um image macro is crossed
+       by a whole strap of each net.
+   * - M8
+     - 0.822 um under each M9 strap, its length or a little more, V8
+       arrays of 5 x 3 cuts
+       at every stack
+     - M8 carries no signals, so the straps run north to south under M9.
+       The deck passes a V7 only where its west or east edge lies on an M8
+       edge, which on these straps is the long edge. The width is set by
+       the stacks' outer pad ends. Neighbouring straps stand 2.418 um
+       apart, more than the 1 um that M8.S.8 wants beside a long edge.
+
+The generator's channel strap between ``u_live_0`` and ``u_live_1``, 0.54 um
+from the next M9 strap, is taken away (M9 wants 1 um there), and the rails
+of that channel are fed by the stacks of the straps beside it.
+
+Stacks
+~~~~~~
+
+A stack joins a rail or a macro stripe to the M8 strap above it. Its cuts
+keep a pitch of 0.114 um. On M3 and M5 each cut gets a finger as wide as
+itself, because the deck wants that of a cut under a vertical layer. On M6
+the cuts pair into pads 0.138 um long with a V5 at each end, the only place
+where the deck passes a V5 under a horizontal layer. Each pad row sits half
+way between two M6 tracks, where a pad 54 nm high closes two tracks rather
+than three. Above the pads an M7 plate on each side of the strap centre
+takes a V6 at each of its two ends (the deck passes a V6 only flush with an
+M7 end) and four V7 cuts along the M8 strap's edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Stack
+     - Where
+     - Cuts (V2 to V4, V5, V6, V7, V8)
+     - Pads
+   * - Core
+     - every rail under every strap of its net, 0.54 um apart along a strap
+     - 4, 4, 4, 8, 15
+     - one pad and a plate of 0.138 um on each side
+   * - Macro
+     - one stack for three stripes of a net (2.304 um apart), under every
+       strap that covers the stripes
+     - V4 8 on the middle stripe and 4 on each outer one; 8, 4, 8, 15
+     - two pads under a plate of 0.366 um on each side, M5 fingers of at
+       most 0.96 um to the outer stripes
+
+Over a macro the pad rows of VSS sit 0.128 um above their middle stripe
+and those of VDD 0.128 um below it, so that the rows of the two nets close
+neighbouring tracks. Where two or more straps of a net cross one macro, they take every other
+group of three stripes each, so that every stripe keeps one stack. That
+applies to the VDD stripes of ``u_shadow_0`` and ``u_shadow_2`` and to the
+nonce macro. A strap that covers the stripes with less than 11 nm to spare
+beyond the outer cuts gets no macro stacks: the VSS strap at the east edge
+of ``u_shadow_1`` and ``u_shadow_3`` and the VDD strap at the west edge of
+``u_live_1`` and ``u_live_3``.
+
+Drop budget
+~~~~~~~~~~~
+
+The drop is judged at the typical corner (0.7 V), so the block's half of
+3% is 10.5 mV on each rail. Sign-off feeds each net over its M9 pin shapes
+and uses the workload's power (76.4 mW, 65.3 mW of it in the macros, from
+their typical-only Liberty, so the drop is an estimate). It places a macro's
+current on each of its stripes at the macro's centre line, about 0.24 mA a
+stripe for an image macro, and the core cells' current, a few microamperes
+a stack, on the rails. The drop therefore gathers over the macros, along
+each stripe from the centre line to the nearest strap and up the stack.
+
+With the kit's resistances (V4 and V5 11.8 ohm a cut, V6 and V7 8.2 ohm,
+V8 6.3 ohm, M4 20.3 ohm/um and M5 19.3 ohm/um at minimum width), a macro
+stack adds up as follows for the worst stripe of a group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - Resistance (ohm)
+     - Current (mA)
+     - Drop (mV)
+   * - V4 (4 cuts) and M5 (4 fingers of 0.78 um) of an outer stripe
+     - 6.7
+     - 0.24
+     - 1.6
+   * - V5 (8), V6 (4), V7 (8), V8 (15)
+     - 5.0
+     - 0.73
+     - 3.6
+   * - M4 stripe of 0.096 um, 0.1 to 3.2 um from the centre line to the
+       stack that feeds it
+     - 0.5 to 16.3
+     - 0.24
+     - 0.1 to 4.0
+   * - Sum
+     -
+     -
+     - 5.3 to 9.2
+
+That is 0.8% to 1.3%, inside 1.5%. The far end of that range belongs to
+the VDD stripes of ``u_shadow_0`` and ``u_shadow_2`` that are fed by the
+strap 3.2 um west of the centre line. A stack for every two stripes would
+save about 2.3 mV, but needs 44 pad rows over each image macro instead of
+30, and global routing then overflowed (below).
+
+Track cost
+~~~~~~~~~~
+
+Over the image macros M6 is the only horizontal signal layer, and every
+pad row closes two of the 525 M6 tracks across the macro. Fifteen rows a
+net close 60 tracks, 11% of M6 there (release 1.1 closed 66 with 22 rows
+on track centres). Pairs of stripes closed 88, and the wires that cross
+the east shadow stack then overflowed. M5, the vertical signal layer over
+the macros, loses eight of the 17 tracks in a strap's column over up to
+0.96 um of every 2.3 um.
+
+In the core the stacks repeat every 0.54 um along each strap. Each closes
+two M6 tracks in the 0.822 um strap column, about six of its 13 M7 tracks
+over 0.4 um, one M4 track over 0.16 um on each side, and four short M3
+fingers. The 53 strap columns take 44 um of the core's 175 um width, so
+the core gives up about 12% of its M7 tracks to the grid, as in release
+1.1, where the M7 fingers ran the whole length of each column.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - Grid
      - VDD drop
      - VSS drop
-     - Global-route overflow
-   * - every stripe, two cuts, M9 straps only
-     - 1.51%
-     - 1.52%
-     - 152 to 178 gcell edges
-   * - every second stripe, six cuts, one cut at M5 to M6
-     - 2.17%
-     - not run
-     - 3 to 5 edges
-   * - every third stripe on the east shadow stack, every second elsewhere
-     - 2.17%
-     - 3.24%
-     - 2 edges
-   * - every third stripe, five cuts at M5 to M6 (release 1.0)
-     - 2.19%
-     - 2.28%
-     - 0 edges
-   * - every third stripe, drawn to the deck
-     - 2.11%
-     - 2.20%
-     - 1 edge
-   * - every third stripe, M5 fingers joining every stripe
-     - 1.17%
-     - 1.21%
-     - 2 edges
-   * - every fourth stripe, M5 fingers joining every stripe (this grid)
+     - Gcell edges over the adjusted capacity (first route)
+   * - release 1.1: M7 and M5 fingers below M8
      - 1.46%
      - 1.49%
-     - 0 edges
-   * - the same with two rows of V7 and V8 cuts at each stack
-     - 1.27%
-     - 1.30%
-     - 1 edge
+     - 4
+   * - two stripes a stack, six columns
+     - 1.22%
+     - 1.25%
+     - 8
+   * - three stripes a stack, six columns
+     - 1.36%
+     - 1.50%
+     - 3 to 9
+   * - two stripes a stack, shared between straps
+     - not run
+     - not run
+     - 22
+   * - three stripes a stack, eight columns and M7 plates (this grid)
+     - 1.21%
+     - 1.13%
+     - 6
 
-The M5 fingers give every stripe its own cuts into the grid, which nearly
-halved the drop; the grid then spends part of that on fewer M6 pads over the
-macros, to keep global routing free of overflow. The block therefore keeps
-to half of the 3% (1.5% per rail), as this plan first allowed, though VSS
-only just, and leaves the other half to the chip's own grid and bumps. The
-run record of the power grid (Power grid drawn to the rule deck) gives the
-runs behind the last four rows; the earlier rows are from the closure
-record.
+The worst nodes are the centres of ``u_shadow_0`` (VDD, 8.5 mV) and
+``u_shadow_1`` (VSS, 7.9 mV). Global routing still ends with gcell edges
+over the adjusted capacity on M6 inside the pin edge of ``u_shadow_1`` and
+``u_shadow_3``, each by one track and each with free tracks, as in release
+1.1, and detailed routing ends clean.
+
+The run record of the power grid (Power grid on M8 and M9 only) gives the
+builds behind each row.
 
 Clock tree and scan
 -------------------
