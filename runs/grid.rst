@@ -1,3 +1,388 @@
+Power grid on M8 and M9 only (release 1.2)
+==========================================
+
+Release 1.1 met the drop only with supply wires below M8: 276 M7 fingers
+one cut wide, each the length of a column of core stacks (up to 125 um),
+and M5 fingers the length of every macro column. The floorplan check had
+been widened to pass them (88689b0, d351e95). The requirements put signals
+on M1 to M7 and power on M8 and M9, so this release draws every strap on
+M8 or M9 and restores the check. Below M8 there are now only the rails,
+the macros' M4 stripes and via stacks whose pads are shorter than 1 um. The
+design plan (Power grid) gives the grid and its sizes; this record gives
+the builds behind it.
+
+Every build ran ``make layout-eco LAYOUT_THREADS=4 THREADS=4`` from the
+grid step on, with the synthesis of the first build. After a build had
+been stopped, the next started from an emptied build folder with that
+synthesis copied in. Drop figures are ``signoff run --only ir -j 4`` on
+each build.
+
+What the deck and sign-off allow
+--------------------------------
+
+The V7 rule that left 5,505 markers in release 1.1 passes a V7 only where
+one of its west or east edges lies on an M8 edge. On the release 1.1 straps,
+which ran east to west, that was a line end. Our M8 straps now run north to
+south under the M9 straps, so the rule is met along their whole long edge,
+and the stacks put their V7 cuts there. The V6 rule is the same with M7
+above: in our first grid each V6 had an M7 finger of its own, and only the
+fingers on the strap's edge had V7 cuts, so half the V6 cuts ended in
+stubs. An M7 plate over the pads, ending flush with a V6 at each end, puts
+both to use.
+
+Sign-off places each macro's current on its stripes at the macro's centre
+line (about 0.24 mA a stripe of an image macro, read from
+``ir/VDD.current.csv``), and every stripe carries its own current to the
+nearest stack along the stripe. The worst node is always a macro centre,
+and its drop is the stripe's length to the nearest strap plus the stack of
+its group. Every stripe must therefore reach a stack, and the number of
+stripes that share one stack sets the stack's current.
+
+Every pad row closes two M6 tracks across the macro. Global routing is
+tight on M6 over the east shadow stack, and release 1.1 already ended with
+gcell edges over the adjusted capacity at the pin edge of ``u_shadow_1``.
+
+Attempts
+--------
+
+.. list-table:: Grids tried, with global routing (gcell edges over the adjusted capacity: first route, after the repairs at global route) and the static drop
+   :header-rows: 1
+   :widths: 6 10 38 14 10 10 12
+
+   * - No.
+     - Commit
+     - Grid over the macros
+     - Overflow
+     - VDD
+     - VSS
+     - Router markers
+   * - 1
+     - 86101f2
+     - a stack of six columns for two stripes, M8 straps 0.594 um
+     - 8 / 6
+     - 1.22%
+     - 1.25%
+     - 0
+   * - 2
+     - d679afd
+     - a stack for three stripes, also on the VSS strap that grazes
+       ``u_shadow_1`` and ``u_shadow_3``
+     - 9 / 6
+     - 1.36%
+     - 1.50%
+     - 0
+   * - 3
+     - 02019b9
+     - the same, every other stack on the grazing strap
+     - 3 / 3
+     - 1.36%
+     - 1.50%
+     - 0
+   * - 4
+     - 5a14196
+     - two stripes a stack again, shared between the straps of a net,
+       M7 plates, four columns
+     - 22 / 15
+     - not run
+     - not run
+     - not read
+   * - 5
+     - cce0341
+     - three stripes a stack on eight columns, two pads under one M7
+       plate on each side, M8 straps 0.822 um
+     - 6 / 7
+     - not run
+     - not run
+     - 342 (M8)
+   * - 6
+     - 800064d
+     - and the pad rows of VDD and VSS moved 0.128 um towards each other
+     - 6 / 6
+     - not run
+     - not run
+     - not reached
+   * - 7
+     - b681ab3
+     - and the M8 straps drawn last, long enough for the stacks at the
+       core edges
+     - 6 / 6
+     - 1.21%
+     - 1.13%
+     - 0
+   * - 8
+     - 99af304
+     - and the V8 arrays at the core edges kept inside the M9 strap (this
+       grid)
+     - 6 / 6
+     - 1.21%
+     - 1.13%
+     - 0
+
+Attempt 1 met the drop but put eight edges over on M6, all at the VSS
+strap 1.5 um inside the pin edge of ``u_shadow_1`` and ``u_shadow_3``
+(capacity 4, usage 5). Three stripes a stack (attempt 2) cut the pad rows
+from 44 to 30 over each image macro and cleared that strap, but the drop
+rose by about 0.4 points on the macros fed from one strap (``u_live_0``
+VSS 1.11% to 1.50%), because an outer stripe of a group reached the pad
+row over two M5 fingers and two V4 cuts only. The full set of stacks on
+the grazing strap moved the overflow to it (attempt 2), and half of them
+(attempt 3) left three edges.
+
+Attempt 4 went back to pairs, with the pads of a net shared between its
+straps, and 22 edges went over at the single VDD strap of ``u_shadow_1``:
+pairs leave 44 pad rows over each image macro whichever strap carries
+them. We stopped that build after detailed routing, before its router
+report was read, and did not judge its drop.
+Attempt 5 kept 30 rows and gave the outer stripes four landings, with two
+pads under one M7 plate on each side of the stack. Its router check ended
+with 342 markers on M8 at both ends of every VSS strap: the stack on the
+rail at the core's south and north edge put V7 metal 0.15 um past the end
+of the M9 strap, where the wider M8 strap no longer covered it. Moving the
+pad rows of the two nets towards each other (attempt 6) did not change the
+overflow. Attempt 7 draws the M8 straps after the stacks and long enough
+for them, and its router check ends clean. Attempt 5 was stopped in the
+ECO stage and attempt 6 during detailed routing, once their global route
+had been read, so their drop was not run. The drop of attempt 7 shows what
+the plates bought: ``u_live_0``, fed by one strap of each net as in
+attempts 2 and 3, went from 1.36% to 0.85% on VDD and from 1.50% to 0.98%
+on VSS.
+
+The views of attempt 7 showed 49 M9 obstruction shapes at the strap ends:
+the V8 array of a stack on the core's edge rail reached 0.146 um past the
+end of its M9 strap, outside the M9 pin, where a top's own M9 strap over
+the block would have met them. Attempt 8 keeps the arrays inside the
+strap. Its sign-off figures are given below. The grid, routing, macros and
+LVS checks, the five DRC draws and the drop were also run on attempt 7,
+with the same outcome (1.21% and 1.13%, none of the judged classes, 14,962
+unjudged markers in the default draw).
+
+The overflow of attempt 7 sits where release 1.1 had its own: at
+x 47.88 to 49.59 um, just inside the pin edge of ``u_shadow_1`` and
+``u_shadow_3``, and once in the gap between the two (capacity 28, usage
+29). Each edge is one track over, and every one has free tracks::
+
+   [INFO GRT-9038] Overflow of the first routes: 12764 tracks on 8635 gcell edges, 3175 edges short of tracks.
+   [INFO GRT-9010] 6 gcell edges exceed the adjusted capacity by 6 tracks; all have free tracks.
+
+The floorplan check
+-------------------
+
+``scripts/check_floorplan.tcl`` is back to release 1.0's rule: no supply
+metal on M3 to M7 may run longer than 1 um. It now also measures the metal
+of vias, and joins pieces that overlap or abut on one line, so a strap
+cannot pass as a chain of short pieces. Three bad cases sit just past the
+boundary, each a shape that the widened check of release 1.1 passed or that
+short pieces would have hidden, and ``make supply-straps-fails`` (run by
+``make test``) wants each refused on that line:
+
+::
+
+   FAIL  supply straps only on M8 and M9 (longest pad on M3 to M7 0.032 um): VDD M7 125.280 um along y
+   FAIL  supply straps only on M8 and M9 (longest pad on M3 to M7 0.024 um): VSS M5 33.684 um along y
+   FAIL  supply straps only on M8 and M9 (longest pad on M3 to M7 0.024 um): VSS M5 33.876 um along y
+
+On the build of 99af304 the check passes on the placed design and on the
+final DEF, with the longest supply run on M3 to M7 at 0.964 um (an outer
+M5 finger of a macro stack)::
+
+   ok    supply straps only on M8 and M9 (longest pad on M3 to M7 0.964 um)
+   ok    supply pins on M9, M8 (M8 and M9 wanted)
+
+The build of this grid
+----------------------
+
+Every figure below comes from the build of 99af304 (four threads,
+``make layout-eco``). The sign-off parts were run on it with
+``-j 4``: ``--only ir``, ``--only drc`` and ``--only drc --seed N`` for N =
+1 to 4, and ``--only grid,routing,macros,lvs``.
+
+.. list-table:: Markers per rule in the five draws of the build of 99af304
+   :header-rows: 1
+
+   * - Rule
+     - default
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+   * - M8.S.6, M8.S.8, M8.W.3, M5.W.2, M9.S.8
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - M8.W.2, V2.M3.AUX.2, V4.M5.AUX.2, V6.M7.AUX.2
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - V7.M8.AUX.2
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - V5.M6.AUX.2
+     - 6,674
+     - 7,044
+     - 7,310
+     - 6,810
+     - 6,378
+   * - other stock rules
+     - 8,288
+     - 8,993
+     - 10,605
+     - 8,555
+     - 8,835
+   * - all
+     - 14,962
+     - 16,037
+     - 17,915
+     - 15,365
+     - 15,213
+
+None of the judged classes and none of the grid's own classes appear in any
+draw, and V7.M8.AUX.2 is gone: every V7 now lies on an M8 strap edge.
+V5.M6.AUX.2 stays, and rose. None of its markers lies on one of the grid's
+42,328 V5 cuts, and every one is centred on an M6 track: they are the
+router's V5 cuts under M6 wires, as in release 1.1, and the router is not
+given the rule. Of the default draw's 6,674, 729 lie over the macros and
+5,945 in the core. The default draw lies 10 above release 1.1's highest
+draw, and the seeds up to 646 above it. We did not trace why the router
+puts more V5 cuts inside M6 wires on this layout. The other stock classes
+(M1.S.2, LIG.S.4-5, M4.S.5, M5.S.5 and the rest) lie in the cells and the
+router's wires, which this change does not draw, and stay at release 1.1's
+level.
+
+The windows of each draw, found as before from the extent of V2 in each
+window GDS (column/row of the die's 18 x 13 windows), are those of the
+release 1.1 draws for the default draw and seeds 1 and 2. Seed 3 drew 11/6
+instead of 1/9, and seed 4 11/1 instead of 8/0. Together they saw 146 of
+the 234 windows.
+
+::
+
+   default:
+      0/1 0/6 1/0 1/3 1/11 2/0 2/4 2/10 3/1 3/2 3/3 3/6 4/4 4/10 5/0 5/2
+      5/8 5/12 6/0 6/4 6/6 8/2 8/6 8/7 9/3 9/5 9/6 10/2 10/4 10/5 11/1
+      11/2 11/7 11/12 12/1 12/4 12/11 12/12 13/12 14/4 14/5 14/8 14/10
+      15/9 15/12 16/3 17/5
+   seed 1:
+      1/5 1/12 2/2 2/5 2/8 2/10 2/11 3/0 4/4 4/9 4/10 5/1 5/8 5/10 6/4 6/9
+      7/1 7/4 7/6 7/7 8/3 8/4 9/1 9/3 10/0 10/1 10/3 10/6 10/7 10/12 11/11
+      11/12 12/9 12/12 13/1 14/1 14/11 14/12 15/5 15/8 16/2 16/5 16/7 16/8
+      16/12 17/7 17/8
+   seed 2:
+      0/2 0/5 1/3 1/4 1/5 1/7 1/9 1/12 2/0 2/1 2/2 2/5 2/11 3/5 3/11 4/8
+      4/9 4/10 4/11 4/12 6/3 7/1 7/4 8/2 8/3 8/4 8/5 10/2 10/3 11/6 11/8
+      12/0 12/1 12/2 12/4 12/10 12/12 13/1 13/10 14/1 14/12 15/1 15/6 16/2
+      16/6 16/11 17/7
+   seed 3:
+      0/3 0/9 1/3 2/0 3/2 3/6 3/11 4/2 5/1 5/3 5/7 5/9 5/10 5/11 6/5 6/9
+      7/4 7/6 8/3 8/5 9/1 9/4 10/0 10/2 10/6 11/1 11/4 11/6 11/11 12/0
+      12/1 12/4 12/5 12/7 12/10 13/2 14/2 14/10 15/5 15/8 15/11 16/2 16/8
+      16/9 16/11 17/4 17/12
+   seed 4:
+      0/6 1/7 2/9 2/11 3/0 3/1 3/12 4/2 4/5 4/9 5/3 6/4 6/10 6/12 7/0 7/5
+      7/11 8/2 8/3 8/5 9/6 10/1 10/4 11/1 11/2 11/4 11/9 11/10 11/11 12/7
+      13/4 13/5 13/11 14/0 14/12 15/4 15/5 15/9 15/12 16/3 16/4 16/5 16/7
+      16/10 16/11 17/0 17/6
+
+``--only grid,routing,macros,lvs`` passed on the same build (grid 7 of 7,
+routing 6 of 6, macros 11 of 11, LVS 7 of 7, the last tracing metal to the
+cells' pins, since the kit has no LVS deck).
+
+Global routing ends as in attempt 7, 6 gcell edges over the adjusted
+capacity on M6 in the first route and 6 after the repairs, all at the pin
+edge of ``u_shadow_1`` and ``u_shadow_3`` and in the gap between them, each
+by one track with free tracks. Detailed routing ends with no violation.
+
+The ECO stage (flow log of the ECO stage, on sign-off's extraction of the
+routed block) read the worst setup slack at +78.8 ps and hold at -2.9 ps
+functional and -52.3 ps in shift before its repair, and ended both modes at
++11.1 ps (its working margin of 11 ps) with 186 hold buffers. The flow's
+final report of the ECO variant reads +68.8 ps of setup.
+
+Before and after
+----------------
+
+.. list-table:: Release 1.1 (sign-off run 6) against the build of 99af304
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - This grid
+   * - Supply shapes longer than 1 um on M3 to M7
+     - 276 M7 fingers up to 125 um, M5 fingers along every macro column
+     - none (longest 0.964 um)
+   * - M8 straps
+     - 0.34 um, east to west over the rails, stop at the macro halos
+     - 0.822 um, north to south under each M9 strap
+   * - Stacks
+     - 10,003 rail stacks to M7, 358 macro stacks to M9, 1,044 ending on M5
+     - 9,957 rail stacks and 346 macro stacks, all to M8
+   * - Static drop, VDD
+     - 1.46% (``u_live_1``)
+     - 1.21% (``u_shadow_0``)
+   * - Static drop, VSS
+     - 1.49% (``u_shadow_1``)
+     - 1.13% (``u_shadow_1``)
+   * - Gcell edges over the adjusted capacity (first route / after repair)
+     - 4 / 2
+     - 6 / 6
+   * - Router markers after detailed routing
+     - 0
+     - 0
+   * - Judged DRC markers, five draws
+     - 0
+     - 0
+   * - V7.M8.AUX.2, default draw (range of five)
+     - 5,505 (5,505 to 6,037)
+     - 0 (0)
+   * - V5.M6.AUX.2, default draw (range of five)
+     - 6,073 (5,706 to 6,664)
+     - 6,674 (6,378 to 7,310)
+   * - Unjudged stock markers, default draw
+     - 19,864
+     - 14,962
+   * - Setup slack after the ECO stage (flow's final report)
+     - +136.7 ps (release build), +127.9 ps (grid build of 5034c74)
+     - +68.8 ps
+
+What failed or went unchecked
+-----------------------------
+
+- Global routing still ends with 6 gcell edges over the adjusted capacity
+  on M6, each by one track and each with free tracks, at the same spot as
+  in release 1.1. None of the eight grids cleared it, and detailed routing
+  ends clean.
+- V5.M6.AUX.2 lies above release 1.1's range in four of the five draws
+  (the router's cuts, see above).
+- The drop of attempts 4 to 6 was not run, and attempt 4's router report
+  was not read.
+- Moving the pad rows of the two nets towards each other (attempt 6) is
+  kept in the grid, but it made no measured difference.
+- The deck ran on 146 of the die's 234 windows over the five draws, so 88
+  windows of this grid were never judged. The grid's shapes were also
+  checked on clips of the grid alone with the kit's deck (a core column,
+  ``u_shadow_1``, the nonce macro, the live channel and the south-west
+  corner), which found nothing away from the clip edges.
+- The drop rests on sign-off's model of a macro's current (on each stripe
+  at the macro's centre line) and on the macros' typical-only views. The
+  current density was not judged.
+- The hand-off views were built once (``make layout-views`` on the build
+  of 99af304), and their LEF holds 27 M8 pins for each net and no
+  obstruction on M8 or M9. ``make read-views`` was not run on them.
+- The setup slack moves from build to build with the placement (+70.5,
+  +40.5 and +131.1 ps on attempts 1 to 3), so the grid's own effect on
+  timing is not separable from that spread. Sign-off's slack check was not
+  run.
+- ``make test`` was not run whole. Its new step (``supply-straps-fails``),
+  the floorplan check on the placed design and ``layout-check-fails`` were
+  run by hand.
+
 Power grid drawn to the rule deck
 =================================
 
