@@ -351,6 +351,55 @@ Before and after
      - +136.7 ps (release build), +127.9 ps (grid build of 5034c74)
      - +68.8 ps
 
+The east shadow stack moved, and the merged build
+--------------------------------------------------
+
+Two more builds tested whether the pin edge itself is the cause. Both
+start from the merge of this grid with the other release 1.2 changes
+(a7c71df: the clk_axi window, the spare ties, the setup aim and the views),
+four threads, up to global routing, with the east shadow stack
+(``u_shadow_1``, ``u_shadow_3``) moved east in ``flow/floorplan.tcl``. The
+merged build itself (eight threads, ``make layout-eco``) is the first row.
+
+.. list-table:: Gcell edges over the adjusted capacity on M6 (first route, after the repairs at global route)
+   :header-rows: 1
+   :widths: 36 16 22 26
+
+   * - Build
+     - Overflow
+     - Where
+     - Static drop
+   * - a7c71df, east stack at x 47.628 um
+     - 5 / 7
+     - x 47.88 to 48.45, the VSS column at the pin edge
+     - 1.21% (``--only ir``)
+   * - east stack 1.08 um east (x 48.492)
+     - 8 / 6
+     - the VDD column 4.0 um inside, and the VSS column
+     - not run
+   * - east stack 2.16 um east (x 49.788)
+     - 4 / 3
+     - the VDD column 2.2 um inside and the VSS column 5.4 um inside
+     - 1.21%
+
+Wherever the east stack stands, the edges over follow the strap columns
+that carry its pad rows. The wires that cross the stack east to west on
+M6 fill it nearly everywhere, and each pad row costs the global router
+four tracks of its gcell row in that column. The pin edge only adds the
+pin wires to one of those columns. Moving the stack bought one to four
+edges and kept the drop, but it cleared nothing, so the floorplan stays as
+it was and the overflow stays open. Relieving it needs fewer pad rows over
+that stack, and with three stripes a stack the M5 fingers are already at
+0.964 of the 1 um allowed, or less crossing traffic over it.
+
+The merged build also reads 6,743 V5.M6.AUX.2 markers in the default draw
+(``--only drc``), against 6,073 in release 1.1. They scale with the
+router's own V5 cuts, which rose from 26,930 to 29,979 (+11%, counted in
+the NETS section of each final DEF), and its V6 cuts from 18,770 to 22,484
+(+20%). With the 276 M7 fingers gone, the router uses more of M6 and M7,
+and every V5 that it puts inside an M6 wire breaks the rule, which the
+router is not given.
+
 What failed or went unchecked
 -----------------------------
 
