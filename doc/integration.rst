@@ -117,9 +117,9 @@ Liberty with each mode's SDC and SPEF at each corner.
      - One top cell, shapes span exactly the LEF outline, 45 layers.
    * - LEF
      - Class BLOCK, 1,249 signal pins, all on the outline. Supply pins
-       VDD and VSS on M8 and M9. Obstructions cover the whole outline on M1
-       to M7 and on the six Vt implant layers, and 2,864 single shapes on
-       M8, with none on M9 (see Supply).
+       VDD and VSS on M8 and M9, 27 straps of each net on each layer.
+       Obstructions cover the whole outline on M1 to M7 and on the six Vt
+       implant layers, with none on M8 or M9 (see Supply).
    * - Liberty
      - 671 inputs and 578 outputs, the same names as the LEF and the
        netlist. Both corners load without a warning and link in a
