@@ -341,6 +341,72 @@ bit with 30 ps between the trees. We did not trace where the difference
 comes from. The other classes moved with the new placement, not with the
 window.
 
+The release run
+---------------
+
+Sign-off run 8 (``make signoff SIGNOFF_ARGS=--record`` on a clean clone of
+98d4dc1, eight threads) carries the window together with the other release
+1.2 changes, and its slack check passed in both modes at every corner. The
+table below comes from that run's own timing, the worst path that it keeps
+for each endpoint between registers of the two clocks, read by
+``scripts/crossing_slack.py build/signoff/full/timing`` (which stops on a
+table without clock sinks or slack rows, or without a path of some
+direction). Port paths such as ``scan_in[0]`` into the first ``clk_axi``
+flop of chain 0 are not in it, and an endpoint whose worst path comes from
+its own clock hides any crossing path that it also has.
+
+.. list-table:: Worst crossing slack in sign-off run 8 (ps), register to register
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - core to axi
+     - axi to core
+   * - func SS setup
+     - +648.5
+     - +326.1
+   * - func SS hold
+     - +85.5
+     - +68.8
+   * - func TT setup
+     - +779.5
+     - +546.2
+   * - func TT hold
+     - +39.6
+     - +37.0
+   * - func FF setup
+     - +845.0
+     - +670.8
+   * - func FF hold
+     - +15.2
+     - +14.3
+   * - shift SS setup
+     - +9,651.4
+     - +4,572.3
+   * - shift SS hold
+     - +85.5
+     - +68.8
+   * - shift TT setup
+     - +9,732.9
+     - +4,709.2
+   * - shift TT hold
+     - +39.6
+     - +37.0
+   * - shift FF setup
+     - +9,794.9
+     - +4,783.5
+   * - shift FF hold
+     - +15.2
+     - +14.3
+
+The worst hold at FF, core to axi, is the read data again
+(``u_reg_file/read_data[25]`` to ``u_axi_port/axi_rdata[25]``); axi to
+core it is ``u_axi_port/read_addr[10]`` to ``u_reg_file/read_word[8]``.
+The shift mode reads the same hold on these paths as the functional mode. In the
+ECO stage's log of that run (FLW-0977), the trim made one chain buffer SLVT
+and left ``clk_axi`` at +0.6 ps (slow) and +2.7 ps (fast) against
+``clk_core`` at the register file on sign-off's extraction, and +2.9 and
++4.3 ps on the router's.
+
 Not run or not checked
 ----------------------
 
@@ -357,5 +423,5 @@ Not run or not checked
 - The top's own clocking. Whether the top can hold its two clock pins within
   27 ps late and 26 ps early was taken from the integration notes, not
   measured.
-- The figures in ``runs/signoff.csv`` and the README's targets are still
-  those of sign-off run 6.
+- The builds above were made before the other release 1.2 changes were
+  merged. The release run's figures are in the section above.
