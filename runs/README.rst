@@ -185,13 +185,53 @@ Figures that rest on the macros' typical-only Liberty are estimates.
      - not run
      - not measured
 
+   * - grid on M8 and M9 (``runs/grid.rst``), eight grids
+     - 86101f2 to 99af304, four threads
+     - routed, sign-off ``--only ir``, ``drc`` (five draws on 99af304), ``grid,routing,macros,lvs``
+     - not judged (flow: +68.8 on 99af304)
+     - 0
+     - not judged (flow: +11.1)
+     - 3 to 22 edges over the adjusted capacity; 6 / 6 on 99af304
+     - 0 (router); judged classes and V7.M8.AUX.2 0 in five draws
+     - not recorded
+   * - views on sign-off's extraction (``runs/views.rst``)
+     - layout of 5c5ce01, views of 4918384, three threads
+     - views and read-back, sign-off ``--only slack``
+     - +88.6 (sign-off, slow)
+     - 0
+     - +10.9 (sign-off, fast), read back alike in both modes
+     - as release 1.1
+     - not run
+     - as release 1.1
+   * - merged build, then the east shadow stack moved (``runs/grid.rst``)
+     - a7c71df, eight and four threads
+     - ECO stage, sign-off ``--only slack,ir,drc``; moved stack to global route and ``ir``
+     - +220.5 (sign-off, slow)
+     - 0
+     - +10.8 (sign-off, fast)
+     - 5 / 7; stack moved 1.08 um 8 / 6, 2.16 um 4 / 3
+     - 0 (router and deck)
+     - not recorded
+   * - make signoff, ``--record`` (release 1.2, sign-off run 8)
+     - 98d4dc1, clean clone
+     - whole sign-off, SIGNOFF PASS, record written, 18 of 18 steps
+     - +220.5 (sign-off, slow)
+     - 0
+     - +10.8 (sign-off, fast)
+     - 5 / 7 edges over the adjusted capacity (M6, one track each), none over the real one
+     - 0 (router and deck); 15,352 unjudged stock markers
+     - 45,193 cells serving the function and 616 spares; 57.1% without the spares, 57.4% with them
+
 ``routed.png`` is the same picture of the final layout of the ``make signoff``
-run on bf0b9c2 (sign-off run 6), drawn by ``make layout-picture-final`` and
+run on 98d4dc1 (sign-off run 8), drawn by ``make layout-picture-final`` and
 reduced alike.
 ``congestion_before.png`` and ``congestion_after.png`` are drawn by
 ``scripts/congestion_map.py`` from the route guides of 1ea5896 and 99fd6d1
 (``runs/closure.rst`` gives the command's inputs).
 ``signoff.csv`` holds the figures that the sign-off command wrote with
-``--record`` on the build of the run on bf0b9c2 (sign-off run 6); its record
-check compares later runs with it.
+``--record``: the ``tdisp_engine`` rows on the build of the run on 98d4dc1
+(sign-off run 8), and the ``tdisp_engine_eco`` rows on the partial-use
+metal-only ECO of the helper build named in ``runs/spares.rst``, which the
+first real patch writes again. The record check compares later runs with
+them.
 

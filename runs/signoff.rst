@@ -226,6 +226,106 @@ The lock check does not apply in a clone; ``signoff run
 signoff/tdisp_engine.toml --only lock`` in the working tree passed (2 of 2
 items).
 
+Run 8: ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 98d4dc1 (passed)
+----------------------------------------------------------------------------------
+
+The layout of release 1.2: every supply strap on M8 and M9
+(``runs/grid.rst``), the ``clk_axi`` window in both modes' constraints
+(``runs/crossings.rst``), the spare ties and the spares counted apart
+(``runs/spares.rst``), the repairs after the tree and at global routing
+aimed at 100 ps (``runs/setup.rst``), and the views on sign-off's own
+extraction (``runs/views.rst``). The target now runs 18 steps: the command
+comes before the read-back of the views, which compares hold with the
+command's report and refuses six bad cases, and the equivalence of a
+metal-only ECO's netlist must refuse a wrong RTL diff. It took 56 minutes on
+eight threads: the flow 333 s (sign-off's extraction of the routed base
+variant for the ECO stage among it), the views 285 s (sign-off's extraction
+of the ECO variant among it), the command 1,192 s, the read-back 181 s and
+its bad cases 882 s. It wrote the record, so the record check did not
+compare.
+
+::
+
+   PASS  slack        36 of 36 items passed, 189 s
+   PASS  drc          3 of 3 items passed, 691 s
+         note: 15352 markers lie in 10 rules that stock blocks break too, and are not judged
+   PASS  ir           2 of 2 items passed, 742 s
+   PASS  clocks       22 of 22 items passed, 838 s
+   PASS  mutants      2 of 2 items passed, 1127 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tdisp_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   18 passed, 0 failed
+
+Slack by mode and corner (ps), from the command's slack check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, SS
+     - +220.5 (``u_state_engine/state[1]`` to ``u_responder/step[0]``)
+     - +19.5 (``rng_data[2]``)
+   * - func, TT
+     - +330.3
+     - +15.4
+   * - func, FF
+     - +367.6
+     - +10.8 (``req_data[35]`` to ``u_responder/u_request_fifo/slot[1].word[35]``)
+   * - shift, SS
+     - +960.1
+     - +19.5
+   * - shift, TT
+     - +1,014.1
+     - +15.4
+   * - shift, FF
+     - +1,042.3
+     - +10.8
+
+The read-back of the views gave the command's own figures in both modes at
+both corners (difference under 0.01 ps):
+
+::
+
+   mode   corner  setup views     sign-off   hold views     sign-off   difference
+   func   slow         220.51       220.51        19.55        19.55        +0.00
+   func   fast         367.59       367.59        10.84        10.84        -0.00
+   shift  slow         960.05       960.05        19.55        19.55        +0.00
+   shift  fast        1042.30       1042.3        10.84        10.84        -0.00
+
+Other figures of the command: 45,809 placed cells as it counts them (45,193
+serving the function and 616 spares), 8,690 um2 of cells, 57.4%
+utilisation with the spares, 533,955 um of wire and 581,062 vias; clock
+skew 60.2 ps, port skew 24.3 ps (shift; 16.8 ps in the functional mode),
+clock slew 32.7 ps; 76.55 mW on the workload at TT, 65.33 mW of it in the
+macros, and a static drop of 1.21% on VDD (at ``u_shadow_0``) and 1.13% on
+VSS (at ``u_shadow_1``) (estimates, typical-only macro views); 15,352
+unjudged stock markers in the default draw (19,864 in run 6), 6,743 of them
+V5.M6.AUX.2 and none V7.M8.AUX.2. Equivalence rests on random cycles for 13
+of 44,806 compare points (2 of 44,782 in run 6). The own steps gave: every
+instance on the approved list and every spare LVT, SLVT 3.3% of the 45,193
+cells that serve the function; the final netlist equivalent to the RTL,
+and the changed netlist refused (exit 1); the metal-only ECO's four bad
+patches and its wrong RTL diff refused; ``clk_axi`` against ``clk_core`` at
+the register file +2.8 ps slow and +4.3 ps fast in the clock report (the
+ECO stage read +0.6 and +2.7 ps on sign-off's extraction); utilisation
+53.9% at the floorplan, 57.1% final without the spares and 57.4% with
+them; 16 chains of 892 and 893 flops (14,222 serving the function and 56
+spares) with 2 lockup latches, every chain shifting. The ECO stage added
+150 hold buffers. Global routing ended its first route with 5 gcell edges
+over the adjusted capacity on M6 and 7 after its repairs, each by one track
+with free tracks; detailed routing and the command's routing check are
+clean.
+
+The clock skew rose from 37.9 ps in run 6 to 60.2 ps. In the clock report
+of this run the ``clk_core`` registers spread from 266.6 to 331.5 ps at
+the slow corner, and the macros are clocked 25 to 120 ps ahead of the mean
+``clk_core`` arrival there (19 to 64 ps at the fast corner), the live
+macros furthest. We did not trace which of the release's changes widened
+the spread; no limit binds it.
+
 Figures of runs 2 and 3
 -----------------------
 
