@@ -11,14 +11,12 @@ does is specified in the interface specification (tdisp_engine interface);
 these notes give what the chip team needs to place, supply, clock and time
 the block.
 
-Unless a figure says otherwise, it comes from release 1.1's sign-off, the
-``make signoff`` run on a clean clone of commit bf0b9c2 (sign-off run 6 in
-the run records), which passed all 17 of its steps. That run's own steps read
-its views back and report its clock trees (the runs listed at the end).
-The views have since been rebuilt on sign-off's own extraction, with an SDC
-for each mode and corner, and the figures read from them (timing model,
-test pins, read-back) come from that rebuild of the same layout, as the
-run record View read-back against sign-off gives. Figures that rest on the macros'
+Unless a figure says otherwise, it comes from release 1.2's sign-off, the
+``make signoff`` run on a clean clone of commit 98d4dc1 (sign-off run 8 in
+the run records), which passed all 18 of its steps. That run builds the
+views on sign-off's own extraction, with an SDC for each mode and corner,
+and its own steps read them back against sign-off's report and report its
+clock trees (the runs listed at the end). Figures that rest on the macros'
 typical-only views are estimates, and are marked so.
 
 Views
@@ -74,14 +72,14 @@ are:
      - Reference at SS
      - Reference at FF
    * - ``clk_core``
-     - ``u_responder/u_report_store/entry[58].value[52]$_DFF_P_``
-     - ``u_checker/east_rid[7]$_DFF_P_``
+     - ``u_checker/u_wbuf/gen_entry[7].data[164]$_DFF_P_``
+     - ``u_responder/u_response_builder/lanes[45]$_DFFE_PP_``
    * - ``clk_axi``
-     - ``u_axi_port/axi_rdata[6]$_DFF_P_``
-     - ``u_axi_port/write_data[3]$_DFF_P_``
+     - ``u_axi_port/write_data[22]$_DFF_P_``
+     - ``u_axi_port/read_addr[11]$_DFF_P_``
    * - ``clk_msg``
-     - ``u_responder/u_request_fifo/slot[0].word[107]$_DFF_P_``
-     - ``u_responder/u_request_fifo/slot[2].word[62]$_DFF_P_``
+     - ``u_responder/u_message_port/rsp_data[2]$_DFFE_PP_``
+     - ``u_responder/u_request_fifo/slot[4].word[18]$_DFF_P_``
 
 The SDC files are plain SDC. The helper that picks the register at sign-off
 is called when the files are written, and the files themselves source
@@ -92,10 +90,11 @@ A top that times the shift mode with the kit's sequential Liberty must
 first drop the condition ``when : "(ENA) + (!ENA * SE)";`` from the clock
 gates' GCLK arcs, in a copy of the file. With it, OpenSTA passes no clock
 edge through a clock gate once ``test_mode`` holds its SE pin at 1, so every
-gated register goes untimed in the shift mode. On these views that read
-+30.4 ps of hold at SS instead of sign-off's +17.2 ps. The functional mode
-is not affected. The read-back and the SDC views use such copies, made at
-run time from the kit's files.
+gated register goes untimed in the shift mode. On release 1.1's views,
+rebuilt on sign-off's extraction (run record View read-back against
+sign-off), that read +30.4 ps of hold at SS instead of sign-off's +17.2 ps.
+The functional mode is not affected. The read-back and the SDC views use
+such copies, made at run time from the kit's files.
 
 Read-back
 ~~~~~~~~~
@@ -112,7 +111,7 @@ Liberty with each mode's SDC and SPEF at each corner.
    :widths: 22 78
 
    * - View
-     - Read back from the rebuilt views
+     - Read back in sign-off run 8
    * - GDS
      - One top cell, shapes span exactly the LEF outline, 45 layers.
    * - LEF
@@ -125,7 +124,7 @@ Liberty with each mode's SDC and SPEF at each corner.
        netlist. Both corners load without a warning and link in a
        one-instance top.
    * - Netlist
-     - 45,575 cells and 9 macros: 44,959 cells that serve the function
+     - 45,809 cells and 9 macros: 45,193 cells that serve the function
        (257 of them tie cells) and 616 spare cells (56 of them tie cells).
        Tap and fill cells are not in it. It links on the kit's
        Liberty without a warning.
@@ -151,7 +150,7 @@ the router's extraction in place of sign-off's 0.5 to 0.8 ps, and the
 kit's clock-gate condition 13 ps in the shift mode. The tolerance lies well
 above the report's rounding (0.001 ps) and below all of these.
 
-On the rebuilt views (run record View read-back against sign-off) the read-back gives:
+In sign-off run 8 the read-back gives:
 
 .. list-table::
    :header-rows: 1
@@ -165,28 +164,28 @@ On the rebuilt views (run record View read-back against sign-off) the read-back 
      - Hold, sign-off (ps)
    * - func
      - SS
-     - +88.63
-     - +88.63
-     - +17.22
-     - +17.22
+     - +220.51
+     - +220.51
+     - +19.55
+     - +19.55
    * - func
      - FF
-     - +354.98
-     - +354.98
-     - +10.91
-     - +10.91
+     - +367.59
+     - +367.59
+     - +10.84
+     - +10.84
    * - shift
      - SS
-     - +974.42
-     - +974.42
-     - +17.22
-     - +17.22
+     - +960.05
+     - +960.05
+     - +19.55
+     - +19.55
    * - shift
      - FF
-     - +1,048.43
-     - +1,048.43
-     - +10.91
-     - +10.91
+     - +1,042.30
+     - +1,042.30
+     - +10.84
+     - +10.84
 
 Sign-off's figures come from the ``report.json`` of the sign-off run on the
 same build, ``build/signoff/full/report.json`` as ``make signoff-run``
@@ -227,7 +226,7 @@ Outline and pins
 The die is 179.712 by 129.6 um (23,291 um2), the core 175.392 by 125.28 um
 inside it, 2.16 um in from each edge. Signal pins are rectangles 0.024 um
 wide and 0.084 um deep at the outline, on M4 on the west and east edges and
-on M5 on the north and south edges, as read from the LEF of sign-off run 6.
+on M5 on the north and south edges, as read from the LEF of sign-off run 8.
 Neighbouring pins stand at least 0.144 um apart, with two free routing
 tracks between them. Positions count from the block's south-west corner,
 along the edge.
@@ -312,13 +311,12 @@ its net that it crosses, and the M8 and M9 straps are joined at every stack
 by 15 V8 cuts. Over the macros, three neighbouring stripes of a net share
 one stack to M8, because every stack's M6 pads close two M6 tracks across
 the macro, and M6 is the only horizontal signal layer there. The
-floorplan of the release 1.2 grid holds 9,957 rail stacks and 346 macro
-stacks.
+floorplan of sign-off run 8 holds 9,957 rail stacks and 346 macro stacks.
 
 Sign-off judges the static drop at the typical corner (0.7 V) with the
 workload's power and with ideal supplies on the M9 pin shapes (27 for each
-net). The build of the release 1.2 grid reads 1.21% on VDD (8.5 mV, at the
-shadow macro ``u_shadow_0``) and 1.13% on VSS (7.9 mV, at ``u_shadow_1``).
+net). Sign-off run 8 reads 1.21% on VDD (8.5 mV, at the shadow macro
+``u_shadow_0``) and 1.13% on VSS (7.9 mV, at ``u_shadow_1``).
 Power and drop are both estimates, because the macro power rests on their
 typical-only views. Of the 3% (21 mV) allowed from the bumps to any cell,
 the block keeps to 1.5% (10.5 mV), and leaves the other 1.5% to the chip's
@@ -358,7 +356,7 @@ Clocks
 Each clock has its own tree inside the block. The top delivers each clock
 to its pin and balances its own registers against the block's insertion
 below, which runs from the clock pin to the block's registers. The figures
-come from run 6's clock report (``make layout-clocks``), which reads the
+come from run 8's clock report (``make layout-clocks``), which reads the
 routed database of the ECO stage with its extracted parasitics and the
 functional constraints. Those put the ``BUFx2_ASAP7_75t_R`` of the sign-off
 constraints on each clock pin, so the driver's own delay counts in. Each
@@ -378,45 +376,45 @@ register's arrival is taken midway between early and late.
    * - ``clk_core``
      - SS
      - 12,834
-     - 280.7
-     - 295.7
-     - 321.6
-     - 41.0
+     - 266.6
+     - 292.5
+     - 331.5
+     - 64.9
    * - ``clk_core``
      - FF
      - 12,834
-     - 151.0
-     - 162.4
-     - 174.1
-     - 23.1
+     - 145.5
+     - 162.2
+     - 177.8
+     - 32.3
    * - ``clk_axi``
      - SS
      - 109
-     - 290.1
-     - 292.8
-     - 294.0
-     - 3.8
+     - 293.8
+     - 297.7
+     - 299.9
+     - 6.1
    * - ``clk_axi``
      - FF
      - 109
-     - 157.0
-     - 161.0
-     - 162.7
-     - 5.7
+     - 159.8
+     - 164.1
+     - 166.2
+     - 6.4
    * - ``clk_msg``
      - SS
      - 1,363
-     - 214.2
-     - 220.7
-     - 223.8
-     - 9.6
+     - 215.7
+     - 218.1
+     - 221.8
+     - 6.2
    * - ``clk_msg``
      - FF
      - 1,363
-     - 119.1
-     - 127.7
-     - 131.2
-     - 12.1
+     - 121.7
+     - 126.7
+     - 129.9
+     - 8.2
 
 The port registers are the ones that the top's paths meet. Their mean
 insertion, and their spread about the mean of the whole clock, are these:
@@ -435,61 +433,61 @@ insertion, and their spread about the mean of the whole clock, are these:
    * - west
      - ``clk_core``
      - 371
-     - 291.2
-     - 158.2
-     - -15.0 to +5.9
-     - -11.4 to +5.3
+     - 288.1
+     - 154.2
+     - -18.0 to +10.5
+     - -16.6 to +1.2
    * - east
      - ``clk_core``
      - 372
-     - 291.7
-     - 162.1
-     - -14.7 to +3.9
-     - -6.9 to +3.2
+     - 293.1
+     - 166.9
+     - -9.6 to +9.9
+     - -2.0 to +13.2
    * - entropy
      - ``clk_core``
      - 260
-     - 307.1
-     - 166.8
-     - +6.0 to +13.5
-     - -0.1 to +6.0
+     - 296.8
+     - 159.9
+     - +1.8 to +16.1
+     - -4.3 to +0.3
    * - AXI
      - ``clk_axi``
      - 104
-     - 292.9
-     - 161.1
-     - -2.7 to +1.2
-     - -4.0 to +1.7
+     - 297.9
+     - 164.3
+     - -3.8 to +2.2
+     - -4.3 to +2.0
    * - request
      - ``clk_msg``
      - 1,171
-     - 221.3
-     - 128.7
-     - -2.4 to +3.1
-     - -2.7 to +3.4
+     - 218.1
+     - 126.9
+     - -2.5 to +3.7
+     - -5.0 to +3.2
    * - response
      - ``clk_msg``
      - 156
-     - 217.0
-     - 121.8
-     - -6.5 to -1.9
-     - -8.7 to -4.6
+     - 218.5
+     - 126.0
+     - -1.0 to +1.3
+     - -2.8 to +1.5
 
-The timing model gives the clock pins an input capacitance of 1.63 fF
-(``clk_core``), 2.82 fF (``clk_axi``) and 3.42 fF (``clk_msg``) at SS, and
-1.84, 2.89 and 3.64 fF at FF. Run 6 did not measure the trees from a sharp
+The timing model gives the clock pins an input capacitance of 1.72 fF
+(``clk_core``), 2.35 fF (``clk_axi``) and 2.55 fF (``clk_msg``) at SS, and
+1.93, 2.42 and 2.98 fF at FF. Run 8 did not measure the trees from a sharp
 edge at the pin, so the share of the driver in the figures above is not
 known for this release.
 
 The timing model carries the same trees as clock-tree-path arcs, which
 carry the early and late derate and have no driver in front of them. At the
-lowest input slew of their tables, ``clk_core`` runs from 202.2 to 317.3 ps
-at SS and from 115.7 to 172.7 ps at FF, ``clk_axi`` from 266.1 to 284.7 ps
-and from 147.0 to 159.2 ps, and ``clk_msg`` from 189.1 to 210.7 ps and from
-109.8 to 128.6 ps. The low end of ``clk_core`` is a macro clock pin, not a
+lowest input slew of their tables, ``clk_core`` runs from 159.4 to 327.7 ps
+at SS and from 91.2 to 179.8 ps at FF, ``clk_axi`` from 271.7 to 293.5 ps
+and from 151.8 to 163.8 ps, and ``clk_msg`` from 192.5 to 212.5 ps and from
+110.4 to 127.4 ps. The low end of ``clk_core`` is a macro clock pin, not a
 register. Each macro is clocked ahead of the registers that write it, so
 that its inputs meet the macro's 50 ps hold. Against the mean of the
-``clk_core`` registers, run 6's clock report puts the macro clock pins here:
+``clk_core`` registers, run 8's clock report puts the macro clock pins here:
 
 .. list-table::
    :header-rows: 1
@@ -499,40 +497,44 @@ that its inputs meet the macro's 50 ps hold. Against the mean of the
      - SS (ps)
      - FF (ps)
    * - ``u_live_0/u_macro/rclk``
-     - -55.2
-     - -36.4
+     - -44.9
+     - -28.0
    * - ``u_live_1/u_macro/rclk``
-     - -62.3
-     - -37.0
+     - -69.7
+     - -35.9
    * - ``u_live_2/u_macro/rclk``
-     - -79.0
-     - -39.8
+     - -119.9
+     - -64.4
    * - ``u_live_3/u_macro/rclk``
-     - -80.0
-     - -40.7
+     - -73.1
+     - -41.0
    * - ``u_nonce/u_macro/clk``
-     - -47.4
-     - -25.2
+     - -61.1
+     - -37.8
    * - ``u_shadow_0/u_macro/rclk``
-     - -28.7
-     - -19.8
+     - -39.9
+     - -26.0
    * - ``u_shadow_1/u_macro/rclk``
-     - -29.3
-     - -20.5
+     - -40.6
+     - -26.6
    * - ``u_shadow_2/u_macro/rclk``
-     - -27.8
-     - -17.2
+     - -25.4
+     - -19.4
    * - ``u_shadow_3/u_macro/rclk``
-     - -27.9
-     - -18.1
+     - -26.0
+     - -20.0
 
 Inside the block the ``clk_axi`` tree is built to arrive at the AXI channel
 registers with ``clk_core`` at the register file, and the ECO stage trims it
 on the routed layout. With the sign-off drivers on both pins and both edges
-at the pins together, ``clk_axi`` arrives 3.8 ps earlier at SS (292.8
-against 296.7 ps) and 2.8 ps later at FF (161.0 against 158.3 ps), mean
-against mean. The design plan allows 30 ps between the two trees at this
-crossing, and the top gets what the block leaves of it.
+at the pins together, the clock report has ``clk_axi`` arrive 2.8 ps later
+at SS (297.8 against 295.0 ps) and 4.3 ps later at FF (164.3 against
+160.0 ps), mean against mean. The clock report reads the router's
+extraction. The ECO stage judges its trim on that and on sign-off's
+extraction, and its log (FLW-0977) gives +0.6 ps at SS and +2.7 ps at FF
+on sign-off's, and +2.9 and +4.3 ps on the router's. The design plan allows
+30 ps between the two trees at this crossing, and the top gets what the
+block leaves of it.
 
 The top must bring the rising edge of ``clk_axi`` to its pin within the
 window below, measured against the rising edge of ``clk_core`` at its pin
@@ -562,20 +564,18 @@ there in both modes at every corner.
 
 In the constraints the window is an uncertainty between the two clocks, which
 takes the place of their own 35 ps (setup) and 8 ps (hold): 61 ps and 35 ps
-from ``clk_core`` to ``clk_axi``, 62 ps and 34 ps the other way. On the
-layout of commit 000074b, built again from a clean build folder at 97476ea
-into the same final DEF, sign-off reads the worst crossing hold at FF as
-+11.6 ps from ``clk_axi`` to ``clk_core`` (the lockup latch of chain 0 into
-the next flop's scan input, functional mode) and +17.1 ps from ``clk_core``
-to ``clk_axi`` (``u_reg_file/read_data[23]`` to
-``u_axi_port/axi_rdata[23]``). In the shift mode ``scan_in[0]``, timed
-against ``clk_core``, reaches the first ``clk_axi`` flop of chain 0 with
-+14.0 ps. The run record of the crossings (Crossings between clk_core and
-clk_axi) gives every mode and corner. There the clock report puts
-``clk_axi`` 0.3 ps before the register file at SS and 1.9 ps after it at
-FF. The timing model has no arc between the two clocks, so the window does
-not show in it, and the top must hold it with its own constraints on the two
-clock pins. ``clk_msg`` needs no alignment.
+from ``clk_core`` to ``clk_axi``, 62 ps and 34 ps the other way. Sign-off
+run 8 keeps the worst path of each endpoint, and among those the worst
+crossing hold at FF is +14.3 ps from ``clk_axi`` to ``clk_core``
+(``u_axi_port/read_addr[10]`` to ``u_reg_file/read_word[8]``) and +15.2 ps
+from ``clk_core`` to ``clk_axi`` (``u_reg_file/read_data[25]`` to
+``u_axi_port/axi_rdata[25]``), the same in both modes. In the shift mode
+``scan_in[0]``, timed against ``clk_core``, reaches the first ``clk_axi``
+flop of chain 0 with +18.9 ps at FF. The run record of the crossings
+(Crossings between clk_core and clk_axi, section The release run) gives
+every mode and corner. The timing model has no arc between the two clocks,
+so the window does not show in it, and the top must hold it with its own
+constraints on the two clock pins. ``clk_msg`` needs no alignment.
 
 Resets
 ------
@@ -678,19 +678,20 @@ output drives 5 fF. Minimum delays are 0 on every port.
 
 The resets are asynchronous and have no budget outside the block. In the
 shift mode every port gets 5,000 ps against a 10 ns clock. With these
-budgets, sign-off run 6 has +236.3 ps of output setup slack at SS
-(``east_addr[38]``) and +51.8 ps of output hold slack at FF
-(``rsp_data[32]``) in the functional mode, and +4,625.3 ps and +51.8 ps in
-the shift mode. The block's worst hold paths in both modes start at input
-ports, +17.2 ps at SS (``rng_data[47]``) and +10.9 ps at FF
-(``axi_wdata[9]``).
+budgets, sign-off run 8 has +275.4 ps of output setup slack at SS
+(``east_addr[38]``) and +53.9 ps of output hold slack at FF
+(``axi_rdata[18]``) in the functional mode, and +4,462.1 ps
+(``scan_out[0]``) and +53.9 ps in the shift mode. The block's worst hold
+paths in both modes start at input ports, +19.5 ps at SS (``rng_data[2]``)
+and +10.8 ps at FF (``req_data[35]``).
 
 Scan
 ----
 
-The block holds 16 scan chains of 892 and 893 flops, 14,278 in all, from
-``scan_in[i]`` to ``scan_out[i]``. Every register is on a chain except the
-first stage of each synchroniser. In the shift mode ``test_mode`` and
+The block holds 16 scan chains of 892 and 893 flops, 14,278 in all (14,222
+that serve the function and 56 spares), from ``scan_in[i]`` to
+``scan_out[i]``. Every register is on a chain except the first stage of
+each synchroniser. In the shift mode ``test_mode`` and
 ``scan_en`` are 1, which opens every clock gate and selects the scan input
 of every flop, and the tester drives all three clock ports at 100 MHz with
 aligned edges. In the functional mode both pins are 0. The scan flop has
@@ -739,18 +740,18 @@ inverted at ``scan_out``.
      - as shifted in
 
 The chain lengths, latches and inversion come from the scan shift simulation
-of the final netlist in sign-off run 6 (``make scan-sim-final``, 965 shift
+of the final netlist in sign-off run 8 (``make scan-sim-final``, 965 shift
 cycles, every chain passes). The clocks at the chain ends come from the
-timing model's arcs. Chain 15 ends on the ``rsp_data[84]`` output register,
+timing model's arcs. Chain 15 ends on the ``rsp_data[59]`` output register,
 whose inverted output drives ``scan_out[15]``.
 
-The chains include the 56 spare scan flops of release 1.1, part of the
-spare cells that a later metal-only ECO can use (design plan, Spare cells).
-They are clocked by ``clk_core``, take ``scan_en`` and sit on the chains
-like every other flop, with D tied low, so they hold 0 in the functional
-mode and matter only to the test patterns. A metal-only ECO changes only the
-block's metal and via layers: the outline, the pins and the macro placement
-stay, and the timing model, SPEF and GDS are issued again.
+The chains include the 56 spare scan flops, part of the spare cells that a
+later metal-only ECO can use (design plan, Spare cells). They are clocked
+by ``clk_core``, take ``scan_en`` and sit on the chains like every other
+flop, with D tied low, so they hold 0 in the functional mode and matter only
+to the test patterns. A metal-only ECO changes only the block's metal and
+via layers: the outline, the pins and the macro placement stay, and the
+timing model, SPEF and GDS are issued again.
 
 ``scan_en`` reaches 14,278 scan flops through its own buffer tree, and
 ``test_mode`` reaches the test enables of 245 clock gates. Both are held by
@@ -768,12 +769,12 @@ time them. Read on the netlist with its parasitics against ideal clocks
      - Arrival after the pin, FF (ps)
    * - ``scan_en``
      - 14,278
-     - 26.5 to 1,305.7
-     - 15.3 to 630.2
+     - 78.2 to 1,253.7
+     - 39.2 to 611.0
    * - ``test_mode``
      - 245
-     - 52.5 to 705.4
-     - 33.4 to 356.5
+     - 58.6 to 610.1
+     - 28.1 to 297.6
 
 The top must let ``scan_en`` settle for at least that long after it changes
 and before the next clock edge, which the plan's 5 ns budget for it covers at
@@ -800,24 +801,24 @@ clock. There is no combinational path from an input to an output.
      - 450
      - 435
      - 388
-     - 1,022.8, 596.5
+     - 890.7, 555.9
    * - ``clk_axi``
      - 63
      - 61
      - 41
-     - 414.8, 232.8
+     - 484.4, 246.5
    * - ``clk_msg``
      - 149
      - 147
      - 149
-     - 862.6, 444.5
+     - 932.7, 474.1
 
 Each clock-to-output arc appears twice in the file, once for the early and
 once for the late delay. Six pins have no arc: ``scan_en`` and ``test_mode``,
 and ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]``, which the register file
 ignores. Each minimum period is the clock's period less the worst internal
 setup slack at that corner, as the tool that writes the model finds it (for
-``clk_core`` at SS, 88.2 ps under 1,111 ps). The model's area, 12,382.1 um2,
+``clk_core`` at SS, 220.3 ps under 1,111 ps). The model's area, 12,409.1 um2,
 is the cell area, not the outline.
 
 The model has these limits, and the top's constraints must make up for
@@ -890,9 +891,8 @@ the macros' clock-pin load from the same views as well.
 Read-back runs
 --------------
 
-Runs A, B and C are steps of sign-off run 6 itself, on its own views and
-its own routed database. Runs D and E read the views rebuilt on sign-off's
-extraction, from a build with the same final layout (run record View read-back against sign-off).
+All three runs are steps of sign-off run 8 itself, on its own views, its
+own routed database and sign-off's report of the same build.
 
 .. list-table::
    :header-rows: 1
@@ -902,33 +902,29 @@ extraction, from a build with the same final layout (run record View read-back a
      - Command
      - Result
    * - A
-     - ``make read-views``
-     - Exit 0, all nine views present and read
+     - ``make read-views``, with sign-off's slack report of the same build
+     - Exit 0, all eleven views present and read, slack as in the table
+       under Views
    * - B
-     - ``make read-views-fails``, which offers the views once without the
-       LEF and once with one net's parasitics cut from the slow SPEF
-     - Exit 1 from the read-back both times, with ``FAIL missing view
-       tdisp_engine.lef`` and ``FAIL SPEF slow: 1 drivers not annotated``;
-       the target passes
+     - ``make read-views-fails``, the six bad cases under Views
+     - Exit 1 from the read-back each time, with the failure listed there.
+       The two hold cases show no failure of the other bar, and the two
+       report cases no missing view. Without the LEF the read-back also
+       fails the GDS against the outline and reads no slack. The target
+       passes
    * - C
      - ``make layout-clocks``, which runs ``scripts/clock_report.tcl`` in
        ``openroad`` on the ECO stage's ``6_final.def``, ``6_final.spef`` and
        ``6_final.sdc`` (the functional constraints, with a BUFx2 driving
        each clock pin)
      - The insertion, port register and macro tables under Clocks
-   * - D
-     - ``make read-views``, with sign-off's slack report of the same build
-     - Exit 0, all eleven views present and read, slack as in the table
-       under Views
-   * - E
-     - ``make read-views-fails``, the six bad cases under Views
-     - Exit 1 from the read-back each time, with the failure listed there
-       and no other slack failure; the target passes
 
-In run A, release 1.1's views read +7.7 ps of hold at FF and +14.4 ps at SS
-in the functional mode, against +10.9 and +17.2 ps at sign-off, and +30.3
-ps in the shift mode at SS. Nothing failed, because the read-back did not
-judge slack then. The run record View read-back against sign-off traces the functional figures to the SDC
-views, written once at the slow corner with other reference registers than
-sign-off's, and the shift figure to the clock-gate condition of the kit's
-Liberty.
+In release 1.1's sign-off (sign-off run 6, clean clone of bf0b9c2) the
+read-back still took one SDC a mode, written at the slow corner. Its views
+read +7.7 ps of hold at FF and +14.4 ps at SS in the functional mode,
+against +10.9 and +17.2 ps at sign-off, and +30.3 ps in the shift mode at
+SS. Nothing failed, because the read-back did not judge slack then. The run
+record View read-back against sign-off traces the functional figures to the
+SDC views, written once at the slow corner with other reference registers
+than sign-off's, and the shift figure to the clock-gate condition of the
+kit's Liberty.
