@@ -896,12 +896,13 @@ Drop budget
 
 The drop is judged at the typical corner (0.7 V), so the block's half of
 3% is 10.5 mV on each rail. Sign-off feeds each net over its M9 pin shapes
-and uses the workload's power (76.4 mW, 65.3 mW of it in the macros, from
-their typical-only Liberty, so the drop is an estimate). It places a macro's
-current on each of its stripes at the macro's centre line, about 0.24 mA a
-stripe for an image macro, and the core cells' current, a few microamperes
-a stack, on the rails. The drop therefore gathers over the macros, along
-each stripe from the centre line to the nearest strap and up the stack.
+and uses the workload's power (76.6 mW in sign-off run 8, 65.3 mW of it in
+the macros, from their typical-only Liberty, so the drop is an estimate). It
+places a macro's current on each of its stripes at the macro's centre line,
+about 0.24 mA a stripe for an image macro, and the core cells' current, a
+few microamperes a stack, on the rails. The drop therefore gathers over the
+macros, along each stripe from the centre line to the nearest strap and up
+the stack.
 
 With the kit's resistances (V4 and V5 11.8 ohm a cut, V6 and V7 8.2 ohm,
 V8 6.3 ohm, M4 20.3 ohm/um and M5 19.3 ohm/um at minimum width), a macro
@@ -993,7 +994,8 @@ The worst nodes are the centres of ``u_shadow_0`` (VDD, 8.5 mV) and
 ``u_shadow_1`` (VSS, 7.9 mV). Global routing still ends with gcell edges
 over the adjusted capacity on M6 inside the pin edge of ``u_shadow_1`` and
 ``u_shadow_3``, each by one track and each with free tracks, as in release
-1.1, and detailed routing ends clean.
+1.1, and detailed routing ends clean. Sign-off run 8 carries this grid and
+reads the same drop, and its first global route leaves 5 such edges on M6.
 
 The run record of the power grid (Power grid on M8 and M9 only) gives the
 builds behind each row.
@@ -1006,12 +1008,12 @@ and the macro clock pins. The macros' clock pins are hung on the register
 tree after it is built, rather than on a separate macro tree. Each macro's
 buffer then climbs the tree until the macro is clocked early enough for the
 50 ps hold of its inputs, but never so far that a path into it sets the
-block's worst setup. The macros then arrive 5 to 58 ps ahead of the mean
-register arrival at FF, which also gives their read data that much more
-time. With BUFx12
-buffers and clock wires on M5, about 300 ps of insertion is expected. The S0
-and S6 port registers must lie within 30 ps of the mean arrival. ``clk_msg``
-gets its own small tree for the outer sides of the FIFOs, and ``clk_axi`` the
+block's worst setup. In sign-off run 8 the macros arrive 25 to 120 ps
+ahead of the mean register arrival at SS and 19 to 64 ps ahead at FF, which
+also gives their read data that much more time. With BUFx12 buffers and
+clock wires on M5, about 300 ps of insertion is expected. The S0 and S6
+port registers must lie within 30 ps of the mean arrival. ``clk_msg`` gets
+its own small tree for the outer sides of the FIFOs, and ``clk_axi`` the
 matched tree above.
 
 Clock gates are only instantiated through ``clock_gate``, which holds one
@@ -1021,15 +1023,17 @@ the ring entries (on their write), the snapshot, the FIFO entries, the report
 store entries and the register groups of the register file.
 
 Every register is on a scan chain except the first stage of each
-synchroniser, and no chain ends on one. That leaves about 14,110 flops, so
-16 chains of 881 or 882 flops, balanced to within one flop. Each chain is
-ordered by clock so that it changes clock at most once, with a lockup latch
-(DLLx1) at the change. With about 1,360 ``clk_msg`` and 111 ``clk_axi``
-flops, one chain holds only ``clk_msg`` flops, and two chains change clock
-and need one latch each. ASAP7's scan flop SDFHx1 has only an
-inverted output, so every chain inverts between flops, and the scan shift
-simulation accounts for that. ``scan_en`` reaches every scan flop through its
-own buffer tree, about 460 BUFx4 at a fanout of 32.
+synchroniser, and no chain ends on one. In sign-off run 8 that leaves
+14,222 flops of the function, which with the 56 spare flops (Spare cells)
+make 14,278 on 16 chains of 892 or 893 flops, balanced to within one flop.
+Each chain is ordered by clock so that it changes clock at most once, with
+a lockup latch (DLLx1) at the change. With about 1,360 ``clk_msg`` and 111
+``clk_axi`` flops, one chain holds only ``clk_msg`` flops, and two chains
+change clock and need one latch each (chains 0 and 14 in run 8). ASAP7's
+scan flop SDFHx1 has only an inverted output, so every chain inverts between
+flops, and the scan shift simulation accounts for that. ``scan_en`` reaches
+every scan flop through its own buffer tree, about 460 BUFx4 at a fanout
+of 32.
 
 Cell list
 ---------
@@ -1196,8 +1200,8 @@ stitched again in band order once the spares are in and by clock leaf after
 the tree, so the 56 spare flops spread over all chains, which stay balanced
 to within one flop with their two lockup latches. A spare flop that a fix
 later uses is therefore already scanned, and the chains need no metal
-change. The chains grow from 14,222 to 14,278 flops, 892 or 893 a chain,
-and a shift pass takes four cycles more.
+change. The chains grow from 14,222 to 14,278 flops, 892 or 893 a chain
+in sign-off run 8, and a shift pass takes four cycles more (965).
 
 Metal-only ECO
 ~~~~~~~~~~~~~~
