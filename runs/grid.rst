@@ -400,6 +400,54 @@ the NETS section of each final DEF), and its V6 cuts from 18,770 to 22,484
 and every V5 that it puts inside an M6 wire breaks the rule, which the
 router is not given.
 
+The release build (sign-off run 8)
+----------------------------------
+
+Sign-off run 8 (``make signoff SIGNOFF_ARGS=--record`` on a clean clone of
+98d4dc1, eight threads) carries this grid with the other changes of release
+1.2. Its default draw, and seeds 1 to 4 run on its build with ``signoff run
+--only drc --seed N -j 3``, gave:
+
+.. list-table:: Markers per rule in the release build
+   :header-rows: 1
+
+   * - Rule
+     - default
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+   * - M8.S.6, M8.S.8, M8.W.3, M5.W.2, M9.S.8, M8.W.2, V2.M3.AUX.2, V4.M5.AUX.2, V6.M7.AUX.2
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - V7.M8.AUX.2
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - V5.M6.AUX.2
+     - 6,743
+     - 7,189
+     - 7,653
+     - 7,020
+     - 6,508
+   * - all
+     - 15,352
+     - 16,451
+     - 18,581
+     - 15,749
+     - 15,507
+
+The drop is 1.21% on VDD at ``u_shadow_0`` and 1.13% on VSS at
+``u_shadow_1``. Global routing ends its first route with 5 gcell edges
+over the adjusted capacity on M6 and 7 after its repairs, each by one
+track with free tracks, at the strap columns over the east shadow stack.
+Detailed routing and sign-off's routing check are clean.
+
 What failed or went unchecked
 -----------------------------
 
