@@ -222,6 +222,16 @@ Figures that rest on the macros' typical-only Liberty are estimates.
      - 0 (router and deck); 15,352 unjudged stock markers
      - 45,193 cells serving the function and 616 spares; 57.1% without the spares, 57.4% with them
 
+   * - make signoff, ``--release`` (release 1.2, sign-off run 9)
+     - 5be5db2, clean clone
+     - whole sign-off with the release bars, SIGNOFF PASS, record compared (21 of 21), 18 of 18 steps
+     - +220.5 (sign-off, slow)
+     - 0
+     - +10.8 (sign-off, fast)
+     - 5 / 7 edges over the adjusted capacity, none over the real one
+     - 0 (router and deck)
+     - as run 8 (identical final DEF)
+
 ``routed.png`` is the same picture of the final layout of the ``make signoff``
 run on 98d4dc1 (sign-off run 8), drawn by ``make layout-picture-final`` and
 reduced alike.

@@ -326,6 +326,30 @@ the slow corner, and the macros are clocked 25 to 120 ps ahead of the mean
 macros furthest. We did not trace which of the release's changes widened
 the spread; no limit binds it.
 
+Run 9: release 1.2, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of 5be5db2 (passed)
+---------------------------------------------------------------------------------------------------
+
+The release commit, which holds the record of run 8 and the documents
+brought up to it. The command ran with the release bars. The final DEF is
+identical to run 8's, and the record check compared all 21 figures with
+``runs/signoff.csv``. The target took 55 minutes, the command 1,165 s, and
+all 18 steps passed.
+
+::
+
+   PASS  slack        36 of 36 items passed, 193 s
+   PASS  drc          3 of 3 items passed, 676 s
+         note: 15352 markers lie in 10 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 1102 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tdisp_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   18 passed, 0 failed
+
+The lock check does not apply in a clone; ``signoff run
+signoff/tdisp_engine.toml --only lock`` in the working tree passed (2 of 2
+items). CI (``.ci/run`` with an empty HOME) passed 17 of 17 steps on clean
+clones of 98d4dc1 (12.1 minutes) and 5be5db2 (12.0 minutes).
+
 Figures of runs 2 and 3
 -----------------------
 

@@ -16,9 +16,8 @@ made in the metal layers alone.
 The routed layout above comes from the `make signoff` run on a clean clone of
 commit `98d4dc1` (sign-off run 8, see [runs/signoff.rst](runs/signoff.rst)).
 
-**Status: signed off (SIGNOFF PASS). Release 1.2 is the commit that brings
-this README** (tag `v1.2`); the commit after it names it and records its
-release run. `make signoff SIGNOFF_ARGS=--record` on a clean clone of
+**Status: signed off (SIGNOFF PASS). Release 1.2 is commit `5be5db2`**
+(tag `v1.2`). `make signoff SIGNOFF_ARGS=--record` on a clean clone of
 commit `98d4dc1` (sign-off run 8) rebuilt the full-size design from the RTL
 to a merged GDS, ran the ECO stage, built the hand-off views, ran the
 sign-off command whole in both modes at the slow, typical and fast corners,
@@ -27,8 +26,11 @@ and ended **SIGNOFF PASS** with 28 checks passed, the goals among them. All
 their bad inputs among them, the read-back of the views against the
 command's own figures too. Nothing stands in `signoff/pending`. The record
 (`runs/signoff.csv`) was written on that run's build.
-`make signoff SIGNOFF_ARGS=--release` on a clean clone of the release
-commit is sign-off run 9.
+`make signoff SIGNOFF_ARGS=--release` on a clean clone of `5be5db2`
+(sign-off run 9) rebuilt an identical final DEF and ended **SIGNOFF PASS**
+under the release bars with 29 checks passed, the record among them (21 of
+21 figures), and all 18 steps passed. The commits after `5be5db2` change
+only records and this README.
 
 Release 1.1 is commit `1d099a3` (tag `v1.1`), signed off by sign-off run 7,
 and release 1.0 is commit `afc03a3` (tag `v1.0`), signed off by run 5. A tag
