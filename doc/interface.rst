@@ -11,7 +11,8 @@ error status, and an entropy port feeds the start nonces.
 This document is what the testbench is written from. It covers the ports, the
 timing seen at them, the checks, the register map, the messages, and the
 outcome wherever two requests meet on one address or resource. How the block
-is built is in the design plan.
+is built is in the design plan. It describes release 1.3, and the errata at
+the end list where release 1.2 behaves otherwise.
 
 Clocks and resets
 -----------------
@@ -978,11 +979,21 @@ Checker and responder on the state
    apply, and the interface stays CONFIG_UNLOCKED.
 
 AXI writes while locked
-   A refused write is decided by the state when the register file takes it.
-   An AXI write whose response arrives before the LOCK request is sent sees
-   the interfaces unlocked, and one sent after the LOCK response arrives is
-   refused. Between those, the order is free, and ``axi_bresp`` tells which
-   way it went. The same holds against STOP.
+   A register write is decided by the state when the register file performs
+   it. A write that reaches the register file while the responder decodes a
+   request waits until the decode ends, and during a LOCK or STOP it waits
+   until the request has taken effect (for a LOCK, until its shadow copy is
+   written, about 16 core cycles after its last beat when no write stalls the
+   commit). The decode reads RID_FIRST and the function map, and a LOCK uses
+   them up to its commit point, so each AXI write and each LOCK or STOP fall
+   in one serial order. A write performed before the LOCK's decode is seen by
+   the LOCK. A later one is performed after the LOCK, and is refused with
+   SLVERR where the interface that the LOCK locked forbids it (see Register
+   map). For example, a write of FUNC_MAP[f] that moves f from interface A to
+   B, arriving after the decode of a LOCK of f, leaves A locked, f mapped to A
+   and ``axi_bresp`` at SLVERR. A write whose response arrives before the LOCK
+   request is sent sees the interfaces unlocked. The same holds against STOP,
+   after which the write is decided on the unlocked state.
 
 Error capture and clear
    When a flagged write and a write of 1 to ERR_STATUS.FLAGGED reach the
@@ -992,7 +1003,9 @@ Error capture and clear
 
 AXI read and write to one register
    A read returns the value after every write completed at the same
-   ``clk_axi`` edge as the read or earlier.
+   ``clk_axi`` edge as the read or earlier, except a write that still waits
+   behind a request (see AXI writes while locked). A read then returns the
+   value before that write.
 
 Sustained workload
 ------------------
@@ -1101,10 +1114,11 @@ before the core forgets them.
        the port ends with it, and no closing beat follows. A response of
        which no beat has been sent is dropped.
    * - ``clk_core`` edge 3 after that
-     - The core reset asserts. At the next ``clk_core`` edge ``west_ready``,
-       ``rng_ready``, ``east_valid`` and ``east_verdict`` are 0 and the
-       pipeline is cleared. This is 11 to 13 ``clk_core`` edges after
-       ``rst_core_n`` falls.
+     - The core reset asserts, and ``west_ready`` and ``rng_ready`` fall at
+       the same edge, so no write or word is taken while the core is in
+       reset. At the next ``clk_core`` edge ``east_valid`` and
+       ``east_verdict`` are 0 and the pipeline is cleared. This is 11 to 13
+       ``clk_core`` edges after ``rst_core_n`` falls.
    * - while the core is in reset
      - The AXI port takes no new transfer (its readies fall at the next
        ``clk_axi`` edge) and answers one that it holds, whole or half taken,
@@ -1129,9 +1143,10 @@ before the core forgets them.
    * - ``clk_core`` edge 133
      - ``rng_ready`` rises.
 
-Writes accepted at the edge at which ``west_ready`` falls and at the six
+Writes accepted at the edge at which ``west_ready`` falls and at the five
 edges before it are dropped, so ``east_valid`` stays low for them. Every
-earlier write leaves normally. After the reset every interface is
+earlier write leaves normally. An entropy word taken at the edge at which
+``rng_ready`` falls is lost with the pool. After the reset every interface is
 CONFIG_UNLOCKED, every register is at its reset value, both images read zero
 and the entropy pool is empty.
 
@@ -1144,15 +1159,19 @@ Message reset alone
 
    * - When
      - What happens
-   * - ``clk_msg`` edge 4 after ``rst_msg_n`` falls
-     - ``req_ready`` and ``rsp_valid`` are 0. Beats taken up to this edge are
-       lost. Both FIFOs are flushed.
-   * - two or three ``clk_core`` edges later
+   * - ``clk_msg`` edge 3 after ``rst_msg_n`` falls
+     - The message reset asserts, and ``req_ready`` and ``rsp_valid`` fall at
+       the same edge, so no beat is taken or handed over while the message
+       side is in reset. Beats taken up to this edge are lost. Both FIFOs are
+       flushed from edge 4.
+   * - the third ``clk_core`` edge after that (the drop edge)
      - The responder drops its partial request and any response not yet
-       sent. A LOCK before its commit point is abandoned and the interface
-       stays CONFIG_UNLOCKED. A LOCK past its commit point completes
-       (state, nonce and stored offset) but sends no response. START and STOP
-       that took effect stay.
+       sent. A synchroniser that resolves late makes it the fourth. A LOCK
+       whose commit point comes after the drop edge is abandoned: the
+       interface stays CONFIG_UNLOCKED, no nonce is taken and no offset is
+       stored. A LOCK whose commit point is at the drop edge or earlier
+       completes (state, nonce and stored offset) but sends no response.
+       START and STOP that took effect stay.
    * - ``clk_msg`` edge 9 after ``rst_msg_n`` rises
      - ``req_ready`` rises, provided ``rst_msg_n`` was low for at least 8
        ``clk_msg`` cycles (a shorter pulse delays it until the flush is
@@ -1172,13 +1191,46 @@ AXI reset alone
    * - When
      - What happens
    * - ``clk_axi`` edge 3 after ``rst_axi_n`` falls
-     - The register file stops taking accesses. A write completed at edge 2
-       or earlier is performed, and one completed at edge 3 or 4 is not.
-       No response is given for either, nor for a read in flight.
-   * - ``clk_axi`` edge 4
-     - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and
-       ``axi_rvalid`` are 0.
+     - The AXI reset asserts. ``axi_awready``, ``axi_wready``,
+       ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` fall at the same
+       edge, so no channel takes or hands over a transfer while the AXI logic
+       is in reset. The register file stops taking accesses. A write
+       completed at edge 2 or earlier is performed (one that waits behind a
+       request when the reset comes is performed once that ends), and one
+       completed at edge 3 is not. No response is given for either, nor for
+       a read in flight.
    * - ``clk_axi`` edge 4 after ``rst_axi_n`` rises
      - The three readies rise, and the first access can be taken at edge 5.
 
 Every other port is not affected, and the registers keep their values.
+
+Errata of release 1.2
+---------------------
+
+Release 1.2 differs from this document in four places. Its RTL is kept
+unchanged, and release 1.3 corrects the block in the metal layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - What release 1.2 does
+   * - FUNC_MAP or RID_FIRST written during a LOCK
+     - A write performed up to about ten core cycles after the LOCK request's
+       last beat is answered OKAY and reads back, yet the LOCK locks the
+       interface of the old mapping. No serial order gives that outcome.
+   * - Message reset at the end of a commit
+     - A drop edge that falls in the last cycle before the commit point
+       does not stop the LOCK. It completes, and its nonce is taken.
+   * - AXI reset alone
+     - The readies and valids fall one ``clk_axi`` edge after the AXI reset
+       asserts. A read or write answer raised at edge 3 can be taken at edge
+       4, and AR, AW and W can be taken at edge 4, while the AXI logic is in
+       reset.
+   * - Core or message reset alone
+     - ``west_ready`` and ``rng_ready`` fall one ``clk_core`` edge after the
+       core reset asserts, so one write and one entropy word can be taken in
+       its first cycle and are then dropped. ``req_ready`` and ``rsp_valid``
+       fall at ``clk_msg`` edge 4, so a beat can be taken or handed over at
+       edge 4 while the message side is in reset.
