@@ -294,6 +294,27 @@ if {[llength $changed] || [dict size $patched] != [dict size $base]} {
     ([dict size $base] before, [dict size $patched] after): [lrange $changed 0 4]"
 }
 
+# Estimated slack of every new net, before routing
+# Wires are estimated from placement, so these figures precede sign-off's.
+estimate_parasitics -placement
+set estimate [open $::env(REPORTS_DIR)/7_eco_metal_estimate.rpt w]
+puts $estimate [format "%-28s %-6s %9s  %s" net corner slack_ps endpoint]
+foreach name [lsort [dict keys $::eco_metal::touched]] {
+  if {![string match eco_* $name]} {
+    continue
+  }
+  foreach {corner delay} {slow max fast min} {
+    set paths [find_timing_paths -through [get_nets $name] -path_delay $delay -corner $corner -group_path_count 1]
+    if {[llength $paths] == 0} {
+      utl::error FLW 991 "metal-only ECO: no timed path through $name at $corner"
+    }
+    set path [lindex $paths 0]
+    puts $estimate [format "%-28s %-6s %9.1f  %s" $name $corner [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+}
+close $estimate
+
 # Routing of the changed nets
 # Their old wires go, so the router builds them again from the new pins.
 # Other nets keep their wires, though the router may move some of them.
