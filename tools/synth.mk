@@ -28,16 +28,42 @@ $(CELLS_DIR)/approved_cells.txt $(CELLS_DIR)/dont_use_cells.txt &: scripts/cell_
 
 # Synthesis
 # THREADS sets the thread count. The netlist came out the same on three threads
-# as on eight.
+# as on eight. $(call synthesize,OUT_DIR[,FILE_LIST]) runs the script into
+# OUT_DIR, on rtl/files.f unless another list is given, so the release and
+# the ECO's patched RTL go through the same recipe.
 THREADS ?= 8
 synth: $(SYNTH_DIR)/tdisp_engine.v
 
+define synthesize
+@mkdir -p $(1)
+rm -rf $(1)/stages
+SYNTH_THREADS=$(THREADS) gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(CELLS_DIR)/dont_use_cells.txt $(2) \
+    > $(1)/synth.log 2>&1 || { tail -40 $(1)/synth.log; exit 1; }
+@grep -h "FLOW-040\|PROOF-001" $(1)/synth.log
+endef
+
 $(SYNTH_DIR)/tdisp_engine.v: tools/synth.tcl $(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) $(CELLS_DIR)/dont_use_cells.txt
-	@mkdir -p $(SYNTH_DIR)
-	rm -rf $(SYNTH_DIR)/stages
-	SYNTH_THREADS=$(THREADS) gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(CELLS_DIR)/dont_use_cells.txt \
-	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
+	$(call synthesize,$(SYNTH_DIR))
+
+# Resynthesis of the ECO's patched copy of rtl/ (make eco-source), whose
+# netlist is files.synth of the ECO's sign-off. The script resolves a
+# relative path from the repository root, so the copy's list is written
+# with absolute paths.
+ECO_SOURCE_DIR ?= $(BUILD)/eco/source
+ECO_SYNTH_DIR ?= $(BUILD)/eco/synth
+ECO_RTL_FILES = $(addprefix $(ECO_SOURCE_DIR)/,$(shell sed -e 's/\#.*//' -e 's://.*::' $(ECO_SOURCE_DIR)/$(RTL_LIST) 2>/dev/null))
+
+.PHONY: eco-synth
+
+eco-synth: eco-source
+	$(MAKE) --no-print-directory $(ECO_SYNTH_DIR)/tdisp_engine.v
+
+$(ECO_SYNTH_DIR)/tdisp_engine.v: tools/synth.tcl $(ECO_SOURCE_DIR)/$(RTL_LIST) $(ECO_RTL_FILES) $(FUNC_SDC) \
+		$(CELLS_DIR)/dont_use_cells.txt
+	@mkdir -p $(ECO_SYNTH_DIR)
+	sed -e 's/\#.*//' -e 's://.*::' -e '/^[[:space:]]*$$/d' -e 's:^[[:space:]]*:$(abspath $(ECO_SOURCE_DIR))/:' \
+	    $(ECO_SOURCE_DIR)/$(RTL_LIST) > $(ECO_SYNTH_DIR)/files.f
+	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_SYNTH_DIR)/files.f)
 
 check-cells: $(SYNTH_DIR)/tdisp_engine.v $(CELLS_DIR)/approved_cells.txt
 	$(PYTHON) scripts/check_cells.py --approved $(CELLS_DIR)/approved_cells.txt --top tdisp_engine \
