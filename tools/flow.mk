@@ -108,9 +108,10 @@ layout-check-fails:
 		$(OPENROAD_BIN) -exit -no_init $(LAYOUT_SOURCE)/scripts/check_floorplan.tcl
 
 # A script of one's own in a flow session, such as a timing query on a saved
-# stage: make layout-run SCRIPT=path/to/script.tcl
+# stage: make layout-run SCRIPT=path/to/script.tcl. The log is named after
+# the script unless RUN_LOG names it.
 layout-run:
-	$(ORFS) run RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=$(basename $(notdir $(SCRIPT)))
+	$(ORFS) run RUN_SCRIPT=$(abspath $(SCRIPT)) RUN_LOG_NAME_STEM=$(or $(RUN_LOG),$(basename $(notdir $(SCRIPT))))
 
 # Later stages
 layout-cts: layout-place
@@ -148,6 +149,27 @@ $(FINAL_RESULTS)/6_final.gds: $(FINAL_RESULTS)/6_1_fill.odb
 
 layout-eco: layout-finish
 	$(MAKE) --no-print-directory -f $(LAYOUT_SOURCE)/tools/flow.mk $(FINAL_RESULTS)/6_final.gds
+
+# The ECO stage must stop with FLW-0978 when the router's extraction of the
+# routed block is missing. It runs in a variant of its own, which holds
+# links to the base variant's database and constraints and no SPEF, and
+# must write no result.
+NO_EXTRACTION_VARIANT = eco_no_extraction
+NO_EXTRACTION_RESULTS = $(LAYOUT_WORK)/results/asap7/tdisp_engine/$(NO_EXTRACTION_VARIANT)
+NO_EXTRACTION_LOGS = $(LAYOUT_WORK)/logs/asap7/tdisp_engine/$(NO_EXTRACTION_VARIANT)
+
+.PHONY: layout-eco-extraction-fails
+
+layout-eco-extraction-fails: $(LAYOUT_RESULTS)/6_final.odb $(ECO_PARASITICS)/parasitics/FF.spef
+	rm -rf $(NO_EXTRACTION_RESULTS) $(NO_EXTRACTION_LOGS) $(LAYOUT_WORK)/reports/asap7/tdisp_engine/$(NO_EXTRACTION_VARIANT)
+	mkdir -p $(NO_EXTRACTION_RESULTS)
+	ln -s $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.sdc $(NO_EXTRACTION_RESULTS)/
+	if $(ORFS) FLOW_VARIANT=$(NO_EXTRACTION_VARIANT) run RUN_SCRIPT=$(LAYOUT_SOURCE)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	    ECO_RESULTS_DIR=$(NO_EXTRACTION_RESULTS)/eco ECO_PARASITICS_DIR=$(ECO_PARASITICS)/parasitics > /dev/null 2>&1; then \
+	  echo "the ECO stage ran on without the router's extraction"; exit 1; \
+	fi
+	grep "ERROR FLW-0978" $(NO_EXTRACTION_LOGS)/7_eco.log
+	test ! -e $(NO_EXTRACTION_RESULTS)/eco
 
 # Metal-only ECO on the released block (flow/eco_metal.tcl). ECO_PATCH names
 # the patch, which is mapped onto the spare cells of the ECO variant.
