@@ -62,13 +62,40 @@ signoff-run: layout-eco
 # configuration, each in folders of its own
 SIGNOFF_ECO_CONFIG := signoff/tdisp_engine_eco.toml
 
-.PHONY: layout-eco-metal signoff-metal
+.PHONY: layout-eco-metal signoff-metal eco-source eco-source-fails
 
-layout-eco-metal: layout-metal
+layout-eco-metal: layout-metal eco-synth
 	scripts/run_steps.sh scan-sim-metal equivalence-metal signoff-metal
 
 signoff-metal:
 	signoff run $(SIGNOFF_ECO_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/metal
+
+# Patched sources
+# scripts/eco_source.py writes the ECO's copy of rtl/ and tb/ with
+# rtl.patch and tb.patch of ECO_DIR applied, and its design file
+# (build/eco/source/design.json, paths into the copy), with the bench runs
+# of ECO_DIR/plusargs.txt added. It stops on any reject.
+ECO_SOURCE = $(PYTHON) scripts/eco_source.py --rtl-patch $(ECO_DIR)/rtl.patch --tb-patch $(ECO_DIR)/tb.patch
+
+eco-source:
+	$(ECO_SOURCE) --plusargs $(ECO_DIR)/plusargs.txt --out $(ECO_SOURCE_DIR)
+
+# The copy must be refused for a test patch of which one hunk does not
+# apply, for a patch outside rtl/ and tb/, and for a thirteenth bench run.
+ECO_SOURCE_FAILS = $(BUILD)/eco/source_fails
+
+eco-source-fails:
+	rm -rf $(ECO_SOURCE_FAILS)
+	mkdir -p $(ECO_SOURCE_FAILS)
+	$(PYTHON) scripts/eco_source.py --rtl-patch $(ECO_DIR)/rtl.patch --tb-patch tests/cases/eco_source_reject.patch \
+	    --plusargs $(ECO_DIR)/plusargs.txt --out $(ECO_SOURCE_FAILS)/reject > $(ECO_SOURCE_FAILS)/reject.log 2>&1; test $$? -eq 1
+	grep "tests/cases/eco_source_reject.patch does not apply cleanly" $(ECO_SOURCE_FAILS)/reject.log
+	$(PYTHON) scripts/eco_source.py --rtl-patch tests/cases/eco_source_outside.patch --tb-patch $(ECO_DIR)/tb.patch \
+	    --plusargs $(ECO_DIR)/plusargs.txt --out $(ECO_SOURCE_FAILS)/outside > $(ECO_SOURCE_FAILS)/outside.log 2>&1; test $$? -eq 1
+	grep "changes files outside rtl and tb: constraints/tdisp_engine_func.sdc" $(ECO_SOURCE_FAILS)/outside.log
+	$(ECO_SOURCE) --plusargs tests/cases/eco_source_runs.txt --out $(ECO_SOURCE_FAILS)/runs > $(ECO_SOURCE_FAILS)/runs.log 2>&1; \
+	    test $$? -eq 1
+	grep "bench runs, at most 12" $(ECO_SOURCE_FAILS)/runs.log
 
 # Own checks on the final design
 check-cells-final: $(CELLS_DIR)/approved_cells.txt
@@ -86,7 +113,7 @@ xprop-netlist-final:
 
 # Everything CI runs, each step counted
 test:
-	scripts/run_steps.sh bench xprop xprop-fails cells check-cells cell-check-fails equivalence \
+	scripts/run_steps.sh bench eco-source xprop xprop-fails cells check-cells cell-check-fails equivalence \
 	    layout-place floorplan-check layout-check-fails supply-straps-fails utilisation utilisation-fails scan-sim xprop-netlist early layout-picture
 
 # Protocol models, outside CI
