@@ -1,19 +1,19 @@
 include = "signoff/tdisp_engine.limits.toml"
-design = "design.json"
+design = "$build/eco/source/design.json"
 
 # Image macros: our own simulation model, the kit's abstract and timing
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
-model = ["rtl/models/fakeregfile_128x64.v"]
+model = ["$build/eco/source/rtl/models/fakeregfile_128x64.v"]
 
 # Nonce macro
 [[macro]]
 name = "fakeram7_64x256"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
-model = ["rtl/models/fakeram7_64x256.v"]
+model = ["$build/eco/source/rtl/models/fakeram7_64x256.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -22,12 +22,14 @@ stage = "layout"
 reason = "scan chains are stitched after placement"
 
 # The released block is the ECO variant of the base build, and the ECO's
-# result is its metal variant.
+# result is its metal variant. The design file, the patched sources and
+# their netlist are written by make eco-synth (scripts/eco_source.py and
+# the project's synthesis) under the build folder.
 [vars]
 build = "build"
 
 [files]
-synth = "$build/synth/tdisp_engine.v"
+synth = "$build/eco/synth/tdisp_engine.v"
 def = "$build/flow/results/asap7/tdisp_engine/metal/6_final.def"
 gds = "$build/flow/results/asap7/tdisp_engine/metal/6_final.gds"
 
@@ -121,6 +123,9 @@ from = ["u_responder.u_response_fifo.slot[*].word"]
 reason = "response FIFO words are written in clk_core and read in clk_msg only behind the synchronised write pointer"
 
 # Bad inputs of the bench's own checks
+# The bench runs from the patched copy, so the copy is written again from
+# the faulty tb/.
 [[fault]]
 patch = "tests/cases/bench_powerup_wrong_values.patch"
+build = "make eco-source"
 fails = "bench:run/test=powerup"
