@@ -43,14 +43,20 @@ cell-check-fails: $(CELLS_DIR)/approved_cells.txt
 
 floorplan-check: layout-check
 
-# Whole sign-off from a clean build: layout to GDS and views, the command in
-# both modes, then our own checks on the final design and on their bad inputs.
-# The read-back of the views compares its slack with the command's report,
-# so it runs after the command.
+# Whole sign-off of the metal-only ECO from a clean build: the released
+# layout (ECO variant), the metal variant of eco/metal.tcl, the patched
+# sources and their synthesis, the views of the metal variant, the command
+# in both modes under the ECO's configuration, then our own checks on the
+# metal variant and every check's bad inputs. The read-back of the views
+# compares its slack with the command's report, so it runs after the
+# command.
 signoff:
-	scripts/run_steps.sh layout-eco layout-views signoff-run read-views read-views-fails check-cells-final equivalence-final equivalence-final-fails \
-	    layout-eco-metal-fails equivalence-metal-fails layout-clocks layout-clocks-fails \
-	    utilisation-final scan-sim-final xprop xprop-netlist-final checks-fails layout-picture-final
+	scripts/run_steps.sh layout-eco layout-metal eco-synth layout-views-metal signoff-metal read-views \
+	    check-cells-metal equivalence-metal scan-sim-metal utilisation-metal xprop-netlist-metal \
+	    layout-clocks-metal layout-picture-metal \
+	    read-views-fails eco-source-fails cell-check-fails equivalence-final-fails equivalence-metal-fails \
+	    layout-eco-metal-fails layout-eco-extraction-fails layout-check-fails supply-straps-fails \
+	    layout-clocks-fails checks-fails
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff-run: layout-eco
@@ -62,7 +68,8 @@ signoff-run: layout-eco
 # configuration, each in folders of its own
 SIGNOFF_ECO_CONFIG := signoff/tdisp_engine_eco.toml
 
-.PHONY: layout-eco-metal signoff-metal eco-source eco-source-fails
+.PHONY: layout-eco-metal signoff-metal eco-source eco-source-fails layout-views-metal check-cells-metal \
+	utilisation-metal xprop-netlist-metal layout-clocks-metal layout-picture-metal
 
 layout-eco-metal: layout-metal eco-synth
 	scripts/run_steps.sh scan-sim-metal equivalence-metal signoff-metal
@@ -96,6 +103,32 @@ eco-source-fails:
 	$(ECO_SOURCE) --plusargs tests/cases/eco_source_runs.txt --out $(ECO_SOURCE_FAILS)/runs > $(ECO_SOURCE_FAILS)/runs.log 2>&1; \
 	    test $$? -eq 1
 	grep "bench runs, at most 12" $(ECO_SOURCE_FAILS)/runs.log
+
+# Hand-off views of the metal variant, named here so that they never come
+# from the released variant by mistake
+layout-views-metal:
+	test -s $(METAL_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory layout-views VIEWS_VARIANT=$(METAL_VARIANT)
+
+# Own checks on the metal variant, with their reports under checks/metal
+check-cells-metal: $(CELLS_DIR)/approved_cells.txt
+	$(PYTHON) scripts/check_cells.py --approved $(CELLS_DIR)/approved_cells.txt --top tdisp_engine \
+	    $(addprefix --macro ,$(MACROS)) $(METAL_RESULTS)/6_final.v
+
+utilisation-metal:
+	$(MAKE) --no-print-directory utilisation UTILISATION_DEFS=$(METAL_RESULTS)/6_final.def CHECKS_DIR=$(CHECKS_DIR)/metal
+
+xprop-netlist-metal:
+	$(MAKE) --no-print-directory xprop-netlist SCAN_DEF=$(METAL_RESULTS)/6_final.def CHECKS_DIR=$(CHECKS_DIR)/metal
+
+layout-clocks-metal:
+	DEF_FILE=$(METAL_RESULTS)/6_final.def SDC_FILE=$(METAL_RESULTS)/6_final.sdc \
+		SPEF_FILE=$(METAL_RESULTS)/6_final.spef REPORT_FILE=$(METAL_REPORTS)/6_clocks.rpt $(CLOCK_REPORT)
+
+layout-picture-metal:
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		DEF_FILE=$(METAL_RESULTS)/6_final.def IMAGE_FILE=$(METAL_REPORTS)/routed.png \
+		$(OPENROAD_BIN) -exit -no_init -threads $(LAYOUT_THREADS) $(LAYOUT_SOURCE)/scripts/layout_picture.tcl
 
 # Own checks on the final design
 check-cells-final: $(CELLS_DIR)/approved_cells.txt

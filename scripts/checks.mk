@@ -80,8 +80,10 @@ utilisation-fails:
 # Hand-off views, read back as a top reads them. Hold in each mode at each
 # corner must keep the ECO stage's margin and agree with sign-off's own
 # figure on the same build within the tolerance (integration notes, Views).
+# That figure comes from the sign-off run of the metal variant (make
+# signoff-metal), whose views make signoff builds.
 READ_VIEWS_DIR ?= $(abspath $(BUILD))/views
-SIGNOFF_REPORT ?= $(abspath $(BUILD))/signoff/full/report.json
+SIGNOFF_REPORT ?= $(abspath $(BUILD))/signoff/metal/report.json
 VIEWS_HOLD_MARGIN := $(shell sed -n 's/^export ECO_HOLD_MARGIN *= *//p' flow/config.mk)
 VIEWS_HOLD_TOLERANCE = 0.1
 READ_VIEWS = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_HOLD_MARGIN=$(VIEWS_HOLD_MARGIN) VIEWS_HOLD_TOLERANCE=$(VIEWS_HOLD_TOLERANCE) \
