@@ -168,9 +168,10 @@ hold-classes-eco:
 	    > $(FINAL_LOGS)/hold_classes_6_final.log 2>&1 || { tail -5 $(FINAL_LOGS)/hold_classes_6_final.log; exit 1; }
 	sed -n '/^hold classes of/,/^scan hops/p' $(FINAL_LOGS)/hold_classes_6_final.log
 
-# A buffer on a clock net has no hold path to be classed by.
+# A buffer on a clock net has no hold path to be classed by. The session
+# log takes a name of its own, so that the table of make hold-classes stays.
 hold-classes-fails:
-	! $(MAKE) --no-print-directory layout-run SCRIPT=scripts/hold_classes.tcl HOLD_STAGE=6_final \
+	! $(MAKE) --no-print-directory layout-run SCRIPT=scripts/hold_classes.tcl HOLD_STAGE=6_final RUN_LOG=hold_classes_edited \
 	    HOLD_CLASS_EDIT=$(abspath tests/cases/hold_buffer_on_clock.tcl) > $(LAYOUT_LOGS)/hold_classes_fails.log 2>&1
 	grep "FLW-0961" $(LAYOUT_LOGS)/hold_classes_fails.log
 	grep -q "unclassified: hold_on_clock: no hold path" $(LAYOUT_LOGS)/hold_classes_fails.log
