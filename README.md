@@ -143,10 +143,11 @@ typical-only Liberty are estimates.
 
 ## Hand-off views
 
-`make layout-views` (part of `make signoff`) writes the views from the final
-variant's routed, signed-off database into `build/views`: the metal
-variant's once a metal-only ECO has been made, the ECO variant's before
-that. They are not committed. `make read-views` reads them back as a top
+`make layout-views` writes the views from the final variant's routed,
+signed-off database into `build/views`: the metal variant's once a
+metal-only ECO has been made, the ECO variant's before that. `make signoff`
+builds them with `make layout-views-metal`, which names the metal variant.
+They are not committed. `make read-views` reads them back as a top
 would and holds their hold to the margin and to the sign-off command's
 figure. Sizes are those of sign-off run 8.
 
@@ -180,15 +181,44 @@ committed.
 | `make layout-place`, `make layout-picture`, `make layout-check` | floorplan, grid, scan and placement; picture; floorplan and scan check (no supply metal over 1 um on M3 to M7 among it) |
 | `make layout-check-fails`, `make supply-straps-fails` | the floorplan check's refusal of its bad floorplan, and of a 125 um one-cut M7 strap, a long 24 nm M5 wire and that wire in short pieces |
 | `make bench` | the testbench runs and mutants through the sign-off command |
-| `make signoff` | from a clean checkout: synthesis, the layout to the merged GDS, the ECO stage, the hand-off views, the sign-off command whole in both modes, the read-back of the views against its figures, then the own checks on the final design and on their bad inputs, and the routed picture. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars |
+| `make signoff` | from a clean checkout, the metal-only ECO of release 1.3 (see below): synthesis, the layout to the merged GDS and the ECO stage (release 1.2's layout), the metal variant of `eco/metal.tcl`, the patched sources and their synthesis, the hand-off views of the metal variant, the sign-off command whole in both modes under `signoff/tdisp_engine_eco.toml` (`build/signoff/metal`), the read-back of the views against its figures, the own checks on the metal variant, and every bad case. `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars |
+| `make signoff-run` | the sign-off command on release 1.2's ECO variant under `signoff/tdisp_engine.toml` (`build/signoff/full`) |
 | `make layout-eco` | the ECO stage on the routed block (`flow/eco.tcl`): sign-off's extraction of the routed block, the clk_axi trim, hold repair in both modes on the approved cells, incremental placement and routing, then the final report and GDS of the `eco` variant |
-| `make layout-eco-metal ECO_DIR=DIR`, `make layout-eco-metal-fails` | the metal-only ECO of `DIR/metal.tcl` and `DIR/rtl.patch` (`eco/` by default) in the `metal` variant, then its scan shift, equivalence and sign-off under `signoff/tdisp_engine_eco.toml`; and the refusal of four bad patches (no free spare, a spare flop's QN moved, an input left open, two drivers), each by its own message |
+| `make layout-eco-metal ECO_DIR=DIR`, `make layout-eco-metal-fails` | the metal-only ECO of `DIR/metal.tcl` and `DIR/rtl.patch` (`eco/` by default) in the `metal` variant, the patched sources and their synthesis, then its scan shift, equivalence and sign-off under `signoff/tdisp_engine_eco.toml`; and the refusal of four bad patches (no free spare, a spare flop's QN moved, an input left open, two drivers), each by its own message |
+| `make eco-source`, `make eco-source-fails` | the patched copy of `rtl/` and `tb/` and its design file under `build/eco/source` (written by `scripts/eco_source.py`); and its refusal of a patch with a rejected hunk, a patch outside `rtl/` and `tb/`, and a thirteenth bench run |
+| `make eco-synth` | synthesis of the patched RTL into `build/eco/synth`, by the release's script, cell list and options |
 | `make equivalence-metal`, `make equivalence-metal-fails` | the metal netlist against the patched RTL, and the refusal of a wrong RTL diff (exit 1) |
+| `make check-cells-metal`, `make utilisation-metal`, `make xprop-netlist-metal`, `make scan-sim-metal`, `make layout-clocks-metal`, `make layout-picture-metal` | the own checks and the picture on the metal variant, with the reports in `build/checks/metal` and the metal variant's reports |
+| `make layout-eco-extraction-fails` | the ECO stage without the router's extraction, in the `eco_no_extraction` variant, which must stop with FLW-0978 |
 | `make equivalence-final`, `make equivalence-final-fails` | the final netlist, spares and chains in, against the RTL, and its refusal with one inverter made a buffer |
-| `make hold-classes`, `make hold-classes-eco`, `make hold-classes-fails` | hold buffers by class of path, stage by stage and in the ECO variant, and the refusal of a buffer that serves no path |
+| `make hold-classes`, `make hold-classes-eco`, `make hold-classes-fails` | hold buffers by class of path, stage by stage and in the ECO variant, and the refusal of a buffer that serves no path (whose session log, `hold_classes_edited.log`, leaves the table's log in place) |
 | `make model` | the two Murphi models (outside CI; installs rumur) |
-| `make read-views`, `make read-views-fails` | the hand-off views read back as a chip top reads them (`READ_VIEWS_DIR`, `build/views` by default), with hold in each mode at each corner held to the 8 ps margin and to the sign-off command's figure within 0.1 ps (`build/signoff/full/report.json`); and six refusals: no LEF, one net cut from the slow SPEF, hold under the margin, hold beyond the tolerance, no report, a report without a figure |
+| `make read-views`, `make read-views-fails` | the hand-off views read back as a chip top reads them (`READ_VIEWS_DIR`, `build/views` by default), with hold in each mode at each corner held to the 8 ps margin and to the sign-off command's figure within 0.1 ps (`build/signoff/metal/report.json` of `make signoff-metal`, or `SIGNOFF_REPORT`); and six refusals: no LEF, one net cut from the slow SPEF, hold under the margin, hold beyond the tolerance, no report, a report without a figure |
 | `make checks`, `make checks-fails` | scan shift simulation, four-state X check and utilisation, and each on its bad input |
+
+## Metal-only ECO of release 1.3
+
+Release 1.3 fixes faults of the frozen RTL in the metal layers of release
+1.2's routed database, so `rtl/` and `tb/` stay at release 1.2 and make still
+rebuilds that database. The RTL change is `eco/rtl.patch`, the new tests are
+`eco/tb.patch`, and the layout's patch onto the spare cells is
+`eco/metal.tcl`. An absent or empty `eco/tb.patch` is no test change.
+
+`make eco-source` copies `rtl/` and `tb/` into `build/eco/source` and applies
+both patches there with `patch -p1`, which must apply every hunk. It then
+writes `build/eco/source/design.json`, which is `design.json` with every path
+under `rtl/` and `tb/` taken into the copy, and with the bench runs listed in
+`eco/plusargs.txt` appended (one run's plusargs a line, `#` for a comment;
+an absent or empty file adds none). The bench may have 12 runs in all. The
+design file is generated by `scripts/eco_source.py` and is not committed.
+`make eco-synth` synthesizes the patched RTL into
+`build/eco/synth/tdisp_engine.v` with the same script, cell list,
+constraints and options as the release netlist.
+
+`signoff/tdisp_engine_eco.toml` judges the metal variant against that
+design file and netlist, with `[frozen]` holding it to release 1.2's routed
+ECO variant (base layers, placement, clock tree, ports, pins and outline).
+Its bench fault patches `tb/`, so the fault's build writes the copy again.
 
 ## Open items and known limits
 
@@ -223,8 +253,7 @@ Nothing is pending. What stays open or was estimated:
   through every design check of its sign-off, on a helper build; that
   sign-off failed only its record check, since the ECO configuration has no
   record row of a release build ([runs/spares.rst](runs/spares.rst)). No
-  functional patch has been taken through yet, and one will need the
-  synthesis netlist rebuilt from the patched RTL.
+  functional patch has been taken through the whole sign-off yet.
 - `clk_axi` reaches the AXI port registers 4.3 ps after `clk_core` reaches
   the register file at the fast corner in the clock report, which reads the
   router's extraction. That is 1.5 ps more than release 1.1's +2.8 ps,
@@ -233,8 +262,6 @@ Nothing is pending. What stays open or was estimated:
   (a chain buffer's flavour) moves the fast figure by about 2 ps, and the
   trim takes the step that leaves the worst of the four readings closest to
   zero.
-- The ECO stage's stop when the router's extraction is missing (FLW-0978)
-  has not been seen on a bad input.
 - The macros' timing and power views are typical only: paths through them,
   power and IR drop are estimates. Sign-off places each macro's current on
   its stripes at the macro's centre line, so the worst drop node is a macro
