@@ -6,11 +6,16 @@ MACRO_MODELS ?= $(shell sed -e 's:\(#\|//\).*::' rtl/models.f)
 FOUR_STATE_SIM = poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps
 XPROP = scripts/xprop_sim --simulator '$(FOUR_STATE_SIM)' $(addprefix --model ,$(MACRO_MODELS))
 
-.PHONY: xprop xprop-fails xprop-netlist
+.PHONY: xprop xprop-eco xprop-fails xprop-netlist
 
 # RTL from an unknown start, through each reset
 xprop:
 	$(XPROP) --rtl rtl/files.f --model tests/models/ICGx1_ASAP7_75t_R.v --out $(CHECKS_DIR)/xprop
+
+# The RTL with release 1.3's patch, from an unknown start, through each reset
+xprop-eco:
+	$(XPROP) --rtl rtl/files.f --model tests/models/ICGx1_ASAP7_75t_R.v \
+	    --patch $(ECO_DIR)/rtl.patch --out $(CHECKS_DIR)/xprop_eco
 
 # The RTL with one control register left without reset must fail.
 xprop-fails:
