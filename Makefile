@@ -52,7 +52,7 @@ floorplan-check: layout-check
 # command.
 signoff:
 	scripts/run_steps.sh layout-eco layout-metal eco-synth layout-views-metal signoff-metal read-views \
-	    check-cells-metal equivalence-metal scan-sim-metal utilisation-metal xprop-netlist-metal \
+	    check-cells-metal equivalence-metal scan-sim-metal utilisation-metal xprop-eco xprop-netlist-metal \
 	    layout-clocks-metal layout-picture-metal \
 	    read-views-fails eco-source-fails cell-check-fails equivalence-final-fails equivalence-metal-fails \
 	    layout-eco-metal-fails layout-eco-extraction-fails layout-check-fails supply-straps-fails \
@@ -146,7 +146,7 @@ xprop-netlist-final:
 
 # Everything CI runs, each step counted
 test:
-	scripts/run_steps.sh bench eco-source xprop xprop-fails cells check-cells cell-check-fails equivalence \
+	scripts/run_steps.sh bench eco-source xprop xprop-eco xprop-fails cells check-cells cell-check-fails equivalence \
 	    layout-place floorplan-check layout-check-fails supply-straps-fails utilisation utilisation-fails scan-sim xprop-netlist early layout-picture
 
 # Protocol models, outside CI
