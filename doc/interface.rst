@@ -1117,7 +1117,7 @@ before the core forgets them.
      - The core reset asserts, and ``west_ready`` and ``rng_ready`` fall at
        the same edge, so no write or word is taken while the core is in
        reset. At the next ``clk_core`` edge ``east_valid`` and
-       ``east_verdict`` are 0 and the pipeline is cleared. This is 11 to 13
+       ``east_verdict`` are 0 and the pipeline is cleared. This is 10 to 12
        ``clk_core`` edges after ``rst_core_n`` falls.
    * - while the core is in reset
      - The AXI port takes no new transfer (its readies fall at the next
@@ -1167,11 +1167,13 @@ Message reset alone
    * - the third ``clk_core`` edge after that (the drop edge)
      - The responder drops its partial request and any response not yet
        sent. A synchroniser that resolves late makes it the fourth. A LOCK
-       whose commit point comes after the drop edge is abandoned: the
-       interface stays CONFIG_UNLOCKED, no nonce is taken and no offset is
-       stored. A LOCK whose commit point is at the drop edge or earlier
-       completes (state, nonce and stored offset) but sends no response.
-       START and STOP that took effect stay.
+       completes (state, nonce and stored offset) but sends no response
+       when its commit point lies between two writes accepted before the
+       drop edge, that is, when the first write checked against its locked
+       image can be accepted one edge before the drop edge or earlier.
+       Otherwise it is abandoned: the interface stays CONFIG_UNLOCKED, no
+       nonce is taken and no offset is stored. START and STOP that took
+       effect stay.
    * - ``clk_msg`` edge 9 after ``rst_msg_n`` rises
      - ``req_ready`` rises, provided ``rst_msg_n`` was low for at least 8
        ``clk_msg`` cycles (a shorter pulse delays it until the flush is
@@ -1221,8 +1223,8 @@ unchanged, and release 1.3 corrects the block in the metal layers.
        last beat is answered OKAY and reads back, yet the LOCK locks the
        interface of the old mapping. No serial order gives that outcome.
    * - Message reset at the end of a commit
-     - A drop edge that falls in the last cycle before the commit point
-       does not stop the LOCK. It completes, and its nonce is taken.
+     - A LOCK whose first checked write would be accepted at the drop edge
+       itself is not stopped. It completes, and its nonce is taken.
    * - AXI reset alone
      - The readies and valids fall one ``clk_axi`` edge after the AXI reset
        asserts. A read or write answer raised at edge 3 can be taken at edge
