@@ -2,7 +2,7 @@ tdisp_engine design review
 ==========================
 
 The plan was reviewed twice against the requirements alone, by working
-concrete cases through it, and release 1.1 was reviewed after its release. Each row below gives the failing case, its
+concrete cases through it, and releases 1.1 and 1.2 were reviewed after their release. Each row below gives the failing case, its
 severity, the fix now in the plan or the reason for none, and the test or run
 that covers it. Tests are named by their testbench run (``+test=NAME``), and
 layout runs by their record in ``runs/``.
@@ -316,12 +316,15 @@ next release, which fixes them by a metal-only ECO on the spare cells.
        delay from 0 to 31 cycles gave this outcome at 0 to 10 and the
        lock-first outcome after.
      - serious
-     - Open: a fault of the frozen RTL. The next release refuses, at the
-       commit point, a LOCK whose function's ``FUNC_MAP`` or ``RID_FIRST``
-       changed after its request was decoded (INVALID_INTERFACE_STATE), by
-       a metal-only ECO, and the specification says so.
-     - open until the next release: a directed test of the sweep, failing
-       on the frozen RTL and passing with the patch
+     - Release 1.3, metal-only ECO: a register write that reaches the
+       register file from the decode of a request until a LOCK or STOP
+       has taken effect waits for it, so the write and the LOCK fall in
+       one serial order (the LOCK first). The refusal of the LOCK at its
+       commit point, first proposed, gave an outcome of neither order and
+       was not taken. The specification states the wait.
+     - ``+test=races`` (writes part), failing on release 1.2 and passing
+       on release 1.3, runs/eco_tests record; sign-off of release 1.3,
+       runs/eco record
    * - 20
      - The message reset reaches the responder in the cycle where the
        commit engine is in ARRIVE. ``lock_abort`` is registered, so the
@@ -329,11 +332,12 @@ next release, which fixes them by a metal-only ECO on the spare cells.
        false, and the LOCK completes with the nonce taken. The
        specification abandons a LOCK reset before its commit point.
      - moderate
-     - Open: a fault of the frozen RTL. The next release brings the abort
-       to the commit engine in the same cycle, by a metal-only ECO with row
-       19, or the specification states the later edge.
-     - open until the next release: a reset-alone test that lands the
-       reset on each cycle of the commit
+     - Release 1.3, metal-only ECO: the drop itself reaches the commit
+       engine in the same cycle, so a commit still in ARRIVE stops. The
+       specification states the outcome by the writes on both sides of
+       the commit point.
+     - ``+test=races`` (drop part), runs/eco_tests record; sign-off of
+       release 1.3, runs/eco record
    * - 21
      - A spare AOI21 used through B alone had its AND term tied high, so
        its output was stuck at 0 (OAI21 at 1, AOI22 alike). Spares were
@@ -349,6 +353,92 @@ next release, which fixes them by a metal-only ECO on the spare cells.
      - the partial-use ECO case, ``make utilisation-final`` and
        ``make check-cells-final``, runs/setup record, runs/signoff record
        (release 1.2)
+
+Review of release 1.2
+---------------------
+
+Release 1.2 was rebuilt from a clean checkout, its final database was timed
+in the static timer, its documents were read, and its RTL was probed
+against the specification with directed simulations of each reset alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - Back-to-back reads with ``rst_axi_n`` pulsed at each phase of the
+       read loop. A read in flight raises ``axi_rvalid`` at ``clk_axi``
+       edge 3 and hands it over at edge 4, when the AXI reset is already
+       asserted. The valids and readies are registered from the reset as
+       it stood before the synchroniser's output rose. B alike.
+     - moderate
+     - Release 1.3, metal-only ECO: the R and B valids and the AR, AW and
+       W readies take the reset's next state (the synchroniser's second
+       stage) into their own next state, so they fall at the edge where
+       the reset asserts.
+     - ``+test=races`` (axi part) and the AXI reset monitor in every run
+   * - 23
+     - Writes offered every cycle and ``rst_core_n`` pulsed. One write is
+       taken at the edge where ``west_ready`` falls, one cycle into the
+       core reset. ``rng_ready``, ``req_ready`` and ``rsp_valid`` alike.
+     - moderate
+     - Release 1.3, metal-only ECO: each of these four takes its domain's
+       reset next state, so it falls at the edge where that reset asserts,
+       and the specification counts the dropped transfers again.
+     - ``+test=races`` (core and msg parts) and the port monitors in every
+       run
+   * - 24
+     - Sign-off feeds all 27 M9 straps of each net as ideal sources along
+       their length. A strap over an image-macro column carries about
+       21.8 mA and drops 12 mV along itself when fed every 25 um, far more
+       when fed at its ends, and the top is told neither the current nor
+       the feed spacing.
+     - moderate
+     - The integration notes give the current of each strap and the
+       largest feed spacing that keeps the drop along the straps within
+       the top's share, and a drop run with feed points at that spacing
+       records block and straps together.
+     - the feed-point drop run, runs/grid record
+   * - 25
+     - The ECO sign-off configuration kept the unpatched synthesis and the
+       design file of rtl/, so a functional patch could not pass
+       equivalence, the rtl check or the bench. Its record row came from a
+       helper build whose setup was 35.6 ps from the release's.
+     - serious
+     - The metal-only mode writes a design file for the patched copies of
+       rtl/ and tb/, resynthesises the patched RTL as files.synth, and the
+       record row is written on the release build.
+     - sign-off of release 1.3 under the ECO configuration, runs/eco
+       record
+   * - 26
+     - u_live_2's clock climbed three tree levels past its hold target and
+       is clocked about 120 ps early at SS, which gives away about 50 ps
+       of write-path setup. The macro clock pins see about 110 ps of slew.
+       Part of the skew growth from 37.9 to 60.2 ps is a level-4 buffer
+       that two more climbs loaded.
+     - moderate
+     - Open until a release that changes the base layers: stop the climb
+       at the level nearest its target, tap nothing above level 3, resize
+       a driver after adding a macro load, and drive the macro clock pins
+       harder. Release 1.3 states the figures and the traced cause in the
+       design plan.
+     - the clock report of that release's run, macro by macro
+   * - 27
+     - The shift constraints time the clk_msg scan pins against clk_core,
+       while the notes say clk_msg needs no alignment. The clk_axi window
+       was derived from release 1.1's trees. The read-back never compares
+       the Liberty model that a top would use with sign-off's port slack.
+     - minor
+     - Each scan pin is timed against the clock of the flop that it meets,
+       and the notes give the shift-mode alignment of clk_msg. The window
+       budget follows the measured trees. make read-views times a small
+       top with the Liberty model against the block's own port timing.
+     - sign-off in shift mode, ``make read-views`` and its bad case
 
 Runs named above
 ----------------
