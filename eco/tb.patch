@@ -1,8 +1,8 @@
 Testbench changes of release 1.3, made with diff -ru from tb/ of release 1.2; apply with patch -p1 from the project root.
 
 diff -ru a/tb/tdisp_tb.sv b/tb/tdisp_tb.sv
---- a/tb/tdisp_tb.sv	2026-12-23 13:30:10.826342883 +0000
-+++ b/tb/tdisp_tb.sv	2026-12-23 13:30:10.828992752 +0000
+--- a/tb/tdisp_tb.sv	2026-12-23 13:33:34.489498721 +0000
++++ b/tb/tdisp_tb.sv	2026-12-23 13:33:48.511721142 +0000
 @@ -222,9 +222,9 @@
  module tdisp_tb;
  
@@ -383,7 +383,7 @@ diff -ru a/tb/tdisp_tb.sv b/tb/tdisp_tb.sv
                  for (int k = checked_upto; k <= until_write; k++) begin
                      if (k >= from_write) begin
                          trial_model.copy_from(before_model);
-@@ -2699,6 +2915,368 @@
+@@ -2699,6 +2915,374 @@
              reset_axi_phase();
          endtask
  
@@ -513,9 +513,11 @@ diff -ru a/tb/tdisp_tb.sv b/tb/tdisp_tb.sv
 +        // and the rows restart from row 0 there, so that the request crossing,
 +        // the row pattern and so the commit point repeat from LOCK to LOCK in
 +        // one window. A message reset falls offset core cycles after the last
-+        // beat, or none with offset -1. The commit point is the first write with
-+        // a verdict other than 0, given in core edges after the last beat.
-+        task automatic drop_race(int f, int other, int window, int offset, output int commit, output int drop);
++        // beat, or none with offset -1. The commit point lies just ahead of the
++        // first write with a verdict other than 0, the first one checked against
++        // the locked image, and checked gives the core edge after the last beat
++        // at which that write was accepted.
++        task automatic drop_race(int f, int other, int window, int offset, output int checked, output int drop);
 +            octet_t request [$];
 +            tdisp_reply reply;
 +            bit sent;
@@ -532,7 +534,7 @@ diff -ru a/tb/tdisp_tb.sv b/tb/tdisp_tb.sv
 +            real width;
 +            string why;
 +
-+            commit = -1;
++            checked = -1;
 +            drop = -1;
 +            if (iface_state(f) != 0) tdisp_stop(f);
 +            while (rng_pool.size() < 4) @(posedge clk_core);
@@ -577,7 +579,7 @@ diff -ru a/tb/tdisp_tb.sv b/tb/tdisp_tb.sv
 +            next_reply(offset >= 0 ? 2 : 4000, reply);
 +            if (reply != null && reply.bytes.size() > 0) begin
 +                resolve(request, reply, from_write, pool_full, 0, found);
-+                for (int j = from_write; j < write_log.size() && commit < 0; j++) if (verdict_log[j] != 0) commit = write_cycle[j] - last_beat;
++                for (int j = from_write; j < write_log.size() && checked < 0; j++) if (verdict_log[j] != 0) checked = write_cycle[j] - last_beat;
 +                if (offset >= 0) fail($sformatf("LOCK answered although the message reset came %0d core cycles after its last beat", offset));
 +                return;
 +            end
@@ -599,7 +601,7 @@ diff -ru a/tb/tdisp_tb.sv b/tb/tdisp_tb.sv
 +            end
 +            if (why != "") fail($sformatf("LOCK under a message reset %0d core cycles after its last beat: %s", offset, why));
 +            if (first_checked >= 0) begin
-+                commit = write_cycle[first_checked] - last_beat;
++                checked = write_cycle[first_checked] - last_beat;
 +                if (rng_pool.size() != pool_before + 4) fail($sformatf("completed LOCK: %0d entropy words taken after it, expected 4", rng_pool.size() - pool_before));
 +                repeat (rng_pool.size() - trial_model.rng_words.size()) void'(rng_pool.pop_front());
 +            end else if (rng_pool.size() != pool_before) begin
@@ -616,40 +618,44 @@ diff -ru a/tb/tdisp_tb.sv b/tb/tdisp_tb.sv
 +            tdisp_stop(other);
 +        endtask
 +
-+        // Each window is first run without a reset to find its commit point,
-+        // then with the message reset at each offset. A LOCK must complete when
-+        // its commit point is at the drop edge or earlier, and be abandoned
-+        // when it comes later.
++        // Each window is first run without a reset to find its first checked
++        // write, then with the message reset at each offset. A LOCK must
++        // complete when that write is accepted one edge before the drop edge or
++        // earlier, so that the commit point lies between two writes accepted
++        // before it, and be abandoned when the write is accepted at the drop
++        // edge or later.
 +        task automatic drop_sweep();
 +            int point;
-+            int commit;
++            int checked;
 +            int drop;
 +            int margins [int];
 +            source.target_flips = 0;
 +            for (int window = 0; window < 5; window++) begin
 +                drop_race(4, 9, window, -1, point, drop);
 +                for (int offset = 0; offset < 10; offset++) begin
-+                    drop_race(4, 9, window, offset, commit, drop);
-+                    $display("drop race window %0d offset %0d: drop edge %0d, commit point %0d (%0d without reset): %s",
-+                             window, offset, drop, commit, point, commit >= 0 ? "completed" : "abandoned");
-+                    if (commit >= 0 && commit != point) begin
-+                        fail($sformatf("commit point moved under the message reset: %0d core edges after the last beat, %0d without it (window %0d)",
-+                                       commit, point, window));
++                    drop_race(4, 9, window, offset, checked, drop);
++                    $display("drop race window %0d offset %0d: drop edge %0d, first checked write %0d (%0d without reset): %s",
++                             window, offset, drop, checked, point, checked >= 0 ? "completed" : "abandoned");
++                    if (checked >= 0 && checked != point) begin
++                        fail($sformatf("commit point moved under the message reset: first checked write %0d core edges after the last beat, %0d without it (window %0d)",
++                                       checked, point, window));
 +                    end
-+                    if (commit >= 0 && commit > drop) begin
-+                        fail($sformatf("LOCK completed with its commit point (write accepted at core edge %0d after the last beat) after the drop edge (%0d)",
-+                                       commit, drop));
++                    if (checked >= 0 && checked >= drop) begin
++                        fail($sformatf("LOCK completed with its first checked write accepted at core edge %0d after the last beat, not before the drop edge (%0d)",
++                                       checked, drop));
 +                    end
-+                    if (commit < 0 && point >= 0 && point <= drop) begin
-+                        fail($sformatf("LOCK abandoned with its commit point (write accepted at core edge %0d after the last beat, as without reset) at or before the drop edge (%0d)",
++                    if (checked < 0 && point >= 0 && point < drop) begin
++                        fail($sformatf("LOCK abandoned with its first checked write accepted at core edge %0d after the last beat (as without reset), before the drop edge (%0d)",
 +                                       point, drop));
 +                    end
-+                    if (drop - point >= -2 && drop - point <= 1) margins[drop - point] = 1;
++                    if (drop - point >= -2 && drop - point <= 2) margins[drop - point] = 1;
 +                end
 +            end
 +            source.target_flips = 1;
-+            for (int margin = -2; margin <= 1; margin++) begin
-+                if (!margins.exists(margin)) fail($sformatf("no message reset put the drop edge %0d core edges from the commit point", margin));
++
++            // both sides of the commit point, the write at the drop edge included
++            for (int margin = -2; margin <= 2; margin++) begin
++                if (!margins.exists(margin)) fail($sformatf("no message reset put the drop edge %0d core edges from the first checked write (drop edge less write)", margin));
 +            end
 +        endtask
 +
@@ -752,7 +758,7 @@ diff -ru a/tb/tdisp_tb.sv b/tb/tdisp_tb.sv
      endclass
  
      procedures run = new();
-@@ -2715,6 +3293,7 @@
+@@ -2715,6 +3299,7 @@
              "resets": run.run_resets();
              "sweep": run.run_sweep();
              "powerup": run.run_powerup();
