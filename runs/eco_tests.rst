@@ -39,13 +39,15 @@ resets runs in particular.
        ``rst_msg_n`` pulsed for ten ``clk_msg`` edges 0 to 9 core cycles after
        the last beat. Each LOCK is sent at a ``clk_msg`` edge in one of five
        phase windows against ``clk_core`` and the row pattern restarts there,
-       so a LOCK without reset gives the commit point of its window (the
-       first write with a verdict other than 0). The drop edge is counted
-       from the pins. A LOCK must complete when its commit point is at the
-       drop edge or earlier and be abandoned otherwise, with no state, no
-       entropy words taken and the old nonce in the next LOCK's answer. The
-       run fails if no reset put the drop edge 2 or 1 edges before, at or 1
-       edge after the commit point.
+       so a LOCK without reset gives the first checked write of its window
+       (the first write with a verdict other than 0, just after the commit
+       point). The drop edge is counted from the pins. A LOCK must complete
+       when that write is accepted one edge before the drop edge or earlier,
+       and be abandoned when it is accepted at the drop edge or later, with
+       no state, no entropy words taken and the old nonce in the next LOCK's
+       answer. The run fails unless resets put the drop edge at every
+       distance from 2 edges before to 2 edges after the first checked
+       write.
    * - ``axi``
      - 22
      - Reads of ID, writes of FUNC_MAP[63], and both together, offered in
@@ -109,10 +111,19 @@ the four-state simulator of the Tools document gave the same verdicts, run by
 run, except ``+test=powerup`` (see Not checked). Their error counts differ a
 little, since the clock phases at each reset differ between the two.
 
+The drop part was then brought to the corrected Message reset alone table
+(see Drop edge against the commit point below). Its runs were repeated with
+the same commands on the bench of commit 93216cb, with ``-j 1``, the
+patched copy written by ``make eco-source`` (``build/eco/source``) and the
+1.2 RTL against the same bench copy. All twelve runs of the patched
+design.json were run on both. Only the drop part changed, and the other
+parts and runs gave the same verdicts and error counts on the 1.2 RTL as
+below.
+
 Release 1.2 RTL
 ~~~~~~~~~~~~~~~
 
-Every row fails except row 20. Lines from the part runs:
+Every row fails. Lines from the part runs:
 
 .. code-block:: text
 
@@ -138,6 +149,9 @@ Every row fails except row 20. Lines from the part runs:
    +part=msg
    BENCH FAIL races cycle 1483 (1649.4 ns): req accepted 4 edges into message reset
    BENCH FAIL races cycle 2418 (2689.4 ns): rsp beat taken 4 edges into message reset
+   +part=drop
+   BENCH FAIL races cycle 2014 (2239.4 ns): LOCK completed with its first checked write accepted at
+     core edge 14 after the last beat, not before the drop edge (14)
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +166,10 @@ Every row fails except row 20. Lines from the part runs:
        the run stopped at 40 errors (each failure is followed by a core
        reset, whose own row 23 failures count too).
    * - ``drop``
-     - Passes. The LOCK completes exactly when its commit point is at the
-       drop edge or earlier (see below).
+     - Fails 8 times, once for each LOCK whose first checked write was
+       accepted at the drop edge itself (windows 0 to 4, 5 at edge 14 and 3
+       at edge 13 after the last beat). Each of them completed, where the
+       corrected table abandons it.
    * - ``axi``
      - Fails: AR, AW, W, R and B each take a transfer at ``clk_axi`` edge 4.
        The B and R taken there answer accesses taken before the reset.
@@ -175,56 +191,73 @@ seven runs pass.
 Patched RTL
 ~~~~~~~~~~~
 
-Every existing run passes with the patched bench. In ``+test=races``, the
-parts ``writes``, ``axi``, ``core`` and ``msg`` pass, and ``drop`` fails 7
-times, in every window in which the drop edge fell on the commit point:
+All twelve runs pass, ``+test=races`` with all five parts. The 7 LOCKs whose
+first checked write was accepted at the drop edge are abandoned, as the
+corrected table requires:
 
 .. code-block:: text
 
-   drop race window 0 offset 4: drop edge 14, commit point -1 (14 without reset): abandoned
-   BENCH FAIL races cycle 16791 (18671.4 ns): LOCK abandoned with its commit point (write accepted
-     at core edge 14 after the last beat, as without reset) at or before the drop edge (14)
+   drop race window 0 offset 4: drop edge 14, first checked write -1 (14 without reset): abandoned
+   drop race window 4 offset 4: drop edge 14, first checked write 13 (13 without reset): completed
 
 In the ``writes`` part every write posted 0 to 31 cycles after the last beat
 followed the LOCK, and one write of each register, posted before the last
 beat, was performed first. No outcome outside the two serial orders was seen.
 
 The table gives the outcome of the drop sweep by the drop edge less the
-commit point, in core edges, and the number of LOCKs.
+edge of the first checked write, in core edges, and the number of LOCKs in
+the ``+part=drop`` runs. The earlier bench judged by the table as it stood
+before the correction. It is kept here for comparison.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 16 20 20 22 22
 
-   * - Drop edge less commit point
-     - Interface document
+   * - Drop edge less first checked write
+     - Interface document, before
+     - Interface document, corrected
      - Release 1.2
      - Patched RTL
    * - -6 to -1
+     - abandoned
      - abandoned
      - abandoned (21)
      - abandoned (21)
    * - 0
      - completes
-     - completes (8)
+     - abandoned
+     - completes (8), fails
      - abandoned (7)
-   * - 1 to 6
+   * - 1
      - completes
-     - completes (21)
-     - completes (22)
+     - completes
+     - completes (2)
+     - completes (2)
+   * - 2 to 6
+     - completes
+     - completes
+     - completes (19)
+     - completes (20)
 
-The commit point of each window was the same in every LOCK that completed
-under a reset, so the calibration held.
+The first checked write of each window was the same in every LOCK that
+completed under a reset, so the calibration held. Distance 1, the latest
+drop edge at which a LOCK completes, was reached only twice in each run
+(window 4 offset 4 in both, then window 0 offset 6 on release 1.2 and window
+4 offset 5 on the patched RTL), because the drop edge mostly moves in steps of two core
+edges.
 
 Run times
 ~~~~~~~~~
 
-Sign-off's own bench step, on a copy of the project with both patches applied
-and the run of ``eco/plusargs.txt`` added to design.json (``signoff run
-signoff/tdisp_engine.toml --only design,bench -j 3``), built the bench and
-passed 16 of 17 items. The failing item is ``run/test=races``. The run times
-were these. On the 1.2 RTL our own Verilator build took within 0.05 s of them
-per run, but ``+test=races`` stopped at 40 errors after 0.24 s.
+Sign-off's own bench step was run as sign-off runs it, after ``make
+eco-source`` (``signoff run signoff/tdisp_engine_eco.toml -D build=build
+--only lock,design,bench -j 3 --out build/signoff/bench_eco``, bench commit
+93216cb). It passed the design step (14 of 14 items) and the bench step (17 of
+17 items, every run ``BENCH PASS``) in 23 s, and the command took 24.4 s. The
+lock step had nothing to compare, and the verdict was ``SIGNOFF PARTIAL``, as
+``--only`` gives. The run times are Verilator's own wall times from that
+run's logs. On the 1.2 RTL our own build's ``+test=races`` stopped at 40
+errors after 0.23 s.
 
 .. list-table::
    :header-rows: 1
@@ -233,11 +266,11 @@ per run, but ``+test=races`` stopped at 40 errors after 0.24 s.
    * - Run
      - Wall time (s)
    * - ``+test=workload``
-     - 0.33
+     - 0.35
    * - ``+test=resets``
      - 0.37
    * - ``+test=codes``
-     - 0.48
+     - 0.49
    * - ``+test=regs``
      - 0.11
    * - ``+test=review``
@@ -249,56 +282,105 @@ per run, but ``+test=races`` stopped at 40 errors after 0.24 s.
    * - ``+test=codes +seed=5``
      - 0.50
    * - ``+test=review +seed=3``
-     - 0.55
+     - 0.54
    * - ``+test=sweep``
      - 2.00
    * - ``+test=powerup``
      - 0.003
    * - ``+test=races``
-     - 0.51
-   * - all twelve
+     - 0.53
+   * - all twelve (``rtl_simulation_s``)
      - 6.1
 
-Disagreements
--------------
+Drop edge against the commit point
+----------------------------------
 
-Drop edge against the commit point (row 20). The Message reset alone table
-completes a LOCK whose commit point is at the drop edge or earlier, and
-Meeting points finds the commit point as the first write with a verdict other
-than 0. Release 1.2 does exactly that in every case of the sweep, so the test
-does not fail on it. The patched RTL abandons the LOCK when that write is
-accepted at the drop edge itself (window 0, offsets 4 and 5, drop edge and
-commit point both 14 core edges after the last beat, cycles 16791 and 17077;
-five more in windows 1 to 3, and 8 such LOCKs in the four-state simulator). The errata's "a drop edge that falls in the last
-cycle before the commit point" matches the patch only if the commit point is
-counted one edge after the first checked write. Either the document states
-the later edge or the patch moves the abort one edge later. The test follows
-the table and stays failing.
+The first version of this test followed the Message reset alone table as it
+then stood, which completed a LOCK whose commit point was at the drop edge or
+earlier, with the commit point taken as the first write with a verdict other
+than 0. Release 1.2 passed it and the patched RTL failed 7 times, each time
+with that write accepted at the drop edge itself (cycle 16791 and six more).
+The table has since been corrected. The commit point lies between the last
+write checked against the old image and the first write checked against the
+locked one, and a LOCK completes only when both are accepted before the drop
+edge, so the first checked write must be accepted one edge before the drop
+edge or earlier. The errata of release 1.2 now list a LOCK whose first
+checked write is accepted at the drop edge itself, which that release
+completes, as a fault.
 
-Core reset edges. The Resets section gives the core reset at 11 to 13 core
-edges after ``rst_core_n`` falls, but its own sequence (edge 4, the third
-``clk_msg`` edge after it, the third core edge after that) gives 10 to 12
-without late synchronisers. The patched RTL asserted it at edge 10 in 4 of 48
-pulses (the core part of four runs: ``+part=core``, the whole run and the
-two random starts below), with ``west_ready`` falling at the same edge. The
-monitor uses the sequence.
+The bench now names the measured edge the first checked write and fails a
+LOCK that completes with that write at the drop edge or later, or that is
+abandoned with it earlier. The coverage check asks for every distance from 2
+edges before to 2 edges after the write, so the edge where the write is
+accepted exactly at the drop edge is always swept, with a completing LOCK on
+one side and an abandoned one on the other. Release 1.2 now fails at that edge
+and the patched RTL passes.
+
+Core reset edges. The Resets section now gives the core reset at 10 to 12
+core edges after ``rst_core_n`` falls, which is what its own sequence gives
+without late synchronisers and what the monitor has followed from the start.
+The bench was not changed for it. The patched RTL asserted it at edge 10 in 4
+of 48 pulses in the first version's runs, with ``west_ready`` falling at the
+same edge.
+
+Bad cases
+---------
+
+Two checks of the drop part had not been seen to fail on the corrected rule,
+and each has a bench fault in ``tests/cases``, applied with ``patch -p1`` in
+``build/eco/source`` after ``make eco-source`` and built and run with the
+commands above (``+test=races +part=drop``) on the patched RTL. They are run
+by hand. Neither ``make test`` nor sign-off runs them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Fault
+     - Check
+     - Result
+   * - ``races_drop_edge_late.patch``: the drop edge counted at the fourth
+       core edge
+     - LOCK abandoned with its first checked write before the drop edge
+     - Fails 7 times, once for each LOCK abandoned with its write at the
+       real drop edge
+   * - ``races_drop_sweep_short.patch``: offsets 0 to 3 only
+     - coverage of the drop edge around the first checked write
+     - Fails 3 times, distances 0, 1 and 2 missing
+
+.. code-block:: text
+
+   BENCH FAIL races cycle 2014 (2239.4 ns): LOCK abandoned with its first checked write accepted
+     at core edge 14 after the last beat (as without reset), before the drop edge (15)
+   BENCH FAIL races cycle 6827 (7591.4 ns): no message reset put the drop edge 0 core edges from
+     the first checked write (drop edge less write)
+
+The check that fails a LOCK completed with its write at the drop edge or later
+fails on the 1.2 RTL (see above).
 
 Not checked
 -----------
 
 * Gate-level simulation was not run: no netlist of the patched RTL was
-  built. The twelve runs passed (``races`` with its 7 row 20 failures only)
-  on the patched RTL with every variable and register at random values
-  (Verilator ``--x-initial unique --x-assign unique``,
-  ``+verilator+rand+reset+2``, seeds 3 and 7).
+  built. With the first version of the bench, the twelve runs passed
+  (``races`` with its 7 row 20 failures only) on the patched RTL with every
+  variable and register at random values (Verilator ``--x-initial unique
+  --x-assign unique``, ``+verilator+rand+reset+2``, seeds 3 and 7). These
+  runs and the four-state simulator's were not repeated with the corrected
+  drop part.
 * These checks were never seen to fail: an abandoned LOCK that took its
   nonce, a commit point moved by the reset, a response started in a core
   reset, ``east_valid`` at the edge after the core reset asserts, and a
   handshake in the first four ``clk_axi`` edges after ``rst_axi_n`` rises.
-  The row 20 test's own coverage check was not seen to fail either.
+  Each would need a faulty RTL copy, and none was made.
+* The drop edge lands mostly in steps of two core edges, so the distance of
+  1 edge, the latest drop edge at which a LOCK completes, is reached only
+  twice per run. The bench counts the drop edge as the third core edge, and
+  no run made a synchroniser resolve late, which the table allows to make
+  it the fourth.
 * In the four-state simulator ``+test=powerup`` fails on the 1.2 RTL with
   the 1.2 bench as well, because a version request after the power-up
   resets is answered where the model expects INVALID_INTERFACE. Verilator
   passes it, and sign-off runs Verilator. It was not traced.
-* The 40-error limit stops ``+test=races`` on the 1.2 RTL in its first part,
-  so the per-row results above come from the part runs.
+* The 40-error limit stops ``+test=races`` on the 1.2 RTL in its first part
+  (``writes``), so the per-row results above come from the part runs.
