@@ -314,14 +314,101 @@ the macro, and M6 is the only horizontal signal layer there. The
 floorplan of sign-off run 8 holds 9,957 rail stacks and 346 macro stacks.
 
 Sign-off judges the static drop at the typical corner (0.7 V) with the
-workload's power and with ideal supplies on the M9 pin shapes (27 for each
-net). Sign-off run 8 reads 1.21% on VDD (8.5 mV, at the shadow macro
-``u_shadow_0``) and 1.13% on VSS (7.9 mV, at ``u_shadow_1``).
-Power and drop are both estimates, because the macro power rests on their
-typical-only views. Of the 3% (21 mV) allowed from the bumps to any cell,
-the block keeps to 1.5% (10.5 mV), and leaves the other 1.5% to the chip's
-own grid and bumps down to the block's M9 straps. The top must hold its
-drop to the straps within that 1.5%.
+workload's power, and feeds each net over its 27 M9 pin shapes as ideal
+supplies along their whole 125.3 um. Sign-off run 8 reads 1.21% on VDD
+(8.5 mV, at the shadow macro ``u_shadow_0``) and 1.13% on VSS (7.9 mV, at
+``u_shadow_1``). Power and drop are both estimates, because the macro
+power rests on their typical-only views. Of the 3% (21 mV) allowed from the
+bumps to any cell, the block keeps to 1.5% (10.5 mV) under ideal straps,
+and leaves the other 1.5% to the chip's grid and bumps down to the block's
+M9 straps, the drop along the straps included.
+
+Strap currents
+~~~~~~~~~~~~~~
+
+Nearly all of the current is the macros'. Each image macro column (two
+macros, 8.36 um wide and 67.2 um tall together) is crossed by one M9 strap
+of each net, and that strap carries the whole column. Over ``u_shadow_0``
+and ``u_shadow_2`` two VDD straps share it. The core straps carry a few
+percent of that. The currents below are the V8 cuts under each M9 strap
+added up in sign-off's own drop results (``ir/VDD.current.csv`` and
+``ir/VSS.current.csv`` of run D below) at 109.4 mA a net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Straps over
+     - VDD strap at x (um): current
+     - VSS strap at x (um): current
+   * - ``u_shadow_0``, ``u_shadow_2``
+     - 26.46: 10.5 mA, 32.94: 11.0 mA
+     - 29.70: 21.4 mA
+   * - ``u_shadow_1``, ``u_shadow_3``
+     - 52.38: 21.8 mA
+     - 49.14: 21.7 mA
+   * - ``u_live_0``, ``u_live_2``
+     - 130.14: 21.8 mA
+     - 133.38: 21.8 mA
+   * - ``u_live_1``, ``u_live_3``
+     - 149.58: 21.8 mA
+     - 146.34: 21.8 mA
+   * - nonce macro
+     - five, 78.30 to 104.22: 1.1 to 3.9 mA, 10.4 mA together
+     - five, 75.06 to 100.98: 1.1 to 3.3 mA, 10.4 mA together
+   * - standard cells only
+     - 17 straps: 0.1 to 1.3 mA, 12.2 mA together
+     - 18 straps: 0.04 to 1.6 mA, 12.2 mA together
+
+Feed spacing
+~~~~~~~~~~~~
+
+The top must feed every M9 strap at points at most 19.44 um apart along
+it, three strap pitches, for example at y = 6.48 + 19.44k um (k = 0 to 6)
+over each strap's centre line. Feeds on that grid keep the drop along a
+macro strap, with its 21.8 mA, inside the top's 1.5%. The plan (Drop
+budget) derives the spacing. With those feeds the block and its straps
+together read 1.53% on VDD (10.7 mV, at ``u_live_1``) and 1.59% on VSS
+(11.1 mV, at ``u_shadow_1``), against the 3% limit, so the top keeps 1.41%
+(9.9 mV) for its own grid and bumps down to the feed points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Supplies in the drop run
+     - VDD
+     - VSS
+     - Run
+   * - ideal along the 27 M9 straps of each net
+     - 1.21%, 8.5 mV at ``u_shadow_0``
+     - 1.13%, 7.9 mV at ``u_shadow_1``
+     - D
+   * - 7 points on each strap, 19.44 um apart (189 a net)
+     - 1.53%, 10.7 mV at ``u_live_1``
+     - 1.59%, 11.1 mV at ``u_shadow_1``
+     - E
+
+Both runs read the layout build of commit b3baa24 (``make layout-eco``,
+RTL equal to release 1.2, so the layout of release 1.2), its ECO variant,
+with sign-off's own power on the workload (76.55 mW at TT):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Run
+     - Command
+     - Commit
+   * - D
+     - ``signoff run signoff/tdisp_engine.toml -D build=build --only
+       power,ir -j 3 --out build/signoff/ir_base``
+     - b3baa24
+   * - E
+     - ``signoff run signoff/tdisp_engine_feeds.toml -D build=build --only
+       power,ir -j 3 --out build/signoff/feeds``, as ``make signoff-feeds``
+       runs it
+     - b3baa24 with the configuration of 243ca21
 
 The LEF obstructs M1 to M7 and the six Vt implant layers over the whole
 outline. All supply metal on M8 lies inside the M8 pins, so M8 carries no

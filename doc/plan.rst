@@ -940,6 +940,29 @@ strap 3.2 um west of the centre line. A stack for every two stripes would
 save about 2.3 mV, but needs 44 pad rows over each image macro instead of
 30, and global routing then overflowed (below).
 
+Sign-off takes the M9 straps as ideal supplies, so the drop along them
+falls in the chip's half. A strap fed at points s apart, with a load of i
+per unit length between them, drops i r s^2 / 8 at the middle. Sign-off's
+drop run sets M9 to 0.401 ohm/sq, a little above the 0.356 ohm/sq of the
+kit's extraction rules (Extraction Rules for OpenRCX, section Metal 9
+RESOVER: 8.89 ohm/um at the 0.04 um minimum width), and we size with the
+larger. A macro strap carries 21.8 mA (Integration notes, Strap currents),
+all of it drawn over the 67.2 um of the two macros it crosses, so i is
+0.32 mA/um. A strap of width w with feeds s apart then keeps within
+10.5 mV when w is at least i x 0.401 ohm x s^2 / (8 x 10.5 mV).
+
+With the 0.8 um strap this gives s at most 22.7 um, which we round down to
+three strap pitches, 19.44 um, so that the feeds form a square grid with
+the straps. At that spacing the strap needs 0.58 um, and 0.8 um leaves a
+quarter of the drop in hand. Feeds every four pitches (25.92 um) would need
+a 1.04 um strap. Laid along the worst strap, the V8 currents of sign-off's
+drop run give 7.5 mV on M9 alone at 19.44 um and 13.2 mV at 25.92 um
+(``scripts/strap_drop.py``). The M8 strap below shares the current: in
+sign-off's run fed at 19.44 um the V8 currents put 4.3 mV along the worst
+M9 strap, and block and straps together read 1.59% (Integration notes,
+Feed spacing, runs D and E; run record Drop with feed points on the M9
+straps).
+
 Track cost
 ~~~~~~~~~~
 

@@ -232,6 +232,16 @@ Figures that rest on the macros' typical-only Liberty are estimates.
      - 0 (router and deck)
      - as run 8 (identical final DEF)
 
+   * - drop with feed points on the M9 straps (``runs/feeds.rst``)
+     - layout of b3baa24, configuration of 243ca21, three threads
+     - sign-off ``--only power,ir``: 1.21% / 1.13% with ideal straps, 1.53% / 1.59% with 7 feeds a strap
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - as release 1.2
+
 ``routed.png`` is the same picture of the final layout of the ``make signoff``
 run on 98d4dc1 (sign-off run 8), drawn by ``make layout-picture-final`` and
 reduced alike.
