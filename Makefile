@@ -57,14 +57,16 @@ signoff-run: layout-eco
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full
 
 # Drop with feed points on the M9 straps at the spacing that the plan's drop
-# budget derives, in place of ideal supplies over the whole straps. Outside
-# CI, for the integration notes' supply figures.
+# budget derives, in place of ideal supplies over the whole straps, on the
+# variant that the views come from. Outside CI, for the integration notes'
+# supply figures.
 SIGNOFF_FEEDS_CONFIG := signoff/tdisp_engine_feeds.toml
 
 .PHONY: signoff-feeds
 
 signoff-feeds: layout-eco
-	signoff run $(SIGNOFF_FEEDS_CONFIG) -D build=$(BUILD) --only power,ir -j $(THREADS) --out $(BUILD)/signoff/feeds
+	signoff run $(SIGNOFF_FEEDS_CONFIG) -D build=$(BUILD) -D variant=$(VIEWS_VARIANT) --only power,ir -j $(THREADS) \
+	    --out $(BUILD)/signoff/feeds
 
 # Metal-only ECO of the patch in ECO_DIR (eco/ by default: metal.tcl for the
 # layout, rtl.patch for the RTL), then on its result the scan shift, the
