@@ -68,6 +68,24 @@ signoff-feeds: layout-eco
 	signoff run $(SIGNOFF_FEEDS_CONFIG) -D build=$(BUILD) -D variant=$(VIEWS_VARIANT) --only power,ir -j $(THREADS) \
 	    --out $(BUILD)/signoff/feeds
 
+# Macro clocks and the register tree of the released variant on sign-off's
+# extraction, one corner a session: arrival, lead, slew and slack into each
+# macro, the earliest and latest registers with their paths, and the tree
+# level by level
+.PHONY: macro-clocks
+
+macro-clocks: layout-eco $(VIEWS_PARASITICS)/parasitics/FF.spef
+	mkdir -p $(BUILD)/clocks
+	for pair in slow:SS fast:FF; do \
+	  corner=$${pair%:*}; process=$${pair#*:}; \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DEF_FILE=$(VIEWS_RESULTS)/6_final.def \
+	    SPEF_FILE=$(VIEWS_PARASITICS)/parasitics/$$process.spef SDC_FILE=constraints/tdisp_engine_func.sdc \
+	    CORNER=$$corner REPORT_FILE=$(BUILD)/clocks/macro_clocks_$$corner.rpt TREE_FILE=$(BUILD)/clocks/tree_$$corner.tsv \
+	    $(OPENROAD_BIN) -exit -no_init -threads $(LAYOUT_THREADS) scripts/macro_clocks.tcl \
+	    > $(BUILD)/clocks/macro_clocks_$$corner.log 2>&1 || { tail -20 $(BUILD)/clocks/macro_clocks_$$corner.log; exit 1; }; \
+	done
+	cat $(BUILD)/clocks/macro_clocks_slow.rpt $(BUILD)/clocks/macro_clocks_fast.rpt
+
 # Metal-only ECO of the patch in ECO_DIR (eco/ by default: metal.tcl for the
 # layout, rtl.patch for the RTL), then on its result the scan shift, the
 # equivalence with the patched RTL and the sign-off under the ECO's own
