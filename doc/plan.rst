@@ -1033,7 +1033,8 @@ buffer then climbs the tree until the macro is clocked early enough for the
 50 ps hold of its inputs, but never so far that a path into it sets the
 block's worst setup. In sign-off run 8 the macros arrive 25 to 120 ps
 ahead of the mean register arrival at SS and 19 to 64 ps ahead at FF, which
-also gives their read data that much more time. With BUFx12 buffers and
+also gives their read data that much more time (Macro clocks and skew,
+below, gives each macro on sign-off's extraction). With BUFx12 buffers and
 clock wires on M5, about 300 ps of insertion is expected. The S0 and S6
 port registers must lie within 30 ps of the mean arrival. ``clk_msg`` gets
 its own small tree for the outer sides of the FIFOs, and ``clk_axi`` the
@@ -1057,6 +1058,148 @@ scan flop SDFHx1 has only an inverted output, so every chain inverts between
 flops, and the scan shift simulation accounts for that. ``scan_en`` reaches
 every scan flop through its own buffer tree, about 460 BUFx4 at a fanout
 of 32.
+
+Macro clocks and skew
+~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from ``make macro-clocks`` on the routed ECO
+variant of the release 1.2 layout (the layout build of b3baa24, RTL as
+v1.2) with sign-off's own extraction of it and the functional constraints.
+Release 1.3 changes metal only, so its cells and tree are these. Each
+arrival is taken midway between early and late, and the lead is the mean
+``clk_core`` register arrival less the macro's. Every macro sits on a
+BUFx6f of its own, and the table names the tree buffer that drives it. An
+image macro's ``rclk`` and ``wclk`` lie within 0.7 ps of each other, and
+the table gives ``rclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 13 13 13 12 13
+
+   * - Macro
+     - Hung on
+     - Arrival SS / FF (ps)
+     - Lead SS / FF (ps)
+     - Slew SS / FF (ps)
+     - Setup into it, SS (ps)
+     - Hold into it, FF (ps)
+   * - ``u_live_0``
+     - ``clkbuf_4_11__f_clk_core``
+     - 251.0 / 136.5
+     - +44.5 / +27.8
+     - 82.9 / 41.1
+     - +308.2
+     - +19.4
+   * - ``u_live_1``
+     - ``clkbuf_leaf_2_clk_core``
+     - 225.9 / 128.3
+     - +69.6 / +35.9
+     - 82.9 / 41.0
+     - +290.5
+     - +20.4
+   * - ``u_live_2``
+     - ``clkbuf_1_0__f_clk_core``
+     - 175.3 / 99.8
+     - +120.2 / +64.5
+     - 86.1 / 44.2
+     - +250.0
+     - +49.6
+   * - ``u_live_3``
+     - ``clkbuf_leaf_1_clk_core``
+     - 224.4 / 124.5
+     - +71.1 / +39.8
+     - 83.0 / 41.2
+     - +271.6
+     - +29.0
+   * - ``u_shadow_0``
+     - ``clkbuf_4_0__f_clk_core``
+     - 254.6 / 137.6
+     - +40.9 / +26.7
+     - 83.4 / 41.4
+     - +263.4
+     - +26.6
+   * - ``u_shadow_1``
+     - ``clkbuf_4_0__f_clk_core``
+     - 254.0 / 137.0
+     - +41.5 / +27.3
+     - 82.8 / 40.9
+     - +238.2
+     - +27.3
+   * - ``u_shadow_2``
+     - ``clkbuf_4_1_0_clk_core`` (BUFx2)
+     - 268.9 / 144.1
+     - +26.6 / +20.1
+     - 83.4 / 41.4
+     - +254.4
+     - +18.0
+   * - ``u_shadow_3``
+     - ``clkbuf_4_1_0_clk_core`` (BUFx2)
+     - 268.2 / 143.5
+     - +27.3 / +20.7
+     - 82.7 / 40.8
+     - +258.1
+     - +18.8
+   * - ``u_nonce``
+     - ``clkbuf_4_10__f_clk_core``
+     - 237.2 / 127.8
+     - +58.3 / +36.4
+     - 42.9 / 21.3
+     - +609.7
+     - +31.8
+
+The ``clk_core`` registers (12,834) arrive from 272.0 to 332.2 ps at SS,
+mean 295.5 ps, and from 148.1 to 180.6 ps at FF, mean 164.3 ps. That is
+60.2 ps of skew at SS, the figure that sign-off reports, and 32.5 ps at FF.
+Their clock pins see at most 48.0 ps of slew at SS. An image macro's
+buffer drives two 25 fF clock pins, so those pins see 82.6 to 86.1 ps at
+SS, and the nonce macro, with one pin, 42.9 ps.
+
+The climb in ``flow/cts.tcl`` moves a macro's buffer up one tree buffer at
+a time until hold into the macro reaches 15 ps in the flow's estimate (the
+10 ps repair margin and 5 ps), and a step costs about 40 to 50 ps of clock
+at SS. ``u_live_2`` started beside ``clkbuf_leaf_166_clk_core`` at
+-25.8 ps, climbed three
+buffers and stopped at +55.3 ps on the net of ``clkbuf_1_0__f_clk_core``,
+the second buffer below the port, about 83 um from it. On the routed block
+it is clocked 120 ps ahead of the registers at SS, hold into it reads
++49.6 ps at FF where the other macros read +18.0 to +31.8 ps, and setup
+into it +250.0 ps at SS where the other live macros read +271.6 to
++308.2 ps. The last step gave it some 35 ps of hold that it does not need,
+and its write paths keep 22 to 58 ps less setup than those of the other
+live macros. No path into a macro is the block's worst in either direction
+(sign-off run 8: +220.5 ps of setup at SS, +10.8 ps of hold at FF).
+
+The 60.2 ps at SS lie between two kinds of branch below the trunk buffer
+``clkbuf_1_0__f_clk_core``, which both share (87.4 ps):
+
+* The earliest registers sit behind clock gates that the tree builder hung
+  directly on a leaf net of the upper tree: the write buffer's entry 4
+  (``u_checker/u_wbuf/gen_entry[4]``, from 272.0 ps), then the S0 gate's
+  registers (278.9 ps) and entry 7 (281.1 ps). Their path below the trunk has
+  four cells, and one of them is the gate (ICGx8DC, 25.0 ps against 43 ps
+  for a tree buffer on average): 158.2 ps of cells and 26.4 ps of wire.
+* The latest are the report store's read offsets
+  (``u_responder/u_report_store/read_offset``) and two spare flops, up to
+  332.2 ps, behind ``clkbuf_2_0_0``, the BUFx2 ``clkbuf_4_1_0``,
+  ``clkbuf_5_0_0``, ``clkbuf_6_5__f`` and leaves 81 to 85: five cells with
+  223.7 ps and 21.1 ps of wire.
+
+The extra cell and the fast gate make up the 60 ps. The BUFx2 adds to it,
+because the buffers of ``u_shadow_2`` and ``u_shadow_3`` ended their climb
+on its output. It takes 50.1 ps where its siblings take 34.9 to 39.5 ps.
+In the timer alone (the routed wires kept), taking those two buffers' pins
+off its net brings the skew to 55.2 ps, a BUFx6f in its place to 55.6 ps,
+and taking all nine macro buffers' pins off the tree to 51.4 ps. The
+macro buffers therefore account for about 9 ps of the 60.2 ps and the
+unequal depth of gated and ungated branches for the rest. At FF the two
+ends are both gated groups (the S0 registers at 148.1 ps and the write
+buffer's entry 2 at 180.6 ps), and the macro buffers move the skew by
+1.0 ps. Release 1.1 read 37.9 ps (sign-off run 6), and its routed database
+was not at hand for this trace, so the growth between the releases is not
+split further. The tree builder reported 24.0 ps for its own tree, on its
+placement estimate, before the macros were hung on it. No limit binds the
+skew, and the release keeps the tree as it is (run record Macro clocks and
+the clk_core skew).
 
 Cell list
 ---------

@@ -242,6 +242,16 @@ Figures that rest on the macros' typical-only Liberty are estimates.
      - not run
      - as release 1.2
 
+   * - macro clocks and the ``clk_core`` skew (``runs/macro_clocks.rst``)
+     - layout of b3baa24, 42d3605, one to three threads
+     - ``make macro-clocks`` and trials in the timer; skew 60.2 ps SS, 32.5 ps FF
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - as release 1.2
+
 ``routed.png`` is the same picture of the final layout of the ``make signoff``
 run on 98d4dc1 (sign-off run 8), drawn by ``make layout-picture-final`` and
 reduced alike.
