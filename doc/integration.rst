@@ -323,6 +323,12 @@ bumps to any cell, the block keeps to 1.5% (10.5 mV) under ideal straps,
 and leaves the other 1.5% to the chip's grid and bumps down to the block's
 M9 straps, the drop along the straps included.
 
+The LEF obstructs M1 to M7 and the six Vt implant layers over the whole
+outline. All supply metal on M8 lies inside the M8 pins, so M8 carries no
+obstruction. A top may route on M8 and M9 wherever the LEF has neither a
+pin nor an obstruction, 1 um clear of the M8 pins, which the kit's rule
+M8.S.8 wants beside an edge 1 um long or more.
+
 Strap currents
 ~~~~~~~~~~~~~~
 
@@ -406,15 +412,11 @@ with sign-off's own power on the workload (76.55 mW at TT):
      - b3baa24
    * - E
      - ``signoff run signoff/tdisp_engine_feeds.toml -D build=build --only
-       power,ir -j 3 --out build/signoff/feeds``, as ``make signoff-feeds``
-       runs it
-     - b3baa24 with the configuration of 243ca21
-
-The LEF obstructs M1 to M7 and the six Vt implant layers over the whole
-outline. All supply metal on M8 lies inside the M8 pins, so M8 carries no
-obstruction. A top may route on M8 and M9 wherever the LEF has neither a
-pin nor an obstruction, 1 um clear of the M8 pins, which the kit's rule
-M8.S.8 wants beside an edge 1 um long or more.
+       power,ir -j 3 --out build/signoff/feeds``, the command of ``make
+       signoff-feeds`` (which adds ``-D variant=eco`` until a metal variant
+       exists)
+     - b3baa24 with the configuration of 243ca21, and ``make
+       signoff-feeds`` on d0ea17f with the same figures
 
 Clocks
 ------

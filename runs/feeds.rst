@@ -46,6 +46,11 @@ committed in 243ca21, before the target was added::
    drop/VDD  1.5331 % (at most 3), 10.7 mV at u_live_1/u_macro (146.848, 45.024)
    drop/VSS  1.5891 % (at most 3), 11.1 mV at u_shadow_1/u_macro (51.808, 44.64)
 
+``make signoff-feeds THREADS=3`` on d0ea17f (with ``-o`` on ``layout-eco``
+and the ECO variant's GDS, which the copied build already held) ran the
+same command with ``-D variant=eco`` and gave the same drop items, power
+182 s and drop 293 s.
+
 The sources syntax takes points (layer, x, y). Sign-off makes each point a
 source square as wide as the strap (0.8 by 0.8 um), as its drop script in
 ``build/signoff/feeds/ir/VDD.tcl`` shows.
@@ -100,5 +105,4 @@ Not run
 
 No run fed the straps at 25.92 um or only at their ends, and none checked
 the current density of the straps (sign-off does not judge it). Power and
-drop rest on the macros' typical-only views and are estimates. The feed
-run has not been repeated through ``make signoff-feeds`` itself.
+drop rest on the macros' typical-only views and are estimates.

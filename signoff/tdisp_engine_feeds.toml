@@ -1,10 +1,8 @@
-# Drop with the chip's feeds: the sign-off configuration, fed at points on
-# the M9 straps instead of over their whole length
+# Sign-off's drop with the chip's feed points on the M9 straps
 include = "signoff/tdisp_engine.toml"
 
-# Seven feeds on every M9 strap, 19.44 um apart (three strap pitches) from
-# y = 6.48 um, at the strap's centre line. The plan's drop budget derives the
-# spacing.
+# Seven feeds on each M9 strap centre line (VDD at x = 7.02 + 6.48k um, VSS
+# at 3.78 + 6.48k um), 19.44 um apart from y = 6.48 um
 [power]
 sources.VDD = [
   ["M9", 7.02, 6.48], ["M9", 7.02, 25.92], ["M9", 7.02, 45.36], ["M9", 7.02, 64.80], ["M9", 7.02, 84.24], ["M9", 7.02, 103.68], ["M9", 7.02, 123.12],
