@@ -1158,8 +1158,8 @@ The climb in ``flow/cts.tcl`` moves a macro's buffer up one tree buffer at
 a time until hold into the macro reaches 15 ps in the flow's estimate (the
 10 ps repair margin and 5 ps), and a step costs about 40 to 50 ps of clock
 at SS. ``u_live_2`` started beside ``clkbuf_leaf_166_clk_core`` at
--25.8 ps, climbed three
-buffers and stopped at +55.3 ps on the net of ``clkbuf_1_0__f_clk_core``,
+-25.8 ps, climbed three buffers and stopped at +55.3 ps on the net of
+``clkbuf_1_0__f_clk_core``,
 the second buffer below the port, about 83 um from it. On the routed block
 it is clocked 120 ps ahead of the registers at SS, hold into it reads
 +49.6 ps at FF where the other macros read +18.0 to +31.8 ps, and setup
@@ -1173,7 +1173,8 @@ The 60.2 ps at SS lie between two kinds of branch below the trunk buffer
 ``clkbuf_1_0__f_clk_core``, which both share (87.4 ps):
 
 * The earliest registers sit behind clock gates that the tree builder hung
-  directly on a leaf net of the upper tree: the write buffer's entry 4
+  directly on the net of a third-stage buffer (``clkbuf_leaf_1_clk_core``
+  and its neighbours): the write buffer's entry 4
   (``u_checker/u_wbuf/gen_entry[4]``, from 272.0 ps), then the S0 gate's
   registers (278.9 ps) and entry 7 (281.1 ps). Their path below the trunk has
   four cells, and one of them is the gate (ICGx8DC, 25.0 ps against 43 ps
@@ -1184,9 +1185,9 @@ The 60.2 ps at SS lie between two kinds of branch below the trunk buffer
   ``clkbuf_5_0_0``, ``clkbuf_6_5__f`` and leaves 81 to 85: five cells with
   223.7 ps and 21.1 ps of wire.
 
-The extra cell and the fast gate make up the 60 ps. The BUFx2 adds to it,
-because the buffers of ``u_shadow_2`` and ``u_shadow_3`` ended their climb
-on its output. It takes 50.1 ps where its siblings take 34.9 to 39.5 ps.
+The extra cell and the fast gate make up the 60 ps, and the BUFx2 among
+the latest path's cells is slow because the buffers of ``u_shadow_2`` and
+``u_shadow_3`` ended their climb on its output. It takes 50.1 ps where its siblings take 34.9 to 39.5 ps.
 In the timer alone (the routed wires kept), taking those two buffers' pins
 off its net brings the skew to 55.2 ps, a BUFx6f in its place to 55.6 ps,
 and taking all nine macro buffers' pins off the tree to 51.4 ps. The
