@@ -139,6 +139,9 @@ ECO_DIR ?= eco
 ECO_RTL_PATCH ?= $(ECO_DIR)/rtl.patch
 METAL_EQCHECK ?= metal
 METAL_NETLIST ?= $(METAL_RESULTS)/6_final.v
+# Hints from the synthesis of the patched RTL (make eco-synth), relative to
+# the real build folder
+METAL_HINTS ?= eco/synth/stages
 
 .PHONY: eqcheck-metal eqcheck-metal-fails
 
@@ -158,8 +161,10 @@ eqcheck-metal: $(EQCHECK_DIR)/job.yaml
 	    $(METAL_NETLIST) > $(EQCHECK_DIR)/$(METAL_EQCHECK)/net/tdisp_engine.v
 	@grep -q "wire \[15:0\] scan_out;" $(EQCHECK_DIR)/$(METAL_EQCHECK)/net/tdisp_engine.v || { echo "scan_out was not taken off the metal netlist"; exit 1; }
 	sed -e "s|eqcheck/ref/|eqcheck/$(METAL_EQCHECK)/ref/|g" -e "s|eqcheck/net/|eqcheck/$(METAL_EQCHECK)/net/|" \
-	    -e "s|eqcheck/report.json|eqcheck/$(METAL_EQCHECK)/report.json|" \
+	    -e "s|eqcheck/report.json|eqcheck/$(METAL_EQCHECK)/report.json|" -e "s|'synth/stages'|'$(METAL_HINTS)'|" \
 	    -e "s|^threads:.*|threads: $(EQCHECK_THREADS)|" $(EQCHECK_DIR)/job.yaml > $(EQCHECK_DIR)/$(METAL_EQCHECK)/job.yaml
+	grep -q "hints: \['$(METAL_HINTS)'\]" $(EQCHECK_DIR)/$(METAL_EQCHECK)/job.yaml
+	test -d $(BUILD)/$(METAL_HINTS)
 	cd $$(realpath $(BUILD)) && start=$$(date +%s) && status=0 && \
 	    { eqcheck --config eqcheck/$(METAL_EQCHECK)/job.yaml > eqcheck/$(METAL_EQCHECK)/run.log 2>&1 || status=$$?; } && \
 	    echo $$status > eqcheck/$(METAL_EQCHECK)/exit_status && \
@@ -172,7 +177,7 @@ ECO_RTL_WRONG ?= tests/cases/eco_metal_rtl_wrong.patch
 
 eqcheck-metal-fails:
 	! $(MAKE) --no-print-directory eqcheck-metal ECO_RTL_PATCH=$(ECO_RTL_WRONG) METAL_EQCHECK=metal_wrong \
-	    METAL_NETLIST=$(FINAL_RESULTS)/6_final.v
+	    METAL_NETLIST=$(FINAL_RESULTS)/6_final.v METAL_HINTS=synth/stages
 	test "$$(cat $(EQCHECK_DIR)/metal_wrong/exit_status)" = 1
 
 .PHONY: equivalence-metal equivalence-metal-fails
