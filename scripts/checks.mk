@@ -79,13 +79,16 @@ utilisation-fails:
 
 # Hand-off views, read back as a top reads them. Hold in each mode at each
 # corner must keep the ECO stage's margin and agree with sign-off's own
-# figure on the same build within the tolerance (integration notes, Views).
+# figure on the same build within the tolerance, and the timing model's
+# worst port slack of each group must agree with the netlist's within its
+# own tolerance (integration notes, Views).
 READ_VIEWS_DIR ?= $(abspath $(BUILD))/views
 SIGNOFF_REPORT ?= $(abspath $(BUILD))/signoff/full/report.json
 VIEWS_HOLD_MARGIN := $(shell sed -n 's/^export ECO_HOLD_MARGIN *= *//p' flow/config.mk)
 VIEWS_HOLD_TOLERANCE = 0.1
+VIEWS_MODEL_TOLERANCE = 2
 READ_VIEWS = PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_HOLD_MARGIN=$(VIEWS_HOLD_MARGIN) VIEWS_HOLD_TOLERANCE=$(VIEWS_HOLD_TOLERANCE) \
-	$(OPENROAD_BIN) -exit -no_init -threads 2 scripts/read_views.tcl
+	VIEWS_MODEL_TOLERANCE=$(VIEWS_MODEL_TOLERANCE) $(OPENROAD_BIN) -exit -no_init -threads 2 scripts/read_views.tcl
 EDIT_REPORT = $(PYTHON) scripts/edit_report.py $(SIGNOFF_REPORT)
 
 .PHONY: read-views read-views-fails read-views-refused
@@ -95,7 +98,8 @@ read-views:
 
 # Bad cases: the views without their LEF, with one net cut from the slow
 # SPEF, with hold under the margin, and hold apart from sign-off's; then no
-# sign-off report, and a report without one of the figures.
+# sign-off report, a report without one of the figures, and a timing model
+# whose clk_msg outputs leave later than the netlist's.
 read-views-fails:
 	rm -rf $(CHECKS_DIR)/views_no_lef
 	mkdir -p $(CHECKS_DIR)/views_no_lef
@@ -121,14 +125,19 @@ read-views-fails:
 	$(MAKE) --no-print-directory read-views-refused CASE=no_report EXPECT="FAIL no sign-off report"
 	$(MAKE) --no-print-directory read-views-refused CASE=no_figure \
 	    EXPECT="FAIL sign-off report has no hold_slack_shift_FF_ns"
+	$(MAKE) --no-print-directory read-views-refused CASE=model_late CASE_ENV="VIEW_CORNERS=slow" \
+	    EXPECT="FAIL timing model setup out clk_msg at slow: .* beyond the $(VIEWS_MODEL_TOLERANCE) ps tolerance" \
+	    UNEXPECTED="\(missing view\|Liberty\|hold \|setup in\|out clk_core\|out clk_axi\)"
 
-# One bad case of the hold comparison, on the views and sign-off report of
-# the build. The views of low_hold take 10 ps more hold uncertainty in the
+# One bad case of the read-back, on the views and sign-off report of the
+# build. The views of low_hold take 10 ps more hold uncertainty in the
 # functional SDC at the fast corner, and its report 10 ps less hold there, so
 # that the two still agree. apart gives sign-off 5 ps more hold than the
-# views read.
+# views read. model_late moves every clock-to-output arc of clk_msg in the
+# slow Liberty three tolerances later, and reads the slow corner alone.
 BAD_VIEWS = $(CHECKS_DIR)/views_$(CASE)
 BAD_REPORT = $(CHECKS_DIR)/report_$(CASE).json
+MODEL_SHIFT_PS = $(shell $(PYTHON) -c "print(3 * $(VIEWS_MODEL_TOLERANCE))")
 
 read-views-refused:
 	rm -rf $(BAD_VIEWS) $(BAD_REPORT) $(CHECKS_DIR)/read_views_$(CASE)
@@ -142,8 +151,13 @@ read-views-refused:
 	    $(EDIT_REPORT) $(BAD_REPORT) hold_slack_func_FF_ns -0.010;; \
 	  apart) $(EDIT_REPORT) $(BAD_REPORT) hold_slack_func_FF_ns +0.005;; \
 	  no_figure) $(EDIT_REPORT) $(BAD_REPORT) hold_slack_shift_FF_ns drop;; \
+	  model_late) \
+	    cp $(SIGNOFF_REPORT) $(BAD_REPORT); \
+	    rm $(BAD_VIEWS)/tdisp_engine_slow.lib; \
+	    $(PYTHON) scripts/shift_liberty_arcs.py $(READ_VIEWS_DIR)/tdisp_engine_slow.lib $(BAD_VIEWS)/tdisp_engine_slow.lib \
+	      --clock clk_msg --type rising_edge --ps $(MODEL_SHIFT_PS) || exit 1;; \
 	esac
-	VIEWS_DIR=$(BAD_VIEWS) READ_VIEWS_OUT=$(CHECKS_DIR)/read_views_$(CASE) SIGNOFF_REPORT=$(BAD_REPORT) \
+	VIEWS_DIR=$(BAD_VIEWS) READ_VIEWS_OUT=$(CHECKS_DIR)/read_views_$(CASE) SIGNOFF_REPORT=$(BAD_REPORT) $(CASE_ENV) \
 	    $(READ_VIEWS) > $(CHECKS_DIR)/read_views_$(CASE).log 2>&1; test $$? -eq 1
 	grep "^FAIL" $(CHECKS_DIR)/read_views_$(CASE).log
 	grep -q "$(EXPECT)" $(CHECKS_DIR)/read_views_$(CASE).log

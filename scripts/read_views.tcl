@@ -71,6 +71,99 @@ proc run_counted {command} {
   list $status $message $warnings $text
 }
 
+# Lines of a written SDC, continuations joined
+proc sdc_lines {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  split [regsub -all {\\\n\s*} $text " "] \n
+}
+
+# Ports of each input and output delay in an SDC view, {in|out} {clock {port ...}}
+proc port_groups {file} {
+  set groups {}
+  foreach line [sdc_lines $file] {
+    if {![regexp {^set_(input|output)_delay\s} $line -> kind]} continue
+    if {![regexp -- {-clock \[get_clocks \{?([^\]\}\s]+)\}?\]} $line -> clock]} continue
+    if {![regexp {\[get_ports \{([^\}]*)\}\]\s*$} $line -> names]
+        && ![regexp {\[get_ports (\S+)\]\s*$} $line -> names]} continue
+    set kind [expr {$kind eq "input" ? "in" : "out"}]
+    set members [expr {[dict exists $groups $kind $clock] ? [dict get $groups $kind $clock] : {}}]
+    foreach name $names {
+      if {$name ni $members} {
+        lappend members $name
+      }
+    }
+    dict set groups $kind $clock $members
+  }
+  return $groups
+}
+
+# Worst setup or hold slack from each input and to each output of the groups, in ps, "" where no path is timed
+proc port_slacks {groups check} {
+  set delay [expr {$check eq "setup" ? "max" : "min"}]
+  set found {}
+  dict for {kind clocks} $groups {
+    set side [expr {$kind eq "in" ? "-from" : "-to"}]
+    dict for {clock names} $clocks {
+      foreach name $names {
+        set worst ""
+        foreach path [find_timing_paths $side [get_ports $name] -path_delay $delay -group_path_count 1] {
+          set slack [sta::time_sta_ui [$path slack]]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
+        }
+        dict set found $kind $clock $name $worst
+      }
+    }
+  }
+  return $found
+}
+
+# Early and late arrival of the rising clock edge at a register's clock pin, in ps
+proc clock_arrival {pin clock} {
+  sta::redirect_string_begin
+  report_arrival -digits 6 [get_pins $pin]
+  set text [sta::redirect_string_end]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return {}
+  }
+  list $early $late
+}
+
+proc write_port_slacks {file check slacks {references {}}} {
+  set handle [open $file w]
+  puts $handle "check $check"
+  dict for {clock times} $references {
+    puts $handle [list reference $clock {*}$times]
+  }
+  dict for {kind clocks} $slacks {
+    dict for {clock ports} $clocks {
+      dict for {name slack} $ports {
+        puts $handle [list port $kind $clock $name $slack]
+      }
+    }
+  }
+  close $handle
+}
+
+proc read_port_slacks {file} {
+  set found {check "" references {} slacks {}}
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    switch -- [lindex $line 0] {
+      check { dict set found check [lindex $line 1] }
+      reference { dict set found references [lindex $line 1] [lrange $line 2 3] }
+      port { dict set found slacks {*}[lrange $line 1 3] [lindex $line 4] }
+    }
+  }
+  close $handle
+  return $found
+}
+
 set part [expr {[info exists ::env(READ_VIEWS_PART)] ? $::env(READ_VIEWS_PART) : ""}]
 
 # LEF: outline, pins by edge and layer, supplies, obstructions
@@ -481,6 +574,118 @@ if {[string match netlist-* $part]} {
       puts "WARN $mode at $corner: negative slack on the views alone"
     }
   }
+
+  # Port slack of the block's own timing, for the timing model's top
+  if {$mode eq "func" && $spef ne ""} {
+    set sdc [view_file sdc ${mode}_$corner]
+    set groups [port_groups $sdc]
+    set references {}
+    foreach line [sdc_lines $sdc] {
+      if {[regexp -- {-clock \[get_clocks \{?([^\]\}\s]+)\}?\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]
+          && ![dict exists $references $clock]} {
+        set times [clock_arrival $pin $clock]
+        if {![llength $times]} {
+          fail "no arrival of $clock at the reference pin $pin"
+          continue
+        }
+        dict set references $clock $times
+      }
+    }
+    set check [dict get {slow setup fast hold} $corner]
+    set slacks [port_slacks $groups $check]
+    write_port_slacks $out/ports_block_$corner.txt $check $slacks $references
+    dict for {kind clocks} $slacks {
+      dict for {clock ports} $clocks {
+        puts "port $check slack, $kind $clock: [dict size $ports] ports"
+      }
+    }
+  }
+  finish
+}
+
+# The timing model of one corner in a one-instance top, under the functional
+# SDC view's clocks, boundary, port delays and global derates. Each delay that
+# the view counts from a reference register is counted from the clock pin
+# instead, with that register's own clock arrival added, because the model has
+# no register to refer to. The model's arcs are written without the derates,
+# so the top must put the block's 5% on it, as here. The macros' own derates
+# and the exceptions are left out, since no exception of the view ends at a
+# timed port.
+if {[string match model-* $part]} {
+  set corner [string range $part 6 end]
+  set process [dict get $processes $corner]
+  set block_file $out/ports_block_$corner.txt
+  set netlist $out/${block}_top_$corner.v
+  foreach file [list $block_file $netlist] {
+    if {![file isfile $file]} {
+      fail "timing model at $corner: no [file tail $file] from the earlier sessions"
+      finish
+    }
+  }
+  set block_side [read_port_slacks $block_file]
+  set references [dict get $block_side references]
+
+  read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${process}_nldm_220122.lib*] 0]
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  lassign [run_counted [list read_lef [file join $views $block.lef]]] status message
+  if {!$status} {
+    lassign [run_counted [list read_liberty [file join $views ${block}_$corner.lib]]] status message
+  }
+  if {!$status} {
+    lassign [run_counted [list read_verilog $netlist]] status message
+  }
+  if {!$status} {
+    lassign [run_counted [list link_design ${block}_top]] status message
+  }
+  if {$status} {
+    fail "timing model at $corner does not load in its top: $message"
+    finish
+  }
+
+  set sdc [view_file sdc func_$corner]
+  set lines {}
+  foreach line [sdc_lines $sdc] {
+    if {[regexp {^(create_clock|set_clock_uncertainty|set_propagated_clock|set_driving_cell|set_load)\s} $line]
+        || [regexp {^set_timing_derate -(early|late) [0-9.]+$} $line]} {
+      lappend lines $line
+      continue
+    }
+    if {![regexp {^set_(input|output)_delay\s+(\S+)\s+(.*)$} $line -> kind value rest]} continue
+    if {[regexp -- {-reference_pin \[get_pins \{[^\}]+\}\]} $rest reference]} {
+      regexp -- {-clock \[get_clocks \{?([^\]\}\s]+)\}?\]} $rest -> clock
+      if {![dict exists $references $clock]} {
+        fail "timing model at $corner: no reference arrival of $clock from the block's session"
+        continue
+      }
+      lassign [dict get $references $clock] early late
+      set side [expr {[string match "* -min *" " $rest "] ? "min" : "max"}]
+      # OpenSTA takes the reference register's late edge for a maximum delay
+      # and its early edge for a minimum one, on inputs and outputs alike.
+      set latency [expr {$side eq "max" ? $late : $early}]
+      set value [expr {$kind eq "input" ? $value + $latency : $value - $latency}]
+      set rest [string map [list $reference ""] $rest]
+    }
+    lappend lines "set_${kind}_delay $value $rest"
+  }
+  set model_sdc $out/model_func_$corner.sdc
+  set handle [open $model_sdc w]
+  puts $handle [join $lines \n]
+  close $handle
+  lassign [run_counted [list read_sdc $model_sdc]] status message warnings
+  if {$status || $warnings} {
+    fail "timing model at $corner: [file tail $model_sdc] reads with $warnings warnings: $message"
+    finish
+  }
+
+  set check [dict get $block_side check]
+  set groups {}
+  dict for {kind clocks} [dict get $block_side slacks] {
+    dict for {clock ports} $clocks {
+      dict set groups $kind $clock [dict keys $ports]
+    }
+  }
+  write_port_slacks $out/ports_model_$corner.txt $check [port_slacks $groups $check]
+  puts "timing model at $corner: $check slack of every port written"
   finish
 }
 
@@ -491,7 +696,7 @@ if {$part ne ""} {
 
 # Every view present
 file mkdir $out
-file delete $out/lef_pins.txt {*}[glob -nocomplain $out/slack_*.txt]
+file delete $out/lef_pins.txt {*}[glob -nocomplain $out/slack_*.txt $out/ports_*.txt $out/model_*.sdc]
 set expected [lmap name [list $block.gds $block.lef $block.v] {file join $views $name}]
 foreach corner $corners {
   lappend expected [file join $views ${block}_$corner.lib] [view_file spef $corner]
@@ -566,6 +771,75 @@ if {[have [file join $views $block.lef]]} {
       if {[have [view_file spef $corner]]} {
         session netlist-$corner-test-$corner
       }
+    }
+    if {"func" in $modes} {
+      foreach corner $corners {
+        if {[have [file join $views ${block}_$corner.lib] [view_file spef $corner] [view_file sdc func_$corner]]} {
+          session model-$corner
+        }
+      }
+    }
+  }
+}
+
+# Timing model against the block
+# Setup at the slow corner and hold at the fast one, worst of each group of
+# ports by direction and clock, as the block's netlist and SPEF time them
+# and as the timing model times them in its top.
+puts "\n== timing model against the block"
+if {"func" ni $modes} {
+  puts "not compared: the functional mode was not read"
+} elseif {![info exists ::env(VIEWS_MODEL_TOLERANCE)] || ![string is double -strict $::env(VIEWS_MODEL_TOLERANCE)]} {
+  fail "VIEWS_MODEL_TOLERANCE is not set to a number of ps"
+} else {
+  set model_tolerance $::env(VIEWS_MODEL_TOLERANCE)
+  puts [format "%-6s %-5s %-4s %-8s %6s %12s %12s %10s  %s" corner check dir clock ports block model difference     "worst port, block / model"]
+  foreach corner $corners {
+    set sides {}
+    foreach side {block model} {
+      set file $out/ports_${side}_$corner.txt
+      if {![file isfile $file]} {
+        fail "timing model at $corner: no port slack of the $side"
+        continue
+      }
+      dict set sides $side [read_port_slacks $file]
+    }
+    if {[dict size $sides] != 2} continue
+    set check [dict get $sides block check]
+    set compared 0
+    dict for {kind clocks} [dict get $sides block slacks] {
+      dict for {clock ports} $clocks {
+        set worst {}
+        foreach side {block model} {
+          set least ""
+          set name ""
+          dict for {port slack} [dict get $sides $side slacks $kind $clock] {
+            if {$slack ne "" && ($least eq "" || $slack < $least)} {
+              set least $slack
+              set name $port
+            }
+          }
+          dict set worst $side [list $least $name]
+        }
+        lassign [dict get $worst block] block_slack block_port
+        lassign [dict get $worst model] model_slack model_port
+        if {$block_slack eq "" || $model_slack eq ""} {
+          fail "timing model at $corner: $check of $kind $clock timed on one side only\
+            (block '$block_slack', model '$model_slack')"
+          continue
+        }
+        set apart [expr {$model_slack - $block_slack}]
+        puts [format "%-6s %-5s %-4s %-8s %6d %12.2f %12.2f %+10.2f  %s / %s" $corner $check $kind $clock \
+          [dict size $ports] $block_slack $model_slack $apart $block_port $model_port]
+        incr compared
+        if {abs($apart) > $model_tolerance} {
+          fail [format "timing model %s %s %s at %s: %.2f ps against the block's %.2f ps, %.2f ps apart,\
+            beyond the %s ps tolerance" $check $kind $clock $corner $model_slack $block_slack $apart $model_tolerance]
+        }
+      }
+    }
+    if {!$compared} {
+      fail "timing model at $corner: no port group compared"
     }
   }
 }
