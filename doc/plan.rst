@@ -776,11 +776,12 @@ the next AXI edge, and AXI to core from an AXI edge to the next core edge. The
 ``clk_core`` tree will have about 300 ps of insertion at the register file,
 against 60 to 90 ps for a small ``clk_axi`` tree left to itself. We build the
 ``clk_axi`` tree with its insertion at the channel registers matched to the
-mean ``clk_core`` arrival at the register file, within 30 ps. A chain of
-BUFx2 at the ``clk_axi`` root does this at the tree, on the placement
-estimate. One such buffer is 19 ps at SS and 11 ps at FF, so the ECO stage
-trims the chain on the extracted routes, by one buffer more or less and by
-the flavour of some of its buffers, until the worse corner is closest.
+mean ``clk_core`` arrival at the register file, within a few picoseconds. A
+chain of BUFx2 at the ``clk_axi`` root does this at the tree, on the
+placement estimate. One such buffer is 19 ps at SS and 11 ps at FF, so the
+ECO stage trims the chain on the extracted routes, by one buffer more or
+less and by the flavour of some of its buffers, until the worse corner is
+closest.
 
 .. list-table::
    :header-rows: 1
@@ -793,22 +794,62 @@ the flavour of some of its buffers, until the worse corner is closest.
    * - Uncertainty
      - -35
    * - Skew between the trees
-     - -30
+     - -32
    * - Clock-to-output and setup (SDFHx1, SS)
      - -110
    * - Left for logic and wire
-     - 936
+     - 934
 
 For hold, the launching flop's clock-to-output at the fast corner (about
-40 ps with the wire) must cover 8 ps of uncertainty, 30 ps of skew and the
+40 ps with the wire) must cover 8 ps of uncertainty, 32 ps of skew and the
 capture flop's hold time. That leaves about one hold buffer for each crossing
 bit, against seven or eight if the trees were 210 to 240 ps apart.
 
-The 30 ps between the trees is shared with the top. Once the ECO stage has
-trimmed the block's own mismatch to a few picoseconds, the top may bring
-``clk_axi`` to its pin up to 27 ps after ``clk_core`` or 26 ps before it,
-and the constraints time every path between the two clocks over that window
-in both modes, as an uncertainty between the two clocks on top of their own.
+The skew between the trees is the top's window at the pins plus the block's
+own mismatch, ``clk_axi`` at the AXI channel registers less ``clk_core`` at
+the register file. The top may bring ``clk_axi`` to its pin up to 27 ps
+after ``clk_core`` or 26 ps before it, and the constraints time every path
+between the two clocks over that window in both modes, as an uncertainty
+between the two clocks on top of their own. The window was set on release
+1.1's trees, whose mismatch of -3.8 ps at SS and +2.8 ps at FF kept both
+sides within 30 ps. On the layout of release 1.2, which release 1.3 keeps,
+the mismatch is late at both corners:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - ``clk_axi`` against ``clk_core`` (ps)
+     - SS
+     - FF
+     - Late side
+     - Early side
+   * - Clock report, router's extraction
+     - +2.8
+     - +4.3
+     - 27 + 4.3 = 31.3
+     - 26 - 2.8 = 23.2
+   * - Sign-off's extraction
+     - +0.6
+     - +2.8
+     - 27 + 2.8 = 29.8
+     - 26 - 0.6 = 25.4
+
+The budget between the trees is therefore 32 ps with ``clk_axi`` late and
+26 ps with it early, and the window given to the top stays as it was. The
+clock report's bound of 30 ps holds the block's own mismatch, not the sum.
+Sign-off times the real trees with the window on top, so the budget is
+only the plan's estimate. Sign-off's worst crossing hold at FF is +14.3 ps
+from ``clk_axi`` to ``clk_core`` and +15.2 ps the other way, in both modes.
+
+The figures come from one build of release 1.2's layout, ``make
+layout-eco`` on b3baa24 (base and ECO variants). The clock report is
+``make layout-clocks`` at b3baa24 on its ECO variant. Sign-off's figures
+are the mean clock arrivals that ``signoff run --only
+slack,sdc,constrained,exceptions`` writes for the same registers on that
+build at f14bc04, and the crossing slack is ``scripts/crossing_slack.py``
+on that run (run record View read-back against sign-off, section Release
+1.3).
 
 Power grid
 ----------
