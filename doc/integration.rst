@@ -194,7 +194,23 @@ runs the command before the read-back. The read-back fails when that
 report is missing or lacks a figure (``hold_slack_func_FF_ns`` and the
 like). Setup is printed beside sign-off's but not judged.
 
-``make read-views-fails`` must see the read-back refuse six bad cases:
+The read-back also times each corner's Liberty view in a one-instance top
+under the functional SDC view of that corner: its clocks, uncertainties,
+driving cells, loads and 5% derates, with every port delay counted from the
+clock pin plus the arrival of the reference register at that corner. It
+compares the worst setup slack at SS and hold slack at FF of each group of
+ports (inputs and outputs of each clock) with the netlist and SPEF timing of
+the same session, and fails beyond 2 ps. The model is written from the same
+netlist, extraction and constraints, so only the model's table lookup and
+the slew at the ports separate the two. On release 1.2's layout (views of
+``make layout-views VIEWS_VARIANT=eco`` and ``make read-views`` at 8f429a5,
+run record View read-back against sign-off, section Release 1.3) every
+group agrees within 0.44 ps, single ports within 9 ps. The 2 ps lies above
+those group figures and below the 8 ps hold margin, and far below the 10 to
+29 ps that the outputs read optimistic when the model is timed without the
+derates.
+
+``make read-views-fails`` must see the read-back refuse seven bad cases:
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +235,10 @@ like). Setup is printed beside sign-off's but not judged.
      - ``FAIL no sign-off report``
    * - A copy of the report without ``hold_slack_shift_FF_ns``
      - ``FAIL sign-off report has no hold_slack_shift_FF_ns``
+   * - The slow Liberty view with every ``clk_msg`` clock-to-output arc 6 ps
+       later, read at the slow corner alone
+     - ``FAIL timing model setup out clk_msg at slow: ... beyond the 2 ps
+       tolerance``, and no other group or check failing
 
 Outline and pins
 ----------------
@@ -351,7 +371,8 @@ Clocks
    * - ``clk_msg``
      - 2.0 ns
      - Asynchronous to both. Only the outer sides of the two message FIFOs
-       run on it.
+       run on it. In the shift mode it needs no alignment either (see
+       Scan).
 
 Each clock has its own tree inside the block. The top delivers each clock
 to its pin and balances its own registers against the block's insertion
@@ -532,9 +553,12 @@ at SS (297.8 against 295.0 ps) and 4.3 ps later at FF (164.3 against
 160.0 ps), mean against mean. The clock report reads the router's
 extraction. The ECO stage judges its trim on that and on sign-off's
 extraction, and its log (FLW-0977) gives +0.6 ps at SS and +2.7 ps at FF
-on sign-off's, and +2.9 and +4.3 ps on the router's. The design plan allows
-30 ps between the two trees at this crossing, and the top gets what the
-block leaves of it.
+on sign-off's, and +2.9 and +4.3 ps on the router's. With the top's window
+below, the two trees can be up to 31.3 ps apart with ``clk_axi`` late (the
+clock report at FF) and 25.4 ps with it early (sign-off's extraction at
+SS). The design plan budgets 32 ps and 26 ps (design
+plan, AXI crossing), and sign-off times the real trees with the window on
+top of them.
 
 The top must bring the rising edge of ``clk_axi`` to its pin within the
 window below, measured against the rising edge of ``clk_core`` at its pin
@@ -569,13 +593,12 @@ run 8 keeps the worst path of each endpoint, and among those the worst
 crossing hold at FF is +14.3 ps from ``clk_axi`` to ``clk_core``
 (``u_axi_port/read_addr[10]`` to ``u_reg_file/read_word[8]``) and +15.2 ps
 from ``clk_core`` to ``clk_axi`` (``u_reg_file/read_data[25]`` to
-``u_axi_port/axi_rdata[25]``), the same in both modes. In the shift mode
-``scan_in[0]``, timed against ``clk_core``, reaches the first ``clk_axi``
-flop of chain 0 with +18.9 ps at FF. The run record of the crossings
-(Crossings between clk_core and clk_axi, section The release run) gives
-every mode and corner. The timing model has no arc between the two clocks,
-so the window does not show in it, and the top must hold it with its own
-constraints on the two clock pins. ``clk_msg`` needs no alignment.
+``u_axi_port/axi_rdata[25]``), the same in both modes. The run record of
+the crossings (Crossings between clk_core and clk_axi, section The release
+run) gives every mode and corner. The timing model has no arc between the
+two clocks, so the window does not show in it, and the top must hold it
+with its own constraints on the two clock pins. ``clk_msg`` needs no
+alignment in either mode.
 
 Resets
 ------
@@ -677,7 +700,9 @@ output drives 5 fF. Minimum delays are 0 on every port.
      - design plan, half the shift period
 
 The resets are asynchronous and have no budget outside the block. In the
-shift mode every port gets 5,000 ps against a 10 ns clock. With these
+shift mode every port gets 5,000 ps against a 10 ns clock, counted from
+the clock of its registers, and each scan pin from the clock of the flop
+that it meets (see Scan). With these
 budgets, sign-off run 8 has +275.4 ps of output setup slack at SS
 (``east_addr[38]``) and +53.9 ps of output hold slack at FF
 (``axi_rdata[18]``) in the functional mode, and +4,462.1 ps
@@ -744,6 +769,66 @@ of the final netlist in sign-off run 8 (``make scan-sim-final``, 965 shift
 cycles, every chain passes). The clocks at the chain ends come from the
 timing model's arcs. Chain 15 ends on the ``rsp_data[59]`` output register,
 whose inverted output drives ``scan_out[15]``.
+
+In the shift mode each scan pin is timed against the clock of the flop at
+its end of the chain, with the 5,000 ps budget counted from that clock's
+mean arrival: ``scan_in[0]`` against ``clk_axi``, ``scan_in[15]``,
+``scan_out[14]`` and ``scan_out[15]`` against ``clk_msg``, and the other
+24 pins against ``clk_core``. The tester must therefore launch and sample
+each scan pin on the clock of that pin's domain. ``scripts/scan_ends.tcl``
+walks every chain on the routed DEF and names the clock at each end. On
+the ECO variant of release 1.2's layout it gives the clocks of the table
+above, and ``signoff run --only slack,sdc,constrained,exceptions`` on that
+build gives these worst scan pin slacks in the shift mode (run record View
+read-back against sign-off, section Release 1.3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Pins
+     - Clock
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``scan_in[0]``
+     - ``clk_axi``
+     - +4,693.6
+     - +47.4
+   * - ``scan_in[1]`` to ``scan_in[14]``
+     - ``clk_core``
+     - +4,558.6
+     - +15.5
+   * - ``scan_in[15]``
+     - ``clk_msg``
+     - +4,734.1
+     - +26.6
+   * - ``scan_out[0]`` to ``scan_out[13]``
+     - ``clk_core``
+     - +4,462.1
+     - +73.9
+   * - ``scan_out[14]``, ``scan_out[15]``
+     - ``clk_msg``
+     - +4,668.0
+     - +99.2
+
+``clk_axi`` keeps its functional window against ``clk_core`` (see Clocks)
+while the chains shift. ``clk_msg`` needs no alignment with ``clk_core`` in
+the shift mode. It must give one rising edge in every shift cycle, as the
+other two clocks do, but its edge may lie up to 4.5 ns before or after
+that of ``clk_core`` at the pins. The only path that carries shift data
+between the two clocks is the hop of chain 14 through its lockup latch,
+which is open while ``clk_core`` is low, so the hop has about half a shift
+period either way. Release 1.2's shift constraints timed the two clocks
+from aligned pins, and with them sign-off read +4,572.4 ps of setup at SS
+and +5,108.6 ps of hold at FF on that hop, on the same build.
+Every other path between the two clocks ends on a flop whose scan enable
+deselects its D input, or on the first stage of a synchroniser, which is
+on no chain. The shift constraints therefore time the two clocks as
+asynchronous, as the functional constraints do, with a bound of 1,111 ps
+on every path between them and no hold check. That bound now sets the
+shift mode's worst setup slack, +600.3 ps at SS
+(``u_responder/u_request_fifo/slot[7].word[138]`` to
+``u_responder/keep_bad``), as it does in the functional mode.
 
 The chains include the 56 spare scan flops, part of the spare cells that a
 later metal-only ECO can use (design plan, Spare cells). They are clocked
@@ -830,6 +915,9 @@ them:
   ``tdisp_engine_shift_slow.sdc`` or ``tdisp_engine_shift_fast.sdc``.
 * Its source latency is zero and it carries no driving cell on the clock
   ports. The top's own clock drivers set both.
+* Its arcs carry no on-chip variation. The top must set the block's
+  derates on the instance, 0.95 early and 1.05 late on cells and nets, or
+  the outputs read 10 to 29 ps optimistic (see Read-back).
 * It carries no clock uncertainty of the top. The block was closed with 35
   ps of setup and 8 ps of hold uncertainty on each clock, and with the
   ``clk_axi`` window (Clocks) between ``clk_core`` and ``clk_axi``.

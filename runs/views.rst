@@ -191,3 +191,123 @@ Open and unchecked
   limited to one mode and corner (``VIEW_MODES``, ``VIEW_CORNERS``); we
   left them whole.
 - ``make test`` was not run. The read-back is not part of it.
+
+Release 1.3
+-----------
+
+The review of release 1.2 found three things in the views and the shift
+constraints. The shift mode timed every scan pin against ``clk_core``,
+though ``scan_in[0]`` meets a ``clk_axi`` flop and ``scan_in[15]``,
+``scan_out[14]`` and ``scan_out[15]`` meet ``clk_msg`` flops, and it timed
+``clk_msg`` with ``clk_core`` as synchronous while the integration notes
+said it needs no alignment. The ``clk_axi`` window of 27 ps late was set on
+release 1.1's trees. And nothing compared the Liberty model with the
+block's own port timing.
+
+All figures below come from one build of release 1.2's layout, ``make
+layout-eco`` on b3baa24 (base and ECO variants), worked on with three
+threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command and commit
+     - Result
+   * - S0
+     - ``signoff run --only slack`` at b3baa24 (``build/signoff/slack_before``)
+     - PASS, 3 min
+   * - S1
+     - ``signoff run --only slack,sdc,constrained,exceptions`` at f14bc04
+       (``build/signoff/slack``)
+     - PASS on all four, 22 min
+   * - C
+     - ``make layout-clocks`` at b3baa24 on the ECO variant
+     - ``clk_axi`` +2.8 ps (SS) and +4.3 ps (FF) after ``clk_core`` at the
+       register file, 46 s
+   * - W
+     - ``openroad scripts/scan_ends.tcl`` on the ECO variant's DEF at f14bc04
+     - chain ends as in the integration notes, Scan, 5 s
+   * - V
+     - ``make layout-views VIEWS_VARIANT=eco`` (sign-off's extraction, the
+       Liberty and SDC sessions), shift SDC of f14bc04
+     - 7 min 37 s
+   * - R
+     - ``make read-views SIGNOFF_REPORT=build/signoff/slack/report.json`` at
+       8f429a5
+     - exit 0, no failure, 5 min 36 s
+   * - F
+     - ``make read-views-refused CASE=model_late CASE_ENV=VIEW_CORNERS=slow``
+       at 8f429a5 (the new case of ``read-views-fails``)
+     - the read-back exits 1 with the expected line alone, 2 min 56 s
+
+Shift constraints
+~~~~~~~~~~~~~~~~~
+
+Each scan pin is now timed against the clock of the flop that it meets, and
+``clk_msg`` is asynchronous to ``clk_core`` in the shift mode too. In S0,
+with the two clocks aligned, the hop of chain 14 through
+``scan_lockup_14_0`` read +4,572.4 ps of setup at SS and +5,108.6 ps of hold
+at FF, and the other 562 crossing ends were 537 D inputs that the scan
+enable deselects and 25 first synchroniser stages. Worst slack of the scan
+pins in the shift mode (ps):
+
+::
+
+   pins                    clock     setup SS S0  setup SS S1   hold FF S0  hold FF S1
+   scan_in[0]              clk_axi       +4668.6      +4693.6        +18.9       +47.4
+   scan_in[1..14]          clk_core      +4558.6      +4558.6        +15.5       +15.5
+   scan_in[15]             clk_msg       +4651.0      +4734.1        +60.7       +26.6
+   scan_out[0..13]         clk_core      +4462.1      +4462.1        +73.9       +73.9
+   scan_out[14], [15]      clk_msg       +4751.1      +4668.0        +65.2       +99.2
+
+S0 counted ``scan_in[15]`` from the ``clk_core`` reference register, 37 ps
+after the ``clk_msg`` one at FF, and so read its hold that much too high.
+The shift mode's worst setup falls from +960.1 ps to +600.3 ps at SS,
+because the 1,111 ps bound now covers the paths between ``clk_core`` and
+``clk_msg`` as in the functional mode. Hold is +19.5 ps at SS and +10.8 ps
+at FF in both modes, as before. The release run will write these into the
+run table, since its record still holds the shift figures of run 8.
+
+Timing model against the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From R, setup at slow and hold at fast, worst of each group (ps):
+
+::
+
+   corner check dir  clock     ports   block    model   difference
+   slow   setup in   clk_axi      65   719.61   719.55   -0.05
+   slow   setup in   clk_msg     147   665.98   666.03   +0.04
+   slow   setup in   clk_core    435   250.92   250.94   +0.02
+   slow   setup out  clk_axi      41   885.09   884.64   -0.44
+   slow   setup out  clk_core    374   275.38   275.10   -0.27
+   slow   setup out  clk_msg     147   923.55   923.31   -0.24
+   fast   hold  in   clk_axi      65    11.30    11.26   -0.03
+   fast   hold  in   clk_msg     147    10.84    10.97   +0.13
+   fast   hold  in   clk_core    435    11.17    11.33   +0.16
+   fast   hold  out  clk_axi      41    53.94    54.04   +0.10
+   fast   hold  out  clk_core    374    61.13    61.26   +0.13
+   fast   hold  out  clk_msg     147    55.95    56.09   +0.14
+
+The first trials of the same top on the same views left the derates out,
+and then the outputs read 22 to 29 ps optimistic at SS and 10 to 12 ps at FF
+(inputs within 1 ps), about 5% of the clock-to-output path. The model's
+arcs are therefore nominal, and the top must derate the block's instance.
+A trial that took the reference register's early edge for output setup read
+the outputs 12 to 21 ps pessimistic: OpenSTA takes the late edge for a
+maximum delay (``report_checks -format full_clock_expanded`` on
+``east_addr[38]``), and the top now does the same. Single ports differ by
+up to 9 ps on a few inputs, from the slew at the model's pin, which the
+group's worst does not see. In F, the ``clk_msg`` outputs read 917.01 ps
+against 923.55 ps (-6.54 ps) and nothing else failed.
+
+Not run
+~~~~~~~
+
+- The whole ``make read-views-fails`` (the six older cases) and ``make
+  signoff`` were not run, nor sign-off's ``crossings`` check on the new
+  shift constraints. The metal variant was not built, so the views of
+  release 1.3 are still to be written from it.
+- No check compares the shift SDC's scan pin clocks with the chain ends;
+  ``scripts/scan_ends.tcl`` only reports them.
