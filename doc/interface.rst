@@ -983,8 +983,9 @@ AXI writes while locked
    it. A write that reaches the register file while the responder decodes a
    request waits until the decode ends, and during a LOCK or STOP it waits
    until the request has taken effect (for a LOCK, until its shadow copy is
-   written, about 16 core cycles after its last beat when no write stalls the
-   commit). The decode reads RID_FIRST and the function map, and a LOCK uses
+   written, about 19 core cycles after its last beat when no write stalls the
+   commit). A START holds writes the same way while it compares its nonce,
+   for about four core cycles after its decode. The decode reads RID_FIRST and the function map, and a LOCK uses
    them up to its commit point, so each AXI write and each LOCK or STOP fall
    in one serial order. A write performed before the LOCK's decode is seen by
    the LOCK. A later one is performed after the LOCK, and is refused with
@@ -1197,10 +1198,11 @@ AXI reset alone
        ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` fall at the same
        edge, so no channel takes or hands over a transfer while the AXI logic
        is in reset. The register file stops taking accesses. A write
-       completed at edge 2 or earlier is performed (one that waits behind a
-       request when the reset comes is performed once that ends), and one
-       completed at edge 3 is not. No response is given for either, nor for
-       a read in flight.
+       completed at edge 2 or earlier is performed, and one completed at
+       edge 3 is not. A write that still waits behind a request (see AXI
+       writes while locked) when the register file stops is dropped, so the
+       next write after the reset gets only its own answer. No response is
+       given for any of these, nor for a read in flight.
    * - ``clk_axi`` edge 4 after ``rst_axi_n`` rises
      - The three readies rise, and the first access can be taken at edge 5.
 

@@ -26,6 +26,16 @@ proc functional_loads {net_name} {
   return $loads
 }
 
+# The cell that drives a net
+proc driver_of {net_name} {
+  foreach iterm [[::eco_metal::net $net_name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [string map {\\ {}} [[$iterm getInst] getName]]
+    }
+  }
+  error "no cell drives $net_name"
+}
+
 # Inverter loads of a net, such as the one that gives a flop's true value
 proc inverter_on {net_name} {
   foreach load [functional_loads $net_name] {
@@ -158,12 +168,18 @@ spare row19_step4 INVx1 $near_step [list A $step_n(4) Y eco_step4]
 spare row19_hold NOR2x1 $near_step [list A eco_step4 B eco_hold_window_n Y eco_map_hold]
 
 # In the register file a write goes ahead only outside the window, and a
-# taken write stays taken while the window lasts. The core reset still
-# clears it, from a branch of the reset tree next to the register file.
+# taken write stays taken while the window lasts. A reset of the core or the
+# AXI side still clears it. That condition (the register file's block) is
+# already inverted at the B input of the gate that drives the taken flop.
 set taken {u_reg_file/write_taken$_DFF_P_}
 set taken_n [net_of $taken QN]
 set taken_d [net_of $taken D]
-set core_rst net4341
+set not_block [net_of [driver_of $taken_d] B]
+set block_inverter [driver_of $not_block]
+if {![string match INV* [[[::eco_metal::inst $block_inverter] getMaster] getName]]} {
+  error "$not_block is not driven by an inverter"
+}
+set block [net_of $block_inverter A]
 set taken_loads [functional_loads $taken_n]
 spare row19_hold_n INVx1 $taken [list A eco_map_hold Y eco_map_hold_n]
 spare row19_go NOR2x1 $taken [list A $taken_n B eco_map_hold Y eco_write_go]
@@ -171,7 +187,7 @@ spare row19_go_n INVx1 $taken [list A eco_write_go Y eco_write_go_n]
 foreach load $taken_loads {
   connect {*}$load eco_write_go_n
 }
-spare row19_stay NOR3x1 $taken [list A $taken_n B eco_map_hold_n C $core_rst Y eco_write_stay]
+spare row19_stay NOR3x1 $taken [list A $taken_n B eco_map_hold_n C $block Y eco_write_stay]
 spare row19_taken_n NOR2x1 $taken [list A $taken_d B eco_write_stay Y eco_write_taken_d_n]
 spare row19_taken INVx1 $taken [list A eco_write_taken_d_n Y eco_write_taken_d]
 connect $taken D eco_write_taken_d

@@ -1,6 +1,6 @@
 diff -ru a/rtl/axi_port.v b/rtl/axi_port.v
---- a/rtl/axi_port.v	2026-12-23 12:54:34.004100957 +0000
-+++ b/rtl/axi_port.v	2026-12-23 12:54:51.083373311 +0000
+--- a/rtl/axi_port.v
++++ b/rtl/axi_port.v
 @@ -6,6 +6,7 @@
  module axi_port (
      input  wire        clk,
@@ -34,8 +34,8 @@ diff -ru a/rtl/axi_port.v b/rtl/axi_port.v
      end
  
 diff -ru a/rtl/commit_engine.v b/rtl/commit_engine.v
---- a/rtl/commit_engine.v	2026-12-23 12:54:34.004168363 +0000
-+++ b/rtl/commit_engine.v	2026-12-23 12:54:51.082727900 +0000
+--- a/rtl/commit_engine.v
++++ b/rtl/commit_engine.v
 @@ -15,6 +15,7 @@
      input  wire         lock_start,
      input  wire [5:0]   lock_iface,
@@ -56,8 +56,8 @@ diff -ru a/rtl/commit_engine.v b/rtl/commit_engine.v
              end
          end
 diff -ru a/rtl/message_port.v b/rtl/message_port.v
---- a/rtl/message_port.v	2026-12-23 12:54:34.004446064 +0000
-+++ b/rtl/message_port.v	2026-12-23 12:54:51.081249628 +0000
+--- a/rtl/message_port.v
++++ b/rtl/message_port.v
 @@ -7,6 +7,7 @@
  module message_port (
      input  wire         clk,
@@ -86,8 +86,8 @@ diff -ru a/rtl/message_port.v b/rtl/message_port.v
  
      always @(posedge clk) begin
 diff -ru a/rtl/nonce_pool.v b/rtl/nonce_pool.v
---- a/rtl/nonce_pool.v	2026-12-23 12:54:34.004857696 +0000
-+++ b/rtl/nonce_pool.v	2026-12-23 12:54:51.080672937 +0000
+--- a/rtl/nonce_pool.v
++++ b/rtl/nonce_pool.v
 @@ -2,6 +2,7 @@
  module nonce_pool (
      input  wire         clk,
@@ -106,8 +106,8 @@ diff -ru a/rtl/nonce_pool.v b/rtl/nonce_pool.v
      end
  
 diff -ru a/rtl/reg_file.v b/rtl/reg_file.v
---- a/rtl/reg_file.v	2026-12-23 12:54:34.004957914 +0000
-+++ b/rtl/reg_file.v	2026-12-23 12:54:51.084297133 +0000
+--- a/rtl/reg_file.v
++++ b/rtl/reg_file.v
 @@ -35,6 +35,7 @@
  
      input  wire [127:0] state_vec,
@@ -116,16 +116,18 @@ diff -ru a/rtl/reg_file.v b/rtl/reg_file.v
      input  wire         flag_valid,
      input  wire [5:0]   flag_iface,
      input  wire         flag_kind,
-@@ -84,7 +85,7 @@
+@@ -84,7 +85,9 @@
              read_taken <= 1'b0;
              read_due <= 1'b0;
          end else begin
 -            write_taken <= write_new;
-+            write_taken <= write_new | (write_taken & map_hold);
++            // A write held behind a request is dropped by an AXI reset, since
++            // the AXI port forgets it and may take the next one during the hold.
++            write_taken <= write_new | (write_taken & map_hold & ~block);
              read_taken <= read_new;
              read_due <= read_taken;
          end
-@@ -174,14 +175,15 @@
+@@ -174,14 +177,15 @@
      wire map_refused = (map_new != map_old) & (map_old_locked | map_new_locked);
  
      wire write_refused = ~hit_any | hit_read_only | (hit_locked_class & any_locked) | (hit_bar_shift & ~shift_in_range) | (hit_func_map & map_refused);
@@ -144,8 +146,8 @@ diff -ru a/rtl/reg_file.v b/rtl/reg_file.v
              write_slverr <= write_refused;
          end
 diff -ru a/rtl/reset_ctrl.v b/rtl/reset_ctrl.v
---- a/rtl/reset_ctrl.v	2026-12-23 12:54:34.005073881 +0000
-+++ b/rtl/reset_ctrl.v	2026-12-23 12:54:40.291953632 +0000
+--- a/rtl/reset_ctrl.v
++++ b/rtl/reset_ctrl.v
 @@ -11,8 +11,11 @@
      input  wire rst_axi_n,
      input  wire rst_msg_n,
@@ -197,8 +199,8 @@ diff -ru a/rtl/reset_ctrl.v b/rtl/reset_ctrl.v
      // While the message side is itself in reset its req_ready is already low,
      // so a core reset request applies at once. That also sets the sequence to
 diff -ru a/rtl/reset_sync.v b/rtl/reset_sync.v
---- a/rtl/reset_sync.v	2026-12-23 12:54:34.005110990 +0000
-+++ b/rtl/reset_sync.v	2026-12-23 12:54:40.290607658 +0000
+--- a/rtl/reset_sync.v
++++ b/rtl/reset_sync.v
 @@ -2,7 +2,8 @@
  module reset_sync (
      input  wire clk,
@@ -222,8 +224,8 @@ diff -ru a/rtl/reset_sync.v b/rtl/reset_sync.v
  
  endmodule
 diff -ru a/rtl/responder.v b/rtl/responder.v
---- a/rtl/responder.v	2026-12-23 12:54:34.005188486 +0000
-+++ b/rtl/responder.v	2026-12-23 12:54:56.716605686 +0000
+--- a/rtl/responder.v
++++ b/rtl/responder.v
 @@ -9,8 +9,10 @@
  module responder (
      input  wire         clk,
@@ -277,8 +279,8 @@ diff -ru a/rtl/responder.v b/rtl/responder.v
          .rng_valid(rng_valid),
          .rng_ready(rng_ready),
 diff -ru a/rtl/tdisp_engine.v b/rtl/tdisp_engine.v
---- a/rtl/tdisp_engine.v	2026-12-23 12:54:34.005396426 +0000
-+++ b/rtl/tdisp_engine.v	2026-12-23 12:54:51.078630728 +0000
+--- a/rtl/tdisp_engine.v
++++ b/rtl/tdisp_engine.v
 @@ -70,8 +70,11 @@
  
      // Resets
@@ -368,8 +370,8 @@ diff -ru a/rtl/tdisp_engine.v b/rtl/tdisp_engine.v
          .test_mode(test_mode),
          .axi_awvalid(axi_awvalid),
 diff -ru a/rtl/write_checker.v b/rtl/write_checker.v
---- a/rtl/write_checker.v	2026-12-23 12:54:34.005571805 +0000
-+++ b/rtl/write_checker.v	2026-12-23 12:54:51.082319094 +0000
+--- a/rtl/write_checker.v
++++ b/rtl/write_checker.v
 @@ -11,6 +11,7 @@
  ) (
      input  wire         clk,
