@@ -233,6 +233,9 @@ layout-timing: layout-eco $(FINAL_RESULTS)/6_func.sdc $(FINAL_RESULTS)/6_shift.s
 # made, and from the ECO variant before that.
 VIEWS_VARIANT = $(if $(wildcard $(METAL_RESULTS)/6_final.gds),$(METAL_VARIANT),$(FINAL_VARIANT))
 VIEWS_RESULTS = $(LAYOUT_WORK)/results/asap7/tdisp_engine/$(VIEWS_VARIANT)
+# The metal variant is signed off with release 1.3's shift constraints, and
+# release 1.2's layout keeps its own.
+VIEWS_SHIFT_SDC = constraints/tdisp_engine_shift$(if $(filter $(METAL_VARIANT),$(VIEWS_VARIANT)),_eco).sdc
 VIEWS_LOGS = $(LAYOUT_WORK)/logs/asap7/tdisp_engine/$(VIEWS_VARIANT)
 
 # Hand-off views on sign-off's own extraction of the final variant, one
@@ -261,8 +264,10 @@ layout-views: layout-eco $(VIEWS_PARASITICS)/parasitics/FF.spef $(VIEWS_RESULTS)
 	  $(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT) run RUN_SCRIPT=$(LAYOUT_SOURCE)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
 	    CORNERS=$$corner VIEWS_SPEF=$$spef VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
 	  for mode in func shift; do \
+	    sdc=$(LAYOUT_SOURCE)/constraints/tdisp_engine_func.sdc; \
+	    [ $$mode = shift ] && sdc=$(LAYOUT_SOURCE)/$(VIEWS_SHIFT_SDC); \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEWS_PROCESS=$$process VIEWS_DEF=$(VIEWS_RESULTS)/6_final.def \
-	      VIEWS_SPEF=$$spef VIEWS_SDC_SOURCE=$(LAYOUT_SOURCE)/constraints/tdisp_engine_$$mode.sdc \
+	      VIEWS_SPEF=$$spef VIEWS_SDC_SOURCE=$$sdc \
 	      VIEWS_SDC=$(VIEWS_DIR)/tdisp_engine_$${mode}_$$corner.sdc VIEWS_LIBERTY_COPIES=$(VIEWS_RESULTS)/views_liberty \
 	      $(OPENROAD_BIN) -exit -no_init -threads $(LAYOUT_THREADS) $(LAYOUT_SOURCE)/flow/views_sdc.tcl \
 	      > $(VIEWS_LOGS)/6_views_$${mode}_$$corner.log 2>&1 || { tail -20 $(VIEWS_LOGS)/6_views_$${mode}_$$corner.log; exit 1; }; \
