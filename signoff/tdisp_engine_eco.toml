@@ -47,7 +47,7 @@ sdc = ["constraints/tdisp_engine_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tdisp_engine_shift.sdc"]
+sdc = ["constraints/tdisp_engine_shift_eco.sdc"]
 
 # Port budgets that the specification sets beyond the locked ones (plan, port budgets)
 [[timing.port]]

@@ -1,0 +1,110 @@
+# tdisp_engine, scan shift mode of release 1.3 (ps, fF)
+# Release 1.2's layout, which release 1.3 changes in the metal layers alone, is built and its hold repaired with
+# tdisp_engine_shift.sdc, so that make rebuilds it unchanged. The metal variant is signed off and its views are
+# written with this file.
+
+# Clocks
+# The tester drives all three clock ports at 100 MHz with aligned edges. clk_axi is timed with clk_core as in the
+# functional mode, and clk_msg as asynchronous to both (see clk_core and clk_msg below). A chain that changes clock
+# does so through a lockup latch.
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+create_clock -name clk_axi -period 10000 [get_ports clk_axi]
+create_clock -name clk_msg -period 10000 [get_ports clk_msg]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Mode
+# Shift mode holds the scan enable high, so every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds test_mode high, so every clock gate is open while the chains shift.
+set_case_analysis 1 [get_ports test_mode]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so their own delays take 10% at every corner.
+set macro_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x256}]
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late 1.10 -cell_delay $macro_cells
+
+# Boundary
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# The tester owns every pin while the chains shift, and each pin has half of the 10 ns period outside the block.
+# Each scan pin is timed against the clock of the flop that it meets. As stitched, chain 0 starts on clk_axi,
+# chain 15 runs on clk_msg alone and chain 14 changes from clk_core to clk_msg, so its scan_out leaves a clk_msg
+# flop too. All other chain ends are on clk_core.
+set scan_core_in [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]
+                             scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+                              scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
+
+# clk_core: host writes, entropy and scan
+set core [at_mean_arrival clk_core]
+set core_in [get_ports {west_valid west_kind west_addr* west_rid* west_data* west_strb* rng_valid rng_data*}]
+set core_out [get_ports {west_ready east_* rng_ready}]
+set_input_delay {*}$core -max 5000 [concat $core_in $scan_core_in]
+set_input_delay {*}$core -min 0 [concat $core_in $scan_core_in]
+set_output_delay {*}$core -max 5000 [concat $core_out $scan_core_out]
+set_output_delay {*}$core -min 0 [concat $core_out $scan_core_out]
+
+# clk_axi: control port and the head of chain 0
+set axi [at_mean_arrival clk_axi]
+set axi_in [get_ports {axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr*
+                       axi_rready scan_in[0]}]
+set axi_out [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp*}]
+set_input_delay {*}$axi -max 5000 $axi_in
+set_input_delay {*}$axi -min 0 $axi_in
+set_output_delay {*}$axi -max 5000 $axi_out
+set_output_delay {*}$axi -min 0 $axi_out
+
+# clk_msg: request and response streams, chain 15 and the tail of chain 14
+set msg [at_mean_arrival clk_msg]
+set msg_in [get_ports {req_valid req_data* req_keep* req_last rsp_ready scan_in[15]}]
+set msg_out [get_ports {req_ready rsp_valid rsp_data* rsp_keep* rsp_last scan_out[14] scan_out[15]}]
+set_input_delay {*}$msg -max 5000 $msg_in
+set_input_delay {*}$msg -min 0 $msg_in
+set_output_delay {*}$msg -max 5000 $msg_out
+set_output_delay {*}$msg -min 0 $msg_out
+
+# clk_core and clk_axi
+# The top must hold clk_axi within the functional mode's window of clk_core while the chains shift too: up to
+# 27 ps after it or 26 ps before it at the pins. This mode still times the register file against the AXI
+# registers and the lockup latch where chain 0 changes from clk_axi to clk_core, so those paths are timed over
+# the window on top of the 35 ps and 8 ps of every clock.
+set axi_late 27
+set axi_early 26
+set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_axi] -setup [expr {35 + $axi_early}]
+set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_axi] -hold [expr {8 + $axi_late}]
+set_clock_uncertainty -from [get_clocks clk_axi] -to [get_clocks clk_core] -setup [expr {35 + $axi_late}]
+set_clock_uncertainty -from [get_clocks clk_axi] -to [get_clocks clk_core] -hold [expr {8 + $axi_early}]
+
+# clk_core and clk_msg
+# The only path between the two clocks that moves data in this mode is the hop of chain 14 from its last clk_core
+# flop through scan_lockup_14_0, open while clk_core is low, to its first clk_msg flop. The latch gives that hop
+# about half a shift period either way, so the top need not align clk_msg with clk_core as long as both pulse once
+# a shift cycle (integration notes, Clocks). Every other path between them ends on a flop whose D input the scan
+# enable deselects, or on the first stage of a synchronizer, which is on no chain. The clocks are therefore
+# asynchronous here as in the functional mode, with the same bound of one core period and no hold check.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_msg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_msg] -to [get_clocks clk_core]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_msg]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_msg]
+
+# Resets
+# The resets stay asynchronous pins in this mode and still enter each domain through a reset synchronizer,
+# whose first stage is on no chain. The wire to that stage keeps the functional bound, and hold does not apply.
+set resets [get_ports {rst_core_n rst_axi_n rst_msg_n}]
+set_max_delay 1111 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
