@@ -139,7 +139,8 @@ $(ECO_PARASITICS)/parasitics/FF.spef: $(LAYOUT_RESULTS)/6_final.odb
 		--only parasitics -j $(LAYOUT_THREADS) --out $(ECO_PARASITICS)
 	test -s $@
 
-$(FINAL_RESULTS)/6_1_fill.odb: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_SOURCE)/flow/eco.tcl $(ECO_PARASITICS)/parasitics/FF.spef
+$(FINAL_RESULTS)/6_1_fill.odb: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_SOURCE)/flow/eco.tcl $(ECO_PARASITICS)/parasitics/FF.spef \
+		$(LAYOUT_SOURCE)/constraints/tdisp_engine_func.sdc $(LAYOUT_SOURCE)/constraints/tdisp_engine_shift.sdc
 	$(ORFS) run RUN_SCRIPT=$(LAYOUT_SOURCE)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 		ECO_RESULTS_DIR=$(FINAL_RESULTS) ECO_PARASITICS_DIR=$(ECO_PARASITICS)/parasitics
 
