@@ -1,8 +1,8 @@
 Testbench changes of release 1.3, made with diff -ru from tb/ of release 1.2; apply with patch -p1 from the project root.
 
 diff -ru a/tb/tdisp_tb.sv b/tb/tdisp_tb.sv
---- a/tb/tdisp_tb.sv	2026-12-23 13:33:34.489498721 +0000
-+++ b/tb/tdisp_tb.sv	2026-12-23 13:33:48.511721142 +0000
+--- a/tb/tdisp_tb.sv	2026-12-23 15:27:42.012908124 +0000
++++ b/tb/tdisp_tb.sv	2026-12-23 15:39:46.822913997 +0000
 @@ -222,9 +222,9 @@
  module tdisp_tb;
  
@@ -383,7 +383,7 @@ diff -ru a/tb/tdisp_tb.sv b/tb/tdisp_tb.sv
                  for (int k = checked_upto; k <= until_write; k++) begin
                      if (k >= from_write) begin
                          trial_model.copy_from(before_model);
-@@ -2699,6 +2915,374 @@
+@@ -2699,6 +2915,562 @@
              reset_axi_phase();
          endtask
  
@@ -741,11 +741,199 @@ diff -ru a/tb/tdisp_tb.sv b/tb/tdisp_tb.sv
 +            if (msg) tdisp_stop(2);
 +        endtask
 +
++        // Held write dropped by an AXI reset. W1 is posted delay core cycles
++        // after the last beat of a LOCK of function 5, so that it waits behind
++        // the LOCK, and rst_axi_n falls for edges clk_axi edges as W1 is
++        // offered, so that W1 is taken at edge 1 or 2 of the reset. W2 is offered as soon as rst_axi_n rises, so it
++        // is taken at the first edge at which the AXI port takes accesses again,
++        // before, at or after the end of the hold depending on delay and edges.
++        // W1 must not be performed and gets no response, and W2 gets its own
++        // answer on the state after the LOCK.
++        tdisp_ref held_expected = new();
++
++        task automatic held_race(bit w1_refused, int delay, int edges, inout int taken_at [int]);
++            octet_t request [$];
++            tdisp_reply reply;
++            bit [11:0] first_addr;
++            bit [31:0] first_data;
++            bit [11:0] second_addr;
++            bit [31:0] second_data;
++            bit [31:0] first_original;
++            bit [31:0] second_original;
++            bit [31:0] first_back;
++            bit [31:0] second_back;
++            bit [31:0] states [4];
++            bit [1:0] first_resp;
++            bit [1:0] second_resp;
++            bit [1:0] read_resp;
++            bit first_done;
++            int first_edge;
++            bit second_done;
++            bit read_done;
++            bit refused;
++            bit sent;
++            bit slverr;
++            bit ok;
++            bit [15:0] routing_id;
++            string why;
++            int goal;
++            int last_beat;
++            int second_taken;
++            int writes_before;
++
++            // FUNC_MAP[4] to interface 10 is accepted, FUNC_MAP[5] out of the locked interface 5 is refused
++            first_addr = w1_refused ? 12'h100 + 4 * 5 : 12'h100 + 4 * 4;
++            first_data = w1_refused ? 32'h8000_0028 : 32'h8000_000A;
++            second_addr = w1_refused ? 12'h100 + 4 * 4 : 12'h100 + 4 * 5;
++            second_data = w1_refused ? 32'h8000_000A : 32'h8000_0028;
++            first_original = model.read_value(first_addr, slverr);
++            second_original = model.read_value(second_addr, slverr);
++
++            // a full entropy pool, so that the hold is as short as the LOCK allows
++            while (rng_pool.size() < 4) @(posedge clk_core);
++            core_cycles(4);
++
++            routing_id = 16'(rid(5));
++            build(8'h83, routing_id, 48);
++            put_field(32, 256'(64'h0003_0000 + 64'(delay << 12) + 64'(edges << 8)), 8);
++            request = message;
++            goal = request_taken + 3;
++            reply = null;
++            last_beat = 0;
++            second_taken = -1;
++            fork
++                begin
++                    send_message(request, 0, sent);
++                    next_reply(4000, reply);
++                end
++                begin
++                    // before the last beat: from the first beat, about 4 core cycles ahead of the last
++                    if (delay < 0) begin
++                        while (request_taken < goal - 2) @(posedge clk_core);
++                        core_cycles(4 + delay);
++                    end else begin
++                        while (request_taken < goal) @(posedge clk_core);
++                        core_cycles(delay);
++                    end
++                    writes_before = axi_writes_taken;
++                    fork
++                        axi_write(first_addr, first_data, 4'hF, 0, first_resp, first_done);
++                        begin
++                            do begin
++                                @(posedge clk_axi);
++                                #0.01;
++                            end while (!axi_awvalid);
++                            pulse(2, edges, 0.19);
++                        end
++                        begin
++                            do begin
++                                @(posedge clk_axi);
++                                #0.01;
++                            end while (axi_writes_taken == writes_before && rst_axi_n);
++                            while (axi_writes_taken == writes_before && axi_low < 4) begin
++                                @(posedge clk_axi);
++                                #0.01;
++                            end
++                            first_edge = axi_writes_taken > writes_before ? (rst_axi_n ? 0 : axi_low) : -1;
++                        end
++                    join
++                    while (!rst_axi_n) @(posedge clk_axi);
++                    writes_before = axi_writes_taken;
++                    fork
++                        axi_write(second_addr, second_data, 4'hF, 0, second_resp, second_done);
++                        begin
++                            while (axi_writes_taken == writes_before) @(posedge clk_core);
++                            second_taken = core_cycle;
++                        end
++                    join
++                end
++                begin
++                    while (request_taken < goal) @(posedge clk_core);
++                    last_beat = core_cycle;
++                end
++            join
++            requests++;
++            if (second_taken >= 0) second_taken -= last_beat;
++            if (second_taken >= 0) taken_at[second_taken] = 1;
++
++            axi_read(first_addr, first_back, read_resp, read_done);
++            axi_read(second_addr, second_back, read_resp, read_done);
++            for (int k = 0; k < 4; k++) axi_read(12'h080 + 12'(4 * k), states[k], read_resp, read_done);
++
++            // the LOCK, then W2 alone
++            held_expected.copy_from(model);
++            held_expected.rng_words = rng_pool;
++            held_expected.request(request, sent_pool >= 4, 0);
++            refused = held_expected.reg_write(second_addr, second_data, 4'hF);
++            event_from = NO_EVENT;
++            checked_upto = write_log.size();
++
++            why = "";
++            // taken at edge 3 or later, W1 is dropped whether held or not
++            if (first_edge < 1 || first_edge > 2) why = $sformatf(" W1 taken at clk_axi edge %0d of the AXI reset, not 1 or 2", first_edge);
++            if (first_done) why = $sformatf("%s W1 answered %0d", why, first_resp);
++            if (reply == null || !same_reply(held_expected.response, reply, why)) why = {why, " LOCK answer differs"};
++            if (!second_done) why = {why, " W2 not answered"};
++            else if (second_resp != (refused ? 2'd2 : 2'd0)) why = $sformatf("%s W2 answered %0d, expected %0d", why, second_resp, refused ? 2 : 0);
++            if (first_back != held_expected.read_value(first_addr, slverr)) begin
++                why = $sformatf("%s W1 register reads %h, expected %h", why, first_back, held_expected.read_value(first_addr, slverr));
++            end
++            if (second_back != held_expected.read_value(second_addr, slverr)) begin
++                why = $sformatf("%s W2 register reads %h, expected %h", why, second_back, held_expected.read_value(second_addr, slverr));
++            end
++            for (int k = 0; k < 4; k++) if (states[k] != held_expected.read_value(12'h080 + 12'(4 * k), slverr)) why = $sformatf("%s STATE%0d reads %h", why, k, states[k]);
++            ok = why == "";
++            $display("held write W1 %s, posted %0d core cycles after the LOCK's last beat, rst_axi_n low %0d clk_axi edges, W2 taken at core edge %0d, LOCK answer %s: %s",
++                     w1_refused ? "refused" : "accepted", delay, edges, second_taken, reply == null ? "none" : bytes_text(reply.bytes, 13, 1),
++                     ok ? "as specified" : "differs");
++
++            if (ok) begin
++                repeat (rng_pool.size() - held_expected.rng_words.size()) void'(rng_pool.pop_front());
++                model.copy_from(held_expected);
++                build(8'h87, routing_id, 28);
++                exchange(message);
++                reg_write(first_addr, first_original);
++                reg_write(second_addr, second_original);
++                return;
++            end
++
++            fail($sformatf("W1 %s = %h held behind a LOCK of function 5, posted %0d core cycles after its last beat, rst_axi_n low %0d clk_axi edges, W2 %s = %h taken at core edge %0d after the last beat:%s",
++                           name_of(first_addr), first_data, delay, edges, name_of(second_addr), second_data, second_taken, why));
++            // no known state: start again from a core reset
++            pulse(0, 4, 0.21);
++            wait_west_up();
++            configure();
++        endtask
++
++        function automatic string name_of(bit [11:0] addr);
++            return $sformatf("FUNC_MAP[%0d]", (addr - 12'h100) / 4);
++        endfunction
++
++        // W2 must be taken ahead of the end of the hold (about 19 core cycles
++        // after the last beat), at it and after it
++        task automatic held_sweep();
++            int taken_at [int];
++            for (int variant = 0; variant < 2; variant++) begin
++                // from 3 cycles ahead of the last beat, W1 can reach the register file ahead of the decode
++                for (int delay = -2; delay < 2; delay++) begin
++                    for (int edges = 3; edges <= 6; edges++) held_race(variant == 1, delay, edges, taken_at);
++                end
++            end
++            foreach (taken_at[at]) $display("held write: W2 taken at core edge %0d after the last beat", at);
++            for (int at = 19; at <= 23; at++) begin
++                if (!taken_at.exists(at)) fail($sformatf("no W2 taken %0d core edges after the LOCK's last beat", at));
++            end
++        endtask
++
 +        task automatic run_races();
 +            string part;
 +            if (!$value$plusargs("part=%s", part)) part = "all";
 +            power_on();
 +            configure();
++
++            // held first: run after the other parts, its cases passed on an earlier
++            // patch that fails them from a fresh configuration
++            if (part == "all" || part == "held") held_sweep();
 +            if (part == "all" || part == "writes") lock_write_sweep();
 +            if (part == "all" || part == "drop") drop_sweep();
 +            if (part == "all" || part == "axi") axi_reset_loops();
@@ -758,7 +946,7 @@ diff -ru a/tb/tdisp_tb.sv b/tb/tdisp_tb.sv
      endclass
  
      procedures run = new();
-@@ -2715,6 +3299,7 @@
+@@ -2715,6 +3487,7 @@
              "resets": run.run_resets();
              "sweep": run.run_sweep();
              "powerup": run.run_powerup();
