@@ -12,7 +12,7 @@ RTL patch.
 Tests
 -----
 
-The run ``+test=races`` has five parts. ``+part=NAME`` runs one of them alone,
+The run ``+test=races`` has six parts. ``+part=NAME`` runs one of them alone,
 which we used to see each row's failures below the bench's limit of 40 errors.
 The port monitors are always on, so they also judge the existing runs, the
 resets runs in particular.
@@ -54,6 +54,11 @@ resets runs in particular.
        every cycle with ``axi_rready`` and ``axi_bready`` high, and
        ``rst_axi_n`` pulsed for six ``clk_axi`` edges at each of the eight
        core cycles of the access loop.
+   * - ``held``
+     - 19
+     - A register write W1 held behind a LOCK of function 5 and dropped by
+       an AXI reset, with the next write W2 answered on its own. See Held
+       write and AXI reset below.
    * - ``core``, ``msg``
      - 23
      - ``rst_core_n`` (12 pulses) and ``rst_msg_n`` (24 pulses) in traffic: a
@@ -323,6 +328,101 @@ The bench was not changed for it. The patched RTL asserted it at edge 10 in 4
 of 48 pulses in the first version's runs, with ``west_ready`` falling at the
 same edge.
 
+Held write and AXI reset
+------------------------
+
+A register write that waits behind a LOCK when the AXI reset stops the
+register file is dropped (Resets, AXI reset alone, and Meeting points, AXI
+writes while locked). It is not performed and gets no response, so the next
+write gets only its own answer. The ``held`` part checks this, and runs first
+in ``+test=races``, right after the configuration.
+
+Each case sends a LOCK of function 5 (interface 5) with a full entropy pool.
+W1 is posted 2 core cycles before to 1 after the LOCK's last beat, and
+``rst_axi_n`` falls as W1 is offered, for 3 to 6 ``clk_axi`` edges. W1 must be
+taken at ``clk_axi`` edge 1 or 2 of that reset, since a write taken at edge 3
+is dropped anyway. W2 is offered as soon as ``rst_axi_n`` rises, so it is taken
+at edge 5 after the release, 16 to 26 core edges after the last beat. The
+hold ends about 19 core cycles after the last beat, so W2 lands before, at
+and after the end of the hold. The run fails unless W2 was taken at every
+distance from 19 to 23 core edges. Two pairs of writes are used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Variant
+     - W1 (dropped)
+     - W2
+   * - 0
+     - FUNC_MAP[4] = 0x8000_000A, would be accepted
+     - FUNC_MAP[5] = 0x8000_0028, moves function 5 out of the locked
+       interface, refused (SLVERR)
+   * - 1
+     - FUNC_MAP[5] = 0x8000_0028, would be refused
+     - FUNC_MAP[4] = 0x8000_000A, accepted (OKAY)
+
+After each case both registers and the four STATE registers are read back
+over AXI. The LOCK's answer, W2's ``axi_bresp``, the read values and the
+states must match the model with the LOCK performed, then W2, and W1 never.
+W1 must have no response. The interface is then stopped and both registers
+are written back. A case that fails is followed by a core reset and a new
+configuration.
+
+The bench (commit b625f2e) was built with the Verilator command of the Runs
+section on two scratch copies of ``rtl/``, one with the ECO patch of commit
+98c8d7d and one with the current ECO patch (last changed in a671504), and
+run as ``+test=races`` and ``+test=races +part=held``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - RTL
+     - Cases as specified
+     - Cases failed
+     - ``+test=races``
+   * - ECO patch of 98c8d7d
+     - 12 of 32
+     - 20
+     - BENCH FAIL, 20 errors
+   * - Current ECO patch
+     - 32 of 32
+     - 0
+     - BENCH PASS
+
+On the 98c8d7d patch, W2 taken 19 or 20 core edges after the last beat gets
+W1's answer in 11 cases (fault F2 of the Review of the release 1.3 patch). A refused W2 is
+answered OKAY and an accepted one SLVERR. With W2 later than that, W1 is
+performed after the hold in the other 9 cases, which the specification as it stood
+then allowed and now forbids:
+
+.. code-block:: text
+
+   BENCH FAIL races cycle 844 (939.1 ns): W1 FUNC_MAP[4] = 8000000a held behind a LOCK of function 5,
+     posted -2 core cycles after its last beat, rst_axi_n low 4 clk_axi edges, W2 FUNC_MAP[5] =
+     80000028 taken at core edge 20 after the last beat: W2 answered 0, expected 2 W1 register reads
+     8000000a, expected 80000004
+   BENCH FAIL races cycle 14046 (15619.7 ns): W1 FUNC_MAP[5] = 80000028 held behind a LOCK of
+     function 5, posted 1 core cycles after its last beat, rst_axi_n low 3 clk_axi edges, W2
+     FUNC_MAP[4] = 8000000a taken at core edge 20 after the last beat: W2 answered 2, expected 0
+
+F1 (W1 overwritten by a W2 taken during the hold) now gives the outcome that
+the specification asks for, so it is not a failure on either patch.
+
+Then ``make eco-source`` wrote the patched copy, and sign-off's bench step
+was run as ``signoff run signoff/tdisp_engine_eco.toml -D build=build --only
+lock,design,bench -j 3 --out build/signoff/bench_eco`` on bench commit
+b625f2e. The design step passed (14 of 14 items) and the bench step passed
+(17 of 17 items, all twelve runs ``BENCH PASS``). The verdict was
+``SIGNOFF PARTIAL``, as ``--only`` gives. ``+test=races`` took 0.59 s of
+Verilator wall time there, with all 32 held cases as specified.
+
+Posting W1 3 or 4 core cycles before the last beat was tried in an earlier
+build of the part on the current patch and left out. W1 then reached the
+register file ahead of the decode and was performed, which is the other
+serial order, in 7 of 8 cases at 4 cycles before and 2 of 8 at 3 before.
+
 Bad cases
 ---------
 
@@ -382,5 +482,13 @@ Not checked
   the 1.2 bench as well, because a version request after the power-up
   resets is answered where the model expects INVALID_INTERFACE. Verilator
   passes it, and sign-off runs Verilator. It was not traced.
+* Run after the other parts of ``+test=races``, the ``held`` cases passed
+  on the ECO patch of 98c8d7d, which fails 20 of them from a fresh
+  configuration. The part was therefore placed first. The cause was not
+  traced. Waiting for a full entropy pool before each LOCK did not change it.
+* The ``held`` part was not run on the 1.2 RTL, and its short AXI resets of
+  1 and 2 ``clk_axi`` edges (the review's window for F1) were left out,
+  because the release 1.2 bench's monitor expects the readies low from the
+  first edge after such a pulse.
 * The 40-error limit stops ``+test=races`` on the 1.2 RTL in its first part
   (``writes``), so the per-row results above come from the part runs.
