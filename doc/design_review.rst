@@ -321,10 +321,12 @@ next release, which fixes them by a metal-only ECO on the spare cells.
        has taken effect waits for it, so the write and the LOCK fall in
        one serial order (the LOCK first). The refusal of the LOCK at its
        commit point, first proposed, gave an outcome of neither order and
-       was not taken. The specification states the wait.
-     - ``+test=races`` (writes part), failing on release 1.2 and passing
-       on release 1.3, runs/eco_tests record; sign-off of release 1.3,
-       runs/eco record
+       was not taken. A write still held when an AXI reset comes is
+       dropped (the patch's own review, faults F1 and F2). The
+       specification states the wait.
+     - ``+test=races`` (writes and held parts), failing on release 1.2 and
+       on the first patch and passing on release 1.3, runs/eco_tests and
+       runs/eco_review records; sign-off of release 1.3, runs/eco record
    * - 20
      - The message reset reaches the responder in the cycle where the
        commit engine is in ARRIVE. ``lock_abort`` is registered, so the
@@ -444,7 +446,10 @@ Runs named above
 ----------------
 
 Testbench runs: ``+test=workload``, ``+test=resets``, ``+test=codes``,
-``+test=regs``, ``+test=review``. Models: the pipeline model and the message
+``+test=regs``, ``+test=review``, and from release 1.3 ``+test=races``
+(parts writes, drop, held, axi, core and msg) with the port monitors that
+every run of the patched bench carries. Models: the pipeline model and the message
 model, run by ``make model``. Layout records: runs/synthesis,
 runs/placement, runs/route, runs/signoff, runs/grid, runs/crossings,
-runs/views, runs/spares, runs/setup.
+runs/views, runs/spares, runs/setup, runs/eco, runs/eco_tests,
+runs/eco_review, runs/feeds, runs/macro_clocks.
