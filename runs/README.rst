@@ -2,8 +2,9 @@ Runs
 ====
 
 The RTL is frozen as of commit d505134, the last change to ``rtl/``; the
-``make signoff`` runs in this table were made on it. A later RTL change needs
-a reason from a report, a review or a failing test.
+``make signoff`` runs in this table were made on it. Release 1.3 changes it
+only through ``eco/rtl.patch``, applied to a copy, for the faults of review
+rows 19, 20, 22 and 23.
 
 Each row is one run of the flow from a committed state. The records beside
 this table say what each run decided. ``placed.png`` is the picture that
@@ -252,16 +253,34 @@ Figures that rest on the macros' typical-only Liberty are estimates.
      - not run
      - as release 1.2
 
-``routed.png`` is the same picture of the final layout of the ``make signoff``
-run on 98d4dc1 (sign-off run 8), drawn by ``make layout-picture-final`` and
-reduced alike.
+   * - release 1.3 trials: first mapping, then the patch after its review (``runs/eco.rst``)
+     - 98c8d7d, a671504 on the layout of b3baa24, eight threads
+     - metal-only ECO, equivalence, sign-off ``--only`` of frozen, slack, equiv, rtl, structure, crossings and gatesim
+     - +208.3 (sign-off, slow, first mapping)
+     - 0
+     - +10.8 (sign-off, fast)
+     - as release 1.2
+     - not run
+     - 30 spares, 64 nets rerouted
+   * - make signoff, ``--record`` (release 1.3, sign-off run 10)
+     - 1b36536, clean clone
+     - metal-only ECO and its whole sign-off under the ECO configuration, SIGNOFF PASS, record written, own steps in runs/signoff.rst
+     - +207.7 (sign-off, slow)
+     - 0
+     - +10.8 (sign-off, fast)
+     - as release 1.2 (layout unchanged below the rerouted nets)
+     - 0 (router and deck); 15,377 unjudged stock markers
+     - 45,193 cells and 616 spares (30 in use), 0 added or moved; 57.4% with the spares
+
+``routed.png`` is the picture of release 1.3's metal variant from the ``make
+signoff`` run on 1b36536 (sign-off run 10), drawn by ``make
+layout-picture-metal`` and reduced alike.
 ``congestion_before.png`` and ``congestion_after.png`` are drawn by
 ``scripts/congestion_map.py`` from the route guides of 1ea5896 and 99fd6d1
 (``runs/closure.rst`` gives the command's inputs).
 ``signoff.csv`` holds the figures that the sign-off command wrote with
 ``--record``: the ``tdisp_engine`` rows on the build of the run on 98d4dc1
-(sign-off run 8), and the ``tdisp_engine_eco`` rows on the partial-use
-metal-only ECO of the helper build named in ``runs/spares.rst``, which the
-first real patch writes again. The record check compares later runs with
-them.
+(sign-off run 8), and the ``tdisp_engine_eco`` rows on the build of the run
+on 1b36536 (sign-off run 10), release 1.3's metal variant. The record check
+compares later runs with them.
 

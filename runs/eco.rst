@@ -166,3 +166,92 @@ each row's new nets:
 The new paths end at flops, so no port budget changes: ``west_ready``,
 ``rng_ready``, ``req_ready``, ``rsp_valid`` and the AXI readies and valids
 still leave their flops directly.
+
+Sign-off of the ECO
+-------------------
+
+Sign-off run 10 is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone
+of 1b36536. It rebuilt release 1.2's layout (its ECO variant's DEF is byte
+for byte the one built from the scripts of b3baa24, whose RTL, constraints
+and layout scripts are release 1.2's), made the metal variant, and ran the
+command under ``signoff/tdisp_engine_eco.toml``:
+
+::
+
+   PASS  frozen       7 of 7 items passed, 140 s
+   PASS  equiv        6 of 6 items passed, 624 s
+   PASS  rtl          7 of 7 items passed, 770 s
+         note: not a full proof: 13 of 44806 compare points rest on 20000 random cycles
+   PASS  slack        36 of 36 items passed, 131 s
+   PASS  drc          3 of 3 items passed, 638 s
+         note: 15377 markers lie in 10 rules that stock blocks break too, and are not judged
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tdisp_engine_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+
+The points of the rtl check that rest on random cycles are the registers
+``u_responder.length[1]``, ``length[2]`` and ``u_responder.error_code[3]``,
+``[4]``, ``[5]``, ``[7]``, ``[9]`` to ``[15]``, as in release 1.2. The
+project's own equivalence of the metal netlist with the patched RTL
+(``make equivalence-metal``) proved it whole in 7 s. With the release
+synthesis's stages as hints it had ended undecided after 492 s (exit 2), so
+it now takes the stages of the patched RTL's synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 (run 8)
+     - Release 1.3 (run 10)
+   * - Setup, func, SS / TT / FF (ps)
+     - +220.5 at SS (TT and FF not given in its record)
+     - +207.7 / +301.4 / +349.1
+   * - Setup, shift, SS (ps)
+     - +960.1
+     - +600.3
+   * - Hold, both modes, FF / TT / SS (ps)
+     - +10.8 / +15.4 / +19.5
+     - +10.8 / +14.9 / +17.4
+   * - ``west_ready`` output, setup SS / hold FF (ps)
+     - not recorded
+     - +320.4 / +109.8
+   * - AXI readies and valids, setup SS / hold FF (ps)
+     - not recorded
+     - +886.2 to +914.6 / +58.6 to +70.7
+   * - Drop, VDD / VSS
+     - 1.21% / 1.13%
+     - 1.21% / 1.13%
+   * - Grid DRC classes
+     - none
+     - none
+   * - Stock markers (V5.M6.AUX.2)
+     - 15,352 (6,743)
+     - 15,377 (6,768)
+   * - cells_added, cells_removed, nets_rerouted
+     - (no ECO)
+     - 0, 0, 65
+   * - Scan shift, 16 chains
+     - passes, 892 to 893 flops
+     - passes, 892 to 893 flops, all 56 spare flops on their chains
+   * - Mutants (all, control)
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20, on the patched RTL
+   * - Power on the workload (TT)
+     - 76.55 mW
+     - 76.56 mW
+
+The worst setup path is now row 19's hold window, from ``u_responder/step[4]``
+to the ``FUNC_MAP[51]`` clock gate in the register file, about 100 um away
+(+183.5 ps estimated before routing, +207.7 ps signed off). Release 1.2's
+worst path is behind it. Shift setup fell because release 1.3's shift
+constraints bound ``clk_msg`` against ``clk_core`` at 1,111 ps, as the
+functional mode does, instead of timing them as one family at 10 ns.
+Hold is unchanged at FF; the spares' inverters and NORs only add delay on
+the paths that they join.
+
+Release 1.2's layout keeps its own shift constraints. With release 1.3's in
+their place, the ECO stage that rebuilds release 1.2's layout inserted 78
+hold buffers instead of 150, so that layout was no longer release 1.2's;
+release 1.3's shift constraints are now a file of their own
+(``constraints/tdisp_engine_shift_eco.sdc``), read by the ECO configuration
+and the views.

@@ -488,3 +488,30 @@ sets the depth within 8 to 24 so that the placed count comes nearest 50,000.
 Each entry adds about 750 cells, so any deeper ring moves the count further
 from 50,000, and 8 is also the depth that the ring's occupancy needs (at most
 five writes in S1 to S5). ``WB_DEPTH`` stays 8.
+
+Run 10: release 1.3, ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 1b36536 (passed)
+-------------------------------------------------------------------------------------------------
+
+The first functional ECO, made in the metal layers on release 1.2's layout
+(``runs/eco.rst``). The target built release 1.2's layout from the RTL (its
+ECO variant byte for byte that of release 1.2's scripts), the metal variant
+of ``eco/metal.tcl`` (30 spares, 65 nets rerouted), the patched sources and
+their synthesis, and the views of the metal variant, then ran the command
+under ``signoff/tdisp_engine_eco.toml`` with ``--record`` (1,086 s) and the
+own steps. It wrote the ``tdisp_engine_eco`` rows of ``runs/signoff.csv``.
+
+::
+
+   PASS  frozen       7 of 7 items passed, 140 s
+   PASS  slack        36 of 36 items passed, 131 s
+   PASS  ir           2 of 2 items passed, 663 s
+   PASS  mutants      2 of 2 items passed, 1004 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tdisp_engine_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+
+Setup +207.7 ps at SS (func), +600.3 ps in shift; hold +10.8 ps at FF,
++14.9 TT, +17.4 SS in both modes; drop 1.21% VDD and 1.13% VSS; 15,377
+stock markers, none in the grid's classes; 45,809 cells, 0 added, removed,
+resized or moved; power 76.56 mW. The read-back matched the command's hold
+and setup to 0.00 ps in all four cases and the timing model's port groups
+to 0.45 ps. The own steps: recorded below once the target ended.

@@ -9,137 +9,162 @@ interface to ERROR. On the north edge it answers the TDISP requests of the SPDM
 session engine; on the south edge it has an AXI4-Lite control port and an
 entropy input. It is built on ASAP7 under the product's yield-approved cell
 list, at 900 MHz, with nine SRAM macros. It carries 616 spare cells for fixes
-made in the metal layers alone.
+made in the metal layers alone, and 30 of them now carry release 1.3's fixes.
 
 ![Routed layout](runs/routed.png)
 
-The routed layout above comes from the `make signoff` run on a clean clone of
-commit `98d4dc1` (sign-off run 8, see [runs/signoff.rst](runs/signoff.rst)).
+The routed layout above is release 1.3's metal variant from the `make signoff`
+run on a clean clone of commit `1b36536` (sign-off run 10, see
+[runs/signoff.rst](runs/signoff.rst)).
 
-**Status: signed off (SIGNOFF PASS). Release 1.2 is commit `5be5db2`**
-(tag `v1.2`). `make signoff SIGNOFF_ARGS=--record` on a clean clone of
-commit `98d4dc1` (sign-off run 8) rebuilt the full-size design from the RTL
-to a merged GDS, ran the ECO stage, built the hand-off views, ran the
-sign-off command whole in both modes at the slow, typical and fast corners,
-and ended **SIGNOFF PASS** with 28 checks passed, the goals among them. All
-18 steps of the target passed, the own checks on the final design and on
-their bad inputs among them, the read-back of the views against the
-command's own figures too. Nothing stands in `signoff/pending`. The record
-(`runs/signoff.csv`) was written on that run's build.
-`make signoff SIGNOFF_ARGS=--release` on a clean clone of `5be5db2`
-(sign-off run 9) rebuilt an identical final DEF and ended **SIGNOFF PASS**
-under the release bars with 29 checks passed, the record among them (21 of
-21 figures), and all 18 steps passed. The commits after `5be5db2` change
-only records and this README.
+**Status: release 1.3 signed off (SIGNOFF PASS) under the ECO configuration.**
+Release 1.3 is the commit tagged `v1.3`, whose README this is (see
+[runs/README.rst](runs/README.rst) for its hash). `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of commit `1b36536` (sign-off run 10)
+rebuilt release 1.2's layout from the RTL, made the metal-only ECO of
+`eco/metal.tcl` on it, resynthesised the patched RTL, built the hand-off views
+of the metal variant, ran the sign-off command whole in both modes at the
+slow, typical and fast corners under `signoff/tdisp_engine_eco.toml`, and
+ended **SIGNOFF PASS** with 29 checks passed, `[frozen]` among them (no cell
+added, removed, resized or moved, 65 nets rerouted). Its own steps, the read-back and every bad case among them, are recorded in [runs/signoff.rst](runs/signoff.rst). Nothing stands in
+`signoff/pending`. The record (`runs/signoff.csv`, rows `tdisp_engine_eco`)
+was written on that run's build. Commit `1b36536` differs from the release
+only in the tests of a held write under an AXI reset (`eco/tb.patch`, the
+`held` part of `+test=races`), added after the run began, in records and in
+documents; the release run checks them.
 
-Release 1.1 is commit `1d099a3` (tag `v1.1`), signed off by sign-off run 7,
-and release 1.0 is commit `afc03a3` (tag `v1.0`), signed off by run 5. A tag
-may not travel with the branch, so this README and
-[runs/README.rst](runs/README.rst) are the record of which commit each
-release is.
+Release 1.2 is commit `5be5db2` (tag `v1.2`), signed off by sign-off runs 8
+and 9; release 1.1 is `1d099a3` (tag `v1.1`, run 7) and release 1.0 is
+`afc03a3` (tag `v1.0`, run 5). A tag may not travel with the branch, so this
+README and [runs/README.rst](runs/README.rst) are the record of which commit
+each release is.
 
-**RTL freeze.** The RTL is frozen as of commit `d505134`, the last change to
-`rtl/`. Nothing since has changed it, and release 1.2 is proved equal to it.
-Two faults of the frozen RTL, review rows 19 and 20, are open (see Open
-items); the next release fixes them by a metal-only ECO.
+**RTL freeze.** `rtl/` and `tb/` are those of release 1.2: nothing has
+changed `rtl/` since commit `d505134`, so `make` still rebuilds release 1.2's
+database, and `make signoff` showed that database identical to the one built
+from release 1.2's scripts. Release 1.3's RTL is `rtl/` with `eco/rtl.patch`,
+and its tests are `tb/` with `eco/tb.patch`.
 
-## Changes since release 1.1
+## Changes since release 1.2
 
-Each change answers a row of the review of release 1.1
-([doc/design_review.rst](doc/design_review.rst), rows 14 to 21). Every
-figure comes from sign-off run 8 unless it names another run.
+Release 1.3 is the block's first functional ECO. The cells, the clock tree,
+the grid and the pins of release 1.2 stay exactly where they are, and every
+fix is made in the metal layers on the spare cells. Each change answers a row
+of the review of release 1.2 or of the frozen RTL
+([doc/design_review.rst](doc/design_review.rst), rows 19 to 27). Every figure
+comes from sign-off run 10 unless it names another run, and
+[runs/eco.rst](runs/eco.rst) is the ECO's record.
 
-- **Supply straps on M8 and M9 only (row 14).** Release 1.1 carried power
-  on 276 one-cut-wide M7 wires up to 125 um long and on M5 wires along the
-  macro columns. Now an M8 strap of 0.822 um lies under each M9 strap,
-  north to south, every rail stack climbs from M2 straight to it, and
-  three neighbouring macro stripes of a net share one stack. Below M8 there
-  are only the rails, the macros' M4 stripes and via stacks whose pads are
-  shorter than 1 um (the longest is 0.964 um). The floorplan check again
-  refuses any supply metal over 1 um on M3 to M7, and its bad cases (a
-  125 um one-cut M7 strap, a 33.7 um 24 nm M5 wire and that wire in short
-  pieces) are refused. The static drop fell from 1.46% and 1.49% to 1.21%
-  (VDD) and 1.13% (VSS), and the V7.M8.AUX.2 markers from 5,505 to none
-  ([runs/grid.rst](runs/grid.rst)).
-- **The clk_axi window, timed (row 15).** Both modes' constraints carry
-  the window that the integration notes give the top, `clk_axi` up to
-  27 ps after `clk_core` or 26 ps before it, as an uncertainty between the
-  two clocks in both directions. The flow's repairs and the ECO stage close
-  the crossings at it: the worst crossing hold is +15.2 ps (core to AXI)
-  and +14.3 ps (AXI to core) at FF, where release 1.1's layout read
-  -8.4 and -6.8 ps with the window applied
-  ([runs/crossings.rst](runs/crossings.rst)).
-- **Hand-off views that time as sign-off does (row 16).** The SPEF views
-  are sign-off's own extraction of the final layout, the Liberty models are
-  written on it one corner a session, and each mode's SDC is written at
-  each corner, so that the port budgets sit on the reference registers
-  that sign-off picks there. `make read-views` now fails when hold in
-  either mode at either corner is under the 8 ps margin or more than 0.1 ps
-  from the sign-off command's figure. Run 8's views read back exactly the
-  command's slack in all four cases. Release 1.1's read-back read +7.7 ps
-  of hold at FF against sign-off's +10.9 ps because each mode's SDC view
-  was written once, in the router's slow-corner session, which put the
-  port budgets on other reference registers than sign-off picks at FF. On
-  sign-off's own extraction that SDC reads +6.9 ps, so the router's SPEF
-  read 0.8 ps more hold, not less, as the release 1.1 README had it
-  ([runs/views.rst](runs/views.rst)).
-- **Metal-only ECO made safe (row 17).** `make layout-eco-metal ECO_DIR=DIR`
-  maps `DIR/metal.tcl` onto the spares in a `metal` variant of its own.
-  Before routing it refuses a moved scan pin, an input left without a
-  driver and a net without exactly one driver, each with a bad patch of
-  its own. It then runs the scan shift simulation, the equivalence with
-  `DIR/rtl.patch` applied to a copy of `rtl/`, and the sign-off command
-  under `signoff/tdisp_engine_eco.toml` (the locked limits, `[frozen]`
-  against the released ECO variant). `make layout-views` builds from the
-  metal variant once there is one ([runs/spares.rst](runs/spares.rst)).
-- **Spare ties, flavour and counts (row 21).** Spare AOI inputs are tied
-  low and OAI inputs high, so a spare used through one term still works
-  (a partial-use patch went through the whole metal-only target). Spare
-  flops stay LVT after the tree, as the plan says (56 of them were RVT in
-  release 1.1). The cell check, the utilisation check and the scan
-  simulation count the spares apart from the cells that serve the function.
-- **The setup loss traced (row 21).** The loss from +144.5 ps (release 1.0)
-  to +88.6 ps (release 1.1) came from the setup repair after the clock
-  tree, not from the spare cells: built from the same scripts, the block
-  read +88.6 ps at SS with the spares and +76.4 ps without them (202c996).
-  That repair aimed at 0 ps, so a responder path that placement leaves at
-  about +50 ps ended wherever the repair happened to stop. The repairs after
-  the tree and at global routing now aim at 100 ps, and run 8 reads
-  +220.5 ps ([runs/setup.rst](runs/setup.rst)).
-- **Review.** Rows 14 to 21 are in the review table, 19 and 20 as open
-  faults of the frozen RTL.
+- **A register write and a LOCK in one serial order (row 19).** A
+  `FUNC_MAP` or `RID_FIRST` write in the first ten core cycles after a LOCK
+  request's last beat was answered OKAY while the LOCK locked the interface
+  of the old mapping. Now a register write that reaches the register file
+  from the decode of a request until a LOCK or STOP has taken effect waits
+  for it (about 19 core cycles for a LOCK), so it falls after the LOCK and
+  is refused where the locked interface forbids it. The review asked for the
+  LOCK to be refused at its commit point instead, which gives an outcome of
+  neither order. A write still held when an AXI reset comes is dropped; the
+  first form of the patch kept it, which the patch's own review showed could
+  hand its answer to the next write ([runs/eco_review.rst](runs/eco_review.rst)).
+- **The message drop stops a commit in its last cycle (row 20).** The drop
+  now reaches the commit engine in the cycle it is seen, so a LOCK whose
+  first checked write would come at the drop edge is abandoned with no nonce
+  taken, and the specification states the edge.
+- **No handshake in the first cycle of a reset (rows 22 and 23).** The AXI
+  readies and valids, `west_ready`, `rng_ready`, `req_ready` and
+  `rsp_valid` now fall at the edge where their domain's reset asserts,
+  instead of one edge later. The directed tests also settled the two ports
+  that only reading had suspected: the request stream and B took a transfer
+  in reset on release 1.2.
+- **Tests first.** `+test=races` (six parts) and port monitors in every run
+  failed on release 1.2's RTL for every row before the fix was written, and
+  pass on release 1.3 ([runs/eco_tests.rst](runs/eco_tests.rst)).
+- **The layout patch.** `eco/metal.tcl` maps the patch onto 30 spare gates
+  (inverters, NOR2, NOR3, NAND2, NAND3 and an AOI22; no spare flop) within
+  3.8 to 39.3 um of the logic that they join, and the metal-only mode
+  reports each new path's slack before routing
+  ([runs/eco.rst](runs/eco.rst)).
+- **A sign-off configuration that can sign off a functional ECO (row 25).**
+  `make eco-source` writes a design file for the patched copies of `rtl/`
+  and `tb/`, `make eco-synth` resynthesises the patched RTL as `files.synth`,
+  and `signoff/tdisp_engine_eco.toml` signs the metal variant off with the
+  locked limits and `[frozen]` against release 1.2's routed database. Its
+  record row is written on the release build.
+- **Strap currents and feed spacing (row 24).** The integration notes give
+  the current of each M9 strap (21.8 mA over an image-macro column) and the
+  largest feed spacing (19.44 um, three strap pitches) that keeps the drop
+  along a strap inside the top's 1.5%. A drop run with feed points at that
+  spacing read 1.53% on VDD and 1.59% on VSS, block and straps together,
+  against the 3% ([runs/feeds.rst](runs/feeds.rst), on release 1.2's
+  layout, which release 1.3 keeps).
+- **Macro clocks traced (row 26).** The design plan gives the macro clock
+  figures and the cause of the skew growth: the gated write-buffer branches
+  are one cell shallower than the rest, and a BUFx2 that two macro climbs
+  load is the latest branch ([runs/macro_clocks.rst](runs/macro_clocks.rst)).
+  The tree is not changed here; see Open items.
+- **Shift-mode clocks, window budget and the timing model (row 27).**
+  Release 1.3's shift constraints (`constraints/tdisp_engine_shift_eco.sdc`)
+  time each scan pin against the clock of the flop that it meets and treat
+  `clk_msg` as asynchronous in shift, and the notes tell the top so. Release
+  1.2's layout keeps its own shift constraints: with the new ones its ECO
+  stage inserted 78 hold buffers instead of 150. The plan's budget between
+  the `clk_axi` and `clk_core` trees is now 32 ps late and 26 ps early. `make
+  read-views` also times a one-instance top with the Liberty model against
+  the netlist's port slack, within 2 ps, and refuses a model with late
+  `clk_msg` outputs. It found that the model carries no on-chip-variation
+  derate, which the notes now tell the top to apply.
+- **Release 1.2's leftovers.** The hold-class bad case no longer overwrites
+  the run's table, the ECO stage's stop on a missing router extraction
+  (FLW-0978) is seen to fail on a bad input, the four-state X check also
+  runs on the patched RTL, and the ECO stage is redone when the constraints
+  that it reads change.
+
+### Errata of release 1.2
+
+[doc/interface.rst](doc/interface.rst) ends with the table. In short, release
+1.2 answers a `FUNC_MAP` or `RID_FIRST` write in the first ten cycles of a
+LOCK with OKAY while locking the old interface; completes a LOCK whose first
+checked write falls at the message drop edge; lets AR, AW, W, R and B hand
+over a transfer at `clk_axi` edge 4 of an AXI reset; and takes one write,
+one entropy word and one request or response beat in the first cycle of the
+core or message reset. Its specification also put the core reset 11 to 13
+edges after `rst_core_n` falls, where the sequence gives 10 to 12.
 
 ## Targets and results
 
-Every figure below comes from sign-off run 8 (clean clone of `98d4dc1`)
-unless its row says otherwise. Figures that rest on the macros'
-typical-only Liberty are estimates.
+Every figure below comes from sign-off run 10 (clean clone of `1b36536`, the
+metal variant under `signoff/tdisp_engine_eco.toml`) unless its row says
+otherwise, with release 1.2's figure from sign-off run 8 beside it where it
+differs. Figures that rest on the macros' typical-only Liberty are
+estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.3 (run 10) | Release 1.2 (run 8) |
 |---|---|---|---|
-| Core clock (SS, 0.63 V, 100 C) | 1.111 ns, setup WNS >= 0 | +220.5 ps func (`u_state_engine/state[1]` to `u_responder/step[0]`), +960.1 ps shift | sign-off run 8 |
-| Hold (all corners, both modes) | >= 0, and the ECO margin of 8 ps as sign-off reads it | +10.8 ps at FF, +15.4 TT, +19.5 SS | sign-off run 8 |
-| clk_core to clk_axi crossings | closed at the window (27 ps late, 26 ps early) | hold at FF +15.2 ps core to AXI, +14.3 ps AXI to core; setup at SS +648.5 and +326.1 ps | sign-off run 8 ([runs/crossings.rst](runs/crossings.rst)) |
-| Throughput | one write per cycle through commits | `west_accept_pct` 100, 66 commits | sign-off run 8 (bench) |
-| Commits under writes (goal) | at least 64 | 66 of 66 | sign-off run 8 (bench) |
-| Latency west to east | constant, at most 6 cycles | 6 to 6 cycles | sign-off run 8 (bench) |
-| Outline (goal) | die_area_um2 at most 23,291, 1.4:1 | die 179.712 x 129.6 um (23,291 um2), core 175.392 x 125.28 um | sign-off run 8 |
-| Cell list | no off-list instance | 0 off-list in the final netlist, every spare LVT | `make check-cells-final`, run 8 |
-| SLVT share | at most 32% of instances | 3.3% of the cells serving the function | `make check-cells-final`, run 8 |
-| Placed cells | about 50,000 (an estimate) | 45,193 serving the function (fill and taps aside), 616 spare cells besides, 45,809 in all as sign-off counts them | sign-off run 8 |
-| Utilisation | 54% at the start | 53.9% at the floorplan; final 57.1% without the spares, 57.4% with them | `make utilisation-final`, run 8 |
-| Equivalence, netlist to RTL | proved | passed; 13 of 44,806 points on random cycles. The final netlist with spares and chains: proved | sign-off run 8, `make equivalence-final` |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (the other proved equivalent) | sign-off run 8 |
-| Coverage | 90% lines and branches | 98.0% lines, 97.0% branches | sign-off run 8 |
-| Clock and port skew, clock slew | within the locked limits | 60.2 ps, 24.3 ps (shift; 16.8 ps func), 32.7 ps | sign-off run 8 |
-| clk_axi against clk_core at the register file | matched (review row 13) | +2.8 ps slow, +4.3 ps fast in the clock report on the router's extraction (run 6: -3.8 and +2.8 ps; fast is 1.5 ps over it, open item); +0.6 and +2.7 ps on sign-off's extraction (ECO stage log) | `make layout-clocks`, run 8 |
-| Static IR drop | at most 3% per rail; the block's half is 1.5% | 1.21% VDD (`u_shadow_0`), 1.13% VSS (`u_shadow_1`) (estimate) | sign-off run 8 |
-| Supply metal below M8 | power on M8 and M9 only | no supply shape over 1 um on M3 to M7 (longest 0.964 um) | `make layout-check`, run 8 |
-| Power on the workload (TT) | recorded | 76.6 mW, macros 65.3 mW (estimate) | sign-off run 8 |
-| Global routing | no overflow before detailed routing | 5 gcell edges over the adjusted capacity on M6 in the first route and 7 after the repairs, each by one track with free tracks, none over the real capacity (open item) | run 8 flow log |
-| DRC, LVS, routing | clean | clean (LVS traced metal to pins: the kit has no deck) | sign-off run 8 |
-| Grid's own DRC markers | none of M8.S.6, M8.S.8, M8.W.3, M5.W.2, M9.S.8, M8.W.2, V2.M3, V4.M5 or V6.M7 AUX.2 | none in the default draw and seeds 1 to 4 | sign-off run 8, drc draws of its layout |
-| Scan | 16 chains within one flop, lockups at clock changes | 892 to 893 flops (56 spare flops among them), 2 lockup latches, shift simulation passes | `make scan-sim-final`, run 8 |
+| Core clock, func (SS, 0.63 V, 100 C) | 1.111 ns, setup WNS >= 0 | +207.7 ps (`u_responder/step[4]` to the `FUNC_MAP[51]` clock gate, through the new hold window); TT +301.4, FF +349.1 | +220.5 ps |
+| Shift mode setup | >= 0 | +600.3 ps SS (the 1,111 ps bound between `clk_msg` and `clk_core`), +769.1 TT, +856.2 FF | +960.1 ps SS |
+| Hold, both modes | >= 0, and the ECO margin of 8 ps as sign-off reads it | +10.8 ps FF, +14.9 TT, +17.4 SS | +10.8, +15.4, +19.5 |
+| Touched ports (outputs, func) | within their budgets | setup at SS: `west_ready` +320.4 ps, `rng_ready` +299.7, AXI readies and valids +886.2 to +914.6, `req_ready` +953.8, `rsp_valid` +952.1; hold at FF: +58.6 to +109.8 ps | flop to port, unchanged |
+| clk_core to clk_axi crossings | closed at the window (27 ps late, 26 ps early) | `clk_axi` +2.8 ps slow, +4.3 ps fast against `clk_core` at the register file (`make layout-clocks-metal`) | the same |
+| Frozen layout | metal-only: base layers, placement, tree, ports, pins, order, outline | 0 cells added, removed, resized or moved; 65 nets rerouted | (no ECO) |
+| Throughput | one write per cycle through commits | `west_accept_pct` 100, 66 commits | the same |
+| Commits under writes (goal) | at least 64 | 66 of 66 | the same |
+| Latency west to east | constant, at most 6 cycles | 6 to 6 cycles | the same |
+| Outline (goal) | die_area_um2 at most 23,291, 1.4:1 | die 179.712 x 129.6 um (23,291 um2), core 175.392 x 125.28 um | the same |
+| Cell list, SLVT share | no off-list instance, SLVT at most 32% | 0 off-list, every spare LVT, SLVT 3.3% (`make check-cells-metal`) | the same |
+| Placed cells | about 50,000 (an estimate) | 45,193 serving the function, 616 spare cells (30 of them now in use), 45,809 in all | the same cells |
+| Utilisation | 54% at the start | 53.9% at the floorplan; final 57.1% without the spares, 57.4% with them | the same |
+| Equivalence | proved | the metal netlist proved equal to the patched RTL (`make equivalence-metal`, exit 0); sign-off's equiv against the resynthesised patched RTL passed; its rtl check rests on random cycles for 13 of 44,806 points (`u_responder.length[1]`, `[2]`, `u_responder.error_code[10]` and ten more, listed in runs/eco.rst) | 13 of 44,806 |
+| Mutants (patched RTL) | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (one survivor in `u_responder.code_supported`) | 30 of 30, 19 of 20 |
+| Coverage (patched RTL) | 90% lines and branches | 98.2% lines, 97.4% branches | 98.0%, 97.0% |
+| Clock and port skew, clock slew | within the locked limits | 60.2 ps, 24.2 ps (shift; 16.7 ps func), 32.7 ps | 60.2, 24.3, 32.7 |
+| Static IR drop | at most 3% per rail; the block's half is 1.5% | 1.21% VDD (`u_shadow_0`), 1.13% VSS (`u_shadow_1`) (estimate, ideal M9 straps) | the same |
+| Drop with feed points every 19.44 um | block and straps within 3% | 1.53% VDD, 1.59% VSS (`make signoff-feeds`, release 1.2's layout, [runs/feeds.rst](runs/feeds.rst)) | not run |
+| Power on the workload (TT) | recorded | 76.6 mW, macros 65.3 mW (estimate) | 76.6 mW |
+| DRC, LVS, routing | clean | clean (LVS traced metal to pins: the kit has no deck) | clean |
+| Grid's own DRC markers | none of M8.S.6, M8.S.8, M8.W.3, M5.W.2, M9.S.8, M8.W.2, V2.M3, V4.M5, V6.M7 or V7.M8 AUX.2 | none | none |
+| Stock DRC markers (not judged) | recorded | 15,377, 6,768 of them V5.M6.AUX.2 | 15,352, 6,743 |
+| Scan | 16 chains within one flop, lockups at clock changes | 892 to 893 flops (all 56 spare flops still on their chains), 2 lockup latches, shift simulation passes (`make scan-sim-metal`) | the same |
+| Read-back of the views | hold within 0.1 ps of sign-off, model within 2 ps of the netlist | 0.00 ps apart in all four mode and corner cases; the timing model's port groups within 0.45 ps | 0.00 ps (no model check) |
 
 ## Hand-off views
 
@@ -147,9 +172,13 @@ typical-only Liberty are estimates.
 signed-off database into `build/views`: the metal variant's once a
 metal-only ECO has been made, the ECO variant's before that. `make signoff`
 builds them with `make layout-views-metal`, which names the metal variant.
-They are not committed. `make read-views` reads them back as a top
-would and holds their hold to the margin and to the sign-off command's
-figure. Sizes are those of sign-off run 8.
+They are not committed. The shift SDC views of the metal variant come from
+release 1.3's shift constraints. `make read-views` reads them back as a top
+would, holds their hold to the margin and to the sign-off command's figure,
+and times a one-instance top with the Liberty model against the netlist's
+own port slack. The model carries no on-chip-variation derate, so a top
+applies the block's 5% to its instance (integration notes, Timing model).
+Sizes are those of sign-off run 10.
 
 | View | File | Size |
 |---|---|---|
@@ -158,7 +187,7 @@ figure. Sizes are those of sign-off run 8.
 | Liberty timing model, slow and fast (one corner a session, on sign-off's extraction) | `tdisp_engine_slow.lib`, `tdisp_engine_fast.lib` | 3.4 MB each |
 | Final netlist (spare cells in) | `tdisp_engine.v` | 6.2 MB |
 | SPEF, slow and fast (sign-off's own extraction of the final layout, one set of RC rules) | `tdisp_engine_slow.spef`, `tdisp_engine_fast.spef` | 102.3 MB each |
-| SDC per mode and corner (port budgets on the reference registers that sign-off picks at that corner) | `tdisp_engine_func_slow.sdc`, `tdisp_engine_func_fast.sdc`, `tdisp_engine_shift_slow.sdc`, `tdisp_engine_shift_fast.sdc` | 0.56, 0.57, 0.57, 0.58 MB |
+| SDC per mode and corner (port budgets on the reference registers that sign-off picks at that corner) | `tdisp_engine_func_slow.sdc`, `tdisp_engine_func_fast.sdc`, `tdisp_engine_shift_slow.sdc`, `tdisp_engine_shift_fast.sdc` | 0.57, 0.57, 0.58, 0.58 MB |
 
 The cell-list script, the fourth item of the hand-off, is
 [scripts/cell_list.py](scripts/cell_list.py), documented in
@@ -192,8 +221,10 @@ committed.
 | `make layout-eco-extraction-fails` | the ECO stage without the router's extraction, in the `eco_no_extraction` variant, which must stop with FLW-0978 |
 | `make equivalence-final`, `make equivalence-final-fails` | the final netlist, spares and chains in, against the RTL, and its refusal with one inverter made a buffer |
 | `make hold-classes`, `make hold-classes-eco`, `make hold-classes-fails` | hold buffers by class of path, stage by stage and in the ECO variant, and the refusal of a buffer that serves no path (whose session log, `hold_classes_edited.log`, leaves the table's log in place) |
+| `make xprop-eco` | the four-state X check on the RTL with `eco/rtl.patch` (also in `make test`) |
+| `make signoff-feeds`, `make macro-clocks` | the drop with feed points on the M9 straps (`signoff/tdisp_engine_feeds.toml`, `build/signoff/feeds`), and the macro clock arrivals, slew and skew per corner (`build/clocks`), both outside `make signoff` |
 | `make model` | the two Murphi models (outside CI; installs rumur) |
-| `make read-views`, `make read-views-fails` | the hand-off views read back as a chip top reads them (`READ_VIEWS_DIR`, `build/views` by default), with hold in each mode at each corner held to the 8 ps margin and to the sign-off command's figure within 0.1 ps (`build/signoff/metal/report.json` of `make signoff-metal`, or `SIGNOFF_REPORT`); and six refusals: no LEF, one net cut from the slow SPEF, hold under the margin, hold beyond the tolerance, no report, a report without a figure |
+| `make read-views`, `make read-views-fails` | the hand-off views read back as a chip top reads them (`READ_VIEWS_DIR`, `build/views` by default), with hold in each mode at each corner held to the 8 ps margin and to the sign-off command's figure within 0.1 ps (`build/signoff/metal/report.json` of `make signoff-metal`, or `SIGNOFF_REPORT`); and the Liberty model timed in a one-instance top against the netlist's port slack within 2 ps; and seven refusals: no LEF, one net cut from the slow SPEF, hold under the margin, hold beyond the tolerance, no report, a report without a figure, a model whose `clk_msg` outputs leave 6 ps late |
 | `make checks`, `make checks-fails` | scan shift simulation, four-state X check and utilisation, and each on its bad input |
 
 ## Metal-only ECO of release 1.3
@@ -219,62 +250,69 @@ constraints and options as the release netlist.
 design file and netlist, with `[frozen]` holding it to release 1.2's routed
 ECO variant (base layers, placement, clock tree, ports, pins and outline).
 Its bench fault patches `tb/`, so the fault's build writes the copy again.
+Its shift mode reads `constraints/tdisp_engine_shift_eco.sdc`, release 1.3's
+shift constraints, while release 1.2's layout is built and repaired with
+`constraints/tdisp_engine_shift.sdc` as before.
 
 ## Open items and known limits
 
-Nothing is pending. What stays open or was estimated:
+Nothing is pending. What stays open, was estimated or was noticed:
 
-- **Review row 19, a fault of the frozen RTL.** A `FUNC_MAP[f]` or
-  `RID_FIRST` write in the first 10 core cycles after a
-  LOCK_INTERFACE_REQUEST for f is answered OKAY and reads back the new
-  value, yet the old interface is locked and the new one is not. The old
-  interface then has no function, STOP cannot reach it, and the settings
-  stay refused until a core reset. The next release refuses such a LOCK at
-  its commit point by a metal-only ECO.
-- **Review row 20, a fault of the frozen RTL.** A message reset that
-  reaches the responder in the commit engine's ARRIVE cycle does not stop
-  the LOCK, which completes with the nonce taken. The next release fixes it
-  with row 19, or the specification states the later edge.
-- Global routing ends with 5 gcell edges over the adjusted capacity on M6
-  in its first route and 7 after its repairs, each by one track, all at the
-  strap columns over the east shadow stack (`u_shadow_1`, `u_shadow_3`).
-  Every one has free tracks, none is over the real capacity, and detailed
-  routing ends clean. Eight grids and two positions of the stack moved the
-  edges but cleared none: the wires that cross the stack on M6 fill it, and
-  each pad row of a macro stack costs four tracks of its gcell row
-  ([runs/grid.rst](runs/grid.rst)).
-- V5.M6.AUX.2, a class that sign-off does not judge, reads 6,743 markers in
-  the default draw and 6,508 to 7,653 in seeds 1 to 4, against 6,073 and
-  5,706 to 6,664 in release 1.1, so above release 1.1's range. None lies on the grid's cuts. They
-  are the router's V5 cuts inside M6 wires, which the router is not given as
-  a rule, and they rose with its V5 cuts (26,930 to 29,979) once the M7
-  fingers no longer took M7.
-- The metal-only ECO has taken a partial-use patch that keeps the function
-  through every design check of its sign-off, on a helper build; that
-  sign-off failed only its record check, since the ECO configuration has no
-  record row of a release build ([runs/spares.rst](runs/spares.rst)). No
-  functional patch has been taken through the whole sign-off yet.
+- **Macro clock climb at `u_live_2` (review row 26), for the next release
+  that changes the cells.** Its clock climbed three tree buffers to the net
+  of `clkbuf_1_0__f_clk_core` and is clocked about 120 ps ahead of the
+  registers at SS, with +49.6 ps of hold into it at FF against the climb's
+  15 ps target and 22 to 58 ps less setup than the other live macros. The
+  climb's last step should stop near its target, nothing above level 3
+  should be tapped, and the BUFx2 `clkbuf_4_1_0_clk_core` that the
+  `u_shadow_2` and `u_shadow_3` climbs load should be sized up (4.6 ps of
+  the 60.2 ps skew in the timer). The macro clock pins see 82.6 to 86.1 ps
+  of slew at SS ([runs/macro_clocks.rst](runs/macro_clocks.rst), on release
+  1.2's layout, which release 1.3 keeps).
+- The new worst setup path is release 1.3's own: the hold window from the
+  responder's step flops to the `FUNC_MAP` clock gates of the register
+  file, about 100 um away, at +207.7 ps (+183.5 ps estimated before
+  routing).
+- The timing model carries no on-chip-variation derate. Without the block's
+  5% on its instance, a top reads the outputs 10 to 29 ps better than they
+  are; the integration notes say so.
+- The drop run with feed points ran on release 1.2's layout (the eco
+  variant), not on the metal variant; release 1.3 adds 30 small gates to
+  the same grid. Sign-off's own drop assumes ideal M9 straps.
+- Tests never seen to fail on a bad input: an abandoned LOCK that takes its
+  nonce, a commit point moved by the reset, a response started during a
+  core reset, `east_valid` one edge after the core reset asserts, a
+  handshake in the first four `clk_axi` edges after `rst_axi_n` rises, and
+  the held write's edge check. The bench's edge counts assume no
+  synchroniser resolves late, and the `held` part passes the first patch
+  when it runs after the other parts, so it runs first
+  ([runs/eco_tests.rst](runs/eco_tests.rst)).
+- Points of the specification that the patch's review raised and that were
+  left as they are ([runs/eco_review.rst](runs/eco_review.rst)): the AXI
+  readies fall one `clk_axi` edge after the core reset asserts (the AXI logic
+  is not in reset, and such a transfer is answered SLVERR); some data
+  outputs take a new value at the edge where their reset asserts and their
+  reset value one edge later; a report reads the BAR registers after its
+  decode, outside the hold, where the specification promises no order.
+- `+test=powerup` fails in the four-state simulator, in release 1.2's bench
+  on release 1.2's RTL too, and passes in Verilator, which sign-off runs.
+  The cause was not traced.
+- Global routing of release 1.2's layout ends with 5 gcell edges over the
+  adjusted capacity on M6 in its first route and 7 after its repairs, each
+  by one track, at the strap columns over the east shadow stack. Detailed
+  routing ends clean ([runs/grid.rst](runs/grid.rst)).
+- V5.M6.AUX.2, a class that sign-off does not judge, reads 6,768 markers in
+  the default draw (6,743 in release 1.2), above release 1.1's range. None
+  lies on the grid's cuts.
 - `clk_axi` reaches the AXI port registers 4.3 ps after `clk_core` reaches
-  the register file at the fast corner in the clock report, which reads the
-  router's extraction. That is 1.5 ps more than release 1.1's +2.8 ps,
-  which this release was to keep. On sign-off's own extraction the ECO
-  stage reads +0.6 ps (slow) and +2.7 ps (fast). The trim's smallest step
-  (a chain buffer's flavour) moves the fast figure by about 2 ps, and the
-  trim takes the step that leaves the worst of the four readings closest to
-  zero.
+  the register file at the fast corner in the clock report, 1.5 ps more
+  than release 1.1's +2.8 ps.
 - The macros' timing and power views are typical only: paths through them,
-  power and IR drop are estimates. Sign-off places each macro's current on
-  its stripes at the macro's centre line, so the worst drop node is a macro
-  centre.
-- Hold inside the block may read 4 to 6 ps worse in a top's flat timing,
-  which the 8 ps margin is for.
+  power and IR drop are estimates. Hold inside the block may read 4 to 6 ps
+  worse in a top's flat timing, which the 8 ps margin is for.
 - LVS traced the GDS's metal and vias to the cells' pins; the kit has no LVS
-  deck, and the macros are black boxes without a GDS.
-- The DRC deck ran on 47 of the die's 234 windows in each draw.
-- Equivalence in the sign-off command rests on random simulation for 13 of
-  44,806 compare points (`u_responder.length[1]`, `[2]`,
-  `u_responder.error_code[10]` and 10 more), against 2 in release 1.1, and
-  compares with `scan_en` = 0 only.
+  deck, and the macros are black boxes without a GDS. The DRC deck ran on
+  47 of the die's 234 windows.
 - The stuck-at coverage of the spare flops was not computed.
 - The hand-off views in `build/views` are built by `make signoff`, not
   committed, so the sign-off command's `rebuilt` check has no entry.
