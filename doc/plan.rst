@@ -1106,7 +1106,9 @@ Macro clocks and skew
 The figures below come from ``make macro-clocks`` on the routed ECO
 variant of the release 1.2 layout (the layout build of b3baa24, RTL as
 v1.2) with sign-off's own extraction of it and the functional constraints.
-Release 1.3 changes metal only, so its cells and tree are these. Each
+Release 1.3 changes metal only, so its cells and tree are these. On the
+metal variant of sign-off run 10 (its build, ``make macro-clocks``) every
+figure of the table reads the same within 0.1 ps. Each
 arrival is taken midway between early and late, and the lead is the mean
 ``clk_core`` register arrival less the macro's. Every macro sits on a
 BUFx6f of its own, and the table names the tree buffer that drives it. An

@@ -264,13 +264,23 @@ Figures that rest on the macros' typical-only Liberty are estimates.
      - 30 spares, 64 nets rerouted
    * - make signoff, ``--record`` (release 1.3, sign-off run 10)
      - 1b36536, clean clone
-     - metal-only ECO and its whole sign-off under the ECO configuration, SIGNOFF PASS, record written, own steps in runs/signoff.rst
+     - metal-only ECO and its whole sign-off under the ECO configuration, SIGNOFF PASS, record written, 25 of 25 steps
      - +207.7 (sign-off, slow)
      - 0
      - +10.8 (sign-off, fast)
      - as release 1.2 (layout unchanged below the rerouted nets)
      - 0 (router and deck); 15,377 unjudged stock markers
      - 45,193 cells and 616 spares (30 in use), 0 added or moved; 57.4% with the spares
+
+   * - make signoff, ``--release`` (release 1.3, sign-off run 11)
+     - 6e16727, clean clone
+     - whole sign-off of the metal variant with the release bars, SIGNOFF PASS, record compared (21 of 21), 25 of 25 steps
+     - +207.7 (sign-off, slow)
+     - 0
+     - +10.8 (sign-off, fast)
+     - as release 1.2
+     - 0 (router and deck); 15,377 unjudged stock markers
+     - as run 10 (identical final DEFs)
 
 ``routed.png`` is the picture of release 1.3's metal variant from the ``make
 signoff`` run on 1b36536 (sign-off run 10), drawn by ``make

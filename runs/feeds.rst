@@ -106,3 +106,11 @@ Not run
 No run fed the straps at 25.92 um or only at their ends, and none checked
 the current density of the straps (sign-off does not judge it). Power and
 drop rest on the macros' typical-only views and are estimates.
+
+Release 1.3
+-----------
+
+``make signoff-feeds THREADS=4`` on the build of sign-off run 10 (clean
+clone of 1b36536) ran on its metal variant and read the same: 1.53% on VDD
+(10.7 mV at ``u_live_1``) and 1.59% on VSS (11.1 mV at ``u_shadow_1``),
+against the 3%, with 76.56 mW on the workload.

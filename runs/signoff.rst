@@ -514,4 +514,23 @@ Setup +207.7 ps at SS (func), +600.3 ps in shift; hold +10.8 ps at FF,
 stock markers, none in the grid's classes; 45,809 cells, 0 added, removed,
 resized or moved; power 76.56 mW. The read-back matched the command's hold
 and setup to 0.00 ps in all four cases and the timing model's port groups
-to 0.45 ps. The own steps: recorded below once the target ended.
+to 0.45 ps. All 25 steps of the target passed in 69 minutes; the bad cases of the read-back took 1,743 s of it.
+
+Run 11: release 1.3, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of 6e16727 (passed)
+-------------------------------------------------------------------------------------------------
+
+The release commit, which holds the record of run 10, the test of a held
+write under an AXI reset (``eco/tb.patch``) and the documents brought up to
+run 10. The command ran with the release bars. The ECO variant's DEF is byte
+for byte that of release 1.2's scripts and the metal variant's is identical
+to run 10's, and the record check compared all 21 figures with
+``runs/signoff.csv``. All 25 steps of the target passed, in 68 minutes.
+
+::
+
+   PASS  frozen       7 of 7 items passed, 149 s
+   PASS  bench        17 of 17 items passed, 330 s
+   PASS  slack        36 of 36 items passed, 144 s
+   PASS  mutants      2 of 2 items passed, 983 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tdisp_engine_eco: 30 passed; not applicable: lock, antenna, rebuilt, levels

@@ -18,20 +18,26 @@ run on a clean clone of commit `1b36536` (sign-off run 10, see
 [runs/signoff.rst](runs/signoff.rst)).
 
 **Status: release 1.3 signed off (SIGNOFF PASS) under the ECO configuration.**
-Release 1.3 is the commit tagged `v1.3`, whose README this is (see
-[runs/README.rst](runs/README.rst) for its hash). `make signoff
+Release 1.3 is commit `6e16727` (tag `v1.3`). `make signoff
 SIGNOFF_ARGS=--record` on a clean clone of commit `1b36536` (sign-off run 10)
 rebuilt release 1.2's layout from the RTL, made the metal-only ECO of
 `eco/metal.tcl` on it, resynthesised the patched RTL, built the hand-off views
 of the metal variant, ran the sign-off command whole in both modes at the
 slow, typical and fast corners under `signoff/tdisp_engine_eco.toml`, and
 ended **SIGNOFF PASS** with 29 checks passed, `[frozen]` among them (no cell
-added, removed, resized or moved, 65 nets rerouted). Its own steps, the read-back and every bad case among them, are recorded in [runs/signoff.rst](runs/signoff.rst). Nothing stands in
+added, removed, resized or moved, 65 nets rerouted). All 25 steps of the target passed in 69 minutes, the read-back of the views
+against the command's figures and every bad case among them. Nothing stands in
 `signoff/pending`. The record (`runs/signoff.csv`, rows `tdisp_engine_eco`)
 was written on that run's build. Commit `1b36536` differs from the release
 only in the tests of a held write under an AXI reset (`eco/tb.patch`, the
 `held` part of `+test=races`), added after the run began, in records and in
-documents; the release run checks them.
+documents. `make signoff SIGNOFF_ARGS=--release` on a clean clone of
+`6e16727` (sign-off run 11) rebuilt identical ECO and metal DEFs (the ECO
+variant's byte for byte that of release 1.2's scripts) and ended **SIGNOFF
+PASS** under the release bars with 30 checks passed, the record among them
+(21 of 21 figures), the bench with the `held` part among them (branch
+coverage 97.6%). All 25 steps of the target passed, in 68 minutes. The commits after `6e16727` change only records
+and this README.
 
 Release 1.2 is commit `5be5db2` (tag `v1.2`), signed off by sign-off runs 8
 and 9; release 1.1 is `1d099a3` (tag `v1.1`, run 7) and release 1.0 is
@@ -158,7 +164,7 @@ estimates.
 | Coverage (patched RTL) | 90% lines and branches | 98.2% lines, 97.4% branches | 98.0%, 97.0% |
 | Clock and port skew, clock slew | within the locked limits | 60.2 ps, 24.2 ps (shift; 16.7 ps func), 32.7 ps | 60.2, 24.3, 32.7 |
 | Static IR drop | at most 3% per rail; the block's half is 1.5% | 1.21% VDD (`u_shadow_0`), 1.13% VSS (`u_shadow_1`) (estimate, ideal M9 straps) | the same |
-| Drop with feed points every 19.44 um | block and straps within 3% | 1.53% VDD, 1.59% VSS (`make signoff-feeds`, release 1.2's layout, [runs/feeds.rst](runs/feeds.rst)) | not run |
+| Drop with feed points every 19.44 um | block and straps within 3% | 1.53% VDD (`u_live_1`), 1.59% VSS (`u_shadow_1`) (`make signoff-feeds` on run 10's metal variant; the same on release 1.2's layout, [runs/feeds.rst](runs/feeds.rst)) | not run |
 | Power on the workload (TT) | recorded | 76.6 mW, macros 65.3 mW (estimate) | 76.6 mW |
 | DRC, LVS, routing | clean | clean (LVS traced metal to pins: the kit has no deck) | clean |
 | Grid's own DRC markers | none of M8.S.6, M8.S.8, M8.W.3, M5.W.2, M9.S.8, M8.W.2, V2.M3, V4.M5, V6.M7 or V7.M8 AUX.2 | none | none |
@@ -276,9 +282,9 @@ Nothing is pending. What stays open, was estimated or was noticed:
 - The timing model carries no on-chip-variation derate. Without the block's
   5% on its instance, a top reads the outputs 10 to 29 ps better than they
   are; the integration notes say so.
-- The drop run with feed points ran on release 1.2's layout (the eco
-  variant), not on the metal variant; release 1.3 adds 30 small gates to
-  the same grid. Sign-off's own drop assumes ideal M9 straps.
+- Sign-off's own drop assumes ideal M9 straps. The drop with feed points
+  every 19.44 um is a run of its own (`make signoff-feeds`), outside
+  `make signoff`.
 - Tests never seen to fail on a bad input: an abandoned LOCK that takes its
   nonce, a commit point moved by the reset, a response started during a
   core reset, `east_valid` one edge after the core reset asserts, a
