@@ -36,7 +36,7 @@ documents. `make signoff SIGNOFF_ARGS=--release` on a clean clone of
 variant's byte for byte that of release 1.2's scripts) and ended **SIGNOFF
 PASS** under the release bars with 30 checks passed, the record among them
 (21 of 21 figures), the bench with the `held` part among them (branch
-coverage 97.6%). All 25 steps of the target passed, in 68 minutes. The commits after `6e16727` change only records
+coverage 97.6%). All 25 steps of the target passed, in 68 minutes. The commits after `6e16727` change only records, a note in the design plan
 and this README.
 
 Release 1.2 is commit `5be5db2` (tag `v1.2`), signed off by sign-off runs 8
