@@ -79,7 +79,8 @@
       "+test=codes +seed=5",
       "+test=review +seed=3",
       "+test=sweep",
-      "+test=powerup"
+      "+test=powerup",
+      "+test=races"
     ]
   },
   "spec": "doc/interface.rst",

@@ -6,6 +6,7 @@
 module axi_port (
     input  wire        clk,
     input  wire        rst,
+    input  wire        rst_next,
     input  wire        core_rst,
     input  wire        test_mode,
 
@@ -95,9 +96,9 @@ module axi_port (
             if (write_issue) begin
                 write_req <= ~write_req;
             end
-            axi_awready <= ~core_rst & ~aw_full_next & ~write_wait_next & ~bvalid_next;
-            axi_wready <= ~core_rst & ~w_full_next & ~write_wait_next & ~bvalid_next;
-            axi_bvalid <= bvalid_next;
+            axi_awready <= ~core_rst & ~rst_next & ~aw_full_next & ~write_wait_next & ~bvalid_next;
+            axi_wready <= ~core_rst & ~rst_next & ~w_full_next & ~write_wait_next & ~bvalid_next;
+            axi_bvalid <= bvalid_next & ~rst_next;
             if (write_answer) begin
                 axi_bresp <= write_slverr ? RESP_SLVERR : RESP_OKAY;
             end else if (write_refuse) begin
@@ -153,8 +154,8 @@ module axi_port (
             if (ar_take) begin
                 read_req <= ~read_req;
             end
-            axi_arready <= ~core_rst & ~read_wait_next & ~rvalid_next;
-            axi_rvalid <= rvalid_next;
+            axi_arready <= ~core_rst & ~rst_next & ~read_wait_next & ~rvalid_next;
+            axi_rvalid <= rvalid_next & ~rst_next;
         end
     end
 

@@ -15,6 +15,7 @@ module commit_engine (
     input  wire         lock_start,
     input  wire [5:0]   lock_iface,
     input  wire         lock_abort,
+    input  wire         lock_drop,
     output wire         lock_busy,
     output reg          lock_done,
     output reg          lock_ok,
@@ -140,7 +141,9 @@ module commit_engine (
                     phase <= IDLE;
                 end
             endcase
-            if (before_point && lock_abort) begin
+            // The drop itself stops a commit still in ARRIVE, which the
+            // registered abort would only reach at the commit point.
+            if (before_point && (lock_abort || lock_drop)) begin
                 phase <= IDLE;
             end
         end

@@ -7,6 +7,7 @@
 module message_port (
     input  wire         clk,
     input  wire         msg_rst,
+    input  wire         msg_rst_next,
     input  wire         core_rst_msg,
 
     // Request port and FIFO write side
@@ -52,7 +53,7 @@ module message_port (
             request_open <= 1'b0;
             discard <= 1'b0;
         end else begin
-            req_ready <= !core_rst_msg && !request_hold && room;
+            req_ready <= !core_rst_msg && !request_hold && room && !msg_rst_next;
             request_open <= open_after;
             if (core_rst_msg && open_after) begin
                 discard <= 1'b1;
@@ -95,6 +96,9 @@ module message_port (
             end
         end else if (close_now) begin
             cut <= 1'b1;
+        end
+        if (msg_rst_next) begin
+            rsp_valid <= 1'b0;
         end
     end
 

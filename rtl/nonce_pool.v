@@ -2,6 +2,7 @@
 module nonce_pool (
     input  wire         clk,
     input  wire         rst,
+    input  wire         rst_next,
     input  wire         test_mode,
     input  wire         rng_valid,
     output reg          rng_ready,
@@ -32,7 +33,7 @@ module nonce_pool (
             if (!init_count[7]) begin
                 init_count <= init_count + 8'd1;
             end
-            rng_ready <= init_count[7] && !words_next[2];
+            rng_ready <= init_count[7] && !words_next[2] && !rst_next;
         end
     end
 

@@ -35,6 +35,7 @@ module reg_file (
 
     input  wire [127:0] state_vec,
     input  wire         any_locked,
+    input  wire         map_hold,
     input  wire         flag_valid,
     input  wire [5:0]   flag_iface,
     input  wire         flag_kind,
@@ -84,7 +85,9 @@ module reg_file (
             read_taken <= 1'b0;
             read_due <= 1'b0;
         end else begin
-            write_taken <= write_new;
+            // A write held behind a request is dropped by an AXI reset, since
+            // the AXI port forgets it and may take the next one during the hold.
+            write_taken <= write_new | (write_taken & map_hold & ~block);
             read_taken <= read_new;
             read_due <= read_taken;
         end
@@ -174,14 +177,15 @@ module reg_file (
     wire map_refused = (map_new != map_old) & (map_old_locked | map_new_locked);
 
     wire write_refused = ~hit_any | hit_read_only | (hit_locked_class & any_locked) | (hit_bar_shift & ~shift_in_range) | (hit_func_map & map_refused);
-    wire write_accept = write_taken & ~write_refused;
+    wire write_go = write_taken & ~map_hold;
+    wire write_accept = write_go & ~write_refused;
 
     // Write answer
     always @(posedge clk) begin
         if (block) begin
             write_ack <= write_req;
             write_slverr <= 1'b1;
-        end else if (write_taken) begin
+        end else if (write_go) begin
             write_ack <= ~write_ack;
             write_slverr <= write_refused;
         end

@@ -11,8 +11,11 @@ module reset_ctrl (
     input  wire rst_axi_n,
     input  wire rst_msg_n,
     output reg  core_rst,
+    output wire core_rst_next,
     output wire axi_rst,
+    output wire axi_rst_next,
     output wire msg_rst,
+    output wire msg_rst_next,
     output wire core_rst_msg,
     output wire msg_rst_core
 );
@@ -27,19 +30,22 @@ module reset_ctrl (
     reset_sync u_core_sync (
         .clk(clk_core),
         .rst_n(rst_core_n),
-        .rst(core_request)
+        .rst(core_request),
+        .rst_next()
     );
 
     reset_sync u_axi_sync (
         .clk(clk_axi),
         .rst_n(rst_axi_n),
-        .rst(axi_rst)
+        .rst(axi_rst),
+        .rst_next(axi_rst_next)
     );
 
     reset_sync u_msg_sync (
         .clk(clk_msg),
         .rst_n(rst_msg_n),
-        .rst(msg_rst)
+        .rst(msg_rst),
+        .rst_next(msg_rst_next)
     );
 
     sync_cell u_msg_rst_core (
@@ -66,6 +72,11 @@ module reset_ctrl (
         .d(stop_ack),
         .q(stop_ack_core)
     );
+
+    // The ports drop their readies and valids at the edge where their
+    // domain's reset asserts, so no transfer is taken in its first cycle.
+    assign core_rst_next = (core_request && msg_rst_core)
+        || (stop_request && (core_rst ? !((hold_count == 4'd15) && !core_request) : stop_ack_core));
 
     // Core sequence: run, stopping, reset
     // While the message side is itself in reset its req_ready is already low,

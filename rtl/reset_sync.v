@@ -2,7 +2,8 @@
 module reset_sync (
     input  wire clk,
     input  wire rst_n,
-    output reg  rst
+    output reg  rst,
+    output wire rst_next
 );
 
     wire released;
@@ -13,8 +14,10 @@ module reset_sync (
         .q(released)
     );
 
+    assign rst_next = !released;
+
     always @(posedge clk) begin
-        rst <= !released;
+        rst <= rst_next;
     end
 
 endmodule

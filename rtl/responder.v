@@ -9,8 +9,10 @@
 module responder (
     input  wire         clk,
     input  wire         rst,
+    input  wire         rst_next,
     input  wire         clk_msg,
     input  wire         msg_rst,
+    input  wire         msg_rst_next,
     input  wire         core_rst_msg,
     input  wire         msg_rst_core,
 
@@ -51,9 +53,11 @@ module responder (
     output reg          lock_start,
     output wire [5:0]   lock_iface,
     output reg          lock_abort,
+    output wire         lock_drop,
     input  wire         lock_busy,
     input  wire         lock_done,
     input  wire         lock_ok,
+    output wire         map_hold,
 
     // Report reads of the shadow
     output reg          rpt_req,
@@ -217,6 +221,7 @@ module responder (
     message_port u_message_port (
         .clk(clk_msg),
         .msg_rst(msg_rst),
+        .msg_rst_next(msg_rst_next),
         .core_rst_msg(core_rst_msg),
         .req_valid(req_valid),
         .req_ready(req_ready),
@@ -271,6 +276,12 @@ module responder (
     // read between the two from starting a request. The drop is not registered
     // because a LOCK must be stopped before its commit point.
     assign drop = msg_rst_core | request_frozen;
+    assign lock_drop = drop;
+
+    // Register writes wait from the decode of a request until a LOCK or STOP
+    // has taken effect, so that they fall after it. The decode reads
+    // RID_FIRST and the function map, and a LOCK uses them up to its commit.
+    assign map_hold = (step >= STEP_DECODE1) && (step <= STEP_LOCK_WRITE);
 
     // Request buffer, one clock gate per 64-bit segment
     assign request_read = (step == STEP_COLLECT) && !drop && request_valid;
@@ -312,6 +323,7 @@ module responder (
     nonce_pool u_nonce_pool (
         .clk(clk),
         .rst(rst),
+        .rst_next(rst_next),
         .test_mode(test_mode),
         .rng_valid(rng_valid),
         .rng_ready(rng_ready),

@@ -70,8 +70,11 @@ module tdisp_engine #(
 
     // Resets
     wire core_rst;
+    wire core_rst_next;
     wire axi_rst;
+    wire axi_rst_next;
     wire msg_rst;
+    wire msg_rst_next;
     wire core_rst_msg;
     wire msg_rst_core;
 
@@ -83,8 +86,11 @@ module tdisp_engine #(
         .rst_axi_n(rst_axi_n),
         .rst_msg_n(rst_msg_n),
         .core_rst(core_rst),
+        .core_rst_next(core_rst_next),
         .axi_rst(axi_rst),
+        .axi_rst_next(axi_rst_next),
         .msg_rst(msg_rst),
+        .msg_rst_next(msg_rst_next),
         .core_rst_msg(core_rst_msg),
         .msg_rst_core(msg_rst_core)
     );
@@ -114,6 +120,8 @@ module tdisp_engine #(
     wire         lock_start;
     wire [5:0]   lock_iface;
     wire         lock_abort;
+    wire         lock_drop;
+    wire         map_hold;
     wire         lock_busy;
     wire         lock_done;
     wire         lock_ok;
@@ -161,6 +169,7 @@ module tdisp_engine #(
     ) u_checker (
         .clk(clk_core),
         .rst(core_rst),
+        .rst_next(core_rst_next),
         .west_valid(west_valid),
         .west_ready(west_ready),
         .west_kind(west_kind),
@@ -195,6 +204,7 @@ module tdisp_engine #(
         .lock_start(lock_start),
         .lock_iface(lock_iface),
         .lock_abort(lock_abort),
+        .lock_drop(lock_drop),
         .lock_busy(lock_busy),
         .lock_done(lock_done),
         .lock_ok(lock_ok),
@@ -241,8 +251,10 @@ module tdisp_engine #(
     responder u_responder (
         .clk(clk_core),
         .rst(core_rst),
+        .rst_next(core_rst_next),
         .clk_msg(clk_msg),
         .msg_rst(msg_rst),
+        .msg_rst_next(msg_rst_next),
         .core_rst_msg(core_rst_msg),
         .msg_rst_core(msg_rst_core),
         .req_valid(req_valid),
@@ -272,9 +284,11 @@ module tdisp_engine #(
         .lock_start(lock_start),
         .lock_iface(lock_iface),
         .lock_abort(lock_abort),
+        .lock_drop(lock_drop),
         .lock_busy(lock_busy),
         .lock_done(lock_done),
         .lock_ok(lock_ok),
+        .map_hold(map_hold),
         .rpt_req(rpt_req),
         .rpt_row(rpt_row),
         .rpt_slice_valid(rpt_slice_valid),
@@ -327,6 +341,7 @@ module tdisp_engine #(
         .func_map(func_map),
         .state_vec(state_vec),
         .any_locked(any_locked),
+        .map_hold(map_hold),
         .flag_valid(flag_valid),
         .flag_iface(flag_iface),
         .flag_kind(flag_kind),
@@ -338,6 +353,7 @@ module tdisp_engine #(
     axi_port u_axi_port (
         .clk(clk_axi),
         .rst(axi_rst),
+        .rst_next(axi_rst_next),
         .core_rst(core_rst),
         .test_mode(test_mode),
         .axi_awvalid(axi_awvalid),

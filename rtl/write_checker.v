@@ -11,6 +11,7 @@ module write_checker #(
 ) (
     input  wire         clk,
     input  wire         rst,
+    input  wire         rst_next,
     input  wire         test_mode,
 
     // west
@@ -57,6 +58,7 @@ module write_checker #(
     input  wire         lock_start,
     input  wire [5:0]   lock_iface,
     input  wire         lock_abort,
+    input  wire         lock_drop,
     output wire         lock_busy,
     output wire         lock_done,
     output wire         lock_ok,
@@ -111,6 +113,9 @@ module write_checker #(
                 init_active <= 1'b0;
                 west_ready <= 1'b1;
             end
+        end
+        if (rst_next) begin
+            west_ready <= 1'b0;
         end
     end
 
@@ -419,6 +424,7 @@ module write_checker #(
         .lock_start(lock_start),
         .lock_iface(lock_iface),
         .lock_abort(lock_abort),
+        .lock_drop(lock_drop),
         .lock_busy(lock_busy),
         .lock_done(lock_done),
         .lock_ok(lock_ok),
