@@ -85,7 +85,7 @@ utilisation-fails:
 # sign-off run of the metal variant (make signoff-metal), whose views make
 # signoff builds.
 READ_VIEWS_DIR ?= $(abspath $(BUILD))/views
-SIGNOFF_REPORT ?= $(abspath $(BUILD))/signoff/metal/report.json
+SIGNOFF_REPORT ?= $(abspath $(BUILD))/signoff/full/report.json
 VIEWS_HOLD_MARGIN := $(shell sed -n 's/^export ECO_HOLD_MARGIN *= *//p' flow/config.mk)
 VIEWS_HOLD_TOLERANCE = 0.1
 VIEWS_MODEL_TOLERANCE = 2
@@ -102,7 +102,15 @@ read-views:
 # SPEF, with hold under the margin, and hold apart from sign-off's; then no
 # sign-off report, a report without one of the figures, and a timing model
 # whose clk_msg outputs leave later than the netlist's.
+READ_VIEWS_CASES = no_lef cut_spef low_hold apart no_report no_figure model_late
+READ_VIEWS_JOBS ?= 4
+
+.PHONY: $(addprefix read-views-case-,$(READ_VIEWS_CASES))
+
 read-views-fails:
+	$(MAKE) --no-print-directory -j $(READ_VIEWS_JOBS) $(addprefix read-views-case-,$(READ_VIEWS_CASES))
+
+read-views-case-no_lef:
 	rm -rf $(CHECKS_DIR)/views_no_lef
 	mkdir -p $(CHECKS_DIR)/views_no_lef
 	ln -s $(READ_VIEWS_DIR)/* $(CHECKS_DIR)/views_no_lef/
@@ -111,6 +119,8 @@ read-views-fails:
 	    $(READ_VIEWS) > $(CHECKS_DIR)/read_views_no_lef.log 2>&1; test $$? -eq 1
 	grep "^FAIL" $(CHECKS_DIR)/read_views_no_lef.log
 	grep -q "FAIL missing view tdisp_engine.lef" $(CHECKS_DIR)/read_views_no_lef.log
+
+read-views-case-cut_spef:
 	rm -rf $(CHECKS_DIR)/views_cut_spef
 	mkdir -p $(CHECKS_DIR)/views_cut_spef
 	ln -s $(READ_VIEWS_DIR)/* $(CHECKS_DIR)/views_cut_spef/
@@ -120,13 +130,23 @@ read-views-fails:
 	VIEWS_DIR=$(CHECKS_DIR)/views_cut_spef READ_VIEWS_OUT=$(CHECKS_DIR)/read_views_cut_spef SIGNOFF_REPORT=$(SIGNOFF_REPORT) \
 	    $(READ_VIEWS) > $(CHECKS_DIR)/read_views_cut_spef.log 2>&1; test $$? -eq 1
 	grep -q "FAIL SPEF slow: 1 drivers not annotated" $(CHECKS_DIR)/read_views_cut_spef.log
+
+read-views-case-low_hold:
 	$(MAKE) --no-print-directory read-views-refused CASE=low_hold \
 	    EXPECT="FAIL hold func at fast: .* under the $(VIEWS_HOLD_MARGIN) ps margin" UNEXPECTED="beyond the"
+
+read-views-case-apart:
 	$(MAKE) --no-print-directory read-views-refused CASE=apart \
 	    EXPECT="FAIL hold func at fast: .* beyond the $(VIEWS_HOLD_TOLERANCE) ps tolerance" UNEXPECTED="under the"
+
+read-views-case-no_report:
 	$(MAKE) --no-print-directory read-views-refused CASE=no_report EXPECT="FAIL no sign-off report"
+
+read-views-case-no_figure:
 	$(MAKE) --no-print-directory read-views-refused CASE=no_figure \
 	    EXPECT="FAIL sign-off report has no hold_slack_shift_FF_ns"
+
+read-views-case-model_late:
 	$(MAKE) --no-print-directory read-views-refused CASE=model_late CASE_ENV="VIEW_CORNERS=slow" \
 	    EXPECT="FAIL timing model setup out clk_msg at slow: .* beyond the $(VIEWS_MODEL_TOLERANCE) ps tolerance" \
 	    UNEXPECTED="\(missing view\|Liberty\|hold \|setup in\|out clk_core\|out clk_axi\)"

@@ -1,5 +1,5 @@
 # Sign-off's drop with the chip's feed points on the M9 straps
-include = "signoff/tdisp_engine.toml"
+include = "signoff/tdisp_engine_common.toml"
 
 # Seven feeds on each M9 strap centre line (VDD at x = 7.02 + 6.48k um, VSS
 # at 3.78 + 6.48k um), 19.44 um apart from y = 6.48 um
