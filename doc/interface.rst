@@ -11,8 +11,8 @@ error status, and an entropy port feeds the start nonces.
 This document is what the testbench is written from. It covers the ports, the
 timing seen at them, the checks, the register map, the messages, and the
 outcome wherever two requests meet on one address or resource. How the block
-is built is in the design plan. It describes release 1.3, and the errata at
-the end list where release 1.2 behaves otherwise.
+is built is in the design plan. It describes release 1.4, and the errata at
+the end list where releases 1.2 and 1.3 behave otherwise.
 
 Clocks and resets
 -----------------
@@ -1097,7 +1097,8 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 The core reset is sequenced so that the message side stops taking beats
-before the core forgets them.
+before the core forgets them, and the AXI port stops taking accesses well
+before the register file behind it is reset.
 
 .. list-table::
    :header-rows: 1
@@ -1105,6 +1106,12 @@ before the core forgets them.
 
    * - When
      - What happens
+   * - ``clk_core`` edge 3 or 4 after ``rst_core_n`` falls, whichever is a
+       ``clk_axi`` edge
+     - ``axi_awready``, ``axi_wready`` and ``axi_arready`` fall. An access
+       taken at this edge or earlier goes to the register file as usual. It
+       is answered normally if the register file completes it before the core
+       reset asserts, and with SLVERR otherwise.
    * - ``clk_core`` edge 4 after ``rst_core_n`` falls
      - The stop request is raised towards ``clk_msg``.
    * - ``clk_msg`` edge 3 after that
@@ -1121,9 +1128,9 @@ before the core forgets them.
        ``east_verdict`` are 0 and the pipeline is cleared. This is 10 to 12
        ``clk_core`` edges after ``rst_core_n`` falls.
    * - while the core is in reset
-     - The AXI port takes no new transfer (its readies fall at the next
-       ``clk_axi`` edge) and answers one that it holds, whole or half taken,
-       with SLVERR (read data 0).
+     - The AXI readies stay low, so no AR, AW or W is taken. An access that
+       the AXI port holds, whole or half taken, is answered with SLVERR (read
+       data 0), so B and R handshakes can still occur.
    * - ``clk_core`` edge 4 after ``rst_core_n`` rises
      - The core leaves reset, at the earliest 16 cycles after it entered.
        A reset once started always runs to the end, so a pulse on
@@ -1143,6 +1150,12 @@ before the core forgets them.
        first write can be accepted at edge 133.
    * - ``clk_core`` edge 133
      - ``rng_ready`` rises.
+
+The AXI readies thus fall at least three ``clk_axi`` cycles before the core
+reset asserts. When the message side is already in reset, the stop request
+needs no acknowledge and the core reset asserts at ``clk_core`` edge 6 after
+``rst_core_n`` falls, one ``clk_axi`` cycle or more after the AXI readies
+fell. The rows from the rise of ``rst_core_n`` on hold as written.
 
 Writes accepted at the edge at which ``west_ready`` falls and at the five
 edges before it are dropped, so ``east_valid`` stays low for them. Every
@@ -1238,3 +1251,25 @@ unchanged, and release 1.3 corrects the block in the metal layers.
        its first cycle and are then dropped. ``req_ready`` and ``rsp_valid``
        fall at ``clk_msg`` edge 4, so a beat can be taken or handed over at
        edge 4 while the message side is in reset.
+
+Errata of release 1.3
+---------------------
+
+Release 1.3 differs from this document in the places below. Release 1.4
+corrects them in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - What release 1.3 does
+   * - Core reset alone, AXI port
+     - The AXI readies fall at the first ``clk_axi`` edge after the core reset
+       asserts. When the core reset asserts at a ``clk_axi`` edge, AR, AW and
+       W can be taken one ``clk_core`` cycle into the reset, and they are then
+       answered with SLVERR. This also happens when the message side is
+       already in reset.
+   * - Core reset while the message side is in reset
+     - The core reset asserts at ``clk_core`` edge 4 after ``rst_core_n``
+       falls, together with the stop request, instead of edge 6.

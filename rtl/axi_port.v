@@ -2,12 +2,14 @@
 // A write goes to the register file once both AW and W are held, and a read once AR is
 // taken. Each flips a request toggle, and the register file answers by flipping its own
 // toggle, which loads BVALID or RVALID at the next clk_axi edge. One write and one read can
-// be in flight, and nothing is taken while the core is in reset.
+// be in flight. The readies fall once a core reset is pending, a full clk_axi cycle or
+// more before the core reset asserts, so nothing is taken while the core is in reset.
 module axi_port (
     input  wire        clk,
     input  wire        rst,
     input  wire        rst_next,
     input  wire        core_rst,
+    input  wire        core_rst_pending,
     input  wire        test_mode,
 
     input  wire        axi_awvalid,
@@ -96,8 +98,8 @@ module axi_port (
             if (write_issue) begin
                 write_req <= ~write_req;
             end
-            axi_awready <= ~core_rst & ~rst_next & ~aw_full_next & ~write_wait_next & ~bvalid_next;
-            axi_wready <= ~core_rst & ~rst_next & ~w_full_next & ~write_wait_next & ~bvalid_next;
+            axi_awready <= ~core_rst_pending & ~rst_next & ~aw_full_next & ~write_wait_next & ~bvalid_next;
+            axi_wready <= ~core_rst_pending & ~rst_next & ~w_full_next & ~write_wait_next & ~bvalid_next;
             axi_bvalid <= bvalid_next & ~rst_next;
             if (write_answer) begin
                 axi_bresp <= write_slverr ? RESP_SLVERR : RESP_OKAY;
@@ -154,7 +156,7 @@ module axi_port (
             if (ar_take) begin
                 read_req <= ~read_req;
             end
-            axi_arready <= ~core_rst & ~rst_next & ~read_wait_next & ~rvalid_next;
+            axi_arready <= ~core_rst_pending & ~rst_next & ~read_wait_next & ~rvalid_next;
             axi_rvalid <= rvalid_next & ~rst_next;
         end
     end

@@ -3,6 +3,8 @@
 // sequenced: the request is passed to clk_msg, the message side stops taking
 // request beats, its acknowledge returns, and only then does core_rst assert.
 // Once started, a core reset always completes and lasts at least 16 cycles.
+// core_rst_pending is high from the synchronised request until the reset ends,
+// at least four core cycles ahead of core_rst, so the AXI port can stop first.
 module reset_ctrl (
     input  wire clk_core,
     input  wire clk_axi,
@@ -12,6 +14,7 @@ module reset_ctrl (
     input  wire rst_msg_n,
     output reg  core_rst,
     output wire core_rst_next,
+    output wire core_rst_pending,
     output wire axi_rst,
     output wire axi_rst_next,
     output wire msg_rst,
@@ -21,6 +24,7 @@ module reset_ctrl (
 );
 
     wire core_request;
+    wire core_request_next;
     wire stop_ack_core;
     reg  stop_request;
     reg  stop_ack;
@@ -31,7 +35,7 @@ module reset_ctrl (
         .clk(clk_core),
         .rst_n(rst_core_n),
         .rst(core_request),
-        .rst_next()
+        .rst_next(core_request_next)
     );
 
     reset_sync u_axi_sync (
@@ -73,18 +77,36 @@ module reset_ctrl (
         .q(stop_ack_core)
     );
 
+    // Request history
+    reg [1:0] core_request_held;
+
+    always @(posedge clk_core) begin
+        core_request_held <= {core_request_held[0], core_request};
+    end
+
+    // The short path waits until core_request has been high for three edges.
+    // Its synchroniser output was then high one edge earlier still, so
+    // core_rst_pending leads core_rst by four core edges on this path too.
+    wire short_path = core_request && msg_rst_core && (core_request_held == 2'b11);
+
     // The ports drop their readies and valids at the edge where their
     // domain's reset asserts, so no transfer is taken in its first cycle.
-    assign core_rst_next = (core_request && msg_rst_core)
+    assign core_rst_next = short_path
         || (stop_request && (core_rst ? !((hold_count == 4'd15) && !core_request) : stop_ack_core));
+
+    // Sampled by clk_axi flops. Every term is a core flop output (the
+    // synchroniser's, inverted), so it only changes at core edges and settles
+    // within the one core cycle that the timer gives a path into clk_axi.
+    assign core_rst_pending = core_request_next || core_request || stop_request;
 
     // Core sequence: run, stopping, reset
     // While the message side is itself in reset its req_ready is already low,
-    // so a core reset request applies at once. That also sets the sequence to
-    // known values at power-up, when every reset pin is asserted.
+    // so a core reset request needs no handshake and applies once the short
+    // path allows. That also sets the sequence to known values at power-up,
+    // when every reset pin is asserted.
     // In run, a new request waits for the previous acknowledge to fall.
     always @(posedge clk_core) begin
-        if (core_request && msg_rst_core) begin
+        if (short_path) begin
             stop_request <= 1'b1;
             core_rst <= 1'b1;
             hold_count <= 4'd0;

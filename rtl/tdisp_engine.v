@@ -71,6 +71,7 @@ module tdisp_engine #(
     // Resets
     wire core_rst;
     wire core_rst_next;
+    wire core_rst_pending;
     wire axi_rst;
     wire axi_rst_next;
     wire msg_rst;
@@ -87,6 +88,7 @@ module tdisp_engine #(
         .rst_msg_n(rst_msg_n),
         .core_rst(core_rst),
         .core_rst_next(core_rst_next),
+        .core_rst_pending(core_rst_pending),
         .axi_rst(axi_rst),
         .axi_rst_next(axi_rst_next),
         .msg_rst(msg_rst),
@@ -355,6 +357,7 @@ module tdisp_engine #(
         .rst(axi_rst),
         .rst_next(axi_rst_next),
         .core_rst(core_rst),
+        .core_rst_pending(core_rst_pending),
         .test_mode(test_mode),
         .axi_awvalid(axi_awvalid),
         .axi_awready(axi_awready),
