@@ -1093,6 +1093,18 @@ three pins held low from power-up, every output but these five is at its
 reset value from ``clk_core`` edge 11, at most 12.2 ns after power-up, for as
 long as the pins stay low.
 
+The first resets after power-up must come in one order. The AXI reset must
+act before the first core reset ends, so ``rst_axi_n`` must fall for the first
+time at least three ``clk_axi`` cycles (6.7 ns) before ``rst_core_n`` first
+rises. Holding all three pins low together from power-up meets this, and so
+does taking ``rst_axi_n`` low first. The reason is that the register file
+takes requests from the AXI port as soon as the core leaves reset, and until
+its own reset the AXI port holds unknown request toggles. If the rule is
+broken, the register file can perform an access that no master made (a
+four-state simulation loads unknown values into FUNC_MAP), and the registers
+are not defined until the next core reset. Once both domains have
+been reset, every reset can come alone and in any order.
+
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
@@ -1256,7 +1268,8 @@ Errata of release 1.3
 ---------------------
 
 Release 1.3 differs from this document in the places below. Release 1.4
-corrects them in the RTL.
+corrects the first two in the RTL. The third is a rule that release 1.3's
+specification left out, and release 1.3 needs it too.
 
 .. list-table::
    :header-rows: 1
@@ -1273,3 +1286,7 @@ corrects them in the RTL.
    * - Core reset while the message side is in reset
      - The core reset asserts at ``clk_core`` edge 4 after ``rst_core_n``
        falls, together with the stop request, instead of edge 6.
+   * - Order of the first resets
+     - The specification allows any order. If ``rst_axi_n`` is first taken low
+       after the first core reset ends, the register file can take an access
+       from the unreset AXI port, as described under Power-up.
