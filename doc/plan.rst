@@ -314,6 +314,10 @@ core would then forget.
      - Cycles
    * - ``rst_core_n`` seen in ``clk_core``, stop request raised
      - ``clk_core`` edges 3 and 4 after the pin falls
+   * - AXI readies fall (``core_rst_pending``, from the synchronised pin
+       until the reset ends), so no AR, AW or W is taken in the reset
+     - the ``clk_axi`` edge among ``clk_core`` edges 3 and 4, six to nine
+       core cycles before ``core_rst`` rises
    * - stop request through ``sync_cell`` into ``clk_msg``, then ``req_ready``
        falls, a started response is closed, acknowledge raised
      - ``clk_msg`` edges 1 to 3 after the request
@@ -340,7 +344,11 @@ core would then forget.
      - ``clk_core`` edges 132 and 133
 
 A core reset, once started, always runs to its end, so any pulse that spans
-two ``clk_core`` edges gives a complete reset.
+two ``clk_core`` edges gives a complete reset. When the message side is
+already in reset, no handshake is needed, and ``core_rst`` rises at
+``clk_core`` edge 6 after the pin falls, once the synchronised request has
+been high for three edges, so that the AXI readies still fall at least one
+``clk_axi`` cycle ahead of it (design review, row 28).
 
 Message reset alone
 ~~~~~~~~~~~~~~~~~~~
