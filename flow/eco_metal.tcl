@@ -226,10 +226,39 @@ proc eco_metal::refuse {number what faults} {
   }
 }
 
+# Wires of a net as the database encodes them, special wires included
+proc eco_metal::wiring {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    for {set i 0} {$i < [$wire count]} {incr i} {
+      lappend shapes [$wire getOpcode $i] [$wire getData $i]
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lappend shapes [$via getName] {*}[$box getViaXY]
+      } else {
+        lappend shapes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  return $shapes
+}
+
 # Patch
 # The router is opened for incremental work before any connection changes.
 set base [eco_metal::footprint]
 set scan_base [eco_metal::scan_pins]
+set wiring_base {}
+foreach net [$::eco_metal::block getNets] {
+  dict set wiring_base [$net getName] [eco_metal::wiring $net]
+}
 global_route -start_incremental
 namespace eval eco_patch [list source $::env(ECO_PATCH)]
 if {[dict size $::eco_metal::used] == 0} {
@@ -317,20 +346,57 @@ close $estimate
 
 # Routing of the changed nets
 # Their old wires go, so the router builds them again from the new pins.
-# Other nets keep their wires, though the router may move some of them.
 dict for {name net} $::eco_metal::touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
+
+# The detailed router moves sound wires of other nets to make way for new
+# ones, which rewrote an untouched net of release 1.3. Every other routed
+# net is therefore made special for the route, so that the router keeps
+# its wires as they are, and is made a signal net again afterwards.
+set held {}
+foreach net [$::eco_metal::block getNets] {
+  if {![dict exists $::eco_metal::touched [$net getName]] && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    $net setSpecial
+    lappend held $net
+  }
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_metal_drc.rpt -droute_end_iter 64 -verbose 1
+foreach net $held {
+  $net clearSpecial
+}
 
 set routed [eco_metal::footprint]
 if {$routed ne $base} {
   utl::error FLW 986 "metal-only ECO: routing moved cells"
 }
-utl::info FLW 987 "metal-only ECO: [dict size $::eco_metal::used] spares used, [dict size $::eco_metal::touched] nets rerouted"
+
+# Untouched nets, supplies included, keep every wire and via.
+set faults {}
+dict for {name shapes} $wiring_base {
+  if {[dict exists $::eco_metal::touched $name]} {
+    continue
+  }
+  set net [$::eco_metal::block findNet $name]
+  if {$net eq "NULL" || [eco_metal::wiring $net] ne $shapes} {
+    lappend faults [string map {\\ {}} $name]
+  }
+}
+eco_metal::refuse 992 "untouched nets whose wires changed" $faults
+utl::info FLW 987 "metal-only ECO: [dict size $::eco_metal::used] spares used, [dict size $::eco_metal::touched] nets rerouted,\
+  [llength $held] other routed nets held unchanged"
+
+# New and changed nets on the router's extraction
+source [file join [file dirname [info script]] eco_metal_nets.tcl]
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set names [lsort [dict keys $::eco_metal::touched]]
+set list [open $::env(REPORTS_DIR)/7_eco_metal_nets.txt w]
+puts $list [join $names \n]
+close $list
+eco_metal_nets::report $names $::env(REPORTS_DIR)/7_eco_metal_nets.rpt "router's extraction"
 
 set eco_results $::env(ECO_RESULTS_DIR)
 file mkdir $eco_results
