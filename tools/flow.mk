@@ -174,9 +174,12 @@ layout-eco-extraction-fails: $(LAYOUT_RESULTS)/6_final.odb $(ECO_PARASITICS)/par
 
 # Metal-only ECO on the released block (flow/eco_metal.tcl). ECO_PATCH names
 # the patch, which is mapped onto the spare cells of the ECO variant.
-# Nothing is added, moved or resized; the changed nets are routed again, and
-# the result is the metal variant, whose results, logs and reports stay in
-# folders of their own. make layout-eco-metal then checks it.
+# Nothing is added, moved or resized. The changed nets are routed again while
+# every other net keeps its wires, and the result is the metal variant, whose
+# results, logs and reports stay in folders of their own. The mode writes
+# the new and changed nets on the router's extraction to
+# 7_eco_metal_nets.rpt, and make layout-metal-nets writes them again on
+# sign-off's. make layout-eco-metal then checks the variant.
 ECO_DIR ?= eco
 ECO_PATCH ?= $(ECO_DIR)/metal.tcl
 METAL_VARIANT = metal
@@ -197,9 +200,11 @@ layout-metal: layout-eco
 
 # The mode must refuse each bad patch with its own message: a cell of which
 # no spare is left, a spare flop's QN moved off its chain, an output taken
-# off a net that keeps its loads, and a spare driving a net that has a
-# driver. Each runs in a variant of its own.
-METAL_REFUSALS = no_spare:FLW-0982 spare_flop_qn:FLW-0988 input_open:FLW-0989 two_drivers:FLW-0990
+# off a net that keeps its loads, a spare driving a net that has a driver,
+# a filler cell removed, a supply shape drawn on M8, and an untouched net
+# whose wires are routed anew. Each runs in a variant of its own.
+METAL_REFUSALS = no_spare:FLW-0982 spare_flop_qn:FLW-0988 input_open:FLW-0989 two_drivers:FLW-0990 \
+	fill_removed:FLW-0986 supply_wire:FLW-0992 neighbour_wire:FLW-0992
 
 layout-eco-metal-fails: layout-eco
 	for refusal in $(METAL_REFUSALS); do \
@@ -213,6 +218,21 @@ layout-eco-metal-fails: layout-eco
 	  log=$(LAYOUT_WORK)/logs/asap7/tdisp_engine/$$variant/7_eco_metal.log; \
 	  grep "$$message" $$log || { echo "eco_metal_$$name: refused without $$message, see $$log"; exit 1; }; \
 	done
+
+# New and changed nets of the metal variant on sign-off's extraction of it
+METAL_PARASITICS = $(abspath $(BUILD))/signoff/metal_parasitics
+
+.PHONY: layout-metal-nets
+
+$(METAL_PARASITICS)/parasitics/FF.spef: $(METAL_RESULTS)/6_final.gds
+	cd $(LAYOUT_SOURCE) && signoff run signoff/tdisp_engine.toml -D build=$(abspath $(BUILD)) -D variant=$(METAL_VARIANT) \
+		--only parasitics -j $(LAYOUT_THREADS) --out $(METAL_PARASITICS)
+	test -s $@ && test -s $(@D)/SS.spef
+
+layout-metal-nets: $(METAL_PARASITICS)/parasitics/FF.spef
+	$(ORFS) FLOW_VARIANT=$(METAL_VARIANT) run RUN_SCRIPT=$(LAYOUT_SOURCE)/flow/eco_metal_nets.tcl \
+		RUN_LOG_NAME_STEM=7_eco_metal_nets ECO_NETS_PARASITICS=$(METAL_PARASITICS)/parasitics
+	cat $(METAL_REPORTS)/7_eco_metal_nets_signoff.rpt
 
 # Timing of the routed block per mode and corner, with extracted parasitics
 $(LAYOUT_WORK)/results/asap7/tdisp_engine/%/6_func.sdc: $(LAYOUT_SOURCE)/constraints/tdisp_engine_func.sdc
@@ -234,9 +254,7 @@ layout-timing: layout-eco $(FINAL_RESULTS)/6_func.sdc $(FINAL_RESULTS)/6_shift.s
 # made, and from the ECO variant before that.
 VIEWS_VARIANT = $(if $(wildcard $(METAL_RESULTS)/6_final.gds),$(METAL_VARIANT),$(FINAL_VARIANT))
 VIEWS_RESULTS = $(LAYOUT_WORK)/results/asap7/tdisp_engine/$(VIEWS_VARIANT)
-# The metal variant is signed off with release 1.3's shift constraints, and
-# release 1.2's layout keeps its own.
-VIEWS_SHIFT_SDC = constraints/tdisp_engine_shift$(if $(filter $(METAL_VARIANT),$(VIEWS_VARIANT)),_eco).sdc
+VIEWS_SHIFT_SDC = constraints/tdisp_engine_shift.sdc
 VIEWS_LOGS = $(LAYOUT_WORK)/logs/asap7/tdisp_engine/$(VIEWS_VARIANT)
 
 # Hand-off views on sign-off's own extraction of the final variant, one
