@@ -33,12 +33,17 @@ synth = "$build/eco/synth/tdisp_engine.v"
 def = "$build/flow/results/asap7/tdisp_engine/metal/6_final.def"
 gds = "$build/flow/results/asap7/tdisp_engine/metal/6_final.gds"
 
-# A metal-only change leaves every cell where it was, the tree, the pins and
-# the outline included. Only the netlist and the wires above the cells move.
+# A metal-only change leaves every cell where it was, fill, the tree, the
+# pins and the outline included. Signals are routed on M1 to M7, so M8, M9
+# and the cuts V7 and V8 carry nothing but the supply straps and their
+# stacks, and must come through unchanged. The supply metal below M8 (rails
+# and stack landings) shares its layers with new signal wires, so the
+# metal-only mode compares it net by net instead.
 [frozen]
 start = "$build/flow/results/asap7/tdisp_engine/eco/6_final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "a metal-only ECO on the released layout changes connections and wires alone"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "a metal-only ECO on the released layout rewrites signal wires on M1 to M7 and the cuts V1 to V6 alone"
 
 # Modes
 [[mode]]
@@ -47,7 +52,7 @@ sdc = ["constraints/tdisp_engine_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tdisp_engine_shift_eco.sdc"]
+sdc = ["constraints/tdisp_engine_shift.sdc"]
 
 # Port budgets that the specification sets beyond the locked ones (plan, port budgets)
 [[timing.port]]
