@@ -251,6 +251,32 @@ proc eco_metal::wiring {net} {
   return $shapes
 }
 
+# Routing and cut layers of a net's wires, added to the dict of layers given
+proc eco_metal::add_layers {layers_name net} {
+  upvar $layers_name layers
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set paths [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+    $odb::dbWireDecoder_VWIRE]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $paths} {
+      dict set layers [[$decoder getLayer] getName] 1
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      foreach box [[$decoder getTechVia] getBoxes] {
+        dict set layers [[$box getTechLayer] getName] 1
+      }
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      foreach box [[$decoder getVia] getBoxes] {
+        dict set layers [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+}
+
 # Patch
 # The router is opened for incremental work before any connection changes.
 set base [eco_metal::footprint]
@@ -346,7 +372,9 @@ close $estimate
 
 # Routing of the changed nets
 # Their old wires go, so the router builds them again from the new pins.
+set masks {}
 dict for {name net} $::eco_metal::touched {
+  eco_metal::add_layers masks $net
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -386,6 +414,19 @@ dict for {name shapes} $wiring_base {
   }
 }
 eco_metal::refuse 992 "untouched nets whose wires changed" $faults
+
+# Masks that the change rewrites: every layer of the changed nets' old and
+# new wires, in the order of the technology
+dict for {name net} $::eco_metal::touched {
+  eco_metal::add_layers masks $net
+}
+set mask_names {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[dict exists $masks [$layer getName]]} {
+    lappend mask_names [$layer getName]
+  }
+}
+utl::info FLW 995 "metal-only ECO: masks rewritten: [join $mask_names {, }]"
 utl::info FLW 987 "metal-only ECO: [dict size $::eco_metal::used] spares used, [dict size $::eco_metal::touched] nets rerouted,\
   [llength $held] other routed nets held unchanged"
 
