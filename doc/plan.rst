@@ -1501,6 +1501,117 @@ The mode stops with an error, before anything is routed, on any of these:
 ``make layout-eco-metal-fails`` runs one bad patch
 (``tests/cases/eco_metal_*.tcl``) for each of FLW-0982, FLW-0988, FLW-0989
 and FLW-0990, and requires each to be refused with its own message. The touched nets lose
-their wires and are routed again incrementally. Other wires stay, although
-the router may move some of them, so only the base layers are certain to
-be unchanged.
+their wires and are routed again incrementally, and every other net keeps
+its wires (Metal-only changes from release 1.4).
+
+Metal-only changes from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change leaves the transistors, the cells and the fill where
+they are and rewrites only interconnect. The question for the mask shop is
+which interconnect masks, and the answer is set by where the spares' pins
+and the signal wires can be. Every ASAP7 cell has its pins on M1, so a
+spare that takes a function gets new M1 and V1 at each pin that leaves its
+tie net, and the tie net and the old net lose theirs. Signals are routed on
+M2 to M7 (M1 only for pin access), so the new and changed wires can also
+touch every mask from M2 to M7 and the cuts V2 to V6 between them. The
+supply straps on M8 and M9, the cuts V7 and V8 that join them to the
+stacks, and everything below M1 stay as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Masks
+     - In a metal-only change
+   * - wells, active, gate, V0
+     - never rewritten (base layers)
+   * - M1, V1
+     - rewritten wherever a spare's pin or a changed net's pin is joined
+   * - M2 to M7, V2 to V6
+     - rewritten along the new and changed nets' wires
+   * - V7, M8, V8, M9
+     - never rewritten, since they carry only the supply
+
+A change should therefore be planned and priced as 13 masks (M1 to M7 and
+V1 to V6), even when the router happens to keep a change on fewer layers.
+Release 1.3's ECO is the example: its 30 new and 35 changed nets used M1 to
+M7 and VIA12 to VIA67, so it rewrote all 13. The mode names the masks that
+a change rewrites, the layers of the changed nets' old and new wires, in
+its log line FLW-0995.
+
+Untouched nets
+^^^^^^^^^^^^^^
+
+The detailed router loads the wires that are already routed and may move
+them to make way for new ones. In release 1.3 that rewrote the wires of
+``net3074``, a net of the patch's neighbourhood with no change of its own,
+which is why the router reported 64 nets rerouted and the frozen check 65.
+The mode now routes the changed nets with every other routed net made
+special, which the router leaves as it is, and turns them back into signal
+nets afterwards. It then compares the wires of every net that the patch did
+not touch, supplies included, with the start, and refuses the result
+(FLW-0992) if any differs. Fill is checked with the cells: a filler that is
+added, removed or moved stops the mode with FLW-0986.
+
+The ECO's sign-off configuration checks the same from the outside. Its
+``[frozen]`` table keeps the base layers (cells and fill in their places),
+the placement, the clock tree, the ports, pins and outline, and the layers
+V7, M8, V8 and M9. The supply metal below M8 (the rails and the landings of
+the stacks) lies on layers that new signal wires share, so the table can't
+keep those layers whole, and the mode's own comparison covers it net by
+net.
+
+New nets
+^^^^^^^^
+
+After routing, the mode extracts the routed block and writes one line for
+each new or changed net to ``reports/.../metal/7_eco_metal_nets.rpt``: the
+driver and its cell, the number of loads, the routed length, the
+capacitance and the worst slew at SS, the worst setup slack at SS and the
+worst hold slack at FF of paths through the net. ``make layout-metal-nets``
+writes the same lines on sign-off's extraction of the metal variant
+(``7_eco_metal_nets_signoff.rpt``), and the ECO's record takes its figures
+from there. A spare is an x1 cell, so a long new net is the thing to look
+for. Release 1.3's NOR2x1 drove an about 100 um net with 166 to 219 ps of
+slew at SS.
+
+Bad patches
+^^^^^^^^^^^
+
+``make layout-eco-metal-fails`` runs these in addition to the four above,
+each on top of the demonstration change below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Case
+     - Patch
+     - Message
+   * - ``eco_metal_fill_removed.tcl``
+     - removes the filler nearest to the changed flop
+     - FLW-0986
+   * - ``eco_metal_supply_wire.tcl``
+     - draws a 2 um piece of VSS on M8 beside a strap
+     - FLW-0992
+   * - ``eco_metal_neighbour_wire.tcl``
+     - rips up an untouched net and holds it to M5 and above, as the
+       router did to ``net3074``
+     - FLW-0992
+
+A patch that only rips up an untouched net is not a bad case. With all else
+held the router lays the same wires again, and the mode accepts it.
+
+Demonstration change
+^^^^^^^^^^^^^^^^^^^^
+
+``eco/`` holds empty patches, so the mode is exercised on release 1.4's
+layout by ``tests/cases/eco_metal_demo``, a small real change in the style
+of release 1.3's row 22. It clears ``rsp_last`` with the message reset's
+next state, as ``rsp_valid`` already is, so the response port shows its
+reset value from the edge where the reset asserts. In gates that is an
+INVx1 on the flop's old D net and a NOR2x1 of that and the reset's next
+state (the D input of the reset flop), and ``rtl.patch`` adds the same line
+to ``rtl/message_port.v``. Run it with ``ECO_DIR=tests/cases/eco_metal_demo``
+on any target of the mode.
