@@ -220,7 +220,7 @@ layout-eco-metal-fails: layout-eco
 	done
 
 # New and changed nets of the metal variant on sign-off's extraction of it
-METAL_PARASITICS = $(abspath $(BUILD))/signoff/metal_parasitics
+METAL_PARASITICS = $(abspath $(BUILD))/signoff/$(METAL_VARIANT)_parasitics
 
 .PHONY: layout-metal-nets
 
