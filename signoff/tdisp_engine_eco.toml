@@ -1,19 +1,19 @@
 include = "signoff/tdisp_engine.limits.toml"
-design = "$build/eco/source/design.json"
+design = "$build/$eco/source/design.json"
 
 # Image macros: our own simulation model, the kit's abstract and timing
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
-model = ["$build/eco/source/rtl/models/fakeregfile_128x64.v"]
+model = ["$build/$eco/source/rtl/models/fakeregfile_128x64.v"]
 
 # Nonce macro
 [[macro]]
 name = "fakeram7_64x256"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
-model = ["$build/eco/source/rtl/models/fakeram7_64x256.v"]
+model = ["$build/$eco/source/rtl/models/fakeram7_64x256.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -24,14 +24,18 @@ reason = "scan chains are stitched after placement"
 # The released block is the ECO variant of the base build, and the ECO's
 # result is its metal variant. The design file, the patched sources and
 # their netlist are written by make eco-synth (scripts/eco_source.py and
-# the project's synthesis) under the build folder.
+# the project's synthesis) under the build folder. The demonstration change
+# keeps all of these in folders of its own (-D metal=metal_demo -D
+# eco=eco_demo).
 [vars]
 build = "build"
+metal = "metal"
+eco = "eco"
 
 [files]
-synth = "$build/eco/synth/tdisp_engine.v"
-def = "$build/flow/results/asap7/tdisp_engine/metal/6_final.def"
-gds = "$build/flow/results/asap7/tdisp_engine/metal/6_final.gds"
+synth = "$build/$eco/synth/tdisp_engine.v"
+def = "$build/flow/results/asap7/tdisp_engine/$metal/6_final.def"
+gds = "$build/flow/results/asap7/tdisp_engine/$metal/6_final.gds"
 
 # A metal-only change leaves every cell where it was, fill, the tree, the
 # pins and the outline included. Signals are routed on M1 to M7, so M8, M9
