@@ -102,10 +102,29 @@ SIGNOFF_ECO_CONFIG := signoff/tdisp_engine_eco.toml
 	utilisation-metal xprop-netlist-metal layout-clocks-metal layout-picture-metal
 
 layout-eco-metal: layout-metal eco-synth
-	scripts/run_steps.sh scan-sim-metal equivalence-metal signoff-metal
+	scripts/run_steps.sh scan-sim-metal equivalence-metal signoff-metal layout-metal-nets
 
 signoff-metal:
 	signoff run $(SIGNOFF_ECO_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/metal
+
+# The mode on the released layout with the demonstration change of
+# tests/cases/eco_metal_demo, while eco/ holds no change. It keeps to a
+# variant and folders of its own, so that the views never come from it and
+# the ECO's own sources and netlist stay as they are.
+ECO_DEMO = ECO_DIR=tests/cases/eco_metal_demo METAL_VARIANT=metal_demo ECO_SOURCE_DIR=$(BUILD)/eco_demo/source \
+	ECO_SYNTH_DIR=$(BUILD)/eco_demo/synth METAL_EQCHECK=metal_demo METAL_HINTS=eco_demo/synth/stages \
+	CHECKS_DIR=$(CHECKS_DIR)/demo
+
+.PHONY: eco-metal-demo
+
+eco-metal-demo:
+	$(MAKE) --no-print-directory layout-metal $(ECO_DEMO)
+	$(MAKE) --no-print-directory eco-synth $(ECO_DEMO)
+	$(MAKE) --no-print-directory equivalence-metal $(ECO_DEMO)
+	$(MAKE) --no-print-directory scan-sim-metal $(ECO_DEMO)
+	signoff run $(SIGNOFF_ECO_CONFIG) -D build=$(BUILD) -D metal=metal_demo -D eco=eco_demo --only frozen -j $(THREADS) \
+	    --out $(BUILD)/signoff/metal_demo_frozen
+	$(MAKE) --no-print-directory layout-metal-nets $(ECO_DEMO)
 
 # Patched sources
 # scripts/eco_source.py writes the ECO's copy of rtl/ and tb/ with
