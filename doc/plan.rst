@@ -1613,5 +1613,8 @@ next state, as ``rsp_valid`` already is, so the response port shows its
 reset value from the edge where the reset asserts. In gates that is an
 INVx1 on the flop's old D net and a NOR2x1 of that and the reset's next
 state (the D input of the reset flop), and ``rtl.patch`` adds the same line
-to ``rtl/message_port.v``. Run it with ``ECO_DIR=tests/cases/eco_metal_demo``
-on any target of the mode.
+to ``rtl/message_port.v``. ``make eco-metal-demo`` runs the mode on it,
+then the equivalence with the patched RTL, the scan shift, the frozen check
+and the new-net report. It keeps to the ``metal_demo`` variant and to
+folders of its own (``eco_demo``), so the views and the ECO's own sources
+never come from it.

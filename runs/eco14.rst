@@ -209,6 +209,11 @@ The checks of the mode on the demonstration:
      - patched RTL synthesized
      - 13 s
 
+``make eco-metal-demo THREADS=4 LAYOUT_THREADS=4`` then ran the same chain in
+the ``metal_demo`` variant and the ``eco_demo`` folders in 14 min 20 s. It
+gave the same five nets and the same figures to the last digit, and the
+frozen check passed again (11 of 11, 178 s).
+
 Bad cases
 ---------
 
