@@ -61,8 +61,6 @@ Release 1.3's patch on the same rebuilt database, through the new mode:
 
 ::
 
-   [INFO DRT-0199]   Number of violations = 3.
-   [INFO DRT-0199]   Number of violations = 0.
    [INFO FLW-0995] metal-only ECO: masks rewritten: M1, V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
    [INFO FLW-0987] metal-only ECO: 30 spares used, 64 nets rerouted, 46706 other routed nets held unchanged
 
@@ -194,10 +192,10 @@ The checks of the mode on the demonstration:
      - PASS, 11 of 11 (with layer/V7, M8, V8, M9), nets_rerouted 5
      - 215 s
    * - ``make equivalence-metal``
-     - EQUIVALENT, exit 0
+     - proved equal (exit 0)
      - 21 s
    * - the same against the released netlist
-     - NOT-EQUIVALENT, exit 1, so the change is real
+     - not equal (exit 1), so the change is real
      - 81 s
    * - ``make scan-sim-metal``
      - SCAN SHIFT PASS, chains of 892 to 893
