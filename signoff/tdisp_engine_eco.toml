@@ -1,19 +1,19 @@
 include = "signoff/tdisp_engine.limits.toml"
-design = "$build/eco/source/design.json"
+design = "$build/$eco/source/design.json"
 
 # Image macros: our own simulation model, the kit's abstract and timing
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
-model = ["$build/eco/source/rtl/models/fakeregfile_128x64.v"]
+model = ["$build/$eco/source/rtl/models/fakeregfile_128x64.v"]
 
 # Nonce macro
 [[macro]]
 name = "fakeram7_64x256"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
 lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
-model = ["$build/eco/source/rtl/models/fakeram7_64x256.v"]
+model = ["$build/$eco/source/rtl/models/fakeram7_64x256.v"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -24,21 +24,30 @@ reason = "scan chains are stitched after placement"
 # The released block is the ECO variant of the base build, and the ECO's
 # result is its metal variant. The design file, the patched sources and
 # their netlist are written by make eco-synth (scripts/eco_source.py and
-# the project's synthesis) under the build folder.
+# the project's synthesis) under the build folder. The demonstration change
+# keeps all of these in folders of its own (-D metal=metal_demo -D
+# eco=eco_demo).
 [vars]
 build = "build"
+metal = "metal"
+eco = "eco"
 
 [files]
-synth = "$build/eco/synth/tdisp_engine.v"
-def = "$build/flow/results/asap7/tdisp_engine/metal/6_final.def"
-gds = "$build/flow/results/asap7/tdisp_engine/metal/6_final.gds"
+synth = "$build/$eco/synth/tdisp_engine.v"
+def = "$build/flow/results/asap7/tdisp_engine/$metal/6_final.def"
+gds = "$build/flow/results/asap7/tdisp_engine/$metal/6_final.gds"
 
-# A metal-only change leaves every cell where it was, the tree, the pins and
-# the outline included. Only the netlist and the wires above the cells move.
+# A metal-only change leaves every cell where it was, fill, the tree, the
+# pins and the outline included. Signals are routed on M1 to M7, so M8, M9
+# and the cuts V7 and V8 carry nothing but the supply straps and their
+# stacks, and must come through unchanged. The supply metal below M8 (rails
+# and stack landings) shares its layers with new signal wires, so the
+# metal-only mode compares it net by net instead.
 [frozen]
 start = "$build/flow/results/asap7/tdisp_engine/eco/6_final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "a metal-only ECO on the released layout changes connections and wires alone"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "a metal-only ECO on the released layout rewrites signal wires on M1 to M7 and the cuts V1 to V6 alone"
 
 # Modes
 [[mode]]
@@ -47,7 +56,7 @@ sdc = ["constraints/tdisp_engine_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/tdisp_engine_shift_eco.sdc"]
+sdc = ["constraints/tdisp_engine_shift.sdc"]
 
 # Port budgets that the specification sets beyond the locked ones (plan, port budgets)
 [[timing.port]]
