@@ -138,3 +138,9 @@ reason = "response FIFO words are written in clk_core and read in clk_msg only b
 patch = "tests/cases/bench_powerup_wrong_values.patch"
 build = "make eco-source"
 fails = "bench:run/test=powerup"
+
+# The block's own drop stays within its 1.5% share of the 3%, as in
+# signoff/tdisp_engine.toml
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
