@@ -43,20 +43,27 @@ cell-check-fails: $(CELLS_DIR)/approved_cells.txt
 
 floorplan-check: layout-check
 
-# Whole sign-off of the metal-only ECO from a clean build: the released
-# layout (ECO variant), the metal variant of eco/metal.tcl, the patched
-# sources and their synthesis, the views of the metal variant, the command
-# in both modes under the ECO's configuration, then our own checks on the
-# metal variant and every check's bad inputs. The read-back of the views
-# compares its slack with the command's report, so it runs after the
-# command.
+# Whole sign-off from a clean build. The layout is built first, with
+# sign-off's extraction for the views. Then five lanes run side by side:
+# the views, the command and the read-back of the views against its report
+# (which needs both); the own checks on the layout; equivalence, scan and
+# X-propagation on the netlists; the metal-only mode's demonstration change
+# on the released layout; and the bad inputs of every own check. The
+# command and the layout steps take eight threads each, the rest one to
+# four, so the lanes use the 15 cores without waiting on each other.
+SIGNOFF_LANES = \
+	layout-views,signoff-run,read-views,read-views-fails \
+	check-cells-final,utilisation-final,layout-clocks,macro-clocks,shift-window,ghz-timing,layout-picture-final \
+	equivalence-final,equivalence-final-fails,scan-sim-final,xprop,xprop-netlist-final \
+	eco-metal-demo,equivalence-metal-fails,eco-source-fails \
+	layout-eco-metal-fails,layout-eco-extraction-fails,cell-check-fails,layout-check-fails,supply-straps-fails,layout-clocks-fails,checks-fails
+
 signoff:
-	scripts/run_steps.sh layout-eco layout-metal eco-synth layout-views-metal signoff-metal read-views \
-	    check-cells-metal equivalence-metal scan-sim-metal utilisation-metal xprop-eco xprop-netlist-metal \
-	    layout-clocks-metal layout-picture-metal \
-	    read-views-fails eco-source-fails cell-check-fails equivalence-final-fails equivalence-metal-fails \
-	    layout-eco-metal-fails layout-eco-extraction-fails layout-check-fails supply-straps-fails \
-	    layout-clocks-fails checks-fails
+	scripts/run_steps.sh layout-eco views-parasitics -- $(SIGNOFF_LANES)
+
+.PHONY: views-parasitics
+
+views-parasitics: $(VIEWS_PARASITICS)/parasitics/FF.spef
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff-run: layout-eco
@@ -195,7 +202,7 @@ xprop-netlist-final:
 
 # Everything CI runs, each step counted
 test:
-	scripts/run_steps.sh bench eco-source xprop xprop-eco xprop-fails cells check-cells cell-check-fails equivalence \
+	scripts/run_steps.sh bench eco-source xprop xprop-fails cells check-cells cell-check-fails equivalence \
 	    layout-place floorplan-check layout-check-fails supply-straps-fails utilisation utilisation-fails scan-sim xprop-netlist early layout-picture
 
 # Protocol models, outside CI
