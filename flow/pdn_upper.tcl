@@ -175,14 +175,16 @@ set parts [dict create stack_v2 $stack_v2 stack_v3 $stack_v3 stack_v4 $stack_v4 
 set macro_columns {-0.399 -0.285 -0.171 -0.057 0.057 0.171 0.285 0.399}
 set core_columns {-0.399 -0.285 0.285 0.399}
 
-# M6 pads sit half way between two M6 tracks, where a pad 54 nm high closes
-# two tracks instead of three. The M5 fingers take up the step from the
-# rail or the macro stripe.
+# M6 pads sit on an M6 track. A pad 54 nm high is wide metal, which wants
+# 72 nm to a wire, so it closes its own track and one on each side. Half
+# way between two tracks it closed two on each side, and over the east
+# shadow stack, where M6 carries the crossing wires in every gcell row, that
+# fourth track put global routing over capacity. The M5 fingers take up
+# the step from the rail or the macro stripe.
 set m6_grid [$block findTrackGrid [$tech findLayer M6]]
 lassign [$m6_grid getGridPatternY 0] m6_origin m6_count m6_step
 proc ::pad_row {y origin step} {
-  set mid [expr {$origin + $step / 2}]
-  expr {$mid + round(double($y - $mid) / $step) * $step}
+  expr {$origin + round(double($y - $origin) / $step) * $step}
 }
 
 # Upper levels of one stack: V5 at the pad row, two-cut M6 pads with V5 at
@@ -330,10 +332,10 @@ foreach inst [$block getInsts] {
     set swire [lindex [[$block findNet $net_name] getSWires] 0]
 
     # A macro's VSS stripes lie 0.384 um below its VDD stripes. The pad rows
-    # of the two nets move 0.128 um towards each other, so that each pair
-    # of rows closes four neighbouring M6 tracks rather than two and two
-    # apart, and leaves the gcell rows between them whole. The outer M5
-    # fingers then reach 0.98 um.
+    # of the two nets move up to 0.128 um towards each other, onto the
+    # track nearest that point on the middle stripe's side, so that the
+    # rows of both nets tend to fall in the same gcell rows and leave those
+    # between them whole. The outer M5 fingers then reach at most 0.98 um.
     set row_shift [expr {$net_name eq "VSS" ? [::um 0.128] : -[::um 0.128]}]
 
     # Stripes in block coordinates
