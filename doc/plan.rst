@@ -897,9 +897,11 @@ A stack joins a rail or a macro stripe to the M8 strap above it. Its cuts
 keep a pitch of 0.114 um. On M3 and M5 each cut gets a finger as wide as
 itself, because the deck wants that of a cut under a vertical layer. On M6
 the cuts pair into pads 0.138 um long with a V5 at each end, the only place
-where the deck passes a V5 under a horizontal layer. Each pad row sits half
-way between two M6 tracks, where a pad 54 nm high closes two tracks rather
-than three. Above the pads an M7 plate on each side of the strap centre
+where the deck passes a V5 under a horizontal layer. Each pad row sits on
+an M6 track. A pad 54 nm high is wide metal to the kit, which wants 72 nm
+rather than 32 nm between it and a wire, so it closes its own track and one
+on each side. Half way between two tracks, where release 1.2 put it, the
+same pad closes two tracks on each side. Above the pads an M7 plate on each side of the strap centre
 takes a V6 at each of its two ends (the deck passes a V6 only flush with an
 M7 end) and four V7 cuts along the M8 strap's edge.
 
@@ -1008,15 +1010,24 @@ Track cost
 ~~~~~~~~~~
 
 Over the image macros M6 is the only horizontal signal layer, and every
-pad row closes two of the 525 M6 tracks across the macro. Fifteen rows a
-net close 60 tracks, 11% of M6 there (release 1.1 closed 66 with 22 rows
-on track centres). Pairs of stripes closed 88, and the wires that cross
-the east shadow stack then overflowed. M5, the vertical signal layer over
-the macros, loses eight of the 17 tracks in a strap's column over up to
-0.96 um of every 2.3 um.
+pad row closes three of the 525 M6 tracks across the macro. Fifteen rows a
+net close 90 tracks, 17% of M6 there. Release 1.1 closed 66 with 22 rows
+on track centres, and release 1.2, with its rows half way between tracks,
+closed 120, although its plan counted 60. M5, the vertical signal layer
+over the macros, loses eight of the 17 tracks in a strap's column over up
+to 0.96 um of every 2.3 um.
+
+The wires that cross the east shadow stack (``u_shadow_1`` and
+``u_shadow_3``) fill M6 there more than anywhere else. In the global route
+of the release 1.4 baseline about 850 wires cross it, against about 350
+over the west shadow stack, because the pins of all four shadow macros
+face the compare channel while their write data come from the buffer
+region and their read data go to it. That is seven in each 0.57 um gcell
+row on average, against eight tracks that global routing counts free in a
+row without a pad, so any row that a pad row cuts is short.
 
 In the core the stacks repeat every 0.54 um along each strap. Each closes
-two M6 tracks in the 0.822 um strap column, about six of its 13 M7 tracks
+three M6 tracks in the 0.822 um strap column, about six of its 13 M7 tracks
 over 0.4 um, one M4 track over 0.16 um on each side, and four short M3
 fingers. The 53 strap columns take 44 um of the core's 175 um width, so
 the core gives up about 12% of its M7 tracks to the grid, as in release
@@ -1049,34 +1060,38 @@ Results
      - not run
      - not run
      - 22
-   * - three stripes a stack, eight columns and M7 plates (this grid)
+   * - three stripes a stack, eight columns and M7 plates (release 1.2)
      - 1.21%
      - 1.13%
      - 6
+   * - the same, pads on the M6 tracks (release 1.4, this grid)
+     - 1.21%
+     - 1.13%
+     - 4
 
 The worst nodes are the centres of ``u_shadow_0`` (VDD, 8.5 mV) and
-``u_shadow_1`` (VSS, 7.9 mV). Global routing still ends with gcell edges
-over the adjusted capacity on M6 inside the pin edge of ``u_shadow_1`` and
-``u_shadow_3``, each by one track and each with free tracks, as in release
-1.1, and detailed routing ends clean. Sign-off run 8 carries this grid and
-reads the same drop, and its first global route leaves 5 such edges on M6.
+``u_shadow_1`` (VSS, 7.9 mV). The last row is run 2 of the run record
+Layout of release 1.4, on the folded RTL, whose baseline with release
+1.2's pads ended its first global routes with 11 edges over. The four
+edges left lie in the pad rows of the VSS strap just inside the pin edge
+of ``u_shadow_1`` and ``u_shadow_3``, each one track over and with free
+tracks, and three remain after the repairs. Detailed routing ends clean.
+They stay until fewer wires cross the east shadow stack (Track cost).
 
-The run record of the power grid (Power grid on M8 and M9 only) gives the
-builds behind each row.
+The run records of the power grid (Power grid on M8 and M9 only, M6 pads
+on the tracks) give the builds behind each row.
 
 Clock tree and scan
 -------------------
 
 ``clk_core`` enters at the south centre and feeds one tree for the registers
 and the macro clock pins. The macros' clock pins are hung on the register
-tree after it is built, rather than on a separate macro tree. Each macro's
-buffer then climbs the tree until the macro is clocked early enough for the
-50 ps hold of its inputs, but never so far that a path into it sets the
-block's worst setup. In sign-off run 8 the macros arrive 25 to 120 ps
-ahead of the mean register arrival at SS and 19 to 64 ps ahead at FF, which
-also gives their read data that much more time (Macro clocks and skew,
-below, gives each macro on sign-off's extraction). With BUFx12 buffers and
-clock wires on M5, about 300 ps of insertion is expected. The S0 and S6
+tree after it is built, rather than on a separate macro tree, each through
+a buffer of its own. That buffer then moves along the tree until the macro
+is clocked early enough for the 50 ps hold of its inputs, but never so far
+that a path into it sets the block's worst setup (Macro clocks and skew,
+below). With BUFx12 buffers and clock wires on M5, about 300 ps of
+insertion is expected. The S0 and S6
 port registers must lie within 30 ps of the mean arrival. ``clk_msg`` gets
 its own small tree for the outer sides of the FIFOs, and ``clk_axi`` the
 matched tree above.
@@ -1103,147 +1118,136 @@ of 32.
 Macro clocks and skew
 ~~~~~~~~~~~~~~~~~~~~~
 
-The figures below come from ``make macro-clocks`` on the routed ECO
-variant of the release 1.2 layout (the layout build of b3baa24, RTL as
-v1.2) with sign-off's own extraction of it and the functional constraints.
-Release 1.3 changes metal only, so its cells and tree are these. On the
-metal variant of sign-off run 10 (its build, ``make macro-clocks``) every
-figure of the table reads the same within 0.1 ps. Each
-arrival is taken midway between early and late, and the lead is the mean
-``clk_core`` register arrival less the macro's. Every macro sits on a
-BUFx6f of its own, and the table names the tree buffer that drives it. An
-image macro's ``rclk`` and ``wclk`` lie within 0.7 ps of each other, and
-the table gives ``rclk``.
+A macro's clock pins are taken off the clock net before the tree is
+built, and ``flow/cts.tcl`` hangs them on the finished register tree.
+Each macro gets its own buffer on the net that feeds the parent of the
+leaf buffer nearest its clock pins, so that the macro starts out clocked
+with the registers around it. Four rules then apply, in this order:
+
+* Slew. An image macro has two clock pins of 25 fF each. The buffer is
+  sized up from BUFx6f until those pins see no more slew than the slowest
+  register clock pin, on the placement estimate. The image macros take
+  BUFx16f, and the nonce macro, with one pin, keeps BUFx6f.
+* Hold target. Hold into a macro's inputs should reach the repair margin
+  and 5 ps (15 ps), because the routed extraction can take a few
+  picoseconds away. A macro short of it climbs one tree level at a time.
+  A level costs 40 to 50 ps of clock at SS, so the climb ends on the level
+  whose hold lies nearest the target, and the hold repair makes up a
+  shortfall. A macro that starts well above the target steps down
+  towards its nearest leaf for as long as that brings it nearer.
+* Level. No macro buffer taps a net above level 3 (the port's first
+  buffer drives level 1). Higher up, a macro shares only the trunk with
+  the registers it talks to, and a step there moved ``u_live_2`` of
+  release 1.2 120 ps ahead of the registers.
+* Driver. A macro buffer loads its tap as much as a few register leaves
+  do, and the registers under that tap then arrive late. Each tap driver
+  is sized up to the smallest cell whose delay comes within 1 ps of its
+  delay without the macro buffer.
+
+A step that would put a path into a macro below the block's worst setup
+is taken back. For the shadow macros this is the bound that the 1 GHz
+grade cares about, since their write and read address paths are the
+deepest paths into a macro.
+
+The release 1.4 layout (run 2 of the run record Layout of release 1.4,
+``make macro-clocks`` on sign-off's extraction of the ECO variant) gives:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 13 13 13 12 13
+   :widths: 14 24 14 14 12 11 11
 
    * - Macro
      - Hung on
      - Arrival SS / FF (ps)
      - Lead SS / FF (ps)
-     - Slew SS / FF (ps)
-     - Setup into it, SS (ps)
-     - Hold into it, FF (ps)
+     - Slew SS (ps)
+     - Setup in, SS (ps)
+     - Hold in, FF (ps)
    * - ``u_live_0``
-     - ``clkbuf_4_11__f_clk_core``
-     - 251.0 / 136.5
-     - +44.5 / +27.8
-     - 82.9 / 41.1
-     - +308.2
-     - +19.4
+     - ``clkbuf_4_14_0_clk_core`` (L4)
+     - 222.2 / 120.3
+     - +69.5 / +40.9
+     - 39.2
+     - +242.9
+     - +28.8
    * - ``u_live_1``
-     - ``clkbuf_leaf_2_clk_core``
-     - 225.9 / 128.3
-     - +69.6 / +35.9
-     - 82.9 / 41.0
-     - +290.5
-     - +20.4
+     - ``clkbuf_4_20__f_clk_core`` (L4)
+     - 242.5 / 137.5
+     - +49.1 / +23.8
+     - 39.2
+     - +250.1
+     - +15.3
    * - ``u_live_2``
-     - ``clkbuf_1_0__f_clk_core``
-     - 175.3 / 99.8
-     - +120.2 / +64.5
-     - 86.1 / 44.2
-     - +250.0
-     - +49.6
+     - ``clkbuf_4_17__f_clk_core`` (L4)
+     - 234.6 / 133.8
+     - +57.1 / +27.5
+     - 38.9
+     - +233.0
+     - +18.6
    * - ``u_live_3``
-     - ``clkbuf_leaf_1_clk_core``
-     - 224.4 / 124.5
-     - +71.1 / +39.8
-     - 83.0 / 41.2
-     - +271.6
-     - +29.0
+     - ``clkbuf_4_18__f_clk_core`` (L4)
+     - 230.7 / 131.9
+     - +60.9 / +29.3
+     - 39.1
+     - +228.0
+     - +17.8
    * - ``u_shadow_0``
-     - ``clkbuf_4_0__f_clk_core``
-     - 254.6 / 137.6
-     - +40.9 / +26.7
-     - 83.4 / 41.4
-     - +263.4
-     - +26.6
+     - ``clkbuf_leaf_23_clk_core`` (L5)
+     - 273.8 / 155.6
+     - +17.9 / +5.7
+     - 40.2
+     - +190.9
+     - +20.6
    * - ``u_shadow_1``
-     - ``clkbuf_4_0__f_clk_core``
-     - 254.0 / 137.0
-     - +41.5 / +27.3
-     - 82.8 / 40.9
-     - +238.2
-     - +27.3
+     - ``clkbuf_6_3__f_clk_core`` (L6)
+     - 303.2 / 171.3
+     - -11.5 / -10.0
+     - 41.7
+     - +207.4
+     - +12.2
    * - ``u_shadow_2``
-     - ``clkbuf_4_1_0_clk_core`` (BUFx2)
-     - 268.9 / 144.1
-     - +26.6 / +20.1
-     - 83.4 / 41.4
-     - +254.4
-     - +18.0
+     - ``clkbuf_6_7__f_clk_core`` (L6)
+     - 298.2 / 168.7
+     - -6.6 / -7.4
+     - 40.0
+     - +197.6
+     - +20.6
    * - ``u_shadow_3``
-     - ``clkbuf_4_1_0_clk_core`` (BUFx2)
-     - 268.2 / 143.5
-     - +27.3 / +20.7
-     - 82.7 / 40.8
-     - +258.1
-     - +18.8
+     - ``clkbuf_6_5__f_clk_core`` (L6)
+     - 296.4 / 168.0
+     - -4.7 / -6.7
+     - 39.1
+     - +209.5
+     - +19.2
    * - ``u_nonce``
-     - ``clkbuf_4_10__f_clk_core``
-     - 237.2 / 127.8
-     - +58.3 / +36.4
-     - 42.9 / 21.3
-     - +609.7
-     - +31.8
+     - ``clkbuf_leaf_27_clk_core`` (L5)
+     - 270.4 / 151.7
+     - +21.2 / +9.6
+     - 43.8
+     - +436.8
+     - +13.7
 
-The ``clk_core`` registers (12,834) arrive from 272.0 to 332.2 ps at SS,
-mean 295.5 ps, and from 148.1 to 180.6 ps at FF, mean 164.3 ps. That is
-60.2 ps of skew at SS, the figure that sign-off reports, and 32.5 ps at FF.
-Their clock pins see at most 48.0 ps of slew at SS. An image macro's
-buffer drives two 25 fF clock pins, so those pins see 82.6 to 86.1 ps at
-SS, and the nonce macro, with one pin, 42.9 ps.
+Arrival is taken midway between early and late at the ``rclk`` pin (an
+image macro's ``wclk`` lies within 0.7 ps of it), and the lead is the mean
+``clk_core`` register arrival less the macro's. The 12,834 ``clk_core``
+registers arrive from 273.5 to 306.6 ps at SS, mean 291.6 ps, and from
+146.3 to 175.9 ps at FF, so the skew is 33.1 ps at SS and 29.7 ps at FF.
+Their clock pins see at most 46.2 ps of slew at SS, and the macro pins
+38.9 to 43.8 ps.
 
-The climb in ``flow/cts.tcl`` moves a macro's buffer up one tree buffer at
-a time until hold into the macro reaches 15 ps in the flow's estimate (the
-10 ps repair margin and 5 ps), and a step costs about 40 to 50 ps of clock
-at SS. ``u_live_2`` started beside ``clkbuf_leaf_166_clk_core`` at
--25.8 ps, climbed three buffers and stopped at +55.3 ps on the net of
-``clkbuf_1_0__f_clk_core``,
-the second buffer below the port, about 83 um from it. On the routed block
-it is clocked 120 ps ahead of the registers at SS, hold into it reads
-+49.6 ps at FF where the other macros read +18.0 to +31.8 ps, and setup
-into it +250.0 ps at SS where the other live macros read +271.6 to
-+308.2 ps. The last step gave it some 35 ps of hold that it does not need,
-and its write paths keep 22 to 58 ps less setup than those of the other
-live macros. No path into a macro is the block's worst in either direction
-(sign-off run 8: +220.5 ps of setup at SS, +10.8 ps of hold at FF).
+For comparison, the baseline build of the same RTL with release 1.3's
+hook hung ``u_live_0`` on a level-3 buffer 97.4 ps ahead of the registers
+(+38.7 ps of hold into it at FF), drove the macro pins with 82 to 84 ps
+of slew, and had 42.0 ps of skew at SS. Both ends of the skew are now
+register branches: the write buffer's entry 1 behind its clock gate, and
+the register file's read data behind ``u_read_answer_gate``, one cell
+deeper.
 
-The 60.2 ps at SS lie between two kinds of branch below the trunk buffer
-``clkbuf_1_0__f_clk_core``, which both share (87.4 ps):
-
-* The earliest registers sit behind clock gates that the tree builder hung
-  directly on the net of a third-stage buffer (``clkbuf_leaf_1_clk_core``
-  and its neighbours): the write buffer's entry 4
-  (``u_checker/u_wbuf/gen_entry[4]``, from 272.0 ps), then the S0 gate's
-  registers (278.9 ps) and entry 7 (281.1 ps). Their path below the trunk has
-  four cells, and one of them is the gate (ICGx8DC, 25.0 ps against 43 ps
-  for a tree buffer on average): 158.2 ps of cells and 26.4 ps of wire.
-* The latest are the report store's read offsets
-  (``u_responder/u_report_store/read_offset``) and two spare flops, up to
-  332.2 ps, behind ``clkbuf_2_0_0``, the BUFx2 ``clkbuf_4_1_0``,
-  ``clkbuf_5_0_0``, ``clkbuf_6_5__f`` and leaves 81 to 85: five cells with
-  223.7 ps and 21.1 ps of wire.
-
-The extra cell and the fast gate make up the 60 ps, and the BUFx2 among
-the latest path's cells is slow because the buffers of ``u_shadow_2`` and
-``u_shadow_3`` ended their climb on its output. It takes 50.1 ps where its siblings take 34.9 to 39.5 ps.
-In the timer alone (the routed wires kept), taking those two buffers' pins
-off its net brings the skew to 55.2 ps, a BUFx6f in its place to 55.6 ps,
-and taking all nine macro buffers' pins off the tree to 51.4 ps. The
-macro buffers therefore account for about 9 ps of the 60.2 ps and the
-unequal depth of gated and ungated branches for the rest. At FF the two
-ends are both gated groups (the S0 registers at 148.1 ps and the write
-buffer's entry 2 at 180.6 ps), and the macro buffers move the skew by
-1.0 ps. Release 1.1 read 37.9 ps (sign-off run 6), and its routed database
-was not at hand for this trace, so the growth between the releases is not
-split further. The tree builder reported 24.0 ps for its own tree, on its
-placement estimate, before the macros were hung on it. No limit binds the
-skew, and the release keeps the tree as it is (run record Macro clocks and
-the clk_core skew).
+The worst setup paths into the image macros are their read addresses
+from the state engine through the map and state look-up, not the clock.
+They are repaired only to the 100 ps aim, so they vary from build to
+build. At a 1.0 ns period the shadow macros' +190.9 ps would leave about
+80 ps.
 
 Cell list
 ---------

@@ -1,3 +1,18 @@
+M6 pads on the tracks (release 1.4)
+===================================
+
+The pads of release 1.2 sat half way between two M6 tracks on the belief
+that a 54 nm pad closes two. The kit's M6 spacing table asks 72 nm beside
+any shape 33 nm wide or more, so each pad closed four, and the edges over
+the adjusted capacity at the pin edge of ``u_shadow_1`` and ``u_shadow_3``
+were the gcell rows of those pads. On a track centre the pad closes
+three. ``flow/pdn_upper.tcl`` now puts every pad row on a track (8ab79db).
+On the release 1.4 baseline this took the gcell edges over after the first
+global routes from 11 to 4 and after the repairs from 8 to 3, and the
+router's V5 and V6 cuts from 31,600 and 24,739 to 30,195 and 18,336. The
+run record Layout of release 1.4 gives the builds, the remaining edges and
+the drop.
+
 Power grid on M8 and M9 only (release 1.2)
 ==========================================
 

@@ -6,7 +6,7 @@ and its ``clk_core`` skew rose to 60.2 ps from 37.9 ps in release 1.1.
 Only a level-4 BUFx2 loaded by two macro climbs had been seen as a part of
 it. These runs traced the skew and the macro clocks on the routed block,
 with the tree left as it is, since release 1.3 changes metal only. The
-design plan (Macro clocks and skew) gives the figures and the cause.
+figures below are those of release 1.2's layout, which release 1.3 keeps.
 
 Every run read the ECO variant of a copy of the layout build of commit
 b3baa24 (``make layout-eco``, RTL equal to release 1.2), with sign-off's
@@ -112,3 +112,13 @@ trial with the wires estimated from the placement in place of the
 extraction read 56.7 ps at SS, so the tree builder's own 24.0 ps is not comparable with
 either (that trial used a branch of the script that was not kept). The
 shift mode was not traced.
+
+Release 1.4
+-----------
+
+Release 1.4 changes the tree as this record proposed: the climb stops on
+the level nearest its target and taps nothing above level 3, each tap's
+driver is resized after the macro load is added, and the macro buffers
+are sized for the register tree's slew. The design plan (Macro clocks and
+skew) describes the hook, and the run record Layout of release 1.4 gives
+each macro before and after.
