@@ -901,9 +901,10 @@ where the deck passes a V5 under a horizontal layer. Each pad row sits on
 an M6 track. A pad 54 nm high is wide metal to the kit, which wants 72 nm
 rather than 32 nm between it and a wire, so it closes its own track and one
 on each side. Half way between two tracks, where release 1.2 put it, the
-same pad closes two tracks on each side. Above the pads an M7 plate on each side of the strap centre
-takes a V6 at each of its two ends (the deck passes a V6 only flush with an
-M7 end) and four V7 cuts along the M8 strap's edge.
+same pad closes two tracks on each side. Above the pads an M7 plate on each
+side of the strap centre takes a V6 at each of its two ends (the deck
+passes a V6 only flush with an M7 end) and four V7 cuts along the M8
+strap's edge.
 
 .. list-table::
    :header-rows: 1
@@ -924,15 +925,16 @@ M7 end) and four V7 cuts along the M8 strap's edge.
      - two pads under a plate of 0.366 um on each side, M5 fingers of at
        most 0.96 um to the outer stripes
 
-Over a macro the pad rows of VSS sit 0.128 um above their middle stripe
-and those of VDD 0.128 um below it, so that the rows of the two nets close
-neighbouring tracks. Where two or more straps of a net cross one macro, they take every other
-group of three stripes each, so that every stripe keeps one stack. That
-applies to the VDD stripes of ``u_shadow_0`` and ``u_shadow_2`` and to the
-nonce macro. A strap that covers the stripes with less than 11 nm to spare
-beyond the outer cuts gets no macro stacks: the VSS strap at the east edge
-of ``u_shadow_1`` and ``u_shadow_3`` and the VDD strap at the west edge of
-``u_live_1`` and ``u_live_3``.
+Over a macro the pad rows of VSS sit on the track nearest 0.128 um above
+their middle stripe, and those of VDD on the track nearest 0.128 um below
+it, never farther out, so that the rows of the two nets tend to share gcell
+rows. Where two or more straps of a net cross one macro, they take every
+other group of three stripes each, so that every stripe keeps one stack.
+That applies to the VDD stripes of ``u_shadow_0`` and ``u_shadow_2`` and to
+the nonce macro. A strap that covers the stripes with less than 11 nm to
+spare beyond the outer cuts gets no macro stacks: the VSS strap at the east
+edge of ``u_shadow_1`` and ``u_shadow_3`` and the VDD strap at the west
+edge of ``u_live_1`` and ``u_live_3``.
 
 Drop budget
 ~~~~~~~~~~~
@@ -1243,11 +1245,12 @@ register branches: the write buffer's entry 1 behind its clock gate, and
 the register file's read data behind ``u_read_answer_gate``, one cell
 deeper.
 
-The worst setup paths into the image macros are their read addresses
-from the state engine through the map and state look-up, not the clock.
+The worst setup paths into the macros are logic, not the clock: into
+``u_shadow_0`` its read address from the state engine through the map and
+state look-up, into ``u_live_0`` its write enable from the commit engine.
 They are repaired only to the 100 ps aim, so they vary from build to
 build. At a 1.0 ns period the shadow macros' +190.9 ps would leave about
-80 ps.
+80 ps if nothing else moved.
 
 Cell list
 ---------

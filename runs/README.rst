@@ -282,6 +282,16 @@ Figures that rest on the macros' typical-only Liberty are estimates.
      - 0 (router and deck); 15,377 unjudged stock markers
      - as run 10 (identical final DEFs)
 
+   * - release 1.4 layout: macro clocks and M6 pads (``runs/layout14.rst``)
+     - ea55d0f and 8ab79db on the folded RTL of aacb744, eight threads
+     - routed, ECO variant, ``make macro-clocks``, sign-off ``--only power,ir,slack,clocks`` and ``--only drc``
+     - +155.3 (sign-off, slow)
+     - 0
+     - +11.1 (sign-off, fast)
+     - 4 edges over the adjusted capacity after the first routes, 3 after the repairs (baseline 11 and 8)
+     - 0 (router and deck); 14,942 unjudged stock markers
+     - 46,145 cells, 222 more than the baseline
+
 ``routed.png`` is the picture of release 1.3's metal variant from the ``make
 signoff`` run on 1b36536 (sign-off run 10), drawn by ``make
 layout-picture-metal`` and reduced alike.

@@ -10,8 +10,9 @@ three. ``flow/pdn_upper.tcl`` now puts every pad row on a track (8ab79db).
 On the release 1.4 baseline this took the gcell edges over after the first
 global routes from 11 to 4 and after the repairs from 8 to 3, and the
 router's V5 and V6 cuts from 31,600 and 24,739 to 30,195 and 18,336. The
-run record Layout of release 1.4 gives the builds, the remaining edges and
-the drop.
+drop stays at 1.21% and 1.13%, and V5.M6.AUX.2 reads 6,966 markers in the
+default draw against 6,824 before. The run record Layout of release 1.4
+gives the builds, the remaining edges and the markers.
 
 Power grid on M8 and M9 only (release 1.2)
 ==========================================
