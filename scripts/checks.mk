@@ -189,3 +189,35 @@ hold-classes-fails:
 	    HOLD_CLASS_EDIT=$(abspath tests/cases/hold_buffer_on_clock.tcl) > $(LAYOUT_LOGS)/hold_classes_fails.log 2>&1
 	grep "FLW-0961" $(LAYOUT_LOGS)/hold_classes_fails.log
 	grep -q "unclassified: hold_on_clock: no hold path" $(LAYOUT_LOGS)/hold_classes_fails.log
+
+# Shift-mode window of clk_msg
+# scan_en and the chain 14 hop timed at both edges of the window that the
+# shift constraints give clk_msg, at each corner, on sign-off's extraction
+# of the variant that the views come from. The top's scan_en budget against
+# clk_core is the integration notes' (Scan).
+SHIFT_WINDOW_DIR = $(CHECKS_DIR)/shift_window
+SHIFT_WINDOW = PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(VIEWS_RESULTS)/6_final.def \
+	SDC_FILE=constraints/tdisp_engine_shift.sdc SCAN_EN_MIN=0 SCAN_EN_MAX=5000 \
+	$(OPENROAD_BIN) -exit -no_init -threads 1 scripts/shift_window.tcl
+
+.PHONY: shift-window shift-window-slow shift-window-fast shift-window-fails
+
+shift-window: shift-window-slow shift-window-fast
+	cat $(SHIFT_WINDOW_DIR)/slow.rpt $(SHIFT_WINDOW_DIR)/fast.rpt
+
+shift-window-slow shift-window-fast: shift-window-%: $(VIEWS_PARASITICS)/parasitics/FF.spef
+	mkdir -p $(SHIFT_WINDOW_DIR)
+	CORNER=$* SPEF_FILE=$(VIEWS_PARASITICS)/parasitics/$(if $(filter slow,$*),SS,FF).spef \
+	    REPORT_FILE=$(SHIFT_WINDOW_DIR)/$*.rpt $(SHIFT_WINDOW) > $(SHIFT_WINDOW_DIR)/$*.log 2>&1 \
+	    || { tail -20 $(SHIFT_WINDOW_DIR)/$*.log; exit 1; }
+
+# An early edge 500 ps beyond the window's must fail scan_en's setup at the
+# clk_msg flops at SS, and a late edge 100 ps beyond it their hold at FF.
+shift-window-fails: $(VIEWS_PARASITICS)/parasitics/FF.spef
+	mkdir -p $(SHIFT_WINDOW_DIR)
+	MSG_EARLY=4000 CORNER=slow SPEF_FILE=$(VIEWS_PARASITICS)/parasitics/SS.spef REPORT_FILE=$(SHIFT_WINDOW_DIR)/early_bad.rpt \
+	    $(SHIFT_WINDOW) > $(SHIFT_WINDOW_DIR)/early_bad.log 2>&1; test $$? -eq 1
+	grep "^FAIL scan_en clk_msg setup at slow, early" $(SHIFT_WINDOW_DIR)/early_bad.rpt
+	MSG_LATE=250 CORNER=fast SPEF_FILE=$(VIEWS_PARASITICS)/parasitics/FF.spef REPORT_FILE=$(SHIFT_WINDOW_DIR)/late_bad.rpt \
+	    $(SHIFT_WINDOW) > $(SHIFT_WINDOW_DIR)/late_bad.log 2>&1; test $$? -eq 1
+	grep "^FAIL scan_en clk_msg hold at fast, late" $(SHIFT_WINDOW_DIR)/late_bad.rpt
