@@ -200,7 +200,7 @@ SHIFT_WINDOW = PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(VIEWS_RESULTS)/6_final.de
 	SDC_FILE=constraints/tdisp_engine_shift.sdc SCAN_EN_MIN=0 SCAN_EN_MAX=5000 \
 	$(OPENROAD_BIN) -exit -no_init -threads 1 scripts/shift_window.tcl
 
-.PHONY: shift-window shift-window-slow shift-window-fast shift-window-fails
+.PHONY: shift-window shift-window-slow shift-window-fast shift-window-fails ghz-timing ghz-timing-fails
 
 shift-window: shift-window-slow shift-window-fast
 	cat $(SHIFT_WINDOW_DIR)/slow.rpt $(SHIFT_WINDOW_DIR)/fast.rpt
@@ -221,3 +221,28 @@ shift-window-fails: $(VIEWS_PARASITICS)/parasitics/FF.spef
 	MSG_LATE=250 CORNER=fast SPEF_FILE=$(VIEWS_PARASITICS)/parasitics/FF.spef REPORT_FILE=$(SHIFT_WINDOW_DIR)/late_bad.rpt \
 	    $(SHIFT_WINDOW) > $(SHIFT_WINDOW_DIR)/late_bad.log 2>&1; test $$? -eq 1
 	grep "^FAIL scan_en clk_msg hold at fast, late" $(SHIFT_WINDOW_DIR)/late_bad.rpt
+
+# The routed block with the clocks of the 1 GHz grade and the functional
+# constraints otherwise: setup at SS and hold at FF, worst path by group.
+# Recorded, not judged; a group with no path or constraints without the
+# expected clocks stop it.
+GHZ_DIR = $(abspath $(BUILD))/ghz
+GHZ_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(VIEWS_RESULTS)/6_final.def \
+	$(OPENROAD_BIN) -exit -no_init -threads 1 scripts/ghz_timing.tcl
+
+ghz-timing: $(VIEWS_PARASITICS)/parasitics/FF.spef
+	mkdir -p $(GHZ_DIR)
+	for pair in slow:SS fast:FF; do \
+	  corner=$${pair%:*}; process=$${pair#*:}; \
+	  CORNER=$$corner SPEF_FILE=$(VIEWS_PARASITICS)/parasitics/$$process.spef SDC_FILE=constraints/tdisp_engine_func.sdc \
+	    REPORT_FILE=$(GHZ_DIR)/$$corner.rpt $(GHZ_TIMING) > $(GHZ_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(GHZ_DIR)/$$corner.log; exit 1; }; \
+	done
+	cat $(GHZ_DIR)/slow.rpt $(GHZ_DIR)/fast.rpt
+
+# Constraints without the functional clocks must stop the 1 GHz timing.
+ghz-timing-fails:
+	mkdir -p $(GHZ_DIR)
+	CORNER=slow SPEF_FILE=/dev/null SDC_FILE=constraints/tdisp_engine_shift.sdc REPORT_FILE=$(GHZ_DIR)/bad.rpt \
+	    $(GHZ_TIMING) > $(GHZ_DIR)/bad.log 2>&1; test $$? -eq 2
+	grep "no line 'create_clock -name clk_core -period 1111'" $(GHZ_DIR)/bad.log
