@@ -25,7 +25,7 @@ checks: scan-sim xprop utilisation
 
 # Every case below must be refused by the check itself. A check that can't run
 # exits 2, which fails these targets too.
-checks-fails: scan-sim-fails xprop-fails utilisation-fails hold-classes-fails
+checks-fails: scan-sim-fails xprop-fails utilisation-fails hold-classes-fails shift-window-fails ghz-timing-fails
 
 # A missing layout is built first.
 $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_RESULTS)/3_place.odb:
