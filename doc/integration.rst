@@ -460,8 +460,8 @@ Clocks
    * - ``clk_msg``
      - 2.0 ns
      - Asynchronous to both. Only the outer sides of the two message FIFOs
-       run on it. In the shift mode it needs no alignment either (see
-       Scan).
+       run on it. In the shift mode it must lie within a window of
+       ``clk_core`` (see Scan).
 
 Each clock has its own tree inside the block. The top delivers each clock
 to its pin and balances its own registers against the block's insertion
@@ -687,7 +687,9 @@ the crossings (Crossings between clk_core and clk_axi, section The release
 run) gives every mode and corner. The timing model has no arc between the
 two clocks, so the window does not show in it, and the top must hold it
 with its own constraints on the two clock pins. ``clk_msg`` needs no
-alignment in either mode.
+alignment in the functional mode, and in the shift mode the top must bring
+it to its pin between 3,500 ps before and 150 ps after ``clk_core`` (see
+Scan).
 
 Resets
 ------
@@ -786,6 +788,10 @@ output drives 5 fF. Minimum delays are 0 on every port.
    * - ``scan_in`` in, ``scan_out`` out
      - none
      - 5,000 ps, clock latency ignored
+     - design plan, half the shift period
+   * - ``scan_en`` in, shift mode
+     - ``clk_core``
+     - 0 to 5,000 ps, and against each clock as under Scan
      - design plan, half the shift period
 
 The resets are asynchronous and have no budget outside the block. In the
@@ -901,23 +907,25 @@ read-back against sign-off, section Release 1.3):
      - +99.2
 
 ``clk_axi`` keeps its functional window against ``clk_core`` (see Clocks)
-while the chains shift. ``clk_msg`` needs no alignment with ``clk_core`` in
-the shift mode. It must give one rising edge in every shift cycle, as the
-other two clocks do, but its edge may lie up to 4.5 ns before or after
-that of ``clk_core`` at the pins. The only path that carries shift data
-between the two clocks is the hop of chain 14 through its lockup latch,
-which is open while ``clk_core`` is low, so the hop has about half a shift
-period either way. Release 1.2's shift constraints timed the two clocks
-from aligned pins, and with them sign-off read +4,572.4 ps of setup at SS
-and +5,108.6 ps of hold at FF on that hop, on the same build.
-Every other path between the two clocks ends on a flop whose scan enable
-deselects its D input, or on the first stage of a synchroniser, which is
-on no chain. The shift constraints therefore time the two clocks as
-asynchronous, as the functional constraints do, with a bound of 1,111 ps
-on every path between them and no hold check. That bound now sets the
-shift mode's worst setup slack, +600.3 ps at SS
-(``u_responder/u_request_fifo/slot[7].word[138]`` to
-``u_responder/keep_bad``), as it does in the functional mode.
+while the chains shift, and ``clk_msg`` has a window of its own. The top
+must bring the rising edge of ``clk_msg`` to its pin no more than 3,500 ps
+before and no more than 150 ps after that of ``clk_core``. The window comes
+from ``scan_en`` (see Shift window below), not from the shift data. The only
+path that carries shift data between the two clocks is the hop of chain 14
+through ``scan_lockup_14_0``, which is open while ``clk_core`` is low, so the
+hop has about half a shift period either way.
+
+Every other path between ``clk_core`` and ``clk_msg`` ends on the D input of
+a scan flop, which the scan enable deselects, or on the first stage of a
+synchroniser, which is on no chain. The timer still times those D inputs in
+the shift mode, because the kit's scan flop has no condition on them. The
+shift constraints therefore keep the functional bound of 1,111 ps with no
+hold check on those paths, from ``clk_msg`` to ``clk_core`` and from every
+rising ``clk_core`` edge to ``clk_msg``, and time the hop, which the latch
+launches on the falling edge, over the window. Between ``clk_axi`` and
+``clk_msg`` the two windows add up, so ``clk_msg`` may lie up to 3,527 ps
+before ``clk_axi`` and 176 ps after it. No path joins those two clocks
+today.
 
 The chains include the 56 spare scan flops, part of the spare cells that a
 later metal-only ECO can use (design plan, Spare cells). They are clocked
@@ -950,9 +958,134 @@ time them. Read on the netlist with its parasitics against ideal clocks
      - 58.6 to 610.1
      - 28.1 to 297.6
 
-The top must let ``scan_en`` settle for at least that long after it changes
-and before the next clock edge, which the plan's 5 ns budget for it covers at
-100 MHz.
+Shift window
+~~~~~~~~~~~~
+
+``scan_en`` is launched by the top with ``clk_core`` and must reach every
+flop before that flop's next edge and stay until after its current one. Its
+budget is the design plan's, counted like every port budget from the mean
+``clk_core`` arrival. It may change 0 ps after the ``clk_core`` edge at the
+earliest and must be settled 5,000 ps after it. The ``clk_msg`` flops lie in
+the north of the block, far from the ``scan_en`` pin, and see it late. If
+``clk_msg`` comes too early, their next edge comes before ``scan_en`` has
+arrived. If it comes too late, their current edge already sees the new
+value, and the ``clk_msg`` parts of chains 14 and 15 switch between shift
+and capture one edge before the rest.
+
+``make shift-window`` runs ``scripts/shift_window.tcl`` at each corner, one
+session a corner, on the routed layout with sign-off's extraction and the
+shift constraints. It frees ``scan_en`` from its case analysis, gives it the
+top's budget, and places ``clk_msg`` at each edge of its window by source
+latency, with ``clk_axi`` at the same side of its own window. The clocks keep
+their own 35 ps and 8 ps of uncertainty. Any negative slack fails the check,
+and ``make shift-window-fails`` must see it fail with an edge moved beyond
+the window.
+
+We derived the window on the baseline layout of commit aacb744 (run record
+Shift-mode window of clk_msg), which is not yet release 1.4's own layout.
+With the two clocks aligned it reads the slacks below. The early edge can
+go no further than the setup slack of ``scan_en`` at the ``clk_msg`` flops,
++3,840.2 ps at SS, and the late edge no further than their hold slack,
++181.4 ps at FF. We take 3,500 ps and 150 ps, which leaves 340 ps and 31 ps
+for the release layout's ``scan_en`` tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Endpoints, aligned clocks
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - ``scan_en`` at ``clk_core`` flops
+     - +3,613.5
+     - -12.0
+     - +4,302.9
+     - +2.4
+   * - ``scan_en`` at ``clk_axi`` flops
+     - +4,241.8
+     - +302.8
+     - +4,615.1
+     - +149.0
+   * - ``scan_en`` at ``clk_msg`` flops
+     - +3,840.2
+     - +364.7
+     - +4,409.9
+     - +181.4
+   * - hop of chain 14
+     - +4,766.1
+     - +5,071.3
+     - +4,849.7
+     - +5,038.6
+
+At the edges of the window, on the same layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Paths, ``clk_msg`` at an edge
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+   * - ``scan_en`` at ``clk_msg`` flops, 3,500 ps early
+     - +340.2
+     - +3,864.7
+     - +909.9
+     - +3,681.4
+   * - ``scan_en`` at ``clk_msg`` flops, 150 ps late
+     - +3,990.2
+     - +214.7
+     - +4,559.9
+     - +31.4
+   * - hop of chain 14, 3,500 ps early
+     - +1,266.1
+     - +8,571.3
+     - +1,349.7
+     - +8,538.6
+   * - hop of chain 14, 150 ps late
+     - +4,916.1
+     - +4,921.3
+     - +4,999.7
+     - +4,888.6
+
+From the aligned slacks and the top's budget follows the time, after each
+clock's own edge at its pin, within which the block takes ``scan_en`` with
+the clocks' uncertainty kept. A negative time lies before the edge. A top
+that keeps ``clk_msg`` inside its window and ``scan_en`` inside its budget
+against ``clk_core`` meets all of these but the earliest time for
+``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 22 38
+
+   * - Clock
+     - Changing, at the earliest (ps)
+     - Settled, at the latest (ps)
+     - Worst flops
+   * - ``clk_core``
+     - +12.0 (SS)
+     - +8,613.5 (SS)
+     - ``spare_grid_2_sdfhx1_0``, ``u_responder/u_response_fifo``
+   * - ``clk_axi``
+     - -149.0 (FF)
+     - +9,241.8 (SS)
+     - ``u_axi_port``, ``u_reset_ctrl/u_axi_sync``
+   * - ``clk_msg``
+     - -181.4 (FF)
+     - +8,840.2 (SS)
+     - ``u_responder/u_message_port``, ``u_responder/u_request_fifo``
+
+The ``clk_core`` row misses the plan's 0 ps by 12.0 ps at SS. The spare flop
+``spare_grid_2_sdfhx1_0`` hangs on the first buffer behind the ``scan_en``
+pin and is clocked from a late leaf. No repair of the layout has timed
+``scan_en``, because the sign-off modes hold it by case analysis and the
+flow's own constraints give it no input delay. Until a layout repairs it,
+the top must hold ``scan_en`` for at least 12 ps after the ``clk_core``
+edge, and ``make shift-window`` fails on this row.
 
 Timing model
 ------------
