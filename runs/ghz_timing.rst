@@ -100,6 +100,13 @@ No endpoint fails at either corner. The worst setup path of the block is
 the entropy input, whose 555 ps outside the block are half of the 900 MHz
 period. Hold within one clock does not depend on the period.
 
+``make ghz-timing-fails`` hands the script the shift constraints, which
+have no 1,111 ps clock, and the script stopped with exit 2 as it must:
+
+::
+
+   1 GHz timing: no line 'create_clock -name clk_core -period 1111' in constraints/tdisp_engine_shift.sdc
+
 Against the plan
 ----------------
 
