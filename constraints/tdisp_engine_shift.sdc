@@ -103,7 +103,8 @@ set_clock_uncertainty -from [get_clocks clk_msg] -to [get_clocks clk_core] -setu
 set_clock_uncertainty -from [get_clocks clk_msg] -to [get_clocks clk_core] -hold [expr {8 + $msg_early}]
 
 # Every other path between the two clocks ends on the D input of a scan flop, which the scan enable deselects, or
-# on the first stage of a synchronizer, which is on no chain, so it carries no shift data. These paths keep the
+# on the first stage of a synchronizer, which is on no chain, so it carries no shift data. The timer still times
+# those D inputs, because the scan flop's arcs carry no condition on the scan enable. These paths keep the
 # functional mode's bound of one core period and have no hold check. Every clk_core flop launches on the rising
 # edge, and the latch launches on the falling one, so the bound from clk_core leaves the hop timed.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_msg] -to [get_clocks clk_core]
