@@ -25,7 +25,7 @@ checks: scan-sim xprop utilisation
 
 # Every case below must be refused by the check itself. A check that can't run
 # exits 2, which fails these targets too.
-checks-fails: scan-sim-fails xprop-fails utilisation-fails hold-classes-fails
+checks-fails: scan-sim-fails xprop-fails utilisation-fails hold-classes-fails shift-window-fails ghz-timing-fails
 
 # A missing layout is built first.
 $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_RESULTS)/3_place.odb:
@@ -209,3 +209,60 @@ hold-classes-fails:
 	    HOLD_CLASS_EDIT=$(abspath tests/cases/hold_buffer_on_clock.tcl) > $(LAYOUT_LOGS)/hold_classes_fails.log 2>&1
 	grep "FLW-0961" $(LAYOUT_LOGS)/hold_classes_fails.log
 	grep -q "unclassified: hold_on_clock: no hold path" $(LAYOUT_LOGS)/hold_classes_fails.log
+
+# Shift-mode window of clk_msg
+# scan_en and the chain 14 hop timed at both edges of the window that the
+# shift constraints give clk_msg, at each corner, on sign-off's extraction
+# of the variant that the views come from. The top's scan_en budget against
+# clk_core is the integration notes' (Scan).
+SHIFT_WINDOW_DIR = $(CHECKS_DIR)/shift_window
+SHIFT_WINDOW = PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(VIEWS_RESULTS)/6_final.def \
+	SDC_FILE=constraints/tdisp_engine_shift.sdc SCAN_EN_MIN=0 SCAN_EN_MAX=5000 \
+	$(OPENROAD_BIN) -exit -no_init -threads 1 scripts/shift_window.tcl
+
+.PHONY: shift-window shift-window-slow shift-window-fast shift-window-fails ghz-timing ghz-timing-fails
+
+shift-window: shift-window-slow shift-window-fast
+	cat $(SHIFT_WINDOW_DIR)/slow.rpt $(SHIFT_WINDOW_DIR)/fast.rpt
+
+shift-window-slow shift-window-fast: shift-window-%: $(VIEWS_PARASITICS)/parasitics/FF.spef
+	mkdir -p $(SHIFT_WINDOW_DIR)
+	CORNER=$* SPEF_FILE=$(VIEWS_PARASITICS)/parasitics/$(if $(filter slow,$*),SS,FF).spef \
+	    REPORT_FILE=$(SHIFT_WINDOW_DIR)/$*.rpt $(SHIFT_WINDOW) > $(SHIFT_WINDOW_DIR)/$*.log 2>&1 \
+	    || { tail -20 $(SHIFT_WINDOW_DIR)/$*.log; exit 1; }
+
+# An early edge 500 ps beyond the window's must fail scan_en's setup at the
+# clk_msg flops at SS, and a late edge 100 ps beyond it their hold at FF.
+shift-window-fails: $(VIEWS_PARASITICS)/parasitics/FF.spef
+	mkdir -p $(SHIFT_WINDOW_DIR)
+	MSG_EARLY=4000 CORNER=slow SPEF_FILE=$(VIEWS_PARASITICS)/parasitics/SS.spef REPORT_FILE=$(SHIFT_WINDOW_DIR)/early_bad.rpt \
+	    $(SHIFT_WINDOW) > $(SHIFT_WINDOW_DIR)/early_bad.log 2>&1; test $$? -eq 1
+	grep "^FAIL scan_en clk_msg setup at slow, early" $(SHIFT_WINDOW_DIR)/early_bad.rpt
+	MSG_LATE=250 CORNER=fast SPEF_FILE=$(VIEWS_PARASITICS)/parasitics/FF.spef REPORT_FILE=$(SHIFT_WINDOW_DIR)/late_bad.rpt \
+	    $(SHIFT_WINDOW) > $(SHIFT_WINDOW_DIR)/late_bad.log 2>&1; test $$? -eq 1
+	grep "^FAIL scan_en clk_msg hold at fast, late" $(SHIFT_WINDOW_DIR)/late_bad.rpt
+
+# The routed block with the clocks of the 1 GHz grade and the functional
+# constraints otherwise: setup at SS and hold at FF, worst path by group.
+# Recorded, not judged; a group with no path or constraints without the
+# expected clocks stop it.
+GHZ_DIR = $(abspath $(BUILD))/ghz
+GHZ_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(VIEWS_RESULTS)/6_final.def \
+	$(OPENROAD_BIN) -exit -no_init -threads 1 scripts/ghz_timing.tcl
+
+ghz-timing: $(VIEWS_PARASITICS)/parasitics/FF.spef
+	mkdir -p $(GHZ_DIR)
+	for pair in slow:SS fast:FF; do \
+	  corner=$${pair%:*}; process=$${pair#*:}; \
+	  CORNER=$$corner SPEF_FILE=$(VIEWS_PARASITICS)/parasitics/$$process.spef SDC_FILE=constraints/tdisp_engine_func.sdc \
+	    REPORT_FILE=$(GHZ_DIR)/$$corner.rpt $(GHZ_TIMING) > $(GHZ_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(GHZ_DIR)/$$corner.log; exit 1; }; \
+	done
+	cat $(GHZ_DIR)/slow.rpt $(GHZ_DIR)/fast.rpt
+
+# Constraints without the functional clocks must stop the 1 GHz timing.
+ghz-timing-fails:
+	mkdir -p $(GHZ_DIR)
+	CORNER=slow SPEF_FILE=/dev/null SDC_FILE=constraints/tdisp_engine_shift.sdc REPORT_FILE=$(GHZ_DIR)/bad.rpt \
+	    $(GHZ_TIMING) > $(GHZ_DIR)/bad.log 2>&1; test $$? -eq 2
+	grep "no line 'create_clock -name clk_core -period 1111'" $(GHZ_DIR)/bad.log
