@@ -59,7 +59,7 @@ SIGNOFF_LANES = \
 	layout-eco-metal-fails,layout-eco-extraction-fails,cell-check-fails,layout-check-fails,supply-straps-fails,layout-clocks-fails,checks-fails
 
 signoff:
-	scripts/run_steps.sh layout-eco views-parasitics -- $(SIGNOFF_LANES)
+	scripts/run_steps.sh layout-eco,views-parasitics -- $(SIGNOFF_LANES)
 
 .PHONY: views-parasitics
 
