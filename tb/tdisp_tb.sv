@@ -226,6 +226,7 @@ module tdisp_tb;
     localparam int MSG_REOPEN = 8;
     localparam int AXI_GRACE = 3;
     localparam int AXI_REOPEN = 4;
+    localparam int AXI_ANSWER_EDGES = 3;
     localparam int CORE_GRACE_MSG = 10;
     localparam int CORE_GRACE_AXI = 8;
     localparam int LIVE_INIT = 128;
@@ -1127,6 +1128,8 @@ module tdisp_tb;
     int        write_order;
     bit [1:0]  write_resp;
     bit        write_done;
+    real       write_taken_time = 0.0;
+    real       write_answer_time = 0.0;
     int        write_posted = 0;
     int        write_served = 0;
     bit [11:0] read_addr;
@@ -1172,6 +1175,7 @@ module tdisp_tb;
                 break;
             end
         end
+        if (address_sent && data_sent) write_taken_time = $realtime;
         if (address_sent && data_sent) begin
             waited = 0;
             while (1) begin
@@ -1180,6 +1184,7 @@ module tdisp_tb;
                 if (axi_bvalid && axi_bready) begin
                     resp = axi_bresp;
                     done = 1;
+                    write_answer_time = $realtime;
                     break;
                 end
                 waited++;
@@ -3272,14 +3277,83 @@ module tdisp_tb;
         // Held write dropped by an AXI reset. W1 is posted delay core cycles
         // after the last beat of a LOCK of function 5, so that it waits behind
         // the LOCK, and rst_axi_n falls for edges clk_axi edges as W1 is
-        // offered, so that W1 is taken at edge 1 or 2 of the reset. W2 is offered as soon as rst_axi_n rises, so it
-        // is taken at the first edge at which the AXI port takes accesses again,
-        // before, at or after the end of the hold depending on delay and edges.
+        // offered, so that W1 is taken at edge 1 or 2 of the reset. W2 is
+        // offered extra clk_axi edges after the AXI port takes accesses again.
         // W1 must not be performed and gets no response, and W2 gets its own
         // answer on the state after the LOCK.
         tdisp_ref held_expected = new();
+        string why_text;
 
-        task automatic held_race(bit w1_refused, int delay, int edges, inout int taken_at [int]);
+        function automatic int core_edges(real from, real to);
+            return $rtoi((to - from) / period_ns + 0.5);
+        endfunction
+
+        // Hold release, in core edges after the LOCK's last beat: a write that
+        // waits behind the LOCK is answered at the same clk_axi edge as a write
+        // taken at the release and not held, 3 clk_axi edges later.
+        task automatic hold_release(output int release_edge);
+            octet_t request [$];
+            tdisp_reply reply;
+            bit [11:0] addr;
+            bit [31:0] value;
+            bit [1:0] resp;
+            bit done;
+            bit sent;
+            bit slverr;
+            bit [15:0] routing_id;
+            int goal;
+            real last_beat_time;
+            real answer_time;
+
+            addr = 12'h100 + 4 * 4;
+            value = model.read_value(addr, slverr);
+            while (rng_pool.size() < 4) @(posedge clk_core);
+            core_cycles(4);
+            routing_id = 16'(rid(5));
+            build(8'h83, routing_id, 48);
+            put_field(32, 256'(64'h0003_F000), 8);
+            request = message;
+            goal = request_taken + 3;
+            reply = null;
+            last_beat_time = 0.0;
+            answer_time = 0.0;
+            fork
+                begin
+                    send_message(request, 0, sent);
+                    next_reply(4000, reply);
+                end
+                begin
+                    while (request_taken < goal) @(posedge clk_core);
+                    last_beat_time = $realtime;
+                    axi_write(addr, value, 4'hF, 0, resp, done);
+                    answer_time = write_answer_time;
+                end
+            join
+            requests++;
+            release_edge = core_edges(last_beat_time, answer_time) - 2 * (AXI_ANSWER_EDGES);
+            held_expected.copy_from(model);
+            held_expected.rng_words = rng_pool;
+            held_expected.request(request, sent_pool >= 4, 0);
+            void'(held_expected.reg_write(addr, value, 4'hF));
+            event_from = NO_EVENT;
+            checked_upto = write_log.size();
+            if (reply == null || !done || resp != 2'd0 || !same_reply(held_expected.response, reply, why_text)) begin
+                fail($sformatf("hold release: LOCK of function 5 with FUNC_MAP[4] rewritten behind it: answer %s, bresp %0d",
+                               reply == null ? "none" : bytes_text(reply.bytes, 13, 1), resp));
+                release_edge = -1;
+                pulse(0, 4, 0.21);
+                wait_west_up();
+                configure();
+                return;
+            end
+            repeat (rng_pool.size() - held_expected.rng_words.size()) void'(rng_pool.pop_front());
+            model.copy_from(held_expected);
+            build(8'h87, routing_id, 28);
+            exchange(message);
+        endtask
+
+
+        task automatic held_race(bit w1_refused, int delay, int edges, int extra, inout int distances [int]);
             octet_t request [$];
             tdisp_reply reply;
             bit [11:0] first_addr;
@@ -3305,9 +3379,14 @@ module tdisp_tb;
             bit [15:0] routing_id;
             string why;
             int goal;
-            int last_beat;
+            int release_edge;
             int second_taken;
+            int distance;
             int writes_before;
+            real last_beat_time;
+
+            hold_release(release_edge);
+            if (release_edge < 0) return;
 
             // FUNC_MAP[4] to interface 10 is accepted, FUNC_MAP[5] out of the locked interface 5 is refused
             first_addr = w1_refused ? 12'h100 + 4 * 5 : 12'h100 + 4 * 4;
@@ -3323,12 +3402,13 @@ module tdisp_tb;
 
             routing_id = 16'(rid(5));
             build(8'h83, routing_id, 48);
-            put_field(32, 256'(64'h0003_0000 + 64'(delay << 12) + 64'(edges << 8)), 8);
+            put_field(32, 256'(64'h0003_0000 + 64'(delay << 12) + 64'(edges << 8) + 64'(extra << 4)), 8);
             request = message;
             goal = request_taken + 3;
             reply = null;
-            last_beat = 0;
-            second_taken = -1;
+            last_beat_time = 0.0;
+            second_taken = -1000;
+            first_edge = -1;
             fork
                 begin
                     send_message(request, 0, sent);
@@ -3366,23 +3446,19 @@ module tdisp_tb;
                         end
                     join
                     while (!rst_axi_n) @(posedge clk_axi);
+                    repeat (extra) @(posedge clk_axi);
                     writes_before = axi_writes_taken;
-                    fork
-                        axi_write(second_addr, second_data, 4'hF, 0, second_resp, second_done);
-                        begin
-                            while (axi_writes_taken == writes_before) @(posedge clk_core);
-                            second_taken = core_cycle;
-                        end
-                    join
+                    axi_write(second_addr, second_data, 4'hF, 0, second_resp, second_done);
+                    if (second_done) second_taken = core_edges(last_beat_time, write_taken_time);
                 end
                 begin
                     while (request_taken < goal) @(posedge clk_core);
-                    last_beat = core_cycle;
+                    last_beat_time = $realtime;
                 end
             join
             requests++;
-            if (second_taken >= 0) second_taken -= last_beat;
-            if (second_taken >= 0) taken_at[second_taken] = 1;
+            distance = second_taken - release_edge;
+            distances[distance] = 1;
 
             axi_read(first_addr, first_back, read_resp, read_done);
             axi_read(second_addr, second_back, read_resp, read_done);
@@ -3400,7 +3476,7 @@ module tdisp_tb;
             // taken at edge 3 or later, W1 is dropped whether held or not
             if (first_edge < 1 || first_edge > 2) why = $sformatf(" W1 taken at clk_axi edge %0d of the AXI reset, not 1 or 2", first_edge);
             if (first_done) why = $sformatf("%s W1 answered %0d", why, first_resp);
-            if (reply == null || !same_reply(held_expected.response, reply, why)) why = {why, " LOCK answer differs"};
+            if (reply == null || !same_reply(held_expected.response, reply, why_text)) why = {why, " LOCK answer differs"};
             if (!second_done) why = {why, " W2 not answered"};
             else if (second_resp != (refused ? 2'd2 : 2'd0)) why = $sformatf("%s W2 answered %0d, expected %0d", why, second_resp, refused ? 2 : 0);
             if (first_back != held_expected.read_value(first_addr, slverr)) begin
@@ -3411,9 +3487,9 @@ module tdisp_tb;
             end
             for (int k = 0; k < 4; k++) if (states[k] != held_expected.read_value(12'h080 + 12'(4 * k), slverr)) why = $sformatf("%s STATE%0d reads %h", why, k, states[k]);
             ok = why == "";
-            $display("held write W1 %s, posted %0d core cycles after the LOCK's last beat, rst_axi_n low %0d clk_axi edges, W2 taken at core edge %0d, LOCK answer %s: %s",
-                     w1_refused ? "refused" : "accepted", delay, edges, second_taken, reply == null ? "none" : bytes_text(reply.bytes, 13, 1),
-                     ok ? "as specified" : "differs");
+            $display("held write W1 %s, posted %0d core cycles after the LOCK's last beat, rst_axi_n low %0d clk_axi edges, W2 %0d edges later, taken at core edge %0d, hold release at %0d, LOCK answer %s: %s",
+                     w1_refused ? "refused" : "accepted", delay, edges, extra, second_taken, release_edge,
+                     reply == null ? "none" : bytes_text(reply.bytes, 13, 1), ok ? "as specified" : "differs");
 
             if (ok) begin
                 repeat (rng_pool.size() - held_expected.rng_words.size()) void'(rng_pool.pop_front());
@@ -3425,8 +3501,8 @@ module tdisp_tb;
                 return;
             end
 
-            fail($sformatf("W1 %s = %h held behind a LOCK of function 5, posted %0d core cycles after its last beat, rst_axi_n low %0d clk_axi edges, W2 %s = %h taken at core edge %0d after the last beat:%s",
-                           name_of(first_addr), first_data, delay, edges, name_of(second_addr), second_data, second_taken, why));
+            fail($sformatf("W1 %s = %h held behind a LOCK of function 5, posted %0d core cycles after its last beat, rst_axi_n low %0d clk_axi edges, W2 %s = %h taken at core edge %0d after the last beat, %0d from the hold release_edge:%s",
+                           name_of(first_addr), first_data, delay, edges, name_of(second_addr), second_data, second_taken, distance, why));
             // no known state: start again from a core reset
             pulse(0, 4, 0.21);
             wait_west_up();
@@ -3437,35 +3513,52 @@ module tdisp_tb;
             return $sformatf("FUNC_MAP[%0d]", (addr - 12'h100) / 4);
         endfunction
 
-        // W2 must be taken ahead of the end of the hold (about 19 core cycles
-        // after the last beat), at it and after it
+        // W2 must be taken at each clk_axi edge from one before the hold
+        // release to three after it. The release is measured before every case,
+        // and cases with W2 offered later are added until each edge is reached.
         task automatic held_sweep();
-            int taken_at [int];
+            int distances [int];
+            bit reached;
             for (int variant = 0; variant < 2; variant++) begin
                 // from 3 cycles ahead of the last beat, W1 can reach the register file ahead of the decode
                 for (int delay = -2; delay < 2; delay++) begin
-                    for (int edges = 3; edges <= 6; edges++) held_race(variant == 1, delay, edges, taken_at);
+                    for (int edges = 3; edges <= 6; edges++) held_race(variant == 1, delay, edges, 0, distances);
                 end
             end
-            foreach (taken_at[at]) $display("held write: W2 taken at core edge %0d after the last beat", at);
-            for (int at = 19; at <= 23; at++) begin
-                if (!taken_at.exists(at)) fail($sformatf("no W2 taken %0d core edges after the LOCK's last beat", at));
+            for (int pair = -1; pair <= 2; pair++) begin
+                reached = distances.exists(2 * pair) || distances.exists(2 * pair + 1);
+                for (int extra = 1; extra <= 4 && !reached; extra++) begin
+                    for (int variant = 0; variant < 2; variant++) held_race(variant == 1, 0, 3, extra, distances);
+                    reached = distances.exists(2 * pair) || distances.exists(2 * pair + 1);
+                end
+                if (!reached) fail($sformatf("no W2 taken %0d or %0d core edges from the hold release", 2 * pair, 2 * pair + 1));
             end
+            foreach (distances[at]) $display("held write: W2 taken %0d core edges from the hold release", at);
         endtask
 
+        // +part=NAME[,NAME...] runs those parts in the order given
         task automatic run_races();
+            string parts;
             string part;
-            if (!$value$plusargs("part=%s", part)) part = "all";
+            int from;
+            if (!$value$plusargs("part=%s", parts)) parts = "held,writes,drop,axi,core,msg";
             power_on();
             configure();
-
-            // held first: run after the other parts, its cases passed on an earlier
-            // patch that fails them from a fresh configuration
-            if (part == "all" || part == "held") held_sweep();
-            if (part == "all" || part == "writes") lock_write_sweep();
-            if (part == "all" || part == "drop") drop_sweep();
-            if (part == "all" || part == "axi") axi_reset_loops();
-            if (part == "all" || part == "core" || part == "msg") reset_traffic(part != "msg", part != "core");
+            from = 0;
+            for (int at = 0; at <= parts.len(); at++) begin
+                if (at < parts.len() && parts[at] != ",") continue;
+                part = parts.substr(from, at - 1);
+                from = at + 1;
+                case (part)
+                    "held": held_sweep();
+                    "writes": lock_write_sweep();
+                    "drop": drop_sweep();
+                    "axi": axi_reset_loops();
+                    "core": reset_traffic(1, 0);
+                    "msg": reset_traffic(0, 1);
+                    default: fail({"unknown races part ", part});
+                endcase
+            end
             drain();
             check_states();
             check_map();
