@@ -227,6 +227,7 @@ module tdisp_tb;
     localparam int AXI_GRACE = 3;
     localparam int AXI_REOPEN = 4;
     localparam int AXI_ANSWER_EDGES = 3;
+    localparam int PHASE_SEARCH = 600;
     localparam int CORE_GRACE_MSG = 10;
     localparam int CORE_GRACE_AXI = 8;
     localparam int LIVE_INIT = 128;
@@ -629,6 +630,9 @@ module tdisp_tb;
     int  drop_core_edges = 0;
     int  drop_edge = -1;
 
+    // a core edge at which no write is offered
+    int  west_gap = -1;
+
     // a new fall starts the count again at the next core edge
     always @(negedge rst_core_n) alone_stage = 0;
 
@@ -781,7 +785,9 @@ module tdisp_tb;
 
         // west drive
         if (!west_valid || west_ready) begin
-            if (west_queue.size() > 0 || source.mode != STREAM_OFF) begin
+            if (core_cycle + 1 == west_gap) begin
+                west_valid <= 0;
+            end else if (west_queue.size() > 0 || source.mode != STREAM_OFF) begin
                 if (west_queue.size() > 0) w = west_queue.pop_front();
                 else w = source.next_write();
                 source.follow_image(w);
@@ -3043,14 +3049,19 @@ module tdisp_tb;
         // A LOCK of function f under writes to both rows of its interface in
         // every cycle. The LOCK is sent at a clk_msg edge whose distance to the
         // last core edge lies in window (0 to 4, a fifth of a core cycle each),
-        // and the rows restart from row 0 there, so that the request crossing,
-        // the row pattern and so the commit point repeat from LOCK to LOCK in
-        // one window. A message reset falls offset core cycles after the last
-        // beat, or none with offset -1. The commit point lies just ahead of the
+        // or within 6 ps of near when near is not negative, and the rows restart
+        // from row 0 there. The crossing is the number of core edges from that
+        // clk_msg edge to the last beat, so that the row pattern and the commit
+        // point repeat from LOCK to LOCK of one window and crossing. A message
+        // reset falls offset core cycles after the last beat, or none with
+        // offset -1. With gap set, no write is offered at the edge of the first
+        // checked write found without the gap. The commit point lies just ahead of the
         // first write with a verdict other than 0, the first one checked against
         // the locked image, and checked gives the core edge after the last beat
-        // at which that write was accepted.
-        task automatic drop_race(int f, int other, int window, int offset, output int checked, output int drop);
+        // at which that write was accepted. Crossing is -1 when no clk_msg edge
+        // of the window came.
+        task automatic drop_race(int f, int other, int window, real near, int offset, bit gap,
+                                 output int checked, output int drop, output int crossing, output real distance);
             octet_t request [$];
             tdisp_reply reply;
             bit sent;
@@ -3063,12 +3074,13 @@ module tdisp_tb;
             int last_beat;
             int expected;
             int waited;
-            real distance;
             real width;
             string why;
+            int sent_edge;
 
             checked = -1;
             drop = -1;
+            crossing = -1;
             if (iface_state(f) != 0) tdisp_stop(f);
             while (rng_pool.size() < 4) @(posedge clk_core);
             source.target = f;
@@ -3080,10 +3092,16 @@ module tdisp_tb;
                 @(posedge clk_msg);
                 distance = $realtime - last_core_time;
                 waited++;
-            end while (!(distance > window * width + 0.01 && distance < (window + 1) * width - 0.01) && waited < 2000);
+            end while (!(near >= 0.0 ? distance > near - 0.006 && distance < near + 0.006 :
+                                       distance > window * width + 0.01 && distance < (window + 1) * width - 0.01) && waited < PHASE_SEARCH);
+            if (waited >= PHASE_SEARCH) begin
+                source.mode = STREAM_OFF;
+                return;
+            end
+            sent_edge = core_cycle;
             source.row = 1;
             build(8'h83, rid(f), 48);
-            put_field(32, 256'(64'h0002_0000 + 64'(window << 12)), 8);
+            put_field(32, 256'(64'h0002_0000 + 64'(window << 12) + 64'(gap << 4)), 8);
             request = message;
             goal = request_taken + 3;
             pool_before = rng_pool.size();
@@ -3093,6 +3111,8 @@ module tdisp_tb;
                 begin
                     while (request_taken < goal) @(posedge clk_core);
                     last_beat = core_cycle;
+                    crossing = last_beat - sent_edge;
+                    if (gap) west_gap = points.exists(point_key(window, crossing, 0)) ? last_beat + points[point_key(window, crossing, 0)] : -1;
                     if (offset >= 0) begin
                         core_cycles(offset);
                         pulse(1, 10, 0.17);
@@ -3101,6 +3121,7 @@ module tdisp_tb;
             join
             core_cycles(30);
             source.mode = STREAM_OFF;
+            west_gap = -1;
             while (west_valid || west_queue.size() > 0 || east_pending.size() > 0) @(posedge clk_core);
             core_cycles(8);
             requests++;
@@ -3151,44 +3172,121 @@ module tdisp_tb;
             tdisp_stop(other);
         endtask
 
-        // Each window is first run without a reset to find its first checked
-        // write, then with the message reset at each offset. A LOCK must
-        // complete when that write is accepted one edge before the drop edge or
-        // earlier, so that the commit point lies between two writes accepted
-        // before it, and be abandoned when the write is accepted at the drop
-        // edge or later.
-        task automatic drop_sweep();
-            int point;
-            int checked;
+        // First checked write of a window and crossing without a reset, with
+        // or without a write gap at it. A LOCK at the same phase gives the same
+        // crossing, so we send LOCKs within 6 ps of the phase of the LOCK that
+        // asked until one crosses as it did.
+        int points [int];
+
+        function automatic int point_key(int window, int crossing, int gap);
+            return 1000 * gap + 100 * window + crossing;
+        endfunction
+
+        task automatic drop_point(int window, int crossing, int gap, real near, output int point);
+            int key;
+            int seen_crossing;
             int drop;
+            real distance;
+            key = point_key(window, crossing, gap);
+            for (int trial = 0; trial < 3 && !points.exists(key); trial++) begin
+                drop_race(4, 9, window, near, -1, gap, point, drop, seen_crossing, distance);
+                if (seen_crossing >= 0 && point >= 0 && !points.exists(point_key(window, seen_crossing, gap)) &&
+                    (gap == 0 || points.exists(point_key(window, seen_crossing, 0)))) begin
+                    points[point_key(window, seen_crossing, gap)] = point;
+                end
+            end
+            point = points.exists(key) ? points[key] : -1;
+            if (point < 0) fail($sformatf("drop race window %0d: no LOCK without reset crossed in %0d core edges%s", window, crossing, gap > 0 ? " with the write gap" : ""));
+        endtask
+
+        // One LOCK under a message reset, judged against the first checked
+        // write of its window and crossing. A LOCK must complete when that
+        // write is accepted one edge before the drop edge or earlier, so that
+        // the commit point lies between two writes accepted before it, and be
+        // abandoned when the write is accepted at the drop edge or later. With
+        // gap set, the LOCK is sent within 6 ps of near, and no write is offered
+        // at the edge of the first checked write found without the gap.
+        task automatic drop_trial(int window, real near, int offset, bit gap, inout int margins [int],
+                                  output int margin, output real distance);
+            int checked;
+            int crossing;
+            int point;
+            int plain;
+            int drop;
+            margin = 99;
+            plain = 0;
+            if (gap) begin
+                foreach (points[key]) if (key / 100 == window && !points.exists(key + 1000)) begin
+                    drop_point(window, key % 100, 1, near, point);
+                end
+                plain = -1;
+            end
+            drop_race(4, 9, window, near, offset, gap, checked, drop, crossing, distance);
+            if (crossing < 0) return;
+            if (gap) begin
+                if (!points.exists(point_key(window, crossing, 1))) return;
+            end else begin
+                drop_point(window, crossing, 0, distance, point);
+            end
+            point = points.exists(point_key(window, crossing, gap)) ? points[point_key(window, crossing, gap)] : -1;
+            if (point < 0) return;
+            $display("drop race window %0d crossing %0d offset %0d gap %0d: drop edge %0d, first checked write %0d (%0d without reset): %s",
+                     window, crossing, offset, gap, drop, checked, point, checked >= 0 ? "completed" : "abandoned");
+            if (checked >= 0 && checked != point) begin
+                fail($sformatf("commit point moved under the message reset: first checked write %0d core edges after the last beat, %0d without it (window %0d, crossing %0d)",
+                               checked, point, window, crossing));
+            end
+            if (checked >= 0 && checked >= drop) begin
+                fail($sformatf("LOCK completed with its first checked write accepted at core edge %0d after the last beat, not before the drop edge (%0d)",
+                               checked, drop));
+            end
+            if (checked < 0 && point < drop) begin
+                fail($sformatf("LOCK abandoned with its first checked write accepted at core edge %0d after the last beat (as without reset), before the drop edge (%0d)",
+                               point, drop));
+            end
+            margin = drop - point;
+            if (margin >= -2 && margin <= 2) margins[margin] = 1;
+        endtask
+
+        // Each reachable window with the message reset at every offset. The
+        // drop edge moves in steps of about two core edges, so a distance that
+        // no LOCK reached is then sought with a write gap, which moves the first
+        // checked write one edge later.
+        task automatic drop_sweep();
+            int margin;
             int margins [int];
+            int found [int];
+            real phases [int];
+            int windows;
+            int tries;
+            real distance;
             source.target_flips = 0;
+            points.delete();
+            windows = 0;
             for (int window = 0; window < 5; window++) begin
-                drop_race(4, 9, window, -1, point, drop);
                 for (int offset = 0; offset < 10; offset++) begin
-                    drop_race(4, 9, window, offset, checked, drop);
-                    $display("drop race window %0d offset %0d: drop edge %0d, first checked write %0d (%0d without reset): %s",
-                             window, offset, drop, checked, point, checked >= 0 ? "completed" : "abandoned");
-                    if (checked >= 0 && checked != point) begin
-                        fail($sformatf("commit point moved under the message reset: first checked write %0d core edges after the last beat, %0d without it (window %0d)",
-                                       checked, point, window));
+                    drop_trial(window, -1.0, offset, 0, margins, margin, distance);
+                    if (margin == 99 && offset == 0) break;
+                    found[10 * window + offset] = margin;
+                    phases[10 * window + offset] = distance;
+                end
+                if (found.exists(10 * window)) windows++;
+            end
+            $display("drop race: %0d of 5 phase windows reached", windows);
+            for (int wanted = -2; wanted <= 2; wanted++) begin
+                tries = 0;
+                foreach (found[key]) begin
+                    if (!margins.exists(wanted) && tries < 3 && found[key] == wanted + 1) begin
+                        drop_trial(key / 10, phases[key], key % 10, 1, margins, margin, distance);
+                        tries++;
                     end
-                    if (checked >= 0 && checked >= drop) begin
-                        fail($sformatf("LOCK completed with its first checked write accepted at core edge %0d after the last beat, not before the drop edge (%0d)",
-                                       checked, drop));
-                    end
-                    if (checked < 0 && point >= 0 && point < drop) begin
-                        fail($sformatf("LOCK abandoned with its first checked write accepted at core edge %0d after the last beat (as without reset), before the drop edge (%0d)",
-                                       point, drop));
-                    end
-                    if (drop - point >= -2 && drop - point <= 2) margins[drop - point] = 1;
                 end
             end
             source.target_flips = 1;
 
             // both sides of the commit point, the write at the drop edge included
-            for (int margin = -2; margin <= 2; margin++) begin
-                if (!margins.exists(margin)) fail($sformatf("no message reset put the drop edge %0d core edges from the first checked write (drop edge less write)", margin));
+            for (int wanted = -2; wanted <= 2; wanted++) begin
+                if (!margins.exists(wanted)) fail($sformatf("no message reset put the drop edge %0d core edges from the first checked write (drop edge less write)", wanted));
             end
         endtask
 
