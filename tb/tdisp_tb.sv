@@ -622,6 +622,8 @@ module tdisp_tb;
     int  alone_core_edges = 0;
     int  core_assert_edge = -1;
     int  core_assert_count = 0;
+    real core_assert_time = -1.0;
+    bit  core_in_reset = 0;
     real core_rise_time = 0.0;
 
     // Message drop edge: the third core edge after the message reset asserts
@@ -667,6 +669,7 @@ module tdisp_tb;
         end
         if (since_fall < 1000000) since_fall++;
         if (!pin_low && since_release < 1000000) since_release++;
+        if (!pin_low && since_release > 4) core_in_reset = 0;
 
         if (alone_stage > 0 && alone_stage < 4 && !rst_msg_n) begin
             alone_stage = 0;
@@ -679,6 +682,8 @@ module tdisp_tb;
             if (alone_core_edges == 3) begin
                 core_assert_edge = core_cycle;
                 core_assert_count = since_fall;
+                core_assert_time = $realtime;
+                core_in_reset = 1;
                 alone_stage = 4;
             end
         end
@@ -814,6 +819,16 @@ module tdisp_tb;
         if (!rng_valid || rng_ready) begin
             rng_valid <= rng_on;
             rng_data <= {random32(), random32()};
+        end
+    end
+
+    // No AR, AW or W from the core edge at which the core reset asserts, as
+    // the Core reset alone table counts it, to edge 4 after rst_core_n rises.
+    // Checked half a cycle late so that both clock blocks have seen the edge.
+    always @(negedge clk_core) begin
+        if (core_in_reset && axi_request_time == last_core_time && axi_request_time >= core_assert_time) begin
+            fail($sformatf("AXI handshake on%s at core edge %0d after rst_core_n fell, the core reset asserted at edge %0d",
+                           axi_request_channels, core_assert_count + core_cycle - core_assert_edge, core_assert_count));
         end
     end
 
@@ -1043,6 +1058,8 @@ module tdisp_tb;
     int axi_writes_open = 0;
     bit axi_address_held = 0;
     bit axi_data_held = 0;
+    real axi_request_time = -1.0;
+    string axi_request_channels = "";
 
     always @(posedge clk_axi) begin
         string channels;
@@ -1063,6 +1080,10 @@ module tdisp_tb;
             if (axi_wvalid && axi_wready) channels = {channels, " W"};
             if (axi_rvalid && axi_rready) channels = {channels, " R"};
             if (axi_bvalid && axi_bready) channels = {channels, " B"};
+            if ((axi_arvalid && axi_arready) || (axi_awvalid && axi_awready) || (axi_wvalid && axi_wready)) begin
+                axi_request_time = $realtime;
+                axi_request_channels = channels;
+            end
             if (channels != "" && !rst_axi_n && axi_low > AXI_GRACE) begin
                 fail($sformatf("handshake on%s at clk_axi edge %0d after rst_axi_n fell, the AXI reset asserted at edge %0d",
                                channels, axi_low, AXI_GRACE));
@@ -3313,6 +3334,42 @@ module tdisp_tb;
             reg_check(12'h000);
         endtask
 
+        // AR, AW and W offered in every cycle, with rst_core_n falling at each
+        // core edge of two turns of the access loop and at two points inside
+        // the core cycle. The core reset must assert at every core edge of the
+        // loop, counted from the last read taken.
+        task automatic core_reset_axi();
+            int taken;
+            int edge_seen [int];
+            real last_read;
+            axi_read_loop = 1;
+            axi_write_loop = 1;
+            repeat (2) @(posedge clk_axi);
+            for (int phase = 0; phase < 16; phase++) begin
+                for (int half = 0; half < 2; half++) begin
+                    taken = axi_reads_taken;
+                    while (axi_reads_taken == taken) @(posedge clk_core);
+                    last_read = $realtime;
+                    core_cycles(phase);
+                    pulse(0, 3, half ? period_ns * 0.6 : 0.21);
+                    while (core_assert_time < last_read && rst_core_n == 0) @(posedge clk_core);
+                    while (core_assert_time < last_read && since_fall < 20) @(posedge clk_core);
+                    if (core_assert_time >= last_read) edge_seen[core_edges(last_read, core_assert_time) % 8] = 1;
+                    wait_west_up();
+                end
+            end
+            axi_read_loop = 0;
+            axi_write_loop = 0;
+            repeat (12) @(posedge clk_axi);
+            for (int at = 0; at < 8; at++) begin
+                if (!edge_seen.exists(at)) fail($sformatf("no core reset asserted %0d core edges (modulo 8) after a read was taken", at));
+            end
+            void'(model.reg_write(12'h1FC, loop_write_data, 4'hF));
+            reg_check(12'h1FC);
+            reg_check(12'h000);
+            configure();
+        endtask
+
         // Core and message resets alone, landed in traffic on every port: a
         // write and a request beat offered in every cycle, responses taken in
         // every cycle, and entropy offered from a chosen edge after the pin
@@ -3639,7 +3696,7 @@ module tdisp_tb;
             string parts;
             string part;
             int from;
-            if (!$value$plusargs("part=%s", parts)) parts = "held,writes,drop,axi,core,msg";
+            if (!$value$plusargs("part=%s", parts)) parts = "held,writes,drop,axi,coreaxi,core,msg";
             power_on();
             configure();
             from = 0;
@@ -3654,6 +3711,7 @@ module tdisp_tb;
                     "axi": axi_reset_loops();
                     "core": reset_traffic(1, 0);
                     "msg": reset_traffic(0, 1);
+                    "coreaxi": core_reset_axi();
                     default: fail({"unknown races part ", part});
                 endcase
             end
