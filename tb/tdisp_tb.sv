@@ -116,6 +116,13 @@ class write_source;
                     b = below(32);
                     if (strb[b] && ((model.lock_mask[8 * blk + b / 4][8 * (b % 4) +: 8] != 0) == (change == 2))) break;
                 end
+                // a narrow strobe can miss every draw, so take the first byte that fits
+                for (int k = 0; k < 32 && tries == 64; k++) begin
+                    if (strb[k] && ((model.lock_mask[8 * blk + k / 4][8 * (k % 4) +: 8] != 0) == (change == 2))) begin
+                        b = k;
+                        tries = 0;
+                    end
+                end
                 if (tries < 64) begin
                     flip = 8'(1 + below(255));
                     mask_byte = model.lock_mask[8 * blk + b / 4][8 * (b % 4) +: 8];
