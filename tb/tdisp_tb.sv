@@ -2536,12 +2536,14 @@ module tdisp_tb;
         // Power-up with each reset alone: the core reset from time 0 with the
         // other pins high, then the first message reset and the first AXI
         // reset, each while the other pins are high.
+        // The AXI reset comes first, while rst_core_n is still low from
+        // power-up, because the first core reset must not end before it.
         task automatic run_powerup();
+            pulse(2, 10, 0.19);
+            core_cycles(20);
             pulse(0, 40, 0.21);
             core_cycles(20);
             pulse(1, 12, 0.17);
-            core_cycles(20);
-            pulse(2, 10, 0.19);
             core_cycles(20);
             wait_west_up();
             reg_check(12'h000);
