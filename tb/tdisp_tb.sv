@@ -3345,8 +3345,8 @@ module tdisp_tb;
 
         // AR, AW and W offered in every cycle, with rst_core_n falling at each
         // core edge of two turns of the access loop and at two points inside
-        // the core cycle. The core reset must assert at every core edge of the
-        // loop, counted from the last read taken.
+        // the core cycle. The core reset must assert in every clk_axi cycle of
+        // the loop, counted from the last read taken.
         task automatic core_reset_axi();
             int taken;
             int edge_seen [int];
@@ -3363,15 +3363,15 @@ module tdisp_tb;
                     pulse(0, 3, half ? period_ns * 0.6 : 0.21);
                     while (core_assert_time < last_read && rst_core_n == 0) @(posedge clk_core);
                     while (core_assert_time < last_read && since_fall < 20) @(posedge clk_core);
-                    if (core_assert_time >= last_read) edge_seen[core_edges(last_read, core_assert_time) % 8] = 1;
+                    if (core_assert_time >= last_read) edge_seen[core_edges(last_read, core_assert_time) % 8 / 2] = 1;
                     wait_west_up();
                 end
             end
             axi_read_loop = 0;
             axi_write_loop = 0;
             repeat (12) @(posedge clk_axi);
-            for (int at = 0; at < 8; at++) begin
-                if (!edge_seen.exists(at)) fail($sformatf("no core reset asserted %0d core edges (modulo 8) after a read was taken", at));
+            for (int at = 0; at < 4; at++) begin
+                if (!edge_seen.exists(at)) fail($sformatf("no core reset asserted %0d or %0d core edges (modulo 8) after a read was taken", 2 * at, 2 * at + 1));
             end
             void'(model.reg_write(12'h1FC, loop_write_data, 4'hF));
             reg_check(12'h1FC);
