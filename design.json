@@ -72,15 +72,15 @@
       "+test=workload",
       "+test=resets",
       "+test=codes",
-      "+test=regs",
+      "+test=powerup,regs",
       "+test=review",
       "+test=workload +seed=2",
       "+test=resets +seed=4",
       "+test=codes +seed=5",
-      "+test=review +seed=3",
-      "+test=sweep",
-      "+test=powerup",
-      "+test=races"
+      "+test=review,sweep +seed=3",
+      "+test=races",
+      "+test=races,workload +period_ns=1.0",
+      "+test=races,resets +seed=4 +period_ns=0.995"
     ]
   },
   "spec": "doc/interface.rst",

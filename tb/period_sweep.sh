@@ -23,8 +23,21 @@ echo tb/tdisp_tb.sv >> "$out/files.f"
 verilator --binary --timing -j "$threads" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module tdisp_tb -f "$out/files.f" --Mdir "$out/obj" -o sim > "$out/build.log" 2>&1
 
-# every bench run at every period, THREADS at a time
-python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' > "$out/runs.txt"
+# every test of the bench runs at every period, THREADS at a time: a run of
+# several tests is split, and its own period is dropped
+python3 - > "$out/runs.txt" <<'LIST'
+import json
+runs = []
+for args in json.load(open("design.json"))["bench"]["plusargs"]:
+    words = [w for w in args.split() if not w.startswith("+period_ns=")]
+    tests = [w for w in words if w.startswith("+test=")][0][6:].split(",")
+    others = [w for w in words if not w.startswith("+test=")]
+    for test in tests:
+        run = " ".join(["+test=" + test] + others)
+        if run not in runs:
+            runs.append(run)
+print("\n".join(runs))
+LIST
 for period in $periods; do
     while read -r args; do
         name=$(echo "$args" | tr -d '+' | tr ' =' ',=')

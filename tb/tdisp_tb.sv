@@ -830,12 +830,18 @@ module tdisp_tb;
     end
 
     // No AR, AW or W from the core edge at which the core reset asserts, as
-    // the Core reset alone table counts it, to edge 4 after rst_core_n rises.
-    // Checked half a cycle late so that both clock blocks have seen the edge.
+    // the Core reset alone table counts it, to edge 4 after rst_core_n rises,
+    // nor after core edge 4 while rst_core_n stays low. Checked half a cycle
+    // late so that both clock blocks have seen the edge.
     always @(negedge clk_core) begin
-        if (core_in_reset && axi_request_time == last_core_time && axi_request_time >= core_assert_time) begin
-            fail($sformatf("AXI handshake on%s at core edge %0d after rst_core_n fell, the core reset asserted at edge %0d",
-                           axi_request_channels, core_assert_count + core_cycle - core_assert_edge, core_assert_count));
+        if (axi_request_time == last_core_time && core_defined) begin
+            if (core_in_reset && axi_request_time >= core_assert_time) begin
+                fail($sformatf("AXI handshake on%s at core edge %0d after rst_core_n fell, the core reset asserted at edge %0d",
+                               axi_request_channels, core_assert_count + core_cycle - core_assert_edge, core_assert_count));
+            end else if (pin_low && since_fall > 4 && since_fall < 1000000) begin
+                fail($sformatf("AXI handshake on%s at core edge %0d after rst_core_n fell, the readies fall at edge 3 or 4",
+                               axi_request_channels, since_fall));
+            end
         end
     end
 
@@ -2442,7 +2448,7 @@ module tdisp_tb;
             int missed;
             bit flagged;
 
-            cycle_limit = 400000;
+            cycle_limit = core_cycle + 400000;
             power_on();
             sweep_configure();
 
@@ -3733,22 +3739,33 @@ module tdisp_tb;
 
     procedures run = new();
 
+    // +test=NAME[,NAME...] runs the tests one after another, each from its
+    // own power-on. powerup must come first, since it starts from power-up.
     initial begin
         int seed;
+        int from;
+        string test;
         if ($value$plusargs("test=%s", test_name)) begin end
         if ($value$plusargs("seed=%d", seed)) source.prng = source.prng ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
-        case (test_name)
-            "workload": run.run_workload();
-            "codes": run.run_codes();
-            "regs": run.run_regs();
-            "review": run.run_review();
-            "resets": run.run_resets();
-            "sweep": run.run_sweep();
-            "powerup": run.run_powerup();
-            "races": run.run_races();
-            default: fail({"unknown test ", test_name});
-        endcase
-        run.drain();
+        from = 0;
+        for (int at = 0; at <= test_name.len(); at++) begin
+            if (at < test_name.len() && test_name[at] != ",") continue;
+            test = test_name.substr(from, at - 1);
+            from = at + 1;
+            cycle_limit = core_cycle + 150000;
+            case (test)
+                "workload": run.run_workload();
+                "codes": run.run_codes();
+                "regs": run.run_regs();
+                "review": run.run_review();
+                "resets": run.run_resets();
+                "sweep": run.run_sweep();
+                "powerup": if (from == test.len() + 1) run.run_powerup(); else fail("powerup must be the first test of a run");
+                "races": run.run_races();
+                default: fail({"unknown test ", test});
+            endcase
+            run.drain();
+        end
         finish_run();
     end
 
