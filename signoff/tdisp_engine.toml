@@ -118,3 +118,19 @@ reason = "response FIFO words are written in clk_core and read in clk_msg only b
 [[fault]]
 patch = "tests/cases/bench_powerup_wrong_values.patch"
 fails = "bench:run/test=powerup"
+
+[[fault]]
+patch = "tests/cases/races_held_answer_moved.patch"
+fails = "bench:run/test=races"
+
+[[fault]]
+patch = "tests/cases/races_axi_readies_late.patch"
+fails = "bench:run/test=races"
+
+[[fault]]
+patch = "tests/cases/races_drop_edge_late.patch"
+fails = "bench:run/test=races"
+
+[[fault]]
+patch = "tests/cases/races_drop_sweep_short.patch"
+fails = "bench:run/test=races"
