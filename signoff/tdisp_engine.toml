@@ -117,7 +117,7 @@ reason = "response FIFO words are written in clk_core and read in clk_msg only b
 # Bad inputs of the bench's own checks
 [[fault]]
 patch = "tests/cases/bench_powerup_wrong_values.patch"
-fails = "bench:run/test=powerup"
+fails = "bench:run/test=powerup,regs"
 
 [[fault]]
 patch = "tests/cases/races_held_answer_moved.patch"
