@@ -425,14 +425,20 @@ module tdisp_tb;
 
     // Clocks
 
+    // Delays round to the 1 ps precision, so two equal halves would run 1.111
+    // ns as 1.112 and 0.999 as 1.000. The low half takes the odd picosecond.
     initial begin
-        real half;
+        real high;
+        real low;
         void'($value$plusargs("period_ns=%f", period_ns));
-        half = period_ns / 2.0;
+        high = $floor(period_ns * 500.0 + 0.001) / 1000.0;
+        low = period_ns - high;
         forever begin
-            #(half);
-            clk_core = ~clk_core;
-            if (clk_core) clk_axi = ~clk_axi;
+            #(low);
+            clk_core = 1;
+            clk_axi = ~clk_axi;
+            #(high);
+            clk_core = 0;
         end
     end
 
