@@ -3677,7 +3677,7 @@ module tdisp_tb;
                 return;
             end
 
-            fail($sformatf("W1 %s = %h held behind a LOCK of function 5, posted %0d core cycles after its last beat, rst_axi_n low %0d clk_axi edges, W2 %s = %h taken at core edge %0d after the last beat, %0d from the hold release_edge:%s",
+            fail($sformatf("W1 %s = %h held behind a LOCK of function 5, posted %0d core cycles after its last beat, rst_axi_n low %0d clk_axi edges, W2 %s = %h taken at core edge %0d after the last beat, %0d from the hold release:%s",
                            name_of(first_addr), first_data, delay, edges, name_of(second_addr), second_data, second_taken, distance, why));
             // no known state: start again from a core reset
             pulse(0, 4, 0.21);
