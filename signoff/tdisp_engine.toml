@@ -13,4 +13,20 @@ max = 1.5
 # Bad inputs of the bench's own checks
 [[fault]]
 patch = "tests/cases/bench_powerup_wrong_values.patch"
-fails = "bench:run/test=powerup"
+fails = "bench:run/test=powerup,regs"
+
+[[fault]]
+patch = "tests/cases/races_held_answer_moved.patch"
+fails = "bench:run/test=races"
+
+[[fault]]
+patch = "tests/cases/races_axi_readies_late.patch"
+fails = "bench:run/test=races"
+
+[[fault]]
+patch = "tests/cases/races_drop_edge_late.patch"
+fails = "bench:run/test=races"
+
+[[fault]]
+patch = "tests/cases/races_drop_sweep_short.patch"
+fails = "bench:run/test=races"

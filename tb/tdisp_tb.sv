@@ -116,6 +116,13 @@ class write_source;
                     b = below(32);
                     if (strb[b] && ((model.lock_mask[8 * blk + b / 4][8 * (b % 4) +: 8] != 0) == (change == 2))) break;
                 end
+                // a narrow strobe can miss every draw, so take the first byte that fits
+                for (int k = 0; k < 32 && tries == 64; k++) begin
+                    if (strb[k] && ((model.lock_mask[8 * blk + k / 4][8 * (k % 4) +: 8] != 0) == (change == 2))) begin
+                        b = k;
+                        tries = 0;
+                    end
+                end
                 if (tries < 64) begin
                     flip = 8'(1 + below(255));
                     mask_byte = model.lock_mask[8 * blk + b / 4][8 * (b % 4) +: 8];
@@ -226,6 +233,8 @@ module tdisp_tb;
     localparam int MSG_REOPEN = 8;
     localparam int AXI_GRACE = 3;
     localparam int AXI_REOPEN = 4;
+    localparam int AXI_ANSWER_EDGES = 3;
+    localparam int PHASE_SEARCH = 600;
     localparam int CORE_GRACE_MSG = 10;
     localparam int CORE_GRACE_AXI = 8;
     localparam int LIVE_INIT = 128;
@@ -416,14 +425,20 @@ module tdisp_tb;
 
     // Clocks
 
+    // Delays round to the 1 ps precision, so two equal halves would run 1.111
+    // ns as 1.112 and 0.999 as 1.000. The low half takes the odd picosecond.
     initial begin
-        real half;
+        real high;
+        real low;
         void'($value$plusargs("period_ns=%f", period_ns));
-        half = period_ns / 2.0;
+        high = $floor(period_ns * 500.0 + 0.001) / 1000.0;
+        low = period_ns - high;
         forever begin
-            #(half);
-            clk_core = ~clk_core;
-            if (clk_core) clk_axi = ~clk_axi;
+            #(low);
+            clk_core = 1;
+            clk_axi = ~clk_axi;
+            #(high);
+            clk_core = 0;
         end
     end
 
@@ -620,6 +635,8 @@ module tdisp_tb;
     int  alone_core_edges = 0;
     int  core_assert_edge = -1;
     int  core_assert_count = 0;
+    real core_assert_time = -1.0;
+    bit  core_in_reset = 0;
     real core_rise_time = 0.0;
 
     // Message drop edge: the third core edge after the message reset asserts
@@ -627,6 +644,9 @@ module tdisp_tb;
     real drop_msg_time = 0.0;
     int  drop_core_edges = 0;
     int  drop_edge = -1;
+
+    // a core edge at which no write is offered
+    int  west_gap = -1;
 
     // a new fall starts the count again at the next core edge
     always @(negedge rst_core_n) alone_stage = 0;
@@ -662,6 +682,7 @@ module tdisp_tb;
         end
         if (since_fall < 1000000) since_fall++;
         if (!pin_low && since_release < 1000000) since_release++;
+        if (!pin_low && since_release > 4) core_in_reset = 0;
 
         if (alone_stage > 0 && alone_stage < 4 && !rst_msg_n) begin
             alone_stage = 0;
@@ -674,6 +695,8 @@ module tdisp_tb;
             if (alone_core_edges == 3) begin
                 core_assert_edge = core_cycle;
                 core_assert_count = since_fall;
+                core_assert_time = $realtime;
+                core_in_reset = 1;
                 alone_stage = 4;
             end
         end
@@ -780,7 +803,9 @@ module tdisp_tb;
 
         // west drive
         if (!west_valid || west_ready) begin
-            if (west_queue.size() > 0 || source.mode != STREAM_OFF) begin
+            if (core_cycle + 1 == west_gap) begin
+                west_valid <= 0;
+            end else if (west_queue.size() > 0 || source.mode != STREAM_OFF) begin
                 if (west_queue.size() > 0) w = west_queue.pop_front();
                 else w = source.next_write();
                 source.follow_image(w);
@@ -807,6 +832,22 @@ module tdisp_tb;
         if (!rng_valid || rng_ready) begin
             rng_valid <= rng_on;
             rng_data <= {random32(), random32()};
+        end
+    end
+
+    // No AR, AW or W from the core edge at which the core reset asserts, as
+    // the Core reset alone table counts it, to edge 4 after rst_core_n rises,
+    // nor after core edge 4 while rst_core_n stays low. Checked half a cycle
+    // late so that both clock blocks have seen the edge.
+    always @(negedge clk_core) begin
+        if (axi_request_time == last_core_time && core_defined) begin
+            if (core_in_reset && axi_request_time >= core_assert_time) begin
+                fail($sformatf("AXI handshake on%s at core edge %0d after rst_core_n fell, the core reset asserted at edge %0d",
+                               axi_request_channels, core_assert_count + core_cycle - core_assert_edge, core_assert_count));
+            end else if (pin_low && since_fall > 4 && since_fall < 1000000) begin
+                fail($sformatf("AXI handshake on%s at core edge %0d after rst_core_n fell, the readies fall at edge 3 or 4",
+                               axi_request_channels, since_fall));
+            end
         end
     end
 
@@ -1036,6 +1077,8 @@ module tdisp_tb;
     int axi_writes_open = 0;
     bit axi_address_held = 0;
     bit axi_data_held = 0;
+    real axi_request_time = -1.0;
+    string axi_request_channels = "";
 
     always @(posedge clk_axi) begin
         string channels;
@@ -1056,6 +1099,10 @@ module tdisp_tb;
             if (axi_wvalid && axi_wready) channels = {channels, " W"};
             if (axi_rvalid && axi_rready) channels = {channels, " R"};
             if (axi_bvalid && axi_bready) channels = {channels, " B"};
+            if ((axi_arvalid && axi_arready) || (axi_awvalid && axi_awready) || (axi_wvalid && axi_wready)) begin
+                axi_request_time = $realtime;
+                axi_request_channels = channels;
+            end
             if (channels != "" && !rst_axi_n && axi_low > AXI_GRACE) begin
                 fail($sformatf("handshake on%s at clk_axi edge %0d after rst_axi_n fell, the AXI reset asserted at edge %0d",
                                channels, axi_low, AXI_GRACE));
@@ -1127,6 +1174,8 @@ module tdisp_tb;
     int        write_order;
     bit [1:0]  write_resp;
     bit        write_done;
+    real       write_taken_time = 0.0;
+    real       write_answer_time = 0.0;
     int        write_posted = 0;
     int        write_served = 0;
     bit [11:0] read_addr;
@@ -1172,6 +1221,7 @@ module tdisp_tb;
                 break;
             end
         end
+        if (address_sent && data_sent) write_taken_time = $realtime;
         if (address_sent && data_sent) begin
             waited = 0;
             while (1) begin
@@ -1180,6 +1230,7 @@ module tdisp_tb;
                 if (axi_bvalid && axi_bready) begin
                     resp = axi_bresp;
                     done = 1;
+                    write_answer_time = $realtime;
                     break;
                 end
                 waited++;
@@ -2403,7 +2454,7 @@ module tdisp_tb;
             int missed;
             bit flagged;
 
-            cycle_limit = 400000;
+            cycle_limit = core_cycle + 400000;
             power_on();
             sweep_configure();
 
@@ -2497,12 +2548,14 @@ module tdisp_tb;
         // Power-up with each reset alone: the core reset from time 0 with the
         // other pins high, then the first message reset and the first AXI
         // reset, each while the other pins are high.
+        // The AXI reset comes first, while rst_core_n is still low from
+        // power-up, because the first core reset must not end before it.
         task automatic run_powerup();
+            pulse(2, 10, 0.19);
+            core_cycles(20);
             pulse(0, 40, 0.21);
             core_cycles(20);
             pulse(1, 12, 0.17);
-            core_cycles(20);
-            pulse(2, 10, 0.19);
             core_cycles(20);
             wait_west_up();
             reg_check(12'h000);
@@ -3038,14 +3091,19 @@ module tdisp_tb;
         // A LOCK of function f under writes to both rows of its interface in
         // every cycle. The LOCK is sent at a clk_msg edge whose distance to the
         // last core edge lies in window (0 to 4, a fifth of a core cycle each),
-        // and the rows restart from row 0 there, so that the request crossing,
-        // the row pattern and so the commit point repeat from LOCK to LOCK in
-        // one window. A message reset falls offset core cycles after the last
-        // beat, or none with offset -1. The commit point lies just ahead of the
+        // or within 6 ps of near when near is not negative, and the rows restart
+        // from row 0 there. The crossing is the number of core edges from that
+        // clk_msg edge to the last beat, so that the row pattern and the commit
+        // point repeat from LOCK to LOCK of one window and crossing. A message
+        // reset falls offset core cycles after the last beat, or none with
+        // offset -1. With gap set, no write is offered at the edge of the first
+        // checked write found without the gap. The commit point lies just ahead of the
         // first write with a verdict other than 0, the first one checked against
         // the locked image, and checked gives the core edge after the last beat
-        // at which that write was accepted.
-        task automatic drop_race(int f, int other, int window, int offset, output int checked, output int drop);
+        // at which that write was accepted. Crossing is -1 when no clk_msg edge
+        // of the window came.
+        task automatic drop_race(int f, int other, int window, real near, int offset, bit gap,
+                                 output int checked, output int drop, output int crossing, output real distance);
             octet_t request [$];
             tdisp_reply reply;
             bit sent;
@@ -3058,12 +3116,13 @@ module tdisp_tb;
             int last_beat;
             int expected;
             int waited;
-            real distance;
             real width;
             string why;
+            int sent_edge;
 
             checked = -1;
             drop = -1;
+            crossing = -1;
             if (iface_state(f) != 0) tdisp_stop(f);
             while (rng_pool.size() < 4) @(posedge clk_core);
             source.target = f;
@@ -3075,10 +3134,16 @@ module tdisp_tb;
                 @(posedge clk_msg);
                 distance = $realtime - last_core_time;
                 waited++;
-            end while (!(distance > window * width + 0.01 && distance < (window + 1) * width - 0.01) && waited < 2000);
+            end while (!(near >= 0.0 ? distance > near - 0.006 && distance < near + 0.006 :
+                                       distance > window * width + 0.01 && distance < (window + 1) * width - 0.01) && waited < PHASE_SEARCH);
+            if (waited >= PHASE_SEARCH) begin
+                source.mode = STREAM_OFF;
+                return;
+            end
+            sent_edge = core_cycle;
             source.row = 1;
             build(8'h83, rid(f), 48);
-            put_field(32, 256'(64'h0002_0000 + 64'(window << 12)), 8);
+            put_field(32, 256'(64'h0002_0000 + 64'(window << 12) + 64'(gap << 4)), 8);
             request = message;
             goal = request_taken + 3;
             pool_before = rng_pool.size();
@@ -3088,6 +3153,8 @@ module tdisp_tb;
                 begin
                     while (request_taken < goal) @(posedge clk_core);
                     last_beat = core_cycle;
+                    crossing = last_beat - sent_edge;
+                    if (gap) west_gap = points.exists(point_key(window, crossing, 0)) ? last_beat + points[point_key(window, crossing, 0)] : -1;
                     if (offset >= 0) begin
                         core_cycles(offset);
                         pulse(1, 10, 0.17);
@@ -3096,6 +3163,7 @@ module tdisp_tb;
             join
             core_cycles(30);
             source.mode = STREAM_OFF;
+            west_gap = -1;
             while (west_valid || west_queue.size() > 0 || east_pending.size() > 0) @(posedge clk_core);
             core_cycles(8);
             requests++;
@@ -3146,44 +3214,121 @@ module tdisp_tb;
             tdisp_stop(other);
         endtask
 
-        // Each window is first run without a reset to find its first checked
-        // write, then with the message reset at each offset. A LOCK must
-        // complete when that write is accepted one edge before the drop edge or
-        // earlier, so that the commit point lies between two writes accepted
-        // before it, and be abandoned when the write is accepted at the drop
-        // edge or later.
-        task automatic drop_sweep();
-            int point;
-            int checked;
+        // First checked write of a window and crossing without a reset, with
+        // or without a write gap at it. A LOCK at the same phase gives the same
+        // crossing, so we send LOCKs within 6 ps of the phase of the LOCK that
+        // asked until one crosses as it did.
+        int points [int];
+
+        function automatic int point_key(int window, int crossing, int gap);
+            return 1000 * gap + 100 * window + crossing;
+        endfunction
+
+        task automatic drop_point(int window, int crossing, int gap, real near, output int point);
+            int key;
+            int seen_crossing;
             int drop;
+            real distance;
+            key = point_key(window, crossing, gap);
+            for (int trial = 0; trial < 3 && !points.exists(key); trial++) begin
+                drop_race(4, 9, window, near, -1, gap, point, drop, seen_crossing, distance);
+                if (seen_crossing >= 0 && point >= 0 && !points.exists(point_key(window, seen_crossing, gap)) &&
+                    (gap == 0 || points.exists(point_key(window, seen_crossing, 0)))) begin
+                    points[point_key(window, seen_crossing, gap)] = point;
+                end
+            end
+            point = points.exists(key) ? points[key] : -1;
+            if (point < 0) fail($sformatf("drop race window %0d: no LOCK without reset crossed in %0d core edges%s", window, crossing, gap > 0 ? " with the write gap" : ""));
+        endtask
+
+        // One LOCK under a message reset, judged against the first checked
+        // write of its window and crossing. A LOCK must complete when that
+        // write is accepted one edge before the drop edge or earlier, so that
+        // the commit point lies between two writes accepted before it, and be
+        // abandoned when the write is accepted at the drop edge or later. With
+        // gap set, the LOCK is sent within 6 ps of near, and no write is offered
+        // at the edge of the first checked write found without the gap.
+        task automatic drop_trial(int window, real near, int offset, bit gap, inout int margins [int],
+                                  output int margin, output real distance);
+            int checked;
+            int crossing;
+            int point;
+            int plain;
+            int drop;
+            margin = 99;
+            plain = 0;
+            if (gap) begin
+                foreach (points[key]) if (key / 100 == window && !points.exists(key + 1000)) begin
+                    drop_point(window, key % 100, 1, near, point);
+                end
+                plain = -1;
+            end
+            drop_race(4, 9, window, near, offset, gap, checked, drop, crossing, distance);
+            if (crossing < 0) return;
+            if (gap) begin
+                if (!points.exists(point_key(window, crossing, 1))) return;
+            end else begin
+                drop_point(window, crossing, 0, distance, point);
+            end
+            point = points.exists(point_key(window, crossing, gap)) ? points[point_key(window, crossing, gap)] : -1;
+            if (point < 0) return;
+            $display("drop race window %0d crossing %0d offset %0d gap %0d: drop edge %0d, first checked write %0d (%0d without reset): %s",
+                     window, crossing, offset, gap, drop, checked, point, checked >= 0 ? "completed" : "abandoned");
+            if (checked >= 0 && checked != point) begin
+                fail($sformatf("commit point moved under the message reset: first checked write %0d core edges after the last beat, %0d without it (window %0d, crossing %0d)",
+                               checked, point, window, crossing));
+            end
+            if (checked >= 0 && checked >= drop) begin
+                fail($sformatf("LOCK completed with its first checked write accepted at core edge %0d after the last beat, not before the drop edge (%0d)",
+                               checked, drop));
+            end
+            if (checked < 0 && point < drop) begin
+                fail($sformatf("LOCK abandoned with its first checked write accepted at core edge %0d after the last beat (as without reset), before the drop edge (%0d)",
+                               point, drop));
+            end
+            margin = drop - point;
+            if (margin >= -2 && margin <= 2) margins[margin] = 1;
+        endtask
+
+        // Each reachable window with the message reset at every offset. The
+        // drop edge moves in steps of about two core edges, so a distance that
+        // no LOCK reached is then sought with a write gap, which moves the first
+        // checked write one edge later.
+        task automatic drop_sweep();
+            int margin;
             int margins [int];
+            int found [int];
+            real phases [int];
+            int windows;
+            int tries;
+            real distance;
             source.target_flips = 0;
+            points.delete();
+            windows = 0;
             for (int window = 0; window < 5; window++) begin
-                drop_race(4, 9, window, -1, point, drop);
                 for (int offset = 0; offset < 10; offset++) begin
-                    drop_race(4, 9, window, offset, checked, drop);
-                    $display("drop race window %0d offset %0d: drop edge %0d, first checked write %0d (%0d without reset): %s",
-                             window, offset, drop, checked, point, checked >= 0 ? "completed" : "abandoned");
-                    if (checked >= 0 && checked != point) begin
-                        fail($sformatf("commit point moved under the message reset: first checked write %0d core edges after the last beat, %0d without it (window %0d)",
-                                       checked, point, window));
+                    drop_trial(window, -1.0, offset, 0, margins, margin, distance);
+                    if (margin == 99 && offset == 0) break;
+                    found[10 * window + offset] = margin;
+                    phases[10 * window + offset] = distance;
+                end
+                if (found.exists(10 * window)) windows++;
+            end
+            $display("drop race: %0d of 5 phase windows reached", windows);
+            for (int wanted = -2; wanted <= 2; wanted++) begin
+                tries = 0;
+                foreach (found[key]) begin
+                    if (!margins.exists(wanted) && tries < 3 && found[key] == wanted + 1) begin
+                        drop_trial(key / 10, phases[key], key % 10, 1, margins, margin, distance);
+                        tries++;
                     end
-                    if (checked >= 0 && checked >= drop) begin
-                        fail($sformatf("LOCK completed with its first checked write accepted at core edge %0d after the last beat, not before the drop edge (%0d)",
-                                       checked, drop));
-                    end
-                    if (checked < 0 && point >= 0 && point < drop) begin
-                        fail($sformatf("LOCK abandoned with its first checked write accepted at core edge %0d after the last beat (as without reset), before the drop edge (%0d)",
-                                       point, drop));
-                    end
-                    if (drop - point >= -2 && drop - point <= 2) margins[drop - point] = 1;
                 end
             end
             source.target_flips = 1;
 
             // both sides of the commit point, the write at the drop edge included
-            for (int margin = -2; margin <= 2; margin++) begin
-                if (!margins.exists(margin)) fail($sformatf("no message reset put the drop edge %0d core edges from the first checked write (drop edge less write)", margin));
+            for (int wanted = -2; wanted <= 2; wanted++) begin
+                if (!margins.exists(wanted)) fail($sformatf("no message reset put the drop edge %0d core edges from the first checked write (drop edge less write)", wanted));
             end
         endtask
 
@@ -3208,6 +3353,42 @@ module tdisp_tb;
             void'(model.reg_write(12'h1FC, loop_write_data, 4'hF));
             reg_check(12'h1FC);
             reg_check(12'h000);
+        endtask
+
+        // AR, AW and W offered in every cycle, with rst_core_n falling at each
+        // core edge of two turns of the access loop and at two points inside
+        // the core cycle. The core reset must assert in every clk_axi cycle of
+        // the loop, counted from the last read taken.
+        task automatic core_reset_axi();
+            int taken;
+            int edge_seen [int];
+            real last_read;
+            axi_read_loop = 1;
+            axi_write_loop = 1;
+            repeat (2) @(posedge clk_axi);
+            for (int phase = 0; phase < 16; phase++) begin
+                for (int half = 0; half < 2; half++) begin
+                    taken = axi_reads_taken;
+                    while (axi_reads_taken == taken) @(posedge clk_core);
+                    last_read = $realtime;
+                    core_cycles(phase);
+                    pulse(0, 3, half ? period_ns * 0.6 : 0.21);
+                    while (core_assert_time < last_read && rst_core_n == 0) @(posedge clk_core);
+                    while (core_assert_time < last_read && since_fall < 20) @(posedge clk_core);
+                    if (core_assert_time >= last_read) edge_seen[core_edges(last_read, core_assert_time) % 8 / 2] = 1;
+                    wait_west_up();
+                end
+            end
+            axi_read_loop = 0;
+            axi_write_loop = 0;
+            repeat (12) @(posedge clk_axi);
+            for (int at = 0; at < 4; at++) begin
+                if (!edge_seen.exists(at)) fail($sformatf("no core reset asserted %0d or %0d core edges (modulo 8) after a read was taken", 2 * at, 2 * at + 1));
+            end
+            void'(model.reg_write(12'h1FC, loop_write_data, 4'hF));
+            reg_check(12'h1FC);
+            reg_check(12'h000);
+            configure();
         endtask
 
         // Core and message resets alone, landed in traffic on every port: a
@@ -3272,14 +3453,83 @@ module tdisp_tb;
         // Held write dropped by an AXI reset. W1 is posted delay core cycles
         // after the last beat of a LOCK of function 5, so that it waits behind
         // the LOCK, and rst_axi_n falls for edges clk_axi edges as W1 is
-        // offered, so that W1 is taken at edge 1 or 2 of the reset. W2 is offered as soon as rst_axi_n rises, so it
-        // is taken at the first edge at which the AXI port takes accesses again,
-        // before, at or after the end of the hold depending on delay and edges.
+        // offered, so that W1 is taken at edge 1 or 2 of the reset. W2 is
+        // offered extra clk_axi edges after the AXI port takes accesses again.
         // W1 must not be performed and gets no response, and W2 gets its own
         // answer on the state after the LOCK.
         tdisp_ref held_expected = new();
+        string why_text;
 
-        task automatic held_race(bit w1_refused, int delay, int edges, inout int taken_at [int]);
+        function automatic int core_edges(real from, real to);
+            return $rtoi((to - from) / period_ns + 0.5);
+        endfunction
+
+        // Hold release, in core edges after the LOCK's last beat: a write that
+        // waits behind the LOCK is answered at the same clk_axi edge as a write
+        // taken at the release and not held, 3 clk_axi edges later.
+        task automatic hold_release(output int release_edge);
+            octet_t request [$];
+            tdisp_reply reply;
+            bit [11:0] addr;
+            bit [31:0] value;
+            bit [1:0] resp;
+            bit done;
+            bit sent;
+            bit slverr;
+            bit [15:0] routing_id;
+            int goal;
+            real last_beat_time;
+            real answer_time;
+
+            addr = 12'h100 + 4 * 4;
+            value = model.read_value(addr, slverr);
+            while (rng_pool.size() < 4) @(posedge clk_core);
+            core_cycles(4);
+            routing_id = 16'(rid(5));
+            build(8'h83, routing_id, 48);
+            put_field(32, 256'(64'h0003_F000), 8);
+            request = message;
+            goal = request_taken + 3;
+            reply = null;
+            last_beat_time = 0.0;
+            answer_time = 0.0;
+            fork
+                begin
+                    send_message(request, 0, sent);
+                    next_reply(4000, reply);
+                end
+                begin
+                    while (request_taken < goal) @(posedge clk_core);
+                    last_beat_time = $realtime;
+                    axi_write(addr, value, 4'hF, 0, resp, done);
+                    answer_time = write_answer_time;
+                end
+            join
+            requests++;
+            release_edge = core_edges(last_beat_time, answer_time) - 2 * (AXI_ANSWER_EDGES);
+            held_expected.copy_from(model);
+            held_expected.rng_words = rng_pool;
+            held_expected.request(request, sent_pool >= 4, 0);
+            void'(held_expected.reg_write(addr, value, 4'hF));
+            event_from = NO_EVENT;
+            checked_upto = write_log.size();
+            if (reply == null || !done || resp != 2'd0 || !same_reply(held_expected.response, reply, why_text)) begin
+                fail($sformatf("hold release: LOCK of function 5 with FUNC_MAP[4] rewritten behind it: answer %s, bresp %0d",
+                               reply == null ? "none" : bytes_text(reply.bytes, 13, 1), resp));
+                release_edge = -1;
+                pulse(0, 4, 0.21);
+                wait_west_up();
+                configure();
+                return;
+            end
+            repeat (rng_pool.size() - held_expected.rng_words.size()) void'(rng_pool.pop_front());
+            model.copy_from(held_expected);
+            build(8'h87, routing_id, 28);
+            exchange(message);
+        endtask
+
+
+        task automatic held_race(bit w1_refused, int delay, int edges, int extra, inout int distances [int]);
             octet_t request [$];
             tdisp_reply reply;
             bit [11:0] first_addr;
@@ -3305,9 +3555,14 @@ module tdisp_tb;
             bit [15:0] routing_id;
             string why;
             int goal;
-            int last_beat;
+            int release_edge;
             int second_taken;
+            int distance;
             int writes_before;
+            real last_beat_time;
+
+            hold_release(release_edge);
+            if (release_edge < 0) return;
 
             // FUNC_MAP[4] to interface 10 is accepted, FUNC_MAP[5] out of the locked interface 5 is refused
             first_addr = w1_refused ? 12'h100 + 4 * 5 : 12'h100 + 4 * 4;
@@ -3323,12 +3578,13 @@ module tdisp_tb;
 
             routing_id = 16'(rid(5));
             build(8'h83, routing_id, 48);
-            put_field(32, 256'(64'h0003_0000 + 64'(delay << 12) + 64'(edges << 8)), 8);
+            put_field(32, 256'(64'h0003_0000 + 64'(delay << 12) + 64'(edges << 8) + 64'(extra << 4)), 8);
             request = message;
             goal = request_taken + 3;
             reply = null;
-            last_beat = 0;
-            second_taken = -1;
+            last_beat_time = 0.0;
+            second_taken = -1000;
+            first_edge = -1;
             fork
                 begin
                     send_message(request, 0, sent);
@@ -3366,23 +3622,19 @@ module tdisp_tb;
                         end
                     join
                     while (!rst_axi_n) @(posedge clk_axi);
+                    repeat (extra) @(posedge clk_axi);
                     writes_before = axi_writes_taken;
-                    fork
-                        axi_write(second_addr, second_data, 4'hF, 0, second_resp, second_done);
-                        begin
-                            while (axi_writes_taken == writes_before) @(posedge clk_core);
-                            second_taken = core_cycle;
-                        end
-                    join
+                    axi_write(second_addr, second_data, 4'hF, 0, second_resp, second_done);
+                    if (second_done) second_taken = core_edges(last_beat_time, write_taken_time);
                 end
                 begin
                     while (request_taken < goal) @(posedge clk_core);
-                    last_beat = core_cycle;
+                    last_beat_time = $realtime;
                 end
             join
             requests++;
-            if (second_taken >= 0) second_taken -= last_beat;
-            if (second_taken >= 0) taken_at[second_taken] = 1;
+            distance = second_taken - release_edge;
+            distances[distance] = 1;
 
             axi_read(first_addr, first_back, read_resp, read_done);
             axi_read(second_addr, second_back, read_resp, read_done);
@@ -3400,7 +3652,7 @@ module tdisp_tb;
             // taken at edge 3 or later, W1 is dropped whether held or not
             if (first_edge < 1 || first_edge > 2) why = $sformatf(" W1 taken at clk_axi edge %0d of the AXI reset, not 1 or 2", first_edge);
             if (first_done) why = $sformatf("%s W1 answered %0d", why, first_resp);
-            if (reply == null || !same_reply(held_expected.response, reply, why)) why = {why, " LOCK answer differs"};
+            if (reply == null || !same_reply(held_expected.response, reply, why_text)) why = {why, " LOCK answer differs"};
             if (!second_done) why = {why, " W2 not answered"};
             else if (second_resp != (refused ? 2'd2 : 2'd0)) why = $sformatf("%s W2 answered %0d, expected %0d", why, second_resp, refused ? 2 : 0);
             if (first_back != held_expected.read_value(first_addr, slverr)) begin
@@ -3411,9 +3663,9 @@ module tdisp_tb;
             end
             for (int k = 0; k < 4; k++) if (states[k] != held_expected.read_value(12'h080 + 12'(4 * k), slverr)) why = $sformatf("%s STATE%0d reads %h", why, k, states[k]);
             ok = why == "";
-            $display("held write W1 %s, posted %0d core cycles after the LOCK's last beat, rst_axi_n low %0d clk_axi edges, W2 taken at core edge %0d, LOCK answer %s: %s",
-                     w1_refused ? "refused" : "accepted", delay, edges, second_taken, reply == null ? "none" : bytes_text(reply.bytes, 13, 1),
-                     ok ? "as specified" : "differs");
+            $display("held write W1 %s, posted %0d core cycles after the LOCK's last beat, rst_axi_n low %0d clk_axi edges, W2 %0d edges later, taken at core edge %0d, hold release at %0d, LOCK answer %s: %s",
+                     w1_refused ? "refused" : "accepted", delay, edges, extra, second_taken, release_edge,
+                     reply == null ? "none" : bytes_text(reply.bytes, 13, 1), ok ? "as specified" : "differs");
 
             if (ok) begin
                 repeat (rng_pool.size() - held_expected.rng_words.size()) void'(rng_pool.pop_front());
@@ -3425,8 +3677,8 @@ module tdisp_tb;
                 return;
             end
 
-            fail($sformatf("W1 %s = %h held behind a LOCK of function 5, posted %0d core cycles after its last beat, rst_axi_n low %0d clk_axi edges, W2 %s = %h taken at core edge %0d after the last beat:%s",
-                           name_of(first_addr), first_data, delay, edges, name_of(second_addr), second_data, second_taken, why));
+            fail($sformatf("W1 %s = %h held behind a LOCK of function 5, posted %0d core cycles after its last beat, rst_axi_n low %0d clk_axi edges, W2 %s = %h taken at core edge %0d after the last beat, %0d from the hold release:%s",
+                           name_of(first_addr), first_data, delay, edges, name_of(second_addr), second_data, second_taken, distance, why));
             // no known state: start again from a core reset
             pulse(0, 4, 0.21);
             wait_west_up();
@@ -3437,35 +3689,53 @@ module tdisp_tb;
             return $sformatf("FUNC_MAP[%0d]", (addr - 12'h100) / 4);
         endfunction
 
-        // W2 must be taken ahead of the end of the hold (about 19 core cycles
-        // after the last beat), at it and after it
+        // W2 must be taken at each clk_axi edge from one before the hold
+        // release to three after it. The release is measured before every case,
+        // and cases with W2 offered later are added until each edge is reached.
         task automatic held_sweep();
-            int taken_at [int];
+            int distances [int];
+            bit reached;
             for (int variant = 0; variant < 2; variant++) begin
                 // from 3 cycles ahead of the last beat, W1 can reach the register file ahead of the decode
                 for (int delay = -2; delay < 2; delay++) begin
-                    for (int edges = 3; edges <= 6; edges++) held_race(variant == 1, delay, edges, taken_at);
+                    for (int edges = 3; edges <= 6; edges++) held_race(variant == 1, delay, edges, 0, distances);
                 end
             end
-            foreach (taken_at[at]) $display("held write: W2 taken at core edge %0d after the last beat", at);
-            for (int at = 19; at <= 23; at++) begin
-                if (!taken_at.exists(at)) fail($sformatf("no W2 taken %0d core edges after the LOCK's last beat", at));
+            for (int pair = -1; pair <= 2; pair++) begin
+                reached = distances.exists(2 * pair) || distances.exists(2 * pair + 1);
+                for (int extra = 1; extra <= 4 && !reached; extra++) begin
+                    for (int variant = 0; variant < 2; variant++) held_race(variant == 1, 0, 3, extra, distances);
+                    reached = distances.exists(2 * pair) || distances.exists(2 * pair + 1);
+                end
+                if (!reached) fail($sformatf("no W2 taken %0d or %0d core edges from the hold release", 2 * pair, 2 * pair + 1));
             end
+            foreach (distances[at]) $display("held write: W2 taken %0d core edges from the hold release", at);
         endtask
 
+        // +part=NAME[,NAME...] runs those parts in the order given
         task automatic run_races();
+            string parts;
             string part;
-            if (!$value$plusargs("part=%s", part)) part = "all";
+            int from;
+            if (!$value$plusargs("part=%s", parts)) parts = "held,writes,drop,axi,coreaxi,core,msg";
             power_on();
             configure();
-
-            // held first: run after the other parts, its cases passed on an earlier
-            // patch that fails them from a fresh configuration
-            if (part == "all" || part == "held") held_sweep();
-            if (part == "all" || part == "writes") lock_write_sweep();
-            if (part == "all" || part == "drop") drop_sweep();
-            if (part == "all" || part == "axi") axi_reset_loops();
-            if (part == "all" || part == "core" || part == "msg") reset_traffic(part != "msg", part != "core");
+            from = 0;
+            for (int at = 0; at <= parts.len(); at++) begin
+                if (at < parts.len() && parts[at] != ",") continue;
+                part = parts.substr(from, at - 1);
+                from = at + 1;
+                case (part)
+                    "held": held_sweep();
+                    "writes": lock_write_sweep();
+                    "drop": drop_sweep();
+                    "axi": axi_reset_loops();
+                    "core": reset_traffic(1, 0);
+                    "msg": reset_traffic(0, 1);
+                    "coreaxi": core_reset_axi();
+                    default: fail({"unknown races part ", part});
+                endcase
+            end
             drain();
             check_states();
             check_map();
@@ -3475,22 +3745,33 @@ module tdisp_tb;
 
     procedures run = new();
 
+    // +test=NAME[,NAME...] runs the tests one after another, each from its
+    // own power-on. powerup must come first, since it starts from power-up.
     initial begin
         int seed;
+        int from;
+        string test;
         if ($value$plusargs("test=%s", test_name)) begin end
         if ($value$plusargs("seed=%d", seed)) source.prng = source.prng ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
-        case (test_name)
-            "workload": run.run_workload();
-            "codes": run.run_codes();
-            "regs": run.run_regs();
-            "review": run.run_review();
-            "resets": run.run_resets();
-            "sweep": run.run_sweep();
-            "powerup": run.run_powerup();
-            "races": run.run_races();
-            default: fail({"unknown test ", test_name});
-        endcase
-        run.drain();
+        from = 0;
+        for (int at = 0; at <= test_name.len(); at++) begin
+            if (at < test_name.len() && test_name[at] != ",") continue;
+            test = test_name.substr(from, at - 1);
+            from = at + 1;
+            cycle_limit = core_cycle + 150000;
+            case (test)
+                "workload": run.run_workload();
+                "codes": run.run_codes();
+                "regs": run.run_regs();
+                "review": run.run_review();
+                "resets": run.run_resets();
+                "sweep": run.run_sweep();
+                "powerup": if (from == test.len() + 1) run.run_powerup(); else fail("powerup must be the first test of a run");
+                "races": run.run_races();
+                default: fail({"unknown test ", test});
+            endcase
+            run.drain();
+        end
         finish_run();
     end
 
