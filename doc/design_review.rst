@@ -2,7 +2,7 @@ tdisp_engine design review
 ==========================
 
 The plan was reviewed twice against the requirements alone, by working
-concrete cases through it, and releases 1.1 and 1.2 were reviewed after their release. Each row below gives the failing case, its
+concrete cases through it, and releases 1.1, 1.2 and 1.3 were reviewed after their release. Each row below gives the failing case, its
 severity, the fix now in the plan or the reason for none, and the test or run
 that covers it. Tests are named by their testbench run (``+test=NAME``), and
 layout runs by their record in ``runs/``.
@@ -424,12 +424,13 @@ against the specification with directed simulations of each reset alone.
        Part of the skew growth from 37.9 to 60.2 ps is a level-4 buffer
        that two more climbs loaded.
      - moderate
-     - Open until a release that changes the base layers: stop the climb
-       at the level nearest its target, tap nothing above level 3, resize
-       a driver after adding a macro load, and drive the macro clock pins
-       harder. Release 1.3 states the figures and the traced cause in the
-       design plan.
-     - the clock report of that release's run, macro by macro
+     - Release 1.4: the climb stops at the level nearest its target and
+       taps nothing above level 3, each tap's driver is resized after the
+       macro load is added, and the macro clock buffers are sized until the
+       macro pins see no more slew than the register tree's (release 1.3
+       stated the figures and the traced cause in the design plan).
+     - ``make macro-clocks`` in release 1.4's sign-off run, macro by
+       macro, runs/layout14 and runs/macro_clocks records
    * - 27
      - The shift constraints time the clk_msg scan pins against clk_core,
        while the notes say clk_msg needs no alignment. The clk_axi window
@@ -442,14 +443,119 @@ against the specification with directed simulations of each reset alone.
        top with the Liberty model against the block's own port timing.
      - sign-off in shift mode, ``make read-views`` and its bad case
 
+Review of release 1.3
+---------------------
+
+Release 1.3 was rebuilt from a clean clone with ``make signoff``, its ECO
+was read and its metal variant timed in the static timer, the patched RTL
+was probed with directed simulations of each reset alone, and the patched
+RTL and testbench were run at core periods from 0.99 to 1.111 ns. Release
+1.4 fixes every row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - AR, AW and W offered every cycle and the fall of ``rst_core_n``
+       swept over ten core cycles. At two phases the AXI port takes AR,
+       AW and W one core cycle after ``core_rst`` asserts, and answers
+       them SLVERR. The readies used the registered core reset, which
+       ``clk_axi`` sees only at its next edge, and the specification
+       described that behaviour against the rule that no port takes a
+       transfer while the logic behind it is in reset.
+     - moderate
+     - Release 1.4, RTL: the AR, AW and W readies fall while a core reset
+       is pending, from the synchronised pin (``clk_core`` edge 3 or 4)
+       until the reset ends, six to nine core cycles before ``core_rst``.
+       Where the message side is already in reset, the short path now
+       waits until the request has been high for three edges, so the
+       readies lead it there too. The specification's core reset table
+       agrees with the general rule.
+     - ``+test=races`` (coreaxi part, the fall swept over every core
+       phase with AR, AW and W offered every cycle) and the AXI monitor
+       in every run, which fails any AR, AW or W taken while the core
+       reset is asserted. Both failed on release 1.3's RTL
+       (runs/bench14 record), and sign-off's fault case restores
+       release 1.3's readies.
+   * - 29
+     - The integration notes let ``clk_msg``'s shift edge lie 4.5 ns before
+       or after ``clk_core``'s. ``scan_en``, held by case analysis, reaches
+       the ``clk_msg`` flops up to 1,054 ps after the pin at SS, so with
+       ``clk_msg`` 4.5 ns early it misses setup by about 420 ps, and with it
+       late the ``clk_msg`` parts of chains 14 and 15 change mode one edge
+       early. The shift constraints did not time ``clk_axi`` against
+       ``clk_msg`` as they stated.
+     - serious
+     - Release 1.4: the shift constraints require ``clk_msg`` within
+       3,500 ps before and 150 ps after ``clk_core``, derived from
+       ``scan_en``'s slack at the ``clk_msg`` flops and the chain 14 hop,
+       the notes give the top ``scan_en``'s budget against each clock, and
+       ``clk_axi`` is timed against ``clk_msg`` over both windows. The
+       layout's hold repair and sign-off read the same file.
+     - ``make shift-window`` (``scan_en`` and the hop at both edges of the
+       window, SS and FF) and its bad cases, sign-off in shift mode,
+       runs/shift14 record
+   * - 30
+     - The races parts counted absolute core edges from the LOCK's last
+       beat. The held part caught the F2 fault of the first ECO patch only
+       when it ran first, and at ``+period_ns`` of 1.0, 0.999, 0.995, 0.99,
+       1.005 and 1.01 ns the held and drop parts failed their coverage
+       rules while every outcome was as specified. The F2 patch and the
+       two races bad cases were kept nowhere as cases that must fail.
+     - serious
+     - Release 1.4, testbench: the races parts measure from the events
+       seen in the run (the hold's release, the first checked write) and
+       search for the phases that they need, in any order of the parts.
+       The bench's runs include the races at 1.0 and 0.995 ns. The F2
+       patch, release 1.3's AXI readies and the two drop bad cases are
+       sign-off fault cases.
+     - every bench run at core periods from 0.99 to 1.111 ns
+       (runs/bench14 record), sign-off's fault cases
+   * - 31
+     - The ECO configuration's [frozen] kept no layers, the masks that the
+       metal-only change rewrote (M1 to M7 and V1 to V6) were not stated,
+       an untouched net (``net3074``) was rerouted by the router's clean-up,
+       and no document gave the new nets' slew and load. A NOR2x1 spare
+       drives the 100 um hold-window net with 166 to 219 ps of slew.
+     - moderate
+     - Release 1.4: [frozen] also keeps V7, M8, V8 and M9, which carry only
+       the supply, the metal-only mode holds every untouched net's wires
+       while the changed nets are routed and refuses any that differ
+       (FLW-0992), names the masks that a change rewrites (FLW-0995), and
+       reports each new and changed net's driver, loads, length,
+       capacitance, slew and slack. The design plan states the 13 masks.
+     - ``make eco-metal-demo`` (a demonstration change on release 1.4's
+       spares through the mode, equivalence, scan shift and [frozen]) and
+       ``make layout-eco-metal-fails`` (seven refusals), runs/eco14 record
+   * - 32
+     - ``+test=powerup`` holds ``rst_axi_n`` high from power-up and pulses it
+       after the core reset ends. The unreset AXI port's request toggles
+       are unknown, and in the four-state simulator the register file
+       loads an unknown ``FUNC_MAP[0]``. The specification stated no
+       order of the first resets.
+     - minor
+     - Release 1.4, specification: ``rst_axi_n`` must fall for the first
+       time at least three ``clk_axi`` cycles before ``rst_core_n`` first
+       rises. No register-file flag can settle an unreset AXI port in four
+       states while keeping the register file listening after a core reset
+       alone, so the order is a rule, and the bench keeps to it.
+     - ``+test=powerup`` in the four-state simulator and in sign-off's bench
+
 Runs named above
 ----------------
 
 Testbench runs: ``+test=workload``, ``+test=resets``, ``+test=codes``,
 ``+test=regs``, ``+test=review``, and from release 1.3 ``+test=races``
-(parts writes, drop, held, axi, core and msg) with the port monitors that
-every run of the patched bench carries. Models: the pipeline model and the message
+(parts writes, drop, held, axi, core and msg, and from release 1.4
+coreaxi) with the port monitors that every run carries. Models: the pipeline model and the message
 model, run by ``make model``. Layout records: runs/synthesis,
 runs/placement, runs/route, runs/signoff, runs/grid, runs/crossings,
 runs/views, runs/spares, runs/setup, runs/eco, runs/eco_tests,
-runs/eco_review, runs/feeds, runs/macro_clocks.
+runs/eco_review, runs/feeds, runs/macro_clocks, and from release 1.4
+runs/bench14, runs/layout14, runs/shift14, runs/eco14.
