@@ -711,13 +711,16 @@ reset can be asserted alone, and the other two domains keep running.
    * - Reset alone
      - Sequence, counted in rising edges after the pin changes
    * - core
-     - The message side stops taking request beats (``clk_core`` edge 4,
-       then ``clk_msg`` edge 3). The core enters reset 11 to 13
+     - The AXI port stops taking AR, AW and W at the ``clk_axi`` edge among
+       ``clk_core`` edges 3 and 4. The message side stops taking request
+       beats (``clk_core`` edge 4, then ``clk_msg`` edge 3). The core
+       enters reset 11 to 13
        ``clk_core`` edges after the pin falls, and ``west_ready``,
        ``rng_ready``, ``east_valid`` and ``east_verdict`` are 0 after the
        next edge. The reset lasts at least 16 ``clk_core`` cycles, and a
        pulse that spans two ``clk_core`` edges is enough to run it whole.
-       After the pin rises, the core leaves reset at ``clk_core`` edge 4,
+       With the message reset already asserted, the core enters reset at
+       ``clk_core`` edge 6 instead. After the pin rises, the core leaves reset at ``clk_core`` edge 4,
        the AXI readies rise at the following ``clk_axi`` edge, ``req_ready``
        rises 17 to 26 ns later, and the image clear ends with
        ``west_ready`` at edge 132 and ``rng_ready`` at edge 133.
@@ -747,6 +750,14 @@ leaves east or the first response beat is offered. The interface
 specification (tdisp_engine interface), section Resets, subsection
 Power-up, gives the edge for each domain and the case where the resets are
 not held together.
+
+The first resets after power-up must come in one order: ``rst_axi_n`` must
+fall for the first time at least three ``clk_axi`` cycles (6.7 ns) before
+``rst_core_n`` first rises. Holding all three pins low together from
+power-up meets it. Until its own reset the AXI port holds unknown request
+toggles, and a register file that leaves reset first can perform an access
+that no master made. After both domains have been reset once, each reset
+can come alone and in any order.
 
 Port budgets
 ------------
