@@ -20,7 +20,7 @@ xprop-eco:
 # The RTL with one control register left without reset must fail.
 xprop-fails:
 	$(XPROP) --rtl rtl/files.f --model tests/models/ICGx1_ASAP7_75t_R.v \
-	    --patch tests/cases/xprop_bvalid_without_reset.patch --out $(CHECKS_DIR)/xprop_fails; \
+	    --patch tests/cases/xprop_write_req_without_reset.patch --out $(CHECKS_DIR)/xprop_fails; \
 	    test $$? -eq 1
 
 # The netlist of SCAN_DEF, with the cell models that the scan run writes
