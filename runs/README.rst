@@ -1,10 +1,11 @@
 Runs
 ====
 
-The RTL is frozen as of commit d505134, the last change to ``rtl/``; the
-``make signoff`` runs in this table were made on it. Release 1.3 changes it
-only through ``eco/rtl.patch``, applied to a copy, for the faults of review
-rows 19, 20, 22 and 23.
+The RTL is frozen as of commit 963c5fd, the last change to ``rtl/``, which
+release 1.4 made to fold release 1.3's ECO into the base and fix review rows
+28 and 32. The ``make signoff`` runs of releases 1.0 to 1.3 in this table
+were made on commit d505134, release 1.3 through ``eco/rtl.patch`` applied to
+a copy.
 
 Each row is one run of the flow from a committed state. The records beside
 this table say what each run decided. ``placed.png`` is the picture that
@@ -292,7 +293,29 @@ Figures that rest on the macros' typical-only Liberty are estimates.
      - 0 (router and deck); 14,942 unjudged stock markers
      - 46,145 cells, 222 more than the baseline
 
-``routed.png`` is the picture of release 1.3's metal variant from the ``make
+   * - make signoff, ``--record`` (release 1.4, sign-off run 12)
+     - f2bac3b, clean clone
+     - whole layout and sign-off, SIGNOFF PASS; ``checks-fails`` failed (X check's bad input), stopped in the read-back's bad cases
+     - +156.7 (sign-off, slow)
+     - 0
+     - +11.0 (sign-off, fast)
+     - 4 edges first route, 7 final
+     - 0 (router and deck); 14,812 unjudged stock markers
+     - 45,445 placed cells with 616 free spares; 57.5%
+
+   * - make signoff, ``--record`` (release 1.4, sign-off run 13)
+     - ebf49ad, clean clone
+     - whole layout and sign-off, SIGNOFF PASS, record written; the read-back failed on the timing model's input setup
+     - +147.4 (sign-off, slow)
+     - 0
+     - +10.7 (sign-off, fast)
+     - 6 edges first route, 13 final
+     - 0 (router and deck); 14,888 unjudged stock markers
+     - 45,488 placed cells with 616 free spares; 57.4%
+
+``routed.png`` is the picture of release 1.4's layout from the ``make
+signoff`` run on ebf49ad (sign-off run 13), drawn by ``make
+layout-picture-final`` and reduced alike. Before it, the picture was release 1.3's metal variant from the ``make
 signoff`` run on 1b36536 (sign-off run 10), drawn by ``make
 layout-picture-metal`` and reduced alike.
 ``congestion_before.png`` and ``congestion_after.png`` are drawn by

@@ -534,3 +534,54 @@ to run 10's, and the record check compared all 21 figures with
    PASS  mutants      2 of 2 items passed, 983 s
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS tdisp_engine_eco: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+Run 12: release 1.4, ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of f2bac3b (one step failed, stopped)
+--------------------------------------------------------------------------------------------------------------------
+
+The first run of release 1.4's target, with its lanes side by side. The
+command ended SIGNOFF PASS with 28 checks passed (the clone had no lock to
+compare). One own step failed: ``checks-fails``, because the X check's bad
+input, ``axi_bvalid`` without its reset, no longer leaves an unknown. Since
+release 1.3 that valid's next state takes the AXI reset's next state, so it
+clears at the edge where the reset asserts. ``make shift-window`` passed
+with ``scan_en``'s hold at a spare flop on exactly +0.0 ps at SS, since no
+step repaired that pin's hold. Commit ebf49ad takes ``write_req`` without
+its reset as the bad input and gives ``scan_en`` a 0 ps input delay in the
+flow constraints, so the layout repairs its hold. The run was stopped in the
+read-back's bad cases once run 13 had started.
+
+Run 13: release 1.4, ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of ebf49ad (one step failed)
+----------------------------------------------------------------------------------------------------------
+
+The layout (12 minutes), then the five lanes. The command ran with
+``--record`` in 2,815 s (another sign-off run and a CI run shared the
+machine for part of it) and wrote the ``tdisp_engine`` rows of
+``runs/signoff.csv``.
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed, 1967 s
+   PASS  mutants      2 of 2 items passed, 2290 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 363 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tdisp_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Setup +147.4 ps at SS (func), +543.1 ps in shift; hold +10.7 ps at FF,
++14.7 TT, +22.9 SS in both modes; drop 1.21% VDD and 1.13% VSS; 14,888 stock
+markers (6,240 V5.M6.AUX.2); 45,488 placed cells with the 616 spares; power
+76.6 mW; skew 34.2 ps. Global routing ended with 6 gcell edges over the
+adjusted capacity in its first route and 13 after its repairs. The
+read-back failed on the timing model's input setup at SS:
+
+::
+
+   slow   setup in   clk_msg     147       715.29       712.73      -2.56  rsp_ready / rsp_ready
+   FAIL timing model setup in clk_msg at slow: 712.73 ps against the block's 715.29 ps, -2.56 ps apart, beyond the 2 ps tolerance
+   slow   setup in   clk_core    435       209.78       203.00      -6.77  west_data[107] / west_data[107]
+   FAIL timing model setup in clk_core at slow: 203.00 ps against the block's 209.78 ps, -6.77 ps apart, beyond the 2 ps tolerance
+
+Every other step passed, the eco-metal-demo, shift window and 1 GHz timing
+among them.
