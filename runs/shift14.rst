@@ -263,9 +263,20 @@ shift mode's worst path, as it did in release 1.3:
 
 The worst shift setup path runs from
 ``u_responder/u_request_fifo/slot[5].word[144]`` to ``u_responder/step[2]``.
-The same command's sdc, constrained and exceptions checks had not finished
-when this record was written (its audit of the functional mode at SS had
-run over 20 minutes), so the new exceptions are not yet judged by sign-off.
+The same run passed sdc (22 of 22) and constrained (19 of 19), and failed
+exceptions: "6 of 26 exceptions match no path in any mode", naming the six
+exceptions of the shift file by line (109 to 112, 126 and 127). That
+failure is ours and not the file's. We added a comment line to the shift
+file while the run went on, so its audit of the shift mode read the six
+exceptions one line lower, and there it found them covering paths:
+
+::
+
+   covers  set_max_delay   constraints/tdisp_engine_shift.sdc:110  560
+   covers  set_max_delay   constraints/tdisp_engine_shift.sdc:112  158
+   covers  set_max_delay   constraints/tdisp_engine_shift.sdc:127  3
+
+The exceptions check must be run again on the committed file.
 
 Bad inputs
 ----------
@@ -289,4 +300,4 @@ Open
   it, and the window kept only if both edges still pass.
 * The ``clk_core`` hold of ``scan_en`` above fails until the layout repairs
   it.
-* Sign-off's sdc, constrained and exceptions checks of the new file.
+* Sign-off's exceptions check of the committed file (see above).
