@@ -301,3 +301,16 @@ Open
 * The ``clk_core`` hold of ``scan_en`` above fails until the layout repairs
   it.
 * Sign-off's exceptions check of the committed file (see above).
+
+Release layout
+--------------
+
+Sign-off run 13 (clean clone of ebf49ad) ran ``make shift-window`` on the
+release layout, and both edges passed at SS and FF: ``scan_en`` at the
+``clk_msg`` flops +188.0 ps setup at SS with ``clk_msg`` 3,500 ps early
+(+850.4 ps at FF), and +37.6 ps hold at FF with it 150 ps late (+254.8 ps
+at SS). The flow
+constraints of ebf49ad give ``scan_en`` a 0 ps input delay against
+``clk_core``, and the layout's hold repair took the spare flop's hold to
++39.8 ps at SS and +20.6 ps at FF. The command's exceptions check passed on
+the committed file in runs 12 and 13 (3 of 3 items).

@@ -152,7 +152,7 @@ Figures that rest on the macros' typical-only Liberty are estimates.
 | Core clock, func (SS, 0.63 V, 100 C) | 1.111 ns, setup WNS >= 0 | +147.4 ps (a request FIFO word into `u_responder/step[3]`, under the 1,111 ps bound from `clk_msg`); TT +318.2, FF +365.2 | +207.7 ps; TT +301.4, FF +349.1 |
 | Shift mode setup | >= 0 | +543.1 ps SS, +723.2 TT, +821.7 FF | +600.3 ps SS |
 | Hold, both modes | >= 0, and the ECO margin of 8 ps as sign-off reads it | +10.7 ps FF, +14.7 TT, +22.9 SS (func); shift +10.7, +14.7, +22.9 | +10.8 ps FF, +14.9 TT, +17.4 SS |
-| Shift window of `clk_msg` | 3,500 ps early to 150 ps late, `scan_en` 0 to 5,000 ps after `clk_core` | `scan_en` at the `clk_msg` flops +145.6 ps setup at SS with `clk_msg` 3,500 ps early and +249.0 ps hold with it 150 ps late; `scan_en` hold into `clk_core` flops +39.8 ps SS, +20.6 ps FF (`make shift-window` on the same layout build before run 13, then passed in run 13) | 4.5 ns either way stated, not timed |
+| Shift window of `clk_msg` | 3,500 ps early to 150 ps late, `scan_en` 0 to 5,000 ps after `clk_core` | `scan_en` at the `clk_msg` flops +188.0 ps setup at SS with `clk_msg` 3,500 ps early, +37.6 ps hold at FF with it 150 ps late; `scan_en` hold into `clk_core` flops +39.8 ps SS, +20.6 ps FF (`make shift-window` in run 13) | 4.5 ns either way stated, not timed |
 | Macro clocks | pin slew near the register tree's, climbs to level 3 at most | pin slew 38.8 to 43.8 ps at SS (register tree up to 44.1); live macros 51 to 67 ps ahead at SS on level 5, shadows 20 to 25 ps, nonce 19 ps; hold into them +12.6 to +23.4 ps at FF, setup +161.3 to +615.0 ps at SS (`make macro-clocks`) | 82.6 to 86.1 ps at macro pins; `u_live_2` about 120 ps early |
 | Throughput | one write per cycle through commits | `west_accept_pct` 100, 66 commits | the same |
 | Commits under writes (goal) | at least 64 | 66 of 66 | the same |
