@@ -583,5 +583,8 @@ read-back failed on the timing model's input setup at SS:
    slow   setup in   clk_core    435       209.78       203.00      -6.77  west_data[107] / west_data[107]
    FAIL timing model setup in clk_core at slow: 203.00 ps against the block's 209.78 ps, -6.77 ps apart, beyond the 2 ps tolerance
 
-Every other step passed, the eco-metal-demo, shift window and 1 GHz timing
-among them.
+The read-back's bad cases failed as well: each bad input was refused with
+its own message, but the low-hold case also saw the model's lines, which its
+target forbids. The other 26 steps passed, the metal-only demonstration,
+shift window and 1 GHz timing among them. The target took 116 minutes with
+two other runs on the machine for most of it.

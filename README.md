@@ -24,12 +24,15 @@ and the ECO stage, and ran the sign-off command whole in both modes at the
 slow, typical and fast corners under `signoff/tdisp_engine.toml`. It ended
 **SIGNOFF PASS** with 29 checks passed, the lock, the five bench fault cases
 and the goals among them (the block's drop 1.21% against its 1.5% share),
-and wrote the record (`runs/signoff.csv`, rows `tdisp_engine`). Of the target's own steps, every one ran, and all passed
-but one: the read-back of the views (`make read-views`) matched the
+and wrote the record (`runs/signoff.csv`, rows `tdisp_engine`). Of the target's 28 own steps, every one ran and 26 passed. The
+read-back of the views (`make read-views`) matched the
 command's setup and hold to 0.00 ps in all four mode and corner cases, but
 found the Liberty timing model's input setup at SS pessimistic against the
 netlist by 6.77 ps at `clk_core` (`west_data[107]`) and 2.56 ps at
-`clk_msg` (`rsp_ready`), beyond its 2 ps tolerance (see Open items). Nothing stands in
+`clk_msg` (`rsp_ready`), beyond its 2 ps tolerance (see Open items). Its bad cases
+(`make read-views-fails`) then failed too: each was refused with its own
+message, but the low-hold case also found those model lines, which it must
+not. Nothing stands in
 `signoff/pending`. A first run on commit `f2bac3b` (sign-off run 12) also
 ended SIGNOFF PASS but failed one own step: the X check's bad input, an AXI
 valid without its reset, no longer leaves an unknown since release 1.3's
