@@ -313,6 +313,16 @@ Figures that rest on the macros' typical-only Liberty are estimates.
      - 0 (router and deck); 14,888 unjudged stock markers
      - 45,488 placed cells with 616 free spares; 57.4%
 
+   * - make signoff-run, ``--release`` (release 1.4, sign-off run 14)
+     - 18b454f, clean clone
+     - layout and the command with the release bars, SIGNOFF PASS, record compared (21 of 21); own steps not run
+     - +147.4 (sign-off, slow)
+     - 0
+     - +10.7 (sign-off, fast)
+     - as run 13 (identical final DEF)
+     - 0 (router and deck)
+     - as run 13
+
 ``routed.png`` is the picture of release 1.4's layout from the ``make
 signoff`` run on ebf49ad (sign-off run 13), drawn by ``make
 layout-picture-final`` and reduced alike. Before it, the picture was release 1.3's metal variant from the ``make

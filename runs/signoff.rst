@@ -588,3 +588,20 @@ its own message, but the low-hold case also saw the model's lines, which its
 target forbids. The other 26 steps passed, the metal-only demonstration,
 shift window and 1 GHz timing among them. The target took 116 minutes with
 two other runs on the machine for most of it.
+
+Run 14: release 1.4, ``make signoff-run SIGNOFF_ARGS=--release`` on a clean clone of 18b454f (passed)
+-------------------------------------------------------------------------------------------------------
+
+The release commit, which holds the record of run 13 and the documents
+brought up to it. The target built the layout and ran the command alone with
+the release bars, in 50 minutes; the own steps ran in run 13. The final DEF
+is byte for byte run 13's, and the record check compared all 21 figures with
+``runs/signoff.csv``.
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 143 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tdisp_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels

@@ -17,29 +17,37 @@ The routed layout above is release 1.4's from the `make signoff` run on a
 clean clone of commit `ebf49ad` (sign-off run 13, see
 [runs/signoff.rst](runs/signoff.rst)).
 
-**Status: release 1.4 passed sign-off (SIGNOFF PASS) on its record run; the release run follows on the release commit.**
+**Status: release 1.4 signed off (SIGNOFF PASS) by the sign-off command;
+two of its requirements are not met (see Open items).** Release 1.4 is
+commit `18b454f` (tag `v1.4`). `make signoff-run SIGNOFF_ARGS=--release` on
+a clean clone of `18b454f` (sign-off run 14) rebuilt the layout, whose final
+DEF is byte for byte that of run 13, and ended **SIGNOFF PASS** under the
+release bars with 30 checks passed, the lock, the goals (the block's drop
+1.21% against its 1.5% share), the five bench fault cases and the record (21
+of 21 figures) among them, in 50 minutes. Run 14 ran the command alone, not
+the own steps, which ran in run 13 on the same layout.
 `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit `ebf49ad`
 (sign-off run 13) synthesised the RTL, built the layout to the merged GDS
-and the ECO stage, and ran the sign-off command whole in both modes at the
-slow, typical and fast corners under `signoff/tdisp_engine.toml`. It ended
-**SIGNOFF PASS** with 29 checks passed, the lock, the five bench fault cases
-and the goals among them (the block's drop 1.21% against its 1.5% share),
-and wrote the record (`runs/signoff.csv`, rows `tdisp_engine`). Of the target's 28 own steps, every one ran and 26 passed. The
-read-back of the views (`make read-views`) matched the
-command's setup and hold to 0.00 ps in all four mode and corner cases, but
-found the Liberty timing model's input setup at SS pessimistic against the
-netlist by 6.77 ps at `clk_core` (`west_data[107]`) and 2.56 ps at
-`clk_msg` (`rsp_ready`), beyond its 2 ps tolerance (see Open items). Its bad cases
-(`make read-views-fails`) then failed too: each was refused with its own
-message, but the low-hold case also found those model lines, which it must
-not. Nothing stands in
-`signoff/pending`. A first run on commit `f2bac3b` (sign-off run 12) also
-ended SIGNOFF PASS but failed one own step: the X check's bad input, an AXI
-valid without its reset, no longer leaves an unknown since release 1.3's
-reset look-ahead, and its shift window read `scan_en` hold at +0.0 ps at a
-spare flop; `ebf49ad` takes a new bad input and repairs `scan_en`'s hold.
-Release 1.4 is the commit tagged `v1.4`; README and runs/signoff.rst give
-its release run.
+and the ECO stage, ran the command whole in both modes at the slow, typical
+and fast corners under `signoff/tdisp_engine.toml` (SIGNOFF PASS, 29
+checks) and wrote the record (`runs/signoff.csv`, rows `tdisp_engine`).
+Of the target's 28 own steps, every one ran and 26 passed. The
+read-back of the views (`make read-views`) matched the command's setup and
+hold to 0.00 ps in all four mode and corner cases, but found the Liberty
+timing model's input setup at SS pessimistic against the netlist by
+6.77 ps at `clk_core` (`west_data[107]`) and 2.56 ps at `clk_msg`
+(`rsp_ready`), beyond its 2 ps tolerance. Its bad cases (`make
+read-views-fails`) then failed too: each was refused with its own message,
+but the low-hold case also found those model lines, which it must not.
+Global routing still ends with overflow on M6 over the east shadow stack,
+which this release was to remove. Nothing stands in `signoff/pending`. A
+first run on commit `f2bac3b` (sign-off run 12) also ended SIGNOFF PASS but
+failed one own step: the X check's bad input, an AXI valid without its
+reset, no longer leaves an unknown since release 1.3's reset look-ahead,
+and its shift window read `scan_en` hold at +0.0 ps at a spare flop;
+`ebf49ad` takes a new bad input and repairs `scan_en`'s hold. The commits
+after `18b454f` change only records and this README; the release commit's
+README gave the shift-window row from run 12's figures, corrected since.
 
 Release 1.3 is commit `6e16727` (tag `v1.3`, sign-off runs 10 and 11),
 release 1.2 is `5be5db2` (tag `v1.2`, runs 8 and 9), release 1.1 is
