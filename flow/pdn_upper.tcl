@@ -154,14 +154,14 @@ foreach net_name {VDD VSS} {
 # Every cut below M6 gets a finger of its own on M3 and M5, exactly as wide
 # as the cut, because the deck wants that of each cut below a vertical
 # layer. On M6 a pad spans two cuts, so that each V5 ends flush with a pad
-# end, and the V6 cuts sit at the pad ends. The cuts keep the generator's
-# pitch of 0.114 um. The fingers are long enough for the technology's
+# end, and the V6 cuts sit 11 nm inside the pad ends. The cuts keep the
+# generator's pitch of 0.114 um, except where a pad end holds a V6 (below). The fingers are long enough for the technology's
 # minimum area (M3 40 nm, M5 84 nm).
 set stack_v2 [::grid_via stack_v2 M2 V2 M3 0.018 0.018 1 1 0 0 0 0.011]
 set stack_v3 [::grid_via stack_v3 M3 V3 M4 0.018 0.024 1 1 0 0.008 0.011 0]
 set stack_v4 [::grid_via stack_v4 M4 V4 M5 0.024 0.024 1 1 0.011 0 0 0.030]
-set stack_v5 [::grid_via stack_v5 M5 V5 M6 0.024 0.032 1 1 0 0.026 0 0.011]
-set stack_v6 [::grid_via stack_v6 M6 V6 M7 0.032 0.032 1 1 0 0.011 0 0.019]
+set stack_v5 [::grid_via stack_v5 M5 V5 M6 0.024 0.032 1 1 0 0.026 0 0]
+set stack_v6 [::grid_via stack_v6 M6 V6 M7 0.032 0.032 1 1 0.011 0 0 0.019]
 set stack_v7 [::grid_via stack_v7_edge M7 V7 M8 0.032 0.032 4 1 0 0.011 0 0]
 set strap_v8 [::grid_via strap_v8 M8 V8 M9 0.04 0.04 3 5 0.049 0.02 0.152 0.02]
 set parts [dict create stack_v2 $stack_v2 stack_v3 $stack_v3 stack_v4 $stack_v4 stack_v5 $stack_v5 \
@@ -175,16 +175,46 @@ set parts [dict create stack_v2 $stack_v2 stack_v3 $stack_v3 stack_v4 $stack_v4 
 set macro_columns {-0.399 -0.285 -0.171 -0.057 0.057 0.171 0.285 0.399}
 set core_columns {-0.399 -0.285 0.285 0.399}
 
-# M6 pads sit on an M6 track. A pad 54 nm high is wide metal, which wants
-# 72 nm to a wire, so it closes its own track and one on each side. Half
-# way between two tracks it closed two on each side, and over the east
-# shadow stack, where M6 carries the crossing wires in every gcell row, that
-# fourth track put global routing over capacity. The M5 fingers take up
-# the step from the rail or the macro stripe.
+# M6 pads sit on an M6 track and are as high as an M6 wire (32 nm), like
+# the M6 of the kit's own VIA56 and VIA67. A pad of 33 nm or more is wide
+# metal in the technology's spacing table, which wants 72 nm to a wire: the
+# 54 nm pads of release 1.4 closed their own track and one on each side,
+# and over the east shadow stack, where M6 carries the crossing wires in
+# every gcell row, that put global routing over capacity. A pad of wire
+# height closes its own track only. With no M6 above or below a cut, V6
+# takes its 11 nm of M6 at both ends instead, so a pad end that holds a V6
+# reaches 11 nm past it, and the V5 there moves 11 nm out with it to stay
+# flush with the pad end. The M7 plates, V6, V7 and the M8 straps stay
+# where they were. The M5 fingers take up the step from the rail or the
+# macro stripe.
+set ::pad_half [::um 0.016]
+set ::v6_reach 0.011
 set m6_grid [$block findTrackGrid [$tech findLayer M6]]
 lassign [$m6_grid getGridPatternY 0] m6_origin m6_count m6_step
 proc ::pad_row {y origin step} {
   expr {$origin + round(double($y - $origin) / $step) * $step}
+}
+
+# Cut columns as drawn below M6: on each side of the strap centre the pad
+# ends at the ends of the M7 plate hold a V6, and the column there moves
+# out by the V6's enclosure.
+proc ::pad_columns {columns} {
+  set plate_ends {}
+  foreach {left right} $columns {
+    set west [expr {$left < 0}]
+    if {[dict exists $plate_ends $west]} {
+      lassign [dict get $plate_ends $west] low high
+      dict set plate_ends $west [list [expr {min($low, $left)}] [expr {max($high, $right)}]]
+    } else {
+      dict set plate_ends $west [list $left $right]
+    }
+  }
+  set shifted {}
+  foreach {left right} $columns {
+    lassign [dict get $plate_ends [expr {$left < 0}]] low high
+    lappend shifted [expr {$left == $low ? $left - $::v6_reach : $left}] [expr {$right == $high ? $right + $::v6_reach : $right}]
+  }
+  return $shifted
 }
 
 # Upper levels of one stack: V5 at the pad row, two-cut M6 pads with V5 at
@@ -197,14 +227,18 @@ proc ::draw_upper {parts swire centre row columns} {
   dict lappend ::strap_rows $centre $row
   set edge [::um 0.411]
   set plate_half [::um 0.198]
-  foreach offset $columns {
+  foreach offset [::pad_columns $columns] {
     odb::dbSBox_create $swire [dict get $parts stack_v5] [expr {$centre + [::um $offset]}] $row STRIPE
+  }
+  foreach {left right} [::pad_columns $columns] {
+    set x0 [expr {$centre + [::um $left] - [::um 0.012]}]
+    set x1 [expr {$centre + [::um $right] + [::um 0.012]}]
+    odb::dbSBox_create $swire [dict get $parts m6] $x0 [expr {$row - $::pad_half}] $x1 [expr {$row + $::pad_half}] STRIPE
   }
   set sides {}
   foreach {left right} $columns {
     set x0 [expr {$centre + [::um $left] - [::um 0.012]}]
     set x1 [expr {$centre + [::um $right] + [::um 0.012]}]
-    odb::dbSBox_create $swire [dict get $parts m6] $x0 [expr {$row - [::um 0.027]}] $x1 [expr {$row + [::um 0.027]}] STRIPE
     dict lappend sides [expr {$left < 0}] $x0 $x1
   }
   dict for {west xs} $sides {
@@ -258,8 +292,8 @@ dict for {key spans} $rails {
     foreach strap [dict get $straps $net_name] {
       set centre [lindex $strap 4]
       set columns {}
-      foreach {left right} $core_columns {
-        if {$centre + [::um $left] - [::um 0.014] >= $rx0 && $centre + [::um $right] + [::um 0.014] <= $rx1} {
+      foreach {left right} $core_columns {pad_left pad_right} [::pad_columns $core_columns] {
+        if {$centre + [::um $pad_left] - [::um 0.014] >= $rx0 && $centre + [::um $pad_right] + [::um 0.014] <= $rx1} {
           lappend columns $left $right
         }
       }
@@ -269,7 +303,7 @@ dict for {key spans} $rails {
       if {[llength $columns] < [llength $core_columns]} {
         incr half_pairs
       }
-      foreach {left right} $columns {
+      foreach {left right} [::pad_columns $columns] {
         set left [expr {$centre + [::um $left]}]
         set right [expr {$centre + [::um $right]}]
         foreach column [list $left $right] {
@@ -302,15 +336,15 @@ dict for {key spans} $rails {
 
 # Stacks over the macros
 # Each macro's M4 supply pins are one pin per net, joined inside the macro.
-# Every stack's M6 pads close two M6 tracks across the macro, and M6 is the
-# only horizontal layer over the macros. So three neighbouring stripes of a
+# Every stack's M6 pad row closes an M6 track across the macro, and M6 is
+# the only horizontal layer over the macros. So three neighbouring stripes of a
 # net (0.768 um apart) share one stack: the middle stripe lands on all
 # eight columns and the outer ones on four each, and M5 fingers join them
 # to the pad row near the middle stripe. A strap takes the
 # stripes that its columns lie on with 11 nm to spare.
 set stripes_per_stack 3
 set stripe_pitch [::um 0.768]
-set reach [expr {[::um 0.411] + [::um 0.011]}]
+set reach [expr {[::um 0.411] + [::um $::v6_reach] + [::um 0.011]}]
 set stacks 0
 set stripes 0
 set shared 0
@@ -356,7 +390,7 @@ foreach inst [$block getInsts] {
       }
     }
 
-    # Straps that cover the stripes with all six columns
+    # Straps that cover the stripes with all eight columns
     set columns {}
     foreach strap [dict get $straps $net_name] {
       set centre [lindex $strap 4]
@@ -415,7 +449,7 @@ foreach inst [$block getInsts] {
           set row [expr {$row - ($row_shift > 0 ? $m6_step : -$m6_step)}]
         }
         set index 0
-        foreach offset $macro_columns {
+        foreach offset [::pad_columns $macro_columns] {
           set x [expr {$centre + [::um $offset]}]
           set landings $group
           if {[llength $group] == 3} {
