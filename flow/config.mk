@@ -99,6 +99,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_DIR)/scan_stitch.tcl
 # as it was, and the legaliser, the tree and the repairs all see them.
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_DIR)/spares.tcl
 export SPARE_CELLS ?= 1
+# Port buffers move to their pins before the first repair.
+export PRE_RESIZE_TCL = $(LAYOUT_DIR)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/timing_report.tcl
 export PRE_CTS_TCL = $(LAYOUT_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(LAYOUT_DIR)/cts.tcl
