@@ -56,3 +56,6 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 910 "scan swap: $swapped flops made scan flops, $kept synchroniser first stages kept"
+
+# Gates with one net on two inputs become the smaller gate of the same function.
+source [file join [file dirname [info script]] tied_inputs.tcl]
