@@ -123,8 +123,8 @@ set bank_top [macro_grid::snap_y [expr {$bank_bottom + $image_height + $bank_gap
 # Shadow bank
 # Two stacks face each other across the compare channel, so the read data
 # of all four slices meet in one place. The channel takes the hold buffers
-# of four macros (about 580 inputs at five BUFx2 each, 210 um2) and the
-# compare logic at about half density, plus a row halo on each side.
+# of four macros (about 580 inputs at five BUFx2 each, 210 um2), plus a row
+# halo on each side.
 # Slices 0 and 1 sit below 2 and 3.
 set compare_channel [expr {round(12.96 * $dbu)}]
 set shadow_centre [expr {[$core xMin] + round(0.22 * $core_width)}]
@@ -160,6 +160,18 @@ set live_channel_west [expr {$live_west + $image_width}]
 create_blockage -soft -region [list \
   [expr {double($live_channel_west) / $dbu}] [expr {double($bank_bottom) / $dbu}] \
   [expr {double($live_east) / $dbu}] [expr {double($bank_top + $image_height) / $dbu}]]
+
+# The compare channel between the shadow stacks is kept by a soft blockage
+# too. Global placement filled it with the responder's buffer segments,
+# whose other cells sat east of the east stack, so that 386 of the 679
+# nets crossing that stack on M6 only passed through (293 end on a shadow
+# macro pin), and global routing overflowed at the stack's pin edge. With
+# the channel left to legalisation, the tree and the repairs (the macros'
+# hold buffers go there), the trial global route had no edge over capacity.
+set shadow_channel_west [expr {$shadow_west + $image_width}]
+create_blockage -soft -region [list \
+  [expr {double($shadow_channel_west) / $dbu}] [expr {double($bank_bottom) / $dbu}] \
+  [expr {double($shadow_east) / $dbu}] [expr {double($bank_top + $image_height) / $dbu}]]
 
 # Nonce macro
 # Flush with the north core edge, in the middle, pins facing west.
