@@ -616,7 +616,14 @@ about 53 um2 of buffers next to it. The shadow channel serves four macros,
 but only 80 inputs of each need hold buffers (117 um2), and it also holds the
 S2 to S3 registers and the compare (375 um2). We make it 16 um wide, with a
 halo of 1 um on each pin edge, so its rows are 14 um long and get tap cells.
-It then holds 940 um2 of rows for 490 um2 of cells, 52%. The live channel
+It then holds 940 um2 of rows for 490 um2 of cells, 52%. Since release
+1.4.1 a soft blockage keeps global placement out of the shadow channel, as
+the live channel's has since release 1.2; legalisation, the clock tree and
+the repairs still use it, and its hold buffers go there. Without it global
+placement filled the channel with the responder's buffer segments, whose
+other cells lay east of the east shadow stack, so that 386 of the 679 nets
+crossing that stack on M6 only passed through (run record Release 1.4.1,
+The compare channel). The live channel
 serves only the east column's pins (105 um2 of hold buffers and the write
 data repeaters), so its width is set by the tap rule rather than by area: 17
 um, with 1 um of halo on the pin edge and 2 um on the back of the west column.
@@ -904,15 +911,19 @@ Stacks
 A stack joins a rail or a macro stripe to the M8 strap above it. Its cuts
 keep a pitch of 0.114 um. On M3 and M5 each cut gets a finger as wide as
 itself, because the deck wants that of a cut under a vertical layer. On M6
-the cuts pair into pads 0.138 um long with a V5 at each end, the only place
-where the deck passes a V5 under a horizontal layer. Each pad row sits on
-an M6 track. A pad 54 nm high is wide metal to the kit, which wants 72 nm
-rather than 32 nm between it and a wire, so it closes its own track and one
-on each side. Half way between two tracks, where release 1.2 put it, the
-same pad closes two tracks on each side. Above the pads an M7 plate on each
-side of the strap centre takes a V6 at each of its two ends (the deck
-passes a V6 only flush with an M7 end) and four V7 cuts along the M8
-strap's edge.
+the cuts pair into pads with a V5 at each end, the only place where the
+deck passes a V5 under a horizontal layer. Each pad row sits on an M6 track
+and, since release 1.4.1, is 32 nm high, an M6 wire's width, as the kit's
+own vias draw M6, so it closes its own track only. Release 1.4's pads were
+54 nm high, wide metal to the kit, which wants 72 nm rather than 32 nm
+between such a shape and a wire, so each closed its own track and one on
+each side (two on each side half way between tracks, where release 1.2 put
+them). Above the pads an M7 plate on each side of the strap centre takes a
+V6 at each of its two ends (the deck passes a V6 only flush with an M7 end)
+and four V7 cuts along the M8 strap's edge. A V6 needs 11 nm of M6 on two
+opposite sides, and with the pad no higher than the cut it takes them at
+the pad's ends: a pad end that holds a V6 reaches 11 nm past it, and its V5
+column moves 11 nm out with it (pads of 0.149 to 0.160 um).
 
 .. list-table::
    :header-rows: 1
@@ -1020,10 +1031,11 @@ Track cost
 ~~~~~~~~~~
 
 Over the image macros M6 is the only horizontal signal layer, and every
-pad row closes three of the 525 M6 tracks across the macro. Fifteen rows a
-net close 90 tracks, 17% of M6 there. Release 1.1 closed 66 with 22 rows
-on track centres, and release 1.2, with its rows half way between tracks,
-closed 120, although its plan counted 60. M5, the vertical signal layer
+pad row closes one of the 525 M6 tracks across the macro (three in release
+1.4). Fifteen rows a net close 30 tracks, 6% of M6 there, against 90 in
+release 1.4. Release 1.1 closed 66 with 22 rows on track centres, and
+release 1.2, with its rows half way between tracks, closed 120, although
+its plan counted 60. M5, the vertical signal layer
 over the macros, loses eight of the 17 tracks in a strap's column over up
 to 0.96 um of every 2.3 um.
 
@@ -1033,8 +1045,13 @@ of the release 1.4 baseline about 850 wires cross it, against about 350
 over the west shadow stack, because the pins of all four shadow macros
 face the compare channel while their write data come from the buffer
 region and their read data go to it. That is seven in each 0.57 um gcell
-row on average, against eight tracks that global routing counts free in a
-row without a pad, so any row that a pad row cuts is short.
+row on average, against eight tracks that global routing counted free in a
+row without a pad in release 1.4, so any row that a pad row cut was short.
+Release 1.4.1 frees two tracks in every pad row, keeps the compare channel
+free of cells that only pass through (Halos and channels) and lets global
+routing count all of M6: no cell or macro has a pin on M6, and the pads are
+counted as blockages track by track. About 680 wires then cross the stack,
+348 of them with a shadow macro pin.
 
 In the core the stacks repeat every 0.54 um along each strap. Each closes
 three M6 tracks in the 0.822 um strap column, about six of its 13 M7 tracks
