@@ -160,12 +160,14 @@ foreach net_name {VDD VSS} {
 set stack_v2 [::grid_via stack_v2 M2 V2 M3 0.018 0.018 1 1 0 0 0 0.011]
 set stack_v3 [::grid_via stack_v3 M3 V3 M4 0.018 0.024 1 1 0 0.008 0.011 0]
 set stack_v4 [::grid_via stack_v4 M4 V4 M5 0.024 0.024 1 1 0.011 0 0 0.030]
-set stack_v5 [::grid_via stack_v5 M5 V5 M6 0.024 0.032 1 1 0 0.026 0 0]
-set stack_v6 [::grid_via stack_v6 M6 V6 M7 0.032 0.032 1 1 0.011 0 0 0.019]
+set stack_v5 [::grid_via stack_v5 M5 V5 M6 0.024 0.032 1 1 0 0.026 0 0.011]
+set stack_v6 [::grid_via stack_v6 M6 V6 M7 0.032 0.032 1 1 0 0.011 0 0.019]
+set stack_v5_thin [::grid_via stack_v5_thin M5 V5 M6 0.024 0.032 1 1 0 0.026 0 0]
+set stack_v6_thin [::grid_via stack_v6_thin M6 V6 M7 0.032 0.032 1 1 0.011 0 0 0.019]
 set stack_v7 [::grid_via stack_v7_edge M7 V7 M8 0.032 0.032 4 1 0 0.011 0 0]
 set strap_v8 [::grid_via strap_v8 M8 V8 M9 0.04 0.04 3 5 0.049 0.02 0.152 0.02]
 set parts [dict create stack_v2 $stack_v2 stack_v3 $stack_v3 stack_v4 $stack_v4 stack_v5 $stack_v5 \
-  stack_v6 $stack_v6 stack_v7 $stack_v7 strap_v8 $strap_v8 \
+  stack_v6 $stack_v6 stack_v5_thin $stack_v5_thin stack_v6_thin $stack_v6_thin stack_v7 $stack_v7 strap_v8 $strap_v8 \
   m4 [$tech findLayer M4] m5 [$tech findLayer M5] m6 [$tech findLayer M6] m7 [$tech findLayer M7]]
 
 # Cut columns, as offsets from the strap centre. The outer pad ends meet
@@ -175,19 +177,23 @@ set parts [dict create stack_v2 $stack_v2 stack_v3 $stack_v3 stack_v4 $stack_v4 
 set macro_columns {-0.399 -0.285 -0.171 -0.057 0.057 0.171 0.285 0.399}
 set core_columns {-0.399 -0.285 0.285 0.399}
 
-# M6 pads sit on an M6 track and are as high as an M6 wire (32 nm), like
-# the M6 of the kit's own VIA56 and VIA67. A pad of 33 nm or more is wide
-# metal in the technology's spacing table, which wants 72 nm to a wire: the
-# 54 nm pads of release 1.4 closed their own track and one on each side,
-# and over the east shadow stack, where M6 carries the crossing wires in
-# every gcell row, that put global routing over capacity. A pad of wire
-# height closes its own track only. With no M6 above or below a cut, V6
-# takes its 11 nm of M6 at both ends instead, so a pad end that holds a V6
-# reaches 11 nm past it, and the V5 there moves 11 nm out with it to stay
-# flush with the pad end. The M7 plates, V6, V7 and the M8 straps stay
-# where they were. The M5 fingers take up the step from the rail or the
-# macro stripe.
-set ::pad_half [::um 0.016]
+# M6 pads sit on an M6 track. A pad 54 nm high is wide metal in the
+# technology's spacing table, which wants 72 nm to a wire, so it closes its
+# own track and one on each side. Over the macros M6 is the only horizontal
+# layer, and over the east shadow stack, where it carries the crossing wires
+# in every gcell row, that put global routing over capacity. Over every
+# macro the pads are therefore as high as an M6 wire (32 nm), like the M6 of
+# the kit's own VIA56 and VIA67, and close their own track only. With no M6 above or below a cut,
+# V6 then takes its 11 nm of M6 at both ends instead, so a pad end that
+# holds a V6 reaches 11 nm past it, and the V5 there moves 11 nm out with it
+# to stay flush with the pad end; the M7 plates, V6, V7 and the M8 straps
+# stay where they were. The deck's coded check for V5.M6.AUX.2 passes a V5
+# only with M6 beyond both its horizontal edges, which a pad of wire height
+# does not give (nor does the kit's VIA56), so the core, where M2 and M4 run
+# horizontal too and M6 is little used, keeps the 54 nm pads that pass it.
+# The M5 fingers take up the step from the rail or the macro stripe.
+set ::pad_half [::um 0.027]
+set ::thin_pad_half [::um 0.016]
 set ::v6_reach 0.011
 set m6_grid [$block findTrackGrid [$tech findLayer M6]]
 lassign [$m6_grid getGridPatternY 0] m6_origin m6_count m6_step
@@ -195,10 +201,13 @@ proc ::pad_row {y origin step} {
   expr {$origin + round(double($y - $origin) / $step) * $step}
 }
 
-# Cut columns as drawn below M6: on each side of the strap centre the pad
-# ends at the ends of the M7 plate hold a V6, and the column there moves
-# out by the V6's enclosure.
-proc ::pad_columns {columns} {
+# Cut columns as drawn below M6: under thin pads, on each side of the strap
+# centre the pad ends at the ends of the M7 plate hold a V6, and the column
+# there moves out by the V6's enclosure.
+proc ::pad_columns {columns thin} {
+  if {!$thin} {
+    return $columns
+  }
   set plate_ends {}
   foreach {left right} $columns {
     set west [expr {$left < 0}]
@@ -223,17 +232,20 @@ proc ::pad_columns {columns} {
 # plate takes the V6 at its two ends only, and a column of V7 cuts along the
 # M8 strap's edge. The V8 array stays inside the M9 strap, so that at the
 # core's edges no M9 metal is left outside the M9 pins.
-proc ::draw_upper {parts swire centre row columns} {
+proc ::draw_upper {parts swire centre row columns thin} {
   dict lappend ::strap_rows $centre $row
   set edge [::um 0.411]
   set plate_half [::um 0.198]
-  foreach offset [::pad_columns $columns] {
-    odb::dbSBox_create $swire [dict get $parts stack_v5] [expr {$centre + [::um $offset]}] $row STRIPE
+  set v5 [dict get $parts [expr {$thin ? "stack_v5_thin" : "stack_v5"}]]
+  set v6 [dict get $parts [expr {$thin ? "stack_v6_thin" : "stack_v6"}]]
+  set pad_half [expr {$thin ? $::thin_pad_half : $::pad_half}]
+  foreach offset [::pad_columns $columns $thin] {
+    odb::dbSBox_create $swire $v5 [expr {$centre + [::um $offset]}] $row STRIPE
   }
-  foreach {left right} [::pad_columns $columns] {
+  foreach {left right} [::pad_columns $columns $thin] {
     set x0 [expr {$centre + [::um $left] - [::um 0.012]}]
     set x1 [expr {$centre + [::um $right] + [::um 0.012]}]
-    odb::dbSBox_create $swire [dict get $parts m6] $x0 [expr {$row - $::pad_half}] $x1 [expr {$row + $::pad_half}] STRIPE
+    odb::dbSBox_create $swire [dict get $parts m6] $x0 [expr {$row - $pad_half}] $x1 [expr {$row + $pad_half}] STRIPE
   }
   set sides {}
   foreach {left right} $columns {
@@ -245,8 +257,8 @@ proc ::draw_upper {parts swire centre row columns} {
     set x0 [tcl::mathfunc::min {*}$xs]
     set x1 [tcl::mathfunc::max {*}$xs]
     odb::dbSBox_create $swire [dict get $parts m7] $x0 [expr {$row - $plate_half}] $x1 [expr {$row + $plate_half}] STRIPE
-    odb::dbSBox_create $swire [dict get $parts stack_v6] [expr {$x0 + [::um 0.016]}] $row STRIPE
-    odb::dbSBox_create $swire [dict get $parts stack_v6] [expr {$x1 - [::um 0.016]}] $row STRIPE
+    odb::dbSBox_create $swire $v6 [expr {$x0 + [::um 0.016]}] $row STRIPE
+    odb::dbSBox_create $swire $v6 [expr {$x1 - [::um 0.016]}] $row STRIPE
     set outer [expr {$west ? $x0 + [::um 0.016] : $x1 - [::um 0.016]}]
     if {abs($outer - $centre) + [::um 0.016] == $edge} {
       odb::dbSBox_create $swire [dict get $parts stack_v7] $outer $row STRIPE
@@ -292,8 +304,8 @@ dict for {key spans} $rails {
     foreach strap [dict get $straps $net_name] {
       set centre [lindex $strap 4]
       set columns {}
-      foreach {left right} $core_columns {pad_left pad_right} [::pad_columns $core_columns] {
-        if {$centre + [::um $pad_left] - [::um 0.014] >= $rx0 && $centre + [::um $pad_right] + [::um 0.014] <= $rx1} {
+      foreach {left right} $core_columns {
+        if {$centre + [::um $left] - [::um 0.014] >= $rx0 && $centre + [::um $right] + [::um 0.014] <= $rx1} {
           lappend columns $left $right
         }
       }
@@ -303,7 +315,7 @@ dict for {key spans} $rails {
       if {[llength $columns] < [llength $core_columns]} {
         incr half_pairs
       }
-      foreach {left right} [::pad_columns $columns] {
+      foreach {left right} $columns {
         set left [expr {$centre + [::um $left]}]
         set right [expr {$centre + [::um $right]}]
         foreach column [list $left $right] {
@@ -315,7 +327,7 @@ dict for {key spans} $rails {
         odb::dbSBox_create $swire [dict get $parts m4] [expr {$left - [::um 0.023]}] [expr {$y - [::um 0.012]}] \
           [expr {$right + [::um 0.023]}] [expr {$y + [::um 0.012]}] STRIPE
       }
-      ::draw_upper $parts $swire $centre $row $columns
+      ::draw_upper $parts $swire $centre $row $columns 0
       dict set fed [list $net_name $y $rx0 $rx1] 1
       incr drawn
     }
@@ -449,7 +461,7 @@ foreach inst [$block getInsts] {
           set row [expr {$row - ($row_shift > 0 ? $m6_step : -$m6_step)}]
         }
         set index 0
-        foreach offset [::pad_columns $macro_columns] {
+        foreach offset [::pad_columns $macro_columns 1] {
           set x [expr {$centre + [::um $offset]}]
           set landings $group
           if {[llength $group] == 3} {
@@ -461,7 +473,7 @@ foreach inst [$block getInsts] {
           ::draw_m5 $parts $swire $x [expr {min([lindex $landings 0], $row)}] [expr {max([lindex $landings end], $row)}]
           incr index
         }
-        ::draw_upper $parts $swire $centre $row $macro_columns
+        ::draw_upper $parts $swire $centre $row $macro_columns 1
         incr stacks
         incr stripes [llength $group]
       }
