@@ -231,16 +231,36 @@ shift-window-slow shift-window-fast: shift-window-%: $(VIEWS_PARASITICS)/parasit
 	    REPORT_FILE=$(SHIFT_WINDOW_DIR)/$*.rpt $(SHIFT_WINDOW) > $(SHIFT_WINDOW_DIR)/$*.log 2>&1 \
 	    || { tail -20 $(SHIFT_WINDOW_DIR)/$*.log; exit 1; }
 
-# An early edge 500 ps beyond the window's must fail scan_en's setup at the
-# clk_msg flops at SS, and a late edge 100 ps beyond it their hold at FF.
+# An early edge 50 ps beyond the point where scan_en's setup at the clk_msg
+# flops runs out at SS must fail that setup, and a late edge 50 ps beyond
+# the point where their hold runs out at FF must fail that hold. The points
+# come from the window's own reports of this layout, written again here in
+# a folder of their own so that the lane that runs shift-window is not
+# raced: fixed edges 500 ps and 100 ps beyond the window failed on release
+# 1.4's layout, and the late one passed on release 1.4.1's, whose hold there
+# reads +158.2 ps.
+SHIFT_FAILS_DIR = $(SHIFT_WINDOW_DIR)/fails
+SHIFT_EDGE = awk -v edge=$(1) -v kind=$(2) '$$2 == edge && $$3 == "scan_en" && $$4 == "clk_msg" && $$5 == kind {print $$6 + 0; found = 1} END {if (!found) exit 1}'
+SHIFT_WINDOW_EDGE = sed -n 's/.*clk_msg \([0-9.]*\) ps early to \([0-9.]*\) ps late.*/$(1)/p'
+
 shift-window-fails: $(VIEWS_PARASITICS)/parasitics/FF.spef
-	mkdir -p $(SHIFT_WINDOW_DIR)
-	MSG_EARLY=4000 CORNER=slow SPEF_FILE=$(VIEWS_PARASITICS)/parasitics/SS.spef REPORT_FILE=$(SHIFT_WINDOW_DIR)/early_bad.rpt \
-	    $(SHIFT_WINDOW) > $(SHIFT_WINDOW_DIR)/early_bad.log 2>&1; test $$? -eq 1
-	grep "^FAIL scan_en clk_msg setup at slow, early" $(SHIFT_WINDOW_DIR)/early_bad.rpt
-	MSG_LATE=250 CORNER=fast SPEF_FILE=$(VIEWS_PARASITICS)/parasitics/FF.spef REPORT_FILE=$(SHIFT_WINDOW_DIR)/late_bad.rpt \
-	    $(SHIFT_WINDOW) > $(SHIFT_WINDOW_DIR)/late_bad.log 2>&1; test $$? -eq 1
-	grep "^FAIL scan_en clk_msg hold at fast, late" $(SHIFT_WINDOW_DIR)/late_bad.rpt
+	mkdir -p $(SHIFT_FAILS_DIR)
+	CORNER=slow SPEF_FILE=$(VIEWS_PARASITICS)/parasitics/SS.spef REPORT_FILE=$(SHIFT_FAILS_DIR)/slow.rpt \
+	    $(SHIFT_WINDOW) > $(SHIFT_FAILS_DIR)/slow.log 2>&1
+	CORNER=fast SPEF_FILE=$(VIEWS_PARASITICS)/parasitics/FF.spef REPORT_FILE=$(SHIFT_FAILS_DIR)/fast.rpt \
+	    $(SHIFT_WINDOW) > $(SHIFT_FAILS_DIR)/fast.log 2>&1
+	early=$$($(call SHIFT_WINDOW_EDGE,\1) $(SHIFT_FAILS_DIR)/slow.rpt) && test -n "$$early" && \
+	  slack=$$($(call SHIFT_EDGE,early,setup) $(SHIFT_FAILS_DIR)/slow.rpt) && \
+	  bad=$$(awk -v w=$$early -v s=$$slack 'BEGIN {print w + s + 50}') && echo "early edge $$early ps, setup +$$slack ps, bad edge $$bad ps" && \
+	  { MSG_EARLY=$$bad CORNER=slow SPEF_FILE=$(VIEWS_PARASITICS)/parasitics/SS.spef REPORT_FILE=$(SHIFT_FAILS_DIR)/early_bad.rpt \
+	    $(SHIFT_WINDOW) > $(SHIFT_FAILS_DIR)/early_bad.log 2>&1; test $$? -eq 1; }
+	grep "^FAIL scan_en clk_msg setup at slow, early" $(SHIFT_FAILS_DIR)/early_bad.rpt
+	late=$$($(call SHIFT_WINDOW_EDGE,\2) $(SHIFT_FAILS_DIR)/fast.rpt) && test -n "$$late" && \
+	  slack=$$($(call SHIFT_EDGE,late,hold) $(SHIFT_FAILS_DIR)/fast.rpt) && \
+	  bad=$$(awk -v w=$$late -v s=$$slack 'BEGIN {print w + s + 50}') && echo "late edge $$late ps, hold +$$slack ps, bad edge $$bad ps" && \
+	  { MSG_LATE=$$bad CORNER=fast SPEF_FILE=$(VIEWS_PARASITICS)/parasitics/FF.spef REPORT_FILE=$(SHIFT_FAILS_DIR)/late_bad.rpt \
+	    $(SHIFT_WINDOW) > $(SHIFT_FAILS_DIR)/late_bad.log 2>&1; test $$? -eq 1; }
+	grep "^FAIL scan_en clk_msg hold at fast, late" $(SHIFT_FAILS_DIR)/late_bad.rpt
 
 # The routed block with the clocks of the 1 GHz grade and the functional
 # constraints otherwise: setup at SS and hold at FF, worst path by group.
