@@ -153,8 +153,10 @@ read-views-case-model_late:
 
 # One bad case of the read-back, on the views and sign-off report of the
 # build. The views of low_hold take 10 ps more hold uncertainty in the
-# functional SDC at the fast corner, and its report 10 ps less hold there, so
-# that the two still agree. apart gives sign-off 5 ps more hold than the
+# functional SDC at the fast corner, on each clock and between each pair of
+# clocks, and its report 10 ps less hold there, so that the two still agree.
+# (An uncertainty on all clocks alone left the pairs' own values, and on
+# release 1.4.1's layout the worst hold at FF runs from clk_core to clk_axi.) apart gives sign-off 5 ps more hold than the
 # views read. model_late moves every clock-to-output arc of clk_msg in the
 # slow Liberty three tolerances later, and reads the slow corner alone.
 BAD_VIEWS = $(CHECKS_DIR)/views_$(CASE)
@@ -168,8 +170,9 @@ read-views-refused:
 	case $(CASE) in \
 	  low_hold) \
 	    rm $(BAD_VIEWS)/tdisp_engine_func_fast.sdc; \
-	    { cat $(READ_VIEWS_DIR)/tdisp_engine_func_fast.sdc; echo "set_clock_uncertainty -hold 18 [all_clocks]"; } \
-	      > $(BAD_VIEWS)/tdisp_engine_func_fast.sdc; \
+	    perl -pe 's/^(set_clock_uncertainty\b.*?-hold\s+)([0-9.]+)/$$1 . ($$2 + 10)/e' \
+	      $(READ_VIEWS_DIR)/tdisp_engine_func_fast.sdc > $(BAD_VIEWS)/tdisp_engine_func_fast.sdc; \
+	    grep -q -- "-hold 18 clk_core" $(BAD_VIEWS)/tdisp_engine_func_fast.sdc || exit 1; \
 	    $(EDIT_REPORT) $(BAD_REPORT) hold_slack_func_FF_ns -0.010;; \
 	  apart) $(EDIT_REPORT) $(BAD_REPORT) hold_slack_func_FF_ns +0.005;; \
 	  no_figure) $(EDIT_REPORT) $(BAD_REPORT) hold_slack_shift_FF_ns drop;; \
