@@ -1131,6 +1131,13 @@ clock. There is no combinational path from an input to an output.
      - 149
      - 932.7, 474.1
 
+Every data port's first cell, a buffer or an inverter, stands at its pin
+since release 1.4.1, and the port nets are short stubs that the layout's
+repairs leave alone. A data input's capacitance in the slow model is that
+cell's input and the stub: 1.00 fF on average over the 668 data inputs and
+3.74 fF at most (``west_data[198]``) in sign-off run 15's views, where
+release 1.4's model gave the west data inputs up to 19.4 fF of port wire.
+
 Each clock-to-output arc appears twice in the file, once for the early and
 once for the late delay. Six pins have no arc: ``scan_en`` and ``test_mode``,
 and ``axi_awaddr[1:0]`` and ``axi_araddr[1:0]``, which the register file

@@ -912,18 +912,21 @@ A stack joins a rail or a macro stripe to the M8 strap above it. Its cuts
 keep a pitch of 0.114 um. On M3 and M5 each cut gets a finger as wide as
 itself, because the deck wants that of a cut under a vertical layer. On M6
 the cuts pair into pads with a V5 at each end, the only place where the
-deck passes a V5 under a horizontal layer. Each pad row sits on an M6 track
-and, since release 1.4.1, is 32 nm high, an M6 wire's width, as the kit's
-own vias draw M6, so it closes its own track only. Release 1.4's pads were
-54 nm high, wide metal to the kit, which wants 72 nm rather than 32 nm
-between such a shape and a wire, so each closed its own track and one on
-each side (two on each side half way between tracks, where release 1.2 put
-them). Above the pads an M7 plate on each side of the strap centre takes a
+deck passes a V5 under a horizontal layer. Each pad row sits on an M6
+track. A pad 54 nm high is wide metal to the kit, which wants 72 nm rather
+than 32 nm between such a shape and a wire, so it closes its own track and
+one on each side (two on each side half way between tracks, where release
+1.2 put it). Over the macros, where M6 is the only horizontal layer, the
+pads are 32 nm high since release 1.4.1, an M6 wire's width, as the kit's
+own vias draw M6, and close their own track only. The core keeps the 54 nm
+pads: the deck's coded check for V5.M6.AUX.2 passes a V5 only with M6
+beyond both its horizontal edges, and at wire height every core stack's V5
+cuts became markers (run record Release 1.4.1). Above the pads an M7 plate on each side of the strap centre takes a
 V6 at each of its two ends (the deck passes a V6 only flush with an M7 end)
 and four V7 cuts along the M8 strap's edge. A V6 needs 11 nm of M6 on two
-opposite sides, and with the pad no higher than the cut it takes them at
-the pad's ends: a pad end that holds a V6 reaches 11 nm past it, and its V5
-column moves 11 nm out with it (pads of 0.149 to 0.160 um).
+opposite sides, and under a pad no higher than the cut it takes them at the
+pad's ends: over the macros a pad end that holds a V6 reaches 11 nm past
+it, and its V5 column moves 11 nm out with it.
 
 .. list-table::
    :header-rows: 1
@@ -1032,7 +1035,7 @@ Track cost
 
 Over the image macros M6 is the only horizontal signal layer, and every
 pad row closes one of the 525 M6 tracks across the macro (three in release
-1.4). Fifteen rows a net close 30 tracks, 6% of M6 there, against 90 in
+1.4; in the core a pad row still closes three). Fifteen rows a net close 30 tracks, 6% of M6 there, against 90 in
 release 1.4. Release 1.1 closed 66 with 22 rows on track centres, and
 release 1.2, with its rows half way between tracks, closed 120, although
 its plan counted 60. M5, the vertical signal layer
@@ -1047,7 +1050,7 @@ face the compare channel while their write data come from the buffer
 region and their read data go to it. That is seven in each 0.57 um gcell
 row on average, against eight tracks that global routing counted free in a
 row without a pad in release 1.4, so any row that a pad row cut was short.
-Release 1.4.1 frees two tracks in every pad row, keeps the compare channel
+Release 1.4.1 frees two tracks in every pad row over the macros, keeps the compare channel
 free of cells that only pass through (Halos and channels) and lets global
 routing count all of M6: no cell or macro has a pin on M6, and the pads are
 counted as blockages track by track. About 680 wires then cross the stack,
@@ -1091,10 +1094,15 @@ Results
      - 1.21%
      - 1.13%
      - 6
-   * - the same, pads on the M6 tracks (release 1.4, this grid)
+   * - the same, pads on the M6 tracks (release 1.4)
      - 1.21%
      - 1.13%
      - 4
+   * - the same, pads over the macros at wire height (release 1.4.1, this
+       grid), with the compare channel empty and M6 counted whole
+     - 1.21%
+     - 1.13%
+     - 0
 
 The worst nodes are the centres of ``u_shadow_0`` (VDD, 8.5 mV) and
 ``u_shadow_1`` (VSS, 7.9 mV). The last row is run 2 of the run record
@@ -1103,7 +1111,9 @@ Layout of release 1.4, on the folded RTL, whose baseline with release
 edges left lie in the pad rows of the VSS strap just inside the pin edge
 of ``u_shadow_1`` and ``u_shadow_3``, each one track over and with free
 tracks, and three remain after the repairs. Detailed routing ends clean.
-They stay until fewer wires cross the east shadow stack (Track cost).
+They stayed until fewer wires crossed the east shadow stack (Track cost).
+Release 1.4.1's sign-off run 15 ended every global route pass with no edge
+over capacity, with the drop unchanged (run record Release 1.4.1).
 
 The run records of the power grid (Power grid on M8 and M9 only, M6 pads
 on the tracks) give the builds behind each row.

@@ -323,17 +323,38 @@ Figures that rest on the macros' typical-only Liberty are estimates.
      - 0 (router and deck)
      - as run 13
 
-``routed.png`` is the picture of release 1.4's layout from the ``make
-signoff`` run on ebf49ad (sign-off run 13), drawn by ``make
-layout-picture-final`` and reduced alike. Before it, the picture was release 1.3's metal variant from the ``make
-signoff`` run on 1b36536 (sign-off run 10), drawn by ``make
-layout-picture-metal`` and reduced alike.
+   * - trials T1 to T9 of release 1.4.1 (runs/layout141.rst)
+     - fcb8ad5 to ead9a00, trial folders
+     - global route (T1, T2, T5), detailed placement (T6, stopped), routing (T7, T9), the ECO stage and GDS (T3), the ECO stage and views (T4, stopped while writing the views), views and read-back (T8), sign-off's ``--only drc,routing,ir,power,goals,slack,electrical,clocks`` (T8)
+     - +182.7 (sign-off, slow, T8)
+     - 0
+     - +11.0 (sign-off, fast, T8)
+     - T1 1/1, T2 19/16, T3 6/6, T4 4/3, T5 0/0, T6 none, T7 1/1, T8 0/0, T9 0/0 (first route / final)
+     - 0 (router, T7 to T9; deck, T8)
+     - 46,023 placed cells with 616 free spares (T9)
+
+   * - make signoff, ``--record`` (release 1.4.1, sign-off run 15)
+     - ead9a00, clean clone
+     - whole layout and sign-off, SIGNOFF PASS, record written; 26 of 28 own steps passed; the shift window's and the read-back's bad cases failed to fail (both mended after it, a361351 and 79dc82d)
+     - +163.8 (sign-off, slow)
+     - 0
+     - +10.2 (sign-off, fast)
+     - 0 edges in every pass
+     - 0 (router and deck); 15,817 unjudged stock markers
+     - 46,023 placed cells with 616 free spares; 57.7%
+
+``routed.png`` is the picture of release 1.4.1's layout from the ``make
+signoff`` run on ead9a00 (sign-off run 15), drawn by ``make
+layout-picture-final`` and reduced alike (``convert -resize 800x -colors
+64``). Before it, the picture was release 1.4's from the run on ebf49ad
+(sign-off run 13).
 ``congestion_before.png`` and ``congestion_after.png`` are drawn by
 ``scripts/congestion_map.py`` from the route guides of 1ea5896 and 99fd6d1
 (``runs/closure.rst`` gives the command's inputs).
 ``signoff.csv`` holds the figures that the sign-off command wrote with
-``--record``: the ``tdisp_engine`` rows on the build of the run on 98d4dc1
-(sign-off run 8), and the ``tdisp_engine_eco`` rows on the build of the run
-on 1b36536 (sign-off run 10), release 1.3's metal variant. The record check
-compares later runs with them.
+``--record``: the ``tdisp_engine`` rows on the build of the run on ead9a00
+(sign-off run 15, release 1.4.1; before it run 13 on ebf49ad, release 1.4),
+and the ``tdisp_engine_eco`` rows on the build of the run on 1b36536
+(sign-off run 10), release 1.3's metal variant. The record check compares
+later runs with them.
 

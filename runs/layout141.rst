@@ -57,6 +57,15 @@ release's 8 gives another placement.
      - T7's clock-tree database, global routing alone with M6 holding back
        no share
      - 0 in every pass
+   * - T8
+     - T7 with M6 held back nothing, built whole (8 threads, commit
+       ``96f0d6d``)
+     - 0 in every pass; M6 resources 609,421
+   * - T9
+     - T8 with the core's pads back at 54 nm, only the pads over the
+       macros at wire height (8 threads, commit ``ead9a00``, the release's
+       layout scripts)
+     - 0 in every pass; M6 resources 558,401
 
 M6 pads at wire height
 ----------------------
@@ -65,10 +74,11 @@ Release 1.4 put every M6 pad of the grid on an M6 track, 54 nm high. The
 technology LEF's spacing table gives M6 shapes of 33 nm or more a spacing
 of 72 nm, so each pad row closed its own track and one on each side, as
 runs/layout14.rst found. The kit's own VIA56 and VIA67 draw M6 32 nm high,
-the wire width, which is not wide metal. ``flow/pdn_upper.tcl`` now draws
-every pad 32 nm high on its track, so that it closes that track only. The
-deck's rules on these cuts were read again (asap7 DRC deck, sections V5,
-M6, V6):
+the wire width, which is not wide metal. ``flow/pdn_upper.tcl`` drew every
+pad 32 nm high on its track in T1 to T8, so that it closes that track only;
+since T9 it does so over the macros and keeps 54 nm in the core (below).
+The deck's rules on these cuts were read again (asap7 DRC deck, sections
+V5, M6, V6):
 
 - V5 keeps one vertical edge flush with its pad's end (V5.M6.AUX.2), and
   lies inside M5 and M6 (V5.AUX.1). With a 32 nm pad the cut, 32 nm high,
@@ -88,6 +98,22 @@ a rail end) and 346 macro stacks from 1,010 stripes, as in release 1.4.
 Global routing's M6 resources rose from 484,971 to 537,829 (+10.9%) with the
 tenth held back. Trial T1 (the pads alone) ended global routing with no M6
 edge over capacity.
+
+Sign-off's ``--only drc`` passed on T8, where every pad was at wire height
+(3 of 3 items, the default draw of 47 windows), but its unjudged stock
+markers rose from 14,888 (run 13) to 22,934, and V5.M6.AUX.2 from 6,240 to
+18,067. 11,990 of those lay on the grid's V5 cuts (5,903 and 5,816 at the
+outer and inner columns of the core stacks, about 360 at the macro stacks'
+columns) and 6,077 on the router's. The deck's coded check for that rule
+passes a V5 only where M6 reaches beyond both its horizontal edges and one
+vertical edge is flush; a V5 exactly as high as its wire, which the rule's
+own text asks for and which the kit's VIA56 draws, never passes. In the
+core, where M2 and M4 run horizontal too and M6 is little used (37% in the
+global route), the pads therefore went back to 54 nm, which pass; over the
+macros, where M6 is the only horizontal layer, they stay at wire height
+(``ead9a00``). T9, built so, counted 558,401 M6 resources and ended global
+routing with no edge over capacity. By the counts of T8's draw, the macro
+stacks' pads add about 360 V5.M6.AUX.2 markers to the draw.
 
 The compare channel
 -------------------
@@ -163,6 +189,36 @@ clock ports (``clk_axi`` with its delay chain, ``clk_msg``) and
 ``scan_en``. The first attempt (T3) moved only cells named as the flow's
 port buffers and found most inputs behind the placement's inverters.
 
+Read-back of T8's views
+-----------------------
+
+``make layout-views`` and ``make read-views`` on T8 (its views and
+sign-off's extraction, beside sign-off's ``--only
+drc,routing,ir,power,goals,slack,electrical,clocks``) timed the model in
+its top within 0.50 ps of the netlist in all twelve port groups, where
+run 13 read 6.77 and 2.56 ps apart::
+
+   corner check dir  clock     ports        block        model difference  worst port, block / model
+   slow   setup in   clk_axi      65       792.52       792.57      +0.05  axi_awvalid / axi_awvalid
+   slow   setup in   clk_msg     147       777.31       777.37      +0.06  rsp_ready / rsp_ready
+   slow   setup in   clk_core    435       242.90       242.87      -0.03  west_valid / west_valid
+   slow   setup out  clk_axi      41       890.71       890.29      -0.42  axi_rdata[29] / axi_rdata[29]
+   slow   setup out  clk_core    374       284.55       284.05      -0.50  east_rid[1] / east_addr[0]
+   slow   setup out  clk_msg     147       899.27       898.81      -0.46  rsp_data[65] / rsp_data[65]
+   fast   hold  in   clk_axi      65        10.96        10.83      -0.14  axi_awaddr[6] / axi_awaddr[6]
+   fast   hold  in   clk_msg     147        11.08        10.96      -0.12  req_data[0] / req_data[63]
+   fast   hold  in   clk_core    435        11.47        11.31      -0.16  rng_data[7] / rng_data[7]
+   fast   hold  out  clk_axi      41        49.34        49.38      +0.05  axi_rvalid / axi_rvalid
+   fast   hold  out  clk_core    374        53.80        53.98      +0.19  east_data[58] / east_data[58]
+   fast   hold  out  clk_msg     147        50.04        50.20      +0.16  rsp_data[50] / rsp_data[50]
+
+That read-back failed only its comparison with sign-off's report, which
+the partial sign-off run had not written. The model's data inputs now
+read 1.15 fF on average and 6.34 fF at most (``west_data``), against
+10.46 fF on average and 19.44 fF at most on the west data inputs of
+run 13. The partial sign-off on T8 read setup +182.7 ps at SS (func),
+hold +11.0 ps at FF, drop 1.21% VDD and 1.13% VSS, as before.
+
 Gates with one net on two inputs
 --------------------------------
 
@@ -188,7 +244,63 @@ flavour:
   C = a;
 - AO221x1 with A1 = A2 = a: a | (B1 & B2) | C, an AO211x2 with B = a.
 
-Both are on the approved cell list. The 146 gates that share a net between
-inputs of different groups (A1 and B1) have no single-gate equivalent and
-stay; their arcs may still differ between the two timers. The equivalence
+Both are on the approved cell list. The gates that share a net between
+inputs of different groups (A1 and B1, in a few A1 and B2 or A2 and B1)
+have no single-gate equivalent and stay, 145 in run 15's final netlist;
+their arcs may still differ between the two timers. The equivalence
 check of the final netlist against the RTL covers the swap.
+
+The release build (sign-off run 15)
+------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of ``ead9a00``
+built T9's layout again, byte for byte in its global route (M6 558,401
+resources, 208,995 used, no edge over capacity in any pass), and the
+detailed router ended with no violation. Sign-off passed with 29 checks
+(runs/signoff.rst, run 15). Against run 13:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 15 (release 1.4.1)
+     - Run 13 (release 1.4)
+   * - Gcell edges over capacity (first route, final)
+     - 0, 0
+     - 6, 13
+   * - Setup at SS (func, shift)
+     - +163.8, +523.4 ps
+     - +147.4, +543.1 ps
+   * - Hold at FF, TT, SS
+     - +10.2, +16.9, +18.7 ps
+     - +10.7, +14.7, +22.9 ps
+   * - Model against netlist, worst port group
+     - 0.36 ps
+     - 6.77 ps (failed)
+   * - Data-input capacitance in the slow model
+     - 1.00 fF on average, 3.74 fF at most
+     - west data inputs 10.46 fF on average, 19.44 fF at most
+   * - Drop, VDD and VSS
+     - 1.21%, 1.13%
+     - 1.21%, 1.13%
+   * - Placed cells, utilisation
+     - 46,023, 57.7%
+     - 45,488, 57.4%
+   * - Stock markers, V5.M6.AUX.2
+     - 15,817, 8,541 (358 on the grid's pads over the macros)
+     - 14,888, 6,240
+   * - Router VIA56 cuts in the whole block
+     - 28,122
+     - 29,131
+   * - Power on the workload
+     - 76.8 mW
+     - 76.6 mW
+   * - 1 GHz setup, shadow macros, hold
+     - +52.8, +90.8, +10.2 ps
+     - +36.4, +50.3, +10.7 ps
+
+The V5.M6.AUX.2 count of the draw rose by 2,301 while the router drew
+1,009 fewer VIA56 cuts in the whole block; 358 of the rise are the grid's
+cuts over the macros, and why more router cuts fall in the draw's 47
+windows was not traced.

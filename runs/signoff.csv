@@ -4,20 +4,20 @@ tdisp_engine,bench_commits_under_writes,66
 tdisp_engine,bench_latency_max_cycles,6
 tdisp_engine,bench_latency_min_cycles,6
 tdisp_engine,bench_west_accept_pct,100
-tdisp_engine,cell_area_um2,8693.67
+tdisp_engine,cell_area_um2,8750.81
 tdisp_engine,core_area_um2,21973.1
 tdisp_engine,die_area_um2,23290.7
 tdisp_engine,excepted_endpoints,2950
 tdisp_engine,exceptions,20
-tdisp_engine,hold_slack_ns,0.010699
+tdisp_engine,hold_slack_ns,0.010168
 tdisp_engine,latency_spread_cycles,0
 tdisp_engine,max_delays_ns,6.111
 tdisp_engine,period_ns,1.111
-tdisp_engine,power_mw,76.574
-tdisp_engine,setup_slack_ns,0.147393
+tdisp_engine,power_mw,76.8375
+tdisp_engine,setup_slack_ns,0.163769
 tdisp_engine,synth_cells,38056
 tdisp_engine,timed_endpoints,61032
-tdisp_engine,wire_length_um,538853
+tdisp_engine,wire_length_um,532877
 tdisp_engine_eco,bench_commits,66
 tdisp_engine_eco,bench_commits_under_writes,66
 tdisp_engine_eco,bench_latency_max_cycles,6

@@ -605,3 +605,76 @@ is byte for byte run 13's, and the record check compared all 21 figures with
    PASS  faults       5 of 5 items passed, 143 s
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS tdisp_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Run 15: release 1.4.1, ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of ead9a00 (two steps failed)
+------------------------------------------------------------------------------------------------------------
+
+Release 1.4.1's layout scripts (runs/layout141.rst). The layout took 13
+minutes, then the five lanes. The command ran with ``--record`` in
+about 2,340 s and wrote the ``tdisp_engine`` rows of ``runs/signoff.csv``.
+
+::
+
+   PASS  slack        36 of 36 items passed, 532 s
+   PASS  ir           2 of 2 items passed, 1186 s
+   PASS  routing      6 of 6 items passed, 1279 s
+   PASS  drc          3 of 3 items passed, 1568 s
+   PASS  mutants      2 of 2 items passed, 1987 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 324 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tdisp_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Setup +163.8 ps at SS (func), +523.4 ps in shift; hold +10.2 ps at FF,
++16.9 TT, +18.7 SS in both modes; drop 1.21% VDD and 1.13% VSS; 15,817
+stock markers (8,541 V5.M6.AUX.2); 46,023 placed cells with the 616 spares;
+power 76.8 mW; skew 34.7 ps. Global routing ended every pass with no gcell
+edge over capacity, and detailed routing with no violation. The read-back
+of the views:
+
+::
+
+   == timing model against the block
+   corner check dir  clock     ports        block        model difference  worst port, block / model
+   slow   setup in   clk_axi      65       781.64       781.67      +0.03  axi_awvalid / axi_awvalid
+   slow   setup in   clk_msg     147       681.87       681.95      +0.07  rsp_ready / rsp_ready
+   slow   setup in   clk_core    435       180.57       180.51      -0.07  west_valid / west_valid
+   slow   setup out  clk_axi      41       892.28       891.92      -0.36  axi_rdata[6] / axi_rdata[6]
+   slow   setup out  clk_core    374       247.57       247.42      -0.15  east_addr[36] / east_addr[36]
+   slow   setup out  clk_msg     147       913.96       913.68      -0.28  rsp_data[65] / rsp_data[65]
+   fast   hold  in   clk_axi      65        10.86        10.68      -0.18  axi_wdata[7] / axi_wdata[7]
+   fast   hold  in   clk_msg     147        11.32        11.30      -0.02  req_keep[10] / req_keep[10]
+   fast   hold  in   clk_core    435        11.74        11.67      -0.08  west_addr[61] / west_addr[61]
+   fast   hold  out  clk_axi      41        54.06        54.27      +0.21  axi_awready / axi_awready
+   fast   hold  out  clk_core    374        58.91        59.02      +0.11  east_data[18] / east_data[18]
+   fast   hold  out  clk_msg     147        55.61        55.78      +0.17  rsp_data[111] / rsp_data[111]
+
+   == slack against sign-off
+   mode   corner  setup views     sign-off   hold views     sign-off   difference
+   func   slow         163.77       163.77        18.66        18.66        +0.00
+   func   fast         355.36       355.36        10.17        10.17        +0.00
+   shift  slow         523.36       523.36        18.66        18.66        +0.00
+   shift  fast         819.71       819.71        10.17        10.17        +0.00
+
+Two own steps failed, both on bad inputs set for release 1.4's layout.
+``checks-fails`` failed in the shift window's bad cases.
+With ``clk_msg`` 250 ps late, 100 ps beyond the window's late edge, the
+window check still read ``scan_en``'s hold at the ``clk_msg`` flops at FF
++58.2 ps, since on this layout it reads +158.2 ps at the edge itself
+(+37.6 ps in run 13), so the bad case did not fail. Commit a361351 puts each
+bad edge 50 ps beyond the point where the layout's own slack runs out, read
+from the window's reports written again in a folder of their own.
+``make shift-window-fails`` on run 15's build, from that commit, then took
+3,615.4 ps early (setup +65.4 ps at the edge) and 358.2 ps late (hold
++158.2 ps), and both failed by 50.0 ps. The read-back's bad cases (``read-views-fails``) failed as well, in the
+low-hold case: its views took 10 ps more hold uncertainty on all clocks, but
+the worst hold at FF now runs from ``clk_core`` to ``clk_axi``, whose pair
+uncertainty that did not reach, so the views read 0.86 ps against the edited
+report's 0.17 ps and the case also failed the tolerance, which it must not.
+Commit 79dc82d raises every hold uncertainty of the views' SDC by 10 ps;
+``make read-views-case-low_hold`` on run 15's build then read 0.17 ps under
+the margin only and passed. The other six bad cases were refused as they
+should be. The other 26 steps
+passed, the metal-only demonstration, the shift window (+65.4 ps setup at
+SS early, +158.2 ps hold at FF late) and the 1 GHz timing (+52.8 ps setup,
++10.2 ps hold) among them. The target took 85 minutes, with a CI run on the machine for its last 20.

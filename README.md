@@ -13,59 +13,116 @@ for fixes made in the metal layers alone.
 
 ![Routed layout](runs/routed.png)
 
-The routed layout above is release 1.4's from the `make signoff` run on a
-clean clone of commit `ebf49ad` (sign-off run 13, see
+The routed layout above is release 1.4.1's from the `make signoff` run on a
+clean clone of commit `ead9a00` (sign-off run 15, see
 [runs/signoff.rst](runs/signoff.rst)).
 
-**Status: release 1.4 signed off (SIGNOFF PASS) by the sign-off command;
-two of its requirements are not met (see Open items).** Release 1.4 is
-commit `18b454f` (tag `v1.4`). `make signoff-run SIGNOFF_ARGS=--release` on
-a clean clone of `18b454f` (sign-off run 14) rebuilt the layout, whose final
-DEF is byte for byte that of run 13, and ended **SIGNOFF PASS** under the
-release bars with 30 checks passed, the lock, the goals (the block's drop
-1.21% against its 1.5% share), the five bench fault cases and the record (21
-of 21 figures) among them, in 50 minutes. Run 14 ran the command alone, not
-the own steps, which ran in run 13 on the same layout.
-`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit `ebf49ad`
-(sign-off run 13) synthesised the RTL, built the layout to the merged GDS
-and the ECO stage, ran the command whole in both modes at the slow, typical
-and fast corners under `signoff/tdisp_engine.toml` (SIGNOFF PASS, 29
-checks) and wrote the record (`runs/signoff.csv`, rows `tdisp_engine`).
-Of the target's 28 own steps, every one ran and 26 passed. The
-read-back of the views (`make read-views`) matched the command's setup and
-hold to 0.00 ps in all four mode and corner cases, but found the Liberty
-timing model's input setup at SS pessimistic against the netlist by
-6.77 ps at `clk_core` (`west_data[107]`) and 2.56 ps at `clk_msg`
-(`rsp_ready`), beyond its 2 ps tolerance. Its bad cases (`make
-read-views-fails`) then failed too: each was refused with its own message,
-but the low-hold case also found those model lines, which it must not.
-Global routing still ends with overflow on M6 over the east shadow stack,
-which this release was to remove. Nothing stands in `signoff/pending`. A
-first run on commit `f2bac3b` (sign-off run 12) also ended SIGNOFF PASS but
-failed one own step: the X check's bad input, an AXI valid without its
-reset, no longer leaves an unknown since release 1.3's reset look-ahead,
-and its shift window read `scan_en` hold at +0.0 ps at a spare flop;
-`ebf49ad` takes a new bad input and repairs `scan_en`'s hold. The commits
-after `18b454f` change only records and this README; the release commit's
-README gave the shift-window row from run 12's figures, corrected since.
+**Status: release 1.4.1 signed off (SIGNOFF PASS) by the sign-off
+command; global routing ends with no gcell edge over capacity, and the
+read-back of the hand-off views passes.** Release 1.4.1 is the commit that
+adds this README and run 15's record (tag `v1.4.1`; [runs/README.rst](runs/README.rst)
+names it). `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit
+`ead9a00` (sign-off run 15) synthesised the RTL, built the layout to the
+merged GDS and the ECO stage, ran the command whole in both modes at the
+slow, typical and fast corners under `signoff/tdisp_engine.toml` (**SIGNOFF
+PASS**, 29 checks, the lock, the goals and the five bench fault cases among
+them) and wrote the record (`runs/signoff.csv`, rows `tdisp_engine`). Global
+routing ended every pass with no gcell edge over capacity, and the read-back
+of the views put the Liberty model within 0.36 ps of the netlist in all
+twelve port groups and the views' slack 0.00 ps from the command's. Of the
+target's 28 own steps, 26 passed; two bad cases, whose bad inputs were set
+for release 1.4's layout, failed to fail. On this layout `scan_en`'s hold at
+the `clk_msg` flops reads +158.2 ps with `clk_msg` at the window's late
+edge, so the fixed bad edge 100 ps beyond it passed; commit `a361351` puts
+each bad edge 50 ps beyond the point where the layout's own slack runs out.
+The worst hold at FF now runs from `clk_core` to `clk_axi`, so the
+read-back's low-hold case, which raised only the clocks' own hold
+uncertainty, also failed the tolerance it must not; commit `79dc82d` raises
+every hold uncertainty. On run 15's build both then passed (`make
+shift-window-fails`: both edges fail by 50.0 ps; `make
+read-views-case-low_hold`: 0.17 ps, under the margin only), and the release
+run below runs every step again. Nothing stands in `signoff/pending`.
+The release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone of
+the release commit (sign-off run 16), follows the tag; the commits after
+the tag change only records and this README.
 
-Release 1.3 is commit `6e16727` (tag `v1.3`, sign-off runs 10 and 11),
-release 1.2 is `5be5db2` (tag `v1.2`, runs 8 and 9), release 1.1 is
-`1d099a3` (tag `v1.1`, run 7) and release 1.0 is `afc03a3` (tag `v1.0`, run
-5). A tag may not travel with the branch, so this README and
-[runs/README.rst](runs/README.rst) are the record of which commit each
-release is. Each stays buildable from its commit.
+Release 1.4 is commit `18b454f` (tag `v1.4`, sign-off runs 13 and 14),
+release 1.3 is `6e16727` (tag `v1.3`, runs 10 and 11), release 1.2 is
+`5be5db2` (tag `v1.2`, runs 8 and 9), release 1.1 is `1d099a3` (tag `v1.1`,
+run 7) and release 1.0 is `afc03a3` (tag `v1.0`, run 5). A tag may not
+travel with the branch, so this README and [runs/README.rst](runs/README.rst)
+are the record of which commit each release is. Each stays buildable from
+its commit.
 
-**RTL freeze.** Release 1.4 folds release 1.3's metal-only ECO into the
-base layers, so `rtl/` and `tb/` now hold what `eco/rtl.patch` and
+**RTL freeze.** Release 1.4 folded release 1.3's metal-only ECO into the
+base layers, so `rtl/` and `tb/` hold what `eco/rtl.patch` and
 `eco/tb.patch` added, and the faults that the review of release 1.3 found
 are fixed in them. The last change to `rtl/` is commit `963c5fd` (row 28),
-and the freeze moves there: the base layers are rebuilt in this release
-anyway, so the fixes no longer need to fit the spare cells. `eco/` keeps
-the metal-only mode with empty patches for the next change on release
-1.4's layout.
+and the freeze stands there: release 1.4.1 changes only the layout scripts,
+two bad cases of the project's own checks, its records and its documents. `eco/` keeps the metal-only mode with empty
+patches for the next change on release 1.4.1's layout.
 
-## Changes since release 1.3
+## Changes since release 1.4
+
+Release 1.4.1 finishes release 1.4's issue: global routing ends with no
+gcell edge over capacity, and the read-back of the hand-off views passes.
+Only the layout scripts and two bad cases change; `rtl/`, `tb/`, the constraints, the outline,
+the pins, the macro positions and the 616 spare cells stay. Every figure
+comes from sign-off run 15 unless it names another run; the trial builds
+behind each change, and the causes as measured on release 1.4's layout, are
+in [runs/layout141.rst](runs/layout141.rst).
+
+- **M6 pads at wire height over the macros.** The grid's M6 pads were
+  54 nm high, wide metal to the technology LEF, which keeps 72 nm from a
+  wire, so each pad row closed three tracks. Over the macros, where M6 is
+  the only horizontal layer, they are now 32 nm high, an M6 wire's width,
+  as the kit's own vias draw M6, and close one; a pad end that holds a V6
+  reaches 11 nm past it for the V6's enclosure, and its V5 moves out with
+  it. The core keeps the 54 nm pads, because at wire height every core
+  stack's V5 became a marker of the deck's coded V5.M6.AUX.2 check (11,990
+  more in a trial's draw). The stack count and the drop stay.
+- **An empty compare channel.** Global placement had filled the channel
+  between the shadow stacks with responder logic whose other cells lay
+  east of the east stack: 386 of the 679 nets that crossed that stack on M6
+  only passed through. A soft blockage keeps global placement out of it, as
+  the live channel has had since release 1.2; the macros' hold buffers
+  still go there.
+- **M6 counted whole.** Global routing held back a tenth of M6 since
+  release 1.4. No cell or macro has a pin on M6, and the pads are counted
+  as blockages track by track, so it now holds back nothing. With the tenth
+  held back, a trial with the other changes ended one track over on one
+  edge.
+- **Port cells at their pins.** Each port's buffer, or the first of the
+  inverters that timing-driven placement put in front of it, now stands at
+  its pin, and the port nets are held from the repairs. Release 1.4's west
+  data inputs had port wires of up to 84 um, which the timing model carried
+  as up to 19.4 fF of pin capacitance and timed from a ramp at the pin.
+- **Gates with one net on two inputs.** 264 OA222x2 and 15 AO221x1 with A1
+  and A2 on one net become OA221x2 and AO211x2 of the same function after
+  the floorplan. Their arcs from A1 assume A2 still, and the router's timer,
+  which writes the timing model, and sign-off's timer took different arcs
+  (52.2 against 47.9 ps on the gate behind `rsp_ready`).
+- **Two bad cases that follow the layout.** The shift window's bad edges
+  now lie 50 ps beyond the points where the layout's own setup and hold of
+  `scan_en` at the `clk_msg` flops run out, and the read-back's low-hold
+  case raises every hold uncertainty of the views' SDC, those between
+  clocks too. Both had been set for release 1.4's layout and failed to fail
+  on release 1.4.1's in run 15.
+- **The tool note on the drop share, tried again.** The sign-off command
+  still refuses `[limits] ir_drop_pct = 1.5` in a configuration that
+  includes the locked limits ("already set, to another value, by an
+  included file"); the goal stands in, as in release 1.4.
+
+### Errata of release 1.4
+
+- Release 1.4's timing model gave the west data inputs their port wires as
+  pin capacitance (10.5 fF on average, 19.4 fF at most) and read input setup
+  at SS 6.77 ps (`clk_core`) and 2.56 ps (`clk_msg`) below the netlist's. A
+  top that used its views saw those loads and that pessimism.
+- Release 1.4's README said the model's cause was not traced; it is traced
+  in [runs/layout141.rst](runs/layout141.rst).
+
+## Changes in release 1.4 (since release 1.3)
 
 Release 1.4 is a base-layer release at 900 MHz. Every figure comes from
 sign-off run 13 unless it names another run. Each change answers a row of
@@ -153,37 +210,38 @@ resets after power-up, although the register file depends on one.
 
 ## Targets and results
 
-Every figure below comes from sign-off run 13 (clean clone of `ebf49ad`,
-release 1.4's layout under `signoff/tdisp_engine.toml`) unless its row says
-otherwise, with release 1.3's figure from sign-off run 10 beside it.
+Every figure below comes from sign-off run 15 (clean clone of `ead9a00`,
+release 1.4.1's layout under `signoff/tdisp_engine.toml`) unless its row says
+otherwise, with release 1.4's figure from sign-off run 13 beside it.
 Figures that rest on the macros' typical-only Liberty are estimates.
 
-| Target | Specification | Release 1.4 (run 13) | Release 1.3 (run 10) |
+| Target | Specification | Release 1.4.1 (run 15) | Release 1.4 (run 13) |
 |---|---|---|---|
-| Core clock, func (SS, 0.63 V, 100 C) | 1.111 ns, setup WNS >= 0 | +147.4 ps (a request FIFO word into `u_responder/step[3]`, under the 1,111 ps bound from `clk_msg`); TT +318.2, FF +365.2 | +207.7 ps; TT +301.4, FF +349.1 |
-| Shift mode setup | >= 0 | +543.1 ps SS, +723.2 TT, +821.7 FF | +600.3 ps SS |
-| Hold, both modes | >= 0, and the ECO margin of 8 ps as sign-off reads it | +10.7 ps FF, +14.7 TT, +22.9 SS (func); shift +10.7, +14.7, +22.9 | +10.8 ps FF, +14.9 TT, +17.4 SS |
-| Shift window of `clk_msg` | 3,500 ps early to 150 ps late, `scan_en` 0 to 5,000 ps after `clk_core` | `scan_en` at the `clk_msg` flops +188.0 ps setup at SS with `clk_msg` 3,500 ps early, +37.6 ps hold at FF with it 150 ps late; `scan_en` hold into `clk_core` flops +39.8 ps SS, +20.6 ps FF (`make shift-window` in run 13) | 4.5 ns either way stated, not timed |
-| Macro clocks | pin slew near the register tree's, climbs to level 3 at most | pin slew 38.8 to 43.8 ps at SS (register tree up to 44.1); live macros 51 to 67 ps ahead at SS on level 5, shadows 20 to 25 ps, nonce 19 ps; hold into them +12.6 to +23.4 ps at FF, setup +161.3 to +615.0 ps at SS (`make macro-clocks`) | 82.6 to 86.1 ps at macro pins; `u_live_2` about 120 ps early |
+| Core clock, func (SS, 0.63 V, 100 C) | 1.111 ns, setup WNS >= 0 | +163.8 ps (`u_responder/add_offset` into `first_page[14]`); TT +299.0, FF +355.4 | +147.4 ps; TT +318.2, FF +365.2 |
+| Shift mode setup | >= 0 | +523.4 ps SS, +716.3 TT, +819.7 FF | +543.1 ps SS, +723.2 TT, +821.7 FF |
+| Hold, both modes | >= 0, and the ECO margin of 8 ps as sign-off reads it | +10.2 ps FF, +16.9 TT, +18.7 SS (func and shift) | +10.7 ps FF, +14.7 TT, +22.9 SS |
+| Shift window of `clk_msg` | 3,500 ps early to 150 ps late, `scan_en` 0 to 5,000 ps after `clk_core` | `scan_en` at the `clk_msg` flops +65.4 ps setup at SS with `clk_msg` 3,500 ps early, +158.2 ps hold at FF with it 150 ps late; `scan_en` hold into `clk_core` flops +33.1 ps SS, +16.9 ps FF (`make shift-window` in run 15) | +188.0 ps, +37.6 ps; +39.8 ps, +20.6 ps |
+| Macro clocks | pin slew near the register tree's, climbs to level 3 at most | pin slew 38.8 to 43.7 ps at SS; live macros 63 to 70 ps ahead at SS, nonce 69 ps, `u_shadow_3` 29 ps, the other shadows 8 to 19 ps behind; hold into them +13.8 to +35.0 ps at FF, setup +196.1 to +502.7 ps at SS (`make macro-clocks`) | 38.8 to 43.8 ps; shadows 20 to 25 ps ahead; hold +12.6 to +23.4 ps, setup +161.3 to +615.0 ps |
 | Throughput | one write per cycle through commits | `west_accept_pct` 100, 66 commits | the same |
 | Commits under writes (goal) | at least 64 | 66 of 66 | the same |
 | Latency west to east | constant, at most 6 cycles | 6 to 6 cycles | the same |
 | Outline (goal) | die_area_um2 at most 23,291, 1.4:1 | die 179.712 x 129.6 um (23,291 um2), core 175.392 x 125.28 um | the same |
-| Cell list, SLVT share | no off-list instance, SLVT at most 32% | 0 off-list, every spare LVT, SLVT 0.9% (`make check-cells-final`) | 0 off-list, SLVT 3.3% |
-| Placed cells | about 50,000 (an estimate) | 45,488 placed in all, 616 spares among them, all free | 45,193 and 616 spares (30 in use) |
-| Utilisation | 54% at the start | 57.4% with the spares | 57.4% with the spares |
-| Equivalence | proved | the final netlist, spares and chains in, proved equal to the RTL (`make equivalence-final`, exit 0, 25 s); sign-off's equiv and rtl checks passed | the metal netlist proved equal to the patched RTL; rtl check on random cycles for 13 of 44,806 points |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 (one survivor in `u_responder.code_supported`) | 30 of 30, 19 of 20 |
-| Coverage | 90% lines and branches | 98.4% lines, 98.1% branches | 98.2% lines, 97.4% branches |
-| Clock and port skew, clock slew | within the locked limits | 34.2 ps, 13.3 ps, 32.5 ps | 60.2 ps, 24.2 ps, 32.7 ps |
+| Cell list, SLVT share | no off-list instance, SLVT at most 32% | 0 off-list, every spare LVT, SLVT 0.6% (`make check-cells-final`) | 0 off-list, SLVT 0.9% |
+| Placed cells | about 50,000 (an estimate) | 46,023 placed in all, 616 spares among them, all free | 45,488 and 616 spares |
+| Utilisation | 54% at the start | 57.7% with the spares | 57.4% with the spares |
+| Equivalence | proved | the final netlist, spares and chains in, proved equal to the RTL (`make equivalence-final`, exit 0, 21 s); sign-off's equiv and rtl checks passed | the same, 25 s |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Coverage | 90% lines and branches | 98.4% lines, 98.1% branches | 98.4% lines, 98.1% branches |
+| Clock and port skew, clock slew | within the locked limits | 34.7 ps, 15.5 ps, 32.4 ps | 34.2 ps, 13.3 ps, 32.5 ps |
 | Static IR drop, ideal M9 straps | at most 3% per rail; the block's share 1.5% (a goal) | 1.21% VDD (8.48 mV), 1.13% VSS, within the 1.5% goal (estimate) | 1.21% VDD, 1.13% VSS |
-| Global routing | no overflow | 6 gcell edges over the adjusted capacity in the first route, 13 after the repairs, each by one track, all at the pin edge of `u_shadow_1` and `u_shadow_3`; detailed routing clean (not met, see Open items) | 5 gcell edges first route, 7 final |
-| Power on the workload (TT) | recorded | 76.6 mW, macros 65.4 mW | 76.6 mW, macros 65.3 mW |
+| Global routing | no overflow | no gcell edge over capacity in any pass, first route to final (M6 558,401 resources, 37.4% used) | 6 edges first route, 13 final, each by one track |
+| Power on the workload (TT) | recorded | 76.8 mW, macros 65.4 mW | 76.6 mW, macros 65.4 mW |
 | DRC, LVS, routing | clean | clean: 0 deck and 0 router violations (LVS traced metal to pins: the kit has no deck) | clean |
-| Stock DRC markers (not judged) | recorded | 14,888, 6,240 of them V5.M6.AUX.2 | 15,377, 6,768 of them V5.M6.AUX.2 |
-| Scan | 16 chains within one flop, lockups at clock changes | 892 to 893 flops a chain, 2 lockup latches, shift simulation passes (`make scan-sim-final`) | 892 to 893 flops, 2 lockups, shift simulation passes |
-| Read-back of the views | hold within 0.1 ps of sign-off, model within 2 ps of the netlist | slack 0.00 ps apart in all four cases; the model's input setup at SS 6.77 ps (`clk_core`) and 2.56 ps (`clk_msg`) pessimistic, the other ten port groups within 1.37 ps (failed, see Open items) | 0.00 ps; model within 0.45 ps |
-| 1 GHz clocks (a record) | not signed off here | setup +36.4 ps at SS (`u_responder/length[16]`), S3 +76.9, commit phase +65.7, register file +50.9, into the shadows +50.3; hold +10.7 ps at FF; no endpoint fails ([runs/ghz_timing.rst](runs/ghz_timing.rst), `make ghz-timing` in run 13) | not run |
+| Stock DRC markers (not judged) | recorded | 15,817, 8,541 of them V5.M6.AUX.2 (358 on the grid's pads over the macros, 8,183 on the router's cuts) | 14,888, 6,240 of them V5.M6.AUX.2 |
+| Scan | 16 chains within one flop, lockups at clock changes | 892 to 893 flops a chain, 2 lockup latches, shift simulation passes (`make scan-sim-final`) | the same |
+| Read-back of the views | hold within 0.1 ps of sign-off, model within 2 ps of the netlist | slack 0.00 ps apart in all four mode and corner cases; the model within 0.36 ps of the netlist in all twelve port groups (`make read-views` in run 15) | slack 0.00 ps apart; the model's input setup 6.77 ps and 2.56 ps pessimistic (failed) |
+| Timing model's data-input capacitance | recorded | 1.00 fF on average over the 668 data inputs, 3.74 fF at most (`west_data[198]`); the west data inputs 1.13 fF on average | 10.5 fF on average on the west data inputs, 19.4 fF at most |
+| 1 GHz clocks (a record) | not signed off here | setup +52.8 ps at SS (`u_responder/first_page[14]`), S3 +93.6, commit phase +90.0, register file +94.0, into the shadows +90.8, ports +69.6 in / +136.6 out; hold +10.2 ps at FF; no endpoint fails (`make ghz-timing` in run 15) | +36.4 ps; S3 +76.9, commit +65.7, register file +50.9, shadows +50.3 |
 
 ## Hand-off views
 
@@ -195,23 +253,22 @@ their hold to the margin and to the sign-off command's figure, and times a
 one-instance top with the Liberty model against the netlist's own port
 slack. The model carries no on-chip-variation derate, so a top applies the
 block's 5% to its instance (integration notes, Timing model). Sizes are
-those of sign-off run 10 (release 1.3); run 13's were not measured.
+those of sign-off run 15 (release 1.4.1).
 
 | View | File | Size |
 |---|---|---|
-| Merged GDS | `tdisp_engine.gds` | 93.0 MB |
+| Merged GDS | `tdisp_engine.gds` | 91.8 MB |
 | Abstract LEF (pins on their edges, 27 supply straps a net on M8 and on M9, obstructions on M1 to M7) | `tdisp_engine.lef` | 0.20 MB |
-| Liberty timing model, slow and fast (one corner a session, on sign-off's extraction) | `tdisp_engine_slow.lib`, `tdisp_engine_fast.lib` | 3.4 MB each |
+| Liberty timing model, slow and fast (one corner a session, on sign-off's extraction) | `tdisp_engine_slow.lib`, `tdisp_engine_fast.lib` | 3.3 and 3.4 MB |
 | Final netlist (spare cells in) | `tdisp_engine.v` | 6.2 MB |
-| SPEF, slow and fast (sign-off's own extraction of the final layout, one set of RC rules) | `tdisp_engine_slow.spef`, `tdisp_engine_fast.spef` | 102.3 MB each |
-| SDC per mode and corner (port budgets on the reference registers that sign-off picks at that corner) | `tdisp_engine_func_slow.sdc`, `tdisp_engine_func_fast.sdc`, `tdisp_engine_shift_slow.sdc`, `tdisp_engine_shift_fast.sdc` | 0.57, 0.57, 0.58, 0.58 MB |
+| SPEF, slow and fast (sign-off's own extraction of the final layout, one set of RC rules) | `tdisp_engine_slow.spef`, `tdisp_engine_fast.spef` | 100.6 MB each |
+| SDC per mode and corner (port budgets on the reference registers that sign-off picks at that corner) | `tdisp_engine_func_slow.sdc`, `tdisp_engine_func_fast.sdc`, `tdisp_engine_shift_slow.sdc`, `tdisp_engine_shift_fast.sdc` | 0.55, 0.58, 0.57, 0.59 MB |
 
 The cell-list script, the fourth item of the hand-off, is
 [scripts/cell_list.py](scripts/cell_list.py), documented in
 [doc/cell_list.rst](doc/cell_list.rst). The chip team's notes are in
 [doc/integration.rst](doc/integration.rst).
 
-## Building
 ## Building
 
 The project needs the machine's `signoff` command (the project's sign-off), the
@@ -248,16 +305,16 @@ committed.
 `tb/period_sweep.sh` runs every bench run at a list of core periods
 outside sign-off ([runs/bench14.rst](runs/bench14.rst)).
 
-## Metal-only changes on release 1.4
+## Metal-only changes on release 1.4.1
 
-`eco/` holds the metal-only mode's inputs for a change on release 1.4's
+`eco/` holds the metal-only mode's inputs for a change on release 1.4.1's
 routed layout: `metal.tcl` for the spare cells, `rtl.patch` and `tb.patch`
 for the sources, `plusargs.txt` for added bench runs. All are empty in this
 release. `make eco-source` copies `rtl/` and `tb/` into `build/eco/source`
 with the patches applied and writes a design file for the copy, `make
 eco-synth` synthesizes it, and `signoff/tdisp_engine_eco.toml` signs the
 metal variant off against that design file and netlist, with `[frozen]`
-holding it to release 1.4's ECO variant: base layers (cells and fill),
+holding it to release 1.4.1's ECO variant: base layers (cells and fill),
 placement, clock tree, ports, pins, outline, and the layers V7, M8, V8 and
 M9, which carry only the supply. The mode itself holds every untouched
 net's wires while it routes the changed nets and refuses any that differ.
@@ -269,36 +326,32 @@ real change through all of it in every `make signoff`.
 
 Nothing is pending. What stays open, was estimated or was noticed:
 
-- **The timing model's input setup (own check failed).** In run 13 the
-  read-back timed a one-instance top with the slow Liberty model and found
-  input setup at `clk_core` 6.77 ps less than the netlist gives
-  (`west_data[107]`: 203.00 against 209.78 ps) and at `clk_msg` 2.56 ps less
-  (`rsp_ready`), beyond the 2 ps tolerance. The model errs on the safe side
-  for a top, outputs and hold agree within 1.37 ps, and release 1.3's
-  model agreed within 0.45 ps. The cause was not traced in this release, so
-  `make read-views` fails and the step stays failed.
-
-- **M6 overflow over the east shadow stack.** Placing the grid's M6 pads on
-  tracks removed most of it, but global routing of the release layout still
-  ends with 6 gcell edges over the adjusted capacity in its first route and 13 after the repairs (run 13; 4 and 3 in the layout scripts' own run on the folded RTL), each by one track and with free tracks, at the
-  VSS strap column just inside the pin edge of `u_shadow_1` and
-  `u_shadow_3`. Detailed routing ends clean. What remains is demand: about
-  900 wires cross that stack on M6, because the shadow macros' write data
-  come from the buffer region and their pins face the compare channel, so
-  the pin-edge column carries seven wires a gcell row against eight tracks
-  that the pads leave. Fewer stacks on that strap would make room, but half
-  stacks put VSS at about 1.8% by the plan's arithmetic, over the 1.5%
-  share, so they were not built ([runs/layout14.rst](runs/layout14.rst)).
-  The issue asked for no overflow; this is not met.
-- **V5.M6.AUX.2**, a class that sign-off does not judge, stays above
-  release 1.1's range (6,240 markers in run 13's default draw, against 6,768 in release 1.3). All markers are the router's own cuts,
-  none on the grid's: the deck passes a cut only where its edge is flush
-  with the end of the M6 wire, and the kit's via never is.
-- **Setup into the macros.** The row 26 climbs clock the shadow macros
-  about 20 to 25 ps ahead of the registers at SS, so setup into them is
-  +161.3 ps at 900 MHz and +50.3 ps with the 1 GHz clocks, where the plan
-  for that grade counted on about +127 ps (design review, row 34). The
-  climb's target should come from setup into the shadows for release 2.0.
+- **V5.M6.AUX.2**, a class that sign-off does not judge, reads 8,541
+  markers in run 15's default draw (6,240 in run 13, release 1.1's five
+  draws 5,706 to 6,664). 358 lie on the grid's V5 cuts under the pads over
+  the macros, which are at wire height on purpose: the deck's coded check
+  passes a V5 only with M6 beyond both its horizontal edges, though its
+  text asks for a V5 as high as its wire, and the 54 nm pads that pass it
+  close three M6 tracks where M6 is the only horizontal layer. The other
+  8,183 lie on the router's cuts, which are the kit's VIA56 and never pass;
+  the router drew 28,122 of them in the whole block (29,131 in run 13), so
+  why more of them fall in the draw's windows was not traced. A trial with
+  every pad at wire height read 18,067 ([runs/layout141.rst](runs/layout141.rst)).
+- **Global routing counts all of M6.** The share that global routing held
+  back on M6 is now none. The reason is that no pin is on M6 and the pads
+  are counted as blockages; the check of it is the detailed router, which
+  ended with no violation in run 15 and in every trial. With a tenth held
+  back, one trial build ended one track over on one edge.
+- **Gates with one net on inputs of two groups.** 145 gates (OA222x2,
+  AO221x1, AO222x2 with one net on A1 and B1, or on A1 and B2) have no single-gate
+  equivalent and stay; the router's timer and sign-off's may still take
+  different arcs through them. Run 15's read-back put the model within
+  0.36 ps of the netlist in every port group.
+- **Setup into the macros.** The shadow macros are now clocked 8 to 19 ps
+  behind the registers (`u_shadow_3` 29 ps ahead) at SS, and setup into
+  them reads +201.8 to +220.9 ps at 900 MHz and +90.8 ps with the 1 GHz
+  clocks. The climb's target still comes from hold alone; the 1 GHz grade
+  should set it from setup into the shadows too (design review, row 34).
 - **The power-up order is a rule, not a property of the design** (row 32):
   a top that releases the core reset before the AXI reset has acted once
   can get an access that no master made.
@@ -308,7 +361,8 @@ Nothing is pending. What stays open, was estimated or was noticed:
 - Sign-off's own drop assumes ideal M9 straps. The drop with feed points
   every 19.44 um is a run of its own (`make signoff-feeds`), outside `make
   signoff`, and was last run on release 1.3's layout (1.53% VDD, 1.59%
-  VSS).
+  VSS); the grid under the straps is release 1.4's in the core and has
+  thinner pads over the macros, and the drop with ideal straps did not move.
 - Tests never seen to fail on a bad input: the hold-release reference
   LOCK, the drop part's crossing check, an abandoned LOCK that takes its
   nonce, a response started during a core reset, `east_valid` one edge
@@ -326,11 +380,11 @@ Nothing is pending. What stays open, was estimated or was noticed:
   one edge later, and a report reads the BAR registers after its decode,
   outside the hold, where the specification promises no order.
 - The metal-only demonstration change leaves the message reset's
-  next-state net (`_14209_`) at about 255 ps of slew at SS, inside the
-  library limit. A real change should buffer such a branch. The ECO
-  configuration's whole sign-off was not run on the demonstration, only
-  its `[frozen]` check, and `runs/signoff.csv` still holds release 1.3's
-  `tdisp_engine_eco` rows.
+  next-state net (`_14209_`) at about 255 ps of slew at SS (on release
+  1.4's layout), inside the library limit. A real change should buffer
+  such a branch. The ECO configuration's whole sign-off was not run on the
+  demonstration, only its `[frozen]` check, and `runs/signoff.csv` still
+  holds release 1.3's `tdisp_engine_eco` rows.
 - The 1 GHz timing keeps the 1,111 ps bounds between `clk_core` and
   `clk_msg`; the grade's constraints will take 1,000 ps (design review,
   row 35).
@@ -345,8 +399,9 @@ Nothing is pending. What stays open, was estimated or was noticed:
   committed, so the sign-off command's `rebuilt` check has no entry.
 - The sign-off command refuses `[limits] ir_drop_pct = 1.5` in a
   configuration that includes the locked limits, although its help says a
-  configuration can tighten a bar; the 1.5% share stands as a `[[goal]]`,
-  which the command judges.
+  configuration can tighten a bar; tried again for release 1.4.1 with the
+  same answer. The 1.5% share stands as a `[[goal]]`, which the command
+  judges.
 
 ## Documents
 
