@@ -438,6 +438,11 @@ with sign-off's own power on the workload (76.55 mW at TT):
      - b3baa24 with the configuration of 243ca21, and ``make
        signoff-feeds`` on d0ea17f with the same figures
 
+``make signoff-feeds THREADS=4`` on the build of sign-off run 15 (release
+1.4.1's layout, commit ead9a00) read the same figures: 1.53% (10.7 mV) on
+VDD and 1.59% (11.1 mV) on VSS with the feed points, at 76.84 mW on the
+workload.
+
 Clocks
 ------
 

@@ -343,6 +343,16 @@ Figures that rest on the macros' typical-only Liberty are estimates.
      - 0 (router and deck); 15,817 unjudged stock markers
      - 46,023 placed cells with 616 free spares; 57.7%
 
+   * - make signoff, ``--release`` (release 1.4.1, sign-off run 16)
+     - 49f1024, clean clone
+     - whole layout, every own step (28 of 28) and the command with the release bars, SIGNOFF PASS, record compared (21 of 21)
+     - +163.8 (sign-off, slow)
+     - 0
+     - +10.2 (sign-off, fast)
+     - as run 15 (identical final DEF)
+     - 0 (router and deck)
+     - as run 15
+
 ``routed.png`` is the picture of release 1.4.1's layout from the ``make
 signoff`` run on ead9a00 (sign-off run 15), drawn by ``make
 layout-picture-final`` and reduced alike (``convert -resize 800x -colors

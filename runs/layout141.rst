@@ -304,3 +304,12 @@ The V5.M6.AUX.2 count of the draw rose by 2,301 while the router drew
 1,009 fewer VIA56 cuts in the whole block; 358 of the rise are the grid's
 cuts over the macros, and why more router cuts fall in the draw's 47
 windows was not traced.
+
+Drop with the chip's feed points
+--------------------------------
+
+``make signoff-feeds THREADS=4`` on run 15's build (``signoff run
+signoff/tdisp_engine_feeds.toml --only power,ir``, 189 feed points a net)
+read 1.53% (10.7 mV) on VDD and 1.59% (11.1 mV) on VSS, against the 3%
+limit, as on release 1.3's layout. With ideal straps run 15 read 1.21% and
+1.13%.

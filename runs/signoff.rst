@@ -678,3 +678,25 @@ should be. The other 26 steps
 passed, the metal-only demonstration, the shift window (+65.4 ps setup at
 SS early, +158.2 ps hold at FF late) and the 1 GHz timing (+52.8 ps setup,
 +10.2 ps hold) among them. The target took 85 minutes, with a CI run on the machine for its last 20.
+
+Run 16: release 1.4.1, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of 49f1024 (passed)
+-----------------------------------------------------------------------------------------------------
+
+The release commit, which holds the record of run 15 and the documents
+brought up to it, with the two bad cases mended after run 15. The target
+ran whole: the layout (final DEF byte for byte run 15's), the five lanes
+and the command with the release bars, in 95 minutes.
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1979 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 284 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tdisp_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+All 28 own steps passed, ``checks-fails`` (the shift window's derived
+bad edges among them), ``read-views`` and ``read-views-fails`` included.
+The command took 2,310 s.
+

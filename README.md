@@ -43,8 +43,12 @@ shift-window-fails`: both edges fail by 50.0 ps; `make
 read-views-case-low_hold`: 0.17 ps, under the margin only), and the release
 run below runs every step again. Nothing stands in `signoff/pending`.
 The release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone of
-the release commit (sign-off run 16), follows the tag; the commits after
-the tag change only records and this README.
+the release commit `49f1024` (sign-off run 16), rebuilt the layout (final
+DEF byte for byte run 15's), ran every own step and the command with the
+release bars: **SIGNOFF PASS**, 30 checks, the record check 21 of 21, and
+28 own steps passed, the two mended bad cases and the read-back among
+them, in 95 minutes. The commits after `49f1024` change only records and
+this README.
 
 Release 1.4 is commit `18b454f` (tag `v1.4`, sign-off runs 13 and 14),
 release 1.3 is `6e16727` (tag `v1.3`, runs 10 and 11), release 1.2 is
@@ -360,9 +364,8 @@ Nothing is pending. What stays open, was estimated or was noticed:
   are; the integration notes say so.
 - Sign-off's own drop assumes ideal M9 straps. The drop with feed points
   every 19.44 um is a run of its own (`make signoff-feeds`), outside `make
-  signoff`, and was last run on release 1.3's layout (1.53% VDD, 1.59%
-  VSS); the grid under the straps is release 1.4's in the core and has
-  thinner pads over the macros, and the drop with ideal straps did not move.
+  signoff`; on run 15's build it read 1.53% VDD (10.7 mV) and 1.59% VSS
+  (11.1 mV), as on release 1.3's layout, within the 3%.
 - Tests never seen to fail on a bad input: the hold-release reference
   LOCK, the drop part's crossing check, an abandoned LOCK that takes its
   nonce, a response started during a core reset, `east_valid` one edge
