@@ -53,6 +53,7 @@ set_output_delay {*}$core -max 500 [get_ports east_*]
 set_output_delay {*}$core -min 0 [get_ports east_*]
 
 # clk_core: entropy
+# The entropy source outside takes half a core period in either direction.
 set rng_in [get_ports {rng_valid rng_data*}]
 set_input_delay {*}$core -max 555 $rng_in
 set_input_delay {*}$core -min 0 $rng_in
@@ -80,11 +81,11 @@ set_output_delay {*}$msg -min 0 $msg_out
 
 # clk_core and clk_axi
 # The top divides clk_core by two for clk_axi and brings each clock to its pin on a tree of its own, so the two
-# pins can be apart. It may bring clk_axi up to 27 ps after clk_core or 26 ps before it. The ECO stage trims the
-# block's own mismatch at the register file to a few picoseconds (clk_axi +2.8 ps late at SS and +4.3 ps at FF on
-# release 1.2's layout), and the two together fit the 32 ps planned between the trees at this crossing (design plan,
-# AXI crossing). Paths between the two clocks are timed over the window on top of the 35 ps and 8 ps of every clock.
-# An uncertainty between two clocks takes the place of the clocks' own, so each value holds both.
+# pins can be apart. It may bring clk_axi up to 27 ps after clk_core or 26 ps before it, in both speed grades. The
+# block's own difference between the AXI channel registers and the register file is timed with the propagated
+# trees, on top of that window. Paths between the two clocks are timed over the window on top of the 35 ps and
+# 8 ps of every clock. An uncertainty between two clocks takes the place of the clocks' own, so each value holds
+# both.
 set axi_late 27
 set axi_early 26
 set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_axi] -setup [expr {35 + $axi_early}]

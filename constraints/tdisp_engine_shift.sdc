@@ -16,9 +16,9 @@ set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
-# Shift mode holds the scan enable high, so every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
-# Shift mode holds test_mode high, so every clock gate is open while the chains shift.
+# Shift mode holds test_mode high, so every clock gate is open while the chains shift. The scan enable is not held,
+# so that its paths into every scan flop are timed against the tester's budget with the other clk_core inputs. The
+# functional paths into the D inputs are then timed too, at the 10 ns period.
 set_case_analysis 1 [get_ports test_mode]
 
 # Derates
@@ -48,11 +48,12 @@ set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] sc
                               scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
 
 # clk_core: host writes, entropy and scan
+# scan_en is timed into the flops of all three clocks, so its budget is against clk_core, where the top changes it.
 set core [at_mean_arrival clk_core]
 set core_in [get_ports {west_valid west_kind west_addr* west_rid* west_data* west_strb* rng_valid rng_data*}]
 set core_out [get_ports {west_ready east_* rng_ready}]
-set_input_delay {*}$core -max 5000 [concat $core_in $scan_core_in]
-set_input_delay {*}$core -min 0 [concat $core_in $scan_core_in]
+set_input_delay {*}$core -max 5000 [concat $core_in $scan_core_in [get_ports scan_en]]
+set_input_delay {*}$core -min 0 [concat $core_in $scan_core_in [get_ports scan_en]]
 set_output_delay {*}$core -max 5000 [concat $core_out $scan_core_out]
 set_output_delay {*}$core -min 0 [concat $core_out $scan_core_out]
 
@@ -89,12 +90,14 @@ set_clock_uncertainty -from [get_clocks clk_axi] -to [get_clocks clk_core] -hold
 
 # clk_core and clk_msg
 # The top must bring clk_msg to its pin no more than 3,500 ps before and 150 ps after clk_core while the chains
-# shift. The window comes from scan_en, which case analysis holds here. The top changes it 0 to 5,000 ps after
-# clk_core, and the clk_msg flops see it late. With clk_msg earlier they miss its setup, and with clk_msg later
-# they miss its hold and switch between shift and capture one edge before the rest. scripts/shift_window.tcl
-# times scan_en at both edges (integration notes, Scan). The only shift data between the two clocks is the hop of
-# chain 14 from its last clk_core flop through scan_lockup_14_0, open while clk_core is low, to its first clk_msg
-# flop. It is timed over the window on top of the 35 ps and 8 ps of every clock.
+# shift. The window comes from scan_en, which the top changes 0 to 5,000 ps after clk_core and which reaches the
+# clk_msg flops late. With clk_msg earlier they miss its setup, and with clk_msg later they miss its hold and switch
+# between shift and capture one edge before the rest. Both edges of the window are the uncertainties between the
+# two clocks below, so scan_en is timed at every clk_msg flop against clk_msg 3,500 ps early (setup) and 150 ps
+# late (hold). scripts/shift_window.tcl reads the same window a second time (integration notes, Scan). The only
+# shift data between the two clocks is the hop of chain 14 from its last clk_core flop through scan_lockup_14_0,
+# open while clk_core is low, to its first clk_msg flop. It is timed over the window on top of the 35 ps and 8 ps
+# of every clock.
 set msg_early 3500
 set msg_late 150
 set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_msg] -setup [expr {35 + $msg_early}]
@@ -105,12 +108,14 @@ set_clock_uncertainty -from [get_clocks clk_msg] -to [get_clocks clk_core] -hold
 # Every other path between the two clocks ends on the D input of a scan flop, which the scan enable deselects, or
 # on the first stage of a synchronizer, which is on no chain, so it carries no shift data. The timer still times
 # those D inputs, because the scan flop's arcs carry no condition on the scan enable. These paths keep the
-# functional mode's bound of one core period and have no hold check. Every clk_core flop launches on the rising
-# edge, and the latch launches on the falling one, so the bound from clk_core leaves the hop timed.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_msg] -to [get_clocks clk_core]
+# functional bound of one core period of the 1 GHz grade and have no hold check. The bound from clk_core starts at
+# its rising-edge flops only, so that the latch's hop and scan_en, which the tester drives against clk_core, stay
+# timed against the window.
+set core_flops [all_registers -rise_clock [get_clocks clk_core] -edge_triggered]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_msg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_msg] -to [get_clocks clk_core]
-set_max_delay 1111 -ignore_clock_latency -rise_from [get_clocks clk_core] -to [get_clocks clk_msg]
-set_false_path -hold -rise_from [get_clocks clk_core] -to [get_clocks clk_msg]
+set_max_delay 1000 -ignore_clock_latency -from $core_flops -to [get_clocks clk_msg]
+set_false_path -hold -from $core_flops -to [get_clocks clk_msg]
 
 # clk_axi and clk_msg
 # Each stands within its own window of clk_core, so the two may be apart by both windows together. No path joins
@@ -124,5 +129,5 @@ set_clock_uncertainty -from [get_clocks clk_msg] -to [get_clocks clk_axi] -hold 
 # The resets stay asynchronous pins in this mode and still enter each domain through a reset synchronizer,
 # whose first stage is on no chain. The wire to that stage keeps the functional bound, and hold does not apply.
 set resets [get_ports {rst_core_n rst_axi_n rst_msg_n}]
-set_max_delay 1111 -ignore_clock_latency -from $resets
+set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

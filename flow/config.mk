@@ -69,7 +69,8 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
-# The repairs after the tree and at global route aim at 100 ps of setup.
+# The repairs after the tree and at global route aim at 100 ps of setup
+# against the 1 GHz grade.
 # Aimed at 0 ps with every end already met, the repair after the tree did
 # more or less for the 33-level responder path from one build to the next,
 # and that path set the block's worst setup.
@@ -105,4 +106,6 @@ export POST_DETAIL_PLACE_TCL = $(LAYOUT_DIR)/timing_report.tcl
 export PRE_CTS_TCL = $(LAYOUT_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(LAYOUT_DIR)/cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_DIR)/grt_repair.tcl
 export PRE_FINAL_REPORT_TCL = $(LAYOUT_DIR)/layer_rc.tcl

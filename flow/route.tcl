@@ -13,15 +13,3 @@
 # adjustment cannot give the macros' columns more than the layer keeps: it
 # only takes a further share off.
 set_global_routing_layer_adjustment M6 0.0
-
-# Hold repair at global route
-# The stock repair goes on padding ends after every one has reached the
-# margin (580 buffers reached it, 583 more followed with the worst slack
-# unchanged), and the padding made the count vary from run to run. The
-# repair here mends only the ends below the margin, as the ECO stage does.
-if {[info procs ::repair_timing_helper_stock] eq ""} {
-  rename ::repair_timing_helper ::repair_timing_helper_stock
-  proc ::repair_timing_helper {args} {
-    ::repair_timing_helper_stock {*}$args {*}$::env(HOLD_REPAIR_ARGS)
-  }
-}
