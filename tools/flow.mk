@@ -56,7 +56,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # one drops every stage built from the old. The constraints are sourced from
 # the checkout rather than copied, because the flow's SDC finds the
 # functional one beside itself.
-$(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SOURCE)/constraints/tdisp_engine_func.sdc \
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(LAYOUT_SDC) $(LAYOUT_SOURCE)/constraints/tdisp_engine_func_1ghz.sdc \
 		$(wildcard $(CELL_DONT_USE))
 	mkdir -p $(LAYOUT_RESULTS)
 	rm -f $(LAYOUT_RESULTS)/[1-6]_*
@@ -140,7 +140,7 @@ $(ECO_PARASITICS)/parasitics/FF.spef: $(LAYOUT_RESULTS)/6_final.odb
 	test -s $@
 
 $(FINAL_RESULTS)/6_1_fill.odb: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_SOURCE)/flow/eco.tcl $(ECO_PARASITICS)/parasitics/FF.spef \
-		$(LAYOUT_SOURCE)/constraints/tdisp_engine_func.sdc $(LAYOUT_SOURCE)/constraints/tdisp_engine_shift.sdc
+		$(LAYOUT_SOURCE)/constraints/tdisp_engine_func_1ghz.sdc $(LAYOUT_SOURCE)/constraints/tdisp_engine_shift.sdc
 	$(ORFS) run RUN_SCRIPT=$(LAYOUT_SOURCE)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 		ECO_RESULTS_DIR=$(FINAL_RESULTS) ECO_PARASITICS_DIR=$(ECO_PARASITICS)/parasitics
 

@@ -11,7 +11,7 @@ EQCHECK_DIR := $(BUILD)/eqcheck
 
 RTL_LIST := rtl/files.f
 RTL_FILES := $(shell sed -e 's/\#.*//' -e 's://.*::' $(RTL_LIST) 2>/dev/null)
-FUNC_SDC := constraints/tdisp_engine_func.sdc
+FUNC_SDC := constraints/tdisp_engine_func_1ghz.sdc
 MACROS := fakeregfile_128x64 fakeram7_64x256
 
 # An x in the reference lets any value pass under dont_care; read findings.txt before changing this.

@@ -6,7 +6,7 @@ if {$out eq "" || $dont_use_file eq ""} {
     error "usage: gatesyn tools/synth.tcl OUT_DIR DONT_USE_FILE \[FILE_LIST\] \[SDC\]"
 }
 if {$file_list eq ""} { set file_list $root/rtl/files.f }
-if {$sdc eq ""} { set sdc $root/constraints/tdisp_engine_func.sdc }
+if {$sdc eq ""} { set sdc $root/constraints/tdisp_engine_func_1ghz.sdc }
 file mkdir $out/reports
 set_thread_count [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 8}]
 
