@@ -119,7 +119,7 @@ signoff-metal:
 # variant and folders of its own, so that the views never come from it and
 # the ECO's own sources and netlist stay as they are.
 ECO_DEMO = ECO_DIR=tests/cases/eco_metal_demo METAL_VARIANT=metal_demo ECO_SOURCE_DIR=$(BUILD)/eco_demo/source \
-	ECO_SYNTH_DIR=$(BUILD)/eco_demo/synth METAL_EQCHECK=metal_demo METAL_HINTS=eco_demo/synth/stages \
+	ECO_SYNTH_DIR=$(BUILD)/eco_demo/synth METAL_EQUIVALENCE=metal_demo METAL_HINTS=eco_demo/synth/stages \
 	CHECKS_DIR=$(CHECKS_DIR)/demo
 
 .PHONY: eco-metal-demo

@@ -137,7 +137,7 @@ equivalence-final-fails: eqcheck-final-fails
 # comes from tools/flow.mk.
 ECO_DIR ?= eco
 ECO_RTL_PATCH ?= $(ECO_DIR)/rtl.patch
-METAL_EQCHECK ?= metal
+METAL_EQUIVALENCE ?= metal
 METAL_NETLIST ?= $(METAL_RESULTS)/6_final.v
 # Hints from the synthesis of the patched RTL (make eco-synth), relative to
 # the real build folder
@@ -147,28 +147,28 @@ METAL_HINTS ?= eco/synth/stages
 
 eqcheck-metal: $(EQCHECK_DIR)/job.yaml
 	test -f "$(ECO_RTL_PATCH)"
-	rm -rf $(EQCHECK_DIR)/$(METAL_EQCHECK)
-	mkdir -p $(EQCHECK_DIR)/$(METAL_EQCHECK)/source $(EQCHECK_DIR)/$(METAL_EQCHECK)/ref $(EQCHECK_DIR)/$(METAL_EQCHECK)/net
-	cp -r rtl $(EQCHECK_DIR)/$(METAL_EQCHECK)/source/
+	rm -rf $(EQCHECK_DIR)/$(METAL_EQUIVALENCE)
+	mkdir -p $(EQCHECK_DIR)/$(METAL_EQUIVALENCE)/source $(EQCHECK_DIR)/$(METAL_EQUIVALENCE)/ref $(EQCHECK_DIR)/$(METAL_EQUIVALENCE)/net
+	cp -r rtl $(EQCHECK_DIR)/$(METAL_EQUIVALENCE)/source/
 	if [ -s "$(ECO_RTL_PATCH)" ]; then \
-	  patch -p1 --forward --no-backup-if-mismatch -d $(EQCHECK_DIR)/$(METAL_EQCHECK)/source < $(ECO_RTL_PATCH) || exit 1; \
+	  patch -p1 --forward --no-backup-if-mismatch -d $(EQCHECK_DIR)/$(METAL_EQUIVALENCE)/source < $(ECO_RTL_PATCH) || exit 1; \
 	fi
 	gatesyn ref --top tdisp_engine --ignore-assertions $$(sed 's/^/--lib /' $(SYNTH_DIR)/libraries.txt) \
-	    --remove-port scan_out --findings $(EQCHECK_DIR)/$(METAL_EQCHECK)/ref/findings.txt -o $(EQCHECK_DIR)/$(METAL_EQCHECK)/ref/tdisp_engine.v \
-	    $(addprefix $(EQCHECK_DIR)/$(METAL_EQCHECK)/source/,$(RTL_FILES)) \
-	    > $(EQCHECK_DIR)/$(METAL_EQCHECK)/ref/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/$(METAL_EQCHECK)/ref/ref.log; exit 1; }
+	    --remove-port scan_out --findings $(EQCHECK_DIR)/$(METAL_EQUIVALENCE)/ref/findings.txt -o $(EQCHECK_DIR)/$(METAL_EQUIVALENCE)/ref/tdisp_engine.v \
+	    $(addprefix $(EQCHECK_DIR)/$(METAL_EQUIVALENCE)/source/,$(RTL_FILES)) \
+	    > $(EQCHECK_DIR)/$(METAL_EQUIVALENCE)/ref/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/$(METAL_EQUIVALENCE)/ref/ref.log; exit 1; }
 	perl -0pe 's/(module\s+tdisp_engine\s*\([^;]*?),\s*scan_out\b/$$1/; s/^(\s*)output(\s+\[15:0\]\s+scan_out\s*;)/$$1wire$$2/m' \
-	    $(METAL_NETLIST) > $(EQCHECK_DIR)/$(METAL_EQCHECK)/net/tdisp_engine.v
-	@grep -q "wire \[15:0\] scan_out;" $(EQCHECK_DIR)/$(METAL_EQCHECK)/net/tdisp_engine.v || { echo "scan_out was not taken off the metal netlist"; exit 1; }
-	sed -e "s|eqcheck/ref/|eqcheck/$(METAL_EQCHECK)/ref/|g" -e "s|eqcheck/net/|eqcheck/$(METAL_EQCHECK)/net/|" \
-	    -e "s|eqcheck/report.json|eqcheck/$(METAL_EQCHECK)/report.json|" -e "s|'synth/stages'|'$(METAL_HINTS)'|" \
-	    -e "s|^threads:.*|threads: $(EQCHECK_THREADS)|" $(EQCHECK_DIR)/job.yaml > $(EQCHECK_DIR)/$(METAL_EQCHECK)/job.yaml
-	grep -q "hints: \['$(METAL_HINTS)'\]" $(EQCHECK_DIR)/$(METAL_EQCHECK)/job.yaml
+	    $(METAL_NETLIST) > $(EQCHECK_DIR)/$(METAL_EQUIVALENCE)/net/tdisp_engine.v
+	@grep -q "wire \[15:0\] scan_out;" $(EQCHECK_DIR)/$(METAL_EQUIVALENCE)/net/tdisp_engine.v || { echo "scan_out was not taken off the metal netlist"; exit 1; }
+	sed -e "s|eqcheck/ref/|eqcheck/$(METAL_EQUIVALENCE)/ref/|g" -e "s|eqcheck/net/|eqcheck/$(METAL_EQUIVALENCE)/net/|" \
+	    -e "s|eqcheck/report.json|eqcheck/$(METAL_EQUIVALENCE)/report.json|" -e "s|'synth/stages'|'$(METAL_HINTS)'|" \
+	    -e "s|^threads:.*|threads: $(EQCHECK_THREADS)|" $(EQCHECK_DIR)/job.yaml > $(EQCHECK_DIR)/$(METAL_EQUIVALENCE)/job.yaml
+	grep -q "hints: \['$(METAL_HINTS)'\]" $(EQCHECK_DIR)/$(METAL_EQUIVALENCE)/job.yaml
 	test -d $(BUILD)/$(METAL_HINTS)
 	cd $$(realpath $(BUILD)) && start=$$(date +%s) && status=0 && \
-	    { eqcheck --config eqcheck/$(METAL_EQCHECK)/job.yaml > eqcheck/$(METAL_EQCHECK)/run.log 2>&1 || status=$$?; } && \
-	    echo $$status > eqcheck/$(METAL_EQCHECK)/exit_status && \
-	    tail -5 eqcheck/$(METAL_EQCHECK)/run.log && echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s" && exit $$status
+	    { eqcheck --config eqcheck/$(METAL_EQUIVALENCE)/job.yaml > eqcheck/$(METAL_EQUIVALENCE)/run.log 2>&1 || status=$$?; } && \
+	    echo $$status > eqcheck/$(METAL_EQUIVALENCE)/exit_status && \
+	    tail -5 eqcheck/$(METAL_EQUIVALENCE)/run.log && echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s" && exit $$status
 
 # eqcheck must refuse the released netlist against the RTL with a change
 # that no layout patch made (exit 1, a proven difference), which shows that
@@ -176,7 +176,7 @@ eqcheck-metal: $(EQCHECK_DIR)/job.yaml
 ECO_RTL_WRONG ?= tests/cases/eco_metal_rtl_wrong.patch
 
 eqcheck-metal-fails:
-	! $(MAKE) --no-print-directory eqcheck-metal ECO_RTL_PATCH=$(ECO_RTL_WRONG) METAL_EQCHECK=metal_wrong \
+	! $(MAKE) --no-print-directory eqcheck-metal ECO_RTL_PATCH=$(ECO_RTL_WRONG) METAL_EQUIVALENCE=metal_wrong \
 	    METAL_NETLIST=$(FINAL_RESULTS)/6_final.v METAL_HINTS=synth/stages
 	test "$$(cat $(EQCHECK_DIR)/metal_wrong/exit_status)" = 1
 
