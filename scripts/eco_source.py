@@ -13,6 +13,9 @@ import shutil
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import grade_design  # noqa: E402
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 COPIED = ("rtl", "tb")
 MAX_RUNS = 12
@@ -128,9 +131,11 @@ def write_copy(args, out, staging):
     with open(os.path.join(staging, "design.json"), "w") as text:
         json.dump(design, text, indent=2)
         text.write("\n")
+    with open(os.path.join(staging, "design_1ghz.json"), "w") as text:
+        text.write(grade_design.text_of(grade_design.grade(design)))
 
     update(staging, out)
-    print(f"{prefix}/design.json: {len(runs)} bench runs, sources under {prefix}")
+    print(f"{prefix}/design.json and design_1ghz.json: {len(runs)} bench runs, sources under {prefix}")
 
 
 if __name__ == "__main__":

@@ -1,11 +1,25 @@
-include = "signoff/tdisp_engine_common.toml"
+# The 900 MHz grade
+include = ["signoff/tdisp_engine.limits.toml", "signoff/tdisp_engine_common.toml"]
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tdisp_engine_func.sdc"]
+
+# The entropy port's budget is half the core period (plan, port budgets).
+[[timing.port]]
+name = "rng_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
 
 # The block's own drop, with ideal supplies on the M9 straps, is held to
 # its 1.5% share of the specification's 3%, because the chip's straps and
 # feed points add theirs (plan, Power grid). The locked limit cannot be
-# tightened in a configuration that includes it, so the share is a goal on
-# the worse rail's figure. The drop with the chip's feed points stays judged
-# against the 3% in signoff/tdisp_engine_feeds.toml.
+# tightened by a configuration that includes it, since included files add up
+# and none overrides another, so the share is a goal on the worse rail's
+# figure. The drop with the chip's feed points stays judged against the 3% in
+# signoff/tdisp_engine_feeds.toml.
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.5

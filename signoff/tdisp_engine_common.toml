@@ -1,7 +1,7 @@
-# Settings shared by the block's own sign-off (signoff/tdisp_engine.toml) and
-# the drop run with the chip's feed points (signoff/tdisp_engine_feeds.toml)
-include = "signoff/tdisp_engine.limits.toml"
-design = "design.json"
+# Settings shared by both speed grades' sign-off (signoff/tdisp_engine.toml at
+# 900 MHz, signoff/tdisp_engine_1ghz.toml at 1 GHz) and by their drop runs
+# with the chip's feed points. Each grade's file includes its own locked
+# limits, design file and functional constraints.
 
 # Image macros: our own simulation model, the kit's abstract and timing
 [[macro]]
@@ -34,11 +34,7 @@ synth = "$build/synth/tdisp_engine.v"
 def = "$build/flow/results/asap7/tdisp_engine/$variant/6_final.def"
 gds = "$build/flow/results/asap7/tdisp_engine/$variant/6_final.gds"
 
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/tdisp_engine_func.sdc"]
-
+# Shift mode, one for both grades
 [[mode]]
 name = "shift"
 sdc = ["constraints/tdisp_engine_shift.sdc"]
@@ -48,12 +44,6 @@ sdc = ["constraints/tdisp_engine_shift.sdc"]
 name = "west_ready"
 modes = ["func"]
 output_ns = [0.0, 0.45]
-
-[[timing.port]]
-name = "rng_*"
-modes = ["func"]
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
 
 [[timing.port]]
 name = "*"

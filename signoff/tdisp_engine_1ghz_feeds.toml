@@ -1,0 +1,7 @@
+# Sign-off's drop with the chip's feed points on the M9 straps, 1 GHz grade
+include = ["signoff/tdisp_engine_1ghz.limits.toml", "signoff/tdisp_engine_common.toml", "signoff/tdisp_engine_feed_points.toml"]
+design = "design_1ghz.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tdisp_engine_func_1ghz.sdc"]
