@@ -4,6 +4,8 @@ BUILD ?= build
 THREADS ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIG := signoff/tdisp_engine.toml
+SIGNOFF_1GHZ_CONFIG := signoff/tdisp_engine_1ghz.toml
+SIGNOFF_THREADS ?= 6
 PLACED_DEF = $(LAYOUT_RESULTS)/3_place.def
 
 export BUILD
@@ -24,9 +26,28 @@ $(abspath $(CELLS_DIR))/dont_use_cells.txt: $(CELLS_DIR)/dont_use_cells.txt
 
 all: layout-place layout-picture
 
-# Function: lock, design, bench, coverage and mutants
+# Function: lock, design, bench, coverage and mutants; at 1 GHz the design
+# file and the bench at the grade's periods
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/bench
+
+bench-1ghz:
+	signoff run $(SIGNOFF_1GHZ_CONFIG) --only design,bench -j $(THREADS) --out $(BUILD)/signoff/bench_1ghz
+
+# The grade's design file is design.json at the grade's clocks, written by
+# scripts/grade_design.py (make design-grade). The check must refuse a file
+# with one bench run changed.
+.PHONY: bench-1ghz design-grade design-grade-check design-grade-check-fails
+
+design-grade:
+	$(PYTHON) scripts/grade_design.py design.json design_1ghz.json
+
+design-grade-check:
+	$(PYTHON) scripts/grade_design.py --check design.json design_1ghz.json
+
+design-grade-check-fails:
+	! $(PYTHON) scripts/grade_design.py --check design.json tests/cases/design_1ghz_bad.json
+	$(PYTHON) scripts/grade_design.py --check design.json tests/cases/design_1ghz_bad.json | grep -q "^FAIL: .* line 81"
 
 # Constraints and taps on the placed design
 early: layout-place
@@ -44,66 +65,83 @@ cell-check-fails: $(CELLS_DIR)/approved_cells.txt
 floorplan-check: layout-check
 
 # Whole sign-off from a clean build. The layout is built first, with
-# sign-off's extraction for the views. Then five lanes run side by side:
-# the views, the command and the read-back of the views against its report
-# (which needs both); the own checks on the layout; equivalence, scan and
-# X-propagation on the netlists; the metal-only mode's demonstration change
-# on the released layout; and the bad inputs of every own check. The
-# command and the layout steps take eight threads each, the rest one to
-# four, so the lanes use the 15 cores without waiting on each other.
+# sign-off's extraction for the views, and the views. Then six lanes run
+# side by side: the command under each grade's configuration, each followed
+# by the read-back of the views against its report (the 900 MHz lane also
+# takes the views' bad cases, the 1 GHz lane both grades' drop with feed
+# points); the own checks on the layout; equivalence, scan and X-propagation
+# on the netlists; the metal-only mode's demonstration change on the
+# released layout; and the bad inputs of every own check. The two commands
+# take six threads each, the layout steps eight, the rest one to four.
 SIGNOFF_LANES = \
-	layout-views,signoff-run,read-views,read-views-fails \
-	check-cells-final,utilisation-final,layout-clocks,macro-clocks,shift-window,ghz-timing,layout-picture-final \
+	signoff-run,read-views,read-views-fails \
+	signoff-run-1ghz,read-views-1ghz,signoff-feeds,signoff-feeds-1ghz \
+	check-cells-final,utilisation-final,layout-clocks,macro-clocks,shift-window,group-timing,layout-picture-final \
 	equivalence-final,equivalence-final-fails,scan-sim-final,xprop,xprop-netlist-final \
 	eco-metal-demo,equivalence-metal-fails,eco-source-fails \
 	layout-eco-metal-fails,layout-eco-extraction-fails,cell-check-fails,layout-check-fails,supply-straps-fails,layout-clocks-fails,checks-fails
 
 signoff:
-	scripts/run_steps.sh layout-eco,views-parasitics -- $(SIGNOFF_LANES)
+	scripts/run_steps.sh layout-eco,views-parasitics,layout-views -- $(SIGNOFF_LANES)
 
-.PHONY: views-parasitics
+.PHONY: views-parasitics signoff-run-1ghz
 
 views-parasitics: $(VIEWS_PARASITICS)/parasitics/FF.spef
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff-run: layout-eco
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full
+
+signoff-run-1ghz: layout-eco
+	signoff run $(SIGNOFF_1GHZ_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full_1ghz
 
 # Drop with feed points on the M9 straps at the spacing that the plan's drop
 # budget derives, in place of ideal supplies over the whole straps, on the
-# variant that the views come from. Outside CI, for the integration notes'
-# supply figures.
+# variant that the views come from, at each grade's macro power
 SIGNOFF_FEEDS_CONFIG := signoff/tdisp_engine_feeds.toml
+SIGNOFF_1GHZ_FEEDS_CONFIG := signoff/tdisp_engine_1ghz_feeds.toml
 
-.PHONY: signoff-feeds
+.PHONY: signoff-feeds signoff-feeds-1ghz
 
 signoff-feeds: layout-eco
-	signoff run $(SIGNOFF_FEEDS_CONFIG) -D build=$(BUILD) -D variant=$(VIEWS_VARIANT) --only power,ir -j $(THREADS) \
+	signoff run $(SIGNOFF_FEEDS_CONFIG) -D build=$(BUILD) -D variant=$(VIEWS_VARIANT) --only power,ir -j 4 \
 	    --out $(BUILD)/signoff/feeds
 
+signoff-feeds-1ghz: layout-eco
+	signoff run $(SIGNOFF_1GHZ_FEEDS_CONFIG) -D build=$(BUILD) -D variant=$(VIEWS_VARIANT) --only power,ir -j 4 \
+	    --out $(BUILD)/signoff/feeds_1ghz
+
 # Macro clocks and the register tree of the released variant on sign-off's
-# extraction, one corner a session: arrival, lead, slew and slack into each
-# macro, the earliest and latest registers with their paths, and the tree
-# level by level
+# extraction, one corner a session, at each grade: arrival, lead, slew and
+# slack into each macro, the earliest and latest registers with their paths,
+# and the tree level by level
 .PHONY: macro-clocks
+
+MACRO_CLOCK_GRADES = 900mhz:constraints/tdisp_engine_func.sdc 1ghz:constraints/tdisp_engine_func_1ghz.sdc
 
 macro-clocks: layout-eco $(VIEWS_PARASITICS)/parasitics/FF.spef
 	mkdir -p $(BUILD)/clocks
-	for pair in slow:SS fast:FF; do \
-	  corner=$${pair%:*}; process=$${pair#*:}; \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DEF_FILE=$(VIEWS_RESULTS)/6_final.def \
-	    SPEF_FILE=$(VIEWS_PARASITICS)/parasitics/$$process.spef SDC_FILE=constraints/tdisp_engine_func.sdc \
-	    CORNER=$$corner REPORT_FILE=$(BUILD)/clocks/macro_clocks_$$corner.rpt TREE_FILE=$(BUILD)/clocks/tree_$$corner.tsv \
-	    $(OPENROAD_BIN) -exit -no_init -threads $(LAYOUT_THREADS) scripts/macro_clocks.tcl \
-	    > $(BUILD)/clocks/macro_clocks_$$corner.log 2>&1 || { tail -20 $(BUILD)/clocks/macro_clocks_$$corner.log; exit 1; }; \
+	for grade in $(MACRO_CLOCK_GRADES); do \
+	  name=$${grade%%:*}; sdc=$${grade#*:}; \
+	  for pair in slow:SS fast:FF; do \
+	    corner=$${pair%:*}; process=$${pair#*:}; \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DEF_FILE=$(VIEWS_RESULTS)/6_final.def \
+	      SPEF_FILE=$(VIEWS_PARASITICS)/parasitics/$$process.spef SDC_FILE=$$sdc \
+	      CORNER=$$corner REPORT_FILE=$(BUILD)/clocks/macro_clocks_$${name}_$$corner.rpt \
+	      TREE_FILE=$(BUILD)/clocks/tree_$${name}_$$corner.tsv \
+	      $(OPENROAD_BIN) -exit -no_init -threads $(LAYOUT_THREADS) scripts/macro_clocks.tcl \
+	      > $(BUILD)/clocks/macro_clocks_$${name}_$$corner.log 2>&1 \
+	      || { tail -20 $(BUILD)/clocks/macro_clocks_$${name}_$$corner.log; exit 1; }; \
+	  done; \
 	done
-	cat $(BUILD)/clocks/macro_clocks_slow.rpt $(BUILD)/clocks/macro_clocks_fast.rpt
+	cat $(BUILD)/clocks/macro_clocks_*_slow.rpt $(BUILD)/clocks/macro_clocks_*_fast.rpt
 
 # Metal-only ECO of the patch in ECO_DIR (eco/ by default: metal.tcl for the
 # layout, rtl.patch for the RTL), then on its result the scan shift, the
 # equivalence with the patched RTL and the sign-off under the ECO's own
 # configuration, each in folders of its own
 SIGNOFF_ECO_CONFIG := signoff/tdisp_engine_eco.toml
+SIGNOFF_1GHZ_ECO_CONFIG := signoff/tdisp_engine_1ghz_eco.toml
 
 .PHONY: layout-eco-metal signoff-metal eco-source eco-source-fails layout-views-metal check-cells-metal \
 	utilisation-metal xprop-netlist-metal layout-clocks-metal layout-picture-metal
@@ -112,7 +150,15 @@ layout-eco-metal: layout-metal eco-synth
 	scripts/run_steps.sh scan-sim-metal equivalence-metal signoff-metal layout-metal-nets
 
 signoff-metal:
-	signoff run $(SIGNOFF_ECO_CONFIG) -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/metal
+	signoff run $(SIGNOFF_ECO_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/metal
+	signoff run $(SIGNOFF_1GHZ_ECO_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/metal_1ghz
+
+# The demonstration change's whole sign-off under the 1 GHz ECO configuration
+.PHONY: signoff-metal-demo-1ghz
+
+signoff-metal-demo-1ghz:
+	signoff run $(SIGNOFF_1GHZ_ECO_CONFIG) -D build=$(BUILD) -D metal=metal_demo -D eco=eco_demo -j $(SIGNOFF_THREADS) \
+	    $(SIGNOFF_ARGS) --out $(BUILD)/signoff/metal_demo_1ghz
 
 # The mode on the released layout with the demonstration change of
 # tests/cases/eco_metal_demo, while eco/ holds no change. It keeps to a
@@ -129,8 +175,10 @@ eco-metal-demo:
 	$(MAKE) --no-print-directory eco-synth $(ECO_DEMO)
 	$(MAKE) --no-print-directory equivalence-metal $(ECO_DEMO)
 	$(MAKE) --no-print-directory scan-sim-metal $(ECO_DEMO)
-	signoff run $(SIGNOFF_ECO_CONFIG) -D build=$(BUILD) -D metal=metal_demo -D eco=eco_demo --only frozen -j $(THREADS) \
+	signoff run $(SIGNOFF_ECO_CONFIG) -D build=$(BUILD) -D metal=metal_demo -D eco=eco_demo --only frozen,timing -j 4 \
 	    --out $(BUILD)/signoff/metal_demo_frozen
+	signoff run $(SIGNOFF_1GHZ_ECO_CONFIG) -D build=$(BUILD) -D metal=metal_demo -D eco=eco_demo --only timing -j 4 \
+	    --out $(BUILD)/signoff/metal_demo_1ghz_timing
 	$(MAKE) --no-print-directory layout-metal-nets $(ECO_DEMO)
 
 # Patched sources
@@ -202,7 +250,7 @@ xprop-netlist-final:
 
 # Everything CI runs, each step counted
 test:
-	scripts/run_steps.sh bench eco-source xprop xprop-fails cells check-cells cell-check-fails equivalence \
+	scripts/run_steps.sh design-grade-check design-grade-check-fails bench bench-1ghz eco-source xprop xprop-fails cells check-cells cell-check-fails equivalence \
 	    layout-place floorplan-check layout-check-fails supply-straps-fails utilisation utilisation-fails scan-sim xprop-netlist early layout-picture
 
 # Protocol models, outside CI

@@ -25,7 +25,7 @@ checks: scan-sim xprop utilisation
 
 # Every case below must be refused by the check itself. A check that can't run
 # exits 2, which fails these targets too.
-checks-fails: scan-sim-fails xprop-fails utilisation-fails hold-classes-fails shift-window-fails ghz-timing-fails
+checks-fails: scan-sim-fails xprop-fails utilisation-fails hold-classes-fails shift-window-fails group-timing-fails
 
 # A missing layout is built first.
 $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_RESULTS)/3_place.odb:
@@ -98,6 +98,18 @@ EDIT_REPORT = $(PYTHON) scripts/edit_report.py $(SIGNOFF_REPORT)
 read-views:
 	VIEWS_DIR=$(READ_VIEWS_DIR) READ_VIEWS_OUT=$(CHECKS_DIR)/read_views SIGNOFF_REPORT=$(SIGNOFF_REPORT) $(READ_VIEWS)
 
+# The same at 1 GHz: the grade's SDC views against the grade's sign-off report
+SIGNOFF_1GHZ_REPORT ?= $(abspath $(BUILD))/signoff/full_1ghz/report.json
+VIEWS_1GHZ_SDC = $(foreach mode,func shift,$(foreach corner,slow fast, \
+	VIEW_SDC_$(call upper,$(mode))_$(call upper,$(corner))=tdisp_engine_1ghz_$(mode)_$(corner).sdc))
+upper = $(shell echo $(1) | tr a-z A-Z)
+
+.PHONY: read-views-1ghz
+
+read-views-1ghz:
+	$(VIEWS_1GHZ_SDC) VIEWS_DIR=$(READ_VIEWS_DIR) READ_VIEWS_OUT=$(CHECKS_DIR)/read_views_1ghz \
+	    SIGNOFF_REPORT=$(SIGNOFF_1GHZ_REPORT) $(READ_VIEWS)
+
 # Bad cases: the views without their LEF, with one net cut from the slow
 # SPEF, with hold under the margin, and hold apart from sign-off's; then no
 # sign-off report, a report without one of the figures, and a timing model
@@ -156,8 +168,8 @@ read-views-case-model_late:
 # functional SDC at the fast corner, on each clock and between each pair of
 # clocks, and its report 10 ps less hold there, so that the two still agree.
 # (An uncertainty on all clocks alone left the pairs' own values, and on
-# release 1.4.1's layout the worst hold at FF runs from clk_core to clk_axi.) apart gives sign-off 5 ps more hold than the
-# views read. model_late moves every clock-to-output arc of clk_msg in the
+# release 1.4.1's layout the worst hold at FF runs from clk_core to clk_axi.)
+# apart gives sign-off 5 ps more hold than the views read. model_late moves every clock-to-output arc of clk_msg in the
 # slow Liberty three tolerances later, and reads the slow corner alone.
 BAD_VIEWS = $(CHECKS_DIR)/views_$(CASE)
 BAD_REPORT = $(CHECKS_DIR)/report_$(CASE).json
@@ -223,7 +235,7 @@ SHIFT_WINDOW = PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(VIEWS_RESULTS)/6_final.de
 	SDC_FILE=constraints/tdisp_engine_shift.sdc SCAN_EN_MIN=0 SCAN_EN_MAX=5000 \
 	$(OPENROAD_BIN) -exit -no_init -threads 1 scripts/shift_window.tcl
 
-.PHONY: shift-window shift-window-slow shift-window-fast shift-window-fails ghz-timing ghz-timing-fails
+.PHONY: shift-window shift-window-slow shift-window-fast shift-window-fails group-timing group-timing-fails
 
 shift-window: shift-window-slow shift-window-fast
 	cat $(SHIFT_WINDOW_DIR)/slow.rpt $(SHIFT_WINDOW_DIR)/fast.rpt
@@ -265,27 +277,29 @@ shift-window-fails: $(VIEWS_PARASITICS)/parasitics/FF.spef
 	    $(SHIFT_WINDOW) > $(SHIFT_FAILS_DIR)/late_bad.log 2>&1; test $$? -eq 1; }
 	grep "^FAIL scan_en clk_msg hold at fast, late" $(SHIFT_FAILS_DIR)/late_bad.rpt
 
-# The routed block with the clocks of the 1 GHz grade and the functional
-# constraints otherwise: setup at SS and hold at FF, worst path by group.
-# Recorded, not judged; a group with no path or constraints without the
-# expected clocks stop it.
-GHZ_DIR = $(abspath $(BUILD))/ghz
-GHZ_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(VIEWS_RESULTS)/6_final.def \
-	$(OPENROAD_BIN) -exit -no_init -threads 1 scripts/ghz_timing.tcl
+# Worst paths by group of the routed block at each grade: setup at SS and
+# hold at FF. Recorded, not judged; a group with no path stops it.
+GROUP_TIMING_DIR = $(abspath $(BUILD))/group_timing
+GROUP_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(VIEWS_RESULTS)/6_final.def \
+	$(OPENROAD_BIN) -exit -no_init -threads 1 scripts/group_timing.tcl
+GROUP_TIMING_GRADES = 900mhz:constraints/tdisp_engine_func.sdc 1ghz:constraints/tdisp_engine_func_1ghz.sdc
 
-ghz-timing: $(VIEWS_PARASITICS)/parasitics/FF.spef
-	mkdir -p $(GHZ_DIR)
-	for pair in slow:SS fast:FF; do \
-	  corner=$${pair%:*}; process=$${pair#*:}; \
-	  CORNER=$$corner SPEF_FILE=$(VIEWS_PARASITICS)/parasitics/$$process.spef SDC_FILE=constraints/tdisp_engine_func.sdc \
-	    REPORT_FILE=$(GHZ_DIR)/$$corner.rpt $(GHZ_TIMING) > $(GHZ_DIR)/$$corner.log 2>&1 \
-	    || { tail -20 $(GHZ_DIR)/$$corner.log; exit 1; }; \
+group-timing: $(VIEWS_PARASITICS)/parasitics/FF.spef
+	mkdir -p $(GROUP_TIMING_DIR)
+	for grade in $(GROUP_TIMING_GRADES); do \
+	  name=$${grade%%:*}; sdc=$${grade#*:}; \
+	  for pair in slow:SS fast:FF; do \
+	    corner=$${pair%:*}; process=$${pair#*:}; \
+	    CORNER=$$corner SPEF_FILE=$(VIEWS_PARASITICS)/parasitics/$$process.spef SDC_FILE=$$sdc \
+	      REPORT_FILE=$(GROUP_TIMING_DIR)/$${name}_$$corner.rpt $(GROUP_TIMING) > $(GROUP_TIMING_DIR)/$${name}_$$corner.log 2>&1 \
+	      || { tail -20 $(GROUP_TIMING_DIR)/$${name}_$$corner.log; exit 1; }; \
+	  done; \
 	done
-	cat $(GHZ_DIR)/slow.rpt $(GHZ_DIR)/fast.rpt
+	cat $(GROUP_TIMING_DIR)/*_slow.rpt $(GROUP_TIMING_DIR)/*_fast.rpt
 
-# Constraints without the functional clocks must stop the 1 GHz timing.
-ghz-timing-fails:
-	mkdir -p $(GHZ_DIR)
-	CORNER=slow SPEF_FILE=/dev/null SDC_FILE=constraints/tdisp_engine_shift.sdc REPORT_FILE=$(GHZ_DIR)/bad.rpt \
-	    $(GHZ_TIMING) > $(GHZ_DIR)/bad.log 2>&1; test $$? -eq 2
-	grep "no line 'create_clock -name clk_core -period 1111'" $(GHZ_DIR)/bad.log
+# Constraints without clocks leave every group empty, which must stop it.
+group-timing-fails:
+	mkdir -p $(GROUP_TIMING_DIR)
+	CORNER=slow SPEF_FILE=/dev/null SDC_FILE=/dev/null REPORT_FILE=$(GROUP_TIMING_DIR)/bad.rpt \
+	    $(GROUP_TIMING) > $(GROUP_TIMING_DIR)/bad.log 2>&1; test $$? -eq 2
+	grep "^FAIL S3 s3_flagged: no path" $(GROUP_TIMING_DIR)/bad.log

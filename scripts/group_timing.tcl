@@ -1,15 +1,14 @@
-# Worst paths by group of the routed block with the clocks of the 1 GHz grade
-# Run in openroad with PLATFORM_DIR, DEF_FILE, SPEF_FILE, SDC_FILE (the
-# functional constraints), CORNER (slow for setup, fast for hold) and
-# REPORT_FILE. Exits 2 when the clocks can't be set or a group is empty;
-# slack is recorded, not judged.
+# Worst paths by group of the routed block under one grade's functional constraints
+# Run in openroad with PLATFORM_DIR, DEF_FILE, SPEF_FILE, SDC_FILE, CORNER
+# (slow for setup, fast for hold) and REPORT_FILE. Exits 2 when a group is
+# empty; slack is recorded, not judged.
 
 source [file join [file dirname [info script]] kit_timing.tcl]
 
 set processes {slow SS fast FF}
 set corner $::env(CORNER)
 if {![dict exists $processes $corner]} {
-  puts "1 GHz timing: no corner $corner, only [dict keys $processes]"
+  puts "group timing: no corner $corner, only [dict keys $processes]"
   exit 2
 }
 set delay [expr {$corner eq "slow" ? "max" : "min"}]
@@ -17,30 +16,8 @@ set check [expr {$corner eq "slow" ? "setup" : "hold"}]
 set out_dir [file dirname [file normalize $::env(REPORT_FILE)]]
 file mkdir $out_dir
 
-# Constraints at 1 GHz
-# clk_core takes 1,000 ps and clk_axi, divided from it, 2,000 ps. clk_msg's
-# line must stand as it is, at 2,000 ps. Every other line is read unchanged,
-# the bounds of one 900 MHz core period included.
-set handle [open $::env(SDC_FILE)]
-set text [read $handle]
-close $handle
-set changes {
-  {create_clock -name clk_core -period 1111 } {create_clock -name clk_core -period 1000 }
-  {create_clock -name clk_axi -period 2222 -waveform {0 1111} } {create_clock -name clk_axi -period 2000 -waveform {0 1000} }
-  {create_clock -name clk_msg -period 2000 } {create_clock -name clk_msg -period 2000 }
-}
-foreach {old new} $changes {
-  set at [string first $old $text]
-  if {$at < 0} {
-    puts "1 GHz timing: no line '[string trim $old]' in $::env(SDC_FILE)"
-    exit 2
-  }
-  set text [string replace $text $at [expr {$at + [string length $old] - 1}] $new]
-}
-set sdc [file join $out_dir tdisp_engine_func_1ghz.sdc]
-set handle [open $sdc w]
-puts -nonewline $handle $text
-close $handle
+# The grade's functional constraints, read as they stand
+set sdc $::env(SDC_FILE)
 
 # Design as sign-off reads the functional mode
 set platform $::env(PLATFORM_DIR)
@@ -111,7 +88,10 @@ proc matched {selection} {
   return 1
 }
 
-say "1 GHz timing at $corner ($check): clk_core 1000 ps, clk_axi 2000 ps, clk_msg 2000 ps"
+set periods [lmap clock {clk_core clk_axi clk_msg} {
+  if {[llength [get_clocks -quiet $clock]]} {format "%s %.0f ps" $clock [get_property [get_clocks $clock] period]} else {continue}
+}]
+say "group timing at $corner ($check), [file tail $sdc]: [join $periods {, }]"
 say [format "%-14s %-6s %10s %9s  %s" group check "slack ps" failing "startpoint -> endpoint"]
 set failures 0
 foreach {name selection} $groups {
