@@ -254,11 +254,14 @@ layout-timing: layout-eco $(FINAL_RESULTS)/6_func.sdc $(FINAL_RESULTS)/6_shift.s
 # made, and from the ECO variant before that.
 VIEWS_VARIANT = $(if $(wildcard $(METAL_RESULTS)/6_final.gds),$(METAL_VARIANT),$(FINAL_VARIANT))
 VIEWS_RESULTS = $(LAYOUT_WORK)/results/asap7/tdisp_engine/$(VIEWS_VARIANT)
+VIEWS_FUNC_SDC = constraints/tdisp_engine_func.sdc
+VIEWS_1GHZ_FUNC_SDC = constraints/tdisp_engine_func_1ghz.sdc
 VIEWS_SHIFT_SDC = constraints/tdisp_engine_shift.sdc
 VIEWS_LOGS = $(LAYOUT_WORK)/logs/asap7/tdisp_engine/$(VIEWS_VARIANT)
 
 # Hand-off views on sign-off's own extraction of the final variant, one
-# corner a session. With both corners loaded, the fast model got the slow
+# corner a session. The SDC views are written for each grade, mode and
+# corner (the 900 MHz grade's without a grade in their names). With both corners loaded, the fast model got the slow
 # clock-to-output. Each mode's SDC is written at each corner, because the
 # port budgets' reference register is picked at the corner loaded. laypnr
 # picked other reference registers than sign-off at both corners (hold
@@ -282,14 +285,13 @@ layout-views: layout-eco $(VIEWS_PARASITICS)/parasitics/FF.spef $(VIEWS_RESULTS)
 	  corner=$${pair%:*}; process=$${pair#*:}; spef=$(VIEWS_PARASITICS)/parasitics/$$process.spef; \
 	  $(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT) run RUN_SCRIPT=$(LAYOUT_SOURCE)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
 	    CORNERS=$$corner VIEWS_SPEF=$$spef VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
-	  for mode in func shift; do \
-	    sdc=$(LAYOUT_SOURCE)/constraints/tdisp_engine_func.sdc; \
-	    [ $$mode = shift ] && sdc=$(LAYOUT_SOURCE)/$(VIEWS_SHIFT_SDC); \
+	  for view in func:$(VIEWS_FUNC_SDC) shift:$(VIEWS_SHIFT_SDC) 1ghz_func:$(VIEWS_1GHZ_FUNC_SDC) 1ghz_shift:$(VIEWS_SHIFT_SDC); do \
+	    name=$${view%%:*}; sdc=$(LAYOUT_SOURCE)/$${view#*:}; \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VIEWS_PROCESS=$$process VIEWS_DEF=$(VIEWS_RESULTS)/6_final.def \
 	      VIEWS_SPEF=$$spef VIEWS_SDC_SOURCE=$$sdc \
-	      VIEWS_SDC=$(VIEWS_DIR)/tdisp_engine_$${mode}_$$corner.sdc VIEWS_LIBERTY_COPIES=$(VIEWS_RESULTS)/views_liberty \
+	      VIEWS_SDC=$(VIEWS_DIR)/tdisp_engine_$${name}_$$corner.sdc VIEWS_LIBERTY_COPIES=$(VIEWS_RESULTS)/views_liberty \
 	      $(OPENROAD_BIN) -exit -no_init -threads $(LAYOUT_THREADS) $(LAYOUT_SOURCE)/flow/views_sdc.tcl \
-	      > $(VIEWS_LOGS)/6_views_$${mode}_$$corner.log 2>&1 || { tail -20 $(VIEWS_LOGS)/6_views_$${mode}_$$corner.log; exit 1; }; \
+	      > $(VIEWS_LOGS)/6_views_$${name}_$$corner.log 2>&1 || { tail -20 $(VIEWS_LOGS)/6_views_$${name}_$$corner.log; exit 1; }; \
 	  done; \
 	  cp $$spef $(VIEWS_DIR)/tdisp_engine_$$corner.spef; \
 	done
