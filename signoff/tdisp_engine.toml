@@ -2,9 +2,15 @@
 include = ["signoff/tdisp_engine.limits.toml", "signoff/tdisp_engine_common.toml"]
 design = "design.json"
 
+# The main mode comes first.
 [[mode]]
 name = "func"
 sdc = ["constraints/tdisp_engine_func.sdc"]
+
+# The shift mode is one for both grades.
+[[mode]]
+name = "shift"
+sdc = ["constraints/tdisp_engine_shift.sdc"]
 
 # The entropy port's budget is half the core period (plan, port budgets).
 [[timing.port]]

@@ -2,6 +2,12 @@
 include = ["signoff/tdisp_engine_1ghz.limits.toml", "signoff/tdisp_engine_common.toml", "signoff/tdisp_engine_feed_points.toml"]
 design = "design_1ghz.json"
 
+# The main mode comes first.
 [[mode]]
 name = "func"
 sdc = ["constraints/tdisp_engine_func_1ghz.sdc"]
+
+# The shift mode is one for both grades.
+[[mode]]
+name = "shift"
+sdc = ["constraints/tdisp_engine_shift.sdc"]

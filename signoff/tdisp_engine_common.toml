@@ -34,11 +34,6 @@ synth = "$build/synth/tdisp_engine.v"
 def = "$build/flow/results/asap7/tdisp_engine/$variant/6_final.def"
 gds = "$build/flow/results/asap7/tdisp_engine/$variant/6_final.gds"
 
-# Shift mode, one for both grades
-[[mode]]
-name = "shift"
-sdc = ["constraints/tdisp_engine_shift.sdc"]
-
 # Port budgets that the specification sets beyond the locked ones (plan, port budgets)
 [[timing.port]]
 name = "west_ready"

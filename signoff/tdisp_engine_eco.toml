@@ -2,9 +2,15 @@
 include = ["signoff/tdisp_engine.limits.toml", "signoff/tdisp_engine_eco_common.toml"]
 design = "$build/$eco/source/design.json"
 
+# The main mode comes first.
 [[mode]]
 name = "func"
 sdc = ["constraints/tdisp_engine_func.sdc"]
+
+# The shift mode is one for both grades.
+[[mode]]
+name = "shift"
+sdc = ["constraints/tdisp_engine_shift.sdc"]
 
 [[timing.port]]
 name = "rng_*"

@@ -49,11 +49,6 @@ keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", 
 layers = ["V7", "M8", "V8", "M9"]
 reason = "a metal-only ECO on the released layout rewrites signal wires on M1 to M7 and the cuts V1 to V6 alone"
 
-# Shift mode, one for both grades
-[[mode]]
-name = "shift"
-sdc = ["constraints/tdisp_engine_shift.sdc"]
-
 # Port budgets that the specification sets beyond the locked ones (plan, port budgets)
 [[timing.port]]
 name = "west_ready"
