@@ -27,14 +27,14 @@ was then run on a testbench of our own (``tb``, about 300 lines) in the review
 build folder. The testbench drives all ports of ``tdisp_engine`` and uses the
 memory models of ``rtl/models`` and a behavioural latch model for the clock
 gate cell. ``clk_core`` has a 1 ns period, ``clk_axi`` 2 ns with rising edges
-aligned to ``clk_core``, and ``clk_msg`` 1.73 ns at a swept phase. The runs
-were made with the simulator as::
-
-    poppy sim -f FILES.f --top tb --seed 1 +case=CASE +off=N +variant=V +phase=P
-
-and each case was run against the patched copy. The cases for the four rows
-were also run against the release 1.2 RTL, where each check fails as the
-errata table says it should, so each was seen to fail on a bad input. The
+aligned to ``clk_core``, and ``clk_msg`` 1.73 ns at a swept phase. Each run
+was one simulation of the sources in a file list, with ``tb`` as the top and
+seed 1. Plusargs chose the case (``+case``), the offset (``+off``), the
+variant (``+variant``) and the ``clk_msg`` phase (``+phase``). The exact
+command line is kept with the tool notes (*Tools*, Excerpts). Each case was
+run against the patched copy. The cases for the four rows were also run
+against the release 1.2 RTL, where each check fails as the errata table says
+it should, so each was seen to fail on a bad input. The
 ``held`` and ``dropmap`` cases test what the patch adds and have no 1.2
 counterpart.
 
