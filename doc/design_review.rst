@@ -410,7 +410,8 @@ against the specification with directed simulations of each reset alone.
      - The ECO sign-off configuration kept the unpatched synthesis and the
        design file of rtl/, so a functional patch could not pass
        equivalence, the rtl check or the bench. Its record row came from a
-       helper build whose setup was 35.6 ps from the release's.
+       build on three threads outside the release run, whose setup was
+       35.6 ps from the release's.
      - serious
      - The metal-only mode writes a design file for the patched copies of
        rtl/ and tb/, resynthesises the patched RTL as files.synth, and the

@@ -12,8 +12,8 @@ rising with ``clk_core``. ``clk_msg`` keeps its 2,000 ps. Every other line
 stays as release 1.4 has it. That keeps the port budgets, the 35 ps and
 8 ps of uncertainty and the ``clk_axi`` window, and also the bounds of one
 900 MHz core period (1,111 ps) between ``clk_core`` and ``clk_msg`` and on
-the resets. The script times setup at SS and hold at FF, one corner a
-session, and gives the worst path of each group with the number of
+the resets. The script times setup at SS and hold at FF, each corner in a
+run of its own, and gives the worst path of each group with the number of
 endpoints that fail.
 
 Run
@@ -115,8 +115,8 @@ engine's phase register at about -65 ps at 1 GHz, from release 1.1's builds
 after the clock tree and before repair. On the routed baseline they read
 +188.4 ps and +167.9 ps, so the routed and repaired layout already gives
 both more than the plan feared. Setup into the shadow macros is +163.9 ps,
-above the plan's estimate of about +127 ps, which bounds how far the shadow
-macros' clock may lead.
+above the plan's estimate of about +127 ps, which bounds how early the
+shadow macros may be clocked.
 
 The plan makes two bounds one 1 GHz core period as well: the paths between
 ``clk_core`` and ``clk_msg`` at 1,000 ps, and the entropy port at 500 ps
@@ -128,6 +128,7 @@ it. The entropy port gains 55 ps with 500 ps outside.
 Not checked
 -----------
 
-* The release layout. The lead reruns ``make ghz-timing`` on it.
+* The release layout. Every ``make signoff`` runs ``make ghz-timing`` on the
+  layout it builds, so each release's sign-off run times its own layout.
 * The functional mode only; the shift mode does not change with the grade.
 * The typical corner, and hold at SS and setup at FF.
