@@ -91,7 +91,7 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: the bench, the X check, the cell list, equivalence and the flow through placement with its checks, each also on its bad input |
+| `make test` | what CI runs: the bench, the X check, the cell list, equivalence, the flow through placement with its checks, the early sign-off and the layout picture, and each own check also on its bad input |
 | `make signoff` | from a clean checkout, synthesis, layout, views, the sign-off command and every own check; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars |
 | `make signoff-run` | the sign-off command alone on the final variant |
 | `make signoff-feeds` | the drop with feed points on the M9 straps, outside `make signoff` |
