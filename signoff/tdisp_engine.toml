@@ -50,3 +50,32 @@ fails = "bench:run/test=races"
 [[fault]]
 patch = "tests/cases/races_drop_sweep_short.patch"
 fails = "bench:run/test=races"
+
+# RTL bad inputs of the bench's reset, hold and drop checks
+[[fault]]
+patch = "tests/cases/rtl_hold_release_map_refused.patch"
+fails = "bench:run/test=races"
+
+[[fault]]
+patch = "tests/cases/rtl_drop_crossing_pointer_wrap.patch"
+fails = "bench:run/test=races"
+
+[[fault]]
+patch = "tests/cases/rtl_drop_abandoned_nonce_taken.patch"
+fails = "bench:run/test=races"
+
+[[fault]]
+patch = "tests/cases/rtl_reset_response_started.patch"
+fails = "bench:run/test=races,workload,period_ns=1.0"
+
+[[fault]]
+patch = "tests/cases/rtl_reset_east_valid_late.patch"
+fails = "bench:run/test=races"
+
+[[fault]]
+patch = "tests/cases/rtl_axi_reopen_early.patch"
+fails = "bench:run/test=races"
+
+[[fault]]
+patch = "tests/cases/rtl_reset_axi_readies_late.patch"
+fails = "bench:run/test=resets"
