@@ -24,7 +24,23 @@ foreach file [kit_liberty $platform [dict get $processes $corner] $macros $copie
 read_def $::env(DEF_FILE)
 read_spef $::env(SPEF_FILE)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+
+# The shift constraints time scan_en against clk_core themselves. This
+# second reading times it from a tester clock of its own (below), so the
+# constraints are read without scan_en in their clk_core input delays.
+set handle [open $::env(SDC_FILE)]
+set text [read $handle]
+close $handle
+set found [regsub -all { \[get_ports scan_en\]\]} $text {]} text]
+if {$found != 2} {
+  puts "shift window: scan_en stands in $found of the constraints' input delays, not in the two clk_core ones"
+  exit 2
+}
+set sdc [file join [file dirname [file normalize $::env(REPORT_FILE)]] shift_without_scan_en_$corner.sdc]
+set handle [open $sdc w]
+puts -nonewline $handle $text
+close $handle
+read_sdc $sdc
 read_spef $::env(SPEF_FILE)
 
 # Window and budget
