@@ -25,7 +25,7 @@ checks: scan-sim xprop utilisation
 
 # Every case below must be refused by the check itself. A check that can't run
 # exits 2, which fails these targets too.
-checks-fails: scan-sim-fails xprop-fails utilisation-fails hold-classes-fails shift-window-fails ghz-timing-fails
+checks-fails: scan-sim-fails xprop-fails utilisation-fails hold-classes-fails shift-window-fails ghz-timing-fails aux-markers-fails
 
 # A missing layout is built first.
 $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_RESULTS)/3_place.odb:
@@ -289,3 +289,40 @@ ghz-timing-fails:
 	CORNER=slow SPEF_FILE=/dev/null SDC_FILE=constraints/tdisp_engine_shift.sdc REPORT_FILE=$(GHZ_DIR)/bad.rpt \
 	    $(GHZ_TIMING) > $(GHZ_DIR)/bad.log 2>&1; test $$? -eq 2
 	grep "no line 'create_clock -name clk_core -period 1111'" $(GHZ_DIR)/bad.log
+
+# V5.M6.AUX.2 markers of the sign-off DRC run by window, split into the
+# grid's cuts and the router's. A record, not a check: it reads a finished
+# build and its sign-off run, and writes into CHECKS_DIR, which may be given
+# apart from the build.
+MARKERS_DEF ?= $(FINAL_RESULTS)/6_final.def
+MARKERS_DRC ?= $(abspath $(BUILD))/signoff/full/drc
+AUX_MARKERS = $(PYTHON) scripts/aux_markers.py --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+AUX_CASE = tests/cases/aux_markers
+AUX_CASE_RUN = $(AUX_MARKERS) --def $(AUX_CASE)/routed.def --columns 2 --rows 1
+AUX_FAILS_DIR = $(CHECKS_DIR)/aux_markers_fails
+
+.PHONY: aux-markers aux-markers-fails
+
+aux-markers:
+	@mkdir -p $(CHECKS_DIR)
+	$(AUX_MARKERS) --def $(MARKERS_DEF) --drc $(MARKERS_DRC) \
+	    --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+	    --report $(CHECKS_DIR)/aux_markers.txt
+
+# The small case reads whole first. The same DRC folder must then be refused
+# with a marker line cut short, with a window's GDS gone, and with a whole
+# window gone, whose markers then lie in no window.
+aux-markers-fails:
+	rm -rf $(AUX_FAILS_DIR) && mkdir -p $(AUX_FAILS_DIR)
+	$(AUX_CASE_RUN) --drc $(AUX_CASE)/drc > $(AUX_FAILS_DIR)/whole.txt
+	grep -q "^markers: 8 V5.M6.AUX.2 .*6 on router cuts, 2 on grid cuts" $(AUX_FAILS_DIR)/whole.txt
+	cp -r $(AUX_CASE)/drc $(AUX_FAILS_DIR)/unparsed
+	cat $(AUX_CASE)/unparsed_line.txt >> $(AUX_FAILS_DIR)/unparsed/violations.txt
+	$(AUX_CASE_RUN) --drc $(AUX_FAILS_DIR)/unparsed 2> $(AUX_FAILS_DIR)/unparsed.txt; test $$? -eq 1
+	grep "violations.txt:10: expected 'RULE x1 y1 x2 y2'" $(AUX_FAILS_DIR)/unparsed.txt
+	cp -r $(AUX_CASE)/drc $(AUX_FAILS_DIR)/no_gds && rm $(AUX_FAILS_DIR)/no_gds/window0.gds
+	$(AUX_CASE_RUN) --drc $(AUX_FAILS_DIR)/no_gds 2> $(AUX_FAILS_DIR)/no_gds.txt; test $$? -eq 1
+	grep "window 0 has no window0.gds" $(AUX_FAILS_DIR)/no_gds.txt
+	cp -r $(AUX_CASE)/drc $(AUX_FAILS_DIR)/no_window && rm $(AUX_FAILS_DIR)/no_window/window1.*
+	$(AUX_CASE_RUN) --drc $(AUX_FAILS_DIR)/no_window 2> $(AUX_FAILS_DIR)/no_window.txt; test $$? -eq 1
+	grep "lies in none of the 1 windows' tiles" $(AUX_FAILS_DIR)/no_window.txt
