@@ -291,17 +291,18 @@ ghz-timing-fails:
 	grep "no line 'create_clock -name clk_core -period 1111'" $(GHZ_DIR)/bad.log
 
 # V5.M6.AUX.2 markers of the sign-off DRC run by window, split into the
-# grid's cuts and the router's. A record, not a check: it reads a finished
-# build and its sign-off run, and writes into CHECKS_DIR, which may be given
-# apart from the build.
+# grid's cuts and the router's, and the nets that cross each macro stack on
+# M6. Records, not checks: they read a finished build and its sign-off run,
+# and write into CHECKS_DIR, which may be given apart from the build.
 MARKERS_DEF ?= $(FINAL_RESULTS)/6_final.def
 MARKERS_DRC ?= $(abspath $(BUILD))/signoff/full/drc
+MARKERS_GUIDE ?= $(LAYOUT_RESULTS)/route.guide
 AUX_MARKERS = $(PYTHON) scripts/aux_markers.py --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 AUX_CASE = tests/cases/aux_markers
 AUX_CASE_RUN = $(AUX_MARKERS) --def $(AUX_CASE)/routed.def --columns 2 --rows 1
 AUX_FAILS_DIR = $(CHECKS_DIR)/aux_markers_fails
 
-.PHONY: aux-markers aux-markers-fails
+.PHONY: aux-markers aux-markers-fails stack-nets
 
 aux-markers:
 	@mkdir -p $(CHECKS_DIR)
@@ -309,9 +310,16 @@ aux-markers:
 	    --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
 	    --report $(CHECKS_DIR)/aux_markers.txt
 
+stack-nets:
+	@mkdir -p $(CHECKS_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(MARKERS_DEF) REPORT_FILE=$(CHECKS_DIR)/stack_nets.txt \
+	    $(if $(wildcard $(MARKERS_GUIDE)),GUIDE_FILE=$(MARKERS_GUIDE)) \
+	    $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/stack_nets.tcl
+
 # The small case reads whole first. The same DRC folder must then be refused
 # with a marker line cut short, with a window's GDS gone, and with a whole
-# window gone, whose markers then lie in no window.
+# window gone, whose markers then lie in no window. The stack count must stop
+# on the case's DEF, which places no macro.
 aux-markers-fails:
 	rm -rf $(AUX_FAILS_DIR) && mkdir -p $(AUX_FAILS_DIR)
 	$(AUX_CASE_RUN) --drc $(AUX_CASE)/drc > $(AUX_FAILS_DIR)/whole.txt
@@ -326,3 +334,7 @@ aux-markers-fails:
 	cp -r $(AUX_CASE)/drc $(AUX_FAILS_DIR)/no_window && rm $(AUX_FAILS_DIR)/no_window/window1.*
 	$(AUX_CASE_RUN) --drc $(AUX_FAILS_DIR)/no_window 2> $(AUX_FAILS_DIR)/no_window.txt; test $$? -eq 1
 	grep "lies in none of the 1 windows' tiles" $(AUX_FAILS_DIR)/no_window.txt
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(AUX_CASE)/routed.def REPORT_FILE=$(AUX_FAILS_DIR)/stack_nets.txt \
+	    $(PNR_EXE) -exit -no_init -threads 1 scripts/stack_nets.tcl > $(AUX_FAILS_DIR)/stack_nets.log 2>&1; \
+	    test $$? -eq 2
+	grep "places no macro" $(AUX_FAILS_DIR)/stack_nets.log
