@@ -74,9 +74,9 @@ floorplan-check: layout-check
 # released layout; and the bad inputs of every own check. The two commands
 # take six threads each, the layout steps eight, the rest one to four.
 SIGNOFF_LANES = \
-	signoff-run,read-views,read-views-fails \
+	signoff-run,read-views,aux-markers,read-views-fails \
 	signoff-run-1ghz,read-views-1ghz,signoff-feeds,signoff-feeds-1ghz \
-	check-cells-final,utilisation-final,layout-clocks,macro-clocks,shift-window,group-timing,layout-picture-final \
+	check-cells-final,utilisation-final,layout-clocks,macro-clocks,shift-window,group-timing,stack-nets,layout-picture-final \
 	equivalence-final,equivalence-final-fails,scan-sim-final,xprop,xprop-netlist-final \
 	eco-metal-demo,equivalence-metal-fails,eco-source-fails \
 	layout-eco-metal-fails,layout-eco-extraction-fails,cell-check-fails,layout-check-fails,supply-straps-fails,layout-clocks-fails,checks-fails
