@@ -175,10 +175,10 @@ unjudged markers in the default draw).
 The overflow of attempt 7 sits where release 1.1 had its own: at
 x 47.88 to 49.59 um, just inside the pin edge of ``u_shadow_1`` and
 ``u_shadow_3``, and once in the gap between the two (capacity 28, usage
-29). Each edge is one track over, and every one has free tracks::
-
-   [INFO GRT-9038] Overflow of the first routes: 12764 tracks on 8635 gcell edges, 3175 edges short of tracks.
-   [INFO GRT-9010] 6 gcell edges exceed the adjusted capacity by 6 tracks; all have free tracks.
+29). Each edge is one track over, and every one has free tracks. The
+router's log counted 12,764 tracks of overflow on 8,635 gcell edges in the
+first routes (3,175 edges short of tracks), and six edges over their
+adjusted capacity by one track each at the end.
 
 The floorplan check
 -------------------

@@ -340,9 +340,9 @@ floorplan all lie on a track. The global router's M6 resources grew from
 
 The core edges are gone. Four remain in the first routes, all at
 x 47.88 to 48.45 in the pad rows of the VSS strap (y 45.03, 58.71, 76.95
-and 88.35), and three after the timing repair::
+and 88.35), and three after the timing repair, each one track over its
+adjusted capacity with free tracks left (congestion report)::
 
-   [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
    capacity:8 usage:9 = (47.8800, 60.9900) - (48.4500, 61.5600)
    capacity:8 usage:9 = (49.0200, 67.2600) - (49.5900, 67.8300)
    capacity:1 usage:2 = (49.0200, 64.9800) - (49.5900, 65.5500)   (vertical)
