@@ -548,6 +548,126 @@ RTL and testbench were run at core periods from 0.99 to 1.111 ns. Release
        alone, so the order is a rule, and the bench keeps to it.
      - ``+test=powerup`` in the four-state simulator and in sign-off's bench
 
+Review of the 1 GHz grade's plan and of release 1.4.1
+------------------------------------------------------
+
+Rows 33 to 36 come from the plan of the 1 GHz grade, read against the
+requirements and release 1.4.1's measured paths. Rows 37 to 41 come from a
+reading of release 1.4.1 as the chip team receives it: the README, the
+integration notes, the SDC files, the sign-off configurations, the layout
+scripts and the run records, with no flow run. Release 2.0 answers each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 30 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 33
+     - The block's own drop share is 1.5% of the specification's 3%, and
+       at 1 GHz the macros draw 2.78 and 3.34 mW. A limit of 3% on the
+       block alone would pass about 1.69% on VSS, and with the chip's
+       straps and feed points added the rail would exceed 3%.
+     - serious
+     - The locked 3% is judged on the drop with the chip's feed points
+       (block and straps). Each grade's configuration holds the block's
+       own drop with ideal straps to 1.5% by a goal on ``ir_drop_pct``,
+       at the grade's macro power.
+     - Sign-off of both grades (goal ``ir_drop_pct``), ``make
+       signoff-feeds`` and ``make signoff-feeds-1ghz`` in ``make signoff``
+   * - 34
+     - S3 and the commit engine's phase register were budgeted from a
+       logic estimate. Measured after the tree at 900 MHz they read about
+       +48.6 and +46.3 ps, so about -62 and -65 ps at 1 GHz before repair.
+     - moderate
+     - Both are budgeted from the measured paths, and the layout is
+       repaired to the 1 GHz constraints (placement, sizing, SLVT within
+       its cap), with no stage added. The shadow macros' clock climb
+       still aims at hold, and each step is bounded by setup into the
+       macro; a target set from setup too is not built (README, open
+       items).
+     - ``make group-timing`` (S3 and commit phase groups at both grades),
+       sign-off of the 1 GHz grade, ``make macro-clocks``
+   * - 35
+     - The bounds between ``clk_msg`` and ``clk_core`` (Gray pointers and
+       reset handshakes) were one 900 MHz period, 1,111 ps. At 1 GHz a
+       pointer bit could arrive a source period late and the reader see
+       three steps ahead.
+     - moderate
+     - The 1 GHz functional SDC bounds them to 1,000 ps, and the shift
+       SDC takes the same figure, since one shift SDC serves both grades.
+     - Sign-off of the 1 GHz grade (exceptions and timing),
+       ``make group-timing`` (msg to core, core to msg)
+   * - 36
+     - Port arithmetic at 1 GHz (east keeps 465 ps, AXI 865 ps), the
+       entropy budget, the bench's period and its exact 2:1 phase, and
+       the ``clk_axi`` window of the two grades were not written down.
+     - minor
+     - The plan and the specification state each grade's budgets. The
+       entropy budget is half the core period (555 and 500 ps), the
+       ``clk_axi`` window is the same in both grades, and the 1 GHz
+       design file keeps the bench run at 0.995 ns, so that the message
+       crossings are seen at more than one phase.
+     - ``make bench-1ghz`` and ``make design-grade-check`` in ``make test``
+   * - 37
+     - The integration notes gave release 1.2's figures (skew 64.9 ps,
+       +340.2 ps of ``scan_en`` setup at the shift window's early edge,
+       a 12 ps ``scan_en`` hold for the top, the old supply stacks). A
+       top that leans on 340 ps has about a fifth of the margin.
+     - serious
+     - Every table of the notes names the run its figures come from.
+     - The notes' tables against the release run's reports
+   * - 38
+     - The top's drop budget was stated twice, 1.5% with the straps and
+       1.41% to the feed points. A top that took the first would reach
+       3.09% on VSS. The feed-point run was outside ``make signoff``.
+     - moderate
+     - One budget per grade: the block with ideal straps, the block and
+       its straps at the stated feed spacing, and what the top keeps to
+       the feed points. Both grades' feed-point drops run in ``make
+       signoff`` under the sign-off command.
+     - ``signoff-feeds`` and ``signoff-feeds-1ghz`` in the release run
+   * - 39
+     - Both sign-off modes held ``scan_en`` by case analysis, so the
+       sign-off command never timed it at the scan flops, and the
+       ``clk_msg`` shift window rested on the project's own script alone.
+     - moderate
+     - The shift SDC leaves ``scan_en`` free and gives it the tester's
+       budget of 0 to 5,000 ps against ``clk_core``. The window's edges
+       are the uncertainties between ``clk_core`` and ``clk_msg``, and the
+       bound between the two clocks starts at the ``clk_core`` flops only,
+       so ``scan_en`` is timed at every ``clk_msg`` flop at both edges.
+       The views' shift SDC carries it. ``make shift-window`` stays as a
+       second reading.
+     - Sign-off's shift mode at both grades, ``make shift-window``
+   * - 40
+     - Global routing closed only with no share of M6 held back, while M6
+       is the only horizontal layer over the macros and several hundred
+       nets cross the east shadow stack on it. A metal-only change over a
+       stack has no M6 left.
+     - moderate
+     - ``make stack-nets`` counts the nets over each stack, with and
+       without a macro pin, and the modules at their ends. Held back by a
+       tenth or a twentieth, M6 still ended global routing with edges over
+       capacity on the release layout, so M6 keeps no share; the count
+       and the shortfall are recorded (runs/layout20).
+     - ``make stack-nets`` in ``make signoff``, runs/layout20
+   * - 41
+     - The ECO stage trims ``clk_axi`` against ``clk_core`` after routing
+       with the delay chain at the ``clk_axi`` port, so the clock pin's
+       insertion that the top balances to can move with each build, and
+       the notes did not give it.
+     - moderate
+     - The tree builds the chain on its placement estimate; the ECO stage
+       may change it by one buffer and a flavour on the extracted routes,
+       because the estimate and the routes differ by more than a chain
+       step. The notes give the chain's cells and its delay per corner
+       from the release run.
+     - ``make layout-clocks`` and the ECO log of the release run
+
 Runs named above
 ----------------
 
@@ -559,4 +679,5 @@ model, run by ``make model``. Layout records: runs/synthesis,
 runs/placement, runs/route, runs/signoff, runs/grid, runs/crossings,
 runs/views, runs/spares, runs/setup, runs/eco, runs/eco_tests,
 runs/eco_review, runs/feeds, runs/macro_clocks, and from release 1.4
-runs/bench14, runs/layout14, runs/shift14, runs/eco14.
+runs/bench14, runs/layout14, runs/shift14, runs/eco14, and from release 2.0
+runs/layout20 and runs/aux_markers.
