@@ -8,6 +8,60 @@ which commit each release is. Each release stays buildable from its commit.
 The ``make signoff`` runs of releases 1.0 to 1.3 in the run table were made
 on commit d505134, release 1.3 through ``eco/rtl.patch`` applied to a copy.
 
+Release 2.0
+-----------
+
+Release 2.0 adds the 1 GHz speed grade on release 1.4.1's function. One
+layout, repaired to the 1 GHz constraints, is signed off under
+``signoff/tdisp_engine.toml`` at 900 MHz and under
+``signoff/tdisp_engine_1ghz.toml`` at 1 GHz. ``rtl/`` and ``tb/`` are
+unchanged (RTL freeze 963c5fd), latency stays six core cycles, and the
+outline, pins, macro positions, grid and the 616 spares are release
+1.4.1's. The trial builds are recorded in *Release 2.0 layout: the 1 GHz
+grade*.
+
+Changes in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+- **The grade's constraints.** ``constraints/tdisp_engine_func_1ghz.sdc``
+  sets ``clk_core`` to 1,000 ps and ``clk_axi`` to 2,000 ps, bounds the
+  paths between ``clk_msg`` and ``clk_core`` and from the reset pins to
+  1,000 ps, and gives the entropy port 500 ps. The other port delays stay
+  in absolute terms. Synthesis, the layout's repairs and the ECO stage work
+  to it; sign-off times each grade with its own SDC. The shift SDC takes
+  the 1 GHz bounds, since it serves both grades.
+- **scan_en timed by sign-off.** The shift mode no longer holds ``scan_en``
+  by case analysis. Its tester budget of 0 to 5,000 ps is set against
+  ``clk_core``, and the window of ``clk_msg`` (3,500 ps early, 150 ps
+  late) is the uncertainty between the two clocks, so the sign-off command
+  times it into every scan flop at both edges. The bound between the two
+  clocks now starts at the ``clk_core`` flops only. ``make shift-window``
+  stays as a second reading, and reads the constraints without
+  ``scan_en``'s input delay.
+- **Configurations per grade.** The shared settings are in
+  ``signoff/tdisp_engine_common.toml``. Each grade's configuration includes
+  its locked limits, names its design file (``design_1ghz.json`` is written
+  from ``design.json`` by ``scripts/grade_design.py`` and checked equal by
+  ``make design-grade-check``), lists its functional SDC first, and holds
+  the block's own drop to 1.5% by a goal. The feed-point drop and the
+  metal-only ECO have a configuration per grade too.
+- **make signoff at both grades.** It runs the command under both
+  configurations side by side, the read-back of the views at both grades,
+  both grades' feed-point drop, the macro clocks and group timing per
+  grade, the marker and stack records, and the metal-only demonstration
+  timed under both grades. The views hold an SDC for each grade, mode and
+  corner. ``make test`` runs the bench at 1 GHz as well.
+- **Hold repair at global routing.** A plain repair in flow/grt_repair.tcl
+  replaces the wrapped flow procedure, with the same margins.
+- **Seven new fault cases.** Each bench check that had never been seen to
+  fail has an RTL patch in ``tests/cases/`` that makes the design do what
+  it forbids, in the sign-off command's fault table.
+- **Records.** ``make aux-markers`` splits the V5.M6.AUX.2 markers by window
+  and ``make stack-nets`` counts the nets over each macro stack.
+- **Documents.** The README is short, this history holds the releases, the
+  design review has rows 33 to 41, and the specification, plan and
+  integration notes state both grades.
+
 Release 1.4.1
 -------------
 
