@@ -11,28 +11,40 @@ error status, and an entropy port feeds the start nonces.
 This document is what the testbench is written from. It covers the ports, the
 timing seen at them, the checks, the register map, the messages, and the
 outcome wherever two requests meet on one address or resource. How the block
-is built is in the design plan. It describes release 1.4, and the errata at
-the end list where releases 1.2 and 1.3 behave otherwise.
+is built is in the design plan. It describes release 2.0 in both of its
+speed grades, and the errata at the end list where releases 1.2 and 1.3
+behave otherwise.
 
 Clocks and resets
 -----------------
 
+The block comes in two speed grades, 900 MHz and 1 GHz, which differ only
+in the periods below. One layout serves both. The latency stays exactly six
+core cycles in both, and every rule of this document holds in both. Where a
+figure in nanoseconds, or a count of edges across a clock crossing, depends
+on the core period, it is given for each grade, and a single figure holds
+in both.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 70
+   :widths: 16 14 14 56
 
    * - Clock
-     - Period
+     - 900 MHz grade
+     - 1 GHz grade
      - Relation
    * - ``clk_core``
      - 1.111 ns
-     - Main clock (900 MHz). Checker, responder, state, register file and
-       every macro run on it.
+     - 1.000 ns
+     - Main clock. Checker, responder, state, register file and every macro
+       run on it.
    * - ``clk_axi``
      - 2.222 ns
-     - Divided from ``clk_core`` outside the block, rising edges aligned.
-       Only the AXI4-Lite channel registers run on it.
+     - 2.000 ns
+     - Divided by two from ``clk_core`` outside the block, rising edges
+       aligned. Only the AXI4-Lite channel registers run on it.
    * - ``clk_msg``
+     - 2.0 ns
      - 2.0 ns
      - Asynchronous to both. Only the outer sides of the two message FIFOs
        run on it.
@@ -365,6 +377,69 @@ Test, clocks and resets, south edge
      - Chain outputs. The RTL ties them to 0, and scan stitching connects
        them to the last flop of each chain.
      - 0 in RTL
+
+Port timing
+~~~~~~~~~~~
+
+Each port's budget outside the block is counted from the mean arrival of its
+clock at the port's registers, and the minimum delay is 0 on every port. The
+budgets outside stay the same in both grades, because they are delays of the
+logic and wires outside, so the faster grade takes its time from the inside
+of the block. The time left inside is one period of the port's clock less
+the budget outside and the 35 ps of setup uncertainty, at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 18 20 20
+
+   * - Ports
+     - Clock
+     - Outside (ps)
+     - Inside at 900 MHz (ps)
+     - Inside at 1 GHz (ps)
+   * - ``west_*`` in, ``west_ready`` out
+     - ``clk_core``
+     - 450
+     - 626
+     - 515
+   * - ``east_*`` out
+     - ``clk_core``
+     - 500
+     - 576
+     - 465
+   * - ``rng_valid``, ``rng_data`` in, ``rng_ready`` out
+     - ``clk_core``
+     - half the core period: 555 at 900 MHz, 500 at 1 GHz
+     - 521
+     - 465
+   * - ``axi_*`` in and out
+     - ``clk_axi``
+     - 1,100
+     - 1,087
+     - 865
+   * - ``req_*``, ``rsp_*`` in and out
+     - ``clk_msg``
+     - 800
+     - 1,165
+     - 1,165
+
+The other timing rules at the pins:
+
+* The top may bring ``clk_axi`` to its pin up to 27 ps after or 26 ps before
+  ``clk_core``, in both grades and both modes. A path between the two clocks
+  gets one core period less that window and the 35 ps: 1,049 ps with
+  ``clk_axi`` late and 1,050 ps with it early at 900 MHz, 938 ps and 939 ps
+  at 1 GHz.
+* Every path between ``clk_msg`` and ``clk_core`` (Gray pointers, the reset
+  handshakes) is held to one core period, 1,111 ps at 900 MHz and 1,000 ps
+  at 1 GHz, and so is the wire from each reset pin to its synchroniser.
+* In the shift mode every clock runs at 10 ns in both grades, and every
+  port has 5,000 ps outside against the clock of its registers. ``scan_en``
+  may change from 0 ps to 5,000 ps after ``clk_core`` and is timed at every
+  scan flop, and the top must bring ``clk_msg`` to its pin between 3,500 ps
+  before and 150 ps after ``clk_core``. The shift mode's bounds between
+  ``clk_msg`` and ``clk_core`` take the 1 GHz figure, 1,000 ps, in both
+  grades.
 
 Host writes
 -----------
@@ -984,7 +1059,7 @@ AXI writes while locked
    request waits until the decode ends, and during a LOCK or STOP it waits
    until the request has taken effect (for a LOCK, until its shadow copy is
    written, about 19 core cycles after its last beat when no write stalls the
-   commit). A START holds writes the same way while it compares its nonce,
+   commit, in both grades). A START holds writes the same way while it compares its nonce,
    for about four core cycles after its decode. The decode reads RID_FIRST and the function map, and a LOCK uses
    them up to its commit point, so each AXI write and each LOCK or STOP fall
    in one serial order. A write performed before the LOCK's decode is seen by
@@ -1090,14 +1165,17 @@ The outputs without a reset value (``east_addr``, ``east_rid``,
 ``east_data``, ``east_strb`` and ``rsp_data``) stay unknown until the first
 write leaves east or the first response beat is offered. For example, with all
 three pins held low from power-up, every output but these five is at its
-reset value from ``clk_core`` edge 11, at most 12.2 ns after power-up, for as
-long as the pins stay low.
+reset value from ``clk_core`` edge 11, at most 12.2 ns after power-up at
+900 MHz and 11.0 ns at 1 GHz, for as long as the pins stay low.
 
 The first resets after power-up must come in one order. The AXI reset must
 act before the first core reset ends, so ``rst_axi_n`` must fall for the first
-time at least three ``clk_axi`` cycles (6.7 ns) before ``rst_core_n`` first
-rises. Holding all three pins low together from power-up meets this, and so
-does taking ``rst_axi_n`` low first. The reason is that the register file
+time at least three ``clk_axi`` cycles (6.7 ns at 900 MHz, 6.0 ns at 1 GHz)
+before ``rst_core_n`` first rises, and ``clk_axi`` must run during those
+cycles, because the AXI reset acts only at the third ``clk_axi`` edge after
+its pin falls. Holding all three pins low together from power-up, with all
+three clocks running, meets this, and so does taking ``rst_axi_n`` low
+first. The reason is that the register file
 takes requests from the AXI port as soon as the core leaves reset, and until
 its own reset the AXI port holds unknown request toggles. If the rule is
 broken, the register file can perform an access that no master made (a
@@ -1138,7 +1216,8 @@ before the register file behind it is reset.
        the same edge, so no write or word is taken while the core is in
        reset. At the next ``clk_core`` edge ``east_valid`` and
        ``east_verdict`` are 0 and the pipeline is cleared. This is 10 to 12
-       ``clk_core`` edges after ``rst_core_n`` falls.
+       ``clk_core`` edges after ``rst_core_n`` falls at 900 MHz, and 11 or
+       12 at 1 GHz.
    * - while the core is in reset
      - The AXI readies stay low, so no AR, AW or W is taken. An access that
        the AXI port holds, whole or half taken, is answered with SLVERR (read
@@ -1151,7 +1230,7 @@ before the register file behind it is reset.
      - At the ``clk_axi`` edge that falls there, the AXI readies rise, so an
        access can be taken at the next ``clk_axi`` edge (``clk_core`` edge 7
        or 8).
-   * - 17 to 26 ns after ``rst_core_n`` rises
+   * - 17 to 26 ns after ``rst_core_n`` rises, in both grades
      - ``req_ready`` rises. The remaining beats of a request whose first
        beats were taken before the reset are taken and discarded, up to and
        including its ``req_last`` beat. A request that was taken whole but
