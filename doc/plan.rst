@@ -10,7 +10,8 @@ requests of the SPDM session engine for its 64 interfaces, and on the south
 edge it has an AXI4-Lite control port and an entropy input.
 
 The block is flat, one level under the top module ``tdisp_engine``, on ASAP7
-with the yield-approved cell list. It closes at 900 MHz at SS, 0.63 V, 100 C.
+with the yield-approved cell list. One layout is signed off in two speed
+grades, 900 MHz and 1 GHz, at SS, 0.63 V, 100 C (Speed grade 1 GHz).
 It holds nine SRAM macros and about 50,000 placed cells. What the ports do is
 specified in the interface specification (tdisp_engine interface). This plan
 says how the block is built, where it sits on the die, and why it fits.
@@ -70,11 +71,12 @@ synchronisers only through ``sync_cell``.
 Clocks
 ~~~~~~
 
-``clk_core`` runs everything that decides. ``clk_axi`` is ``clk_core``
+``clk_core`` runs everything that decides, at 1.111 ns in the 900 MHz grade
+and 1.000 ns in the 1 GHz grade. ``clk_axi`` is ``clk_core``
 divided by two outside the block with aligned rising edges, so the AXI channel
 registers talk to the register file over a synchronous crossing and need no
-synchroniser. ``clk_msg`` is asynchronous, and only the outer sides of the two
-message FIFOs run on it. Every crossing between ``clk_msg`` and ``clk_core``
+synchroniser. ``clk_msg`` runs at 2.0 ns in both grades. It is asynchronous,
+and only the outer sides of the two message FIFOs run on it. Every crossing between ``clk_msg`` and ``clk_core``
 goes through a Gray-coded FIFO pointer, a ``sync_cell`` or a handshake built
 from them.
 
@@ -317,17 +319,17 @@ core would then forget.
    * - AXI readies fall (``core_rst_pending``, from the synchronised pin
        until the reset ends), so no AR, AW or W is taken in the reset
      - the ``clk_axi`` edge among ``clk_core`` edges 3 and 4, six to nine
-       core cycles before ``core_rst`` rises
+       core cycles before ``core_rst`` rises (seven to nine at 1 GHz)
    * - stop request through ``sync_cell`` into ``clk_msg``, then ``req_ready``
        falls, a started response is closed, acknowledge raised
      - ``clk_msg`` edges 1 to 3 after the request
    * - acknowledge through ``sync_cell`` into ``clk_core``, then ``core_rst``
-       rises
-     - ``clk_core`` edges 1 to 3 after the acknowledge
-   * - core registers reset: ``west_ready`` and ``rng_ready`` low, the
-       pipeline and its last seven writes dropped, held AXI accesses answered
-       SLVERR by the register file
-     - next ``clk_core`` edge, 11 to 13 edges after the pin falls
+       rises, and ``west_ready`` and ``rng_ready`` fall with it
+     - ``clk_core`` edges 1 to 3 after the acknowledge, 10 to 12 edges after
+       the pin falls (11 or 12 at 1 GHz)
+   * - core registers reset: the pipeline and its last seven writes
+       dropped, held AXI accesses answered SLVERR by the register file
+     - next ``clk_core`` edge
    * - reset held
      - at least 16 ``clk_core`` cycles, and until the pin has risen
    * - ``rst_core_n`` released, ``core_rst`` falls together with the stop
@@ -337,7 +339,7 @@ core would then forget.
      - next ``clk_axi`` edge (``clk_core`` edge 5 or 6)
    * - FIFO flushes finish, ``req_ready`` rises, rest of a cut request
        discarded up to its ``req_last``
-     - 17 to 26 ns after the pin rises
+     - 17 to 26 ns after the pin rises, in both grades
    * - image clear, rows 0 to 127 of all eight image macros
      - ``clk_core`` edges 5 to 132
    * - ``west_ready`` rises, then ``rng_ready``
@@ -708,10 +710,14 @@ typical-only Liberty and are estimates.
      - 30
    * - Total
      - 651
-   * - Available, 1,111 less 35 uncertainty
+   * - Available at 900 MHz, 1,111 less 35 uncertainty
      - 1,076
-   * - Slack (estimate)
+   * - Slack at 900 MHz (estimate)
      - 425
+   * - Available at 1 GHz, 1,000 less 35 uncertainty
+     - 965
+   * - Slack at 1 GHz (estimate)
+     - 314
 
 Without the three-input AND-OR terms and the four-input NAND and NOR (all
 fractional drives), the OR tree takes seven inverting levels instead of five,
@@ -724,59 +730,79 @@ The S2 path to the shadow read address is the next tightest. It runs through
 the map look-up (a 64-way multiplexer), the state look-up with its bypass, the
 care mask and a 64-bit OR per slice to the read enable, then through up to
 five hold buffers to the macro pin: about 840 ps with 35 ps of uncertainty
-and 30 ps of skew, against 1,111 ps. The shadow macros' clock may be
-scheduled early for S3 only by less than the remaining S2 slack, about
-200 ps.
+and 30 ps of skew, against 1,111 ps, or 1,000 ps at 1 GHz. The shadow
+macros' clock may be scheduled early for S3 only by less than the remaining
+S2 slack, about 200 ps at 900 MHz and about 95 ps at 1 GHz.
 
 Ports
 ~~~~~
 
 Budgets are counted from the mean clock arrival at the port registers. The
-port registers must lie within 30 ps of that mean.
+port registers must lie within 30 ps of that mean. The delays outside are
+those of logic and wires outside the block, so they stay the same in both
+grades, and the 1 GHz grade takes its 111 ps from the inside.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 22 18 34
+   :widths: 26 18 14 14 14 14
 
    * - Ports
      - Clock
-     - Max delay
+     - Outside
+     - Inside, 900 MHz
+     - Inside, 1 GHz
      - Source
-   * - ``west_*`` in
+   * - ``west_*`` in, ``west_ready`` out
      - ``clk_core``
      - 450 ps
+     - 626 ps
+     - 515 ps
      - requirement
    * - ``east_*`` out
      - ``clk_core``
      - 500 ps
+     - 576 ps
+     - 465 ps
      - requirement
    * - ``req_*``, ``rsp_*``
      - ``clk_msg``
      - 800 ps
+     - 1,165 ps
+     - 1,165 ps
      - requirement
    * - ``axi_*``
      - ``clk_axi``
      - 1,100 ps
+     - 1,087 ps
+     - 865 ps
      - requirement
    * - ``rng_*`` in and out
      - ``clk_core``
-     - 556 ps (50%)
+     - half the period, 555 ps and 500 ps
+     - 521 ps
+     - 465 ps
      - this plan
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - tester, shift at 100 MHz
      - 5 ns (50%)
+     - 4,965 ps
+     - 4,965 ps
      - this plan
 
-Minimum delays are 0 on every port. The entropy source is another block of
-the chip on the core clock, so we give it half the period on each side. Its
-pins sit under the control region, about 20 um from the nonce pool, which
-leaves 520 ps for one buffer and the wire. The scan ports get half of the
-shift period. ``test_mode`` and ``scan_en`` are held by case analysis in each
-sign-off mode (0 in ``func``, 1 in ``shift``), and the flow's own constraints
-leave them free so that shift paths get hold repair. The three reset inputs
-are asynchronous. Each keeps a bound of one period of its own clock to the
-first flop of its synchroniser (a maximum delay that ignores clock latency,
-with no hold check).
+The inside figures are the period less the delay outside and the 35 ps of
+setup uncertainty. Minimum delays are 0 on every port. The entropy source is
+another block of the chip on the core clock, so we give it half the period on
+each side. Its pins sit under the control region, about 20 um from the nonce
+pool, which leaves one buffer and the wire the inside figure above. The scan
+ports get half of the shift period. ``test_mode`` is held by case analysis in
+each sign-off mode (0 in ``func``, 1 in ``shift``). ``scan_en`` is held at 0
+in ``func`` only. In ``shift`` it is timed at every scan flop against its 0 to
+5,000 ps after ``clk_core``, with ``clk_msg`` at both edges of its shift
+window (Clock tree and scan). The flow's own constraints leave both pins free
+so that shift paths get hold repair. The three reset inputs are asynchronous.
+Each keeps a bound of one core period (1,111 ps, or 1,000 ps at 1 GHz) to the
+first flop of its synchroniser, a maximum delay that ignores clock latency,
+with no hold check.
 
 Every input, the clock ports included, is driven by BUFx2_ASAP7_75t_R, and
 every output drives 5 fF.
@@ -800,20 +826,26 @@ closest.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 60 20 20
 
-   * - Setup, either direction
-     - ps
+   * - Setup, either direction (ps)
+     - 900 MHz
+     - 1 GHz
    * - Period
      - 1,111
+     - 1,000
    * - Uncertainty
+     - -35
      - -35
    * - Skew between the trees
      - -32
+     - -32
    * - Clock-to-output and setup (SDFHx1, SS)
+     - -110
      - -110
    * - Left for logic and wire
      - 934
+     - 823
 
 For hold, the launching flop's clock-to-output at the fast corner (about
 40 ps with the wire) must cover 8 ps of uncertainty, 32 ps of skew and the
@@ -1152,6 +1184,16 @@ flops, and the scan shift simulation accounts for that. ``scan_en`` reaches
 every scan flop through its own buffer tree, about 460 BUFx4 at a fanout
 of 32.
 
+The tester changes ``scan_en`` 0 to 5,000 ps after ``clk_core``, and the top
+may bring ``clk_msg`` to its pin up to 3,500 ps before or 150 ps after
+``clk_core`` while the chains shift (design review, row 29). The ``clk_msg``
+flops lie in the north, far from the pin, so they see ``scan_en`` last. The
+shift constraints therefore time ``scan_en`` at every scan flop with the
+window's two edges as the uncertainties between ``clk_core`` and
+``clk_msg``: setup with ``clk_msg`` 3,500 ps early, hold with it 150 ps late.
+``make shift-window`` reads the same window a second time on the routed
+layout, one corner a session.
+
 Macro clocks and skew
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1286,6 +1328,106 @@ state look-up, into ``u_live_0`` its write enable from the commit engine.
 They are repaired only to the 100 ps aim, so they vary from build to
 build. At a 1.0 ns period the shadow macros' +190.9 ps would leave about
 80 ps if nothing else moved.
+
+Speed grade 1 GHz
+-----------------
+
+Release 2.0 adds a 1 GHz grade to the 900 MHz one. We build one layout and
+sign it off twice, once with the 900 MHz functional constraints and once
+with the 1 GHz ones, each beside the one shift constraint file. No pipeline
+stage is added, so a write still takes exactly six core cycles, and the
+interface specification holds in both grades with the figures it gives for
+each.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Budget
+     - 900 MHz
+     - 1 GHz
+   * - ``clk_core``, ``clk_axi``, ``clk_msg`` periods
+     - 1,111, 2,222, 2,000 ps
+     - 1,000, 2,000, 2,000 ps
+   * - Shift mode, all three clocks
+     - 10 ns
+     - 10 ns
+   * - Uncertainty, setup and hold
+     - 35 and 8 ps
+     - 35 and 8 ps
+   * - Port delays outside (west 450, east 500, messages 800, AXI 1,100)
+     - as listed
+     - the same
+   * - Entropy port, half the core period
+     - 555 ps
+     - 500 ps
+   * - Inside the block at SS: west input, east output, AXI port path
+     - 626, 576, 1,087 ps
+     - 515, 465, 865 ps
+   * - ``clk_msg`` to and from ``clk_core``, reset pins (functional mode)
+     - 1,111 ps
+     - 1,000 ps
+   * - The same in the shift mode
+     - 1,000 ps
+     - 1,000 ps
+   * - ``clk_axi`` window at the pins
+     - 27 ps late, 26 ps early
+     - the same
+   * - Setup across the window, ``clk_axi`` late and early
+     - 1,049 and 1,050 ps
+     - 938 and 939 ps
+   * - Macro power, image macro and nonce macro
+     - 2.5 and 3.0 mW
+     - 2.78 and 3.34 mW
+
+The port delays outside are delays of logic and wires outside the block,
+which a faster clock does not shorten, so the 1 GHz grade takes its 111 ps
+out of the inside figures. The window of ``clk_axi`` is the top's, so it
+stays, and the budget across it shrinks by the same 111 ps. The bounds
+between ``clk_msg`` and ``clk_core`` keep the rule that a Gray pointer's
+bits reach their synchronisers within one capture edge of each other, so
+they follow the core period. One shift constraint file serves both grades,
+so its bounds take the tighter 1 GHz figure. The shift window of
+``clk_msg`` and the budget of ``scan_en`` do not depend on the grade.
+
+Where the timing closes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout is built to the faster grade. Synthesis, placement, the clock
+tree, the repairs at global routing and the ECO stage all read the 1 GHz
+functional constraints, through the flow's own constraint file. Every
+budget of the 900 MHz grade is the same or longer on the same layout, and
+hold does not depend on the period, so the 900 MHz sign-off passes where
+the 1 GHz one does. Both are at SS, 0.63 V, 100 C for setup and at FF for
+hold.
+
+The paths that set the 1 GHz grade are those that the estimates above
+leave shortest: the S2 read address into the shadow macros (about 95 ps
+in hand), paths into the shadow macros whose clock climbs only for hold
+(Macro clocks and skew), the S3 compare (about 314 ps), the entropy port
+(465 ps inside for one buffer and the wire) and the AXI crossing (823 ps
+for logic and wire). The repairs aim at the 1 GHz figures, and the shadow
+macros' climb should take setup into them as a second bound (design
+review, row 34).
+
+The drop share
+~~~~~~~~~~~~~~
+
+The block keeps to 1.5% of the 3% with ideal supplies on its M9 straps in
+both grades, at TT with the workload run at the grade's core period and the
+grade's macro power. A ninth more macro power is a ninth more current on
+each macro strap, about 24.2 mA in place of 21.8 mA. By the rule of Drop
+budget, a 0.8 um strap then keeps its drop between feeds within 10.5 mV
+for feeds up to about 21.6 um apart, so the feed grid of three strap
+pitches (19.44 um) serves both grades. The drop with those feeds is judged
+against the 3% in each grade, by ``signoff/tdisp_engine_feeds.toml`` and
+``signoff/tdisp_engine_1ghz_feeds.toml``. The share itself is a goal on
+``ir_drop_pct``, as in release 1.4: each grade's configuration includes the
+locked limits of its grade, which set the bar at 3%, and included files add
+up without overriding one another.
 
 Cell list
 ---------
