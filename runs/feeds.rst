@@ -114,3 +114,102 @@ Release 1.3
 clone of 1b36536) ran on its metal variant and read the same: 1.53% on VDD
 (10.7 mV at ``u_live_1``) and 1.59% on VSS (11.1 mV at ``u_shadow_1``),
 against the 3%, with 76.56 mW on the workload.
+
+Release 2.0: the feed spacing at both grades' power
+---------------------------------------------------
+
+The 1 GHz grade gives each macro a ninth more power (2.78 mW for an image
+macro and 3.34 mW for the nonce macro, against 2.5 and 3.0 mW), so the
+spacing that the plan derives was checked again at both powers. Every run
+read the build of sign-off run 15 (release 1.4.1's layout, ECO variant),
+on four threads.
+
+The 900 MHz currents are those of run 15 itself: its whole sign-off
+(``build/signoff/full``, ideal straps) and ``make signoff-feeds`` on its
+build (``build/signoff/feeds``). For the 1 GHz currents we ran the command
+on the same build with a configuration kept in the build folder: the
+shared settings of ``signoff/tdisp_engine_common.toml`` with the 1 GHz
+grade's locked limits, its functional constraints, the entropy budget of
+0.5 ns and ``power.workload = "test=workload +period_ns=1.0"``, and the
+same with the 189 feed points of ``signoff/tdisp_engine_feeds.toml``. The
+first attempt without the workload line failed the power check, because the
+workload ran ``clk_core`` at 1.111 ns against the 1 ns of the mode.
+RUN15_BUILD stands for run 15's build folder::
+
+   signoff run build/feeds_1ghz/ideal.toml -D build=RUN15_BUILD -D variant=eco --only power,ir -j 4 --out build/signoff/ideal_1ghz
+   signoff run build/feeds_1ghz/feeds.toml -D build=RUN15_BUILD -D variant=eco --only power,ir -j 4 --out build/signoff/feeds_1ghz
+
+   PASS  power        5 of 5 items passed, 327 s
+   PASS  ir           2 of 2 items passed, 496 s
+   figures: power_mw=85.3
+
+   drop/VDD 1.344 % (at most 3), 9.41 mV at u_shadow_0/u_macro (30.1, 45.024)     ideal straps
+   drop/VSS 1.2524 % (at most 3), 8.77 mV at u_shadow_1/u_macro (51.808, 44.64)
+   drop/VDD 1.6997 % (at most 3), 11.9 mV at u_live_1/u_macro (146.848, 45.024)   189 feeds a net
+   drop/VSS 1.7633 % (at most 3), 12.3 mV at u_shadow_1/u_macro (51.808, 44.64)
+
+Then ``scripts/strap_drop.py`` on each run's ideal-strap currents, with the
+feeds 19.44 and 25.92 um apart::
+
+   python3 scripts/strap_drop.py RUN/ir/VDD.current.csv RUN/ir/VSS.current.csv --spacing 19.44 --spacing 25.92
+
+   run 15, 900 MHz
+   feeds 19.44 um apart from y = 6.48 um (7 a strap), M9 0.401 ohm/sq, 0.8 um wide
+     VDD strap at x = 149.58 um: 7.46 mV at y = 75.0 um, 21.79 mA
+   feeds 25.92 um apart from y = 6.48 um (5 a strap), M9 0.401 ohm/sq, 0.8 um wide
+     VDD strap at x = 149.58 um: 13.20 mV at y = 45.0 um, 21.79 mA
+
+   1 GHz power
+   feeds 19.44 um apart from y = 6.48 um (7 a strap), M9 0.401 ohm/sq, 0.8 um wide
+     VDD strap at x = 149.58 um: 8.28 mV at y = 75.0 um, 24.17 mA
+   feeds 25.92 um apart from y = 6.48 um (5 a strap), M9 0.401 ohm/sq, 0.8 um wide
+     VDD strap at x = 149.58 um: 14.65 mV at y = 45.0 um, 24.17 mA
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure, run 15's layout
+     - 900 MHz (run 15)
+     - 1 GHz power
+     - Limit
+   * - Power on the workload, macros
+     - 76.8 mW, 65.4 mW
+     - 85.3 mW, 72.5 mW
+     - recorded
+   * - Worst macro strap
+     - 21.8 mA
+     - 24.2 mA
+     - recorded
+   * - M9 alone between feeds 19.44 um apart
+     - 7.5 mV
+     - 8.3 mV
+     - 10.5 mV
+   * - The same, 25.92 um apart
+     - 13.2 mV
+     - 14.7 mV
+     - 10.5 mV
+   * - Block, ideal straps (VDD, VSS)
+     - 1.21%, 1.13%
+     - 1.34%, 1.25%
+     - 1.5% (goal)
+   * - Block and straps, feeds 19.44 um apart (VDD, VSS)
+     - 1.53%, 1.59%
+     - 1.70%, 1.76%
+     - 3%
+   * - Left to the top down to the feed points
+     - 1.41% (9.9 mV)
+     - 1.24% (8.7 mV)
+     -
+
+The plan's rule gives the largest spacing as the square root of 8 x 10.5 mV
+x 0.8 um over 0.401 ohm/sq times the strap's current per micrometre (the
+worst strap's current over the 67.2 um of its two macros): 22.7 um at
+900 MHz and 21.6 um at 1 GHz. Three strap pitches, 19.44 um, stay below both,
+and four (25.92 um) exceed both, as the M9 drops above show. The feed grid
+therefore stays the same in both grades, and the top keeps 1.41% at 900 MHz
+and 1.24% at 1 GHz.
+
+Not run: the 1 GHz figures are those of release 1.4.1's layout, built to
+the 900 MHz constraints. Release 2.0's layout is built to the 1 GHz ones,
+and its release run will give both grades' drop on its own build.
