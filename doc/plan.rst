@@ -1045,7 +1045,7 @@ per unit length between them, drops i r s^2 / 8 at the middle. Sign-off's
 drop run sets M9 to 0.401 ohm/sq, a little above the 0.356 ohm/sq of the
 kit's extraction rules (Extraction Rules for OpenRCX, section Metal 9
 RESOVER: 8.89 ohm/um at the 0.04 um minimum width), and we size with the
-larger. A macro strap carries 21.8 mA (Integration notes, Strap currents),
+larger. A macro strap carries 21.8 mA (Integration notes, Measured figures),
 all of it drawn over the 67.2 um of the two macros it crosses, so i is
 0.32 mA/um. A strap of width w with feeds s apart then keeps within
 10.5 mV when w is at least i x 0.401 ohm x s^2 / (8 x 10.5 mV).
@@ -1058,9 +1058,8 @@ a 1.04 um strap. Laid along the worst strap, the V8 currents of sign-off's
 drop run give 7.5 mV on M9 alone at 19.44 um and 13.2 mV at 25.92 um
 (``scripts/strap_drop.py``). The M8 strap below shares the current: in
 sign-off's run fed at 19.44 um the V8 currents put 4.3 mV along the worst
-M9 strap, and block and straps together read 1.59% (Integration notes,
-Feed spacing, runs D and E; run record Drop with feed points on the M9
-straps).
+M9 strap, and block and straps together read 1.59% (run record Drop with
+feed points on the M9 straps).
 
 Track cost
 ~~~~~~~~~~
@@ -1425,9 +1424,10 @@ for feeds up to about 21.6 um apart, so the feed grid of three strap
 pitches (19.44 um) serves both grades. The drop with those feeds is judged
 against the 3% in each grade, by ``signoff/tdisp_engine_feeds.toml`` and
 ``signoff/tdisp_engine_1ghz_feeds.toml``. The share itself is a goal on
-``ir_drop_pct``, as in release 1.4: each grade's configuration includes the
-locked limits of its grade, which set the bar at 3%, and included files add
-up without overriding one another.
+``ir_drop_pct``, as in release 1.4. Each grade's configuration includes the
+locked limits of its grade, which set the bar at 3%. Included files add up
+without overriding one another, and ``[limits]`` tightens a bar only against
+the command's own default.
 
 Cell list
 ---------
