@@ -102,7 +102,7 @@ written at one corner and read at the other takes other registers, and in
 release 1.1 that read the block's worst hold at FF 4.0 ps lower than
 sign-off did (run record View read-back against sign-off).
 
-The SDC files are plain SDC. The helper that picks the register at sign-off
+The SDC files are plain SDC. The procedure that picks the register at sign-off
 is called when the files are written, and the files themselves source
 nothing, so a top reads them in OpenSTA or OpenROAD as they are. The
 read-back reads them so and fails on a ``source`` line.

@@ -409,7 +409,7 @@ the budget outside and the 35 ps of setup uncertainty, at SS.
      - 465
    * - ``rng_valid``, ``rng_data`` in, ``rng_ready`` out
      - ``clk_core``
-     - half the core period: 555 at 900 MHz, 500 at 1 GHz
+     - 555 at 900 MHz, 500 at 1 GHz (half the core period)
      - 521
      - 465
    * - ``axi_*`` in and out
