@@ -105,4 +105,18 @@ Not checked
   ``+test=races,resets +seed=6`` at 1.111 ns and ``+seed=0`` at 1.005 ns,
   each with ``write split by a core reset answered 0 (done 1), expected
   SLVERR`` and then the register read back with the write's value. The
-  unchanged bench fails the same way. The cause was not traced.
+  unchanged bench fails the same way. The cause lies in the bench, not in
+  the design. In its core part's split-write case the bench sends the write
+  to 0x1F4 with AW ahead of W, and a second branch pulses the core reset on
+  the first AW handshake it sees, whatever the address. In both runs a
+  background write (to 0x038 at 1.111 ns, to 0x008 at 1.005 ns) was still
+  in flight, and its AW handshake started the reset. The write to 0x1F4 was
+  then first offered at core edge 9 with the readies low, held through the
+  reset, and taken at the seventh core edge after the reset ended, so the
+  port answered OKAY and kept the data, as the specification (Resets, Core
+  reset alone) requires of an access taken after the reset. A write whose
+  AW was taken before the reset is answered SLVERR, as the passing run
+  ``+test=races,resets +seed=4`` shows. The bench is locked, so the weakness
+  stays listed: its trigger should wait for 0x1F4's own AW. The trace used
+  displays in a scratch copy of the RTL only; other seeds and periods with
+  such an overlap were not searched.
