@@ -298,9 +298,10 @@ group-timing: $(VIEWS_PARASITICS)/parasitics/FF.spef
 	cat $(GROUP_TIMING_DIR)/*_slow.rpt $(GROUP_TIMING_DIR)/*_fast.rpt
 
 # Constraints without clocks leave every group empty, which must stop it.
-group-timing-fails:
+group-timing-fails: $(VIEWS_PARASITICS)/parasitics/FF.spef
 	mkdir -p $(GROUP_TIMING_DIR)
-	CORNER=slow SPEF_FILE=/dev/null SDC_FILE=/dev/null REPORT_FILE=$(GROUP_TIMING_DIR)/bad.rpt \
+	CORNER=slow SPEF_FILE=$(VIEWS_PARASITICS)/parasitics/SS.spef SDC_FILE=tests/cases/group_timing_no_clocks.sdc \
+	    REPORT_FILE=$(GROUP_TIMING_DIR)/bad.rpt \
 	    $(GROUP_TIMING) > $(GROUP_TIMING_DIR)/bad.log 2>&1; test $$? -eq 2
 	grep "^FAIL S3 s3_flagged: no path" $(GROUP_TIMING_DIR)/bad.log
 
@@ -309,6 +310,9 @@ group-timing-fails:
 # M6. Records, not checks: they read a finished build and its sign-off run,
 # and write into CHECKS_DIR, which may be given apart from the build.
 MARKERS_DEF ?= $(FINAL_RESULTS)/6_final.def
+# The nets over the stacks are counted on global routing's guides, so on the
+# routed base variant that they belong to (the ECO stage changes a few nets).
+STACK_NETS_DEF ?= $(LAYOUT_RESULTS)/6_final.def
 MARKERS_DRC ?= $(abspath $(BUILD))/signoff/full/drc
 MARKERS_GUIDE ?= $(LAYOUT_RESULTS)/route.guide
 AUX_MARKERS = $(PYTHON) scripts/aux_markers.py --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -326,7 +330,7 @@ aux-markers:
 
 stack-nets:
 	@mkdir -p $(CHECKS_DIR)
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(MARKERS_DEF) REPORT_FILE=$(CHECKS_DIR)/stack_nets.txt \
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(STACK_NETS_DEF) REPORT_FILE=$(CHECKS_DIR)/stack_nets.txt \
 	    $(if $(wildcard $(MARKERS_GUIDE)),GUIDE_FILE=$(MARKERS_GUIDE)) \
 	    $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS) scripts/stack_nets.tcl
 

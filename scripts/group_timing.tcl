@@ -107,8 +107,14 @@ foreach {name selection} $groups {
   lassign $found slack start end failing
   say [format "%-14s %-6s %+10.1f %9d  %s -> %s" $name $check $slack $failing $start $end]
 }
-lassign [worst {}] slack start end failing
-say [format "%-14s %-6s %+10.1f %9d  %s -> %s" "whole block" $check $slack $failing $start $end]
+set found [worst {}]
+if {[llength $found]} {
+  lassign $found slack start end failing
+  say [format "%-14s %-6s %+10.1f %9d  %s -> %s" "whole block" $check $slack $failing $start $end]
+} else {
+  say "FAIL whole block: no path"
+  incr failures
+}
 
 # Full reports of the worst path of each group
 set details [file rootname $::env(REPORT_FILE)]_paths.rpt
