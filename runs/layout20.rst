@@ -115,3 +115,67 @@ crossed the east shadow stack, 363 of them without a macro pin, mainly the
 ``west_data`` and ``west_strb`` inputs on their way to the checker and the
 responder on both sides of the shadow bank (runs/aux_markers). Moving their
 end cells was not tried in this release.
+
+Worst paths by group at 1 GHz
+-----------------------------
+
+Before is release 1.4.1's routed layout (sign-off run 15) timed with the
+1 GHz clocks and its 900 MHz bounds otherwise, as its 1 GHz record gave
+it. After is release 2.0's record run, ``make group-timing`` at SS (setup)
+with the grade's own SDC, on sign-off's extraction of the final variant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Before (run 15)
+     - After (release 2.0)
+     - Worst endpoint after
+   * - S3 verdict
+     - +93.6
+     - +189.3
+     - ``u_checker/s3_flagged`` from ``s2_use_snapshot``
+   * - commit engine's phase
+     - +90.0
+     - +131.2
+     - ``u_checker/u_commit/phase[1]`` from ``u_state_engine/state[81]``
+   * - responder
+     - +52.8 (``add_offset`` into ``first_page[14]``)
+     - +134.5
+     - ``u_responder/function_diff[16]``
+   * - register file
+     - +94.0
+     - +148.7
+     - ``map_entry[10]`` clock gate enable from ``write_word[4]``
+   * - input ports
+     - +69.6
+     - +159.8
+     - ``rng_valid`` at its 500 ps budget
+   * - output ports
+     - +136.6
+     - +188.1
+     - ``east_data[173]``
+   * - setup into the shadow macros
+     - +90.8
+     - +163.2
+     - ``u_shadow_2/u_macro/ren_in``
+   * - ``clk_msg`` to ``clk_core`` (1,000 ps bound after)
+     - not given at 1,000 ps
+     - +468.4
+     - ``u_responder/step[3]``
+   * - ``clk_core`` to ``clk_msg`` (1,000 ps bound after)
+     - not given at 1,000 ps
+     - +638.3
+     - ``rsp_data[91]`` of the message port
+   * - whole block
+     - +52.8
+     - +130.4
+     - ``u_checker/u_commit/lock_ok`` from ``u_state_engine/state[81]``
+
+Each group moved for the same cause: the layout is now repaired to the
+1 GHz SDC, so the repairs after placement, after the tree and at global
+routing (each aiming at 100 ps of setup) size and buffer these paths
+against 1,000 ps instead of 1,111 ps. No stage, RTL change or extra SLVT
+beyond the repairs' own choice was needed. Hold at FF is the same at both
+grades (+11.1 ps, a scan hop in the report store), since hold does not
+depend on the period.
