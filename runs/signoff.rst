@@ -700,3 +700,54 @@ All 28 own steps passed, ``checks-fails`` (the shift window's derived
 bad edges among them), ``read-views`` and ``read-views-fails`` included.
 The command took 2,310 s.
 
+
+Run 17: release 2.0, ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 0ee0543 (two steps failed)
+-----------------------------------------------------------------------------------------------------------
+
+The first run of both grades. The layout is built once (526 s to the ECO
+variant), its extraction and views follow (841 s), and then six lanes run
+side by side, the sign-off command under each grade's configuration at six
+threads each. Both configurations passed and wrote their records:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 2851 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 463 s
+   SIGNOFF PASS tdisp_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   SIGNOFF PASS tdisp_engine_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The 900 MHz command took 3,361 s and the 1 GHz one 3,002 s. Setup at SS is
++215.8 ps (900 MHz) and +130.4 ps (1 GHz) in the functional mode and
++28.0 ps in the shift mode, where ``scan_en`` is now timed; hold is
++11.1 ps at FF in both modes. The drop with ideal straps is 1.21% at
+900 MHz and 1.34% at 1 GHz (goal 1.5%). The seven new fault cases were all
+caught (12 of 12 with the five earlier ones).
+
+Two own steps failed on their own scripts, not on the design:
+
+- ``checks-fails``: the bad case of ``make group-timing`` handed the script
+  an empty SPEF, which stopped the read with a parse error (exit 1) before
+  any group was timed, so the test for exit 2 failed, and the steps after it
+  in ``checks-fails`` did not run. Commit 7764a61 gives it the build's own
+  extraction with constraints that have no clocks
+  (``tests/cases/group_timing_no_clocks.sdc``), and the script now reports a
+  whole block without paths as a failure. ``make checks-fails`` was run
+  again on run 17's build from that commit.
+- ``stack-nets``: the count of the nets over each macro stack read global
+  routing's guides against the ECO variant's DEF, which has lost a
+  ``clk_axi`` chain buffer that the guides still name, and stopped on it.
+  The same commit counts on the routed base variant, whose nets the guides
+  hold; run again on run 17's build it counted 1,018 nets over the east
+  shadow stack, 734 of them without a pin there.
+
+A third step passed on a wrong input: ``read-views-1ghz`` named the grade's
+SDC views by upper-case variables, while the read-back script takes the
+view names in lower case, so it read the 900 MHz views against the 1 GHz
+report. Hold agreed (it does not depend on the period), and the setup
+columns, which are not judged, showed 215.84 ps against sign-off's
+130.38 ps. Commit 3 fixes the variable names, and ``make read-views-1ghz``
+was run again on run 17's build.

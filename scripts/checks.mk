@@ -101,8 +101,7 @@ read-views:
 # The same at 1 GHz: the grade's SDC views against the grade's sign-off report
 SIGNOFF_1GHZ_REPORT ?= $(abspath $(BUILD))/signoff/full_1ghz/report.json
 VIEWS_1GHZ_SDC = $(foreach mode,func shift,$(foreach corner,slow fast, \
-	VIEW_SDC_$(call upper,$(mode))_$(call upper,$(corner))=tdisp_engine_1ghz_$(mode)_$(corner).sdc))
-upper = $(shell echo $(1) | tr a-z A-Z)
+	VIEW_SDC_$(mode)_$(corner)=tdisp_engine_1ghz_$(mode)_$(corner).sdc))
 
 .PHONY: read-views-1ghz
 

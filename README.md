@@ -10,71 +10,68 @@ and on the south edge it has an AXI4-Lite control port and an entropy input.
 It is built on ASAP7 under the product's yield-approved cell list, with nine
 SRAM macros and 616 spare cells for fixes in the metal layers alone.
 
-![Routed layout of release 1.4.1, sign-off run 15](runs/routed.png)
+![Routed layout of release 2.0, sign-off run 17](runs/routed.png)
 
 ## Targets and results
 
-Release 1.4.1 has one speed grade, 900 MHz. The figures are from sign-off
-run 15, and those that rest on the macros' typical-only Liberty are estimates.
+Release 2.0 has two speed grades on one layout: 900 MHz, the specification's
+grade, and 1 GHz. The layout is repaired to the 1 GHz constraints and signed
+off under each grade's own configuration. The figures are from sign-off run
+17 (commit `0ee0543`), beside release 1.4.1's run 15. Figures that rest on
+the macros' typical-only Liberty are estimates.
 
-| Target | 900 MHz limit | Measured (run 15) |
-|---|---|---|
-| Core clock setup, func | 1.111 ns, WNS >= 0 at SS (0.63 V, 100 C) | +163.8 ps SS (`u_responder/add_offset` into `first_page[14]`), +299.0 TT, +355.4 FF |
-| Shift mode setup | >= 0 | +523.4 ps SS, +716.3 TT, +819.7 FF |
-| Hold, both modes | >= 0, and the ECO margin of 8 ps as sign-off reads it | +10.2 ps FF, +16.9 TT, +18.7 SS |
-| Shift window of `clk_msg` | 3,500 ps early to 150 ps late | `scan_en` at the `clk_msg` flops +65.4 ps setup SS, +158.2 ps hold FF; into the `clk_core` flops hold +33.1 ps SS, +16.9 ps FF |
-| Macro clocks | pin slew near the register tree's, climbs to level 3 at most | pin slew 38.8 to 43.7 ps SS, hold into the macros +13.8 to +35.0 ps FF, setup +196.1 to +502.7 ps SS |
-| Throughput, latency | one write a cycle, at least 64 commits (goal), at most 6 cycles | `west_accept_pct` 100, 66 of 66 commits, 6 cycles |
-| Outline (goal) | at most 23,291 um2, 1.4:1 | die 179.712 x 129.6 um, core 175.392 x 125.28 um |
-| Cell list | no off-list instance, SLVT at most 32% | 0 off-list, every spare LVT, SLVT 0.6% |
-| Placed cells, utilisation | about 50,000 (an estimate), 54% at the start | 46,023 with the 616 spares, 57.7% |
-| Equivalence | proved | final netlist with spares and chains proved equal to the RTL |
-| Mutants, coverage | 26 of 30 (14 of 20 control), 90% lines and branches | 30 of 30 (19 of 20), 98.4% lines, 98.1% branches |
-| Clock skew, port skew, clock slew | within the locked limits | 34.7 ps, 15.5 ps, 32.4 ps |
-| Static IR drop, ideal M9 straps | 3% a rail, the block's share 1.5% (goal) | 1.21% VDD (8.48 mV), 1.13% VSS (estimate) |
-| Global routing | no overflow | no gcell edge over capacity in any pass |
-| Power on the workload, TT | recorded | 76.8 mW, macros 65.4 mW |
-| DRC, LVS, routing | clean | 0 deck and 0 router violations |
-| Scan | 16 chains within one flop, lockups at clock changes | 892 to 893 flops a chain, 2 lockup latches, shift simulation passes |
-| Read-back of the views | hold within 0.1 ps of sign-off, model within 2 ps of the netlist | slack 0.00 ps apart, model within 0.36 ps in all twelve port groups |
+| Target | Limit | 900 MHz (run 17) | 1 GHz (run 17) | 900 MHz, release 1.4.1 (run 15) |
+|---|---|---|---|---|
+| Core clock setup, func | WNS >= 0 at SS (0.63 V, 100 C), 1.111 or 1.000 ns | +215.8 ps SS, +306.9 TT, +352.2 FF | +130.4 ps SS (`u_checker/u_commit/lock_ok`), +250.9 TT, +296.2 FF | +163.8 ps SS |
+| Shift mode setup | >= 0 at 10 ns, `scan_en` timed | +28.0 ps SS (`scan_en` at the `clk_msg` flops, window's early edge) | the same | +523.4 ps (`scan_en` held) |
+| Hold, both modes | >= 0, and the ECO margin of 8 ps | +11.1 ps FF, +14.8 TT, +12.9 SS | the same | +10.2 ps FF |
+| Worst path by group at SS | no stage added | S3 +300.3, commit +242.2, register file +259.7, shadows +274.2 ps | S3 +189.3, commit +131.2, responder +134.5, register file +148.7, shadows +163.2 ps | at 1 GHz clocks: +52.8 (responder), S3 +93.6 |
+| Throughput, latency | one write a cycle, at least 64 commits, at most 6 cycles | 100%, 66 commits, 6 cycles | 100%, 66 commits, 6 cycles | the same |
+| Cell list | no off-list instance, SLVT at most 32% | 0 off-list, SLVT 1.8%, every spare LVT | the same netlist | SLVT 0.6% |
+| Placed cells, utilisation | about 50,000, 54% at the start | 46,085 with the 616 spares, 57.7% | the same | 46,023, 57.7% |
+| Outline | at most 23,291 um2, 1.4:1 | 179.712 x 129.6 um | the same | the same |
+| Equivalence, mutants, coverage | proved; 26 of 30 (14 of 20); 90% | proved; 30 of 30 (19 of 20); 98.4% lines, 98.1% branches | bench at 1.0 ns: 30 of 30 (19 of 20); 98.2%, 97.4% | the same as run 17 at 900 MHz |
+| Clock skew, port skew, clock slew | within the locked limits | 38.9, 18.1, 32.1 ps | the same | 34.7, 15.5, 32.4 ps |
+| Block's own drop, ideal M9 straps | 3% a rail; the block's share 1.5% (goal) | 1.21% (8.48 mV) | 1.34% (9.40 mV) at 2.78 / 3.34 mW a macro | 1.21% |
+| Power on the workload, TT | recorded | 77.0 mW, macros 65.4 mW | 85.4 mW, macros 72.5 mW | 76.8 mW |
+| DRC, LVS, routing | clean | 0 deck and 0 router violations | the same | the same |
+| Global routing | no overflow | first route none; one vertical edge one track over its adjusted capacity after the repair's incremental pass (open) | the same | none in any pass |
 
-The drop share is a `[[goal]]` on `ir_drop_pct`, which the sign-off command
-judges. Included files add up and none can override another, so a
+The drop share is a `[[goal]]` on `ir_drop_pct` in each grade's
+configuration. Included files add up and none can override another, so a
 configuration that includes the locked limits cannot set `[limits]
-ir_drop_pct` again. `make ghz-timing` also times the layout with the 1 GHz
-clocks as a record, and in run 15 it read +52.8 ps setup at SS and +10.2 ps
-hold at FF.
+ir_drop_pct` again; the goal is the documented way to hold a tighter share.
 
 ## Status
 
-Release 1.4.1 is signed off. It is commit `49f1024` (tag `v1.4.1`). Sign-off
-run 15, `make signoff SIGNOFF_ARGS=--record` on a clean clone of `ead9a00`,
-gave SIGNOFF PASS and the figures above. Run 16, the release run, was `make
-signoff SIGNOFF_ARGS=--release` on a clean clone of `49f1024`. It rebuilt the
-layout to run 15's final DEF byte for byte and passed under the release bars
-with 30 checks, the record 21 of 21 and all 28 own steps. Nothing stands in
-`signoff/pending`. The RTL has been frozen since commit `963c5fd`.
-
-Release 2.0 will add a 1 GHz speed grade on the same layout, and the commits
-after run 16's record begin it. The [Release history](doc/history.rst) gives
-each release's commit, changes and errata, and [Runs](runs/README.rst) has the
-run table and records.
+Release 2.0 is signed off at both grades by sign-off run 17, `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of `0ee0543`: SIGNOFF PASS under
+`signoff/tdisp_engine.toml` (29 checks, 12 of 12 faults) and under
+`signoff/tdisp_engine_1ghz.toml` (28 checks). `rtl/` and `tb/` are release
+1.4.1's (RTL frozen since `963c5fd`). Two own steps of run 17 failed on their
+own scripts and passed when run again on run 17's build after the fix (see
+[Sign-off runs](runs/signoff.rst)). Nothing stands in `signoff/pending` or
+`tb/pending`. The [Release history](doc/history.rst) gives each release's
+commit, changes and errata, and [Runs](runs/README.rst) has the run table and
+records, with the trial builds in [Release 2.0 layout](runs/layout20.rst).
 
 ## Hand-off views
 
 `make layout-views` writes the views of the final (ECO) variant into
-`build/views`, and `make read-views` reads them back as a chip top does. The
-timing model carries no on-chip-variation derate, so a top applies the
-block's 5% to its instance. Sizes are from run 15.
+`build/views`, and `make read-views` and `make read-views-1ghz` read them
+back as a chip top does, against each grade's sign-off report. The timing
+model carries no on-chip-variation derate, so a top applies the block's 5%
+to its instance. Sizes are from run 17. The shift SDCs list the
+`clk_core` flops that start the bound between `clk_core` and `clk_msg`.
 
 | View | Files | Size |
 |---|---|---|
-| Merged GDS | `tdisp_engine.gds` | 91.8 MB |
+| Merged GDS | `tdisp_engine.gds` | 94.4 MB |
 | Abstract LEF | `tdisp_engine.lef` | 0.20 MB |
-| Liberty timing model, slow and fast | `tdisp_engine_slow.lib`, `tdisp_engine_fast.lib` | 3.3 and 3.4 MB |
+| Liberty timing model, slow and fast | `tdisp_engine_slow.lib`, `tdisp_engine_fast.lib` | 3.4 and 3.5 MB |
 | Final netlist, spares in | `tdisp_engine.v` | 6.2 MB |
-| SPEF, slow and fast | `tdisp_engine_slow.spef`, `tdisp_engine_fast.spef` | 100.6 MB each |
-| SDC per mode and corner | `tdisp_engine_func_slow.sdc` and the three others | 0.55 to 0.59 MB |
+| SPEF, slow and fast | `tdisp_engine_slow.spef`, `tdisp_engine_fast.spef` | 104.7 MB each |
+| SDC per grade, mode and corner | `tdisp_engine_{func,shift}_{slow,fast}.sdc` at 900 MHz, `tdisp_engine_1ghz_{func,shift}_{slow,fast}.sdc` at 1 GHz | 0.56 to 0.57 MB functional, 2.4 to 2.5 MB shift |
 
 The cell-list script `scripts/cell_list.py` is the fourth item of the
 hand-off. The [integration notes](doc/integration.rst) are written for the
@@ -91,44 +88,58 @@ committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs: the bench, the X check, the cell list, equivalence, the flow through placement with its checks, the early sign-off and the layout picture, and each own check also on its bad input |
-| `make signoff` | from a clean checkout, synthesis, layout, views, the sign-off command and every own check; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars |
-| `make signoff-run` | the sign-off command alone on the final variant |
-| `make signoff-feeds` | the drop with feed points on the M9 straps, outside `make signoff` |
+| `make test` | what CI runs: the grade's design file, the bench at both grades, the X check, the cell list, equivalence, the flow through placement with its checks, the early sign-off and the layout picture, and each own check also on its bad input |
+| `make signoff` | from a clean checkout, synthesis, layout, views, the sign-off command under both grades, both grades' feed-point drop and every own check; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars |
+| `make signoff-run`, `make signoff-run-1ghz` | the sign-off command alone on the final variant, per grade |
+| `make signoff-feeds`, `make signoff-feeds-1ghz` | the drop with feed points on the M9 straps at each grade's macro power |
+| `make group-timing`, `make macro-clocks`, `make shift-window` | worst paths by group, macro clocks per grade and corner, and `scan_en` at both edges of the `clk_msg` window (a second reading) |
 | `make model` | the two Murphi models, outside CI |
 
-`eco/` holds the inputs of a metal-only change on release 1.4.1's layout,
+`eco/` holds the inputs of a metal-only change on release 2.0's layout,
 empty in this release. `make layout-eco-metal` routes such a change and signs
-the metal variant off under `signoff/tdisp_engine_eco.toml`. A change should
+the metal variant off under `signoff/tdisp_engine_eco.toml` and
+`signoff/tdisp_engine_1ghz_eco.toml`. A change should
 be planned as 13 masks, M1 to M7 and V1 to V6.
 
 ## What stays open
 
-- V5.M6.AUX.2, a class sign-off does not judge, reads 8,541 markers in run
-  15's default draw (6,240 in run 13). Why more of the router's VIA56 cuts
-  fall in the draw's windows was not traced.
+- Global routing: after the timing repair, the incremental pass leaves one
+  vertical gcell edge one track over its adjusted capacity (free tracks
+  remain) just east of the east shadow stack; the first route and detailed
+  routing are clean. M6 keeps no share back: held back by a tenth or a
+  twentieth it overflowed at the east shadow stack and the live bank's west
+  stack. `make stack-nets` counts 1,018 nets over the east shadow stack on
+  M6, 734 of them without a pin there (design review, row 40;
+  [layout record](runs/layout20.rst)). Their end cells were not moved.
+- The shift mode's worst setup is `scan_en` into the `clk_msg` flops with
+  `clk_msg` 3,500 ps early: +28.0 ps at SS, thin but positive.
+- The shadow macros' clock target still comes from hold; setup into them
+  only bounds each step (design review, row 34). Setup into them is +163.2 ps
+  at 1 GHz.
+- The `clk_axi` chain is trimmed after routing by the ECO stage; the
+  integration notes give its cells and delay per corner (row 41).
+- V5.M6.AUX.2, which sign-off does not judge, reads 6,921 markers on release
+  1.4.1's `violations.txt` (248 on the grid's thin pads, 6,673 on router
+  VIA56); the README of 1.4.1 summed the window reports (8,541) instead
+  ([markers](runs/aux_markers.rst)). About 200 of the rise from 6,240 are
+  untraced.
+- The locked bench's split-write case can start its core reset on a
+  background write's AW: two runs outside the design file fail that way
+  (`+test=races,resets +seed=6` at 1.111 ns, `+seed=0` at 1.005 ns), with
+  the design answering as specified ([bench at both grades](runs/grade_bench.rst)).
+  The bench is locked, so its trigger stays as it is.
 - 145 gates with one net on inputs of two groups have no single-gate
   equivalent, so the router's timer and sign-off's may take different arcs.
-- The shadow macros' clock climb is still set from hold alone (design review,
-  row 34), and the 1 GHz timing keeps the 1,111 ps crossing bounds (row 35).
 - The power-up order is a rule, not a property of the design (row 32).
 - The macros' timing and power views are typical only. The kit has no LVS
   deck, and the DRC deck ran on 47 of the die's 234 windows.
-- The drop with feed points is a run of its own, 1.53% VDD and 1.59% VSS on
-  run 15's build.
-- Six bench tests were never seen to fail on a bad input
-  ([Testbench of release 1.4](runs/bench14.rst)), and the spare flops'
-  stuck-at coverage was not computed.
-- The metal-only demonstration change was held to `[frozen]` but not run
-  through the ECO configuration's whole sign-off, and `runs/signoff.csv`
-  still holds release 1.3's `tdisp_engine_eco` rows.
-- The views are not committed, so the sign-off command's `rebuilt` check has
-  no entry.
+- The spare flops' stuck-at coverage was not computed, and the views are not
+  committed, so the sign-off command's `rebuilt` check has no entry.
 
 ## Documents
 
 - [Design plan](doc/plan.rst): floorplan, clocking, sizes and budgets
-- [Interface](doc/interface.rst): ports, registers and messages, the specification the testbench is written from
+- [Interface](doc/interface.rst): ports, registers and messages at both grades, the specification the testbench is written from
 - [Integration notes](doc/integration.rst): outline, pins, supply, clocks, resets, budgets, scan and the timing model
 - [Approved cell list](doc/cell_list.rst): rules and counts on the installed kit
 - [Design review](doc/design_review.rst): review cases, fixes and the tests that cover them
