@@ -749,5 +749,5 @@ SDC views by upper-case variables, while the read-back script takes the
 view names in lower case, so it read the 900 MHz views against the 1 GHz
 report. Hold agreed (it does not depend on the period), and the setup
 columns, which are not judged, showed 215.84 ps against sign-off's
-130.38 ps. Commit 3 fixes the variable names, and ``make read-views-1ghz``
+130.38 ps. Commit 724fdda fixes the variable names, and ``make read-views-1ghz``
 was run again on run 17's build.
