@@ -353,18 +353,37 @@ Figures that rest on the macros' typical-only Liberty are estimates.
      - 0 (router and deck)
      - as run 15
 
-``routed.png`` is the picture of release 1.4.1's layout from the ``make
-signoff`` run on ead9a00 (sign-off run 15), drawn by ``make
+   * - trial T1 (release 2.0, ``make layout-eco``, sign-off ``--only timing`` at both grades)
+     - 9305c85, clean clone
+     - routed ECO variant, timing of both grades
+     - +130.4 at 1 GHz, +215.8 at 900 MHz (sign-off, slow)
+     - 0
+     - +11.1 (sign-off, fast)
+     - first route none; one edge one track over after the repair's incremental pass
+     - 0 (router)
+     - 46,085 placed cells, 57.7%
+   * - make signoff, ``--record`` (release 2.0, sign-off run 17)
+     - 0ee0543, clean clone
+     - whole layout, both grades' commands (SIGNOFF PASS, 29 and 28 checks, records written); 2 own steps failed on their scripts and passed when run again on the build
+     - +130.4 at 1 GHz, +215.8 at 900 MHz, shift +28.0 (sign-off, slow)
+     - 0
+     - +11.1 (sign-off, fast)
+     - as T1 (identical inputs)
+     - 0 (router and deck)
+     - 46,085 placed cells, 57.7%, SLVT 1.8%
+
+``routed.png`` is the picture of release 2.0's layout from the ``make
+signoff`` run on 0ee0543 (sign-off run 17), drawn by ``make
 layout-picture-final`` and reduced alike (``convert -resize 800x -colors
-64``). Before it, the picture was release 1.4's from the run on ebf49ad
-(sign-off run 13).
+64``). Earlier it was release 1.4.1's (run 15 on ead9a00) and release 1.4's
+(run 13 on ebf49ad).
 ``congestion_before.png`` and ``congestion_after.png`` are drawn by
 ``scripts/congestion_map.py`` from the route guides of 1ea5896 and 99fd6d1
 (``runs/closure.rst`` gives the command's inputs).
 ``signoff.csv`` holds the figures that the sign-off command wrote with
-``--record``: the ``tdisp_engine`` rows on the build of the run on ead9a00
-(sign-off run 15, release 1.4.1; before it run 13 on ebf49ad, release 1.4),
-and the ``tdisp_engine_eco`` rows on the build of the run on 1b36536
+``--record``: the ``tdisp_engine`` and ``tdisp_engine_1ghz`` rows on the
+build of the run on 0ee0543 (sign-off run 17, release 2.0; before it run 15
+on ead9a00, release 1.4.1), and the ``tdisp_engine_eco`` rows on the build of the run on 1b36536
 (sign-off run 10), release 1.3's metal variant. The record check compares
 later runs with them.
 
