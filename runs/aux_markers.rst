@@ -407,3 +407,82 @@ Not checked
 - The window grid (18 x 13) and the 0.6 um border are the script's
   defaults, found from the window files rather than from sign-off's own
   settings. The script stops if a window does not fit one tile.
+
+Release 2.0
+-----------
+
+``make aux-markers`` on sign-off run 17's build (release 2.0, the layout
+repaired to 1 GHz) read 7,552 V5.M6.AUX.2 markers in the command's
+violations list, 7,248 on the router's VIA56 and 304 on the grid's cuts
+under the thin pads over the macros; the 47 window reports hold 9,367
+items with their borders. Release 1.4.1 read 6,921 (6,673 router, 248
+grid) and 8,541 on the same two counts. Every router VIA56 and every thin
+pad cut in the drawn tiles is a marker again (1.000 per cut), so the
+router's share follows its VIA56 count: 32,088 router V5 cuts die-wide
+(2,806 over the macros), 7,259 of them in the drawn tiles, 1.13 times the
+die's average. The layout repaired to 1 GHz has more wire (574,857 um
+against 532,877 um in run 15), and so more VIA56. The draw is the same 47
+windows; the grid's share rose by 56 because more of the thin pads' cuts
+fall in window 42 (over ``u_shadow_1``), 43 and 44 (over the live bank's
+east stack). The busiest windows are core tiles of the register file and
+the responder (tiles 11/2, 6/6, 5/6 and 10/3, 365 to 439 markers each).
+
+``make stack-nets`` on the routed base variant of the same build:
+
+.. list-table:: Nets with M6 over each stack, release 2.0 (run 17)
+   :header-rows: 1
+
+   * - Stack
+     - Over it
+     - Pin on it
+     - Passing
+     - Across the width
+     - Across, passing
+     - Guided across
+     - Guided, no macro pin
+   * - u_shadow_0 + u_shadow_2
+     - 515
+     - 35
+     - 480
+     - 439
+     - 417
+     - 438
+     - 414
+   * - u_shadow_1 + u_shadow_3 (east shadow)
+     - 1,018
+     - 284
+     - 734
+     - 767
+     - 596
+     - 755
+     - 489
+   * - u_nonce
+     - 329
+     - 6
+     - 323
+     - 166
+     - 166
+     - 168
+     - 158
+   * - u_live_0 + u_live_2
+     - 651
+     - 185
+     - 466
+     - 505
+     - 440
+     - 514
+     - 350
+   * - u_live_1 + u_live_3
+     - 593
+     - 210
+     - 383
+     - 497
+     - 360
+     - 501
+     - 343
+
+More nets pass over the shadow bank than in release 1.4.1 (489 guided nets
+without a macro pin across the east stack, against 363), led again by the
+``west_data`` inputs on their way to the checker (106 over the west stack)
+and the responder's nets on both sides of the bank. Their end cells were
+not moved in this release.
