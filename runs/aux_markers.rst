@@ -421,10 +421,10 @@ pad cut in the drawn tiles is a marker again (1.000 per cut), so the
 router's share follows its VIA56 count: 32,088 router V5 cuts die-wide
 (2,806 over the macros), 7,259 of them in the drawn tiles, 1.13 times the
 die's average. The layout repaired to 1 GHz has more wire (574,857 um
-against 532,877 um in run 15), and so more VIA56. The draw is the same 47
-windows; the grid's share rose by 56 because more of the thin pads' cuts
-fall in window 42 (over ``u_shadow_1``), 43 and 44 (over the live bank's
-east stack). The busiest windows are core tiles of the register file and
+against 532,877 um in run 15), and so more VIA56. Whether the 47 drawn
+windows are the same as run 15's was not compared. The thin pads' markers
+of run 17 lie in windows 42 (over ``u_shadow_1``, 40), 43 and 44 (over
+the live bank's east stack, 64 and 56) and a few others. The busiest windows are core tiles of the register file and
 the responder (tiles 11/2, 6/6, 5/6 and 10/3, 365 to 439 markers each).
 
 ``make stack-nets`` on the routed base variant of the same build:
