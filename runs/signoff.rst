@@ -750,4 +750,13 @@ view names in lower case, so it read the 900 MHz views against the 1 GHz
 report. Hold agreed (it does not depend on the period), and the setup
 columns, which are not judged, showed 215.84 ps against sign-off's
 130.38 ps. Commit 724fdda fixes the variable names, and ``make read-views-1ghz``
-was run again on run 17's build.
+was run again on run 17's build: the views read sign-off's slack exactly
+(+130.38 ps setup at SS, +11.09 ps hold at FF), and the timing model stayed
+within 0.65 ps of the netlist in all twelve port groups (``rsp_data[28]``).
+
+The other steps passed: both grades' feed-point drops (1.59% at 900 MHz,
+1.76% at 1 GHz, 3% limit), both macro-clock and group-timing reports, the
+shift window's second reading (``scan_en`` at the ``clk_msg`` flops +28.0 ps
+setup at SS on the early edge, as sign-off reads it), the metal-only
+demonstration with its timing under both grades, and every other bad case.
+The target took about 115 minutes.

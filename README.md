@@ -33,6 +33,8 @@ the macros' typical-only Liberty are estimates.
 | Equivalence, mutants, coverage | proved; 26 of 30 (14 of 20); 90% | proved; 30 of 30 (19 of 20); 98.4% lines, 98.1% branches | bench at 1.0 ns: 30 of 30 (19 of 20); 98.2%, 97.4% | the same as run 17 at 900 MHz |
 | Clock skew, port skew, clock slew | within the locked limits | 38.9, 18.1, 32.1 ps | the same | 34.7, 15.5, 32.4 ps |
 | Block's own drop, ideal M9 straps | 3% a rail; the block's share 1.5% (goal) | 1.21% (8.48 mV) | 1.34% (9.40 mV) at 2.78 / 3.34 mW a macro | 1.21% |
+| Drop with the chip's feed points every 19.44 um | 3% a rail | 1.59% (11.1 mV) | 1.76% (12.3 mV) | 1.59% (outside `make signoff`) |
+| Read-back of the views | hold within 0.1 ps of sign-off, model within 2 ps of the netlist | 0.00 ps apart, model within 0.65 ps in all twelve port groups | the same with the grade's SDC views | 0.00 ps, 0.36 ps |
 | Power on the workload, TT | recorded | 77.0 mW, macros 65.4 mW | 85.4 mW, macros 72.5 mW | 76.8 mW |
 | DRC, LVS, routing | clean | 0 deck and 0 router violations | the same | the same |
 | Global routing | no overflow | first route none; one vertical edge one track over its adjusted capacity after the repair's incremental pass (open) | the same | none in any pass |
