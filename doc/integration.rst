@@ -16,13 +16,12 @@ their clock periods, in the budgets that follow from them and in the
 constraint views that a top reads. The layout is built to the 1 GHz grade
 and signed off at both.
 
-The figures measured on the block are those of release 1.4.1's sign-off
-run 15, the ``make signoff`` run on a clean clone of commit ead9a00, at
-900 MHz, until the release run of 2.0 takes their place. Release 2.0's
-layout is built to the 1 GHz constraints, so its figures will differ. The
-measured tables stand together under Measured figures, each naming its
-run. Figures that
-rest on the macros' typical-only views are estimates.
+The figures measured on the block are those of release 2.0's sign-off
+run 17, the ``make signoff`` run on a clean clone of commit 0ee0543, on
+the layout built to the 1 GHz constraints. Where a figure depends on the
+grade, both grades' figures are given. The measured tables stand together
+under Measured figures, each naming its run. Figures that rest on the
+macros' typical-only views are estimates.
 
 Speed grades
 ------------
@@ -196,7 +195,7 @@ on M5 on the north and south edges. Neighbouring pins stand at least
 from the block's south-west corner, along the edge, to the pin's lower or
 left edge.
 
-.. list-table:: Pins in the LEF of sign-off run 15
+.. list-table:: Pins in the LEF of sign-off run 17
    :header-rows: 1
    :widths: 12 8 30 10 40
 
@@ -219,7 +218,7 @@ left edge.
      - M5
      - ``req_*``
      - 147
-     - 43.344 to 71.856
+     - 40.032 to 71.856
    * - north
      - M5
      - ``rsp_*``
@@ -249,7 +248,7 @@ left edge.
      - M5
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - 34
-     - 95.328 to 161.712 (``scan_en`` at 98.208, ``test_mode`` at 145.872)
+     - 95.328 to 161.712 (``scan_en`` at 98.640, ``test_mode`` at 104.544)
 
 That makes 371 pins on the west edge, 372 on the east, 294 on the north and
 212 on the south.
@@ -278,7 +277,9 @@ three neighbouring stripes of a net share one stack to M8, and each stack's
 M6 pads are as high as an M6 wire, so that each pad row closes one M6 track.
 The core's stacks keep 54 nm pads, which close three tracks each where M2
 and M4 also run horizontal. The grid holds 9,957 rail stacks and 346 macro
-stacks (run record Release 1.4.1, M6 pads at wire height).
+stacks (run record Release 1.4.1, M6 pads at wire height). Release 2.0
+keeps that grid, and the supply wiring of run 17's final DEF is the same
+as release 1.4.1's.
 
 The LEF obstructs M1 to M7 and the six Vt implant layers over the whole
 outline. All supply metal on M8 lies inside the M8 pins, so M8 carries no
@@ -302,7 +303,7 @@ only against the command's own default, so the share is a goal beside that
 bar. The top's part is the 3% less the block with its
 straps, fed at the spacing below.
 
-.. list-table:: Drop budget of each grade, worse rail, measured on the build of sign-off run 15 at each grade's power (run record Drop with feed points on the M9 straps, section Release 2.0)
+.. list-table:: Drop budget of each grade, worse rail, measured in sign-off run 17 at each grade's power (the sign-off command's drop with ideal straps, and ``make signoff``'s drop with the feed points)
    :header-rows: 1
    :widths: 46 27 27
 
@@ -337,13 +338,15 @@ tall together) is crossed by one M9 strap of each net that carries the
 whole column, and over ``u_shadow_0`` and ``u_shadow_2`` two VDD straps
 share it (Measured figures, Strap currents). A strap fed at points s
 apart, with a load of i per unit length between them, drops i r s^2 / 8 at
-the middle. With the 0.8 um strap at 0.401 ohm/sq, the worst macro strap
-keeps within 10.5 mV for feeds up to 22.7 um apart at 900 MHz (21.8 mA on
-the strap) and 21.6 um at 1 GHz (24.2 mA). Along M9 alone, feeds 19.44 um
-apart leave 7.5 mV at 900 MHz and 8.3 mV at 1 GHz, and four pitches
-(25.92 um) would leave 13.2 and 14.7 mV. The design plan (Drop budget,
-Speed grade 1 GHz) gives the derivation, and the run record Drop with feed
-points on the M9 straps the runs.
+the middle. With the 0.8 um strap at 0.401 ohm/sq and the strap currents
+of sign-off run 17, the worst macro strap keeps within 10.5 mV for feeds
+up to 22.7 um apart at 900 MHz (21.8 mA on the strap) and 21.6 um at
+1 GHz (24.2 mA). Along M9 alone, feeds 19.44 um apart leave 7.5 mV at
+900 MHz and 8.3 mV at 1 GHz, and four pitches (25.92 um) would leave 13.2
+and 14.7 mV (``scripts/strap_drop.py`` on run 17's drop with ideal straps
+at each grade). The design plan (Drop
+budget, Speed grade 1 GHz) gives the derivation, and the run record Drop
+with feed points on the M9 straps the earlier runs.
 
 Clocks
 ------
@@ -427,12 +430,14 @@ comes out far earlier than the ``clk_core`` tree, so a chain of delay
 buffers (``clk_axi_delay*``, BUFx2 of the approved list) stands at its root,
 between the port and the tree's first buffer. The clock tree stage sizes
 the chain on the placement estimate, averaged over the corners. The ECO
-stage then trims it on the extracted routes, after routing. It may add or
-remove one chain buffer on the ``clk_axi`` port net, and change some chain
+stage then trims it on the extracted routes, after routing. It may add one
+chain buffer on the ``clk_axi`` port net or remove the first chain buffer
+off it, and change some chain
 buffers to the SLVT or RVT flavour in the same footprint and wiring, and it
 takes the change that leaves the worse corner closest on both sign-off's
 and the router's extraction. Its log gives the starting offset and the
-worth of each change (FLW-0973) and the change it made (FLW-0977).
+worth of each change (FLW-0973), the offset on the router's extraction
+(FLW-0979) and the change it made (FLW-0977).
 
 The trim is made after routing because only the extracted routes show
 where each corner lands. One chain buffer is worth about 19 ps at SS and
@@ -444,7 +449,7 @@ chain buffer at FF. A change of flavour moves the corners by different
 amounts, so the two corners can be brought together only on the routed
 figures.
 
-.. list-table:: The clk_axi chain in sign-off run 15 (clock tree log FLW-0934, ECO log FLW-0973, FLW-0977)
+.. list-table:: The clk_axi chain in sign-off run 17 (ECO log FLW-0973, FLW-0979, FLW-0977, and the clock report)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -459,25 +464,26 @@ figures.
      - -1.1 ps, +2.0 ps
    * - ``clk_axi`` against ``clk_core`` at the register file, before the
        trim, sign-off's extraction
-     - -5.7 ps
-     - -5.1 ps
+     - -3.9 ps
+     - +0.1 ps
    * - The same, router's extraction
-     - -2.9 ps
-     - -3.4 ps
+     - -2.1 ps
+     - +1.2 ps
    * - After the trim, sign-off's extraction
-     - -1.4 ps
-     - -0.2 ps
+     - +0.6 ps
+     - -2.7 ps
    * - After the trim, router's extraction (clock report)
-     - +3.2 ps
-     - +2.9 ps
+     - +3.1 ps
+     - -1.2 ps
 
-In run 15 the clock tree stage put nine BUFx2_ASAP7_75t_L in the chain
-(``clk_axi_delay6173`` to ``clk_axi_delay6181``), which brought ``clk_axi``
-to 214.2 ps against 217.8 ps on the placement estimate. The ECO stage added
-a tenth, ``clk_axi_delay8713``, on the port net and made
-``clk_axi_delay6173`` to ``clk_axi_delay6176`` BUFx2_ASAP7_75t_SL. The chain
-thus holds six LVT and four SLVT BUFx2. Sign-off times the trees as they
-are, with the window on top of them.
+In run 17 the clock tree stage put nine BUFx2_ASAP7_75t_L in the chain
+(``clk_axi_delay7249`` to ``clk_axi_delay7257``), which brought ``clk_axi``
+to 226.2 ps against 227.9 ps on the placement estimate (clock tree log
+FLW-0933, FLW-0934). The ECO stage removed ``clk_axi_delay7249``, the last
+buffer before the tree's root buffer, and made ``clk_axi_delay7250`` to
+``clk_axi_delay7253`` BUFx2_ASAP7_75t_R, for an expected +1.8 ps at SS and
+-2.6 ps at FF. The chain thus holds four LVT and four RVT BUFx2. Sign-off
+times the trees as they are, with the window on top of them.
 
 Resets
 ------
@@ -625,8 +631,8 @@ uncertainty, at SS.
 The resets are asynchronous and have no budget outside the block. In the
 shift mode every port gets 5,000 ps against a 10 ns clock, counted from
 the clock of its registers, and each scan pin from the clock of the flop
-that it meets (see Scan). The slack that run 15 left at the ports, by
-group, is under Measured figures, Read-back.
+that it meets (see Scan). The slack that run 17 left at the ports, by
+group and grade, is under Measured figures, Read-back.
 
 Scan
 ----
@@ -640,7 +646,7 @@ the functional mode both pins are 0. The scan flop has only an inverting
 output, so a chain of odd length delivers its data inverted at
 ``scan_out``.
 
-.. list-table:: Scan chains of sign-off run 15 (``make scan-sim-final``, 965 shift cycles, every chain passes)
+.. list-table:: Scan chains of sign-off run 17 (``make scan-sim-final``, 965 shift cycles, every chain passes)
    :header-rows: 1
    :widths: 18 12 18 18 12 22
 
@@ -681,7 +687,7 @@ output, so a chain of odd length delivers its data inverted at
      - 0
      - as shifted in
 
-Run 15's chains hold 14,280 scan flops, 14,224 that serve the function and
+Run 17's chains hold 14,280 scan flops, 14,224 that serve the function and
 56 spares. In the shift mode each scan pin is timed against the clock of
 the flop at its end of the chain, with the 5,000 ps budget counted from that
 clock's mean arrival: ``scan_in[0]`` against ``clk_axi``, ``scan_in[15]``,
@@ -836,51 +842,64 @@ the macros' clock-pin load from the same views as well.
 Measured figures
 ----------------
 
-Every table below comes from release 1.4.1's sign-off run 15 (``make
-signoff SIGNOFF_ARGS=--record`` on a clean clone of ead9a00, run record
-Whole sign-off runs, run 15) at 900 MHz, from the command's own report or
-from the steps that ``make signoff`` runs on the same build. The release
-run of 2.0 will replace them, grade by grade.
+Every table below comes from release 2.0's sign-off run 17 (``make
+signoff SIGNOFF_ARGS=--record`` on a clean clone of 0ee0543), from the
+command's own report at each grade or from the steps that ``make signoff``
+runs on the same build. One layout serves both grades, so a table gives
+the 1 GHz figures beside the 900 MHz ones only where they differ.
 
 Read-back
 ~~~~~~~~~
 
-.. list-table:: Sign-off run 15: worst slack of the views against sign-off's (``make read-views``, exit 0)
+.. list-table:: Sign-off run 17: worst slack of the views against sign-off's (``make read-views``, exit 0), and sign-off's own setup at 1 GHz
    :header-rows: 1
-   :widths: 16 12 18 18 18 18
+   :widths: 10 10 16 16 16 16 16
 
    * - Mode
      - Corner
      - Setup, views (ps)
      - Setup, sign-off (ps)
+     - Setup, sign-off at 1 GHz (ps)
      - Hold, views (ps)
-     - Hold, sign-off (ps)
+     - Hold, sign-off in both grades (ps)
    * - func
      - SS
-     - +163.77
-     - +163.77
-     - +18.66
-     - +18.66
+     - +215.84
+     - +215.84
+     - +130.38
+     - +12.93
+     - +12.93
    * - func
      - FF
-     - +355.36
-     - +355.36
-     - +10.17
-     - +10.17
+     - +352.22
+     - +352.22
+     - +296.22
+     - +11.09
+     - +11.09
    * - shift
      - SS
-     - +523.36
-     - +523.36
-     - +18.66
-     - +18.66
+     - +28.04
+     - +28.04
+     - +28.04
+     - +12.93
+     - +12.93
    * - shift
      - FF
-     - +819.71
-     - +819.71
-     - +10.17
-     - +10.17
+     - +731.62
+     - +731.62
+     - +731.62
+     - +11.09
+     - +11.09
 
-.. list-table:: Sign-off run 15: worst port slack of each group, netlist and timing model in the read-back's top (the model within 0.36 ps in every group)
+The 1 GHz SDC views were not read back in run 17. ``make read-views-1ghz``
+passed, but it read the 900 MHz SDC views: the make target names the
+grade's files in variables spelt in capitals (``VIEW_SDC_FUNC_SLOW``),
+the read-back looks them up with the mode and corner in lower case, and
+so it fell back to the default files. It printed a 1,111 ps ``clk_core``
+period and the same figures as the table above, and its hold agreed with
+sign-off's 1 GHz figures only because hold does not depend on the grade.
+
+.. list-table:: Sign-off run 17: worst port slack of each group at 900 MHz, netlist and timing model in the read-back's top (the model within 0.65 ps in every group)
    :header-rows: 1
    :widths: 26 12 16 16 30
 
@@ -891,66 +910,90 @@ Read-back
      - Worst port
    * - setup in, ``clk_core``, SS
      - 435
-     - +180.57
-     - +180.51
-     - ``west_valid``
+     - +215.84
+     - +215.58
+     - ``rng_valid``
    * - setup in, ``clk_axi``, SS
      - 65
-     - +781.64
-     - +781.67
+     - +784.35
+     - +784.36
      - ``axi_awvalid``
    * - setup in, ``clk_msg``, SS
      - 147
-     - +681.87
-     - +681.95
+     - +628.80
+     - +628.96
      - ``rsp_ready``
    * - setup out, ``clk_core``, SS
      - 374
-     - +247.57
-     - +247.42
-     - ``east_addr[36]``
+     - +252.01
+     - +251.80
+     - ``rng_ready``
    * - setup out, ``clk_axi``, SS
      - 41
-     - +892.28
-     - +891.92
+     - +902.01
+     - +901.70
      - ``axi_rdata[6]``
    * - setup out, ``clk_msg``, SS
      - 147
-     - +913.96
-     - +913.68
-     - ``rsp_data[65]``
+     - +911.83
+     - +911.18
+     - ``rsp_data[28]``
    * - hold in, ``clk_core``, FF
      - 435
-     - +11.74
-     - +11.67
-     - ``west_addr[61]``
+     - +11.91
+     - +11.86
+     - ``west_addr[9]``
    * - hold in, ``clk_axi``, FF
      - 65
-     - +10.86
-     - +10.68
-     - ``axi_wdata[7]``
+     - +11.13
+     - +11.01
+     - ``axi_awaddr[7]``
    * - hold in, ``clk_msg``, FF
      - 147
-     - +11.32
-     - +11.30
-     - ``req_keep[10]``
+     - +13.10
+     - +12.91
+     - ``req_data[111]``
    * - hold out, ``clk_core``, FF
      - 374
-     - +58.91
-     - +59.02
-     - ``east_data[18]``
+     - +50.88
+     - +51.01
+     - ``east_data[99]``
    * - hold out, ``clk_axi``, FF
      - 41
-     - +54.06
-     - +54.27
+     - +54.74
+     - +54.90
      - ``axi_awready``
    * - hold out, ``clk_msg``, FF
      - 147
-     - +55.61
-     - +55.78
-     - ``rsp_data[111]``
+     - +51.04
+     - +51.21
+     - ``rsp_data[105]``
 
-.. list-table:: Sign-off run 15: the views as read back
+For the 1 GHz ports, the group timing that ``make signoff`` runs on each
+grade's own constraints and sign-off's extraction gives the worst port of
+all clocks together:
+
+.. list-table:: Sign-off run 17: worst port slack of each grade (``make group-timing``)
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Ports
+     - 900 MHz (ps)
+     - 1 GHz (ps)
+   * - setup in, SS
+     - +215.8 (``rng_valid``)
+     - +159.8 (``rng_valid``)
+   * - setup out, SS
+     - +252.0 (``rng_ready``)
+     - +188.1 (``east_data[173]``)
+   * - hold in, FF
+     - +11.1 (``axi_awaddr[7]``)
+     - +11.1 (``axi_awaddr[7]``)
+   * - hold out, FF
+     - +50.9 (``east_data[99]``)
+     - +50.9 (``east_data[99]``)
+
+.. list-table:: Sign-off run 17: the views as read back
    :header-rows: 1
    :widths: 22 78
 
@@ -968,7 +1011,7 @@ Read-back
        netlist. Both corners load without a warning and link in a
        one-instance top.
    * - Netlist
-     - 46,023 cells and 9 macros: 45,407 cells that serve the function
+     - 46,085 cells and 9 macros: 45,469 cells that serve the function
        (257 of them tie cells) and 616 spare cells (56 of them tie cells).
        Tap and fill cells are not in it. It links on the kit's Liberty.
    * - SDC
@@ -990,7 +1033,7 @@ refused all seven.
 Reference registers
 ~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Sign-off run 15: the port budgets' reference registers in the SDC views
+.. list-table:: Sign-off run 17: the port budgets' reference registers in the SDC views, the same in both grades and both modes
    :header-rows: 1
    :widths: 14 43 43
 
@@ -998,14 +1041,19 @@ Reference registers
      - Reference at SS
      - Reference at FF
    * - ``clk_core``
-     - ``u_reg_file/map_entry[33].value[5]$_DFF_P_``
-     - ``u_responder/u_report_store/entry[26].value[44]$_DFF_P_``
+     - ``u_responder/u_response_fifo/slot[4].word[46]$_DFF_P_``
+     - ``u_checker/u_wbuf/gen_entry[0].data[102]$_DFF_P_``
    * - ``clk_axi``
-     - ``u_axi_port/axi_awready$_DFF_P_``
-     - ``u_axi_port/write_data[10]$_DFF_P_``
+     - ``scan_lockup_0_0``
+     - ``u_axi_port/write_addr[7]$_DFF_P_``
    * - ``clk_msg``
-     - ``u_responder/u_request_fifo/slot[4].word[10]$_DFF_P_``
-     - ``u_responder/u_request_fifo/slot[5].word[59]$_DFF_P_``
+     - ``u_responder/u_request_fifo/slot[1].word[16]$_DFF_P_``
+     - ``u_responder/u_message_port/rsp_data[89]$_DFFE_PP_``
+
+At SS the procedure picked the lockup latch of chain 0
+(``scan_lockup_0_0``, on ``clk_axi``) for the ``clk_axi`` budgets. It is a
+latch rather than a register, but only its clock arrival enters the
+budgets.
 
 Clock trees
 ~~~~~~~~~~~
@@ -1016,7 +1064,7 @@ constraints, with a ``BUFx2_ASAP7_75t_R`` on each clock pin, so the
 driver's own delay counts in. Each register's arrival is taken midway
 between early and late.
 
-.. list-table:: Sign-off run 15: insertion from the clock pin (clock report)
+.. list-table:: Sign-off run 17: insertion from the clock pin (clock report)
    :header-rows: 1
    :widths: 16 10 12 14 14 14 20
 
@@ -1030,50 +1078,50 @@ between early and late.
    * - ``clk_core``
      - SS
      - 12,836
-     - 254.1
-     - 271.9
-     - 288.7
-     - 34.5
+     - 265.6
+     - 282.2
+     - 301.6
+     - 36.0
    * - ``clk_core``
      - FF
      - 12,836
-     - 135.3
-     - 151.0
-     - 161.7
-     - 26.5
+     - 141.9
+     - 154.1
+     - 168.4
+     - 26.6
    * - ``clk_axi``
      - SS
      - 109
-     - 275.6
-     - 276.9
-     - 278.7
-     - 3.2
+     - 288.3
+     - 291.7
+     - 293.8
+     - 5.5
    * - ``clk_axi``
      - FF
      - 109
-     - 151.2
-     - 153.4
-     - 154.3
-     - 3.2
+     - 148.4
+     - 153.2
+     - 155.9
+     - 7.5
    * - ``clk_msg``
      - SS
      - 1,363
-     - 198.2
-     - 200.8
-     - 202.8
-     - 4.7
+     - 212.7
+     - 218.9
+     - 226.1
+     - 13.4
    * - ``clk_msg``
      - FF
      - 1,363
-     - 111.3
-     - 115.6
-     - 117.3
-     - 6.0
+     - 118.4
+     - 124.9
+     - 130.9
+     - 12.5
 
-On sign-off's extraction the ``clk_core`` skew reads 34.7 ps at SS (the
-command's clock check and ``make macro-clocks``).
+On sign-off's extraction the ``clk_core`` skew reads 34.3 ps at SS
+(``make macro-clocks``), and the command's clock check records 38.9 ps.
 
-.. list-table:: Sign-off run 15: the port registers against the mean of their whole clock (clock report)
+.. list-table:: Sign-off run 17: the port registers against the mean of their whole clock (clock report)
    :header-rows: 1
    :widths: 14 14 12 12 12 18 18
 
@@ -1087,47 +1135,47 @@ command's clock check and ``make macro-clocks``).
    * - west
      - ``clk_core``
      - 371
-     - 263.0
-     - 142.1
-     - -16.6 to +10.9
-     - -15.7 to +3.0
+     - 281.0
+     - 153.2
+     - -11.6 to +12.6
+     - -9.1 to +5.7
    * - east
      - ``clk_core``
      - 372
-     - 267.3
-     - 151.0
-     - -16.4 to +9.8
-     - -7.3 to +6.5
+     - 276.6
+     - 153.2
+     - -11.5 to +16.9
+     - -4.4 to +6.6
    * - entropy
      - ``clk_core``
      - 260
-     - 275.1
-     - 152.2
-     - -1.0 to +9.0
-     - -0.2 to +2.7
+     - 283.1
+     - 154.1
+     - -5.2 to +8.5
+     - -4.7 to +5.9
    * - AXI
      - ``clk_axi``
      - 104
-     - 276.8
-     - 153.5
-     - -1.3 to +1.9
-     - -2.2 to +1.0
+     - 291.8
+     - 153.4
+     - -3.2 to +2.1
+     - -4.8 to +2.7
    * - request
      - ``clk_msg``
      - 1,171
-     - 200.8
-     - 115.8
-     - -2.7 to +2.0
-     - -4.2 to +1.7
+     - 219.5
+     - 125.4
+     - -6.2 to +7.2
+     - -6.5 to +6.0
    * - response
      - ``clk_msg``
      - 156
-     - 201.5
-     - 114.8
-     - -0.4 to +1.9
-     - -3.3 to +1.5
+     - 215.2
+     - 122.1
+     - -5.7 to -2.2
+     - -5.9 to -0.0
 
-.. list-table:: Sign-off run 15: macro clock pins against the mean of the ``clk_core`` registers, negative ahead (clock report)
+.. list-table:: Sign-off run 17: macro clock pins against the mean of the ``clk_core`` registers, negative ahead (clock report)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1135,80 +1183,82 @@ command's clock check and ``make macro-clocks``).
      - SS (ps)
      - FF (ps)
    * - ``u_live_0/u_macro/rclk``
-     - -64.8
-     - -33.8
+     - -69.3
+     - -37.0
    * - ``u_live_1/u_macro/rclk``
-     - -64.1
-     - -33.1
+     - -68.7
+     - -36.4
    * - ``u_live_2/u_macro/rclk``
-     - -67.7
-     - -32.7
+     - -49.0
+     - -23.9
    * - ``u_live_3/u_macro/rclk``
-     - -69.5
-     - -34.5
+     - -78.9
+     - -41.1
    * - ``u_nonce/u_macro/clk``
-     - -69.7
-     - -38.9
+     - -28.4
+     - -16.8
    * - ``u_shadow_0/u_macro/rclk``
-     - +7.7
-     - +4.5
+     - +2.6
+     - +0.3
    * - ``u_shadow_1/u_macro/rclk``
-     - +18.2
-     - +13.7
+     - -21.7
+     - -12.5
    * - ``u_shadow_2/u_macro/rclk``
-     - +9.0
-     - +6.9
+     - -19.3
+     - -5.1
    * - ``u_shadow_3/u_macro/rclk``
-     - -28.6
-     - -14.8
+     - -19.3
+     - -5.0
 
 The timing model carries the same trees as clock-tree-path arcs, which
 carry the early and late derate and have no driver in front of them. At the
-lowest input slew of their tables, ``clk_core`` runs from 184.2 to 284.8 ps
-at SS and from 104.2 to 163.2 ps at FF, ``clk_axi`` from 244.9 to 261.1 ps
-and from 138.8 to 147.4 ps, and ``clk_msg`` from 178.4 to 199.5 ps and from
-103.0 to 117.8 ps. The low end of ``clk_core`` is a macro clock pin, not a
-register. The model gives the clock pins an input capacitance of 2.38 fF
-(``clk_core``), 3.81 fF (``clk_axi``, whose pin drives the delay chain) and
-2.45 fF (``clk_msg``) at SS, and 2.81, 3.88 and 2.87 fF at FF.
+lowest input slew of their tables, ``clk_core`` runs from 188.6 to 301.1 ps
+at SS and from 105.8 to 168.6 ps at FF, ``clk_axi`` from 257.8 to 277.6 ps
+and from 136.0 to 149.6 ps, and ``clk_msg`` from 193.4 to 218.4 ps and from
+108.7 to 128.9 ps. The low end of ``clk_core`` is a macro clock pin, not a
+register. The model gives the clock pins an input capacitance of 1.38 fF
+(``clk_core``), 3.82 fF (``clk_axi``, whose pin drives the delay chain) and
+2.37 fF (``clk_msg``) at SS, and 1.60, 3.90 and 2.80 fF at FF.
 
 Strap currents
 ~~~~~~~~~~~~~~
 
-.. list-table:: Sign-off run 15: current of each M9 strap, the V8 cuts under it added up from the drop run with ideal straps (109.8 mA a net, 900 MHz)
+.. list-table:: Sign-off run 17: current of each M9 strap at 900 MHz and 1 GHz, the V8 cuts under it added up from the drop runs with ideal straps (109.9 and 122.0 mA a net)
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 24 38 38
 
    * - Straps over
      - VDD strap at x (um): current
      - VSS strap at x (um): current
    * - ``u_shadow_0``, ``u_shadow_2``
-     - 26.46: 10.6 mA, 32.94: 11.0 mA
-     - 29.70: 21.5 mA
+     - 26.46: 10.5 and 11.7 mA, 32.94: 10.9 and 12.1 mA
+     - 29.70: 21.4 and 23.7 mA
    * - ``u_shadow_1``, ``u_shadow_3``
-     - 52.38: 21.7 mA
-     - 49.14: 21.7 mA
+     - 52.38: 21.6 and 23.9 mA
+     - 49.14: 21.5 and 23.9 mA
    * - ``u_live_0``, ``u_live_2``
-     - 130.14: 21.7 mA
-     - 133.38: 21.7 mA
+     - 130.14: 21.9 and 24.2 mA
+     - 133.38: 21.8 and 24.2 mA
    * - ``u_live_1``, ``u_live_3``
-     - 149.58: 21.8 mA
-     - 146.34: 21.8 mA
+     - 149.58: 21.8 and 24.2 mA
+     - 146.34: 21.8 and 24.2 mA
    * - nonce macro
-     - five, 78.30 to 104.22: 1.1 to 3.9 mA, 10.4 mA together
-     - five, 75.06 to 100.98: 1.1 to 3.2 mA, 10.4 mA together
+     - five, 78.30 to 104.22: 1.2 to 3.9 mA, 10.7 mA together (1.3 to
+       4.4 and 11.8 mA at 1 GHz)
+     - five, 75.06 to 100.98: 1.1 to 3.3 mA, 10.7 mA together (1.3 to
+       3.7 and 11.8 mA at 1 GHz)
    * - standard cells only
-     - 17 straps, 0.4 to 1.6 mA each
-     - 18 straps, 0.2 to 1.4 mA each
+     - 17 straps, 0.2 to 1.8 mA each (0.3 to 2.0 mA at 1 GHz)
+     - 18 straps, 0.2 to 1.3 mA each (0.2 to 1.5 mA at 1 GHz)
 
-At the 1 GHz macro power the worst macro strap carries 24.2 mA on the same
-layout (run record Drop with feed points on the M9 straps, section Release
-2.0).
+The worst macro strap for the feed spacing is the VDD strap at
+x = 149.58 um, with 21.8 mA at 900 MHz and 24.2 mA at 1 GHz
+(``scripts/strap_drop.py``, see Feed spacing).
 
 Shift window
 ~~~~~~~~~~~~
 
-.. list-table:: Sign-off run 15: ``scan_en`` and the chain 14 hop with ``clk_msg`` at the edges of its window (``make shift-window``)
+.. list-table:: Sign-off run 17: ``scan_en`` and the chain 14 hop with ``clk_msg`` at the edges of its window (``make shift-window``)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1216,30 +1266,32 @@ Shift window
      - Setup at SS, ``clk_msg`` 3,500 ps early (ps)
      - Hold at FF, ``clk_msg`` 150 ps late (ps)
    * - ``scan_en`` at ``clk_core`` flops
-     - +3,319.9
-     - +16.9
+     - +3,369.4
+     - +28.8
    * - ``scan_en`` at ``clk_axi`` flops
-     - +4,013.0
-     - +140.5
+     - +3,920.5
+     - +242.1
    * - ``scan_en`` at ``clk_msg`` flops
-     - +65.4
-     - +158.2
+     - +28.0
+     - +19.8
    * - hop of chain 14
-     - +1,274.1
-     - +4,871.5
+     - +1,076.6
+     - +4,959.1
 
-The tightest points are the early edge's setup at the ``clk_msg`` flops
-(``u_responder/u_request_fifo``) and the hold of ``scan_en`` at the
-``clk_core`` flops, +33.1 ps at SS and +16.9 ps at FF on a spare flop
-(``spare_grid_3_sdfhx1_1``). The layout repairs that hold, so the top keeps
-the 0 ps of the budget and no more. ``make shift-window`` passed in run 15.
-In that release the shift constraints still held ``scan_en`` by case
-analysis, so this check was its only timing.
+The tightest points are both at the ``clk_msg`` flops of
+``u_responder/u_request_fifo``: the early edge's setup, +28.0 ps at SS,
+and the late edge's hold, +19.8 ps at FF. Sign-off reads the same setup,
+28.04 ps, as its worst shift-mode setup at SS. The hold of ``scan_en`` at
+the ``clk_core`` flops is +28.8 ps at FF, on a spare flop
+(``spare_grid_2_sdfhx1_0``). The layout repairs these holds, so the top
+keeps the 0 ps of the budget and no more. ``make shift-window`` passed in
+run 17, and sign-off timed ``scan_en`` in the shift mode at every corner
+as well.
 
 Timing model
 ~~~~~~~~~~~~
 
-.. list-table:: Sign-off run 15: arcs of the slow Liberty view and the minimum period of each clock
+.. list-table:: Sign-off run 17: arcs of the slow Liberty view and the minimum period of each clock
    :header-rows: 1
    :widths: 16 16 16 16 36
 
@@ -1252,19 +1304,22 @@ Timing model
      - 450
      - 435
      - 388
-     - 947.5, 585.9
+     - 869.7, 557.5
    * - ``clk_axi``
      - 63
      - 61
      - 41
-     - 506.8, 264.6
+     - 451.6, 234.7
    * - ``clk_msg``
      - 149
      - 147
      - 149
-     - 841.6, 445.9
+     - 928.3, 474.1
 
-For ``clk_core`` at SS the minimum period lies 163.5 ps under 1,111 ps,
-against the 163.8 ps of sign-off's worst setup. The model's area is
-12,469.8 um2. A data input's capacitance in the slow model is 1.00 fF on
-average over the 668 data inputs and 3.74 fF at most (``west_data[198]``).
+For ``clk_core`` at SS the minimum period lies 241.3 ps under 1,111 ps and
+130.3 ps under 1,000 ps. At 1 GHz that agrees with sign-off's worst setup,
+130.4 ps on a path inside the block. At 900 MHz sign-off's worst setup,
+215.8 ps, starts at the entropy input ``rng_valid``, which the model
+carries as a setup arc and not in the period. The model's area is
+12,464.4 um2. A data input's capacitance in the slow model is 1.04 fF on
+average over the 668 data inputs and 3.55 fF at most (``west_strb[27]``).
