@@ -891,13 +891,13 @@ Read-back
      - +11.09
      - +11.09
 
-The 1 GHz SDC views were not read back in run 17. ``make read-views-1ghz``
-passed, but it read the 900 MHz SDC views: the make target names the
-grade's files in variables spelt in capitals (``VIEW_SDC_FUNC_SLOW``),
-the read-back looks them up with the mode and corner in lower case, and
-so it fell back to the default files. It printed a 1,111 ps ``clk_core``
-period and the same figures as the table above, and its hold agreed with
-sign-off's 1 GHz figures only because hold does not depend on the grade.
+The 1 GHz SDC views were read back on run 17's build after the run, once
+the make target named them as the read-back takes them (in the run itself
+it read the 900 MHz views). They read sign-off's 1 GHz slack exactly
+(+130.38 ps setup at SS, +296.22 ps at FF, hold as above), and the timing
+model stayed within 0.65 ps of the netlist in every port group, the worst
+port slacks at 1 GHz being +159.84 ps (``rng_valid``) in and +188.13 ps
+(``east_data[173]``) out at SS.
 
 .. list-table:: Sign-off run 17: worst port slack of each group at 900 MHz, netlist and timing model in the read-back's top (the model within 0.65 ps in every group)
    :header-rows: 1
