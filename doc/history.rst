@@ -11,7 +11,9 @@ on commit d505134, release 1.3 through ``eco/rtl.patch`` applied to a copy.
 Release 2.0
 -----------
 
-Release 2.0 adds the 1 GHz speed grade on release 1.4.1's function. One
+Release 2.0 is the commit tagged ``v2.0``, and its figures come from
+sign-off run 17 on 0ee0543, which has the same layout inputs. It adds the
+1 GHz speed grade on release 1.4.1's function. One
 layout, repaired to the 1 GHz constraints, is signed off under
 ``signoff/tdisp_engine.toml`` at 900 MHz and under
 ``signoff/tdisp_engine_1ghz.toml`` at 1 GHz. ``rtl/`` and ``tb/`` are

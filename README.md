@@ -46,13 +46,15 @@ ir_drop_pct` again; the goal is the documented way to hold a tighter share.
 
 ## Status
 
-Release 2.0 is signed off at both grades by sign-off run 17, `make signoff
-SIGNOFF_ARGS=--record` on a clean clone of `0ee0543`: SIGNOFF PASS under
+Release 2.0 is the commit tagged `v2.0`. It is signed off at both grades by
+sign-off run 17, `make signoff SIGNOFF_ARGS=--record` on a clean clone of
+`0ee0543`, whose layout inputs the release commit keeps unchanged: SIGNOFF PASS under
 `signoff/tdisp_engine.toml` (29 checks, 12 of 12 faults) and under
 `signoff/tdisp_engine_1ghz.toml` (28 checks). `rtl/` and `tb/` are release
 1.4.1's (RTL frozen since `963c5fd`). Two own steps of run 17 failed on their
-own scripts and passed when run again on run 17's build after the fix (see
-[Sign-off runs](runs/signoff.rst)). Nothing stands in `signoff/pending` or
+own scripts and passed when run again on run 17's build after the fix, and
+the 1 GHz read-back, which had read the 900 MHz views, was run again the same
+way (see [Sign-off runs](runs/signoff.rst)). Nothing stands in `signoff/pending` or
 `tb/pending`. The [Release history](doc/history.rst) gives each release's
 commit, changes and errata, and [Runs](runs/README.rst) has the run table and
 records, with the trial builds in [Release 2.0 layout](runs/layout20.rst).
