@@ -759,4 +759,5 @@ The other steps passed: both grades' feed-point drops (1.59% at 900 MHz,
 shift window's second reading (``scan_en`` at the ``clk_msg`` flops +28.0 ps
 setup at SS on the early edge, as sign-off reads it), the metal-only
 demonstration with its timing under both grades, and every other bad case.
-The target took about 115 minutes.
+Of the 34 steps, 32 passed and the two above failed; the 1 GHz read-back
+passed on the wrong views as said. The target took 125 minutes.
