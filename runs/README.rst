@@ -383,7 +383,8 @@ layout-picture-final`` and reduced alike (``convert -resize 800x -colors
 ``signoff.csv`` holds the figures that the sign-off command wrote with
 ``--record``: the ``tdisp_engine`` and ``tdisp_engine_1ghz`` rows on the
 build of the run on 0ee0543 (sign-off run 17, release 2.0; before it run 15
-on ead9a00, release 1.4.1), and the ``tdisp_engine_eco`` rows on the build of the run on 1b36536
-(sign-off run 10), release 1.3's metal variant. The record check compares
+on ead9a00, release 1.4.1), and the ``tdisp_engine_1ghz_eco`` rows of the
+metal-only demonstration change signed off whole on that build (release
+1.3's ``tdisp_engine_eco`` rows are gone). The record check compares
 later runs with them.
 

@@ -37,22 +37,22 @@ tdisp_engine_1ghz,setup_slack_ns,0.028044
 tdisp_engine_1ghz,synth_cells,37947
 tdisp_engine_1ghz,timed_endpoints,75312
 tdisp_engine_1ghz,wire_length_um,574857
-tdisp_engine_eco,bench_commits,66
-tdisp_engine_eco,bench_commits_under_writes,66
-tdisp_engine_eco,bench_latency_max_cycles,6
-tdisp_engine_eco,bench_latency_min_cycles,6
-tdisp_engine_eco,bench_west_accept_pct,100
-tdisp_engine_eco,cell_area_um2,8690.16
-tdisp_engine_eco,core_area_um2,21973.1
-tdisp_engine_eco,die_area_um2,23290.7
-tdisp_engine_eco,excepted_endpoints,2952
-tdisp_engine_eco,exceptions,20
-tdisp_engine_eco,hold_slack_ns,0.010834
-tdisp_engine_eco,latency_spread_cycles,0
-tdisp_engine_eco,max_delays_ns,6.111
-tdisp_engine_eco,period_ns,1.111
-tdisp_engine_eco,power_mw,76.556
-tdisp_engine_eco,setup_slack_ns,0.207733
-tdisp_engine_eco,synth_cells,38211
-tdisp_engine_eco,timed_endpoints,61024
-tdisp_engine_eco,wire_length_um,535045
+tdisp_engine_1ghz_eco,bench_commits,66
+tdisp_engine_1ghz_eco,bench_commits_under_writes,66
+tdisp_engine_1ghz_eco,bench_latency_max_cycles,6
+tdisp_engine_1ghz_eco,bench_latency_min_cycles,6
+tdisp_engine_1ghz_eco,bench_west_accept_pct,100
+tdisp_engine_1ghz_eco,cell_area_um2,8745.45
+tdisp_engine_1ghz_eco,core_area_um2,21973.1
+tdisp_engine_1ghz_eco,die_area_um2,23290.7
+tdisp_engine_1ghz_eco,excepted_endpoints,2950
+tdisp_engine_1ghz_eco,exceptions,19
+tdisp_engine_1ghz_eco,hold_slack_ns,0.011087
+tdisp_engine_1ghz_eco,latency_spread_cycles,0
+tdisp_engine_1ghz_eco,max_delays_ns,6
+tdisp_engine_1ghz_eco,period_ns,1
+tdisp_engine_1ghz_eco,power_mw,85.4303
+tdisp_engine_1ghz_eco,setup_slack_ns,0.02855
+tdisp_engine_1ghz_eco,synth_cells,37917
+tdisp_engine_1ghz_eco,timed_endpoints,75312
+tdisp_engine_1ghz_eco,wire_length_um,574947

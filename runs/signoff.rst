@@ -761,3 +761,26 @@ setup at SS on the early edge, as sign-off reads it), the metal-only
 demonstration with its timing under both grades, and every other bad case.
 Of the 34 steps, 32 passed and the two above failed; the 1 GHz read-back
 passed on the wrong views as said. The target took 125 minutes.
+
+The metal-only demonstration under the 1 GHz ECO configuration
+---------------------------------------------------------------
+
+Once in release 2.0 the demonstration change of ``make eco-metal-demo``
+(tests/cases/eco_metal_demo, its metal variant ``metal_demo`` on run 17's
+layout) was signed off whole under ``signoff/tdisp_engine_1ghz_eco.toml``:
+``make signoff-metal-demo-1ghz SIGNOFF_ARGS=--record`` on run 17's build,
+from the clone of 0ee0543, in 58 minutes beside the release run.
+
+::
+
+   PASS  frozen       11 of 11 items passed, 600 s
+   PASS  mutants      2 of 2 items passed, 3463 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS tdisp_engine_1ghz_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS is +130.4 ps functional and +28.6 ps shift, hold +11.1 ps at
+FF, the drop 1.34%, and the patched RTL's bench, coverage and mutants
+passed. Its ``tdisp_engine_1ghz_eco`` rows in ``runs/signoff.csv`` replace
+release 1.3's ``tdisp_engine_eco`` rows, which came from a layout that no
+longer exists. In every ``make signoff`` the same change is held to
+``[frozen]`` and timed under both ECO configurations.
