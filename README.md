@@ -54,8 +54,10 @@ sign-off run 17, `make signoff SIGNOFF_ARGS=--record` on a clean clone of
 1.4.1's (RTL frozen since `963c5fd`). Two own steps of run 17 failed on their
 own scripts and passed when run again on run 17's build after the fix, and
 the 1 GHz read-back, which had read the 900 MHz views, was run again the same
-way (see [Sign-off runs](runs/signoff.rst)). Nothing stands in `signoff/pending` or
-`tb/pending`. The [Release history](doc/history.rst) gives each release's
+way (see [Sign-off runs](runs/signoff.rst)). The metal-only mode's demonstration change on this layout was signed off
+whole under `signoff/tdisp_engine_1ghz_eco.toml` on run 17's build (SIGNOFF
+PASS), and its rows replace release 1.3's in `runs/signoff.csv`. Nothing
+stands in `signoff/pending` or `tb/pending`. The [Release history](doc/history.rst) gives each release's
 commit, changes and errata, and [Runs](runs/README.rst) has the run table and
 records, with the trial builds in [Release 2.0 layout](runs/layout20.rst).
 
