@@ -372,6 +372,16 @@ Figures that rest on the macros' typical-only Liberty are estimates.
      - 0 (router and deck)
      - 46,085 placed cells, 57.7%, SLVT 1.8%
 
+   * - make signoff-run and signoff-run-1ghz, ``--release`` (release 2.0, sign-off run 18)
+     - 360dd4b, clean clone
+     - whole layout and the command under both grades with the release bars, SIGNOFF PASS (30 and 29 checks), records compared (21 of 21 each)
+     - as run 17
+     - 0
+     - as run 17
+     - as run 17 (identical final DEF)
+     - 0 (router and deck)
+     - as run 17
+
 ``routed.png`` is the picture of release 2.0's layout from the ``make
 signoff`` run on 0ee0543 (sign-off run 17), drawn by ``make
 layout-picture-final`` and reduced alike (``convert -resize 800x -colors

@@ -784,3 +784,28 @@ passed. Its ``tdisp_engine_1ghz_eco`` rows in ``runs/signoff.csv`` replace
 release 1.3's ``tdisp_engine_eco`` rows, which came from a layout that no
 longer exists. In every ``make signoff`` the same change is held to
 ``[frozen]`` and timed under both ECO configurations.
+
+Run 18: release 2.0, ``make signoff-run signoff-run-1ghz SIGNOFF_ARGS=--release`` on a clean clone of 360dd4b (passed)
+------------------------------------------------------------------------------------------------------------------------
+
+The release commit (tag ``v2.0``), which holds run 17's records. The layout
+was built again (874 s) to a final DEF identical byte for byte to run 17's,
+and the sign-off command ran under both grades' configurations with the
+release bars, side by side (signoff-run-1ghz passed in 3273 s, signoff-run passed in 3544 s). The whole ``make signoff`` was not run
+again on the release commit: it takes about two hours, and the own steps
+were run in run 17 on the same layout inputs.
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 3189 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 301 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tdisp_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 3218 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tdisp_engine_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

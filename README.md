@@ -46,7 +46,10 @@ ir_drop_pct` again; the goal is the documented way to hold a tighter share.
 
 ## Status
 
-Release 2.0 is the commit tagged `v2.0`. It is signed off at both grades by
+Release 2.0 is the commit tagged `v2.0` (`360dd4b`). Its release run, sign-off
+run 18, rebuilt the layout to run 17's final DEF byte for byte and passed the
+sign-off command with the release bars under both grades (30 and 29 checks,
+records 21 of 21 each). It is signed off at both grades by
 sign-off run 17, `make signoff SIGNOFF_ARGS=--record` on a clean clone of
 `0ee0543`, whose layout inputs the release commit keeps unchanged: SIGNOFF PASS under
 `signoff/tdisp_engine.toml` (29 checks, 12 of 12 faults) and under
