@@ -489,14 +489,17 @@ Resets
 ------
 
 ``rst_core_n``, ``rst_axi_n`` and ``rst_msg_n`` are active low. Each may be
-asserted at any time, without regard to its clock, and is synchronised into
-its own domain by two flops and a registered output, so its domain sees it
-change at the third edge of its clock after the pin changes. The registers
-reset synchronously, so each clock must run while its reset is asserted. A
-core reset also needs ``clk_msg`` running, because the core waits until the
-message side has stopped taking request beats, or, with ``rst_msg_n``
-asserted too, for the message reset to arrive through its synchroniser. Each
-reset can be asserted alone, and the other two domains keep running.
+asserted at any time, without regard to its clock, except that
+``rst_core_n`` must stay high until 8 ns after the core leaves reset (the
+leave edge in the table). A pulse on any of them must span two rising edges of its clock. Each is
+synchronised into its own domain by two flops and a registered output, so
+its domain sees it change at the third edge of its clock after the pin
+changes. The registers reset synchronously, so each clock must run while its
+reset is asserted. A core reset also needs ``clk_msg`` running, because the
+core waits until the message side has stopped taking request beats, or, with
+``rst_msg_n`` asserted too, for the message reset to arrive through its
+synchroniser. Each reset can be asserted alone, and the other two domains
+keep running.
 
 .. list-table::
    :header-rows: 1
@@ -510,20 +513,26 @@ reset can be asserted alone, and the other two domains keep running.
        beats (``clk_core`` edge 4, then ``clk_msg`` edge 3). The core reset
        asserts 10 to 12 ``clk_core`` edges after the pin falls at 900 MHz,
        and 11 or 12 at 1 GHz. ``west_ready`` and ``rng_ready`` fall at that
-       edge, and ``east_valid`` and ``east_verdict`` are 0 after the next.
-       The reset lasts at least 16 ``clk_core`` cycles, and a pulse that
-       spans two ``clk_core`` edges is enough to run it whole. With the
-       message reset already asserted, the core reset asserts at
-       ``clk_core`` edge 6 instead. After the pin rises, the core leaves
-       reset at ``clk_core`` edge 4, the AXI readies rise at the following
-       ``clk_axi`` edge, ``req_ready`` rises 17 to 26 ns after the pin in
-       both grades, and the image clear ends with ``west_ready`` at edge
-       132 and ``rng_ready`` at edge 133.
+       edge, and ``east_valid``, ``east_kind`` and ``east_verdict`` are 0
+       after the next. The reset lasts at least 16 ``clk_core`` cycles, and
+       a pulse that spans two ``clk_core`` edges is enough to run it whole.
+       With the message reset already asserted and the pin low for three
+       ``clk_core`` edges or more, the core reset asserts at ``clk_core``
+       edge 6 instead. After the pin rises, the core leaves reset at
+       ``clk_core`` edge 4 (the leave edge). When the message reset is seen
+       in the core domain while the pin is still seen low there (up to edge
+       3), the leave edge is 16 cycles after the earlier of edge 3 and the
+       edge at which the end of the message reset reaches the core, and not
+       before edge 4, so edge 19 when both pins rise together. From the
+       leave edge, the AXI readies rise at the next ``clk_axi`` edge,
+       ``req_ready`` rises 15.1 to 17.1 ns later at 900 MHz and 15 to 17 ns
+       at 1 GHz (up to 23.1 and 23 ns with late synchronisers), and the
+       image clear ends with ``west_ready`` at edge 128 and ``rng_ready`` at
+       edge 129 after it.
    * - message
      - ``req_ready`` and ``rsp_valid`` are 0 from ``clk_msg`` edge 4 and both
        FIFOs are flushed. ``req_ready`` rises at ``clk_msg`` edge 9 after the
-       pin rises, once the pin has been low for at least 8 ``clk_msg``
-       cycles.
+       pin rises, or at edge 13 after it fell if that is later.
    * - AXI
      - The register file stops taking accesses at ``clk_axi`` edge 3, and
        the AXI readies and valids are 0 from edge 4. The readies rise at
@@ -542,9 +551,10 @@ the clocks running, every output that has a reset value reaches it by
 at 1 GHz, and keeps it while the pins stay low. ``east_addr``, ``east_rid``,
 ``east_data``, ``east_strb`` and ``rsp_data`` have no reset value and stay
 unknown until the first write leaves east or the first response beat is
-offered. The interface specification (tdisp_engine interface), section
-Resets, subsection Power-up, gives the edge for each domain and the case
-where the resets are not held together.
+offered. When all three pins are released together, the core leaves reset
+at ``clk_core`` edge 19. The interface specification (tdisp_engine
+interface), section Resets, subsection Power-up, gives the edge for each
+domain and the case where the resets are not held together.
 
 Power-up order
 ~~~~~~~~~~~~~~

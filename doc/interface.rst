@@ -11,7 +11,7 @@ error status, and an entropy port feeds the start nonces.
 This document is what the testbench is written from. It covers the ports, the
 timing seen at them, the checks, the register map, the messages, and the
 outcome wherever two requests meet on one address or resource. How the block
-is built is in the design plan. It describes release 2.0 in both of its
+is built is in the design plan. It describes release 2.1 in both of its
 speed grades, and the errata at the end list where releases 1.2 and 1.3
 behave otherwise.
 
@@ -51,9 +51,11 @@ in both.
 
 Each clock has its own reset (``rst_core_n``, ``rst_axi_n``, ``rst_msg_n``).
 They are active low and can be asserted at any time, without regard to the
-clock. Each is released inside through a two-flop synchroniser in its own
-domain. What a reset of one domain alone does at every port is given under
-Resets below.
+clock, except that ``rst_core_n`` must stay high until 8 ns after the core
+leaves reset (see Core reset alone). A pulse on ``rst_axi_n`` or
+``rst_msg_n`` must span two rising edges of its clock. Each is released
+inside through a two-flop synchroniser in its own domain. What a reset of
+one domain alone does at every port is given under Resets below.
 
 Two modes are used. In the functional mode ``test_mode`` and ``scan_en`` are
 0. In the shift mode both are 1, all three clock ports run at 100 MHz from the
@@ -64,9 +66,12 @@ Ports
 
 All outputs except ``scan_out`` come straight from registers. The reset value
 is the value during the reset of the port's own domain and until the port is
-ready again. An output shown as "hold" is not reset (or, with "then hold",
-reset once), keeps its last value, and is only meaningful while its valid is
-high.
+ready again. An output shown as "hold" has no reset value. One shown as "0,
+then hold" is 0 from ``clk_axi`` or ``clk_msg`` edge 4 of a reset of its
+domain, or from the ``clk_core`` edge after the core reset asserts, until its
+next transfer. Both keep their last value outside a reset of their domain,
+can change during one with their valid low, and are only meaningful while
+their valid is high.
 
 Host writes, west edge (``clk_core``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -528,8 +533,9 @@ A checked write is 1 even when its care bits are all 0.
 
 A flagged write moves its interface to ERROR, and the next write already sees
 ERROR. A write to an interface in ERROR is not checked (verdict 0) but still
-enters the live image. Every flagged write also updates ERR_STATUS,
-ERR_COUNT and the capture registers.
+enters the live image. Every flagged write also sets ERR_STATUS.FLAGGED and
+counts in ERR_COUNT, and the first one after FLAGGED was cleared is captured
+in ERR_INFO and ERR_ADDR (see Register map).
 
 For example, with LOCK_MASK[2] = 0x0000_FF00 and the locked dword 2 of
 interface 5 (in RUN) at 0x1122_3344, a write to block 0 with strobes 0x0000_0F00 and
@@ -576,7 +582,8 @@ refusals are judged on the value that the write would leave.
    * - 0x010
      - ERR_INFO
      - RO
-     - First flagged write since FLAGGED was clear: [5:0] iface, [8] kind,
+     - First flagged write since FLAGGED was clear, kept until the next
+       flagged write after FLAGGED is cleared: [5:0] iface, [8] kind,
        [31:16] rid (0)
    * - 0x014
      - ERR_ADDR_LO
@@ -601,8 +608,8 @@ refusals are judged on the value that the write would leave.
    * - 0x02C
      - BAR_SHIFT
      - RW, refused while locked
-     - [4:0] n (12). A write is refused unless the 32-bit word it leaves is
-       12 to 20.
+     - [4:0] n (12). A write is refused unless all 32 bits of the word it
+       leaves, after the strobes, give 12 to 20 (0x2C is refused).
    * - 0x030
      - CFG_WINDOW
      - RW, refused while locked
@@ -635,8 +642,13 @@ in flight together. Counting ``clk_axi`` edges:
 
 * A write completed at edge a (AW and W both held) is performed by the
   register file at edge a+1, and ``axi_bvalid`` is high after edge a+2.
+  Host writes accepted at the ``clk_core`` edge of edge a+1 or later are
+  decoded with the new value, and from the ``clk_core`` edge before it for
+  LOCK_MASK.
 * A read taken at edge a is answered with ``axi_rvalid`` high after edge a+2,
-  with the value after every write completed at edge a or earlier.
+  with the value after every write completed at edge a or earlier. STATE and
+  the ERR registers are returned as they stand after edge a+1. A host write
+  accepted at ``clk_core`` edge n and flagged shows in them after edge n+4.
 * ``axi_awready`` and ``axi_wready`` are low from the edge that takes their
   channel until the edge at which B is taken, and ``axi_arready`` from the AR
   edge until the edge at which R is taken. With ``axi_bready`` and
@@ -658,6 +670,13 @@ INVALID_REQUEST. For example a 28-byte message is two beats with keep
 0xFFFF and 0x0FFF, and a 60-byte message four beats with the last keep
 0x0FFF. Responses use the same format. A beat is taken at an edge at which
 valid and ready are both high, and the sender holds the beat until then.
+
+A response is built one byte a core cycle. With ``rsp_ready`` held high it
+offers a full beat every 16 ``clk_core`` cycles (8 ``clk_msg`` cycles at
+1 GHz, 8 or 9 at 900 MHz, one more or fewer when a synchroniser resolves
+late), and its last beat as many core cycles after the one before as it
+holds bytes. Beats that wait in the response FIFO while ``rsp_ready`` is low
+leave one a ``clk_msg`` cycle.
 
 The block handles one request at a time and answers every request with
 exactly one response, in the order the requests arrived. The request FIFO
@@ -774,7 +793,8 @@ Response format
      - payload
      - per code
 
-Bytes that a short request did not carry are echoed as 0.
+Bytes that a short request did not carry are echoed as 0. For a request
+that breaks the keep format, the echoed bytes are free.
 
 Checks
 ~~~~~~
@@ -878,8 +898,9 @@ GET_DEVICE_INTERFACE_REPORT
    PORTION_LENGTH. The response carries PORTION_LENGTH at 28..29,
    REMAINDER_LENGTH at 30..31, and then bytes OFFSET to
    OFFSET + PORTION_LENGTH - 1 of the report. LENGTH 0 gives an empty portion.
-   If a shadow row that the report needs can't be read within 256 core cycles,
-   the answer is BUSY (see Meeting points).
+   Every report reads both shadow rows of its interface, whatever its OFFSET
+   and LENGTH, and if one can't be read within 256 core cycles the answer is
+   BUSY (see Meeting points).
 
 GET_DEVICE_INTERFACE_STATE
    Response byte 28 is the state: 0 CONFIG_UNLOCKED, 1 CONFIG_LOCKED, 2 RUN,
@@ -888,7 +909,8 @@ GET_DEVICE_INTERFACE_STATE
 START_INTERFACE_REQUEST
    The request carries the nonce at 28..59. If it differs from the nonce
    issued at the last lock of the interface, the answer is INVALID_NONCE and
-   the state is unchanged. Otherwise the interface moves to RUN.
+   the state is unchanged, even when a flagged write moved the interface to
+   ERROR after the decode. Otherwise the interface moves to RUN.
 
 STOP_INTERFACE_REQUEST
    The interface moves to CONFIG_UNLOCKED from any state.
@@ -898,7 +920,8 @@ Errors
 
 A TDISP_ERROR response has response code 0x7F and is 36 bytes long. It
 carries ERROR_CODE at 28..31 and ERROR_DATA = 0 at 32..35. Every TDISP_ERROR
-sets ERR_STATUS.REQ_ERROR.
+sets ERR_STATUS.REQ_ERROR by the time its last beat is offered. One that a
+message reset stops may or may not set it.
 
 .. list-table::
    :header-rows: 1
@@ -943,6 +966,12 @@ The report of interface i is 100 bytes, little endian fields. Here f is the
 function of the request, n is BAR_SHIFT and BAR_BASE is
 {BAR_BASE_HI, BAR_BASE_LO[31:12], 12'h000}. BAR_BASE should be aligned to
 2^(n+6), since the decode ignores its bits below n+6 and the report does not.
+FIRST_PAGE uses BAR_BASE and BAR_SHIFT as they are at the report's decode.
+NUMBER_OF_PAGES is built from BAR_SHIFT as it stands when the response
+reaches bytes 24 and 25, one byte a core cycle. The two differ only when
+BAR_SHIFT is written during the report. Such a write is refused while any
+interface is CONFIG_LOCKED or RUN, so it needs a flagged write that has left
+none locked, and one performed between the two bytes mixes two values.
 
 .. list-table::
    :header-rows: 1
@@ -997,11 +1026,13 @@ A word is taken at a rising edge of ``clk_core`` at which ``rng_valid`` and
 word taken is bits 63:0, the fourth bits 255:192, and nonce byte k is bits
 8k+7:8k, which is also byte 28+k of the LOCK response. ``rng_ready`` is high
 while the pool holds fewer than four words and the core domain is out of
-reset and has finished the image clear. After a core reset it rises one cycle
-after ``west_ready``. The pool holds one nonce. A LOCK that
-reaches its commit point takes it, even when a message reset stops its
-response, and the pool then fills again from empty. A LOCK that is refused
-takes nothing. After a core reset the pool is
+reset and has finished the image clear. After a core reset it rises one
+cycle after ``west_ready``. The pool holds one nonce. A LOCK that reaches
+its commit point takes it by the time its response's last beat is offered,
+and the pool then fills again from empty. When a message reset stops the
+response, the LOCK still takes the nonce, at the later of ``clk_core`` edge
+6 after the commit point and the edge after the drop edge (see Message reset
+alone). A LOCK that is refused takes nothing. After a core reset the pool is
 empty.
 
 Meeting points
@@ -1031,11 +1062,17 @@ Report and checker on the shadow
    The interface report and the checker share the read port of the locked
    image. The checker has priority, and the report takes a slice that the
    checker leaves idle or shares a read of the same row. The report never
-   lowers ``west_ready``. Each of the two rows of a report must be read within
-   256 core cycles of the report asking for it, or the answer is TDISP_ERROR
-   BUSY. BUSY can only come when, for 256 consecutive core cycles, the
-   checker read every slice that the report still needed, for other rows
-   (for example a stream of full-strobe writes to other locked interfaces).
+   lowers ``west_ready``. Slice k of a row is dwords 2k and 2k+1 of its
+   block, one image macro each. A checked write reads slice k of its row
+   when any of its care bits there is 1, except a write compared with a lock
+   that is still being copied (accepted at one of the three edges after the
+   commit point). Writes to an interface accepted at the two edges after a
+   flagged write to it read their slices too, although they are not checked.
+   Each of the two rows of a report must be read within 256 core cycles of
+   the report asking for it, or the answer is TDISP_ERROR BUSY. BUSY can only
+   come when, for 256 consecutive core cycles, the checker read every slice
+   that the report still needed, for other rows (for example a stream of
+   full-strobe writes to other locked interfaces).
    No lock copy can meet a report, since one request is handled at a time.
 
 Checker and responder on the state
@@ -1168,6 +1205,10 @@ three pins held low from power-up, every output but these five is at its
 reset value from ``clk_core`` edge 11, at most 12.2 ns after power-up at
 900 MHz and 11.0 ns at 1 GHz, for as long as the pins stay low.
 
+The first release follows Core reset alone from the rise of ``rst_core_n``.
+When all three pins are released together, the message reset is still seen
+in the core domain, so the core leaves reset at ``clk_core`` edge 19.
+
 The first resets after power-up must come in one order. The AXI reset must
 act before the first core reset ends, so ``rst_axi_n`` must fall for the first
 time at least three ``clk_axi`` cycles (6.7 ns at 900 MHz, 6.0 ns at 1 GHz)
@@ -1210,43 +1251,69 @@ before the register file behind it is reset.
        taken, one beat with ``rsp_last`` = 1, ``rsp_keep`` = 0 and
        ``rsp_data`` = 0 follows. A response whose last beat is already on
        the port ends with it, and no closing beat follows. A response of
-       which no beat has been sent is dropped.
+       which no beat has been sent is dropped. A beat counts as sent once it
+       is offered.
    * - ``clk_core`` edge 3 after that
      - The core reset asserts, and ``west_ready`` and ``rng_ready`` fall at
        the same edge, so no write or word is taken while the core is in
-       reset. At the next ``clk_core`` edge ``east_valid`` and
-       ``east_verdict`` are 0 and the pipeline is cleared. This is 10 to 12
-       ``clk_core`` edges after ``rst_core_n`` falls at 900 MHz, and 11 or
-       12 at 1 GHz.
+       reset. At the next ``clk_core`` edge ``east_valid``, ``east_kind``
+       and ``east_verdict`` are 0 and the pipeline is cleared. This is 10 to
+       12 ``clk_core`` edges after ``rst_core_n`` falls at 900 MHz, and 11
+       or 12 at 1 GHz.
    * - while the core is in reset
      - The AXI readies stay low, so no AR, AW or W is taken. An access that
        the AXI port holds, whole or half taken, is answered with SLVERR (read
        data 0), so B and R handshakes can still occur.
-   * - ``clk_core`` edge 4 after ``rst_core_n`` rises
+   * - ``clk_core`` edge 4 after ``rst_core_n`` rises, or later when the
+       message reset overlaps (the leave edge)
      - The core leaves reset, at the earliest 16 cycles after it entered.
        A reset once started always runs to the end, so a pulse on
        ``rst_core_n`` only needs to span two ``clk_core`` edges.
-   * - ``clk_core`` edge 5 or 6 after ``rst_core_n`` rises
-     - At the ``clk_axi`` edge that falls there, the AXI readies rise, so an
-       access can be taken at the next ``clk_axi`` edge (``clk_core`` edge 7
-       or 8).
-   * - 17 to 26 ns after ``rst_core_n`` rises, in both grades
+       ``rst_core_n`` must then stay high until at least 8 ns after the
+       leave edge, or the next pulse can be lost or start late. That is
+       12.5 ns after it rose at 900 MHz and 12 ns at 1 GHz when the core
+       leaves at edge 4.
+   * - the first ``clk_axi`` edge after the leave edge (``clk_core`` edge 5
+       or 6 after ``rst_core_n`` rises when the core leaves at edge 4)
+     - The AXI readies rise, so an access can be taken at the next
+       ``clk_axi`` edge.
+   * - 15.1 to 17.1 ns after the leave edge at 900 MHz, 15 to 17 ns at
+       1 GHz, and up to 23.1 and 23 ns when the synchronisers resolve late
+       (18.4 to 21.6 ns and 18 to 21 ns after ``rst_core_n`` rises when the
+       core leaves at edge 4)
      - ``req_ready`` rises. The remaining beats of a request whose first
        beats were taken before the reset are taken and discarded, up to and
        including its ``req_last`` beat. A request that was taken whole but
-       not answered gets no response. Requests sent now are answered, and
-       those that need the images (LOCK, report) wait for the image clear.
-   * - ``clk_core`` edge 132 after ``rst_core_n`` rises
+       not answered gets no response. Requests sent now are answered without
+       waiting for the image clear. The pool fills only after the clear, so
+       a LOCK that passes the other checks before then is answered
+       INSUFFICIENT_ENTROPY, and no interface is locked for a report to
+       read.
+   * - ``clk_core`` edge 128 after the leave edge (edge 132 after
+       ``rst_core_n`` rises when the core leaves at edge 4)
      - The image clear (128 cycles) has ended and ``west_ready`` rises. The
-       first write can be accepted at edge 133.
-   * - ``clk_core`` edge 133
+       first write can be accepted at the next edge.
+   * - ``clk_core`` edge 129 after the leave edge
      - ``rng_ready`` rises.
 
 The AXI readies thus fall at least three ``clk_axi`` cycles before the core
-reset asserts. When the message side is already in reset, the stop request
-needs no acknowledge and the core reset asserts at ``clk_core`` edge 6 after
+reset asserts. When the message side is already in reset and ``rst_core_n``
+stays low for three ``clk_core`` edges or more, the stop request needs no
+acknowledge and the core reset asserts at ``clk_core`` edge 6 after
 ``rst_core_n`` falls, one ``clk_axi`` cycle or more after the AXI readies
-fell. The rows from the rise of ``rst_core_n`` on hold as written.
+fell. A shorter pulse waits for the acknowledge as in the table. If the
+message reset reaches the core while the core reset waits for the
+acknowledge and ``rst_core_n`` is still low, the core reset asserts at the
+drop edge of Message reset alone, and not before edge 6.
+
+If the message reset is seen in the core domain while ``rst_core_n`` is
+still seen low there, that is up to ``clk_core`` edge 3 after it rises, the
+leave edge is 16 ``clk_core`` cycles after the earlier of that edge 3 and
+the edge at which the end of the message reset reaches the core (the second
+``clk_core`` edge after ``clk_msg`` edge 3 after ``rst_msg_n`` rises), and
+not before edge 4. When both pins rise together, or ``rst_msg_n`` rises
+last, the core leaves reset at edge 19. A message reset that reaches the core
+later does not delay the leave edge.
 
 Writes accepted at the edge at which ``west_ready`` falls and at the five
 edges before it are dropped, so ``east_valid`` stays low for them. Every
@@ -1279,12 +1346,11 @@ Message reset alone
        Otherwise it is abandoned: the interface stays CONFIG_UNLOCKED, no
        nonce is taken and no offset is stored. START and STOP that took
        effect stay.
-   * - ``clk_msg`` edge 9 after ``rst_msg_n`` rises
-     - ``req_ready`` rises, provided ``rst_msg_n`` was low for at least 8
-       ``clk_msg`` cycles (a shorter pulse delays it until the flush is
-       acknowledged). The first request then starts afresh with its first
-       beat, and gets exactly its own response. No beat of a response begun
-       before the reset is sent.
+   * - ``clk_msg`` edge 9 after ``rst_msg_n`` rises, or edge 13 after it
+       fell if that is later
+     - ``req_ready`` rises. The first request then starts afresh with its
+       first beat, and gets exactly its own response. No beat of a response
+       begun before the reset is sent.
 
 The west, east, AXI and entropy ports are not affected.
 
@@ -1305,8 +1371,10 @@ AXI reset alone
        completed at edge 2 or earlier is performed, and one completed at
        edge 3 is not. A write that still waits behind a request (see AXI
        writes while locked) when the register file stops is dropped, so the
-       next write after the reset gets only its own answer. No response is
-       given for any of these, nor for a read in flight.
+       next write after the reset gets only its own answer. Answers raised
+       up to edge 2 can still be taken at edge 3, and none is raised later,
+       so a write completed at edge 1 or later, a write that waits behind a
+       request and a read taken at edge 1 or later get no response.
    * - ``clk_axi`` edge 4 after ``rst_axi_n`` rises
      - The three readies rise, and the first access can be taken at edge 5.
 

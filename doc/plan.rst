@@ -173,8 +173,9 @@ with a non-zero pattern so that a missing image clear shows in simulation. The
 macros' Liberty is typical only. Timing through them carries a 10% derate,
 and every figure below that rests on it is an estimate.
 
-After the core reset ends, ``commit_engine`` writes zero into rows 0 to 127
-of all eight image macros at once, one row a cycle (128 cycles).
+After the core reset ends, ``write_checker`` writes zero into rows 0 to 127
+of all eight image macros at once (the live banks through ``wbuf``'s write
+port), one row a cycle (128 cycles).
 ``west_ready`` and ``rng_ready`` stay low until it has finished.
 
 Write buffer
@@ -333,24 +334,45 @@ core would then forget.
    * - reset held
      - at least 16 ``clk_core`` cycles, and until the pin has risen
    * - ``rst_core_n`` released, ``core_rst`` falls together with the stop
-       request
-     - ``clk_core`` edge 4 after the pin rises
+       request (the leave edge L)
+     - ``clk_core`` edge 4 after the pin rises, or later when the message
+       reset overlaps (below)
    * - AXI readies rise
-     - next ``clk_axi`` edge (``clk_core`` edge 5 or 6)
+     - next ``clk_axi`` edge (L+1 or L+2)
    * - FIFO flushes finish, ``req_ready`` rises, rest of a cut request
        discarded up to its ``req_last``
-     - 17 to 26 ns after the pin rises, in both grades
+     - 15.1 to 17.1 ns after L at 900 MHz, 15 to 17 ns at 1 GHz (23.1 and
+       23 ns with late synchronisers)
    * - image clear, rows 0 to 127 of all eight image macros
-     - ``clk_core`` edges 5 to 132
+     - ``clk_core`` edges L+1 to L+128
    * - ``west_ready`` rises, then ``rng_ready``
-     - ``clk_core`` edges 132 and 133
+     - ``clk_core`` edges L+128 and L+129
 
 A core reset, once started, always runs to its end, so any pulse that spans
 two ``clk_core`` edges gives a complete reset. When the message side is
 already in reset, no handshake is needed, and ``core_rst`` rises at
 ``clk_core`` edge 6 after the pin falls, once the synchronised request has
 been high for three edges, so that the AXI readies still fall at least one
-``clk_axi`` cycle ahead of it (design review, row 28).
+``clk_axi`` cycle ahead of it (design review, row 28). A shorter pulse waits
+for the acknowledge. When the message reset reaches the core while
+``core_rst`` waits for the acknowledge and the request is still high,
+``core_rst`` rises at the next ``clk_core`` edge, and not before edge 6.
+
+This short path has priority over the reset state and reloads the 16-cycle
+count at every edge at which it holds, also while the core is in reset. So
+when the message reset is seen in the core domain while the synchronised
+request is high, the core leaves reset 16 cycles after the earlier of
+``clk_core`` edge 3 after the pin rises (where the request falls) and the
+edge at which the end of the message reset reaches the core (the second
+``clk_core`` edge after ``clk_msg`` edge 3 after ``rst_msg_n`` rises), and not
+before edge 4. When both pins rise together, L is edge 19.
+
+In the run state a new request is taken only while the previous reset's
+acknowledge is low, and no request is kept. The acknowledge is low again 5
+to 7 ``clk_core`` cycles after L, or up to 10 with late synchronisers, once
+the fall of the stop request has crossed to ``clk_msg`` and back. A pulse
+whose synchronised request ends before then is lost, and one that outlasts
+it starts late, so ``rst_core_n`` must stay high until 8 ns after L.
 
 Message reset alone
 ~~~~~~~~~~~~~~~~~~~
@@ -365,9 +387,9 @@ nonce and the stored offset, and the responder then sends nothing. Each FIFO
 is flushed by a request and acknowledge between its two domains, so that a
 pointer returns to zero only while the other side reads nothing. The request
 FIFO's write side is held until the acknowledge has gone back down, which
-puts ``req_ready`` high at the ninth ``clk_msg`` edge after the pin rises, for
-a reset of at least 8 ``clk_msg`` cycles. The west, east, AXI and entropy ports
-carry on.
+puts ``req_ready`` high at the ninth ``clk_msg`` edge after the pin rises,
+or at the 13th after it fell if that is later. The west, east, AXI and
+entropy ports carry on.
 
 AXI reset alone
 ~~~~~~~~~~~~~~~
