@@ -69,9 +69,9 @@ is the value during the reset of the port's own domain and until the port is
 ready again. An output shown as "hold" has no reset value. One shown as "0,
 then hold" is 0 from ``clk_axi`` or ``clk_msg`` edge 4 of a reset of its
 domain, or from the ``clk_core`` edge after the core reset asserts, until its
-next transfer. Both keep their last value outside a reset of their domain,
-can change during one with their valid low, and are only meaningful while
-their valid is high.
+next transfer. Outside a reset of their domain both change only with their
+valid high, during one they can change with their valid low, and they are
+only meaningful while their valid is high.
 
 Host writes, west edge (``clk_core``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
