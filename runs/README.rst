@@ -398,3 +398,6 @@ metal-only demonstration change signed off whole on that build (release
 1.3's ``tdisp_engine_eco`` rows are gone). The record check compares
 later runs with them.
 
+``reset_rules.rst`` records the directed simulations of the RTL behind
+release 2.1's document changes. They are not runs of the flow, so the table
+has no row for them.
