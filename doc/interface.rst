@@ -1264,15 +1264,15 @@ before the register file behind it is reset.
      - The AXI readies stay low, so no AR, AW or W is taken. An access that
        the AXI port holds, whole or half taken, is answered with SLVERR (read
        data 0), so B and R handshakes can still occur.
-   * - ``clk_core`` edge 4 after ``rst_core_n`` rises, or later when the
-       message reset overlaps (the leave edge)
-     - The core leaves reset, at the earliest 16 cycles after it entered.
-       A reset once started always runs to the end, so a pulse on
-       ``rst_core_n`` only needs to span two ``clk_core`` edges.
-       ``rst_core_n`` must then stay high until at least 8 ns after the
-       leave edge, or the next pulse can be lost or start late. That is
-       12.5 ns after it rose at 900 MHz and 12 ns at 1 GHz when the core
-       leaves at edge 4.
+   * - ``clk_core`` edge 4 after ``rst_core_n`` rises, or later (the leave
+       edge)
+     - The core leaves reset, at the earliest 16 cycles after it entered,
+       and later when the message reset overlaps it (below). A reset once
+       started always runs to the end, so a pulse on ``rst_core_n`` only
+       needs to span two ``clk_core`` edges. ``rst_core_n`` must then stay
+       high until at least 8 ns after the leave edge, or the next pulse can
+       be lost or start late. That is 12.5 ns after it rose at 900 MHz and
+       12 ns at 1 GHz when the core leaves at edge 4.
    * - the first ``clk_axi`` edge after the leave edge (``clk_core`` edge 5
        or 6 after ``rst_core_n`` rises when the core leaves at edge 4)
      - The AXI readies rise, so an access can be taken at the next
