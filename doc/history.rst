@@ -1,12 +1,59 @@
 tdisp_engine release history
 ============================
 
-Every release of tdisp_engine is one commit of this repository, signed off
-by ``make signoff`` on a clean clone and tagged. A tag may not travel with
-the branch, so this history and the run table (*Runs*) are the record of
+Every release of tdisp_engine is one commit of this repository, tagged and
+signed off by ``make signoff`` on a clean clone, except release 2.1, which
+changes documents only and stands on release 2.0's sign-off. A tag may not
+travel with the branch, so this history and the run table (*Runs*) are the record of
 which commit each release is. Each release stays buildable from its commit.
 The ``make signoff`` runs of releases 1.0 to 1.3 in the run table were made
 on commit d505134, release 1.3 through ``eco/rtl.patch`` applied to a copy.
+
+Release 2.1
+-----------
+
+Release 2.1 is the commit tagged ``v2.1``. It changes the documents only:
+``rtl/``, ``tb/``, the constraints, the flow and the layout inputs are
+release 2.0's, so release 2.0's figures and sign-off (sign-off run 17 on
+0ee0543) stand for it, and no ``make signoff`` was run on its commit. The
+rules below were read from the RTL and checked by directed simulations of
+it, recorded in *Release 2.1: reset and message rules read from the RTL*.
+
+Changes in release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+- **Core reset and the message reset.** When the message reset is seen in
+  the core domain during a core reset, the core leaves reset 16 cycles
+  after the earlier of edge 3 after ``rst_core_n`` rises and the edge at
+  which the end of the message reset reaches the core, so at edge 19 when
+  both pins rise together and at power-up. The rows after it count from
+  that leave edge, and ``req_ready`` rises 15.1 to 17.1 ns after it at
+  900 MHz and 15 to 17 ns at 1 GHz (18.4 to 21.6 and 18 to 21 ns after the
+  pin when the core leaves at edge 4). The core reset asserts at edge 6
+  with the message side in reset only for a pin low three edges or more,
+  and at the drop edge when the message reset arrives while it waits for
+  its acknowledge.
+- **Reset pulses.** ``rst_core_n`` must stay high until 8 ns after the core
+  leaves reset. A pulse on ``rst_axi_n`` or ``rst_msg_n`` must span two
+  edges of its clock, and ``req_ready`` after a message reset rises at
+  ``clk_msg`` edge 9 after the rise or edge 13 after the fall, whichever is
+  later.
+- **Ports and registers.** The "0, then hold" outputs are 0 in every reset
+  of their domain, and both kinds of held output can change in one with
+  their valid low. ``east_kind`` clears with ``east_valid``. The capture
+  registers keep the last capture after a clear. BAR_SHIFT is judged on all
+  32 bits after the strobes. The specification says which host writes are
+  decoded with a register that an AXI write changes, and when STATE and the
+  ERR registers show a flagged write. Answers raised up to edge 2 of an AXI
+  reset can still be taken at edge 3.
+- **Messages.** A beat counts as sent once it is offered. Requests after a
+  core reset do not wait for the image clear. REQ_ERROR and the nonce take
+  have times. A slice is defined with the writes that read it, every report
+  reads both rows, a wrong nonce is INVALID_NONCE after a late ERROR, the
+  echo of a request that breaks the keep format is free, and the response
+  beat rate is given. FIRST_PAGE uses the registers at the report's decode
+  and NUMBER_OF_PAGES BAR_SHIFT as the response is built.
+- **Design plan.** The image clear is run by ``write_checker``.
 
 Release 2.0
 -----------

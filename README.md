@@ -10,12 +10,12 @@ and on the south edge it has an AXI4-Lite control port and an entropy input.
 It is built on ASAP7 under the product's yield-approved cell list, with nine
 SRAM macros and 616 spare cells for fixes in the metal layers alone.
 
-![Routed layout of release 2.0, sign-off run 17](runs/routed.png)
+![Routed layout of releases 2.0 and 2.1, sign-off run 17](runs/routed.png)
 
 ## Targets and results
 
-Release 2.0 has two speed grades on one layout: 900 MHz, the specification's
-grade, and 1 GHz. The layout is repaired to the 1 GHz constraints and signed
+Releases 2.0 and 2.1 have two speed grades on one layout: 900 MHz, the
+specification's grade, and 1 GHz. The layout is repaired to the 1 GHz constraints and signed
 off under each grade's own configuration. The figures are from sign-off run
 17 (commit `0ee0543`), beside release 1.4.1's run 15. Figures that rest on
 the macros' typical-only Liberty are estimates.
@@ -45,6 +45,28 @@ configuration that includes the locked limits cannot set `[limits]
 ir_drop_pct` again; the goal is the documented way to hold a tighter share.
 
 ## Status
+
+Release 2.1 is the commit tagged `v2.1`. It changes the interface
+specification, the integration notes and the design plan only, so its
+layout inputs, its figures and its sign-off are release 2.0's, and no
+sign-off run was made for it. The rules that it adds or corrects were read
+from the RTL and checked by directed simulations of it
+([reset rules](runs/reset_rules.rst)).
+
+Changes since release 2.0, in the documents:
+
+- The core's leave edge when the message reset overlaps a core reset
+  (edge 19 when both pins rise together, and so at power-up), the rows after
+  it counted from the leave edge, and `req_ready` 15.1 to 17.1 ns after it
+  (15 to 17 ns at 1 GHz) in place of "17 to 26 ns after the pin".
+- A spacing rule: `rst_core_n` stays high until 8 ns after the core leaves
+  reset. Pulses on `rst_axi_n` and `rst_msg_n` span two edges of their clock.
+- The core reset at edge 6 with the message side in reset needs the pin low
+  for three edges, and a message reset that arrives while the core reset
+  waits for its acknowledge makes it assert at the drop edge.
+- Further rules on ports, registers and messages that the
+  specification left open or stated otherwise than the design, listed in
+  the [Release history](doc/history.rst).
 
 Release 2.0 is the commit tagged `v2.0` (`360dd4b`). Its release run, sign-off
 run 18, rebuilt the layout to run 17's final DEF byte for byte and passed the
@@ -139,7 +161,13 @@ be planned as 13 masks, M1 to M7 and V1 to V6.
   The bench is locked, so its trigger stays as it is.
 - 145 gates with one net on inputs of two groups have no single-gate
   equivalent, so the router's timer and sign-off's may take different arcs.
-- The power-up order is a rule, not a property of the design (row 32).
+- The power-up order is a rule, not a property of the design (row 32), and
+  so is the spacing of core resets: a pulse on `rst_core_n` that starts
+  within 8 ns of the core's leave edge can be lost.
+- NUMBER_OF_PAGES is built from BAR_SHIFT as the report's response is built.
+  A BAR_SHIFT write during a report, possible only after a flagged write has
+  left no interface locked, changes it, and one between report bytes 24 and
+  25 mixes two values (read from the RTL, not simulated).
 - The macros' timing and power views are typical only. The kit has no LVS
   deck, and the DRC deck ran on 47 of the die's 234 windows.
 - The spare flops' stuck-at coverage was not computed, and the views are not
