@@ -12,7 +12,7 @@ on commit d505134, release 1.3 through ``eco/rtl.patch`` applied to a copy.
 Release 2.1
 -----------
 
-Release 2.1 is the commit tagged ``v2.1``. It changes the documents only:
+Release 2.1 is commit 5811f9a (tag ``v2.1``). It changes the documents only:
 ``rtl/``, ``tb/``, the constraints, the flow and the layout inputs are
 release 2.0's, so release 2.0's figures and sign-off (sign-off run 17 on
 0ee0543) stand for it, and no ``make signoff`` was run on its commit. The

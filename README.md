@@ -46,12 +46,13 @@ ir_drop_pct` again; the goal is the documented way to hold a tighter share.
 
 ## Status
 
-Release 2.1 is the commit tagged `v2.1`. It changes the interface
+Release 2.1 is the commit tagged `v2.1` (`5811f9a`). It changes the interface
 specification, the integration notes and the design plan only, so its
 layout inputs, its figures and its sign-off are release 2.0's, and no
 sign-off run was made for it. The rules that it adds or corrects were read
 from the RTL and checked by directed simulations of it
-([reset rules](runs/reset_rules.rst)).
+([reset rules](runs/reset_rules.rst)). `.ci/run` passed on a clean clone
+of `65ada28`, the commit with the document changes (21 steps).
 
 Changes since release 2.0, in the documents:
 
