@@ -3713,11 +3713,60 @@ module tdisp_tb;
         endtask
 
         // +part=NAME[,NAME...] runs those parts in the order given
+        // A report meets a BAR_SHIFT write. A write that changes a locked bit
+        // moves the reported interface to ERROR at the first edge after the
+        // report's last beat, so that nothing is locked and BAR_SHIFT can be
+        // written delay core cycles later, while the answer is being built.
+        // FIRST_PAGE and NUMBER_OF_PAGES both come from the registers at the
+        // report's decode.
+        task automatic report_shift_race(int f, int delay, bit [31:0] shift);
+            host_write_t w;
+            bit [1:0] resp;
+            bit done;
+            bit refused;
+            int goal;
+            tdisp_lock(f, 64'h0, 0);
+            drain();
+            w = source.block_write(f, 0, 32'h0000_000F, 2);
+            build(8'h84, rid(f), 32);
+            put_field(28, 256'(0), 2);
+            put_field(30, 256'(100), 2);
+            goal = request_taken + 2;
+            fork
+                exchange(message);
+                begin
+                    while (request_taken < goal) @(posedge clk_core);
+                    west_queue.push_back(w);
+                    core_cycles(delay);
+                    axi_write(12'h02C, shift, 4'hF, 0, resp, done);
+                end
+            join
+            drain();
+            if (iface_state(f) != 3) fail($sformatf("function %0d did not reach ERROR before the BAR_SHIFT write", f));
+            // a write refused because the flag had not yet reached the register file changes nothing
+            if (!done) fail("BAR_SHIFT write cut short");
+            else if (resp == 2'd0) begin
+                refused = model.reg_write(12'h02C, shift, 4'hF);
+                if (refused) fail("BAR_SHIFT write taken while its interface was locked");
+            end
+            tdisp_stop(f);
+            reg_write(12'h02C, 32'd16);
+        endtask
+
+        task automatic report_shift_sweep();
+            // nothing locked from the parts before
+            pulse(0, 4, 0.21);
+            wait_west_up();
+            configure();
+            for (int delay = 0; delay < 80; delay += (delay < 56 ? 8 : 1))
+                report_shift_race(9, delay, delay % 2 ? 32'd20 : 32'd12);
+        endtask
+
         task automatic run_races();
             string parts;
             string part;
             int from;
-            if (!$value$plusargs("part=%s", parts)) parts = "held,writes,drop,axi,coreaxi,core,msg";
+            if (!$value$plusargs("part=%s", parts)) parts = "held,writes,drop,axi,coreaxi,core,msg,report";
             power_on();
             configure();
             from = 0;
@@ -3733,6 +3782,7 @@ module tdisp_tb;
                     "core": reset_traffic(1, 0);
                     "msg": reset_traffic(0, 1);
                     "coreaxi": core_reset_axi();
+                    "report": report_shift_sweep();
                     default: fail({"unknown races part ", part});
                 endcase
             end
