@@ -195,6 +195,7 @@ module responder (
     reg  [51:0]  first_page;
     reg          no_fw_update;
     wire [4:0]   page_shift;
+    reg  [3:0]   report_shift;
     wire [13:0]  page_step;
     reg  [13:0]  page_step_value;
     reg          add_offset;
@@ -684,9 +685,12 @@ module responder (
 
                 // First page in three steps: BAR_BASE, plus the function's
                 // BAR, plus the stored offset, all in units of 4 KiB pages.
+                // The page shift is held here with BAR_BASE, so that the
+                // whole report comes from the registers at its decode.
                 STEP_REPORT_STORE: begin
                     first_page <= bar_base;
                     page_step_value <= page_step;
+                    report_shift <= page_shift[3:0];
                     add_offset <= 1'b0;
                     step <= drop ? STEP_COLLECT : STEP_REPORT_BASE;
                 end
@@ -783,7 +787,7 @@ module responder (
         .remainder(remainder),
         .no_fw_update(no_fw_update),
         .first_page(first_page),
-        .page_shift(page_shift[3:0]),
+        .page_shift(report_shift),
         .image(buffer),
         .nonce(pool_nonce),
         .push(response_push),
