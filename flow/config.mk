@@ -90,6 +90,7 @@ export ECO_HOLD_MARGIN = 8
 export ECO_HOLD_READING = 3
 
 # Hooks
+export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)/floorplan_cells.tcl
 export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LAYOUT_DIR)/scan_swap.tcl
 export PDN_TCL = $(LAYOUT_DIR)/pdn.tcl
