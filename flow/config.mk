@@ -89,6 +89,10 @@ export SETUP_SLACK_MARGIN = 100
 export ECO_HOLD_MARGIN = 8
 export ECO_HOLD_READING = 3
 
+# scan_en's setup in the shift mode is repaired in the ECO stage to 20 ps
+# above sign-off's bar, for the nets that the stage routes again.
+export ECO_SHIFT_SETUP_MARGIN = 20
+
 # Hooks
 export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)/floorplan_cells.tcl
 export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/floorplan.tcl

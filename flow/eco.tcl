@@ -230,10 +230,21 @@ set shift_hold [sta::worst_slack -min]
 utl::info FLW 972 [format "ECO: worst hold %.2f ps functional, %.2f ps shift, margin %s ps" \
   $func_hold $shift_hold $margin]
 
+# scan_en's setup in the shift mode
+# The flow's constraints leave scan_en's setup out, so its buffers come out
+# as a chain of up to 16 stages, and the clk_msg flops at its far end can
+# miss the early edge of the clk_msg window. On release 2.2's first layout
+# they read -237.8 ps at SS. The repair works to a margin above sign-off's
+# bar, since the rerouted nets read a little differently.
+set shift_setup_margin $::env(ECO_SHIFT_SETUP_MARGIN)
+report_worst_slack -max
+set shift_setup [sta::worst_slack -max]
+utl::info FLW 969 [format "ECO: worst shift setup %.2f ps, margin %s ps" $shift_setup $shift_setup_margin]
+
 # Repair, then place and route what changed
 # The fillers go first, since the repair finds no room in full rows. The
 # router then takes up its guides again from the wires that are left.
-if {!$clock_edited && $func_hold >= $margin && $shift_hold >= $margin} {
+if {!$clock_edited && $func_hold >= $margin && $shift_hold >= $margin && $shift_setup >= $shift_setup_margin} {
   utl::info FLW 970 "ECO: no hold to repair and no cell to place; the routed wiring is written unchanged"
 } else {
   if {!$::fillers_removed} {
@@ -241,6 +252,10 @@ if {!$clock_edited && $func_hold >= $margin && $shift_hold >= $margin} {
   }
   set cells_before [llength [get_cells *]]
   set hold_before [hold_buffer_count]
+  if {$shift_setup < $shift_setup_margin} {
+    repair_timing -setup -setup_margin $shift_setup_margin -sequence sizeup,vt_swap,buffer -skip_last_gasp -verbose
+    utl::info FLW 969 [format "ECO: worst shift setup %.2f ps after the repair" [sta::worst_slack -max]]
+  }
   set_mode func
   read_constraints $::env(FLOW_SDC)
   repair_hold
