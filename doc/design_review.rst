@@ -667,14 +667,42 @@ scripts and the run records, with no flow run. Release 2.0 answers each row.
        step. The notes give the chain's cells and its delay per corner
        from the release run.
      - ``make layout-clocks`` and the ECO log of the release run
+   * - 42
+     - The response builder took BAR_SHIFT from the live register while it
+       built a report, one byte a core cycle. A BAR_SHIFT write after a
+       flagged write had left no interface locked changed the report's
+       NUMBER_OF_PAGES, or mixed two values in it, so a TSM could be given
+       an MMIO range that no register state ever described.
+     - serious
+     - The responder holds the page shift in a register at its page step,
+       beside BAR_BASE, and every other field the builder takes was
+       already held from the decode.
+     - ``+test=races`` (part report) at both grades, and the netlist runs
+   * - 43
+     - The flow's floorplan stage sets no dont-use list, so its timing
+       repair could size with cells that the approved list removes. It
+       did so once an endpoint of release 2.2's netlist came under the
+       repair's margin.
+     - serious
+     - A pre-floorplan hook sets the list, as every later stage does.
+     - ``make check-cells-final`` in ``make signoff``
+   * - 44
+     - Nothing before sign-off timed scan_en's setup in the shift mode, so
+       its margin at the ``clk_msg`` flops depended on how the repairs
+       happened to buffer it (+28.0 ps in release 2.0, -237.8 ps on
+       release 2.2's first layout).
+     - serious
+     - The ECO stage reads the shift mode's worst setup and repairs it by
+       size and threshold flavour to 20 ps above the bar.
+     - Sign-off's shift mode at both grades, ``make shift-window``
 
 Runs named above
 ----------------
 
 Testbench runs: ``+test=workload``, ``+test=resets``, ``+test=codes``,
 ``+test=regs``, ``+test=review``, and from release 1.3 ``+test=races``
-(parts writes, drop, held, axi, core and msg, and from release 1.4
-coreaxi) with the port monitors that every run carries. Models: the pipeline model and the message
+(parts writes, drop, held, axi, core and msg, from release 1.4
+coreaxi and from release 2.2 report) with the port monitors that every run carries. Models: the pipeline model and the message
 model, run by ``make model``. Layout records: runs/synthesis,
 runs/placement, runs/route, runs/signoff, runs/grid, runs/crossings,
 runs/views, runs/spares, runs/setup, runs/eco, runs/eco_tests,

@@ -966,12 +966,7 @@ The report of interface i is 100 bytes, little endian fields. Here f is the
 function of the request, n is BAR_SHIFT and BAR_BASE is
 {BAR_BASE_HI, BAR_BASE_LO[31:12], 12'h000}. BAR_BASE should be aligned to
 2^(n+6), since the decode ignores its bits below n+6 and the report does not.
-FIRST_PAGE uses BAR_BASE and BAR_SHIFT as they are at the report's decode.
-NUMBER_OF_PAGES is built from BAR_SHIFT as it stands when the response
-reaches bytes 24 and 25, one byte a core cycle. The two differ only when
-BAR_SHIFT is written during the report. Such a write is refused while any
-interface is CONFIG_LOCKED or RUN, so it needs a flagged write that has left
-none locked, and one performed between the two bytes mixes two values.
+FIRST_PAGE and NUMBER_OF_PAGES use BAR_BASE and BAR_SHIFT as they are at the report's decode.
 
 .. list-table::
    :header-rows: 1
