@@ -1213,7 +1213,10 @@ shift constraints therefore time ``scan_en`` at every scan flop with the
 window's two edges as the uncertainties between ``clk_core`` and
 ``clk_msg``: setup with ``clk_msg`` 3,500 ps early, hold with it 150 ps late.
 ``make shift-window`` reads the same window a second time on the routed
-layout, one corner a session.
+layout, one corner a session. The flow's constraints leave ``scan_en``'s
+setup out, so the repairs before routing buffer it for load and slew alone,
+and the ECO stage repairs its setup in the shift mode, by size and
+threshold flavour, to 20 ps above the bar.
 
 Macro clocks and skew
 ~~~~~~~~~~~~~~~~~~~~~
