@@ -693,7 +693,7 @@ scripts and the run records, with no flow run. Release 2.0 answers each row.
        release 2.2's first layout).
      - serious
      - The ECO stage reads the shift mode's worst setup and repairs it by
-       size and threshold flavour to 20 ps above the bar.
+       size, threshold flavour and buffers to 20 ps above the bar.
      - Sign-off's shift mode at both grades, ``make shift-window``
 
 Runs named above

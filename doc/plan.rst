@@ -1215,8 +1215,8 @@ window's two edges as the uncertainties between ``clk_core`` and
 ``make shift-window`` reads the same window a second time on the routed
 layout, one corner a session. The flow's constraints leave ``scan_en``'s
 setup out, so the repairs before routing buffer it for load and slew alone,
-and the ECO stage repairs its setup in the shift mode, by size and
-threshold flavour, to 20 ps above the bar.
+and the ECO stage repairs its setup in the shift mode, by size, threshold
+flavour and buffers, to 20 ps above the bar.
 
 Macro clocks and skew
 ~~~~~~~~~~~~~~~~~~~~~
