@@ -1,9 +1,10 @@
 Runs
 ====
 
-The RTL is frozen as of commit 963c5fd, the last change to ``rtl/``, which
-release 1.4 made to fold release 1.3's ECO into the base and fix review rows
-28 and 32. The ``make signoff`` runs of releases 1.0 to 1.3 in this table
+The last change to ``rtl/`` is commit e33a52d, release 2.2's register for
+the report's page shift. Before it the RTL was frozen from commit 963c5fd,
+which release 1.4 made to fold release 1.3's ECO into the base and fix
+review rows 28 and 32. The ``make signoff`` runs of releases 1.0 to 1.3 in this table
 were made on commit d505134, release 1.3 through ``eco/rtl.patch`` applied to
 a copy.
 
@@ -382,22 +383,51 @@ Figures that rest on the macros' typical-only Liberty are estimates.
      - 0 (router and deck)
      - as run 17
 
-``routed.png`` is the picture of release 2.0's layout from the ``make
-signoff`` run on 0ee0543 (sign-off run 17), drawn by ``make
+   * - make signoff, ``--record`` (release 2.2, first build)
+     - e33a52d, clean clone
+     - layout, then the lanes, stopped by hand once ``check-cells-final`` refused 515 off-list cells that the floorplan's repair had placed
+     - not read
+     - not read
+     - not read
+     - first route none; after the ECO stage 4 edges 4 tracks over the adjusted capacity
+     - 0 (router)
+     - 46,039 cells serving the function with 616 spares, 515 of them off the list
+   * - make signoff, ``--record`` (release 2.2, second build)
+     - 05e55c0, clean clone
+     - whole layout and the command under both grades, stopped by hand after both failed the shift mode's setup
+     - shift -237.8 (sign-off, slow); functional setup not read
+     - shift: 2 endpoints, -475 ps in all
+     - not read
+     - first route none; none after the repair
+     - 0 (router)
+     - 45,679 cells serving the function with 616 spares, every one on the list
+   * - make signoff, ``--record`` (release 2.2, sign-off run 19)
+     - 2480036, clean clone
+     - whole layout, both grades' commands (SIGNOFF PASS, 29 and 28 checks, records written); all 34 own steps passed
+     - +137.6 at 1 GHz, +193.6 at 900 MHz, shift +28.7 (sign-off, slow)
+     - 0
+     - +10.9 (sign-off, fast)
+     - first route none; none after the repair; the ECO stage starts from routes 6 tracks over and adds none
+     - 0 (router and deck)
+     - 46,295 placed cells, 57.8%, SLVT 3.6%
+
+``routed.png`` is the picture of release 2.2's layout from the ``make
+signoff`` run on 2480036 (sign-off run 19), drawn by ``make
 layout-picture-final`` and reduced alike (``convert -resize 800x -colors
-64``). Earlier it was release 1.4.1's (run 15 on ead9a00) and release 1.4's
-(run 13 on ebf49ad).
+64``). Earlier it was release 2.0's (run 17 on 0ee0543), release 1.4.1's
+(run 15 on ead9a00) and release 1.4's (run 13 on ebf49ad).
 ``congestion_before.png`` and ``congestion_after.png`` are drawn by
 ``scripts/congestion_map.py`` from the route guides of 1ea5896 and 99fd6d1
 (``runs/closure.rst`` gives the command's inputs).
 ``signoff.csv`` holds the figures that the sign-off command wrote with
 ``--record``: the ``tdisp_engine`` and ``tdisp_engine_1ghz`` rows on the
-build of the run on 0ee0543 (sign-off run 17, release 2.0; before it run 15
-on ead9a00, release 1.4.1), and the ``tdisp_engine_1ghz_eco`` rows of the
+build of the run on 2480036 (sign-off run 19, release 2.2; before it run 17
+on 0ee0543, release 2.0), and the ``tdisp_engine_1ghz_eco`` rows of the
 metal-only demonstration change signed off whole on that build (release
 1.3's ``tdisp_engine_eco`` rows are gone). The record check compares
 later runs with them.
 
-``reset_rules.rst`` records the directed simulations of the RTL behind
-release 2.1's document changes. They are not runs of the flow, so the table
+``report_pages.rst`` records release 2.2's fault, its test and the builds
+behind sign-off run 19. ``reset_rules.rst`` records the directed
+simulations of the RTL behind release 2.1's document changes. They are not runs of the flow, so the table
 has no row for them.

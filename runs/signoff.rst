@@ -809,3 +809,37 @@ were run in run 17 on the same layout inputs.
    PASS  goals        7 of 7 items passed, 0 s
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS tdisp_engine_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run 19: release 2.2, ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 2480036 (passed)
+-------------------------------------------------------------------------------------------------
+
+Release 2.2's RTL (the report's page shift held at the decode) with the
+floorplan's dont-use hook and the ECO stage's repair of ``scan_en``'s
+setup in the shift mode. Two earlier builds of the release were stopped by
+hand and are recorded in *Release 2.2: the report's NUMBER_OF_PAGES from
+BAR_SHIFT at the decode*. The layout took 360 s to the ECO variant, its
+extraction and views 484 s, and then the six lanes ran. Both
+configurations passed and wrote their records:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 1834 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 209 s
+   SIGNOFF PASS tdisp_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   SIGNOFF PASS tdisp_engine_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The 900 MHz command took 2,072 s and the 1 GHz one 1,871 s. Setup at SS is
++193.6 ps (900 MHz) and +137.6 ps (1 GHz) in the functional mode, both on
+``rng_valid`` to ``rng_ready``, and +28.7 ps in the shift mode (``scan_en``
+at ``u_reset_ctrl/u_msg_sync/u_sync/stage2``); hold is +10.9 ps at FF in
+both modes. The drop with ideal straps is 1.21% at 900 MHz and 1.34% at
+1 GHz, and with feed points 1.59% and 1.76%. All 34 own steps passed, the
+read-back of the views at both grades (hold 0.00 ps from sign-off, the
+timing model within 0.64 ps of the netlist), the shift window's second
+reading (+28.7 ps setup at SS on the early edge), the metal-only
+demonstration with its timing under both grades and every bad case among
+them. The target took 66 minutes.
