@@ -9,6 +9,39 @@ which commit each release is. Each release stays buildable from its commit.
 The ``make signoff`` runs of releases 1.0 to 1.3 in the run table were made
 on commit d505134, release 1.3 through ``eco/rtl.patch`` applied to a copy.
 
+Release 2.2
+-----------
+
+Release 2.2 is the commit tagged ``v2.2``, and its figures come from
+sign-off run 19 on 2480036, which has the same layout inputs. It mends the
+interface report, whose NUMBER_OF_PAGES could follow a BAR_SHIFT write made
+while the answer was built, and builds the layout again for it. The
+outline, pins, macro positions, grid and the 616 spares are release 2.0's.
+The fault, its test and the builds are recorded in *Release 2.2: the
+report's NUMBER_OF_PAGES from BAR_SHIFT at the decode*.
+
+Changes in release 2.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+- **Interface report.** FIRST_PAGE and NUMBER_OF_PAGES use BAR_BASE and
+  BAR_SHIFT as they are at the report's decode. The responder holds the
+  page shift in a register at its page step (``rtl/responder.v``, e33a52d).
+- **Testbench.** The locked bench with the races part ``report``.
+- **Floorplan.** The floorplan stage takes the approved cell list before
+  its timing repair (``flow/floorplan_cells.tcl``).
+- **ECO stage.** ``scan_en``'s setup in the shift mode is repaired to 20 ps
+  above the bar (``ECO_SHIFT_SETUP_MARGIN``).
+- **Documents.** Design review rows 42 to 44, the design plan's Scan
+  section, and the integration notes' figures from run 19.
+
+Errata of release 2.1
+~~~~~~~~~~~~~~~~~~~~~
+
+- A report's NUMBER_OF_PAGES was built from BAR_SHIFT as the answer reached
+  bytes 24 and 25, so a BAR_SHIFT write performed after a flagged write had
+  left no interface locked could change it or mix two values in it. The
+  same holds for every earlier release.
+
 Release 2.1
 -----------
 
