@@ -16,10 +16,9 @@ their clock periods, in the budgets that follow from them and in the
 constraint views that a top reads. The layout is built to the 1 GHz grade
 and signed off at both.
 
-The figures measured on the block are those of release 2.0's sign-off
-run 17, the ``make signoff`` run on a clean clone of commit 0ee0543, on
-the layout built to the 1 GHz constraints, which release 2.1 keeps
-unchanged. Where a figure depends on the
+The figures measured on the block are those of release 2.2's sign-off
+run 19, the ``make signoff`` run on a clean clone of commit 2480036, on
+the layout built to the 1 GHz constraints. Where a figure depends on the
 grade, both grades' figures are given. The measured tables stand together
 under Measured figures, each naming its run. Figures that rest on the
 macros' typical-only views are estimates.
@@ -196,7 +195,7 @@ on M5 on the north and south edges. Neighbouring pins stand at least
 from the block's south-west corner, along the edge, to the pin's lower or
 left edge.
 
-.. list-table:: Pins in the LEF of sign-off run 17
+.. list-table:: Pins in the LEF of sign-off run 19
    :header-rows: 1
    :widths: 12 8 30 10 40
 
@@ -219,7 +218,7 @@ left edge.
      - M5
      - ``req_*``
      - 147
-     - 40.032 to 71.856
+     - 42.480 to 71.856
    * - north
      - M5
      - ``rsp_*``
@@ -237,19 +236,19 @@ left edge.
      - 75.600 to 84.960
    * - south
      - M5
-     - ``clk_msg``, ``rst_msg_n``, ``clk_core``
-     - 3
-     - 86.256, 86.400, 86.544
+     - ``clk_msg``, ``rst_core_n``, ``rst_msg_n``, ``clk_core``
+     - 4
+     - 86.256, 86.400, 86.544, 86.688
    * - south
      - M5
-     - ``rst_axi_n``, ``clk_axi``, ``rst_core_n``
-     - 3
-     - 94.896, 95.040, 95.184
+     - ``clk_axi``, ``rst_axi_n``
+     - 2
+     - 95.040, 95.184
    * - south
      - M5
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - 34
-     - 95.328 to 161.712 (``scan_en`` at 98.640, ``test_mode`` at 104.544)
+     - 95.328 to 161.712 (``test_mode`` at 98.784, ``scan_en`` at 98.928)
 
 That makes 371 pins on the west edge, 372 on the east, 294 on the north and
 212 on the south.
@@ -278,9 +277,9 @@ three neighbouring stripes of a net share one stack to M8, and each stack's
 M6 pads are as high as an M6 wire, so that each pad row closes one M6 track.
 The core's stacks keep 54 nm pads, which close three tracks each where M2
 and M4 also run horizontal. The grid holds 9,957 rail stacks and 346 macro
-stacks (run record Release 1.4.1, M6 pads at wire height). Release 2.0
-keeps that grid, and the supply wiring of run 17's final DEF is the same
-as release 1.4.1's.
+stacks (run record Release 1.4.1, M6 pads at wire height). Release 2.2
+keeps that grid, and run 19's final DEF holds the same 9,957 rail stacks
+and 346 macro stacks.
 
 The LEF obstructs M1 to M7 and the six Vt implant layers over the whole
 outline. All supply metal on M8 lies inside the M8 pins, so M8 carries no
@@ -304,7 +303,7 @@ only against the command's own default, so the share is a goal beside that
 bar. The top's part is the 3% less the block with its
 straps, fed at the spacing below.
 
-.. list-table:: Drop budget of each grade, worse rail, measured in sign-off run 17 at each grade's power (the sign-off command's drop with ideal straps, and ``make signoff``'s drop with the feed points)
+.. list-table:: Drop budget of each grade, worse rail, measured in sign-off run 19 at each grade's power (the sign-off command's drop with ideal straps, and ``make signoff``'s drop with the feed points)
    :header-rows: 1
    :widths: 46 27 27
 
@@ -340,11 +339,11 @@ whole column, and over ``u_shadow_0`` and ``u_shadow_2`` two VDD straps
 share it (Measured figures, Strap currents). A strap fed at points s
 apart, with a load of i per unit length between them, drops i r s^2 / 8 at
 the middle. With the 0.8 um strap at 0.401 ohm/sq and the strap currents
-of sign-off run 17, the worst macro strap keeps within 10.5 mV for feeds
+of sign-off run 19, the worst macro strap keeps within 10.5 mV for feeds
 up to 22.7 um apart at 900 MHz (21.8 mA on the strap) and 21.6 um at
 1 GHz (24.2 mA). Along M9 alone, feeds 19.44 um apart leave 7.5 mV at
 900 MHz and 8.3 mV at 1 GHz, and four pitches (25.92 um) would leave 13.2
-and 14.7 mV (``scripts/strap_drop.py`` on run 17's drop with ideal straps
+and 14.6 mV (``scripts/strap_drop.py`` on run 19's drop with ideal straps
 at each grade). The design plan (Drop
 budget, Speed grade 1 GHz) gives the derivation, and the run record Drop
 with feed points on the M9 straps the earlier runs.
@@ -442,7 +441,7 @@ worth of each change (FLW-0973), the offset on the router's extraction
 
 The trim is made after routing because only the extracted routes show
 where each corner lands. One chain buffer is worth about 19 ps at SS and
-11 ps at FF, coarse against a window of 26 and 27 ps, and the routes move
+10 ps at FF, coarse against a window of 26 and 27 ps, and the routes move
 the two trees apart after the tree is built, by an amount that differs
 between the corners. Release 1.0, before any trim, left
 ``clk_axi`` 11.1 ps (SS) and 10.3 ps (FF) after the register file, about a
@@ -450,7 +449,7 @@ chain buffer at FF. A change of flavour moves the corners by different
 amounts, so the two corners can be brought together only on the routed
 figures.
 
-.. list-table:: The clk_axi chain in sign-off run 17 (ECO log FLW-0973, FLW-0979, FLW-0977, and the clock report)
+.. list-table:: The clk_axi chain in sign-off run 19 (ECO log FLW-0973, FLW-0979, FLW-0977, and the clock report)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -458,32 +457,32 @@ figures.
      - SS
      - FF
    * - One chain buffer (BUFx2_ASAP7_75t_L)
-     - +19.2 ps
-     - +10.7 ps
+     - +18.6 ps
+     - +10.3 ps
    * - One chain buffer made SLVT, made RVT
-     - -3.5 ps, +6.2 ps
-     - -1.1 ps, +2.0 ps
+     - -3.2 ps, +5.9 ps
+     - -1.0 ps, +1.9 ps
    * - ``clk_axi`` against ``clk_core`` at the register file, before the
        trim, sign-off's extraction
-     - -3.9 ps
-     - +0.1 ps
+     - +7.9 ps
+     - +10.0 ps
    * - The same, router's extraction
-     - -2.1 ps
-     - +1.2 ps
+     - +10.1 ps
+     - +11.4 ps
    * - After the trim, sign-off's extraction
-     - +0.6 ps
-     - -2.7 ps
+     - -4.4 ps
+     - +1.8 ps
    * - After the trim, router's extraction (clock report)
+     - -2.4 ps
      - +3.1 ps
-     - -1.2 ps
 
-In run 17 the clock tree stage put nine BUFx2_ASAP7_75t_L in the chain
-(``clk_axi_delay7249`` to ``clk_axi_delay7257``), which brought ``clk_axi``
-to 226.2 ps against 227.9 ps on the placement estimate (clock tree log
-FLW-0933, FLW-0934). The ECO stage removed ``clk_axi_delay7249``, the last
-buffer before the tree's root buffer, and made ``clk_axi_delay7250`` to
-``clk_axi_delay7253`` BUFx2_ASAP7_75t_R, for an expected +1.8 ps at SS and
--2.6 ps at FF. The chain thus holds four LVT and four RVT BUFx2. Sign-off
+In run 19 the clock tree stage put eleven BUFx2_ASAP7_75t_L in the chain
+(``clk_axi_delay6332`` to ``clk_axi_delay6342``), which brought ``clk_axi``
+to 244.4 ps against 235.6 ps on the placement estimate (clock tree log
+FLW-0933, FLW-0934). The ECO stage removed ``clk_axi_delay6332``, the last
+buffer before the tree's root buffer, and made ``clk_axi_delay6333``
+BUFx2_ASAP7_75t_R, for an expected -4.7 ps at SS and +1.6 ps at FF. The
+chain thus holds nine LVT BUFx2 and one RVT BUFx2. Sign-off
 times the trees as they are, with the window on top of them.
 
 Resets
@@ -642,7 +641,7 @@ uncertainty, at SS.
 The resets are asynchronous and have no budget outside the block. In the
 shift mode every port gets 5,000 ps against a 10 ns clock, counted from
 the clock of its registers, and each scan pin from the clock of the flop
-that it meets (see Scan). The slack that run 17 left at the ports, by
+that it meets (see Scan). The slack that run 19 left at the ports, by
 group and grade, is under Measured figures, Read-back.
 
 Scan
@@ -657,7 +656,7 @@ the functional mode both pins are 0. The scan flop has only an inverting
 output, so a chain of odd length delivers its data inverted at
 ``scan_out``.
 
-.. list-table:: Scan chains of sign-off run 17 (``make scan-sim-final``, 965 shift cycles, every chain passes)
+.. list-table:: Scan chains of sign-off run 19 (``make scan-sim-final``, 965 shift cycles, every chain passes)
    :header-rows: 1
    :widths: 18 12 18 18 12 22
 
@@ -673,13 +672,13 @@ output, so a chain of odd length delivers its data inverted at
      - ``clk_core``
      - 1
      - inverted
-   * - 2, 4, 6, 8, 10, 12
+   * - 1, 2, 4, 5, 6, 8, 9, 10, 12, 13
      - 893
      - ``clk_core``
      - ``clk_core``
      - 0
      - inverted
-   * - 1, 3, 5, 7, 9, 11, 13
+   * - 3, 7, 11
      - 892
      - ``clk_core``
      - ``clk_core``
@@ -698,7 +697,7 @@ output, so a chain of odd length delivers its data inverted at
      - 0
      - as shifted in
 
-Run 17's chains hold 14,280 scan flops, 14,224 that serve the function and
+Run 19's chains hold 14,284 scan flops, 14,228 that serve the function and
 56 spares. In the shift mode each scan pin is timed against the clock of
 the flop at its end of the chain, with the 5,000 ps budget counted from that
 clock's mean arrival: ``scan_in[0]`` against ``clk_axi``, ``scan_in[15]``,
@@ -775,9 +774,10 @@ a top checks it against the period of its grade. The model's area is the
 cell area, not the outline (Measured figures, Timing model).
 
 Every data port's first cell, a buffer or an inverter, stands at its pin,
-and the port nets are short stubs that the layout's repairs leave alone. A
-data input's capacitance in the slow model is that cell's input and the
-stub.
+and the port nets are short stubs that the layout's repairs leave alone.
+The one exception is ``scan_en``, whose port net also drives three hold
+buffers of the layout's hold repair. A data input's capacitance in the
+slow model is that cell's input and the stub.
 
 The model has these limits, and the top's constraints must make up for
 them:
@@ -853,8 +853,8 @@ the macros' clock-pin load from the same views as well.
 Measured figures
 ----------------
 
-Every table below comes from release 2.0's sign-off run 17 (``make
-signoff SIGNOFF_ARGS=--record`` on a clean clone of 0ee0543), from the
+Every table below comes from release 2.2's sign-off run 19 (``make
+signoff SIGNOFF_ARGS=--record`` on a clean clone of 2480036), from the
 command's own report at each grade or from the steps that ``make signoff``
 runs on the same build. One layout serves both grades, so a table gives
 the 1 GHz figures beside the 900 MHz ones only where they differ.
@@ -862,7 +862,7 @@ the 1 GHz figures beside the 900 MHz ones only where they differ.
 Read-back
 ~~~~~~~~~
 
-.. list-table:: Sign-off run 17: worst slack of the views against sign-off's (``make read-views``, exit 0), and sign-off's own setup at 1 GHz
+.. list-table:: Sign-off run 19: worst slack of the views against sign-off's (``make read-views``, exit 0), and sign-off's own setup at 1 GHz
    :header-rows: 1
    :widths: 10 10 16 16 16 16 16
 
@@ -875,42 +875,41 @@ Read-back
      - Hold, sign-off in both grades (ps)
    * - func
      - SS
-     - +215.84
-     - +215.84
-     - +130.38
-     - +12.93
-     - +12.93
+     - +193.64
+     - +193.64
+     - +137.64
+     - +22.22
+     - +22.22
    * - func
      - FF
-     - +352.22
-     - +352.22
-     - +296.22
-     - +11.09
-     - +11.09
+     - +345.20
+     - +345.20
+     - +289.20
+     - +10.87
+     - +10.87
    * - shift
      - SS
-     - +28.04
-     - +28.04
-     - +28.04
-     - +12.93
-     - +12.93
+     - +28.71
+     - +28.71
+     - +28.71
+     - +22.22
+     - +22.22
    * - shift
      - FF
-     - +731.62
-     - +731.62
-     - +731.62
-     - +11.09
-     - +11.09
+     - +737.51
+     - +737.51
+     - +737.51
+     - +10.87
+     - +10.87
 
-The 1 GHz SDC views were read back on run 17's build after the run, once
-the make target named them as the read-back takes them (in the run itself
-it read the 900 MHz views). They read sign-off's 1 GHz slack exactly
-(+130.38 ps setup at SS, +296.22 ps at FF, hold as above), and the timing
-model stayed within 0.65 ps of the netlist in every port group, the worst
-port slacks at 1 GHz being +159.84 ps (``rng_valid``) in and +188.13 ps
-(``east_data[173]``) out at SS.
+The 1 GHz SDC views were read back in run 19 itself (``make
+read-views-1ghz``, exit 0). They read sign-off's 1 GHz slack exactly
+(+137.64 ps setup at SS, +289.20 ps at FF, hold as above), and the timing
+model stayed within 0.64 ps of the netlist in every port group, the worst
+port slacks at 1 GHz being +137.64 ps (``rng_valid``) in and +189.57 ps
+(``east_addr[50]``) out at SS.
 
-.. list-table:: Sign-off run 17: worst port slack of each group at 900 MHz, netlist and timing model in the read-back's top (the model within 0.65 ps in every group)
+.. list-table:: Sign-off run 19: worst port slack of each group at 900 MHz, netlist and timing model in the read-back's top (the model within 0.48 ps in every group)
    :header-rows: 1
    :widths: 26 12 16 16 30
 
@@ -921,70 +920,70 @@ port slacks at 1 GHz being +159.84 ps (``rng_valid``) in and +188.13 ps
      - Worst port
    * - setup in, ``clk_core``, SS
      - 435
-     - +215.84
-     - +215.58
+     - +193.64
+     - +193.16
      - ``rng_valid``
    * - setup in, ``clk_axi``, SS
      - 65
-     - +784.35
-     - +784.36
+     - +758.25
+     - +758.25
      - ``axi_awvalid``
    * - setup in, ``clk_msg``, SS
      - 147
-     - +628.80
-     - +628.96
+     - +633.73
+     - +633.87
      - ``rsp_ready``
    * - setup out, ``clk_core``, SS
      - 374
-     - +252.01
-     - +251.80
+     - +261.66
+     - +261.32
      - ``rng_ready``
    * - setup out, ``clk_axi``, SS
      - 41
-     - +902.01
-     - +901.70
-     - ``axi_rdata[6]``
+     - +892.25
+     - +891.85
+     - ``axi_rdata[31]``
    * - setup out, ``clk_msg``, SS
      - 147
-     - +911.83
-     - +911.18
-     - ``rsp_data[28]``
+     - +898.64
+     - +898.25
+     - ``rsp_data[31]``
    * - hold in, ``clk_core``, FF
      - 435
-     - +11.91
-     - +11.86
-     - ``west_addr[9]``
+     - +12.23
+     - +12.08
+     - ``rng_data[33]``
    * - hold in, ``clk_axi``, FF
      - 65
-     - +11.13
-     - +11.01
-     - ``axi_awaddr[7]``
+     - +10.87
+     - +10.70
+     - ``axi_awaddr[3]``
    * - hold in, ``clk_msg``, FF
      - 147
-     - +13.10
-     - +12.91
-     - ``req_data[111]``
+     - +11.47
+     - +11.42
+     - ``req_data[117]`` (model ``req_data[97]``)
    * - hold out, ``clk_core``, FF
      - 374
-     - +50.88
-     - +51.01
-     - ``east_data[99]``
+     - +56.71
+     - +56.64
+     - ``east_addr[59]``
    * - hold out, ``clk_axi``, FF
      - 41
-     - +54.74
-     - +54.90
-     - ``axi_awready``
+     - +54.28
+     - +54.44
+     - ``axi_rdata[12]``
    * - hold out, ``clk_msg``, FF
      - 147
-     - +51.04
-     - +51.21
-     - ``rsp_data[105]``
+     - +54.94
+     - +55.08
+     - ``rsp_data[81]``
 
 For the 1 GHz ports, the group timing that ``make signoff`` runs on each
 grade's own constraints and sign-off's extraction gives the worst port of
 all clocks together:
 
-.. list-table:: Sign-off run 17: worst port slack of each grade (``make group-timing``)
+.. list-table:: Sign-off run 19: worst port slack of each grade (``make group-timing``)
    :header-rows: 1
    :widths: 28 36 36
 
@@ -992,19 +991,19 @@ all clocks together:
      - 900 MHz (ps)
      - 1 GHz (ps)
    * - setup in, SS
-     - +215.8 (``rng_valid``)
-     - +159.8 (``rng_valid``)
+     - +193.6 (``rng_valid``)
+     - +137.6 (``rng_valid``)
    * - setup out, SS
-     - +252.0 (``rng_ready``)
-     - +188.1 (``east_data[173]``)
+     - +261.7 (``rng_ready``)
+     - +189.6 (``east_addr[50]``)
    * - hold in, FF
-     - +11.1 (``axi_awaddr[7]``)
-     - +11.1 (``axi_awaddr[7]``)
+     - +10.9 (``axi_awaddr[3]``)
+     - +10.9 (``axi_awaddr[3]``)
    * - hold out, FF
-     - +50.9 (``east_data[99]``)
-     - +50.9 (``east_data[99]``)
+     - +54.3 (``axi_rdata[12]``)
+     - +54.3 (``axi_rdata[12]``)
 
-.. list-table:: Sign-off run 17: the views as read back
+.. list-table:: Sign-off run 19: the views as read back
    :header-rows: 1
    :widths: 22 78
 
@@ -1022,7 +1021,7 @@ all clocks together:
        netlist. Both corners load without a warning and link in a
        one-instance top.
    * - Netlist
-     - 46,085 cells and 9 macros: 45,469 cells that serve the function
+     - 46,295 cells and 9 macros: 45,679 cells that serve the function
        (257 of them tie cells) and 616 spare cells (56 of them tie cells).
        Tap and fill cells are not in it. It links on the kit's Liberty.
    * - SDC
@@ -1036,7 +1035,7 @@ all clocks together:
 
 In run 15 the read-back refused six of its seven bad cases as it should.
 The low-hold case, which then raised the hold uncertainty of the clocks
-alone, also failed the tolerance, because the worst hold at FF now runs
+alone, also failed the tolerance, because the worst hold at FF then ran
 from ``clk_core`` to ``clk_axi``. Commit 79dc82d raises every hold
 uncertainty, and the release run (sign-off run 16, the same final DEF)
 refused all seven.
@@ -1044,7 +1043,7 @@ refused all seven.
 Reference registers
 ~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Sign-off run 17: the port budgets' reference registers in the SDC views, the same in both grades and both modes
+.. list-table:: Sign-off run 19: the port budgets' reference registers in the SDC views, the same in both grades and both modes
    :header-rows: 1
    :widths: 14 43 43
 
@@ -1052,19 +1051,18 @@ Reference registers
      - Reference at SS
      - Reference at FF
    * - ``clk_core``
-     - ``u_responder/u_response_fifo/slot[4].word[46]$_DFF_P_``
-     - ``u_checker/u_wbuf/gen_entry[0].data[102]$_DFF_P_``
+     - ``spare_grid_15_sdfhx1_0``
+     - ``u_responder/buffer_segment[1].value[16]$_DFF_P_``
    * - ``clk_axi``
-     - ``scan_lockup_0_0``
-     - ``u_axi_port/write_addr[7]$_DFF_P_``
+     - ``u_axi_port/write_addr[8]$_DFF_P_``
+     - ``u_axi_port/write_data[16]$_DFF_P_``
    * - ``clk_msg``
-     - ``u_responder/u_request_fifo/slot[1].word[16]$_DFF_P_``
-     - ``u_responder/u_message_port/rsp_data[89]$_DFFE_PP_``
+     - ``u_responder/u_request_fifo/slot[7].word[119]$_DFF_P_``
+     - ``u_responder/u_request_fifo/slot[0].word[13]$_DFF_P_``
 
-At SS the procedure picked the lockup latch of chain 0
-(``scan_lockup_0_0``, on ``clk_axi``) for the ``clk_axi`` budgets. It is a
-latch rather than a register, but only its clock arrival enters the
-budgets.
+At SS the procedure picked a spare scan flop (``spare_grid_15_sdfhx1_0``)
+for the ``clk_core`` budgets. It serves no function, but only its clock
+arrival enters the budgets.
 
 Clock trees
 ~~~~~~~~~~~
@@ -1075,7 +1073,7 @@ constraints, with a ``BUFx2_ASAP7_75t_R`` on each clock pin, so the
 driver's own delay counts in. Each register's arrival is taken midway
 between early and late.
 
-.. list-table:: Sign-off run 17: insertion from the clock pin (clock report)
+.. list-table:: Sign-off run 19: insertion from the clock pin (clock report)
    :header-rows: 1
    :widths: 16 10 12 14 14 14 20
 
@@ -1088,51 +1086,51 @@ between early and late.
      - Skew (ps)
    * - ``clk_core``
      - SS
-     - 12,836
-     - 265.6
-     - 282.2
-     - 301.6
-     - 36.0
+     - 12,840
+     - 282.0
+     - 297.1
+     - 312.0
+     - 30.0
    * - ``clk_core``
      - FF
-     - 12,836
-     - 141.9
-     - 154.1
-     - 168.4
-     - 26.6
+     - 12,840
+     - 153.3
+     - 161.6
+     - 175.1
+     - 21.9
    * - ``clk_axi``
      - SS
      - 109
-     - 288.3
-     - 291.7
-     - 293.8
-     - 5.5
+     - 297.0
+     - 298.5
+     - 300.9
+     - 3.9
    * - ``clk_axi``
      - FF
      - 109
-     - 148.4
-     - 153.2
-     - 155.9
+     - 159.3
+     - 161.5
+     - 162.7
+     - 3.4
+   * - ``clk_msg``
+     - SS
+     - 1,363
+     - 203.9
+     - 208.4
+     - 211.4
      - 7.5
    * - ``clk_msg``
-     - SS
-     - 1,363
-     - 212.7
-     - 218.9
-     - 226.1
-     - 13.4
-   * - ``clk_msg``
      - FF
      - 1,363
-     - 118.4
-     - 124.9
-     - 130.9
-     - 12.5
+     - 116.9
+     - 123.1
+     - 126.6
+     - 9.7
 
-On sign-off's extraction the ``clk_core`` skew reads 34.3 ps at SS
-(``make macro-clocks``), and the command's clock check records 38.9 ps.
+On sign-off's extraction the ``clk_core`` skew reads 28.9 ps at SS
+(``make macro-clocks``), and the command's clock check records 29.6 ps.
 
-.. list-table:: Sign-off run 17: the port registers against the mean of their whole clock (clock report)
+.. list-table:: Sign-off run 19: the port registers against the mean of their whole clock (clock report)
    :header-rows: 1
    :widths: 14 14 12 12 12 18 18
 
@@ -1146,47 +1144,47 @@ On sign-off's extraction the ``clk_core`` skew reads 34.3 ps at SS
    * - west
      - ``clk_core``
      - 371
-     - 281.0
-     - 153.2
-     - -11.6 to +12.6
-     - -9.1 to +5.7
+     - 293.4
+     - 161.2
+     - -14.5 to +4.9
+     - -7.0 to +7.4
    * - east
      - ``clk_core``
      - 372
-     - 276.6
-     - 153.2
-     - -11.5 to +16.9
-     - -4.4 to +6.6
+     - 291.0
+     - 164.0
+     - -15.1 to +5.8
+     - -3.6 to +12.5
    * - entropy
      - ``clk_core``
      - 260
-     - 283.1
-     - 154.1
-     - -5.2 to +8.5
-     - -4.7 to +5.9
+     - 302.1
+     - 164.7
+     - -1.1 to +9.0
+     - -3.9 to +6.6
    * - AXI
      - ``clk_axi``
      - 104
-     - 291.8
-     - 153.4
-     - -3.2 to +2.1
-     - -4.8 to +2.7
+     - 298.4
+     - 161.5
+     - -1.5 to +2.3
+     - -1.1 to +1.2
    * - request
      - ``clk_msg``
      - 1,171
-     - 219.5
-     - 125.4
-     - -6.2 to +7.2
-     - -6.5 to +6.0
+     - 208.7
+     - 123.8
+     - -1.8 to +3.0
+     - -5.6 to +3.5
    * - response
      - ``clk_msg``
      - 156
-     - 215.2
-     - 122.1
-     - -5.7 to -2.2
-     - -5.9 to -0.0
+     - 206.9
+     - 119.0
+     - -2.8 to 0.0
+     - -6.0 to -3.1
 
-.. list-table:: Sign-off run 17: macro clock pins against the mean of the ``clk_core`` registers, negative ahead (clock report)
+.. list-table:: Sign-off run 19: macro clock pins against the mean of the ``clk_core`` registers, negative ahead (clock report)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1194,47 +1192,47 @@ On sign-off's extraction the ``clk_core`` skew reads 34.3 ps at SS
      - SS (ps)
      - FF (ps)
    * - ``u_live_0/u_macro/rclk``
-     - -69.3
-     - -37.0
+     - -50.3
+     - -27.0
    * - ``u_live_1/u_macro/rclk``
-     - -68.7
-     - -36.4
+     - -50.8
+     - -24.6
    * - ``u_live_2/u_macro/rclk``
-     - -49.0
-     - -23.9
+     - -51.6
+     - -25.3
    * - ``u_live_3/u_macro/rclk``
-     - -78.9
-     - -41.1
+     - -53.3
+     - -24.1
    * - ``u_nonce/u_macro/clk``
-     - -28.4
-     - -16.8
+     - -63.5
+     - -33.2
    * - ``u_shadow_0/u_macro/rclk``
-     - +2.6
+     - -1.2
      - +0.3
    * - ``u_shadow_1/u_macro/rclk``
-     - -21.7
-     - -12.5
+     - -14.4
+     - -9.5
    * - ``u_shadow_2/u_macro/rclk``
-     - -19.3
-     - -5.1
+     - +2.3
+     - +0.6
    * - ``u_shadow_3/u_macro/rclk``
-     - -19.3
-     - -5.0
+     - +6.1
+     - +3.7
 
 The timing model carries the same trees as clock-tree-path arcs, which
 carry the early and late derate and have no driver in front of them. At the
-lowest input slew of their tables, ``clk_core`` runs from 188.6 to 301.1 ps
-at SS and from 105.8 to 168.6 ps at FF, ``clk_axi`` from 257.8 to 277.6 ps
-and from 136.0 to 149.6 ps, and ``clk_msg`` from 193.4 to 218.4 ps and from
-108.7 to 128.9 ps. The low end of ``clk_core`` is a macro clock pin, not a
-register. The model gives the clock pins an input capacitance of 1.38 fF
-(``clk_core``), 3.82 fF (``clk_axi``, whose pin drives the delay chain) and
-2.37 fF (``clk_msg``) at SS, and 1.60, 3.90 and 2.80 fF at FF.
+lowest input slew of their tables, ``clk_core`` runs from 223.0 to 313.4 ps
+at SS and from 123.7 to 177.4 ps at FF, ``clk_axi`` from 264.6 to 282.5 ps
+and from 146.9 to 156.5 ps, and ``clk_msg`` from 184.2 to 202.4 ps and from
+106.5 to 124.0 ps. The low end of ``clk_core`` is a macro clock pin, not a
+register. The model gives the clock pins an input capacitance of 1.32 fF
+(``clk_core``), 4.12 fF (``clk_axi``, whose pin drives the delay chain) and
+2.51 fF (``clk_msg``) at SS, and 1.54, 4.19 and 2.93 fF at FF.
 
 Strap currents
 ~~~~~~~~~~~~~~
 
-.. list-table:: Sign-off run 17: current of each M9 strap at 900 MHz and 1 GHz, the V8 cuts under it added up from the drop runs with ideal straps (109.9 and 122.0 mA a net)
+.. list-table:: Sign-off run 19: current of each M9 strap at 900 MHz and 1 GHz, the V8 cuts under it added up from the drop runs with ideal straps (110.0 and 122.2 mA a net)
    :header-rows: 1
    :widths: 24 38 38
 
@@ -1242,25 +1240,25 @@ Strap currents
      - VDD strap at x (um): current
      - VSS strap at x (um): current
    * - ``u_shadow_0``, ``u_shadow_2``
-     - 26.46: 10.5 and 11.7 mA, 32.94: 10.9 and 12.1 mA
-     - 29.70: 21.4 and 23.7 mA
+     - 26.46: 10.5 and 11.7 mA, 32.94: 11.0 and 12.2 mA
+     - 29.70: 21.4 and 23.8 mA
    * - ``u_shadow_1``, ``u_shadow_3``
-     - 52.38: 21.6 and 23.9 mA
-     - 49.14: 21.5 and 23.9 mA
+     - 52.38: 21.7 and 24.1 mA
+     - 49.14: 21.7 and 24.1 mA
    * - ``u_live_0``, ``u_live_2``
-     - 130.14: 21.9 and 24.2 mA
-     - 133.38: 21.8 and 24.2 mA
+     - 130.14: 21.7 and 24.1 mA
+     - 133.38: 21.7 and 24.1 mA
    * - ``u_live_1``, ``u_live_3``
      - 149.58: 21.8 and 24.2 mA
      - 146.34: 21.8 and 24.2 mA
    * - nonce macro
-     - five, 78.30 to 104.22: 1.2 to 3.9 mA, 10.7 mA together (1.3 to
-       4.4 and 11.8 mA at 1 GHz)
-     - five, 75.06 to 100.98: 1.1 to 3.3 mA, 10.7 mA together (1.3 to
-       3.7 and 11.8 mA at 1 GHz)
+     - five, 78.30 to 104.22: 1.2 to 3.8 mA, 10.4 mA together (1.3 to
+       4.2 and 11.5 mA at 1 GHz)
+     - five, 75.06 to 100.98: 1.0 to 3.3 mA, 10.3 mA together (1.1 to
+       3.6 and 11.4 mA at 1 GHz)
    * - standard cells only
-     - 17 straps, 0.2 to 1.8 mA each (0.3 to 2.0 mA at 1 GHz)
-     - 18 straps, 0.2 to 1.3 mA each (0.2 to 1.5 mA at 1 GHz)
+     - 17 straps, 0.3 to 1.6 mA each (0.3 to 1.8 mA at 1 GHz)
+     - 18 straps, 0.2 to 1.5 mA each (0.2 to 1.6 mA at 1 GHz)
 
 The worst macro strap for the feed spacing is the VDD strap at
 x = 149.58 um, with 21.8 mA at 900 MHz and 24.2 mA at 1 GHz
@@ -1269,7 +1267,7 @@ x = 149.58 um, with 21.8 mA at 900 MHz and 24.2 mA at 1 GHz
 Shift window
 ~~~~~~~~~~~~
 
-.. list-table:: Sign-off run 17: ``scan_en`` and the chain 14 hop with ``clk_msg`` at the edges of its window (``make shift-window``)
+.. list-table:: Sign-off run 19: ``scan_en`` and the chain 14 hop with ``clk_msg`` at the edges of its window (``make shift-window``)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1277,32 +1275,34 @@ Shift window
      - Setup at SS, ``clk_msg`` 3,500 ps early (ps)
      - Hold at FF, ``clk_msg`` 150 ps late (ps)
    * - ``scan_en`` at ``clk_core`` flops
-     - +3,369.4
-     - +28.8
+     - +3,500.2
+     - +14.4
    * - ``scan_en`` at ``clk_axi`` flops
-     - +3,920.5
-     - +242.1
+     - +4,127.9
+     - +152.7
    * - ``scan_en`` at ``clk_msg`` flops
-     - +28.0
-     - +19.8
+     - +28.7
+     - +38.9
    * - hop of chain 14
-     - +1,076.6
-     - +4,959.1
+     - +1,209.7
+     - +4,898.6
 
-The tightest points are both at the ``clk_msg`` flops of
-``u_responder/u_request_fifo``: the early edge's setup, +28.0 ps at SS,
-and the late edge's hold, +19.8 ps at FF. Sign-off reads the same setup,
-28.04 ps, as its worst shift-mode setup at SS. The hold of ``scan_en`` at
-the ``clk_core`` flops is +28.8 ps at FF, on a spare flop
-(``spare_grid_2_sdfhx1_0``). The layout repairs these holds, so the top
-keeps the 0 ps of the budget and no more. ``make shift-window`` passed in
-run 17, and sign-off timed ``scan_en`` in the shift mode at every corner
-as well.
+The tightest setup is the early edge's at the ``clk_msg`` flops, +28.7 ps
+at SS on the second synchroniser flop of the message reset
+(``u_reset_ctrl/u_msg_sync/u_sync/stage2``). Sign-off reads the same
+setup, 28.71 ps, as its worst shift-mode setup at SS. The tightest hold is
+that of ``scan_en`` at the ``clk_core`` flops, +14.4 ps at FF on a spare
+flop (``spare_regfile_2_sdfhx1_1``), which the ``clk_msg`` edge does not
+move. At the ``clk_msg`` flops the late edge leaves +38.9 ps of hold at FF
+(``u_responder/u_response_fifo/rd_gray[0]``). The layout repairs these
+holds, so the top keeps the 0 ps of the budget and no more. ``make
+shift-window`` passed in run 19, and sign-off timed ``scan_en`` in the
+shift mode at every corner as well.
 
 Timing model
 ~~~~~~~~~~~~
 
-.. list-table:: Sign-off run 17: arcs of the slow Liberty view and the minimum period of each clock
+.. list-table:: Sign-off run 19: arcs of the slow Liberty view and the minimum period of each clock
    :header-rows: 1
    :widths: 16 16 16 16 36
 
@@ -1315,22 +1315,22 @@ Timing model
      - 450
      - 435
      - 388
-     - 869.7, 557.5
+     - 860.5, 575.7
    * - ``clk_axi``
      - 63
      - 61
      - 41
-     - 451.6, 234.7
+     - 551.5, 279.9
    * - ``clk_msg``
      - 149
      - 147
      - 149
-     - 928.3, 474.1
+     - 864.2, 448.1
 
-For ``clk_core`` at SS the minimum period lies 241.3 ps under 1,111 ps and
-130.3 ps under 1,000 ps. At 1 GHz that agrees with sign-off's worst setup,
-130.4 ps on a path inside the block. At 900 MHz sign-off's worst setup,
-215.8 ps, starts at the entropy input ``rng_valid``, which the model
-carries as a setup arc and not in the period. The model's area is
-12,464.4 um2. A data input's capacitance in the slow model is 1.04 fF on
-average over the 668 data inputs and 3.55 fF at most (``west_strb[27]``).
+For ``clk_core`` at SS the minimum period lies 250.5 ps under 1,111 ps and
+139.5 ps under 1,000 ps. In both grades sign-off's worst setup, 193.6 ps at
+900 MHz and 137.6 ps at 1 GHz, starts at the entropy input ``rng_valid``,
+which the model carries as a setup arc and not in the period. The model's
+area is 12,500.8 um2. A data input's capacitance in the slow model is
+0.99 fF on average over the 668 data inputs and 5.41 fF at most
+(``scan_en``, whose port net also drives three hold buffers).
