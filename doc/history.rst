@@ -16,7 +16,9 @@ Release 2.2 is the commit tagged ``v2.2``, and its figures come from
 sign-off run 19 on 2480036, which has the same layout inputs. It mends the
 interface report, whose NUMBER_OF_PAGES could follow a BAR_SHIFT write made
 while the answer was built, and builds the layout again for it. The
-outline, pins, macro positions, grid and the 616 spares are release 2.0's.
+outline, the pins' edges, layers and groups, the macro positions, the grid
+and the 616 spares are release 2.0's. The pins are placed again within
+their groups, so some stand elsewhere (integration notes, Pins).
 The fault, its test and the builds are recorded in *Release 2.2: the
 report's NUMBER_OF_PAGES from BAR_SHIFT at the decode*.
 

@@ -70,6 +70,11 @@ Changes since release 2.1:
 - Flow: the floorplan stage takes the approved cell list before its timing
   repair, and the ECO stage repairs `scan_en`'s setup in the shift mode to
   20 ps above the bar.
+- Layout: built again on release 2.0's outline, grid, macros and spares.
+  The pins keep their edges, layers and groups but are placed again, so
+  some moved (the `req_*` pins now start at 42.480 um, and `rst_core_n`,
+  `test_mode` and `scan_en` stand elsewhere on the south edge); the
+  integration notes give every position.
 - Documents: the interface report's rule, design review rows 42 to 44, the
   design plan's Scan section, and the integration notes' figures from run 19.
 
