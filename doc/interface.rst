@@ -642,6 +642,8 @@ in flight together. Counting ``clk_axi`` edges:
 
 * A write completed at edge a (AW and W both held) is performed by the
   register file at edge a+1, and ``axi_bvalid`` is high after edge a+2.
+  A register write performed at ``clk_core`` edge n+5 or later is decided
+  after every host write accepted at edge n or earlier and flagged.
   Host writes accepted at the ``clk_core`` edge of edge a+1 or later are
   decoded with the new value, and from the ``clk_core`` edge before it for
   LOCK_MASK.
@@ -1026,9 +1028,9 @@ cycle after ``west_ready``. The pool holds one nonce. A LOCK that reaches
 its commit point takes it by the time its response's last beat is offered,
 and the pool then fills again from empty. When a message reset stops the
 response, the LOCK still takes the nonce, at the later of ``clk_core`` edge
-6 after the commit point and the edge after the drop edge (see Message reset
-alone). A LOCK that is refused takes nothing. After a core reset the pool is
-empty.
+8 after the commit point and the edge after the drop edge, or by the drop
+edge when its last beat was built before it (see Message reset alone). A
+LOCK that is refused takes nothing. After a core reset the pool is empty.
 
 Meeting points
 --------------
