@@ -423,7 +423,7 @@ layout-picture-final`` and reduced alike (``convert -resize 800x -colors
 ``--record``: the ``tdisp_engine`` and ``tdisp_engine_1ghz`` rows on the
 build of the run on 2480036 (sign-off run 19, release 2.2; before it run 17
 on 0ee0543, release 2.0), and the ``tdisp_engine_1ghz_eco`` rows of the
-metal-only demonstration change signed off whole on run 17's build (release
+metal-only demonstration change signed off whole on run 19's build (release
 1.3's ``tdisp_engine_eco`` rows are gone). The record check compares
 later runs with them.
 

@@ -42,17 +42,17 @@ tdisp_engine_1ghz_eco,bench_commits_under_writes,66
 tdisp_engine_1ghz_eco,bench_latency_max_cycles,6
 tdisp_engine_1ghz_eco,bench_latency_min_cycles,6
 tdisp_engine_1ghz_eco,bench_west_accept_pct,100
-tdisp_engine_1ghz_eco,cell_area_um2,8745.45
+tdisp_engine_1ghz_eco,cell_area_um2,8781.83
 tdisp_engine_1ghz_eco,core_area_um2,21973.1
 tdisp_engine_1ghz_eco,die_area_um2,23290.7
 tdisp_engine_1ghz_eco,excepted_endpoints,2950
 tdisp_engine_1ghz_eco,exceptions,19
-tdisp_engine_1ghz_eco,hold_slack_ns,0.011087
+tdisp_engine_1ghz_eco,hold_slack_ns,0.010868
 tdisp_engine_1ghz_eco,latency_spread_cycles,0
 tdisp_engine_1ghz_eco,max_delays_ns,6
 tdisp_engine_1ghz_eco,period_ns,1
-tdisp_engine_1ghz_eco,power_mw,85.4303
-tdisp_engine_1ghz_eco,setup_slack_ns,0.02855
-tdisp_engine_1ghz_eco,synth_cells,37917
-tdisp_engine_1ghz_eco,timed_endpoints,75312
-tdisp_engine_1ghz_eco,wire_length_um,574947
+tdisp_engine_1ghz_eco,power_mw,85.5165
+tdisp_engine_1ghz_eco,setup_slack_ns,0.028197
+tdisp_engine_1ghz_eco,synth_cells,38141
+tdisp_engine_1ghz_eco,timed_endpoints,75332
+tdisp_engine_1ghz_eco,wire_length_um,535991

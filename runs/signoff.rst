@@ -843,3 +843,22 @@ timing model within 0.64 ps of the netlist), the shift window's second
 reading (+28.7 ps setup at SS on the early edge), the metal-only
 demonstration with its timing under both grades and every bad case among
 them. The target took 66 minutes.
+
+The metal-only demonstration on run 19's layout
+-----------------------------------------------
+
+The demonstration change of ``make eco-metal-demo`` still maps onto the
+new layout, whose spare cells and the flop it changes keep their names. It
+was signed off whole under ``signoff/tdisp_engine_1ghz_eco.toml`` on run
+19's build: ``make signoff-metal-demo-1ghz SIGNOFF_ARGS=--record
+SIGNOFF_THREADS=4`` from the clone of 2480036, in 30 minutes.
+
+::
+
+   PASS  mutants      2 of 2 items passed, 1799 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS tdisp_engine_1ghz_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup at SS is +137.1 ps functional and +28.2 ps shift, hold +10.9 ps at
+FF, and the drop 1.34%. Its ``tdisp_engine_1ghz_eco`` rows in
+``runs/signoff.csv`` replace those of run 17's build.
