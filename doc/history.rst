@@ -2,18 +2,42 @@ tdisp_engine release history
 ============================
 
 Every release of tdisp_engine is one commit of this repository, tagged and
-signed off by ``make signoff`` on a clean clone, except release 2.1, which
-changes documents only and stands on release 2.0's sign-off. A tag may not
+signed off by ``make signoff`` on a clean clone, except releases 2.1 and
+2.3, which change documents only and stand on the sign-off of the release
+before. A tag may not
 travel with the branch, so this history and the run table (*Runs*) are the record of
 which commit each release is. Each release stays buildable from its commit.
 The ``make signoff`` runs of releases 1.0 to 1.3 in the run table were made
 on commit d505134, release 1.3 through ``eco/rtl.patch`` applied to a copy.
 
+Release 2.3
+-----------
+
+Release 2.3 is the commit tagged ``v2.3``. It changes the interface
+specification only, so its layout inputs, figures and sign-off are release
+2.2's (sign-off run 19 on 2480036), and no ``make signoff`` was run on its
+commit. Both figures were checked by directed simulations of the RTL,
+recorded in *Release 2.3: the nonce take under a message reset and AXI
+writes behind a flagged write*.
+
+Changes in release 2.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+- **Entropy port.** A LOCK whose response a message reset stops takes the
+  nonce at the later of ``clk_core`` edge 8 after the commit point and the
+  edge after the drop edge, or by the drop edge when its last beat was
+  built before it.
+- **Register map.** A register write performed at ``clk_core`` edge n+5 or
+  later is decided after every host write accepted at edge n or earlier
+  and flagged.
+
 Release 2.2
 -----------
 
-Release 2.2 is the commit tagged ``v2.2``, and its figures come from
-sign-off run 19 on 2480036, which has the same layout inputs. It mends the
+Release 2.2 is commit 5c64ec9 (tag ``v2.2``), and its figures come from
+sign-off run 19 on 2480036, which has the same layout inputs. Its release
+run, sign-off run 20, rebuilt the same final DEF and passed with the
+release bars at both grades. It mends the
 interface report, whose NUMBER_OF_PAGES could follow a BAR_SHIFT write made
 while the answer was built, and builds the layout again for it. The
 outline, the pins' edges, layers and groups, the macro positions, the grid

@@ -410,6 +410,15 @@ Figures that rest on the macros' typical-only Liberty are estimates.
      - first route none; none after the repair; the ECO stage starts from routes 6 tracks over and adds none
      - 0 (router and deck)
      - 46,295 placed cells, 57.8%, SLVT 3.6%
+   * - make signoff-run and signoff-run-1ghz, ``--release`` (release 2.2, sign-off run 20)
+     - 5c64ec9, clean clone
+     - whole layout and the command under both grades with the release bars, SIGNOFF PASS (30 and 29 checks), records compared (21 of 21 each)
+     - as run 19
+     - 0
+     - as run 19
+     - as run 19 (identical final DEF)
+     - 0 (router and deck)
+     - as run 19
 
 ``routed.png`` is the picture of release 2.2's layout from the ``make
 signoff`` run on 2480036 (sign-off run 19), drawn by ``make
@@ -428,6 +437,7 @@ metal-only demonstration change signed off whole on run 19's build (release
 later runs with them.
 
 ``report_pages.rst`` records release 2.2's fault, its test and the builds
-behind sign-off run 19. ``reset_rules.rst`` records the directed
+behind sign-off run 19, and ``rules23.rst`` the directed simulations behind
+release 2.3's two figures. ``reset_rules.rst`` records the directed
 simulations of the RTL behind release 2.1's document changes. They are not runs of the flow, so the table
 has no row for them.

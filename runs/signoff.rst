@@ -862,3 +862,27 @@ SIGNOFF_THREADS=4`` from the clone of 2480036, in 30 minutes.
 Setup at SS is +137.1 ps functional and +28.2 ps shift, hold +10.9 ps at
 FF, and the drop 1.34%. Its ``tdisp_engine_1ghz_eco`` rows in
 ``runs/signoff.csv`` replace those of run 17's build.
+
+Run 20: release 2.2, ``make signoff-run`` and ``make signoff-run-1ghz`` with ``SIGNOFF_ARGS=--release`` on a clean clone of 5c64ec9 (passed)
+-------------------------------------------------------------------------------------------------------------------------------------------
+
+The release commit (tag ``v2.2``), which holds run 19's records. ``make
+layout-eco`` built the layout again to a final DEF identical byte for byte
+to run 19's, and the two commands then ran side by side as two make
+calls, with the release bars; the whole took 36 minutes. A first attempt
+as one ``make -j2`` call stopped in the floorplan before any stage ran,
+since two jobs raced the flow's own stage rules, and was started again.
+The own steps were run in run 19 on the same layout inputs.
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1591 s
+   PASS  faults       12 of 12 items passed, 207 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tdisp_engine: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1601 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tdisp_engine_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -10,11 +10,11 @@ and on the south edge it has an AXI4-Lite control port and an entropy input.
 It is built on ASAP7 under the product's yield-approved cell list, with nine
 SRAM macros and 616 spare cells for fixes in the metal layers alone.
 
-![Routed layout of release 2.2, sign-off run 19](runs/routed.png)
+![Routed layout of releases 2.2 and 2.3, sign-off run 19](runs/routed.png)
 
 ## Targets and results
 
-Release 2.2 has two speed grades on one layout: 900 MHz, the
+Releases 2.2 and 2.3 have two speed grades on one layout: 900 MHz, the
 specification's grade, and 1 GHz. The layout is repaired to the 1 GHz
 constraints and signed off under each grade's own configuration. The
 figures are from sign-off run 19 (commit `2480036`), beside releases 2.0
@@ -47,21 +47,44 @@ ir_drop_pct` again; the goal is the documented way to hold a tighter share.
 
 ## Status
 
-Release 2.2 is the commit tagged `v2.2`. It mends the interface report: a
-report's NUMBER_OF_PAGES now comes from BAR_SHIFT at the report's decode,
-like FIRST_PAGE, where release 2.1 read it from the live register while the
-answer was built. The layout was built again for it and signed off at both
-grades by sign-off run 19, `make signoff SIGNOFF_ARGS=--record` on a clean
-clone of `2480036`: SIGNOFF PASS under `signoff/tdisp_engine.toml` (29
-checks, 12 of 12 faults) and under `signoff/tdisp_engine_1ghz.toml` (28
-checks). All 34 of its own steps passed, the read-back of the views at both
-grades, both grades' feed-point drop and the bad input of every own check
-among them, in 66 minutes. Nothing stands in `signoff/pending` or `tb/pending`.
+Release 2.3 is the commit tagged `v2.3`. It changes the interface
+specification only, so its layout inputs, its figures and its sign-off are
+release 2.2's, and no sign-off run was made for it. Its two figures were
+checked by directed simulations of the RTL
+([release 2.3 rules](runs/rules23.rst)).
+
+Changes since release 2.2, in the interface specification:
+
+- Entropy port: a LOCK whose response a message reset stops takes the nonce
+  at the later of `clk_core` edge 8 after the commit point (edge 6 before)
+  and the edge after the drop edge, or by the drop edge when its last beat
+  was built before it.
+- Register map: a register write performed at `clk_core` edge n+5 or later
+  is decided after every host write accepted at edge n or earlier and
+  flagged, one edge after STATE shows ERROR.
+
+Release 2.2 is the commit tagged `v2.2` (`5c64ec9`). It mends the interface
+report: a report's NUMBER_OF_PAGES now comes from BAR_SHIFT at the report's
+decode, like FIRST_PAGE, where release 2.1 read it from the live register
+while the answer was built. The layout was built again for it and signed
+off at both grades by sign-off run 19, `make signoff SIGNOFF_ARGS=--record`
+on a clean clone of `2480036`: SIGNOFF PASS under
+`signoff/tdisp_engine.toml` (29 checks, 12 of 12 faults) and under
+`signoff/tdisp_engine_1ghz.toml` (28 checks). All 34 of its own steps
+passed, the read-back of the views at both grades, both grades' feed-point
+drop and the bad input of every own check among them, in 66 minutes. Its
+release run, sign-off run 20, rebuilt the layout to run 19's final DEF
+byte for byte and passed the sign-off command with the release bars under
+both grades (30 and 29 checks, records 21 of 21 each). The metal-only
+demonstration change still maps onto the new layout and was signed off
+whole on run 19's build under `signoff/tdisp_engine_1ghz_eco.toml` (SIGNOFF
+PASS); no ECO script or metal patch is left that the new layout does not
+need. Nothing stands in `signoff/pending` or `tb/pending`.
 The [Release history](doc/history.rst) gives each release's commit, changes
 and errata, and [Runs](runs/README.rst) has the run table and records, with
 the fault, its test and the builds in [Release 2.2](runs/report_pages.rst).
 
-Changes since release 2.1:
+Release 2.2's changes since release 2.1:
 
 - RTL: the responder holds the report's page shift in a register at its
   page step, beside BAR_BASE (`rtl/` last changed in `e33a52d`).
