@@ -18,7 +18,8 @@ and signed off at both.
 
 The figures measured on the block are those of release 2.2's sign-off
 run 19, the ``make signoff`` run on a clean clone of commit 2480036, on
-the layout built to the 1 GHz constraints. Where a figure depends on the
+the layout built to the 1 GHz constraints, which release 2.3 keeps
+unchanged. Where a figure depends on the
 grade, both grades' figures are given. The measured tables stand together
 under Measured figures, each naming its run. Figures that rest on the
 macros' typical-only views are estimates.
