@@ -13,7 +13,7 @@ on commit d505134, release 1.3 through ``eco/rtl.patch`` applied to a copy.
 Release 2.3
 -----------
 
-Release 2.3 is the commit tagged ``v2.3``. It changes the interface
+Release 2.3 is commit 815d15e (tag ``v2.3``). It changes the interface
 specification only, so its layout inputs, figures and sign-off are release
 2.2's (sign-off run 19 on 2480036), and no ``make signoff`` was run on its
 commit. Both figures were checked by directed simulations of the RTL,

@@ -47,11 +47,12 @@ ir_drop_pct` again; the goal is the documented way to hold a tighter share.
 
 ## Status
 
-Release 2.3 is the commit tagged `v2.3`. It changes the interface
-specification only, so its layout inputs, its figures and its sign-off are
-release 2.2's, and no sign-off run was made for it. Its two figures were
-checked by directed simulations of the RTL
-([release 2.3 rules](runs/rules23.rst)).
+Release 2.3 is the commit tagged `v2.3` (`815d15e`). It changes the
+interface specification only, so its layout inputs, its figures and its
+sign-off are release 2.2's, and no sign-off run was made for it. Its two
+figures were checked by directed simulations of the RTL
+([release 2.3 rules](runs/rules23.rst)). `.ci/run` passed on clean clones
+of `5c64ec9` and `815d15e` (21 steps each).
 
 Changes since release 2.2, in the interface specification:
 
